@@ -1,0 +1,11 @@
+NUM_CHANNELS ?= 32
+BUILD ?= build
+
+.PHONY: all lint sim model synth place flow signoff ci clean
+
+all: sim
+
+include mk/*.mk
+
+clean:
+	rm -rf $(BUILD)/*
