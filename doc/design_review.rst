@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it. Each finding was shown with a concrete
+failing case, and the plan was fixed before the RTL was written. The table
+gives the case, its severity, the fix and the bench run, model property or
+sign-off check that fails without the fix. Bench runs are named by their
+``+test`` value, and the models are ``formal/cxb_msgs.m`` (messages) and
+``formal/cxb_pipe.m`` (packer and egress pipeline).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At full read rate with consecutive tags in one read-line pair, a DRS
+       line wrote both macros of the pair in one cycle while TX read them in
+       two, so four lines took 12 pair cycles in 10 and reads fell to
+       24.0 GB/s.
+     - serious
+     - A line is written beat 0 first and beat 1 later, in TX order, and is
+       ready after the second write. The pair is chosen by tag bit 0.
+     - ``workload`` (read figure)
+   * - R2
+     - Channel 3 had a write waiting for its NDR and received one-beat reads
+       on consecutive cycles, so the two-deep read queue filled before XOFF
+       acted and the reads in between were lost.
+     - serious
+     - No separate read queue. A read takes a ring entry, and XOFF is
+       asserted while fewer entries are free than the reaction window can
+       take.
+     - ``flow`` (one-beat reads behind a write that awaits its NDR, with
+       DROP_CMD at 0)
+   * - R3
+     - With ``ilk_tx_xoff[5]`` held, channel 5 kept sending four-line reads
+       until its lines held all 128 tags, and every other channel's reads
+       stopped.
+     - serious
+     - A reserved share of tags for each channel and a capped shared pool.
+     - ``flow``, ``formal/cxb_msgs.m`` (no deadlock with one channel held)
+   * - R4
+     - Channel 0 received R1, W1, R2. The stale candidate register let R2
+       issue before W1, two channels take one tag, and egress send a line
+       twice.
+     - serious
+     - The issuing channel is masked from the next choice, tags and credits
+       are counted down in the cycle of use, and egress masks its pick until
+       the pop is confirmed.
+     - ``formal/cxb_pipe.m`` (order, single tag owner, single release),
+       ``random``
+   * - R5
+     - A disagreeing ``div_sync`` placed phase 0 one root edge after both
+       divided clocks had risen, giving 889 ps divided cycles against
+       1,778 ps and 3,556 ps closed paths.
+     - serious
+     - A disagreeing pulse closes both gates until the new phase, so a
+       divided period only lengthens. No functional reset touches the
+       counter.
+     - ``divsync`` (half-rate outputs change only at half edges, and
+       ``div_phase``)
+   * - R6
+     - ``rst_root_n`` alone with buffers 2 and 3 of channel 0 awaiting NDR
+       restarted the ring at 0, and a second MemWr with tag 2 issued while
+       the first was outstanding.
+     - serious
+     - After a root reset a channel's ring stays closed, with XOFF at 1,
+       until none of its buffers is outstanding.
+     - ``reset_root``, ``formal/cxb_msgs.m`` (no buffer reuse)
+   * - R7
+     - With read positions kept as four-bit ring pointers, a read that waited
+       while eight later writes completed could not be told from one behind
+       eight earlier writes.
+     - serious
+     - A read issues only from the tail of its ring, so no pointer
+       comparison is needed.
+     - ``formal/cxb_msgs.m`` (no read passes an earlier write), ``hazard``
+   * - R8
+     - A four-line write lost its EOP on beat 8 after line 0 had issued, so
+       the burst could not be dropped whole, and holding every line for EOP
+       cost six of the 14 cycles.
+     - moderate
+     - Lines completed before the fault are sent, later ones are dropped
+       and their entries freed, and the burst is counted.
+     - ``malformed``
+   * - R9
+     - The bridge gave no initial S2M credits, so after reset nothing
+       completed, and the DRS pool was not sized.
+     - moderate
+     - The bridge grants NDR and DRS pools after the half reset, and the
+       pools and the open DRS bound are stated.
+     - ``ready``, and every run that reads
+   * - R10
+     - Four bad one-beat bursts in a row were counted once, because root
+       pulses were sampled at quarter edges, and half pulses acted twice in
+       root logic.
+     - moderate
+     - Fast-to-slow events cross as levels or toggles or are counted in
+       their own domain, and slow-to-fast events are qualified by the
+       divider phase.
+     - ``malformed`` (back-to-back bad bursts), ``regs``
+   * - R11
+     - Writes and reads at full rate together need every RX beat and every
+       slot place, so one single-header flit leaves both below target.
+     - moderate
+     - Throughput is measured for writes alone and reads alone, and a mixed
+       run has no bound.
+     - ``workload``
+   * - R12
+     - Sign-off adds the stated SRAM figures to each macro's Liberty power
+       of about 3.2 mW, so the IR load is about 58 mW and not 30 mW.
+     - moderate
+     - The grid is sized for the sum.
+     - Sign-off static IR check
+   * - R13
+     - The read latency table merged the S2M register and slot decode into
+       one half cycle, and the write path left out the address read.
+     - minor
+     - Read path 9 root cycles with margin 3. The packer keeps each tail
+       address in registers.
+     - ``latency``
+   * - R14
+     - 256 / ``NUM_CHANNELS`` is a fraction for 17 to 31 channels, and
+       ``reg_req`` held one cycle past ``reg_ack`` could apply a write twice.
+     - minor
+     - ``NUM_CHANNELS`` is 16 or 32. A request is taken once, on its rising
+       edge.
+     - ``regs`` (request held past its acknowledge)
+
+The review also checked, and found consistent, the pin counts against the
+225 um edges, the macro row and block against a 150 by 225 um core, the
+write bank and address macro loads of 8 accesses in 10 cycles, the divided
+clocks' edge lists, forcing the gates open through the test enable in the
+shift mode, and the SRAM-to-packer crossing.
+
+Interface cases
+---------------
+
+The second set of cases was found while the interfaces were specified in
+detail. Each changed the plan, so each is recorded in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The divided-clock phase was not defined against ``div_sync`` and was
+       not visible at the boundary, so a neighbour could sample half-rate
+       ports one root cycle off without any check failing.
+     - serious
+     - Exact edges for agreeing and disagreeing pulses, and the
+       ``div_phase`` output.
+     - ``divsync``
+   * - S2
+     - The bridge and the link layer left reset in different cycles, and the
+       credits that one side granted while the other was still in reset were
+       lost, so traffic stopped.
+     - serious
+     - Ready levels both ways. Each side grants credits only after it has
+       seen the other's ready.
+     - ``ready``
+   * - S3
+     - Two writes of one channel to one line were completed out of order by
+       the device, and memory kept the older data.
+     - serious
+     - A MemWr is held while an earlier write of its channel with the same
+       address hash awaits its NDR. The later write wins.
+     - ``hazard``, ``formal/cxb_msgs.m`` (later data kept)
+   * - S4
+     - ``rst_root_n`` alone cut off the data of a MemWr whose header had been
+       sent, leaving the link with a header and no data.
+     - serious
+     - The bank-read part of the write combiner is reset by the half reset.
+     - ``reset_root``
+   * - S5
+     - After ``rst_half_n`` an old response arrived and completed a new
+       request that had reused its tag.
+     - serious
+     - The link layer drains or cancels every earlier transaction and
+       discards its responses before it raises its ready.
+     - ``reset_half``, ``formal/cxb_msgs.m`` (late responses)

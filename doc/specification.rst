@@ -1,0 +1,784 @@
+Specification
+=============
+
+The Keszthely-CXB bridge joins one Interlaken link of the packet-buffer
+chiplet to CXL.mem, so that a switch die can keep packets in CXL-attached
+DRAM. Write bursts from the west are collected into cacheline buffers and
+sent east as MemWr messages in 68-byte flits. Read bursts become MemRd
+messages, and the lines that come back are put into request order and sent
+west. The chiplet carries four bridges, one for each Interlaken link, and
+this document covers one of them.
+
+The block is built in ASAP7 as one flat level, ``cxb``, with nine SRAM
+macros and about 48,000 cells. It runs from a 1.125 GHz root clock and makes
+its own half-rate and quarter-rate clocks. What is seen at the ports and
+registers is specified in the document *Interface*, and the notes for chip
+integration are in *Integration notes*.
+
+Levels and names
+----------------
+
+The block is implemented flat. At about 48,000 cells it places and routes in
+minutes, and a flat block keeps every path between the three clock rates in
+one timing graph and all three clocks on one tree, which the cross-ratio skew
+limit needs. There is no hardened partition, so no flat-timing script is
+needed. The names below are fixed, because the locked sign-off limits use
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Level and top module
+     - ``cxb``
+   * - Sign-off configuration
+     - ``signoff/cxb.toml``, which includes ``signoff/cxb.limits.toml``
+   * - Clocks in the constraints
+     - ``clk_root`` and ``scan_clk`` (ports), ``clk_half`` and ``clk_qtr``
+       (generated on the block)
+   * - Modes
+     - ``func`` and ``shift``
+   * - Port prefixes
+     - ``ilk_`` west, ``cxl_`` east, ``reg_`` register port
+   * - Sizing parameter
+     - ``NUM_CHANNELS``, 16 or 32, default 32
+
+The block holds 256 write buffers and 128 read tags whatever the channel
+count. ``NUM_CHANNELS`` must divide both pools evenly, and 16 and 32 are the
+only values in the accepted range of 16 to 32 that do, because 256 has no
+other divisor there. It is set after trial synthesis to the value that comes
+nearest 48,000 placed cells. Throughput does not depend on it.
+
+.. list-table:: Sizes that follow from the channel count
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Quantity
+     - 32 channels
+     - 16 channels
+   * - Ring entries (buffers) of a channel, 256 / ``NUM_CHANNELS``
+     - 8
+     - 16
+   * - Buffer index
+     - channel x 8 + slot
+     - channel x 16 + slot
+   * - Reserved read tags of a channel
+     - 2 (tags 2c and 2c+1)
+     - 4 (tags 4c to 4c+3)
+   * - Shared read tags (tags 64 to 127)
+     - 64
+     - 64
+   * - Cap on shared tags held by one channel
+     - 16
+     - 16
+
+Data flow
+---------
+
+The write path runs west to east. The ingress parser takes one 256-bit beat
+a root cycle from Interlaken RX, decodes the 8-byte command that opens each
+burst and steers data beats into the write banks. Each line of a write takes
+one entry of its channel's command ring. The entry index is the buffer index,
+which addresses the line's data in the write banks and its address in the
+address macro. When a line is complete the packer sends a MemWr header
+carrying the buffer index as its tag, followed by four data slots read from
+the banks. The buffer is freed when its NDR comes back.
+
+The read path runs east to west. A read command takes one ring entry for all
+its lines. When it reaches the tail of its ring, every earlier write of the
+channel has its NDR, and the packer issues one MemRd a line, each with a read
+tag. The response unpacker assembles DRS data into lines and writes them into
+the read-line macros by tag. The reorder tracker keeps a tag list for each
+channel in request order, and egress sends each line west as a two-beat
+burst once it is at the head of its list.
+
+Each channel keeps its commands in a ring in arrival order. A write entry is
+freed at the tail once its NDR has arrived, or at once if its line was
+dropped. A read entry is freed when its last MemRd has issued. A later write
+may issue while an earlier read of the channel waits, but a read never issues
+ahead of an earlier write's NDR. This rule holds against a device that
+completes Req and RwD messages out of order.
+
+Two writes of one channel to the same line must reach memory in arrival
+order, although the device may complete them out of order. A MemWr is
+therefore held while an earlier write of its channel with the same 4-bit
+address hash still waits for its NDR, and the later write's data is what
+memory keeps. The hash is defined in *Interface*, section "Ordering and
+shared resources".
+
+Read tags come from a reserved share for each channel and a shared pool with
+a cap for each channel, so a channel that is held by ``ilk_tx_xoff`` cannot
+take every tag from the others.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``cxb_clkgen``
+     - root
+     - Test clock multiplexer, divider phase counter aligned by ``div_sync``,
+       the two clock gates that form ``clk_half`` and ``clk_qtr``, reset
+       synchronizers
+   * - ``cxb_ingress``
+     - root
+     - RX boundary registers, command decode and burst checks, beat steering
+       to the banks
+   * - ``cxb_wcomb``
+     - root, half
+     - Command rings and entry state, bank scheduler with RX writes first, the
+       four data macros and the address macro, RX XOFF. The bank-read part
+       (packer read requests and the read data path) is reset by the half
+       reset.
+   * - ``cxb_packer``
+     - half
+     - Write and read candidates, ordering check and address hash hold, Req
+       and RwD credits, slot choice, data staging, M2S flit register
+   * - ``cxb_unpacker``
+     - half
+     - S2M flit register, slot decode, NDR retirement, DRS line assembly in
+       two line registers, S2M credit returns, ready handshake
+   * - ``cxb_rob``
+     - half, root
+     - Tag allocation, outstanding read tags, per-channel tag lists,
+       line-ready bits, the four read-line macros
+   * - ``cxb_egress``
+     - root
+     - Release arbiter, line read, two-beat TX bursts, TX error count
+   * - ``cxb_regs``
+     - quarter
+     - Register port, configuration, copies of status and counters
+   * - Wrappers
+     -
+     - ``cxb_sram_256x128``, ``cxb_sram_256x64``, ``cxb_sram_64x256``,
+       ``cxb_clock_gate``, ``cxb_clock_mux``, ``cxb_sync``,
+       ``cxb_reset_sync``
+
+The packer is the hardest unit. Its slot choice, credit update and ordering
+check must close in one half-rate cycle over all channels, and both latency
+bounds forbid an added stage. Candidate state (line complete, tail read
+ready, tag and credit available) is therefore computed in the cycle before
+and held in registers. These registers are one cycle stale, so the following
+rules apply:
+
+* A channel that issues is masked from the next choice.
+* Tags and credits are counted down in the cycle in which they are used.
+* Egress masks a channel that it has picked until the tag list confirms the
+  pop.
+
+The reorder tracker offers each channel its next tag as a register that
+already excludes a tag issued at the same half edge, so the packer may use
+the offered tag whenever the offer is valid in its choice cycle.
+
+Every path between the three rates is one flop-to-flop hop timed at one root
+period. Configuration crosses from ``clk_qtr`` through a register stage
+placed beside each consumer. An event that crosses from a faster to a slower
+domain crosses as a level or a toggle, or is counted in its own domain. An
+event that crosses from a slower to a faster domain is qualified with the
+divider phase, so that it acts once. No multicycle path is planned between
+the rates.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 56
+
+   * - Role
+     - Macro
+     - Count
+     - Organisation
+   * - Write data
+     - ``fakeram_256x128``
+     - 4
+     - Bank 0 is macros 0 (bytes 0 to 15) and 1 (bytes 16 to 31) and holds
+       beat 0 of a line. Bank 1 is macros 2 and 3 and holds beat 1. The word
+       address is the buffer index.
+   * - Buffer address
+     - ``fakeram_256x64``
+     - 1
+     - One word a buffer, holding the 46-bit line address. The channel
+       follows from the buffer index and is not stored.
+   * - Read lines
+     - ``fakeram7_64x256``
+     - 4
+     - Pair p = tag bit 0. Within a pair, macro a holds beat 0 and macro b
+       holds beat 1. The word address is tag bits 6 to 1.
+
+The instances are ``u_wcomb/u_wdata0`` to ``u_wdata3`` and ``u_wcomb/u_addr``
+for the write side, and ``u_rob/u_line0a``, ``u_line0b``, ``u_line1a`` and
+``u_line1b`` for the read side. The macro inside each wrapper is ``u_ram``.
+
+The memory table of the architecture plan (*Keszthely-CXB architecture*,
+section "Memories") gives read-line pair 0 as tags 0 to 63 and pair 1 as
+tags 64 to 127, while its text and the design review choose the pair by tag
+bit 0. The design follows the review (*Design review*, R1), because
+consecutive tags then alternate between the pairs and every macro carries
+the same load whatever the tags.
+
+Every macro is single-ported, is clocked by the root tree and does one access
+a root cycle. Read data is valid after the clock edge of the access and is
+registered in the next cycle. A read of a word in the cycle in which it is
+written returns the old data, and read data is never used after a cycle
+without an access. The kit's own simulation models are not used, because one
+ORs the written data into the word and another is an empty stub. The project
+has its own models of all three macros.
+
+The macro loads are derived for four lines in ten root cycles, which is the
+stated rate:
+
+* Each write-data bank takes one beat of each line written by RX and gives
+  one beat of each line read by the packer, so it carries 8 accesses in 10
+  cycles. RX writes take priority, so RX never stalls.
+* The address macro carries one write and one read for each entry, which is
+  8 accesses in 10 cycles at the write rate. The packer keeps the tail
+  address of each channel in registers, so the macro read is off the latency
+  path.
+* A DRS line is written beat 0 first and beat 1 in a later cycle, in the
+  order in which TX reads them, and is marked ready after the second write.
+  Each read-line macro then carries at most four writes and four reads in 10
+  cycles whatever the tags. Writing both beats in one cycle would need 12
+  cycles of one pair, which limits reads to 24.0 GB/s.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 16 14 36
+
+   * - Clock
+     - Source
+     - Frequency
+     - Period
+     - Relation
+   * - ``clk_root``
+     - chiplet PLL, south pin
+     - 1.125 GHz
+     - 888.9 ps
+     - root of all functional clocks
+   * - ``clk_half``
+     - clock gate on the block
+     - 562.5 MHz
+     - 1,777.8 ps
+     - rising edges are root edges
+   * - ``clk_qtr``
+     - clock gate on the block
+     - 281.25 MHz
+     - 3,555.6 ps
+     - rising edges are root edges
+   * - ``scan_clk``
+     - test pin
+     - 100 MHz
+     - 10 ns
+     - shift mode only
+
+``clk_root`` enters at the south edge and passes the test clock multiplexer,
+whose output is the root tree. At the centre of the die two clock gates,
+placed beside the root buffer, form ``clk_half`` and ``clk_qtr`` from the
+root clock. Each divided clock is a pulse of one root high phase, so its
+rising edges are root edges and all three trees share one trunk. The
+constraints describe them as generated clocks with edges 1, 2 and 5 of the
+root (half) and 1, 2 and 9 (quarter). Only rising edges are used.
+
+Divider phase
+~~~~~~~~~~~~~
+
+A two-bit phase counter in the root domain drives the clock gate enables.
+The value that it holds after root edge k is written p(k), and it counts up
+by one at every root edge. ``clk_qtr`` rises at the edges where p(k) is 0,
+and ``clk_half`` rises at the edges where p(k) is 0 or 2. The gate enables
+come from registers (half enable when p is 1 or 3, quarter enable when p is
+3), so they are stable while the gate latch is open. No functional reset
+touches the counter, because a reset must never shorten a divided period.
+
+``div_sync`` is registered at the pin. The chiplet pulses it while the
+divided domains are in reset, and the bridge and both neighbours align to the
+same pulse.
+
+.. list-table:: Divider response to ``div_sync`` captured high at root edge s
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Response
+   * - Agreeing pulse (p(s) is 2)
+     - Nothing changes. The counter holds 3 after edge s+1 and both divided
+       clocks rise at edge s+2.
+   * - Disagreeing pulse
+     - The counter is loaded with 3 at edge s+1, so p(s+2) is 0. Both gates
+       stay closed at edges s+2 and s+4, and both divided clocks rise next at
+       edge s+6, then run normally. The sticky status bit ``phase_slip`` is
+       set.
+
+A realignment can therefore only lengthen a divided period, and no domain
+gets a short cycle. The last divided edge before the pulse takes effect is
+at most at s+1, so the first one after it is at least five root cycles
+later, which is longer than either divided period. ``div_phase`` shows the
+counter at the boundary (*Interface*, section "Divider sync and phase").
+Until the first ``div_sync`` pulse after power-up the counter has no defined
+value, so the reset sequence in *Integration notes* pulses ``div_sync``
+before any reset is released.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Setting
+   * - ``func``
+     - ``test_mode`` and ``scan_en`` are 0. ``clk_root`` drives the root tree
+       and the two gates form the divided clocks.
+   * - ``shift``
+     - ``test_mode`` and ``scan_en`` are 1. The multiplexer selects
+       ``scan_clk``, and ``test_mode`` drives the test enable of both clock
+       gates, so ``scan_clk`` drives all three trees with the dividers held.
+       Sixteen scan chains are stitched by location.
+
+Resets
+~~~~~~
+
+Each domain has its own asynchronous active-low reset input, which a two-flop
+synchronizer on the domain's clock turns into a synchronous reset. Assertion
+and release both pass the synchronizer, and functional flops use synchronous
+reset only, because no ASAP7 scan flop has an asynchronous one. Each domain's
+reset is also given to the other domains as a level. The first transfer
+accepted after a reset, and what each reset alone does at the ports, are
+specified in *Interface*, section "Resets".
+
+Which unit belongs to which reset decides what survives a reset of one
+domain. Two choices are not obvious from the unit list:
+
+* The bank-read part of the write combiner (the packer's read requests and
+  the read data path) is reset by the half reset, not the root reset, so a
+  MemWr whose header has been sent still gets its data after a root reset.
+* Tag lists and tag busy state are in the root domain and survive a half
+  reset, so issued reads can be returned west with an error in order.
+
+A write buffer or read tag is never reused while a message that names it may
+still arrive.
+
+Latency and throughput
+----------------------
+
+Both bounds are measured without contention, as defined in *Interface*,
+section "Latency and throughput". The paths below count root cycles. A half
+cycle is two root cycles, and a wait for the next half edge is one or two.
+
+.. list-table:: Write path, last data beat at the west edge to its MemWr header at the east edge
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Root cycles
+   * - RX boundary register
+     - 1
+   * - Decode and bank write request
+     - 1
+   * - Bank write, entry marked complete
+     - 1
+   * - Candidate register, wait for the half edge
+     - 1 to 2
+   * - Slot choice, with the tail address from registers
+     - 2
+   * - M2S flit register
+     - 2
+   * - Total
+     - 8 to 9
+   * - Margin against the bound of 14
+     - 5 to 6
+
+.. list-table:: Read path, last DRS slot at the east edge to the first TX beat at the west edge
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Root cycles
+   * - S2M boundary register
+     - 2
+   * - Slot decode into the assembly register
+     - 2
+   * - Beat 1 macro write (beat 0 was written earlier)
+     - 1
+   * - Line-ready bit
+     - 1
+   * - Release choice
+     - 1
+   * - Beat 0 read
+     - 1
+   * - TX boundary register
+     - 1
+   * - Total
+     - 9
+   * - Margin against the bound of 12
+     - 3
+
+A MemWr header may go out a flit ahead of its data, so the header is not held
+for the bank read. Any stage added for timing must come out of these
+margins.
+
+The stated throughput is four 64-byte lines every five flit cycles, which is
+ten root cycles, or 4 x 64 B / 8.889 ns = 28.8 GB/s in each direction. The
+interfaces carry it as follows:
+
+* RX takes a 256-byte write burst in nine beats (one command beat and eight
+  data beats), against the ten root cycles that four lines may take.
+* Four MemWr messages need two header slots (two headers a slot) and 16 data
+  slots, which is 18 of the 20 slots in five flits.
+* Four reads need four MemRd headers on M2S, one a flit, and the same 18 of
+  20 slots on S2M for their DRS headers and data.
+* TX sends two beats a line, which is 8 of 10 root cycles.
+
+Writes and reads at full rate together would use every RX beat and every
+flit slot, so the stated throughput is measured for writes alone and for
+reads alone. The memory round trip up to which it holds is derived in
+*Interface*, section "RX flow control".
+
+.. list-table:: Latency and throughput results
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Bound
+     - Planned
+     - Measured
+   * - Write latency, root cycles
+     - at most 14
+     - 8 to 9
+     - pending (latency run)
+   * - Read latency, root cycles
+     - at most 12
+     - 9
+     - pending (latency run)
+   * - Write throughput, GB/s
+     - at least 28.8
+     - 28.8
+     - pending (workload run)
+   * - Read throughput, GB/s
+     - at least 28.8
+     - 28.8
+     - pending (workload run)
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 times as tall as it is wide, sized at 54%
+utilization of cells and macros. The outline is fixed at RTL freeze. Until
+then it rests on the estimate below, and trial synthesis replaces the cell
+area. The average cell area assumes about one flop in seven, at 0.29 um2 a
+flop and about 0.06 to 0.13 um2 a gate.
+
+.. list-table:: Die size estimate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Write data, 4 x 16.72 x 84.0 um
+     - 5,618 um2
+   * - Buffer address, 1 x 16.72 x 42.0 um
+     - 702 um2
+   * - Read lines, 4 x 33.25 x 46.8 um
+     - 6,224 um2
+   * - Macros together
+     - 12,545 um2
+   * - Cells, 48,000 x 0.12 um2 (estimate)
+     - 5,760 um2
+   * - Cells and macros
+     - 18,305 um2
+   * - Core at 54% utilization
+     - 33,900 um2
+   * - Width, the square root of 33,900 / 1.5
+     - 150 um
+   * - Height, 1.5 x width
+     - 225 um
+
+The macros take 37% of the core. The cells take 27% of the 21,350 um2 left
+beside the macros, which leaves room for the pin channels, keep-outs, hold
+buffers and the growth that scan and the clock tree bring.
+
+The write path runs west to east across the north half of the die and the
+read path east to west across the south half. Every fakeram macro has all
+its signal pins on one edge on M4, so the macros are placed in pairs whose
+pin edges face a shared 6 um channel, which holds the bank pipeline and the
+hold buffers. Every edge without pins has a 2 um keep-out. The four
+write-data macros stand in a row along the north edge of the core between
+the ingress and the packer, each bank as one facing pair, and the address
+macro stands east of them with its pins towards the packer. The four
+read-line macros stand as a two-by-two block below the middle of the core
+between the unpacker and egress, with pair 0 above pair 1, the beat 0 macros
+to the west and the beat 1 macros to the east, all facing the middle
+channel. The macros block M1 to M4, so the wide buses cross them on M5 to
+M7. The clock gates and the root buffer are at the centre, and the register
+block is near the south edge.
+
+.. list-table:: Macro groups against a 150 by 225 um core
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Group
+     - Width
+     - Height
+   * - Write-data row and address macro
+     - 2 x (2 x 16.72 + 6) + (4 x 2 + 6) + 2 x 2 + 16.72 = 113.6 um
+     - 84 + 2 = 86 um
+   * - Read-line block
+     - 2 x 33.25 + 6 + 2 x 2 = 76.5 um
+     - 2 + 2 x 46.8 + 2 x 2 + 2 = 101.6 um
+
+The north row is centred and leaves about 18 um on each side for the ingress
+and the packer. The read-line block fits the south half of 112.5 um with
+about 11 um to spare. The die adds a margin of eight rows (2.16 um) around
+the core for the edge pins.
+
+Pins follow the neighbours' orders, which the team writes (*Integration
+notes*, section "Pins"). West pins hold RX and its XOFF in the north part and
+TX and its XOFF in the south part. East pins hold M2S in the north part and
+S2M in the south part. Clocks, resets, scan, ``div_sync``, ``div_phase`` and
+the register port are on the south edge, with ``clk_root`` near the middle.
+West and east pins are on M4 and M6, and south pins on M5. A 225 um edge
+has about 4,690 M4 tracks and 3,520 M6 tracks, so the 1,068 east pins,
+split between the two layers, use about one M4 track in nine and one M6
+track in seven.
+
+Power grid and IR drop
+----------------------
+
+Signals are routed on M1 to M7, and M8 and M9 carry the power mesh, with the
+block's supply pins on M9. The M1 and M2 rails are joined to the mesh by
+stacked straps on M5 and M6, which also cross every macro to reach its M4
+supply pins.
+
+The stated SRAM figures are added by sign-off to each macro's own Liberty
+power. The Liberty views give 1.345 pJ at each clock edge, rising and
+falling, and 0.129 mW of leakage, so a macro whose clock runs every root
+cycle takes 2 x 1.345 pJ x 1.125 GHz + 0.129 mW = 3.16 mW.
+
+.. list-table:: SRAM power for IR drop
+   :header-rows: 1
+   :widths: 28 10 20 20 22
+
+   * - Macro
+     - Count
+     - Stated, each
+     - Liberty, each
+     - Together
+   * - ``fakeram_256x128``
+     - 4
+     - 4 mW
+     - 3.16 mW
+     - 28.6 mW
+   * - ``fakeram7_64x256``
+     - 4
+     - 3 mW
+     - 3.16 mW
+     - 24.6 mW
+   * - ``fakeram_256x64``
+     - 1
+     - 2 mW
+     - 3.16 mW
+     - 5.2 mW
+   * - All nine
+     -
+     - 30.0 mW
+     - 28.4 mW
+     - 58.4 mW
+
+The static drop must stay within 3% of the supply on each rail, which is
+21 mV at the typical corner of 0.70 V. The block is one level, so it takes
+the whole limit. At 0.70 V the SRAM load alone draws 58.4 mW / 0.70 V =
+83 mA, so the grid's effective resistance from the supply pins to the
+macros must stay below 21 mV / 83 mA = 0.25 ohm before the logic's share is
+added. The logic power comes from the activity of the workload run. SRAM
+clocks may be gated while a macro is idle, which lowers the Liberty part.
+The Liberty power is typical only, so the drop is an estimate.
+
+.. list-table:: Power and IR drop results
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Limit
+     - Measured
+   * - Total power at the workload's activity
+     -
+     - pending (sign-off run)
+   * - Static drop on VDD
+     - 21 mV (3%)
+     - pending (sign-off run)
+   * - Static drop on VSS
+     - 21 mV (3%)
+     - pending (sign-off run)
+
+Constraints and flow
+--------------------
+
+The constraints are one file for each mode, ``constraints/cxb_func.sdc`` and
+``constraints/cxb_shift.sdc``, arranged by clock and interface, in ps and fF.
+They set the clock uncertainty (27 ps setup and 8 ps hold), 5% derates early
+and late on cells and nets, and 10% on the SRAMs, which have typical views
+only. Port delays count from the mean clock arrival at the port registers.
+The asynchronous reset inputs get a maximum delay and no hold check, with a
+written reason. The functional mode sets ``test_mode`` and ``scan_en`` to 0
+by case analysis and the shift mode sets them to 1.
+
+Every input and output is registered at the boundary, so the budget left
+inside the block is the clock period less the outside delay and the setup
+uncertainty. The margins below are before the derates.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 34 16 20 30
+
+   * - Interface
+     - Period
+     - Outside delay
+     - Left inside the block
+   * - West inputs and ``div_sync``
+     - 888.9 ps
+     - 400 ps
+     - 461.9 ps
+   * - West outputs and ``div_phase``
+     - 888.9 ps
+     - 420 ps
+     - 441.9 ps
+   * - East inputs
+     - 1,777.8 ps
+     - 850 ps
+     - 900.8 ps
+   * - East outputs
+     - 1,777.8 ps
+     - 900 ps
+     - 850.8 ps
+   * - Register port, each way
+     - 3,555.6 ps
+     - 1,600 ps
+     - 1,928.6 ps
+
+Paths between the rates are timed at one root period of 888.9 ps. The
+hardest of them is the packer reading a root-rate SRAM bank, where the
+macro's 218 ps clock-to-output leaves about 500 ps for wire and the slot
+multiplexer after setup, uncertainty and derates.
+
+Synthesis uses the slow corner with RVT, LVT and SLVT cells. Flops and clock
+buffers are RVT unless the insertion target needs LVT, and SLVT stays at or
+below 28% of cells. Synthesis keeps every register and the instantiated
+clock gates, and infers clock gates on wide data registers. The layout uses
+the stock flow with the project's own floorplan, pin, macro, power grid,
+scan, clock tree and repair steps as hooks. Scan flops are swapped in after
+the floorplan, and 16 balanced chains are stitched by location after the
+first global placement. The clock tree is built from the centre with a skew
+bound. The last violations are fixed by a scripted ECO stage on the routed
+database. The scripts that name the tools are in ``tools/``.
+
+.. list-table:: Clock targets
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Target
+     - Limit
+     - Measured
+   * - Insertion delay, ``clk_root``
+     - at most 350 ps
+     - pending (layout run)
+   * - Insertion delay, ``clk_half`` and ``clk_qtr``
+     - at most 420 ps
+     - pending (layout run)
+   * - Skew within each domain
+     - at most 80 ps
+     - pending (layout run)
+   * - Skew between launch and capture clocks on cross-ratio paths
+     - at most 80 ps
+     - pending (layout run)
+   * - SLVT share of cells
+     - at most 28%
+     - pending (layout run)
+
+Verification
+------------
+
+The protocol's ordering rules are model-checked before the RTL of the
+ordering logic is written. Two Murphi models, run by ``make model`` outside
+CI, are used:
+
+* ``formal/cxb_msgs.m`` models the messages, with two channels, a ring of
+  two entries and two read tags for each channel, one credit for each class,
+  NDR and DRS returning in any order, late responses, and each reset. A
+  message that a state does not expect is an error.
+* ``formal/cxb_pipe.m`` models the packer and egress pipeline cycle by cycle,
+  with its candidate registers, masks and tables, and only the stalls and
+  bypasses stated here.
+
+They check that no read passes an earlier write, that a later write to a line
+wins, that no entry or tag is reused while a message naming it may still
+arrive, that lines are released in request order and once, and that nothing
+deadlocks, also with one channel held by XOFF.
+
+A Python reference model (``model/cxb_model.py``) gives the expected west and
+east traffic. The self-checking testbench is written from this document and
+*Interface* by an engineer other than the RTL's author. Its runs are listed
+below. Each ends with ``BENCH PASS`` when every check held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Purpose
+   * - ``workload``
+     - Sustained write phase and read phase with 256-byte bursts round robin
+       over all channels. Prints ``FIGURE write_gbps`` and
+       ``FIGURE read_gbps`` and gives the activity for power.
+   * - ``latency``
+     - Isolated lines. Prints ``FIGURE write_latency_cycles`` and
+       ``FIGURE read_latency_cycles``, the maximum over its samples.
+   * - ``random``
+     - Random mixed traffic on all channels (seed 1).
+   * - ``reset_root``
+     - Root reset alone in mid-traffic, then an access in the first cycle
+       after it ends.
+   * - ``reset_half``
+     - Half reset alone in mid-traffic, with the link model draining, then an
+       access in the first cycle allowed after it.
+   * - ``reset_qtr``
+     - Quarter reset alone in mid-traffic, then a register access in the
+       first cycle after it ends.
+   * - ``malformed``
+     - Every drop and wrong beat count, and the counters.
+   * - ``flow``
+     - Credits and XOFF both ways, with one channel held while the others
+       run.
+   * - ``divsync``
+     - Agreeing and disagreeing ``div_sync`` pulses, ``div_phase`` and
+       ``phase_slip``.
+   * - ``regs``
+     - Every register, the handshake and the idle values.
+   * - ``hazard``
+     - Writes and reads to one line within and across channels.
+   * - ``ready``
+     - The two sides leaving reset in different cycles, and the initial
+       credit grants.
+
+The project's own scripts cover what sign-off does not measure: insertion
+delay for each clock, skew within each domain, skew between launch and
+capture clocks on every cross-ratio path, SLVT share, a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, and the floorplan and scan targets.
+
+Model-checking results
+----------------------
+
+This section will list what the models decided, and what their writer had to
+decide, once they have run. The models, their sizes and what they leave out
+are described in *Model checking*.
