@@ -1,0 +1,541 @@
+module cxb_wcomb #(
+  parameter int NUM_CHANNELS = 32
+) (
+  input  logic                          clk_root,
+  input  logic                          rst_root,
+  input  logic                          rst_half,
+  input  logic                          half_first,
+
+  input  logic                          alloc_valid,
+  input  logic [7:0]                    alloc_buf,
+  input  logic [2:0]                    alloc_count,
+  input  logic                          alloc_read,
+  input  logic [45:0]                   alloc_addr,
+
+  input  logic                          addr_wr_valid,
+  input  logic [7:0]                    addr_wr_buf,
+  input  logic [45:0]                   addr_wr_addr,
+
+  input  logic                          beat_wr_valid,
+  input  logic                          beat_wr_bank,
+  input  logic [7:0]                    beat_wr_buf,
+  input  logic [255:0]                  beat_wr_data,
+  input  logic                          beat_wr_done,
+
+  input  logic                          drop_valid,
+  input  logic [7:0]                    drop_buf,
+  input  logic [2:0]                    drop_count,
+
+  output logic [NUM_CHANNELS-1:0]       ring_free,
+
+  output logic                          root_hold,
+  output logic [NUM_CHANNELS-1:0]       cand_wr,
+  output logic [NUM_CHANNELS-1:0]       cand_wr_next,
+  output logic [NUM_CHANNELS-1:0]       cand_rd,
+  output logic [NUM_CHANNELS-1:0][7:0]  wr_buf,
+  output logic [NUM_CHANNELS-1:0][45:0] wr_addr,
+  output logic [NUM_CHANNELS-1:0][45:0] rd_addr,
+
+  input  logic [1:0]                    wr_issue,
+  input  logic [1:0][4:0]               wr_issue_chan,
+  input  logic [1:0][45:0]              wr_issue_next,
+  input  logic                          rd_issue,
+  input  logic [4:0]                    rd_issue_chan,
+  input  logic [45:0]                   rd_issue_next,
+  input  logic [255:0]                  buf_out,
+
+  input  logic [1:0]                    bank_rd_valid,
+  input  logic [1:0][7:0]               bank_rd_buf,
+  output logic [1:0][255:0]             bank_rd_data
+);
+
+  localparam int RING = 256 / NUM_CHANNELS;
+  localparam int SLOT_W = $clog2(RING);
+  localparam int CHAN_W = $clog2(NUM_CHANNELS);
+  localparam int LOAD_W = CHAN_W + 1;
+
+  // entry state: ent_lines holds the line count less one for a read and the line
+  // index within its burst for a write
+  logic [255:0]      ent_read;
+  logic [255:0]      ent_done;
+  logic [255:0]      ent_drop;
+  logic [255:0][1:0] ent_lines;
+  logic [255:0][3:0] ent_hash;
+
+  // ring pointers
+  logic [NUM_CHANNELS-1:0][SLOT_W-1:0] tail;
+  logic [NUM_CHANNELS-1:0][RING-1:0]   tail_hot;
+  logic [NUM_CHANNELS-1:0][SLOT_W-1:0] next_wr;
+  logic [NUM_CHANNELS-1:0][RING-1:0]   next_wr_hot;
+  logic [NUM_CHANNELS-1:0][SLOT_W:0]   pending_wr;
+  logic [NUM_CHANNELS-1:0][SLOT_W:0]   used;
+  logic [NUM_CHANNELS-1:0][2:0]        lines_issued;
+
+  // tail addresses
+  logic [NUM_CHANNELS-1:0][45:0] wr_line_addr;
+  logic [NUM_CHANNELS-1:0]       wr_addr_ok;
+  logic [NUM_CHANNELS-1:0][45:0] rd_line_addr;
+  logic [NUM_CHANNELS-1:0]       rd_addr_ok;
+
+  logic rst_root_q;
+
+  // decoded events
+  logic [CHAN_W-1:0] alloc_chan;
+  logic [SLOT_W-1:0] alloc_slot;
+  logic [2:0]        alloc_entries;
+  logic [CHAN_W-1:0] drop_chan;
+  logic [SLOT_W-1:0] drop_slot;
+  logic [1:0]        wr_take;
+  logic              rd_take;
+
+  // per-channel view of the ring
+  logic [NUM_CHANNELS-1:0]             has_wr;
+  logic [NUM_CHANNELS-1:0]             wr_is_read;
+  logic [NUM_CHANNELS-1:0]             wr_is_drop;
+  logic [NUM_CHANNELS-1:0]             wr_is_done;
+  logic [NUM_CHANNELS-1:0]             wr_next_cont;
+  logic [NUM_CHANNELS-1:0][3:0]        wr_hash;
+  logic [NUM_CHANNELS-1:0]             hash_hold;
+  logic [NUM_CHANNELS-1:0]             after_read;
+  logic [NUM_CHANNELS-1:0]             after_done;
+  logic [NUM_CHANNELS-1:0][3:0]        after_hash;
+  logic [NUM_CHANNELS-1:0]             after_hold;
+  logic [NUM_CHANNELS-1:0]             tail_valid;
+  logic [NUM_CHANNELS-1:0]             tail_read;
+  logic [NUM_CHANNELS-1:0]             tail_passed;
+  logic [NUM_CHANNELS-1:0]             tail_drop;
+  logic [NUM_CHANNELS-1:0]             tail_out;
+  logic [NUM_CHANNELS-1:0][1:0]        tail_lines;
+  logic [NUM_CHANNELS-1:0]             read_all;
+  logic [NUM_CHANNELS-1:0]             skip;
+  logic [NUM_CHANNELS-1:0]             issued;
+  logic [NUM_CHANNELS-1:0]             advance;
+  logic [NUM_CHANNELS-1:0]             free_now;
+  logic [NUM_CHANNELS-1:0]             read_issued;
+  logic [NUM_CHANNELS-1:0][45:0]       issued_next;
+  logic [NUM_CHANNELS-1:0]             alloc_hit;
+  logic [RING-1:0]                     alloc_mask;
+  logic [RING-1:0][1:0]                alloc_index;
+  logic [RING-1:0]                     drop_mask;
+  logic [RING-1:0]                     done_slot;
+  logic [NUM_CHANNELS-1:0]             drop_chan_hit;
+  logic [NUM_CHANNELS-1:0]             done_chan_hit;
+
+  // address macro loads
+  logic [2*NUM_CHANNELS-1:0] load_need;
+  logic [CHAN_W-1:0]         load_scan;
+  logic                      load_pick_wr;
+  logic                      load_pick_rd;
+  logic                      load_sel_valid;
+  logic [LOAD_W-1:0]         load_sel;
+  logic [7:0]                load_sel_buf;
+  logic                      load_go;
+  logic                      load_rd_valid;
+  logic [LOAD_W-1:0]         load_rd;
+  logic [SLOT_W-1:0]         load_rd_slot;
+  logic                      load_land;
+  logic                      load_fill;
+  logic [45:0]               fill_addr;
+
+  // macros
+  logic [3:0][127:0] data_rdata;
+  logic [1:0]        bank_write;
+  logic [1:0]        bank_read;
+  logic [1:0]        bank_served;
+  logic [1:0]        bank_taken;
+  logic [1:0][7:0]   bank_addr;
+  logic              addr_ce;
+  logic [7:0]        addr_addr;
+  logic [63:0]       addr_rdata;
+
+  function automatic logic [3:0] fold(input logic [45:0] line);
+    logic [3:0] value;
+    value = {2'b00, line[45:44]};
+    for (int i = 0; i < 11; i++) begin
+      value = value ^ line[4*i +: 4];
+    end
+    return value;
+  endfunction
+
+  assign alloc_chan = alloc_buf[7 -: CHAN_W];
+  assign alloc_slot = alloc_buf[SLOT_W-1:0];
+  assign alloc_entries = alloc_read ? 3'd1 : alloc_count;
+  assign drop_chan = drop_buf[7 -: CHAN_W];
+  assign drop_slot = drop_buf[SLOT_W-1:0];
+
+  // issue events from the half domain are taken once, in the first root cycle of the half cycle
+  assign wr_take = wr_issue & {2{half_first}};
+  assign rd_take = rd_issue & half_first;
+
+  always_ff @(posedge clk_root) begin
+    rst_root_q <= rst_root;
+  end
+
+  assign root_hold = rst_root | rst_root_q;
+
+  // per-channel view
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      has_wr[c] = (pending_wr[c] != '0);
+      wr_is_read[c] = 1'b0;
+      wr_is_drop[c] = 1'b0;
+      wr_is_done[c] = 1'b0;
+      wr_next_cont[c] = 1'b0;
+      wr_hash[c] = '0;
+      after_read[c] = 1'b0;
+      after_done[c] = 1'b0;
+      after_hash[c] = '0;
+      // the tail entry exists while the ring is not empty, and the write pointer has
+      // passed it while more entries are in use than wait for it
+      tail_valid[c] = (used[c] != '0);
+      tail_passed[c] = (used[c] > pending_wr[c]);
+      tail_read[c] = 1'b0;
+      tail_drop[c] = 1'b0;
+      tail_out[c] = 1'b0;
+      tail_lines[c] = '0;
+      for (int s = 0; s < RING; s++) begin
+        if (next_wr_hot[c][s]) begin
+          wr_is_read[c] = ent_read[c*RING+s];
+          wr_is_drop[c] = ent_drop[c*RING+s];
+          wr_is_done[c] = ent_done[c*RING+s];
+          wr_next_cont[c] = ~ent_read[c*RING+(s+1)%RING] & (ent_lines[c*RING+(s+1)%RING] != 2'd0);
+          wr_hash[c] = ent_hash[c*RING+s];
+          after_read[c] = ent_read[c*RING+(s+1)%RING];
+          after_done[c] = ent_done[c*RING+(s+1)%RING];
+          after_hash[c] = ent_hash[c*RING+(s+1)%RING];
+        end
+        if (tail_hot[c][s]) begin
+          tail_read[c] = ent_read[c*RING+s];
+          tail_drop[c] = ent_drop[c*RING+s];
+          tail_out[c] = buf_out[c*RING+s];
+          tail_lines[c] = ent_lines[c*RING+s];
+        end
+      end
+    end
+  end
+
+  // same-address hold
+  // a write waits while an issued write of its channel with the same address hash has
+  // no completion. Issued writes of the channel are all older, so no age check is needed.
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      hash_hold[c] = 1'b0;
+      after_hold[c] = (after_hash[c] == wr_hash[c]);
+      for (int s = 0; s < RING; s++) begin
+        if (buf_out[c*RING+s] & (ent_hash[c*RING+s] == wr_hash[c])) begin
+          hash_hold[c] = 1'b1;
+        end
+        if (buf_out[c*RING+s] & (ent_hash[c*RING+s] == after_hash[c])) begin
+          after_hold[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // candidates for the packer
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      read_all[c] = (lines_issued[c] == {1'b0, tail_lines[c]} + 3'd1);
+      cand_wr[c] = ~root_hold & has_wr[c] & ~wr_is_read[c] & wr_is_done[c] & wr_addr_ok[c] & ~hash_hold[c];
+      // the line after the candidate, for the cycle in which the candidate has just issued
+      cand_wr_next[c] = ~root_hold & (pending_wr[c] > (SLOT_W+1)'(1)) & wr_next_cont[c] & ~after_read[c]
+                      & after_done[c] & wr_addr_ok[c] & ~after_hold[c];
+      cand_rd[c] = ~root_hold & tail_valid[c] & tail_read[c] & ~read_all[c] & rd_addr_ok[c];
+      wr_buf[c] = 8'({CHAN_W'(c), next_wr[c]});
+      wr_addr[c] = wr_line_addr[c];
+      rd_addr[c] = rd_line_addr[c];
+    end
+  end
+
+  // pointer movement
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      issued[c] = 1'b0;
+      issued_next[c] = '0;
+      for (int k = 0; k < 2; k++) begin
+        if (wr_take[k] & (wr_issue_chan[k] == 5'(c))) begin
+          issued[c] = 1'b1;
+          issued_next[c] = wr_issue_next[k];
+        end
+      end
+      read_issued[c] = rd_take & (rd_issue_chan == 5'(c));
+      skip[c] = has_wr[c] & (wr_is_read[c] | wr_is_drop[c]);
+      advance[c] = skip[c] | issued[c];
+      free_now[c] = tail_valid[c] & tail_passed[c]
+                  & (tail_read[c] ? read_all[c] : (tail_drop[c] | ~tail_out[c]));
+      alloc_hit[c] = alloc_valid & (alloc_chan == CHAN_W'(c));
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (rst_root) begin
+      tail <= '0;
+      next_wr <= '0;
+      pending_wr <= '0;
+      used <= '0;
+      lines_issued <= '0;
+      wr_addr_ok <= '0;
+      rd_addr_ok <= '0;
+      ring_free <= '0;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        tail_hot[c] <= RING'(1);
+        next_wr_hot[c] <= RING'(1);
+      end
+    end
+    else begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        ring_free[c] <= free_now[c];
+
+        if (free_now[c]) begin
+          tail[c] <= tail[c] + SLOT_W'(1);
+          tail_hot[c] <= {tail_hot[c][RING-2:0], tail_hot[c][RING-1]};
+          lines_issued[c] <= '0;
+        end
+        else if (read_issued[c]) begin
+          lines_issued[c] <= lines_issued[c] + 3'd1;
+        end
+
+        // a read that arrives at an empty ring takes its address from the command
+        if (alloc_hit[c] & alloc_read
+            & (~tail_valid[c] | (free_now[c] & (alloc_slot == tail[c] + SLOT_W'(1))))) begin
+          rd_line_addr[c] <= fill_addr;
+          rd_addr_ok[c] <= 1'b1;
+        end
+        else if (free_now[c]) begin
+          rd_addr_ok[c] <= 1'b0;
+        end
+        else if (read_issued[c]) begin
+          rd_line_addr[c] <= rd_issue_next;
+        end
+        else if (load_fill & load_rd[0] & (load_rd[LOAD_W-1:1] == CHAN_W'(c))
+                 & (load_rd_slot == tail[c]) & tail_valid[c] & tail_read[c]) begin
+          rd_line_addr[c] <= fill_addr;
+          rd_addr_ok[c] <= 1'b1;
+        end
+
+        if (advance[c]) begin
+          next_wr[c] <= next_wr[c] + SLOT_W'(1);
+          next_wr_hot[c] <= {next_wr_hot[c][RING-2:0], next_wr_hot[c][RING-1]};
+        end
+        pending_wr[c] <= pending_wr[c] - (SLOT_W+1)'(advance[c])
+                       + (alloc_hit[c] ? (SLOT_W+1)'(alloc_entries) : '0);
+        used[c] <= used[c] - (SLOT_W+1)'(free_now[c])
+                 + (alloc_hit[c] ? (SLOT_W+1)'(alloc_entries) : '0);
+
+        // the next line of the same burst follows at the next address, and a write
+        // that becomes the next one as it arrives takes its address from the command.
+        if (alloc_hit[c] & ~alloc_read & (pending_wr[c] == (SLOT_W+1)'(advance[c]))) begin
+          wr_line_addr[c] <= fill_addr;
+          wr_addr_ok[c] <= 1'b1;
+        end
+        else if (issued[c]) begin
+          wr_line_addr[c] <= issued_next[c];
+          wr_addr_ok[c] <= wr_next_cont[c] & (pending_wr[c] > (SLOT_W+1)'(1));
+        end
+        else if (skip[c]) begin
+          wr_addr_ok[c] <= 1'b0;
+        end
+        else if (load_fill & ~load_rd[0] & (load_rd[LOAD_W-1:1] == CHAN_W'(c))
+                 & (load_rd_slot == next_wr[c]) & has_wr[c] & ~wr_addr_ok[c]) begin
+          wr_line_addr[c] <= fill_addr;
+          wr_addr_ok[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // entry state
+  // the slot masks are decoded once and shared by every channel.
+  always_comb begin
+    for (int s = 0; s < RING; s++) begin
+      alloc_mask[s] = ({1'b0, SLOT_W'(s) - alloc_slot} < (SLOT_W+1)'(alloc_entries));
+      alloc_index[s] = 2'(SLOT_W'(s) - alloc_slot);
+      drop_mask[s] = drop_valid & ({1'b0, SLOT_W'(s) - drop_slot} < (SLOT_W+1)'(drop_count));
+      done_slot[s] = beat_wr_valid & beat_wr_done & (beat_wr_buf[SLOT_W-1:0] == SLOT_W'(s));
+    end
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      drop_chan_hit[c] = (drop_chan == CHAN_W'(c));
+      done_chan_hit[c] = (beat_wr_buf[7 -: CHAN_W] == CHAN_W'(c));
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      for (int s = 0; s < RING; s++) begin
+        if (alloc_hit[c] & alloc_mask[s]) begin
+          ent_read[c*RING+s] <= alloc_read;
+          ent_done[c*RING+s] <= 1'b0;
+          ent_drop[c*RING+s] <= 1'b0;
+          ent_lines[c*RING+s] <= alloc_read ? 2'(alloc_count - 3'd1) : alloc_index[s];
+        end
+        else begin
+          if (done_chan_hit[c] & done_slot[s]) begin
+            ent_done[c*RING+s] <= 1'b1;
+          end
+          if (drop_chan_hit[c] & drop_mask[s]) begin
+            ent_drop[c*RING+s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (addr_wr_valid) begin
+      ent_hash[addr_wr_buf] <= fold(addr_wr_addr);
+    end
+  end
+
+  // address macro loads
+  // only the first line of a burst is loaded from the macro. Later lines take the
+  // issued address plus one, and an entry that arrives at an empty ring takes its
+  // address from the command.
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      load_need[2*c] = has_wr[c] & ~wr_is_read[c] & ~wr_is_drop[c] & ~wr_addr_ok[c];
+      load_need[2*c+1] = tail_valid[c] & tail_read[c] & ~read_all[c] & ~rd_addr_ok[c];
+    end
+  end
+
+  // a pointer walks the channels, one a cycle, and starts a load for the channel it
+  // points at. Loads are rare, so a wait of one round is taken instead of an arbiter.
+  assign load_pick_wr = load_need[2*load_scan];
+  assign load_pick_rd = load_need[2*load_scan+1];
+  assign load_go = load_sel_valid & ~addr_wr_valid;
+  assign load_land = load_rd_valid;
+
+  // A command and a macro load share one path into the address registers. The
+  // command wins, and a load that loses is started again by the pointer.
+  assign fill_addr = alloc_valid ? alloc_addr : addr_rdata[45:0];
+  assign load_fill = load_land & ~alloc_valid;
+
+  always_ff @(posedge clk_root) begin
+    if (rst_root) begin
+      load_scan <= '0;
+      load_sel_valid <= 1'b0;
+      load_rd_valid <= 1'b0;
+    end
+    else begin
+      load_scan <= load_scan + CHAN_W'(1);
+      load_rd_valid <= load_go;
+      if (load_go) begin
+        load_sel_valid <= 1'b0;
+      end
+      else if (~load_sel_valid & ~load_rd_valid & (load_pick_wr | load_pick_rd)) begin
+        load_sel_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (~load_sel_valid) begin
+      load_sel <= {load_scan, ~load_pick_wr};
+      load_sel_buf <= load_pick_wr ? 8'({load_scan, next_wr[load_scan]}) : 8'({load_scan, tail[load_scan]});
+    end
+    if (load_go) begin
+      load_rd <= load_sel;
+      load_rd_slot <= load_sel_buf[SLOT_W-1:0];
+    end
+  end
+
+  assign addr_ce = addr_wr_valid | load_sel_valid;
+  assign addr_addr = addr_wr_valid ? addr_wr_buf : load_sel_buf;
+
+  cxb_sram_256x64 u_addr (
+    .clk   (clk_root),
+    .ce    (addr_ce),
+    .we    (addr_wr_valid),
+    .addr  (addr_addr),
+    .wdata ({18'd0, addr_wr_addr}),
+    .rdata (addr_rdata)
+  );
+
+  // bank scheduler
+  // writes from the west take a bank first. Consecutive west beats alternate banks, so
+  // a packer read finds its bank free in one of the two root cycles of its half cycle.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_write[b] = beat_wr_valid & (beat_wr_bank == 1'(b));
+      bank_read[b] = bank_rd_valid[b] & ~bank_write[b] & (half_first | ~bank_served[b]);
+      bank_addr[b] = bank_write[b] ? beat_wr_buf : bank_rd_buf[b];
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (rst_half) begin
+      bank_served <= '0;
+      bank_taken <= '0;
+    end
+    else begin
+      bank_served <= bank_read & {2{half_first}};
+      bank_taken <= bank_read;
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (bank_taken[0]) begin
+      bank_rd_data[0] <= {data_rdata[1], data_rdata[0]};
+    end
+    if (bank_taken[1]) begin
+      bank_rd_data[1] <= {data_rdata[3], data_rdata[2]};
+    end
+  end
+
+  cxb_sram_256x128 u_wdata0 (
+    .clk   (clk_root),
+    .ce    (bank_write[0] | bank_read[0]),
+    .we    (bank_write[0]),
+    .addr  (bank_addr[0]),
+    .wdata (beat_wr_data[127:0]),
+    .rdata (data_rdata[0])
+  );
+
+  cxb_sram_256x128 u_wdata1 (
+    .clk   (clk_root),
+    .ce    (bank_write[0] | bank_read[0]),
+    .we    (bank_write[0]),
+    .addr  (bank_addr[0]),
+    .wdata (beat_wr_data[255:128]),
+    .rdata (data_rdata[1])
+  );
+
+  cxb_sram_256x128 u_wdata2 (
+    .clk   (clk_root),
+    .ce    (bank_write[1] | bank_read[1]),
+    .we    (bank_write[1]),
+    .addr  (bank_addr[1]),
+    .wdata (beat_wr_data[127:0]),
+    .rdata (data_rdata[2])
+  );
+
+  cxb_sram_256x128 u_wdata3 (
+    .clk   (clk_root),
+    .ce    (bank_write[1] | bank_read[1]),
+    .we    (bank_write[1]),
+    .addr  (bank_addr[1]),
+    .wdata (beat_wr_data[255:128]),
+    .rdata (data_rdata[3])
+  );
+
+  // ordering checks
+  always_ff @(posedge clk_root) begin
+    // the upper bits of an address word are written as zero
+    assert (~load_land | (addr_rdata[63:46] == '0))
+      else $error("address word read back with nonzero upper bits");
+    if (~rst_half) begin
+      for (int b = 0; b < 2; b++) begin
+        assert (~(bank_rd_valid[b] & ~half_first & ~bank_served[b] & bank_write[b]))
+          else $error("bank %0d read missed its half cycle", b);
+      end
+    end
+    if (~rst_root) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        assert (~(issued[c] & ~(has_wr[c] & ~wr_is_read[c] & wr_is_done[c] & wr_addr_ok[c])))
+          else $error("write issued on channel %0d without a complete line", c);
+        assert (~(read_issued[c] & ~(tail_valid[c] & tail_read[c])))
+          else $error("read issued on channel %0d without a read at the ring tail", c);
+      end
+    end
+  end
+
+endmodule
