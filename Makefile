@@ -1,4 +1,4 @@
-NUM_CHANNELS ?= 32
+NUM_CHANNELS ?= 16
 BUILD ?= build
 
 .PHONY: all lint sim model synth place flow signoff ci clean

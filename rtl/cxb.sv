@@ -1,5 +1,5 @@
 module cxb #(
-  parameter int NUM_CHANNELS = 32
+  parameter int NUM_CHANNELS = 16
 ) (
   input  logic         clk_root,
   input  logic         scan_clk,

@@ -1,0 +1,279 @@
+#!/usr/bin/env python3
+"""Hold the placed design and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import glob
+import gzip
+import re
+import sys
+from collections import defaultdict
+
+ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+
+
+def read_lef_sizes(paths):
+    sizes, pin_sides = {}, {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as lef:
+            text = lef.read()
+        for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            name, body = macro.group(1), macro.group(2)
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+            if "CLASS BLOCK" in body:
+                xs = []
+                for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                    if "USE SIGNAL" in pin.group(2) or "USE CLOCK" in pin.group(2) or "USE" not in pin.group(2):
+                        for rect in re.finditer(r"RECT ([\d.]+) [\d.]+ ([\d.]+)", pin.group(2)):
+                            xs.append((float(rect.group(1)) + float(rect.group(2))) / 2)
+                width = sizes[name][0]
+                pin_sides[name] = "west" if xs and max(xs) < width / 2 else "east"
+    return sizes, pin_sides
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    area = re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
+    die = [int(v) / scale for v in area.groups()] if area else None
+    rows = []
+    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        x, y, count, step = (int(v) for v in row.groups())
+        rows.append((x / scale, y / scale, (x + count * step) / scale))
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for comp in re.finditer(r"- (\S+) (\S+)(?: \+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+))?", section):
+        name, master, x, y, orient = comp.groups()
+        placed = None if x is None else (int(x) / scale, int(y) / scale, orient)
+        components[name.replace("\\", "")] = (master, placed)
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    for pin in re.split(r"\n\s*- ", section.group(1) if section else ""):
+        head = re.match(r"\s*-?\s*(\S+) \+ NET", pin)
+        layer = re.search(r"\+ LAYER (\S+)", pin)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", pin)
+        if head and layer and place and "+ SPECIAL" not in pin:
+            pins[head.group(1).replace("\\", "")] = (layer.group(1), int(place.group(1)) / scale, int(place.group(2)) / scale)
+    blockages = []
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    if section:
+        for rect in re.finditer(r"PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1)):
+            blockages.append([int(v) / scale for v in rect.groups()])
+    nets = defaultdict(list)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    for entry in re.split(r"\n\s*- ", section.group(1) if section else ""):
+        head = re.match(r"\s*-?\s*(\S+)", entry)
+        if not head:
+            continue
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split("+ ROUTED")[0]):
+            nets[head.group(1)].append((inst.replace("\\", ""), pin.replace("\\", "")))
+    return die, rows, components, pins, blockages, nets
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_order(path):
+    groups = [[]]
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            if line == "--":
+                groups.append([])
+            else:
+                groups[-1].append(line)
+    return groups
+
+
+def covered(strip, blockages, tolerance=0.01):
+    """True when the blockages cover the strip's area, edges clipped to the core aside."""
+    x0, y0, x1, y1 = strip
+    area = (x1 - x0) * (y1 - y0)
+    if area <= 0:
+        return True
+    inside = 0.0
+    for bx0, by0, bx1, by1 in blockages:
+        w = min(x1, bx1) - max(x0, bx0)
+        h = min(y1, by1) - max(y0, by0)
+        if w > 0 and h > 0:
+            inside += w * h
+    return inside >= area * (1 - tolerance)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--start", required=True, help="DEF of the synthesized netlist, before scan")
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--west", required=True)
+    parser.add_argument("--east", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+
+    faults = []
+    settings = read_settings(args.config)
+    utilization = float(settings.get("CXB_UTILIZATION", "0"))
+    aspect = float(settings.get("CXB_ASPECT", "0"))
+    channel = float(settings.get("CXB_CHANNEL", "0"))
+    keepout = float(settings.get("CXB_KEEPOUT", "0"))
+    chain_target = int(settings.get("CXB_SCAN_CHAINS", "0"))
+    lefs = [path for pattern in args.lef for path in glob.glob(pattern)]
+    sizes, pin_sides = read_lef_sizes(lefs)
+    die, rows, components, pins, blockages, nets = read_def(args.placed)
+
+    # outline and utilization
+    if utilization != 54 or aspect != 1.5:
+        faults.append(f"settings: utilization {utilization}% and aspect {aspect}, not 54% and 1.5")
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+    width, height = core[2] - core[0], core[3] - core[1]
+    if abs(height / width - 1.5) > 0.01:
+        faults.append(f"outline: height/width {height / width:.3f}")
+    start_components = read_def(args.start)[2]
+    start_area = 0.0
+    for master, _ in start_components.values():
+        if master not in sizes:
+            faults.append(f"start: no size for {master}")
+            break
+        start_area += sizes[master][0] * sizes[master][1]
+    start_utilization = 100 * start_area / (width * height)
+    if abs(start_utilization - 54) > 1.0:
+        faults.append(f"utilization at the start {start_utilization:.1f}%, not 54%")
+
+    # macros: orientation with the pins to a channel, keep-outs on the other edges
+    macros = {}
+    for name, (master, placed) in components.items():
+        if master in pin_sides:
+            if placed is None:
+                faults.append(f"macro {name} is not placed")
+                continue
+            w, h = sizes[master]
+            x, y, orient = placed
+            orient = ORIENT.get(orient, orient)
+            if orient not in ("R0", "MY"):
+                faults.append(f"macro {name} has orientation {orient}")
+            side = pin_sides[master] if orient == "R0" else ("east" if pin_sides[master] == "west" else "west")
+            macros[name] = (x, y, x + w, y + h, side)
+    if len(macros) != 9:
+        faults.append(f"{len(macros)} macros placed, not 9")
+    for name, (x0, y0, x1, y1, side) in macros.items():
+        room = (x0 - core[0]) if side == "west" else (core[2] - x1)
+        for other, (ox0, oy0, ox1, oy1, _) in macros.items():
+            if other == name or oy1 <= y0 or oy0 >= y1:
+                continue
+            if side == "west" and ox1 <= x0:
+                room = min(room, x0 - ox1)
+            if side == "east" and ox0 >= x1:
+                room = min(room, ox0 - x1)
+        if room < channel - 0.01 or channel < 5:
+            faults.append(f"macro {name}: pins face {room:.2f} um of room, channel {channel} um")
+        strips = [(x0, y1, x1, min(y1 + keepout, core[3])), (x0, max(y0 - keepout, core[1]), x1, y0)]
+        if side == "west":
+            strips.append((x1, y0, min(x1 + keepout, core[2]), y1))
+        else:
+            strips.append((max(x0 - keepout, core[0]), y0, x0, y1))
+        if keepout < 2 or not all(covered(strip, blockages) for strip in strips):
+            faults.append(f"macro {name}: no {keepout} um keep-out on the edges without pins")
+
+    # pins: sides and layers by prefix, groups in their halves, clk_root near the middle
+    middle_y = (core[1] + core[3]) / 2
+    middle_x = (core[0] + core[2]) / 2
+    for name, (layer, x, y) in pins.items():
+        if name.startswith("ilk_"):
+            want, layers = "west", ("M4", "M6")
+        elif name.startswith("cxl_"):
+            want, layers = "east", ("M4", "M6")
+        else:
+            want, layers = "south", ("M5",)
+        at = "west" if x <= die[0] + 1 else "east" if x >= die[2] - 1 else "south" if y <= die[1] + 1 else "north"
+        if at != want or layer not in layers:
+            faults.append(f"pin {name} on the {at} edge on {layer}")
+    for path, edge in ((args.west, "west"), (args.east, "east")):
+        north, south = read_order(path)
+        for group, half in ((north, "north"), (south, "south")):
+            positions = [pins[name][2] for name in group if name in pins]
+            if len(positions) != len(group):
+                faults.append(f"{edge}: {len(group) - len(positions)} ordered pins missing")
+            if any((p < middle_y) == (half == "north") for p in positions):
+                faults.append(f"{edge}: the {half} group leaves the {half} half")
+            if positions != sorted(positions, reverse=True):
+                faults.append(f"{edge}: the {half} group is out of order")
+    if "clk_root" not in pins or abs(pins["clk_root"][1] - middle_x) > 0.05 * width:
+        faults.append("clk_root is not near the middle of the south edge")
+
+    # scan chains: count, balance, ends
+    by_pin = {}
+    for net, members in nets.items():
+        for member in members:
+            by_pin[member] = net
+    lengths = []
+    seen = set()
+    flops = {name for name, (master, _) in components.items() if master.startswith("SDF")}
+    def loads(net):
+        """Pins on a net, seen through the buffers and inverters that the flow adds."""
+        found, queue, visited = [], [net], set()
+        while queue:
+            net = queue.pop()
+            if net is None or net in visited:
+                continue
+            visited.add(net)
+            for inst, pin in nets.get(net, []):
+                master = components.get(inst, ("", None))[0]
+                if master.startswith(("BUF", "INV", "HB", "CKINV", "CKBUF")) and pin == "A":
+                    queue.append(by_pin.get((inst, "Y")))
+                else:
+                    found.append((inst, pin))
+        return found
+
+    for chain in range(chain_target):
+        start = by_pin.get(("PIN", f"scan_in[{chain}]"))
+        members = loads(start) if start else []
+        length, last = 0, None
+        while True:
+            if ("PIN", f"scan_out[{chain}]") in members:
+                break
+            nexts = [inst for inst, pin in members if pin == "SI"]
+            if len(nexts) != 1 or nexts[0] in seen:
+                faults.append(f"scan chain {chain} breaks after {length} flops")
+                break
+            last = nexts[0]
+            seen.add(last)
+            length += 1
+            members = loads(by_pin.get((last, "QN")))
+        if last and re.search(r"u_sync\.meta", last):
+            faults.append(f"scan chain {chain} ends on a synchronizer's first stage {last}")
+        lengths.append(length)
+    if chain_target != 16:
+        faults.append(f"settings: {chain_target} scan chains, not 16")
+    if lengths and max(lengths) - min(lengths) > 1:
+        faults.append(f"scan chains of {min(lengths)} to {max(lengths)} flops")
+    if seen != flops:
+        faults.append(f"{len(flops - seen)} scan flops on no chain")
+
+    # routing layers
+    if settings.get("MAX_ROUTING_LAYER") != "M7" or settings.get("MIN_ROUTING_LAYER") not in ("M1", "M2"):
+        faults.append(f"signal layers {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}")
+
+    print(f"core {width:.3f} x {height:.3f} um, height/width {height / width:.3f}, "
+          f"utilization at the start {start_utilization:.1f}%")
+    print(f"{len(macros)} macros, {len(pins)} pins, {len(lengths)} scan chains of "
+          f"{min(lengths, default=0)} to {max(lengths, default=0)} flops")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print("floorplan check " + ("failed" if faults else "passed"))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

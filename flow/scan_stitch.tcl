@@ -1,0 +1,127 @@
+# scan chains: a first global placement, then balanced chains stitched by location
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count $::env(CXB_SCAN_CHAINS)
+
+global_placement -density $::env(PLACE_DENSITY) -overflow 0.3
+
+# scan flops with their places; a synchronizer's first stage must not end a chain
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set first_stage [regexp {u_sync\\?[./]meta$} [$inst getName]]
+    lappend flops [list $inst $x $y $first_stage]
+}
+set total [llength $flops]
+if {$total < $chain_count} { error "scan: $total scan flops for $chain_count chains" }
+
+# columns of equal count from west to east, each run up its west half and down its east half
+set flops [lsort -integer -index 1 $flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set column [lrange $flops $first $last]
+    set half [expr {[llength $column] / 2}]
+    set up [lsort -integer -index 2 [lrange $column 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $column $half end]]
+    set order [concat $up $down]
+    if {[lindex $order end 3]} {
+        set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    }
+    lappend chains $order
+}
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_net"]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# drivers left without loads by a port that moves to a chain
+proc sweep {block net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads]} return
+        set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+        odb::dbNet_destroy $net
+        set net NULL
+        foreach driver $drivers {
+            set inst [$driver getInst]
+            set inputs [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { $iterm getNet } else continue }]
+            odb::dbInst_destroy $inst
+            foreach input $inputs { if {$input ne "NULL"} { set net $input } }
+        }
+    }
+}
+
+set lengths {}
+foreach order $chains chain [lsearch -all $chains *] {
+    set previous [port_net $block "scan_in\[$chain\]"]
+    foreach flop $order {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set old [$out getNet]
+    $out disconnect
+    $out connect $previous
+    sweep $block $old
+    lappend lengths [llength $order]
+}
+
+# scan_en tree: a buffer for each 32 scan enables in chain order, one for each chain above them
+set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set trunk [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set scan_en [[$block findBTerm scan_en] getNet]
+proc centre {insts} {
+    set sx 0; set sy 0
+    foreach inst $insts { lassign [$inst getLocation] x y; incr sx $x; incr sy $y }
+    list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
+}
+set leaves 0
+foreach order $chains chain [lsearch -all $chains *] {
+    set chain_net [odb::dbNet_create $block "scan_en_chain$chain"]
+    set chain_buffer [odb::dbInst_create $block $trunk "scan_en_chain${chain}_buffer"]
+    [$chain_buffer findITerm A] connect $scan_en
+    [$chain_buffer findITerm Y] connect $chain_net
+    set insts [lmap flop $order { lindex $flop 0 }]
+    $chain_buffer setLocation {*}[centre $insts]
+    $chain_buffer setPlacementStatus PLACED
+    for {set first 0} {$first < [llength $insts]} {incr first 32} {
+        set group [lrange $insts $first [expr {$first + 31}]]
+        set leaf_net [odb::dbNet_create $block "scan_en_chain${chain}_$first"]
+        set leaf [odb::dbInst_create $block $buffer "scan_en_chain${chain}_${first}_buffer"]
+        [$leaf findITerm A] connect $chain_net
+        [$leaf findITerm Y] connect $leaf_net
+        foreach inst $group {
+            set enable [$inst findITerm SE]
+            $enable disconnect
+            $enable connect $leaf_net
+        }
+        $leaf setLocation {*}[centre $group]
+        $leaf setPlacementStatus PLACED
+        incr leaves
+    }
+}
+global_connect
+
+puts "scan: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $total in all"
+puts "scan: scan_en tree of $chain_count chain buffers and $leaves leaf buffers"
