@@ -20,27 +20,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_root", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_root",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_root_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_root_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_half_n", "active": "low", "sync": false},
-    {"port": "rst_qtr_n", "active": "low", "sync": false}
+    {
+      "port": "rst_half_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_qtr_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cxb_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/cxb_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases/random_s1_stim.hex",
+      "tests/cases/random_s1_expect.hex"
+    ],
+    "seconds": 5,
+    "timescale": "1ps/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=reset_root",
+      "+test=reset_half",
+      "+test=reset_qtr",
+      "+test=malformed",
+      "+test=flow",
+      "+test=divsync",
+      "+test=regs",
+      "+test=hazard",
+      "+test=ready"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cxb_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cxb_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/cxb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

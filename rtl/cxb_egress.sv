@@ -186,7 +186,7 @@ module cxb_egress #(
       ilk_tx_sop <= first_valid;
       ilk_tx_eop <= second_valid;
       ilk_tx_err <= second_valid & second_err;
-      ilk_tx_chan <= first_valid ? first_chan : second_chan;
+      ilk_tx_chan <= first_valid ? first_chan : (second_valid ? second_chan : 5'd0);
     end
   end
 
@@ -196,6 +196,9 @@ module cxb_egress #(
     end
     else if (second_valid) begin
       ilk_tx_data <= second_lost ? 256'd0 : line_rd_data;
+    end
+    else begin
+      ilk_tx_data <= 256'd0;
     end
   end
 

@@ -1,0 +1,50 @@
+SIM_DIR := $(BUILD)/tb
+BENCH_TOP := cxb_tb
+BENCH_SOURCES := tb/cxb_tb.sv
+RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
+SRAM_MODELS := $(sort $(wildcard models/fakeram*.v))
+CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+ROOT_PERIOD_NS := 0.888889
+
+# one entry a run; a colon separates further plusargs
+BENCH_RUNS := test=workload test=latency test=random:seed=1 test=reset_root test=reset_half test=reset_qtr \
+              test=malformed test=flow test=divsync test=regs test=hazard test=ready
+
+run_args = +$(subst :, +,$(1)) +period_ns=$(ROOT_PERIOD_NS)
+run_name = $(subst =,_,$(subst :,_,$(1)))
+
+.PHONY: sim sim-verilator model-test random-cases
+
+$(SIM_DIR)/bench.f: $(RTL_SOURCES) $(SRAM_MODELS) $(BENCH_SOURCES) mk/sim.mk
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) > $@
+
+$(SIM_DIR)/verilator/V$(BENCH_TOP): $(SIM_DIR)/bench.f
+	verilator --binary --timing --timescale 1ps/1ps -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/verilator -f $(SIM_DIR)/bench.f > $(SIM_DIR)/verilator.log 2>&1 \
+	  || { tail -30 $(SIM_DIR)/verilator.log; exit 1; }
+
+# every run must end with BENCH PASS and exit 0
+sim-verilator: $(SIM_DIR)/verilator/V$(BENCH_TOP)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/:/ +/g') +period_ns=$(ROOT_PERIOD_NS)"; \
+	  log=$(SIM_DIR)/verilator/$$(echo $$run | tr ':=' '__').log; \
+	  start=$$(date +%s%N); \
+	  $(SIM_DIR)/verilator/V$(BENCH_TOP) $$args > $$log 2>&1; rc=$$?; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$rc -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf 'PASS %-22s %6d ms  %s\n' "$$run" $$ms "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else \
+	    failed=1; printf 'FAIL %-22s %6d ms  %s\n' "$$run" $$ms "$$(grep -m1 -E 'ERROR|BENCH FAIL|Error' $$log)"; \
+	  fi; \
+	done; \
+	exit $$failed
+
+model-test:
+	python3 model/cxb_model.py --self-test
+
+random-cases:
+	python3 model/cxb_model.py --gen tests/cases --seed 1
+
+include tools/sim.mk

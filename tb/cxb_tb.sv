@@ -1,0 +1,2457 @@
+`timescale 1ps/1ps
+
+module cxb_tb;
+
+  localparam int MAXCH = 32;
+  localparam int NDR_POOL = 8;
+  localparam int DRS_POOL = 8;
+
+  localparam int F_NONE = 0;
+  localparam int F_BADOP = 1;
+  localparam int F_BADLEN = 2;
+  localparam int F_EARLY = 3;
+  localparam int F_MISSING = 4;
+  localparam int F_SOPIN = 5;
+  localparam int F_NOEOP = 6;
+  localparam int F_WREOP = 7;
+
+  localparam int M_EXACT = 0;
+  localparam int M_EITHER = 1;
+  localparam int M_OPTIONAL = 2;
+  localparam int M_ANYDATA = 3;
+  localparam int M_ERR = 4;
+
+  localparam logic [11:0] R_ID = 12'h000;
+  localparam logic [11:0] R_CHAN_EN = 12'h004;
+  localparam logic [11:0] R_XOFF_THRESH = 12'h008;
+  localparam logic [11:0] R_STATUS = 12'h00C;
+  localparam logic [11:0] R_DROP_CMD = 12'h010;
+  localparam logic [11:0] R_DROP_LEN = 12'h014;
+  localparam logic [11:0] R_TX_ERR = 12'h018;
+
+  // dut ports
+  logic         clk_root = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         rst_root_n = 1'b0;
+  logic         rst_half_n = 1'b0;
+  logic         rst_qtr_n = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+  logic         div_sync = 1'b0;
+  wire  [1:0]   div_phase;
+  logic         ilk_rx_valid = 1'b0;
+  logic         ilk_rx_sop = 1'b0;
+  logic         ilk_rx_eop = 1'b0;
+  logic [4:0]   ilk_rx_chan = '0;
+  logic [255:0] ilk_rx_data = '0;
+  wire  [31:0]  ilk_rx_xoff;
+  wire          ilk_tx_valid;
+  wire          ilk_tx_sop;
+  wire          ilk_tx_eop;
+  wire          ilk_tx_err;
+  wire  [4:0]   ilk_tx_chan;
+  wire  [255:0] ilk_tx_data;
+  logic [31:0]  ilk_tx_xoff = '0;
+  wire          cxl_m2s_valid;
+  wire  [527:0] cxl_m2s_flit;
+  logic [1:0]   cxl_m2s_req_crd = '0;
+  logic [1:0]   cxl_m2s_rwd_crd = '0;
+  logic         cxl_s2m_valid = 1'b0;
+  logic [527:0] cxl_s2m_flit = '0;
+  wire  [1:0]   cxl_s2m_ndr_crd;
+  wire  [1:0]   cxl_s2m_drs_crd;
+  wire          cxl_bridge_ready;
+  logic         cxl_link_ready = 1'b0;
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [11:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+
+  cxb dut (
+    .clk_root(clk_root),
+    .scan_clk(scan_clk),
+    .rst_root_n(rst_root_n),
+    .rst_half_n(rst_half_n),
+    .rst_qtr_n(rst_qtr_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .div_sync(div_sync),
+    .div_phase(div_phase),
+    .ilk_rx_valid(ilk_rx_valid),
+    .ilk_rx_sop(ilk_rx_sop),
+    .ilk_rx_eop(ilk_rx_eop),
+    .ilk_rx_chan(ilk_rx_chan),
+    .ilk_rx_data(ilk_rx_data),
+    .ilk_rx_xoff(ilk_rx_xoff),
+    .ilk_tx_valid(ilk_tx_valid),
+    .ilk_tx_sop(ilk_tx_sop),
+    .ilk_tx_eop(ilk_tx_eop),
+    .ilk_tx_err(ilk_tx_err),
+    .ilk_tx_chan(ilk_tx_chan),
+    .ilk_tx_data(ilk_tx_data),
+    .ilk_tx_xoff(ilk_tx_xoff),
+    .cxl_m2s_valid(cxl_m2s_valid),
+    .cxl_m2s_flit(cxl_m2s_flit),
+    .cxl_m2s_req_crd(cxl_m2s_req_crd),
+    .cxl_m2s_rwd_crd(cxl_m2s_rwd_crd),
+    .cxl_s2m_valid(cxl_s2m_valid),
+    .cxl_s2m_flit(cxl_s2m_flit),
+    .cxl_s2m_ndr_crd(cxl_s2m_ndr_crd),
+    .cxl_s2m_drs_crd(cxl_s2m_drs_crd),
+    .cxl_bridge_ready(cxl_bridge_ready),
+    .cxl_link_ready(cxl_link_ready),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic         sop;
+    logic         eop;
+    logic         first;
+    logic         last;
+    logic         ignore_xoff;
+    logic         last_data;
+    logic [7:0]   gap;
+    logic [3:0]   entries;
+  } beat_t;
+
+  typedef struct packed {
+    logic [45:0]  addr;
+    logic [511:0] data;
+    logic [31:0]  seq;
+    logic         opt;
+  } wexp_t;
+
+  typedef struct packed {
+    logic [45:0]  addr;
+    logic [31:0]  need;
+    logic [31:0]  id;
+    logic         last;
+    logic         opt;
+  } rexp_t;
+
+  typedef struct packed {
+    logic [45:0]  addr;
+    logic [511:0] data;
+    logic         err;
+    logic [31:0]  id;
+    logic [2:0]   mode;
+    logic         issued;
+  } texp_t;
+
+  typedef struct packed {
+    logic [7:0]   bufi;
+    logic [45:0]  addr;
+    logic [511:0] data;
+    logic [511:0] exp;
+    logic         check;
+    logic [2:0]   slots;
+    logic [31:0]  seq;
+    logic [5:0]   chan;
+    logic [63:0]  ready;
+    logic         live;
+  } wline_t;
+
+  typedef struct packed {
+    logic [6:0]   tag;
+    logic [45:0]  addr;
+    logic [63:0]  ready;
+    logic         poison;
+  } rop_t;
+
+  typedef struct packed {
+    logic         drs;
+    logic [7:0]   tag;
+    logic [45:0]  addr;
+    logic         poison;
+    logic [511:0] data;
+    logic [31:0]  seq;
+    logic [5:0]   chan;
+  } smsg_t;
+
+  typedef struct packed {
+    logic [6:0]   tag;
+    logic [511:0] data;
+  } open_t;
+
+  typedef struct packed {
+    logic         we;
+    logic [11:0]  addr;
+    logic [31:0]  wdata;
+    logic [31:0]  exp;
+    logic [31:0]  mask;
+  } rreq_t;
+
+  // run control
+  // the test program writes these from a class, so the simulator must not drop stores it takes as dead
+  string        test_name /*verilator public_flat_rw*/;
+  int           seed /*verilator public_flat_rw*/ = 1;
+  real          period_ns /*verilator public_flat_rw*/ = 0.888889;
+  longint       slot /*verilator public_flat_rw*/ = 0;
+  int           errors /*verilator public_flat_rw*/ = 0;
+  bit           reported [16];
+  int           printed /*verilator public_flat_rw*/ = 0;
+  int           nch /*verilator public_flat_rw*/ = 32;
+  int           ring /*verilator public_flat_rw*/ = 8;
+  int           thresh /*verilator public_flat_rw*/ = 7;
+  logic [31:0]  chan_en /*verilator public_flat_rw*/ = 32'hFFFF_FFFF;
+  longint       cfg_slot /*verilator public_flat_rw*/ = 0;
+  logic [31:0]  rng_state /*verilator public_flat_rw*/ = 32'h1234_5678;
+  bit           model_mode /*verilator public_flat_rw*/ = 0;
+  bit           ended /*verilator public_flat_rw*/ = 0;
+
+  // divider model
+  bit           phase_known /*verilator public_flat_rw*/ = 0;
+  logic [1:0]   p_exp /*verilator public_flat_rw*/ = '0;
+  bit           sync_d1 /*verilator public_flat_rw*/ = 0;
+  bit           sync_want /*verilator public_flat_rw*/ = 0;
+  longint       hold_a /*verilator public_flat_rw*/ = -1;
+  longint       hold_b /*verilator public_flat_rw*/ = -1;
+  bit           half_edge /*verilator public_flat_rw*/ = 0;
+  bit           qtr_edge /*verilator public_flat_rw*/ = 0;
+  longint       last_half_slot /*verilator public_flat_rw*/ = -100;
+  longint       last_qtr_slot /*verilator public_flat_rw*/ = -100;
+  longint       half_idx /*verilator public_flat_rw*/ = 0;
+  int           slips_expected /*verilator public_flat_rw*/ = 0;
+  int           sync_mode /*verilator public_flat_rw*/ = 0;
+  int           sync_target /*verilator public_flat_rw*/ = 0;
+
+  // resets
+  bit           rst_root_want /*verilator public_flat_rw*/ = 0;
+  bit           rst_half_want /*verilator public_flat_rw*/ = 0;
+  bit           rst_qtr_want /*verilator public_flat_rw*/ = 0;
+  longint       root_assert_slot /*verilator public_flat_rw*/ = -1000;
+  longint       root_release_slot /*verilator public_flat_rw*/ = -1000;
+  longint       half_assert_slot /*verilator public_flat_rw*/ = -1000;
+  longint       half_release_slot /*verilator public_flat_rw*/ = -1000;
+  longint       half_assert_hidx /*verilator public_flat_rw*/ = -1000;
+  longint       half_release_hidx /*verilator public_flat_rw*/ = -1000;
+  longint       qtr_assert_slot /*verilator public_flat_rw*/ = -1000;
+  longint       qtr_release_slot /*verilator public_flat_rw*/ = -1000;
+  bit           ready_rise_checked /*verilator public_flat_rw*/ = 1;
+  bit           root_win_open /*verilator public_flat_rw*/ = 0;
+  bit           closed_check [MAXCH];
+  bit           outputs_live /*verilator public_flat_rw*/ = 0;
+
+  // west RX model
+  beat_t        rxq [MAXCH][$];
+  beat_t        bld [$];
+  int           rx_cur /*verilator public_flat_rw*/ = -1;
+  int           rx_rr /*verilator public_flat_rw*/ = 0;
+  int           rx_idle /*verilator public_flat_rw*/ = 0;
+  bit           rx_pause /*verilator public_flat_rw*/ = 0;
+  bit           rx_resume_on_root /*verilator public_flat_rw*/ = 0;
+  bit           rx_garbage /*verilator public_flat_rw*/ = 0;
+  logic [31:0]  xoff_h0 /*verilator public_flat_rw*/ = '1;
+  logic [31:0]  xoff_h1 /*verilator public_flat_rw*/ = '1;
+  logic [31:0]  xoff_h2 /*verilator public_flat_rw*/ = '1;
+  longint       last_wdata_slot /*verilator public_flat_rw*/ = 0;
+  int           inuse_lb [MAXCH];
+  int           cmd_c0 /*verilator public_flat_rw*/ = -1;
+  int           cmd_e0 /*verilator public_flat_rw*/ = 0;
+  int           cmd_c1 /*verilator public_flat_rw*/ = -1;
+  int           cmd_e1 /*verilator public_flat_rw*/ = 0;
+  bit           xoff_check_on /*verilator public_flat_rw*/ = 0;
+
+  // expectations
+  wexp_t        mw_exp [MAXCH][$];
+  rexp_t        mr_exp [MAXCH][$];
+  texp_t        tx_exp [MAXCH][$];
+  int           wr_seq [MAXCH];
+  int           wr_prefix [MAXCH];
+  bit           wr_done [longint];
+  int           serial /*verilator public_flat_rw*/ = 1;
+  int           exp_id /*verilator public_flat_rw*/ = 1;
+  logic [511:0] shadow [logic [45:0]];
+  bit           shadow_x [logic [45:0]];
+  int           enq_rdcnt [logic [45:0]];
+  int           exp_drop_cmd /*verilator public_flat_rw*/ = 0;
+  int           exp_drop_len /*verilator public_flat_rw*/ = 0;
+  int           exp_tx_err /*verilator public_flat_rw*/ = 0;
+  int           file_drop_cmd /*verilator public_flat_rw*/ = -1;
+  int           file_drop_len /*verilator public_flat_rw*/ = -1;
+  int           file_tx_err /*verilator public_flat_rw*/ = -1;
+
+  // west TX monitor
+  bit           tx_in_line /*verilator public_flat_rw*/ = 0;
+  int           tx_line_chan /*verilator public_flat_rw*/ = 0;
+  logic [255:0] tx_beat0 /*verilator public_flat_rw*/ = '0;
+  longint       tx_sop_slot /*verilator public_flat_rw*/ = 0;
+  logic [31:0]  tx_xoff_want /*verilator public_flat_rw*/ = '0;
+  longint       tx_xoff_rise [MAXCH];
+  int           tx_lines /*verilator public_flat_rw*/ = 0;
+  int           tx_err_lines /*verilator public_flat_rw*/ = 0;
+  longint       tx_sop_slots [$];
+
+  // east link and device model
+  logic [511:0] dmem [logic [45:0]];
+  int           dev_rdcnt [logic [45:0]];
+  bit           buf_busy [256];
+  logic [45:0]  buf_addr [256];
+  logic [31:0]  buf_seq [256];
+  bit           tag_busy [128];
+  wline_t       m2s_wait [$];
+  wline_t       wr_ops [$];
+  rop_t         rd_ops [$];
+  smsg_t        s2m_q [$];
+  open_t        drs_open [$];
+  int           drs_head_sent /*verilator public_flat_rw*/ = 0;
+  int           ndr_crd /*verilator public_flat_rw*/ = 0;
+  int           drs_crd /*verilator public_flat_rw*/ = 0;
+  longint       ndr_recv /*verilator public_flat_rw*/ = 0;
+  longint       drs_recv /*verilator public_flat_rw*/ = 0;
+  longint       ndr_sent /*verilator public_flat_rw*/ = 0;
+  longint       drs_done /*verilator public_flat_rw*/ = 0;
+  int           req_pool /*verilator public_flat_rw*/ = 16;
+  int           rwd_pool /*verilator public_flat_rw*/ = 16;
+  int           req_free /*verilator public_flat_rw*/ = 16;
+  int           rwd_free /*verilator public_flat_rw*/ = 16;
+  longint       req_granted /*verilator public_flat_rw*/ = 0;
+  longint       rwd_granted /*verilator public_flat_rw*/ = 0;
+  longint       req_used /*verilator public_flat_rw*/ = 0;
+  longint       rwd_used /*verilator public_flat_rw*/ = 0;
+  longint       grant_limit /*verilator public_flat_rw*/ = -1;
+  bit           m2s_starve /*verilator public_flat_rw*/ = 0;
+  bit           crd_random /*verilator public_flat_rw*/ = 0;
+  bit           link_ready_drv /*verilator public_flat_rw*/ = 0;
+  bit           link_auto /*verilator public_flat_rw*/ = 1;
+  bit           link_want /*verilator public_flat_rw*/ = 0;
+  longint       link_up_hidx /*verilator public_flat_rw*/ = 1 << 40;
+  bit           bready_h0 /*verilator public_flat_rw*/ = 0;
+  bit           bready_h1 /*verilator public_flat_rw*/ = 0;
+  int           lat_min /*verilator public_flat_rw*/ = 20;
+  int           lat_max /*verilator public_flat_rw*/ = 20;
+  int           dev_order /*verilator public_flat_rw*/ = 0;
+  bit           drs_gaps /*verilator public_flat_rw*/ = 0;
+  int           drs_shape /*verilator public_flat_rw*/ = 0;
+  bit           hdr_skip /*verilator public_flat_rw*/ = 0;
+  bit           poison_hash_on /*verilator public_flat_rw*/ = 0;
+  longint       last_drs_slot /*verilator public_flat_rw*/ = 0;
+  int           memwr_seen /*verilator public_flat_rw*/ = 0;
+  int           memrd_seen /*verilator public_flat_rw*/ = 0;
+  longint       mw_hdr_slots [$];
+  longint       mw_done_slots [$];
+  int           tag_chan [128];
+  logic [31:0]  tag_id [128];
+  longint       line_done [int];
+  bit           hdr_ahead_seen /*verilator public_flat_rw*/ = 0;
+  bit           rst_root_on_hdr_ahead /*verilator public_flat_rw*/ = 0;
+  bit           meas_latency /*verilator public_flat_rw*/ = 0;
+  int           wlat_max /*verilator public_flat_rw*/ = 0;
+  int           rlat_max /*verilator public_flat_rw*/ = 0;
+  int           wlat_n /*verilator public_flat_rw*/ = 0;
+  int           rlat_n /*verilator public_flat_rw*/ = 0;
+  bit           read_meas_armed /*verilator public_flat_rw*/ = 0;
+
+  // register port model
+  rreq_t        reg_q [$];
+  bit           reg_active /*verilator public_flat_rw*/ = 0;
+  rreq_t        reg_cur;
+  int           reg_low /*verilator public_flat_rw*/ = 2;
+  int           reg_wait /*verilator public_flat_rw*/ = 0;
+  bit           reg_late_noted /*verilator public_flat_rw*/ = 0;
+  bit           reg_start_in_reset /*verilator public_flat_rw*/ = 0;
+  longint       reg_start_at /*verilator public_flat_rw*/ = 0;
+  int           reg_issued /*verilator public_flat_rw*/ = 0;
+  int           reg_done /*verilator public_flat_rw*/ = 0;
+  logic [31:0]  reg_last /*verilator public_flat_rw*/ = '0;
+  longint       reg_ack_slot /*verilator public_flat_rw*/ = 0;
+
+  // previous outputs for edge checks
+  logic         m2s_valid_prev /*verilator public_flat_rw*/ = 0;
+  logic [527:0] m2s_flit_prev /*verilator public_flat_rw*/ = '0;
+  logic [1:0]   ndr_crd_prev /*verilator public_flat_rw*/ = '0;
+  logic [1:0]   drs_crd_prev /*verilator public_flat_rw*/ = '0;
+  logic         bready_prev /*verilator public_flat_rw*/ = 0;
+  logic         reg_ack_prev /*verilator public_flat_rw*/ = 0;
+  logic [31:0]  reg_rdata_prev /*verilator public_flat_rw*/ = '0;
+
+  function automatic logic [31:0] mix32(logic [31:0] v);
+    v = v ^ (v >> 16);
+    v = v * 32'h85eb_ca6b;
+    v = v ^ (v >> 13);
+    v = v * 32'hc2b2_ae35;
+    v = v ^ (v >> 16);
+    return v;
+  endfunction
+
+  function automatic logic [31:0] rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int urange(int lo, int hi);
+    if (hi <= lo) return lo;
+    return lo + int'(rnd() % (hi - lo + 1));
+  endfunction
+
+  function automatic logic [511:0] init_line(logic [45:0] a);
+    logic [511:0] d;
+    for (int i = 0; i < 16; i++) begin
+      d[32*i +: 32] = mix32(mix32(a[31:0] + 32'h9e37_79b9 * i) ^ {18'b0, a[45:32]} ^ 32'h3c6e_f372);
+    end
+    return d;
+  endfunction
+
+  function automatic logic [511:0] seed_line(logic [31:0] s, int line);
+    logic [511:0] d;
+    for (int i = 0; i < 16; i++) begin
+      d[32*i +: 32] = mix32(s ^ mix32(line * 16 + i + 32'h7f4a_7c15));
+    end
+    return d;
+  endfunction
+
+  function automatic bit poison_of(logic [45:0] a, int n);
+    if (a[45:44] == 2'b11) return 1;
+    if (!poison_hash_on) return 0;
+    return (mix32(a[31:0] ^ mix32(n ^ {18'b0, a[45:32]} ^ 32'h51ed_270b)) & 32'hF) == 0;
+  endfunction
+
+  function automatic logic [3:0] addr_hash(logic [45:0] a);
+    logic [3:0] h = '0;
+    for (int i = 0; i < 11; i++) h = h ^ a[4*i +: 4];
+    h = h ^ {2'b00, a[45:44]};
+    return h;
+  endfunction
+
+  function automatic logic [511:0] mem_value(logic [45:0] a);
+    if (dmem.exists(a)) return dmem[a];
+    return init_line(a);
+  endfunction
+
+  function automatic logic [45:0] abase(int region, int c);
+    return (46'(region) << 32) | (46'(c) << 16);
+  endfunction
+
+  // errors and end of run
+  task automatic finish_run();
+    if (ended) return;
+    ended = 1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    $fatal(1, "bench failed");
+  endtask
+
+  task automatic fail(string msg);
+    errors++;
+    printed++;
+    $display("ERROR slot %0d (%0t): %s", slot, $time, msg);
+    if (printed >= 20) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+  endtask
+
+  // a check that repeats every cycle reports its first failure only
+  task automatic fail_once(int kind, string msg);
+    if (reported[kind]) begin
+      errors++;
+      return;
+    end
+    reported[kind] = 1;
+    fail({msg, " (reported once)"});
+  endtask
+
+  task automatic fatal(string msg);
+    fail(msg);
+    finish_run();
+  endtask
+
+  // divider model, one call a root slot
+  task automatic phase_update();
+    bit sd2;
+    logic [1:0] old_next;
+    sd2 = sync_d1;
+    sync_d1 = div_sync;
+    half_edge = 0;
+    qtr_edge = 0;
+    if (sd2) begin
+      // the gates were opened from the old phase, so edge s+1 still follows it
+      if (phase_known) begin
+        old_next = p_exp + 2'd1;
+        if (old_next[0] == 1'b0) begin
+          half_edge = 1;
+          if (old_next == 2'd0) qtr_edge = 1;
+        end
+      end
+      if (phase_known && p_exp != 2'd2) begin
+        hold_a = slot + 1;
+        hold_b = slot + 3;
+        slips_expected++;
+      end
+      p_exp = 2'd3;
+      phase_known = 1;
+    end else if (phase_known) begin
+      p_exp = p_exp + 2'd1;
+    end
+    if (phase_known && p_exp[0] == 1'b0 && slot != hold_a && slot != hold_b) begin
+      half_edge = 1;
+      if (p_exp == 2'd0) qtr_edge = 1;
+    end
+    if (half_edge) begin
+      if (slot - last_half_slot < 2) fail("divided half period shorter than two root cycles in the reference schedule");
+      last_half_slot = slot;
+    end
+    if (qtr_edge) begin
+      if (slot - last_qtr_slot < 4) fail("divided quarter period shorter than four root cycles in the reference schedule");
+      last_qtr_slot = slot;
+    end
+  endtask
+
+  // every output, every slot
+  task automatic check_outputs();
+    if (!outputs_live) return;
+    if (slot > root_release_slot + 24 && slot > half_release_slot + 24 && slot > qtr_release_slot + 24 &&
+        $isunknown({scan_out, div_phase, ilk_rx_xoff, ilk_tx_valid, ilk_tx_sop, ilk_tx_eop, ilk_tx_err, ilk_tx_chan,
+                    cxl_m2s_valid, cxl_s2m_ndr_crd, cxl_s2m_drs_crd, cxl_bridge_ready, reg_ack}))
+      fail_once(6, $sformatf("unknown value on a control output: scan_out %h div_phase %b rx_xoff %h tx %b%b%b%b chan %h m2s_valid %b crd %b %b ready %b reg_ack %b",
+                             scan_out, div_phase, ilk_rx_xoff, ilk_tx_valid, ilk_tx_sop, ilk_tx_eop, ilk_tx_err, ilk_tx_chan,
+                             cxl_m2s_valid, cxl_s2m_ndr_crd, cxl_s2m_drs_crd, cxl_bridge_ready, reg_ack));
+    if (scan_out != '0) fail_once(5, $sformatf("scan_out %h not zero in functional mode", scan_out));
+    if (phase_known && div_phase != p_exp) fail_once(1, $sformatf("div_phase %0d, expected %0d", div_phase, p_exp));
+    if (!ilk_tx_valid && (ilk_tx_data != '0 || ilk_tx_chan != '0 || ilk_tx_sop || ilk_tx_eop || ilk_tx_err))
+      fail_once(2, $sformatf("ilk_tx fields not zero while ilk_tx_valid is 0: chan %0d sop %0b eop %0b err %0b data %h...",
+                     ilk_tx_chan, ilk_tx_sop, ilk_tx_eop, ilk_tx_err, ilk_tx_data[63:0]));
+    if (!cxl_m2s_valid && cxl_m2s_flit != '0) fail_once(3, $sformatf("cxl_m2s_flit not zero while cxl_m2s_valid is 0: header %h, message 0 %h, message 1 %h", cxl_m2s_flit[15:0], cxl_m2s_flit[79:16], cxl_m2s_flit[143:80]));
+    if (!reg_ack && reg_rdata != '0) fail_once(4, $sformatf("reg_rdata %h not zero outside an ack", reg_rdata));
+    if (!half_edge) begin
+      if (cxl_m2s_valid != m2s_valid_prev || cxl_m2s_flit != m2s_flit_prev || cxl_s2m_ndr_crd != ndr_crd_prev ||
+          cxl_s2m_drs_crd != drs_crd_prev || cxl_bridge_ready != bready_prev)
+        fail_once(7, $sformatf("half-rate output changed at root edge %0d, which is not a clk_half edge (phase %0d)", slot, p_exp));
+    end
+    if (!qtr_edge) begin
+      if (reg_ack != reg_ack_prev || reg_rdata != reg_rdata_prev)
+        fail_once(8, $sformatf("register port output changed at root edge %0d, which is not a clk_qtr edge", slot));
+    end
+    for (int c = nch; c < MAXCH; c++) begin
+      if (!ilk_rx_xoff[c] && slot > root_release_slot + 8) fail($sformatf("ilk_rx_xoff[%0d] low for a channel above NUM_CHANNELS", c));
+    end
+    for (int c = 0; c < nch; c++) begin
+      if (!chan_en[c] && !ilk_rx_xoff[c] && rst_qtr_n && slot > root_release_slot + 8 && slot > qtr_release_slot + 40 && slot > cfg_slot + 16)
+        fail($sformatf("ilk_rx_xoff[%0d] low for a disabled channel", c));
+    end
+    if (!rst_root_n && slot >= root_assert_slot + 5) begin
+      if (ilk_rx_xoff != '1) fail($sformatf("ilk_rx_xoff %h not all ones during the root reset", ilk_rx_xoff));
+      if (ilk_tx_valid) fail("ilk_tx_valid during the root reset");
+    end
+    if (rst_root_n && slot <= root_release_slot + 2 && slot >= root_assert_slot + 5) begin
+      if (ilk_rx_xoff != '1) fail($sformatf("ilk_rx_xoff %h not all ones during the root reset", ilk_rx_xoff));
+    end
+    if (root_win_open && slot > root_release_slot + 3) begin
+      for (int c = 0; c < nch; c++) begin
+        bit busy = 0;
+        if (!closed_check[c]) continue;
+        for (int b = c * ring; b < (c + 1) * ring; b++) busy |= buf_busy[b];
+        if (!busy) closed_check[c] = 0;
+        else if (!ilk_rx_xoff[c]) fail($sformatf("ilk_rx_xoff[%0d] low after the root reset while a buffer of the channel is outstanding", c));
+      end
+    end
+    if (xoff_check_on) begin
+      for (int c = 0; c < nch; c++) begin
+        int lb = inuse_lb[c] - ((cmd_c1 == c) ? cmd_e1 : 0);
+        if (lb > ring - thresh && !ilk_rx_xoff[c])
+          fail($sformatf("ilk_rx_xoff[%0d] low with at least %0d of %0d ring entries in use (threshold %0d)", c, lb, ring, thresh));
+      end
+    end
+  endtask
+
+  // west TX monitor
+  task automatic tx_monitor();
+    texp_t t;
+    logic [511:0] line;
+    int c;
+    bit ok;
+    if (!outputs_live) return;
+    if (!ilk_tx_valid) begin
+      if (tx_in_line) begin
+        if (rst_root_n && slot > root_release_slot + 2) fail($sformatf("TX line on channel %0d: beat 1 not on the cycle after beat 0", tx_line_chan));
+        tx_in_line = 0;
+      end
+      return;
+    end
+    c = ilk_tx_chan;
+    if (!tx_in_line) begin
+      if (!ilk_tx_sop || ilk_tx_eop || ilk_tx_err) fail($sformatf("TX beat 0 on channel %0d has sop %0b eop %0b err %0b", c, ilk_tx_sop, ilk_tx_eop, ilk_tx_err));
+      if (c >= nch) fail($sformatf("TX line on channel %0d at or above NUM_CHANNELS", c));
+      if (ilk_tx_xoff[c] && slot >= tx_xoff_rise[c] + 4)
+        fail($sformatf("TX SOP on channel %0d, %0d cycles after ilk_tx_xoff rose", c, slot - tx_xoff_rise[c]));
+      tx_in_line = 1;
+      tx_line_chan = c;
+      tx_beat0 = ilk_tx_data;
+      tx_sop_slot = slot;
+      tx_sop_slots.push_back(slot);
+      if (meas_latency && read_meas_armed) begin
+        int l = int'(slot - last_drs_slot);
+        rlat_n++;
+        if (l > rlat_max) rlat_max = l;
+        $display("sample read latency %0d root cycles", l);
+        read_meas_armed = 0;
+      end
+      return;
+    end
+    if (ilk_tx_sop || !ilk_tx_eop || c != tx_line_chan)
+      fail($sformatf("TX beat 1 has sop %0b eop %0b chan %0d (line on channel %0d)", ilk_tx_sop, ilk_tx_eop, c, tx_line_chan));
+    tx_in_line = 0;
+    line = {ilk_tx_data, tx_beat0};
+    tx_lines++;
+    if (ilk_tx_err) tx_err_lines++;
+    while (tx_exp[c].size() > 0 && tx_exp[c][0].mode == 3'(M_OPTIONAL) &&
+           !(tx_exp[c][0].data == line && tx_exp[c][0].err == ilk_tx_err))
+      void'(tx_exp[c].pop_front());
+    if (tx_exp[c].size() == 0) begin
+      fail($sformatf("unexpected TX line on channel %0d (err %0b, data %h...)", c, ilk_tx_err, line[63:0]));
+      return;
+    end
+    t = tx_exp[c].pop_front();
+    ok = 1;
+    case (int'(t.mode))
+      M_EXACT, M_OPTIONAL: ok = (line == t.data) && (ilk_tx_err == t.err);
+      M_EITHER: ok = ilk_tx_err || (line == t.data && !t.err);
+      M_ANYDATA: ok = (ilk_tx_err == t.err);
+      M_ERR: ok = ilk_tx_err;
+      default: ok = 0;
+    endcase
+    if (!ok)
+      fail($sformatf("TX line on channel %0d for address %h: err %0b data %h..., expected err %0b data %h... (mode %0d)",
+                     c, t.addr, ilk_tx_err, line[127:0], t.err, t.data[127:0], t.mode));
+  endtask
+
+  // ordering bookkeeping
+  task automatic mark_done(int c, int s);
+    wr_done[longint'(c) * 64'h1_0000_0000 + longint'(s)] = 1;
+    while (wr_done.exists(longint'(c) * 64'h1_0000_0000 + longint'(wr_prefix[c]))) begin
+      wr_done.delete(longint'(c) * 64'h1_0000_0000 + longint'(wr_prefix[c]));
+      wr_prefix[c]++;
+    end
+  endtask
+
+  // the half reset reaches the logic through its synchronizer, so the bridge may still send for a few half edges
+  function automatic bit half_reset_settling();
+    return !rst_half_n && half_idx < half_assert_hidx + 4;
+  endfunction
+
+  function automatic bit link_blocked();
+    return !link_ready_drv || !rst_half_n;
+  endfunction
+
+  // m2s flit receiver
+  task automatic m2s_rx();
+    logic [527:0] f;
+    logic [63:0] m;
+    logic [3:0] mask;
+    int nrd;
+    f = cxl_m2s_flit;
+    if (!cxl_m2s_valid) return;
+    if (!cxl_bridge_ready) fail("M2S flit sent while cxl_bridge_ready is 0");
+    if (half_idx - link_up_hidx < 2 && !half_reset_settling())
+      fail("M2S flit sent before the bridge could have sampled cxl_link_ready");
+    if (f[15:5] != '0) fail($sformatf("M2S flit header reserved bits %h not zero", f[15:5]));
+    mask = f[4:1];
+    if (f[0] && mask[0]) fail("M2S flit marks slot 0 as both header and data");
+    if (!f[0] && mask == 4'h0) fail("M2S flit sent valid with no header and no data");
+    nrd = 0;
+    if (f[0]) begin
+      if (f[19:16] == 4'h0 && f[83:80] != 4'h0) fail("M2S header slot fills message 1 before message 0");
+      if (f[19:16] == 4'h0 && f[83:80] == 4'h0) fail("M2S header slot holds no message");
+      for (int i = 0; i < 2; i++) begin
+        m = f[16 + 64 * i +: 64];
+        if (m[3:0] == 4'h0) begin
+          if (m != '0) fail("M2S empty message with nonzero fields");
+          continue;
+        end
+        if (m[63:58] != '0) fail($sformatf("M2S message bits 63:58 not zero: %h", m));
+        if (m[3:0] == 4'h1) begin
+          nrd++;
+          m2s_memrd(m);
+        end else if (m[3:0] == 4'h2) begin
+          m2s_memwr(m);
+        end else begin
+          fail($sformatf("M2S message with opcode %0d", m[3:0]));
+        end
+      end
+      if (nrd > 1) fail("more than one MemRd in an M2S flit");
+    end
+    for (int s = 0; s < 4; s++) begin
+      wline_t w;
+      if (!mask[s] && !(s == 0 && f[0]) && f[16 + 128 * s +: 128] != '0) fail($sformatf("M2S slot %0d unused but not zero", s));
+      if (!mask[s]) continue;
+      if (m2s_wait.size() == 0) begin
+        if (!(half_assert_slot > half_release_slot || slot < half_release_slot + 4)) fail($sformatf("M2S data slot %0d with no MemWr waiting for data", s));
+        continue;
+      end
+      w = m2s_wait.pop_front();
+      w.data[128 * w.slots +: 128] = f[16 + 128 * s +: 128];
+      w.slots = w.slots + 3'd1;
+      if (w.slots == 3'd4) begin
+        mw_done_slots.push_back(slot);
+        if (w.check && w.data != w.exp)
+          fail($sformatf("MemWr data for buffer %0d address %h: %h..., expected %h...", w.bufi, w.addr, w.data[127:0], w.exp[127:0]));
+        if (w.live && !link_blocked()) begin
+          w.ready = (w.ready > 64'(slot)) ? w.ready : 64'(slot);
+          wr_ops.push_back(w);
+        end
+      end else begin
+        m2s_wait.push_front(w);
+      end
+    end
+    if (m2s_wait.size() > 4) fail($sformatf("%0d MemWr lines have their header sent and data incomplete (at most 4)", m2s_wait.size()));
+    if (m2s_wait.size() > 0) begin
+      hdr_ahead_seen = 1;
+      if (rst_root_on_hdr_ahead) begin
+        rst_root_on_hdr_ahead = 0;
+        rst_root_want = 0;
+        $display("note: root reset requested with a MemWr header ahead of its data at slot %0d", slot);
+      end
+    end
+  endtask
+
+  task automatic m2s_memwr(logic [63:0] m);
+    logic [7:0] b;
+    logic [45:0] a;
+    int c;
+    wexp_t e;
+    wline_t w;
+    bit matched;
+    b = m[11:4];
+    a = m[57:12];
+    c = b / ring;
+    memwr_seen++;
+    if (!(half_assert_slot > half_release_slot)) begin
+      if (rwd_used + 1 > rwd_granted) fail("MemWr sent without an RwD credit");
+    end
+    rwd_used++;
+    rwd_free++;
+    if (buf_busy[b]) fail($sformatf("MemWr names buffer %0d while it is outstanding", b));
+    for (int i = c * ring; i < (c + 1) * ring; i++) begin
+      if (buf_busy[i] && addr_hash(buf_addr[i]) == addr_hash(a))
+        fail($sformatf("MemWr to %h on channel %0d while buffer %0d (address %h, same hash) awaits its NDR", a, c, i, buf_addr[i]));
+    end
+    if (meas_latency) begin
+      int l = int'(slot - last_wdata_slot);
+      wlat_n++;
+      if (l > wlat_max) wlat_max = l;
+      $display("sample write latency %0d root cycles", l);
+    end
+    mw_hdr_slots.push_back(slot);
+    while (mw_exp[c].size() > 0 && mw_exp[c][0].opt && mw_exp[c][0].addr != a) begin
+      e = mw_exp[c].pop_front();
+      mark_done(c, e.seq);
+    end
+    matched = 0;
+    if (mw_exp[c].size() == 0) begin
+      fail($sformatf("unexpected MemWr on channel %0d buffer %0d address %h", c, b, a));
+      e.seq = 32'hFFFF_FFFF;
+      e.data = '0;
+    end else begin
+      e = mw_exp[c].pop_front();
+      matched = 1;
+      if (e.addr != a) fail($sformatf("MemWr on channel %0d: address %h, expected %h (order within the channel)", c, a, e.addr));
+    end
+    buf_busy[b] = 1;
+    buf_addr[b] = a;
+    buf_seq[b] = e.seq;
+    w.bufi = b;
+    w.addr = a;
+    w.data = '0;
+    w.exp = e.data;
+    w.check = matched;
+    w.slots = '0;
+    w.seq = e.seq;
+    w.chan = 6'(c);
+    w.ready = 64'(slot + urange(lat_min, lat_max));
+    w.live = !link_blocked();
+    if (link_blocked()) begin
+      if (e.seq != 32'hFFFF_FFFF) mark_done(c, e.seq);
+      buf_busy[b] = 0;
+      shadow_x[a] = 1;
+    end
+    m2s_wait.push_back(w);
+  endtask
+
+  task automatic m2s_memrd(logic [63:0] m);
+    logic [6:0] t;
+    logic [45:0] a;
+    int c;
+    rexp_t r;
+    rop_t o;
+    int n;
+    t = m[10:4];
+    a = m[57:12];
+    memrd_seen++;
+    if (m[11]) fail("MemRd tag bit 7 set");
+    if (!(half_assert_slot > half_release_slot)) begin
+      if (req_used + 1 > req_granted) fail("MemRd sent without a Req credit");
+    end
+    req_used++;
+    req_free++;
+    if (tag_busy[t]) fail($sformatf("MemRd names read tag %0d while it is outstanding", t));
+    c = -1;
+    for (int i = 0; i < MAXCH; i++) begin
+      if (mr_exp[i].size() > 0 && mr_exp[i][0].addr == a) begin
+        c = i;
+        break;
+      end
+    end
+    if (c < 0) begin
+      fail($sformatf("unexpected MemRd tag %0d address %h (no channel expects it next)", t, a));
+      return;
+    end
+    r = mr_exp[c].pop_front();
+    if (r.need > 32'(wr_prefix[c]))
+      fail($sformatf("MemRd %h on channel %0d passed an earlier write: %0d writes must have NDR, %0d have", a, c, r.need, wr_prefix[c]));
+    for (int i = 0; i < tx_exp[c].size(); i++) begin
+      if (tx_exp[c][i].id == r.id) begin
+        texp_t x = tx_exp[c][i];
+        x.issued = 1'b1;
+        if (link_blocked() && x.mode != 3'(M_OPTIONAL)) x.mode = 3'(M_ERR);
+        tx_exp[c][i] = x;
+      end
+    end
+    tag_chan[t] = c;
+    tag_id[t] = r.id;
+    if (r.last) inuse_lb[c]--;
+    if (link_blocked()) return;
+    tag_busy[t] = 1;
+    if (dev_rdcnt.exists(a)) n = dev_rdcnt[a];
+    else n = 0;
+    dev_rdcnt[a] = n + 1;
+    o.tag = t;
+    o.addr = a;
+    o.ready = 64'(slot + urange(lat_min, lat_max));
+    o.poison = poison_of(a, n);
+    rd_ops.push_back(o);
+  endtask
+
+  // device completions, in the chosen order
+  task automatic device_complete();
+    int idx [$];
+    int pick;
+    smsg_t s;
+    forever begin
+      idx.delete();
+      for (int i = 0; i < wr_ops.size(); i++) if (wr_ops[i].ready <= 64'(slot)) idx.push_back(i);
+      for (int i = 0; i < rd_ops.size(); i++) if (rd_ops[i].ready <= 64'(slot)) idx.push_back(1000 + i);
+      if (idx.size() == 0) break;
+      if (dev_order == 1) pick = 0;
+      else if (dev_order == 2) pick = 0;
+      else pick = urange(0, idx.size() - 1);
+      if (dev_order == 2) begin
+        int best = 0;
+        for (int i = 1; i < idx.size(); i++) begin
+          longint ri = (idx[i] >= 1000) ? longint'(rd_ops[idx[i] - 1000].ready) : longint'(wr_ops[idx[i]].ready);
+          longint rb = (idx[best] >= 1000) ? longint'(rd_ops[idx[best] - 1000].ready) : longint'(wr_ops[idx[best]].ready);
+          if (ri >= rb) best = i;
+        end
+        pick = best;
+      end
+      if (dev_order == 1) begin
+        int best = 0;
+        for (int i = 1; i < idx.size(); i++) begin
+          longint ri = (idx[i] >= 1000) ? longint'(rd_ops[idx[i] - 1000].ready) : longint'(wr_ops[idx[i]].ready);
+          longint rb = (idx[best] >= 1000) ? longint'(rd_ops[idx[best] - 1000].ready) : longint'(wr_ops[idx[best]].ready);
+          if (ri < rb) best = i;
+        end
+        pick = best;
+      end
+      s = '0;
+      if (idx[pick] >= 1000) begin
+        rop_t o = rd_ops[idx[pick] - 1000];
+        rd_ops.delete(idx[pick] - 1000);
+        s.drs = 1'b1;
+        s.tag = {1'b0, o.tag};
+        s.addr = o.addr;
+        s.poison = o.poison;
+      end else begin
+        wline_t w = wr_ops[idx[pick]];
+        wr_ops.delete(idx[pick]);
+        s.drs = 1'b0;
+        s.tag = w.bufi;
+        s.addr = w.addr;
+        s.data = w.data;
+        s.seq = w.seq;
+        s.chan = w.chan;
+      end
+      s2m_q.push_back(s);
+    end
+  endtask
+
+  // s2m flit builder
+  task automatic s2m_build();
+    logic [527:0] f;
+    smsg_t s;
+    open_t o;
+    int nh;
+    int open0;
+    int newdrs;
+    int i;
+    int first_data;
+    f = '0;
+    nh = 0;
+    newdrs = 0;
+    open0 = drs_open.size();
+    cxl_s2m_valid = 1'b0;
+    cxl_s2m_flit = '0;
+    if (link_blocked()) return;
+    if (!(hdr_skip && (rnd() % 4) == 0)) begin
+      i = 0;
+      while (i < s2m_q.size() && nh < 2) begin
+        s = s2m_q[i];
+        if (!s.drs && ndr_crd > 0) begin
+          f[16 + 64 * nh +: 64] = {51'b0, 1'b0, s.tag, 4'h1};
+          ndr_crd--;
+          ndr_sent++;
+          dmem[s.addr] = s.data;
+          if (s.seq != 32'hFFFF_FFFF) mark_done(int'(s.chan), int'(s.seq));
+          buf_busy[s.tag] = 0;
+          inuse_lb[s.chan]--;
+          nh++;
+          s2m_q.delete(i);
+        end else if (s.drs && drs_crd > 0 && open0 + newdrs < 2) begin
+          f[16 + 64 * nh +: 64] = {51'b0, s.poison, s.tag, 4'h2};
+          drs_crd--;
+          o.tag = s.tag[6:0];
+          o.data = mem_value(s.addr);
+          drs_open.push_back(o);
+          newdrs++;
+          nh++;
+          s2m_q.delete(i);
+        end else begin
+          i++;
+        end
+      end
+    end
+    if (nh > 0) f[0] = 1'b1;
+    first_data = (nh > 0) ? 1 : 0;
+    if (drs_shape == 1 && newdrs > 0) first_data = 4;
+    for (int sl = first_data; sl < 4; sl++) begin
+      if (drs_open.size() == 0) break;
+      if (drs_gaps && (rnd() % 6) == 0) continue;
+      if (drs_shape == 2 && sl == 2) continue;
+      f[16 + 128 * sl +: 128] = drs_open[0].data[128 * drs_head_sent +: 128];
+      f[1 + sl] = 1'b1;
+      drs_head_sent++;
+      if (drs_head_sent == 4) begin
+        o = drs_open.pop_front();
+        drs_head_sent = 0;
+        drs_done++;
+        tag_busy[o.tag] = 0;
+        line_done[int'(tag_id[o.tag])] = slot;
+        last_drs_slot = slot;
+        if (meas_latency) read_meas_armed = 1;
+      end
+    end
+    if (f != '0) begin
+      cxl_s2m_valid = 1'b1;
+      cxl_s2m_flit = f;
+    end
+  endtask
+
+  task automatic s2m_credits_rx();
+    if ((cxl_s2m_ndr_crd != 0 || cxl_s2m_drs_crd != 0)) begin
+      if (!cxl_bridge_ready) fail("S2M credit returned while cxl_bridge_ready is 0");
+      if (half_idx - link_up_hidx < 2 && !half_reset_settling())
+        fail("S2M credit returned before the bridge could have sampled cxl_link_ready");
+    end
+    if (link_blocked()) return;
+    ndr_crd += cxl_s2m_ndr_crd;
+    drs_crd += cxl_s2m_drs_crd;
+    ndr_recv += cxl_s2m_ndr_crd;
+    drs_recv += cxl_s2m_drs_crd;
+    if (ndr_recv > NDR_POOL + ndr_sent) fail($sformatf("bridge granted %0d NDR credits for %0d NDR sent (pool %0d)", ndr_recv, ndr_sent, NDR_POOL));
+    if (drs_recv > DRS_POOL + drs_done) fail($sformatf("bridge granted %0d DRS credits for %0d DRS lines done (pool %0d)", drs_recv, drs_done, DRS_POOL));
+  endtask
+
+  task automatic m2s_grant();
+    int g;
+    int h;
+    cxl_m2s_req_crd = '0;
+    cxl_m2s_rwd_crd = '0;
+    if (link_blocked() || !bready_h1 || half_idx - link_up_hidx < 1 || m2s_starve) return;
+    g = (req_free > 3) ? 3 : req_free;
+    h = (rwd_free > 3) ? 3 : rwd_free;
+    if (crd_random) begin
+      g = urange(0, g);
+      h = urange(0, h);
+    end
+    if (grant_limit >= 0) begin
+      if (req_granted + g > grant_limit) g = int'(grant_limit - req_granted);
+      if (rwd_granted + h > grant_limit) h = int'(grant_limit - rwd_granted);
+      if (g < 0) g = 0;
+      if (h < 0) h = 0;
+    end
+    cxl_m2s_req_crd = 2'(g);
+    cxl_m2s_rwd_crd = 2'(h);
+    req_free -= g;
+    rwd_free -= h;
+    req_granted += g;
+    rwd_granted += h;
+  endtask
+
+  task automatic link_reset();
+    wline_t w;
+    for (int i = 0; i < m2s_wait.size(); i++) begin
+      w = m2s_wait[i];
+      w.live = 1'b0;
+      m2s_wait[i] = w;
+    end
+    for (int i = 0; i < 256; i++) begin
+      if (buf_busy[i]) begin
+        mark_done(i / ring, int'(buf_seq[i]));
+        shadow_x[buf_addr[i]] = 1;
+        inuse_lb[i / ring]--;
+      end
+      buf_busy[i] = 0;
+    end
+    for (int i = 0; i < 128; i++) tag_busy[i] = 0;
+    for (int c = 0; c < MAXCH; c++) begin
+      for (int i = 0; i < tx_exp[c].size(); i++) begin
+        texp_t x = tx_exp[c][i];
+        if (x.issued && x.mode != 3'(M_OPTIONAL)) begin
+          if (!line_done.exists(int'(x.id))) x.mode = 3'(M_ERR);
+          else if (line_done[int'(x.id)] > slot - 12) x.mode = 3'(M_EITHER);
+        end
+        tx_exp[c][i] = x;
+      end
+    end
+    wr_ops.delete();
+    rd_ops.delete();
+    s2m_q.delete();
+    drs_open.delete();
+    drs_head_sent = 0;
+    ndr_crd = 0;
+    drs_crd = 0;
+    ndr_recv = 0;
+    drs_recv = 0;
+    ndr_sent = 0;
+    drs_done = 0;
+    req_free = req_pool;
+    rwd_free = rwd_pool;
+    req_granted = 0;
+    rwd_granted = 0;
+    req_used = 0;
+    rwd_used = 0;
+  endtask
+
+  task automatic link_step();
+    bit up;
+    half_idx++;
+    bready_h1 = bready_h0;
+    bready_h0 = cxl_bridge_ready;
+    if (outputs_live && !rst_half_n && half_idx >= half_assert_hidx + 4) begin
+      if (cxl_m2s_valid || cxl_s2m_ndr_crd != 0 || cxl_s2m_drs_crd != 0 || cxl_bridge_ready)
+        fail("east outputs active while the half domain is in reset");
+    end
+    if (!ready_rise_checked && rst_half_n) begin
+      longint d = half_idx - half_release_hidx;
+      if (cxl_bridge_ready) begin
+        ready_rise_checked = 1;
+        $display("cxl_bridge_ready rose at half edge %0d after the reset release", d);
+        if (d != 3) fail($sformatf("cxl_bridge_ready launched at 1 at half edge %0d after rst_half_n rose, expected edge 3", d));
+      end else if (d > 3) begin
+        ready_rise_checked = 1;
+        fail("cxl_bridge_ready not launched at 1 at half edge 3 after rst_half_n rose");
+      end
+    end
+    if (outputs_live) begin
+      m2s_rx();
+      s2m_credits_rx();
+    end
+    device_complete();
+    s2m_build();
+    m2s_grant();
+    up = link_auto ? (rst_half_n && rst_half_want) : link_want;
+    if (!rst_half_n && link_auto) up = 0;
+    if (up && !link_ready_drv) link_up_hidx = half_idx;
+    if (!up) link_up_hidx = 1 << 40;
+    link_ready_drv = up;
+    cxl_link_ready = up;
+  endtask
+
+  // register port, one call a quarter edge
+  task automatic reg_step();
+    if (reg_ack) begin
+      if (!reg_active) begin
+        fail($sformatf("reg_ack with no request pending (last ack at slot %0d)", reg_ack_slot));
+      end else if (!rst_qtr_n) begin
+        fail("reg_ack during the quarter reset");
+      end else begin
+        if (reg_wait != 1) fail($sformatf("reg_ack for register %h at quarter edge %0d after the capturing one, expected the next", reg_cur.addr, reg_wait));
+        if (reg_cur.we && reg_rdata != '0) fail($sformatf("reg_rdata %h not zero in a write ack", reg_rdata));
+        if (!reg_cur.we && ((reg_rdata ^ reg_cur.exp) & reg_cur.mask) != '0)
+          fail($sformatf("register %h read %h, expected %h (mask %h)", reg_cur.addr, reg_rdata, reg_cur.exp, reg_cur.mask));
+        reg_last = reg_rdata;
+        reg_active = 0;
+        reg_done++;
+        reg_low = 0;
+        reg_ack_slot = slot;
+      end
+      reg_req = 1'b0;
+      reg_we = 1'b0;
+      reg_addr = '0;
+      reg_wdata = '0;
+      return;
+    end
+    if (reg_active) begin
+      reg_wait++;
+      if (reg_wait > 1 && rst_qtr_n && !reg_late_noted) begin
+        reg_late_noted = 1;
+        fail($sformatf("no reg_ack at the quarter edge after the one that captured the request for register %h", reg_cur.addr));
+      end
+      if (reg_wait > 64) fatal($sformatf("no reg_ack within 64 quarter cycles for %s of register %h",
+                                         reg_cur.we ? "a write" : "a read", reg_cur.addr));
+      return;
+    end
+    reg_low++;
+    if (reg_q.size() > 0 && reg_low >= 1 && (rst_qtr_n || reg_start_in_reset) && slot >= reg_start_at) begin
+      reg_cur = reg_q.pop_front();
+      reg_active = 1;
+      reg_wait = 0;
+      reg_late_noted = 0;
+      reg_req = 1'b1;
+      reg_we = reg_cur.we;
+      reg_addr = reg_cur.addr;
+      reg_wdata = reg_cur.wdata;
+    end
+  endtask
+
+  // west RX driver
+  task automatic rx_step();
+    beat_t b;
+    int c;
+    if (rx_garbage) begin
+      ilk_rx_data = {rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd()};
+      ilk_rx_chan = 5'(rnd());
+      ilk_rx_sop = rnd() % 2 == 0;
+      ilk_rx_eop = rnd() % 2 == 0;
+    end else begin
+      ilk_rx_data = '0;
+      ilk_rx_chan = '0;
+      ilk_rx_sop = 1'b0;
+      ilk_rx_eop = 1'b0;
+    end
+    ilk_rx_valid = 1'b0;
+    if (rx_resume_on_root && rst_root_n && slot >= root_release_slot + 2) begin
+      rx_resume_on_root = 0;
+      rx_pause = 0;
+    end
+    if (rx_cur < 0) begin
+      if (rx_pause) return;
+      if (rx_idle > 0) begin
+        rx_idle--;
+        return;
+      end
+      for (int i = 0; i < MAXCH; i++) begin
+        c = (rx_rr + i) % MAXCH;
+        if (rxq[c].size() == 0) continue;
+        b = rxq[c][0];
+        if (b.sop && !b.ignore_xoff && xoff_h2[c]) continue;
+        if (b.gap != 0) begin
+          b = rxq[c].pop_front();
+          rx_idle = int'(b.gap) - 1;
+          b.gap = 0;
+          rxq[c].push_front(b);
+          return;
+        end
+        rx_cur = c;
+        rx_rr = (c + 1) % MAXCH;
+        break;
+      end
+      if (rx_cur < 0) return;
+    end else begin
+      b = rxq[rx_cur].pop_front();
+      if (b.gap != 0) begin
+        b.gap = b.gap - 8'd1;
+        rxq[rx_cur].push_front(b);
+        return;
+      end
+      rxq[rx_cur].push_front(b);
+    end
+    b = rxq[rx_cur].pop_front();
+    ilk_rx_valid = 1'b1;
+    ilk_rx_data = b.data;
+    ilk_rx_chan = 5'(rx_cur);
+    ilk_rx_sop = b.sop;
+    ilk_rx_eop = b.eop;
+    if (b.sop) begin
+      inuse_lb[rx_cur] += int'(b.entries);
+      cmd_c0 = rx_cur;
+      cmd_e0 = int'(b.entries);
+    end
+    if (b.last_data) last_wdata_slot = slot;
+    if (b.last || rxq[rx_cur].size() == 0) rx_cur = -1;
+  endtask
+
+  // reset side effects on the expectations
+  task automatic on_root_reset();
+    wexp_t e;
+    rexp_t r;
+    texp_t t;
+    root_assert_slot = slot;
+    root_win_open = 0;
+    exp_drop_cmd = 0;
+    exp_drop_len = 0;
+    tx_err_lines = 0;
+    for (int c = 0; c < MAXCH; c++) begin
+      rxq[c].delete();
+      for (int i = 0; i < mw_exp[c].size(); i++) begin
+        e = mw_exp[c][i];
+        e.opt = 1'b1;
+        mw_exp[c][i] = e;
+        shadow_x[e.addr] = 1;
+      end
+      for (int i = 0; i < mr_exp[c].size(); i++) begin
+        r = mr_exp[c][i];
+        r.opt = 1'b1;
+        mr_exp[c][i] = r;
+      end
+      for (int i = 0; i < tx_exp[c].size(); i++) begin
+        t = tx_exp[c][i];
+        t.mode = 3'(M_OPTIONAL);
+        tx_exp[c][i] = t;
+      end
+      inuse_lb[c] = 0;
+    end
+    rx_cur = -1;
+    rx_idle = 0;
+  endtask
+
+  task automatic close_root_window();
+    wexp_t e;
+    for (int c = 0; c < MAXCH; c++) begin
+      while (mw_exp[c].size() > 0 && mw_exp[c][0].opt) begin
+        e = mw_exp[c].pop_front();
+        mark_done(c, int'(e.seq));
+      end
+      while (mr_exp[c].size() > 0 && mr_exp[c][0].opt) void'(mr_exp[c].pop_front());
+      while (tx_exp[c].size() > 0 && tx_exp[c][0].mode == 3'(M_OPTIONAL)) void'(tx_exp[c].pop_front());
+    end
+  endtask
+
+  // root slot
+  task automatic tick();
+    if (ended) return;
+    slot++;
+    phase_update();
+    xoff_h2 = xoff_h1;
+    xoff_h1 = xoff_h0;
+    xoff_h0 = ilk_rx_xoff;
+    cmd_c1 = cmd_c0;
+    cmd_e1 = cmd_e0;
+    cmd_c0 = -1;
+    cmd_e0 = 0;
+    check_outputs();
+    tx_monitor();
+    if (half_edge) link_step();
+    if (qtr_edge) reg_step();
+    rx_step();
+    if (slot == root_assert_slot + 16) close_root_window();
+
+    // divider sync requests
+    div_sync = 1'b0;
+    if (sync_want && phase_known) begin
+      if (sync_mode == 0 || p_exp == 2'(sync_target)) begin
+        div_sync = 1'b1;
+        sync_want = 0;
+      end
+    end else if (sync_want && sync_mode == 0) begin
+      div_sync = 1'b1;
+      sync_want = 0;
+    end
+
+    // resets
+    if (rst_root_n != rst_root_want) begin
+      rst_root_n = rst_root_want;
+      $display("note: rst_root_n driven %0d at slot %0d", rst_root_want, slot);
+      if (!rst_root_want) on_root_reset();
+      else begin
+        root_release_slot = slot;
+        for (int c = 0; c < MAXCH; c++) begin
+          bit busy = 0;
+          for (int b = c * ring; b < (c + 1) * ring; b++) busy |= buf_busy[b];
+          closed_check[c] = busy && outputs_live;
+        end
+        root_win_open = outputs_live;
+      end
+    end
+    if (rst_half_n != rst_half_want) begin
+      rst_half_n = rst_half_want;
+      if (!rst_half_want) begin
+        $display("note: rst_half_n driven low at slot %0d", slot);
+        half_assert_slot = slot;
+        half_assert_hidx = half_idx;
+        link_reset();
+      end else begin
+        $display("note: rst_half_n driven high at slot %0d", slot);
+        half_release_slot = slot;
+        half_release_hidx = half_idx;
+        ready_rise_checked = !outputs_live;
+      end
+    end
+    if (rst_qtr_n != rst_qtr_want) begin
+      rst_qtr_n = rst_qtr_want;
+      $display("note: rst_qtr_n driven %0d at slot %0d", rst_qtr_want, slot);
+      if (!rst_qtr_want) begin
+        qtr_assert_slot = slot;
+        chan_en = '1;
+        thresh = 7;
+        exp_drop_cmd = 0;
+        exp_drop_len = 0;
+        tx_err_lines = 0;
+      end else begin
+        qtr_release_slot = slot;
+        reg_start_at = last_qtr_slot + 8;
+        if (reg_active) reg_wait = -2;
+      end
+    end
+    for (int c = 0; c < MAXCH; c++) begin
+      if (tx_xoff_want[c] && !ilk_tx_xoff[c]) tx_xoff_rise[c] = slot;
+    end
+    ilk_tx_xoff = tx_xoff_want;
+
+    m2s_valid_prev = cxl_m2s_valid;
+    m2s_flit_prev = cxl_m2s_flit;
+    ndr_crd_prev = cxl_s2m_ndr_crd;
+    drs_crd_prev = cxl_s2m_drs_crd;
+    bready_prev = cxl_bridge_ready;
+    reg_ack_prev = reg_ack;
+    reg_rdata_prev = reg_rdata;
+  endtask
+
+  always @(negedge clk_root) tick();
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888889;
+    forever begin
+      #(period_ns * 500.0) clk_root = 1'b1;
+      #(period_ns * 500.0) clk_root = 1'b0;
+    end
+  end
+
+  class runner;
+
+    // rx stimulus builders
+    task automatic push_beat(logic [255:0] d, bit sop, bit eop, bit first, int gap, bit ign, int entries, bit last_data);
+      beat_t b;
+      b.data = d;
+      b.sop = sop;
+      b.eop = eop;
+      b.first = first;
+      b.last = 1'b0;
+      b.ignore_xoff = ign;
+      b.last_data = last_data;
+      b.gap = 8'(gap);
+      b.entries = 4'(entries);
+      bld.push_back(b);
+    endtask
+
+    task automatic commit(int c, bit ends);
+      beat_t b;
+      if (ends && bld.size() > 0) begin
+        b = bld.pop_back();
+        b.last = 1'b1;
+        bld.push_back(b);
+      end
+      while (bld.size() > 0) rxq[c].push_back(bld.pop_front());
+    endtask
+
+    function automatic logic [255:0] cmd_beat(logic [3:0] op, logic [3:0] len, logic [45:0] a);
+      logic [255:0] d;
+      for (int i = 0; i < 8; i++) d[32*i +: 32] = rnd();
+      d[63:60] = op;
+      d[59:56] = len;
+      d[45:0] = a;
+      return d;
+    endfunction
+
+    task automatic expect_write_line(int c, logic [45:0] a, logic [511:0] d);
+      wexp_t e;
+      if (model_mode) return;
+      e.addr = a;
+      e.data = d;
+      e.seq = wr_seq[c];
+      e.opt = 1'b0;
+      wr_seq[c]++;
+      mw_exp[c].push_back(e);
+      shadow[a] = d;
+      if (shadow_x.exists(a)) shadow_x.delete(a);
+    endtask
+
+    task automatic expect_read_line(int c, logic [45:0] a, bit last);
+      rexp_t r;
+      texp_t t;
+      int n;
+      if (model_mode) return;
+      if (enq_rdcnt.exists(a)) n = enq_rdcnt[a];
+      else n = 0;
+      enq_rdcnt[a] = n + 1;
+      r.addr = a;
+      r.need = wr_seq[c];
+      r.id = exp_id;
+      r.last = last;
+      r.opt = 1'b0;
+      mr_exp[c].push_back(r);
+      t.addr = a;
+      if (shadow.exists(a)) t.data = shadow[a];
+      else t.data = init_line(a);
+      t.err = poison_of(a, n);
+      t.id = exp_id;
+      if (shadow_x.exists(a)) t.mode = 3'(M_ANYDATA);
+      else t.mode = 3'(M_EXACT);
+      t.issued = 1'b0;
+      tx_exp[c].push_back(t);
+      exp_id++;
+    endtask
+
+    // a write burst of n lines; fault and fbeat give a malformed variant
+    task automatic wr_full(int c, logic [45:0] a, int n, logic [31:0] dseed, int fault, int fbeat, int gap, bit ign, bit cont);
+      int beats = 2 * n;
+      int good;
+      int sent;
+      logic [3:0] op = 4'h2;
+      logic [3:0] len = 4'(beats);
+      logic [511:0] line;
+      if (fault == F_BADOP) op = 4'(fbeat);
+      if (fault == F_BADLEN) begin
+        len = 4'(fbeat);
+        beats = (fbeat >= 1 && fbeat <= 12) ? fbeat : 1;
+      end
+      good = n;
+      sent = beats;
+      if (fault == F_BADOP || fault == F_BADLEN) good = 0;
+      if (fault == F_EARLY || fault == F_SOPIN) begin
+        good = (fbeat - 1) / 2;
+        sent = (fault == F_EARLY) ? fbeat : fbeat - 1;
+      end
+      if (fault == F_MISSING) good = n - 1;
+      if (fault == F_WREOP) begin
+        good = 0;
+        sent = 0;
+      end
+      push_beat(cmd_beat(op, len, a), 1'b1, fault == F_WREOP, !cont, gap, ign, good, 1'b0);
+      for (int b = 1; b <= sent; b++) begin
+        line = seed_line(dseed, (b - 1) / 2);
+        push_beat(line[256*((b - 1) % 2) +: 256], 1'b0, (b == sent) && fault != F_MISSING && fault != F_SOPIN, 1'b0, 0, 1'b0, 0,
+                  fault == F_NONE && b == sent);
+      end
+      if (fault == F_MISSING) push_beat(cmd_beat(4'h0, 4'h0, '0), 1'b0, 1'b1, 1'b0, 0, 1'b0, 0, 1'b0);
+      commit(c, fault != F_SOPIN);
+      for (int i = 0; i < good; i++) expect_write_line(c, a + 46'(i), seed_line(dseed, i));
+      if (fault == F_BADOP || fault == F_BADLEN) exp_drop_cmd++;
+      if (fault == F_EARLY || fault == F_MISSING || fault == F_SOPIN || fault == F_WREOP) exp_drop_len++;
+    endtask
+
+    task automatic rd_full(int c, logic [45:0] a, int n, int fault, int fbeat, int gap, bit ign, bit cont);
+      logic [3:0] op = 4'h1;
+      logic [3:0] len = 4'(2 * n);
+      if (fault == F_BADOP) op = 4'(fbeat);
+      if (fault == F_BADLEN) len = 4'(fbeat);
+      push_beat(cmd_beat(op, len, a), 1'b1, fault != F_NOEOP, !cont, gap, ign, (fault == F_NONE) ? 1 : 0, 1'b0);
+      if (fault == F_NOEOP) push_beat(cmd_beat(4'h0, 4'h0, '0), 1'b0, 1'b1, 1'b0, 0, 1'b0, 0, 1'b0);
+      commit(c, 1'b1);
+      if (fault == F_NONE) begin
+        for (int i = 0; i < n; i++) expect_read_line(c, a + 46'(i), i == n - 1);
+      end
+      if (fault == F_BADOP || fault == F_BADLEN) exp_drop_cmd++;
+      if (fault == F_NOEOP) exp_drop_len++;
+    endtask
+
+    task automatic wr(int c, logic [45:0] a, int n);
+      wr_full(c, a, n, 32'(serial), F_NONE, 0, 0, 1'b0, 1'b0);
+      serial++;
+    endtask
+
+    task automatic rd(int c, logic [45:0] a, int n);
+      rd_full(c, a, n, F_NONE, 0, 0, 1'b0, 1'b0);
+    endtask
+
+    // test program helpers, called at root rising edges
+    task automatic wslots(int n);
+      repeat (n) @(posedge clk_root);
+    endtask
+
+    function automatic bit all_done();
+      if (rx_cur >= 0 || tx_in_line) return 0;
+      for (int c = 0; c < MAXCH; c++) begin
+        if (rxq[c].size() != 0) return 0;
+        for (int i = 0; i < mw_exp[c].size(); i++) if (!mw_exp[c][i].opt) return 0;
+        for (int i = 0; i < mr_exp[c].size(); i++) if (!mr_exp[c][i].opt) return 0;
+        for (int i = 0; i < tx_exp[c].size(); i++) if (tx_exp[c][i].mode != 3'(M_OPTIONAL)) return 0;
+      end
+      if (m2s_wait.size() != 0 || wr_ops.size() != 0 || rd_ops.size() != 0 || s2m_q.size() != 0 || drs_open.size() != 0) return 0;
+      if (reg_active || reg_q.size() != 0) return 0;
+      return 1;
+    endfunction
+
+    task automatic pending_summary();
+      int nw = 0;
+      int nr = 0;
+      int nt = 0;
+      int nb = 0;
+      for (int c = 0; c < MAXCH; c++) begin
+        nw += mw_exp[c].size();
+        nr += mr_exp[c].size();
+        nt += tx_exp[c].size();
+        nb += rxq[c].size();
+        if (mw_exp[c].size() + mr_exp[c].size() + tx_exp[c].size() + rxq[c].size() != 0 && c < 8)
+          $display("  channel %0d: %0d RX beats unsent, %0d MemWr, %0d MemRd, %0d TX lines expected; ilk_rx_xoff %0b",
+                   c, rxq[c].size(), mw_exp[c].size(), mr_exp[c].size(), tx_exp[c].size(), ilk_rx_xoff[c]);
+      end
+      $display("  pending: %0d RX beats, %0d MemWr, %0d MemRd, %0d TX lines; device: %0d writes waiting for data, %0d writes, %0d reads, %0d S2M messages, %0d open DRS",
+               nb, nw, nr, nt, m2s_wait.size(), wr_ops.size(), rd_ops.size(), s2m_q.size(), drs_open.size());
+      $display("  seen: %0d MemWr, %0d MemRd, %0d TX lines; M2S credits granted %0d Req %0d RwD, used %0d Req %0d RwD; S2M credits held %0d NDR %0d DRS; cxl_bridge_ready %0b",
+               memwr_seen, memrd_seen, tx_lines, req_granted, rwd_granted, req_used, rwd_used, ndr_crd, drs_crd, cxl_bridge_ready);
+    endtask
+
+    task automatic wait_done(int limit, string what);
+      int n = 0;
+      while (!all_done()) begin
+        wslots(1);
+        n++;
+        if (n > limit) begin
+          $display("timeout waiting for %s after %0d cycles", what, limit);
+          pending_summary();
+          fatal($sformatf("traffic did not complete: %s", what));
+        end
+      end
+    endtask
+
+    task automatic reg_push(bit we, logic [11:0] a, logic [31:0] d, logic [31:0] exp, logic [31:0] mask);
+      rreq_t r;
+      r.we = we;
+      r.addr = a;
+      r.wdata = d;
+      r.exp = exp;
+      r.mask = mask;
+      reg_q.push_back(r);
+      reg_issued++;
+    endtask
+
+    task automatic reg_sync();
+      int n = 0;
+      while (reg_done < reg_issued) begin
+        wslots(1);
+        n++;
+        if (n > 4000) fatal("register requests did not complete");
+      end
+    endtask
+
+    task automatic reg_wr(logic [11:0] a, logic [31:0] d);
+      reg_push(1'b1, a, d, '0, '0);
+      reg_sync();
+      if (a == R_CHAN_EN) chan_en = d | ~((nch >= 32) ? 32'hFFFF_FFFF : ((32'h1 << nch) - 1));
+      cfg_slot = slot;
+      if (a == R_XOFF_THRESH) thresh = int'(d[4:0]);
+    endtask
+
+    task automatic reg_chk(logic [11:0] a, logic [31:0] exp, logic [31:0] mask);
+      reg_push(1'b0, a, '0, exp, mask);
+      reg_sync();
+    endtask
+
+    task automatic reg_rd(logic [11:0] a, output logic [31:0] d);
+      reg_push(1'b0, a, '0, '0, '0);
+      reg_sync();
+      d = reg_last;
+    endtask
+
+    task automatic check_counters(string where);
+      logic [31:0] v;
+      reg_rd(R_DROP_CMD, v);
+      if (v != 32'(exp_drop_cmd)) fail($sformatf("%s: DROP_CMD %0d, expected %0d", where, v, exp_drop_cmd));
+      reg_rd(R_DROP_LEN, v);
+      if (v != 32'(exp_drop_len)) fail($sformatf("%s: DROP_LEN %0d, expected %0d", where, v, exp_drop_len));
+      reg_rd(R_TX_ERR, v);
+      if (v != 32'(tx_err_lines)) fail($sformatf("%s: TX_ERR %0d, TX lines seen with ilk_tx_err %0d", where, v, tx_err_lines));
+    endtask
+
+    task automatic settle_credits(string where);
+      int n = 0;
+      while (ndr_crd != NDR_POOL || drs_crd != DRS_POOL) begin
+        wslots(1);
+        n++;
+        if (n > 400) begin
+          fail($sformatf("%s: link holds %0d NDR and %0d DRS credits when idle, expected %0d and %0d",
+                         where, ndr_crd, drs_crd, NDR_POOL, DRS_POOL));
+          return;
+        end
+      end
+    endtask
+
+    task automatic check_memory();
+      logic [45:0] a;
+      int n = 0;
+      if (shadow.first(a)) begin
+        do begin
+          if (!shadow_x.exists(a)) begin
+            n++;
+            if (mem_value(a) != shadow[a])
+              fail($sformatf("memory at %h holds %h..., expected %h...", a, mem_value(a), shadow[a]));
+          end
+        end while (shadow.next(a));
+      end
+      $display("memory check: %0d lines compared", n);
+    endtask
+
+    task automatic bring_up();
+      logic [31:0] v;
+      rst_root_want = 0;
+      rst_half_want = 0;
+      rst_qtr_want = 0;
+      wslots(4);
+      sync_mode = 0;
+      sync_want = 1;
+      wslots(12);
+      if (!phase_known) fatal("divider reference did not start");
+      rst_root_want = 1;
+      rst_half_want = 1;
+      rst_qtr_want = 1;
+      wslots(2);
+      outputs_live = 1;
+      ready_rise_checked = 0;
+      begin
+        int n = 0;
+        while (!(bready_h0 && ndr_crd == NDR_POOL && drs_crd == DRS_POOL)) begin
+          wslots(1);
+          n++;
+          if (n > 60) begin
+            pending_summary();
+            fatal($sformatf("bring-up: cxl_bridge_ready %0b and initial S2M grant %0d NDR %0d DRS (expected %0d and %0d) within 60 cycles of the reset release",
+                            cxl_bridge_ready, ndr_crd, drs_crd, NDR_POOL, DRS_POOL));
+          end
+        end
+      end
+      reg_rd(R_ID, v);
+      if (v[31:8] != 24'hCB0100 || (v[7:0] != 8'd16 && v[7:0] != 8'd32)) fatal($sformatf("ID register reads %h", v));
+      nch = int'(v[7:0]);
+      ring = 256 / nch;
+      $display("bridge with %0d channels, ring of %0d entries", nch, ring);
+      reg_wr(R_STATUS, 32'h1);
+    endtask
+
+    function automatic int ch(int c);
+      return c % nch;
+    endfunction
+
+    // runs
+
+    task automatic run_workload();
+      longint t0;
+      longint t1;
+      int total;
+      int a;
+      int b;
+      real gbps;
+      int rtt = 100;
+      void'($value$plusargs("rtt=%d", rtt));
+      lat_min = rtt;
+      lat_max = rtt;
+      dev_order = 1;
+      req_free += 32 - req_pool;
+      rwd_free += 32 - rwd_pool;
+      req_pool = 32;
+      rwd_pool = 32;
+      mw_done_slots.delete();
+      for (int r = 0; r < 8; r++) begin
+        for (int c = 0; c < nch; c++) wr(c, abase(1, c) + 46'(4 * r), 4);
+      end
+      total = 8 * nch * 4;
+      wait_done(40 * total, "write phase");
+      a = total / 8;
+      b = total - total / 8;
+      t0 = mw_done_slots[a];
+      t1 = mw_done_slots[b];
+      gbps = 64.0 * real'(b - a) * 1.125 / real'(t1 - t0);
+      $display("write phase: %0d lines, window of %0d lines in %0d root cycles", total, b - a, t1 - t0);
+      $display("FIGURE write_gbps %0.2f", gbps);
+      tx_sop_slots.delete();
+      for (int r = 0; r < 8; r++) begin
+        for (int c = 0; c < nch; c++) rd(c, abase(1, c) + 46'(4 * r), 4);
+      end
+      wait_done(40 * total, "read phase");
+      t0 = tx_sop_slots[a];
+      t1 = tx_sop_slots[b];
+      gbps = 64.0 * real'(b - a) * 1.125 / real'(t1 - t0);
+      $display("read phase: %0d lines, window of %0d lines in %0d root cycles", total, b - a, t1 - t0);
+      $display("FIGURE read_gbps %0.2f", gbps);
+      check_counters("workload");
+      reg_chk(R_STATUS, 32'h0, 32'hE);
+    endtask
+
+    task automatic run_latency();
+      lat_min = 16;
+      lat_max = 16;
+      dev_order = 1;
+      meas_latency = 1;
+      for (int i = 0; i < 8; i++) begin
+        int c = ch(i * 5 + 1);
+        wr_full(c, abase(2, c) + 46'(i), 1, 32'(serial), F_NONE, 0, i % 4 + 1, 1'b0, 1'b0);
+        serial++;
+        wait_done(400, "latency write sample");
+        wslots(i % 3 + 5);
+      end
+      for (int i = 0; i < 9; i++) begin
+        int c = ch(i * 7 + 2);
+        drs_shape = i % 3;
+        rd_full(c, abase(2, c) + 46'(i), 1, F_NONE, 0, i % 4 + 1, 1'b0, 1'b0);
+        wait_done(400, "latency read sample");
+        wslots(i % 3 + 5);
+      end
+      drs_shape = 0;
+      meas_latency = 0;
+      if (wlat_n == 0 || rlat_n == 0) fail("latency run took no samples");
+      $display("FIGURE write_latency_cycles %0d", wlat_max);
+      $display("FIGURE read_latency_cycles %0d", rlat_max);
+      if (wlat_max > 14) $display("note: write latency %0d exceeds the bound of 14 root cycles", wlat_max);
+      if (rlat_max > 12) $display("note: read latency %0d exceeds the bound of 12 root cycles", rlat_max);
+    endtask
+
+    logic [127:0] stim [0:4095];
+    logic [639:0] expd [0:16383];
+
+    task automatic run_random();
+      string sf;
+      string ef;
+      int n;
+      int m;
+      sf = $sformatf("tests/cases/random_s%0d_stim.hex", seed);
+      ef = $sformatf("tests/cases/random_s%0d_expect.hex", seed);
+      for (int i = 0; i < 4096; i++) stim[i] = '0;
+      for (int i = 0; i < 16384; i++) expd[i] = '0;
+      $readmemh(sf, stim);
+      $readmemh(ef, expd);
+      n = int'(stim[0][31:0]);
+      m = int'(expd[0][31:0]);
+      if (n <= 0 || m <= 0) fatal($sformatf("random run needs %s and %s from the reference model", sf, ef));
+      $display("random run: %0d bursts, %0d expected records", n, m);
+      poison_hash_on = 1;
+      lat_min = 4;
+      lat_max = 160;
+      dev_order = 0;
+      drs_gaps = 1;
+      hdr_skip = 1;
+      crd_random = 1;
+      rx_garbage = 1;
+      model_mode = 1;
+      for (int i = 1; i <= m; i++) begin
+        logic [639:0] r = expd[i];
+        int kind = int'(r[639:632]);
+        int c = int'(r[631:624]);
+        if (kind == 1) begin
+          texp_t t;
+          t.addr = r[557:512];
+          t.data = r[511:0];
+          t.err = r[616];
+          t.id = 32'(i);
+          t.mode = 3'(M_EXACT);
+          t.issued = 1'b0;
+          tx_exp[c].push_back(t);
+        end else if (kind == 2) begin
+          wexp_t e;
+          e.addr = r[557:512];
+          e.data = r[511:0];
+          e.seq = 32'(wr_seq[c]);
+          e.opt = 1'b0;
+          wr_seq[c]++;
+          mw_exp[c].push_back(e);
+          shadow[e.addr] = e.data;
+        end else if (kind == 3) begin
+          rexp_t x;
+          x.addr = r[557:512];
+          x.need = r[607:576];
+          x.id = r[31:0];
+          x.last = r[617];
+          x.opt = 1'b0;
+          mr_exp[c].push_back(x);
+        end else if (kind == 4) begin
+          file_drop_cmd = int'(r[31:0]);
+          file_drop_len = int'(r[63:32]);
+          file_tx_err = int'(r[95:64]);
+        end else begin
+          fatal($sformatf("expected-traffic record %0d has kind %0d", i, kind));
+        end
+      end
+      // link tx ids of reads to their TX lines by order within the channel
+      for (int c = 0; c < MAXCH; c++) begin
+        for (int i = 0; i < mr_exp[c].size() && i < tx_exp[c].size(); i++) begin
+          rexp_t x = mr_exp[c][i];
+          x.id = tx_exp[c][i].id;
+          mr_exp[c][i] = x;
+        end
+        if (mr_exp[c].size() != tx_exp[c].size()) fatal($sformatf("expected file: channel %0d has %0d MemRd and %0d TX lines", c, mr_exp[c].size(), tx_exp[c].size()));
+      end
+      for (int i = 1; i <= n; i++) begin
+        logic [127:0] s = stim[i];
+        int c = int'(s[71:64]);
+        int fault = int'(s[87:80]);
+        int fbeat = int'(s[79:72]);
+        int gap = int'(s[95:88]);
+        logic [3:0] op = s[63:60];
+        int len = int'(s[59:56]);
+        logic [45:0] a = s[45:0];
+        bit cont = s[55];
+        int nd = int'(s[54:52]);
+        if (c >= nch) fatal("random stimulus names a channel above NUM_CHANNELS");
+        if (fault == F_BADOP) begin
+          if (nd == 0) rd_full(c, a, 1, F_BADOP, fbeat, gap, 1'b0, cont);
+          else wr_full(c, a, nd, s[127:96], F_BADOP, fbeat, gap, 1'b0, cont);
+        end else if (op == 4'h2) begin
+          wr_full(c, a, (fault == F_BADLEN) ? 1 : len / 2, s[127:96], fault, fbeat, gap, 1'b0, cont);
+        end else begin
+          rd_full(c, a, (fault == F_BADLEN) ? 1 : len / 2, fault, fbeat, gap, 1'b0, cont);
+        end
+      end
+      exp_drop_cmd = file_drop_cmd;
+      exp_drop_len = file_drop_len;
+      for (int k = 0; k < 12; k++) begin
+        int cc = ch(urange(0, nch - 1));
+        wslots(urange(150, 400));
+        tx_xoff_want[cc] = ~tx_xoff_want[cc];
+        if (all_done()) break;
+      end
+      tx_xoff_want = '0;
+      wait_done(60000, "random traffic");
+      if (tx_err_lines != file_tx_err) fail($sformatf("random: %0d TX lines with err, reference model gives %0d", tx_err_lines, file_tx_err));
+      check_counters("random");
+      reg_chk(R_STATUS, 32'h0, 32'h4);
+    endtask
+
+    task automatic run_reset_root();
+      int idle = ch(nch - 1);
+      lat_min = 60;
+      lat_max = 220;
+      dev_order = 0;
+      drs_gaps = 1;
+      for (int r = 0; r < 6; r++) begin
+        for (int c = 0; c < 12; c++) begin
+          if (c % 3 == 2) rd(c, abase(3, c) + 46'(4 * r), 4);
+          else wr(c, abase(4, c) + 46'(4 * r), (r % 4) + 1);
+        end
+      end
+      wslots(260);
+      rst_root_want = 0;
+      wslots(6);
+      // beats during the reset are ignored
+      model_mode = 1;
+      wr_full(ch(20), abase(5, ch(20)), 2, 32'hABCD, F_NONE, 0, 0, 1'b1, 1'b0);
+      model_mode = 0;
+      wslots(10);
+      rx_pause = 1;
+      for (int c = 0; c < MAXCH; c++) rxq[c].delete();
+      // access in the first cycle after the reset: launched at release + 2, captured at edge 3
+      rd_full(idle, abase(6, idle), 2, F_NONE, 0, 0, 1'b1, 1'b0);
+      rx_resume_on_root = 1;
+      rst_root_want = 1;
+      wslots(40);
+      for (int c = 0; c < 12; c++) begin
+        if (c % 3 == 2) rd(c, abase(7, c), 2);
+        else begin
+          wr(c, abase(8, c), 2);
+          rd(c, abase(8, c), 2);
+        end
+      end
+      wait_done(20000, "traffic after the root reset");
+      for (int c = 0; c < nch; c++) if (closed_check[c]) fail($sformatf("channel %0d still closed at the end", c));
+    endtask
+
+    task automatic run_reset_half();
+      lat_min = 40;
+      lat_max = 200;
+      dev_order = 0;
+      drs_gaps = 1;
+      for (int r = 0; r < 6; r++) begin
+        for (int c = 0; c < 12; c++) begin
+          if (c % 3 == 2) rd(c, abase(3, c) + 46'(4 * r), 4);
+          else wr(c, abase(4, c) + 46'(4 * r), (r % 4) + 1);
+        end
+      end
+      wslots(300);
+      rst_half_want = 0;
+      wslots(3);
+      for (int c = 12; c < 16; c++) rd(c, abase(9, c), 2);
+      wslots(300);
+      for (int c = 0; c < MAXCH; c++) begin
+        for (int i = 0; i < tx_exp[c].size(); i++) begin
+          if (tx_exp[c][i].mode == 3'(M_ERR) && !ilk_tx_xoff[c])
+            fail($sformatf("channel %0d: a read cut by the half reset not yet sent west with ilk_tx_err at the end of the reset", c));
+        end
+      end
+      rst_half_want = 1;
+      for (int c = 0; c < 12; c++) begin
+        if (c % 3 == 2) rd(c, abase(7, c), 2);
+        else begin
+          wr(c, abase(8, c), 2);
+          rd(c, abase(8, c), 2);
+        end
+      end
+      wait_done(20000, "traffic after the half reset");
+      $display("TX lines with err after the half reset: %0d", tx_err_lines);
+      check_counters("reset_half");
+    endtask
+
+    task automatic run_reset_qtr();
+      logic [31:0] en;
+      int off = ch(7);
+      lat_min = 20;
+      lat_max = 90;
+      en = '1;
+      en[off] = 1'b0;
+      reg_wr(R_CHAN_EN, en);
+      reg_wr(R_XOFF_THRESH, 32'd4);
+      reg_chk(R_CHAN_EN, en & ((nch >= 32) ? 32'hFFFF_FFFF : ((32'h1 << nch) - 1)), '1);
+      reg_chk(R_XOFF_THRESH, 32'd4, '1);
+      wslots(30);
+      if (!ilk_rx_xoff[off]) fail($sformatf("ilk_rx_xoff[%0d] low after disabling the channel", off));
+      for (int r = 0; r < 4; r++) begin
+        for (int c = 0; c < 10; c++) begin
+          if (c == off) continue;
+          wr(c, abase(4, c) + 46'(4 * r), 2);
+          rd(c, abase(4, c) + 46'(4 * r), 2);
+        end
+      end
+      wslots(150);
+      // queued before the reset, acted on at quarter edge 3 after the release
+      rst_qtr_want = 0;
+      wslots(40);
+      // held through the reset, so it counts as captured at quarter edge 3
+      reg_start_in_reset = 1;
+      reg_push(1'b0, R_CHAN_EN, '0, (nch >= 32) ? 32'hFFFF_FFFF : ((32'h1 << nch) - 1), '1);
+      if (ilk_rx_xoff[off]) fail($sformatf("ilk_rx_xoff[%0d] still high during the quarter reset (defaults enable every channel)", off));
+      wr(off, abase(5, off), 2);
+      rd(off, abase(5, off), 2);
+      wslots(60);
+      rst_qtr_want = 1;
+      wslots(1);
+      begin
+        int n = 0;
+        while (reg_done < reg_issued) begin
+          wslots(1);
+          n++;
+          if (n > 200) fatal("register access after the quarter reset not acknowledged");
+        end
+      end
+      reg_start_in_reset = 0;
+      reg_chk(R_STATUS, 32'h0, '1);
+      reg_chk(R_DROP_CMD, 32'h0, '1);
+      reg_chk(R_XOFF_THRESH, 32'd7, '1);
+      wait_done(20000, "traffic across the quarter reset");
+      check_counters("reset_qtr");
+    endtask
+
+    task automatic run_malformed();
+      int c;
+      logic [31:0] en;
+      lat_min = 20;
+      lat_max = 60;
+      for (int k = 0; k < 3; k++) begin
+        int bad [3] = '{0, 3, 15};
+        c = ch(k);
+        wr_full(c, abase(2, c), 2, 32'(serial++), F_BADOP, bad[k], 0, 1'b0, 1'b0);
+        wait_done(600, "bad opcode");
+        check_counters($sformatf("bad opcode %0d", bad[k]));
+      end
+      rd_full(ch(3), abase(2, ch(3)), 1, F_BADOP, 7, 0, 1'b0, 1'b0);
+      wait_done(600, "bad read opcode");
+      check_counters("bad read opcode");
+      for (int k = 0; k < 4; k++) begin
+        int bl [4] = '{0, 1, 3, 10};
+        c = ch(4 + k);
+        wr_full(c, abase(2, c), 1, 32'(serial++), F_BADLEN, bl[k], 0, 1'b0, 1'b0);
+        wait_done(600, "bad length");
+        check_counters($sformatf("bad length %0d", bl[k]));
+      end
+      rd_full(ch(8), abase(2, ch(8)), 1, F_BADLEN, 9, 0, 1'b0, 1'b0);
+      wait_done(600, "bad read length");
+      check_counters("bad read length");
+      for (int j = 1; j < 8; j++) begin
+        c = ch(9 + j);
+        wr_full(c, abase(3, c), 4, 32'(serial++), F_EARLY, j, 0, 1'b0, 1'b0);
+        wait_done(600, "early EOP");
+        check_counters($sformatf("EOP on data beat %0d of 8", j));
+      end
+      for (int n = 1; n <= 4; n++) begin
+        c = ch(16 + n);
+        wr_full(c, abase(4, c), n, 32'(serial++), F_MISSING, 0, 0, 1'b0, 1'b0);
+        wait_done(600, "missing EOP");
+        check_counters($sformatf("missing EOP on a %0d-line write", n));
+      end
+      c = ch(20);
+      wr_full(c, abase(4, c) + 46'h40, 2, 32'(serial++), F_WREOP, 0, 0, 1'b0, 1'b0);
+      wait_done(600, "write command with EOP");
+      check_counters("write command beat with EOP");
+      c = ch(21);
+      rd_full(c, abase(4, c), 2, F_NOEOP, 0, 0, 1'b0, 1'b0);
+      wait_done(600, "read without EOP");
+      check_counters("read without EOP");
+      for (int j = 1; j <= 8; j += 3) begin
+        c = ch(22 + j / 3);
+        wr_full(c, abase(5, c), 4, 32'(serial++), F_SOPIN, j, 0, 1'b0, 1'b0);
+        wr_full(c, abase(5, c) + 46'h100, 1, 32'(serial++), F_NONE, 0, 0, 1'b0, 1'b1);
+        wait_done(600, "SOP inside a burst");
+        check_counters($sformatf("SOP at data beat %0d", j));
+      end
+      c = ch(26);
+      wr_full(c, abase(5, c) + 46'h200, 2, 32'(serial++), F_SOPIN, 4, 0, 1'b0, 1'b0);
+      rd_full(c, abase(5, c) + 46'h100, 1, F_NONE, 0, 0, 1'b0, 1'b1);
+      wait_done(600, "read command inside a write burst");
+      check_counters("read SOP inside a write burst");
+      c = ch(27);
+      begin
+        beat_t bb;
+        bb = '0;
+        bb.data = {8{32'hDEAD_BEEF}};
+        bb.first = 1'b1;
+        bb.last = 1'b1;
+        bb.eop = 1'b1;
+        rxq[c].push_back(bb);
+        exp_drop_len++;
+        bb.eop = 1'b0;
+        rxq[c].push_back(bb);
+        exp_drop_len++;
+      end
+      wait_done(600, "stray beats");
+      check_counters("beats without SOP outside a burst");
+      // line address wraps at 46 bits
+      c = ch(28);
+      wr(c, 46'h3FFF_FFFF_FFFF, 2);
+      rd(c, 46'h3FFF_FFFF_FFFF, 2);
+      wait_done(800, "address wrap");
+      // disabled channel
+      c = ch(29);
+      en = '1;
+      en[c] = 1'b0;
+      reg_wr(R_CHAN_EN, en);
+      wslots(30);
+      wr_full(c, abase(6, c), 1, 32'(serial++), F_NONE, 0, 0, 1'b1, 1'b0);
+      mw_exp[c].delete();
+      shadow.delete(abase(6, c));
+      exp_drop_cmd++;
+      wait_done(600, "disabled channel");
+      check_counters("burst to a disabled channel");
+      reg_wr(R_CHAN_EN, 32'hFFFF_FFFF);
+      wslots(30);
+      if (nch < MAXCH) begin
+        wr_full(nch, abase(6, 0), 1, 32'(serial++), F_NONE, 0, 0, 1'b1, 1'b0);
+        mw_exp[nch].delete();
+        exp_drop_cmd++;
+        wait_done(600, "invalid channel");
+        check_counters("burst to a channel above NUM_CHANNELS");
+      end
+      reg_chk(R_STATUS, 32'h2, 32'h6);
+      // ring lacks the entries: writes that ignore XOFF while the device holds its NDRs
+      c = ch(30);
+      lat_min = 600;
+      lat_max = 600;
+      wr_full(c, abase(7, c), 4, 32'(serial++), F_NONE, 0, 0, 1'b1, 1'b0);
+      wr_full(c, abase(7, c) + 46'h10, 4, 32'(serial++), F_NONE, 0, 0, 1'b1, 1'b0);
+      wr_full(c, abase(7, c) + 46'h20, 4, 32'(serial++), F_NONE, 0, 0, 1'b1, 1'b0);
+      if (ring == 8) begin
+        for (int i = 0; i < 4; i++) begin
+          wexp_t e = mw_exp[c].pop_back();
+          shadow.delete(e.addr);
+        end
+        wr_seq[c] -= 4;
+        exp_drop_cmd++;
+      end
+      wait_done(3000, "ring overflow case");
+      lat_min = 20;
+      lat_max = 60;
+      check_counters("bursts that found the ring full");
+      if (ring == 8) reg_chk(R_STATUS, 32'h4, 32'h4);
+      reg_wr(R_DROP_CMD, 32'h0);
+      reg_wr(R_DROP_LEN, 32'h1234);
+      exp_drop_cmd = 0;
+      exp_drop_len = 0;
+      check_counters("after clearing");
+      reg_wr(R_STATUS, 32'hF);
+      reg_chk(R_STATUS, 32'h0, 32'hF);
+    endtask
+
+    task automatic run_flow();
+      int held = ch(5);
+      int filler = ch(9);
+      lat_min = 30;
+      lat_max = 120;
+      dev_order = 0;
+      xoff_check_on = 1;
+      // M2S credits starved, then returned
+      for (int c = 0; c < 8; c++) begin
+        wr(c, abase(1, c), 4);
+        rd(c, abase(1, c), 4);
+        rd(c, abase(2, c), 2);
+      end
+      wslots(40);
+      m2s_starve = 1;
+      begin
+        longint u0 = req_used;
+        longint w0 = rwd_used;
+        wslots(200);
+        if (req_used > req_granted || rwd_used > rwd_granted) fail("bridge used more M2S credits than granted while starved");
+        $display("starved: %0d MemRd and %0d MemWr sent on the credits left", req_used - u0, rwd_used - w0);
+        u0 = req_used;
+        w0 = rwd_used;
+        wslots(60);
+        if (req_used != u0 || rwd_used != w0) fail("M2S messages sent with no credit left");
+      end
+      m2s_starve = 0;
+      wait_done(6000, "traffic after credits returned");
+      // one channel held by ilk_tx_xoff while the others run
+      tx_xoff_want[held] = 1'b1;
+      wslots(2);
+      for (int r = 0; r < 6; r++) rd(held, abase(3, held) + 46'(4 * r), 4);
+      for (int r = 0; r < 3; r++) begin
+        for (int c = 0; c < 16; c++) begin
+          if (c == held || c == filler) continue;
+          rd(c, abase(3, c) + 46'(4 * r), 4);
+        end
+      end
+      begin
+        int n = 0;
+        bit others;
+        do begin
+          wslots(1);
+          n++;
+          others = 0;
+          for (int c = 0; c < MAXCH; c++) if (c != held && (tx_exp[c].size() != 0 || rxq[c].size() != 0)) others = 1;
+        end while (others && n < 8000);
+        if (others) begin
+          pending_summary();
+          fail($sformatf("other channels did not finish while ilk_tx_xoff[%0d] was held", held));
+        end
+        if (tx_exp[held].size() != 24) $display("note: %0d lines of the held channel still queued", tx_exp[held].size());
+      end
+      tx_xoff_want[held] = 1'b0;
+      wait_done(6000, "held channel after release");
+      // neighbour at the limit of ilk_rx_xoff: reads and a four-line write in each reaction window
+      lat_min = 150;
+      lat_max = 260;
+      for (int r = 0; r < 6; r++) begin
+        for (int k = 0; k < 3; k++) rd(filler, abase(4, filler) + 46'(8 * r + k), 1);
+        wr(filler, abase(5, filler) + 46'(8 * r), 4);
+        for (int k = 0; k < 4; k++) wr(ch(10), abase(5, ch(10)) + 46'(8 * r + k), 1);
+      end
+      wait_done(20000, "ring at the XOFF limit");
+      xoff_check_on = 0;
+      check_counters("flow");
+      reg_chk(R_STATUS, 32'h0, 32'h4);
+    endtask
+
+    task automatic sync_pulse(int target);
+      sync_mode = 1;
+      sync_target = target;
+      sync_want = 1;
+      while (sync_want) wslots(1);
+      wslots(10);
+    endtask
+
+    task automatic run_divsync();
+      int slips0;
+      // a pulse driven at slot j agrees when p_exp(j) is 1, so p is 2 at its capture edge
+      int tgt [5] = '{1, 3, 0, 1, 2};
+      lat_min = 20;
+      lat_max = 80;
+      reg_wr(R_STATUS, 32'h1);
+      reg_chk(R_STATUS, 32'h0, 32'h1);
+      for (int round = 0; round < 5; round++) begin
+        for (int c = 0; c < 8; c++) begin
+          wr(c, abase(round + 1, c), 2);
+          rd(c, abase(round + 1, c), 2);
+        end
+        for (int k = 0; k < 4; k++) reg_push(1'b0, R_ID, '0, 32'hCB01_0000 | 32'(nch), '1);
+        wslots(60 + 13 * round);
+        slips0 = slips_expected;
+        sync_pulse(tgt[round]);
+        $display("div_sync pulse %0d: %s", round, (slips_expected != slips0) ? "disagreeing" : "agreeing");
+        wslots(30);
+        reg_sync();
+        if (slips_expected != slips0) begin
+          reg_chk(R_STATUS, 32'h1, 32'h1);
+          reg_wr(R_STATUS, 32'h1);
+        end
+        reg_chk(R_STATUS, 32'h0, 32'h1);
+        wait_done(4000, "traffic across a div_sync pulse");
+      end
+      if (slips_expected != 3) fail($sformatf("divsync run made %0d disagreeing pulses, intended 3", slips_expected));
+    endtask
+
+    task automatic run_regs();
+      logic [31:0] all;
+      logic [31:0] v;
+      all = (nch >= 32) ? 32'hFFFF_FFFF : ((32'h1 << nch) - 1);
+      reg_chk(R_ID, 32'hCB01_0000 | 32'(nch), '1);
+      reg_chk(R_CHAN_EN, all, '1);
+      reg_chk(R_XOFF_THRESH, 32'd7, '1);
+      reg_chk(R_STATUS, 32'h0, 32'hFFFF_FFFF);
+      reg_chk(R_DROP_CMD, 32'h0, '1);
+      reg_chk(R_DROP_LEN, 32'h0, '1);
+      reg_chk(R_TX_ERR, 32'h0, '1);
+      reg_chk(12'h01C, 32'h0, '1);
+      reg_chk(12'h800, 32'h0, '1);
+      reg_chk(12'hFFC, 32'h0, '1);
+      // read-only and unmapped writes are ignored
+      reg_wr(R_ID, 32'h0);
+      reg_chk(R_ID, 32'hCB01_0000 | 32'(nch), '1);
+      reg_wr(12'h020, 32'hFFFF_FFFF);
+      reg_chk(12'h020, 32'h0, '1);
+      reg_chk(R_CHAN_EN, all, '1);
+      // read-write fields
+      reg_wr(R_CHAN_EN, 32'hA5A5_5A5A);
+      reg_chk(R_CHAN_EN, 32'hA5A5_5A5A & all, '1);
+      wslots(30);
+      for (int c = 0; c < nch; c++) begin
+        if (ilk_rx_xoff[c] == chan_en[c]) fail($sformatf("ilk_rx_xoff[%0d] %0b with CHAN_EN bit %0b", c, ilk_rx_xoff[c], chan_en[c]));
+      end
+      reg_wr(R_CHAN_EN, 32'h0000_0000);
+      reg_chk(R_CHAN_EN, 32'h0, '1);
+      reg_wr(R_CHAN_EN, 32'hFFFF_FFFF);
+      reg_chk(R_CHAN_EN, all, '1);
+      reg_wr(R_XOFF_THRESH, 32'hFFFF_FFE3);
+      reg_chk(R_XOFF_THRESH, 32'h3, '1);
+      reg_wr(R_XOFF_THRESH, 32'd31);
+      reg_chk(R_XOFF_THRESH, 32'd31, '1);
+      wslots(30);
+      if (ring < 31 && ilk_rx_xoff[0] != 1'b1) fail("ilk_rx_xoff[0] low with XOFF_THRESH above the ring size");
+      // threshold effect: writes held by a slow device
+      reg_wr(R_XOFF_THRESH, 32'd3);
+      lat_min = 400;
+      lat_max = 400;
+      wslots(30);
+      wr_full(ch(2), abase(1, ch(2)), 4, 32'(serial++), F_NONE, 0, 0, 1'b0, 1'b0);
+      wslots(60);
+      if (ilk_rx_xoff[ch(2)] != (ring - 4 < 3)) fail($sformatf("ilk_rx_xoff[%0d] %0b with 4 of %0d entries in use and threshold 3", ch(2), ilk_rx_xoff[ch(2)], ring));
+      wr_full(ch(2), abase(1, ch(2)) + 46'h10, 2, 32'(serial++), F_NONE, 0, 0, 1'b0, 1'b0);
+      wslots(30);
+      if (ilk_rx_xoff[ch(2)] != (ring - 6 < 3)) fail($sformatf("ilk_rx_xoff[%0d] %0b with 6 of %0d entries in use and threshold 3", ch(2), ilk_rx_xoff[ch(2)], ring));
+      wait_done(3000, "threshold traffic");
+      lat_min = 20;
+      lat_max = 40;
+      reg_wr(R_XOFF_THRESH, 32'd7);
+      // status bits and counters
+      wr_full(ch(3), abase(2, ch(3)), 2, 32'(serial++), F_EARLY, 2, 0, 1'b0, 1'b0);
+      wr_full(ch(3), abase(2, ch(3)), 2, 32'(serial++), F_BADOP, 9, 0, 1'b0, 1'b0);
+      rd_full(ch(3), abase(2, ch(3)), 1, F_BADLEN, 5, 0, 1'b0, 1'b0);
+      rd(ch(4), 46'h3000_0000_0040, 2);
+      wait_done(2000, "status events");
+      reg_chk(R_STATUS, 32'hA, 32'hE);
+      check_counters("regs");
+      reg_wr(R_STATUS, 32'h2);
+      reg_chk(R_STATUS, 32'h8, 32'hE);
+      reg_wr(R_STATUS, 32'h0);
+      reg_chk(R_STATUS, 32'h8, 32'hE);
+      reg_wr(R_STATUS, 32'h8);
+      reg_chk(R_STATUS, 32'h0, 32'hE);
+      reg_wr(R_TX_ERR, 32'h0);
+      tx_err_lines = 0;
+      reg_wr(R_DROP_CMD, 32'hFFFF);
+      exp_drop_cmd = 0;
+      check_counters("regs after clear");
+      reg_wr(R_DROP_LEN, 32'h1);
+      exp_drop_len = 0;
+      check_counters("regs after clear");
+      // back-to-back requests: each is taken once
+      for (int k = 0; k < 6; k++) begin
+        reg_push(1'b1, R_XOFF_THRESH, 32'(k + 2), '0, '0);
+        reg_push(1'b0, R_XOFF_THRESH, '0, 32'(k + 2), '1);
+      end
+      reg_sync();
+      thresh = 7;
+      reg_wr(R_XOFF_THRESH, 32'd7);
+      wslots(40);
+      if (reg_done != reg_issued) fail("register request count mismatch");
+      v = 0;
+    endtask
+
+    task automatic run_hazard();
+      int c = ch(3);
+      logic [45:0] a = abase(1, c) + 46'h5;
+      logic [45:0] b = a ^ 46'h11;
+      // write after write to one line, device completes the newest first
+      lat_min = 200;
+      lat_max = 200;
+      dev_order = 2;
+      wr(c, a, 1);
+      wr(c, a, 1);
+      wr(c, b, 1);
+      wr(c, a, 1);
+      rd(c, a, 1);
+      wait_done(4000, "write after write");
+      check_memory();
+      // root reset between a MemWr header and its data
+      lat_min = 40;
+      lat_max = 80;
+      dev_order = 0;
+      for (int r = 0; r < 3; r++) begin
+        for (int k = 0; k < 8; k++) wr(ch(k), abase(2, ch(k)) + 46'(4 * r), 4);
+      end
+      rst_root_on_hdr_ahead = 1;
+      begin
+        int n = 0;
+        while (rst_root_on_hdr_ahead && n < 600) begin
+          wslots(1);
+          n++;
+        end
+        if (rst_root_on_hdr_ahead) begin
+          rst_root_on_hdr_ahead = 0;
+          $display("note: no MemWr header ran ahead of its data; root reset applied mid-traffic instead");
+          rst_root_want = 0;
+        end
+      end
+      wslots(20);
+      rx_pause = 1;
+      rx_resume_on_root = 1;
+      rst_root_want = 1;
+      wait_done(4000, "writes issued before the root reset");
+      wslots(40);
+      // late responses after a half reset: reads outstanding when it hits
+      lat_min = 300;
+      lat_max = 300;
+      for (int k = 0; k < 6; k++) begin
+        wr(ch(10 + k), abase(3, ch(10 + k)), 2);
+      end
+      wait_done(4000, "setup writes");
+      for (int k = 0; k < 6; k++) rd(ch(10 + k), abase(3, ch(10 + k)), 2);
+      wslots(80);
+      rst_half_want = 0;
+      wslots(30);
+      rst_half_want = 1;
+      lat_min = 20;
+      lat_max = 60;
+      wslots(40);
+      for (int k = 0; k < 6; k++) rd(ch(10 + k), abase(3, ch(10 + k)), 2);
+      wait_done(4000, "reads after the half reset");
+      if (tx_err_lines == 0) fail("no TX line carried ilk_tx_err for the reads cut by the half reset");
+    endtask
+
+    task automatic run_ready();
+      longint u0;
+      longint w0;
+      lat_min = 20;
+      lat_max = 60;
+      // link layer up before the bridge
+      link_auto = 0;
+      link_want = 1;
+      rst_half_want = 0;
+      wslots(12);
+      link_want = 0;
+      wslots(6);
+      link_want = 1;
+      wslots(30);
+      rst_half_want = 1;
+      wslots(20);
+      for (int c = 0; c < 4; c++) begin
+        wr(c, abase(1, c), 2);
+        rd(c, abase(1, c), 2);
+      end
+      wait_done(3000, "traffic after an early link ready");
+      settle_credits("early link ready");
+      // link layer up long after the bridge, with work waiting
+      link_want = 0;
+      rst_half_want = 0;
+      wslots(20);
+      rst_half_want = 1;
+      for (int c = 4; c < 8; c++) begin
+        wr(c, abase(1, c), 2);
+        rd(c, abase(1, c), 2);
+      end
+      wslots(120);
+      if (memwr_seen != 8 || memrd_seen != 8) fail($sformatf("messages sent while cxl_link_ready was low: %0d MemWr %0d MemRd", memwr_seen - 8, memrd_seen - 8));
+      link_want = 1;
+      wait_done(3000, "traffic after a late link ready");
+      settle_credits("late link ready");
+      // every granted credit is used: grant a fixed number and queue more work
+      link_want = 0;
+      rst_half_want = 0;
+      wslots(10);
+      rst_half_want = 1;
+      grant_limit = 12;
+      link_want = 1;
+      wslots(30);
+      u0 = 0;
+      w0 = 0;
+      for (int c = 0; c < 10; c++) begin
+        rd(c, abase(2, c), 2);
+        wr(10 + c % 6, abase(3, 10 + c % 6) + 46'(2 * c), 2);
+      end
+      wslots(400);
+      if (req_used != 12 || rwd_used != 12)
+        fail($sformatf("with 12 credits of each class granted the bridge sent %0d MemRd and %0d MemWr", req_used, rwd_used));
+      grant_limit = -1;
+      wait_done(4000, "traffic after the credits resumed");
+      settle_credits("fixed grant");
+      link_auto = 1;
+    endtask
+
+    task automatic main();
+      int limit;
+      for (int i = 0; i < MAXCH; i++) begin
+        inuse_lb[i] = 0;
+        wr_seq[i] = 0;
+        wr_prefix[i] = 0;
+        tx_xoff_rise[i] = 0;
+        closed_check[i] = 0;
+      end
+      for (int i = 0; i < 256; i++) buf_busy[i] = 0;
+      for (int i = 0; i < 128; i++) tag_busy[i] = 0;
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      void'($value$plusargs("seed=%d", seed));
+      rng_state = mix32(32'(seed) ^ 32'h9e37_79b9) | 32'h1;
+      case (test_name)
+        "workload": limit = 40000;
+        "random": limit = 80000;
+        default: limit = 30000;
+      endcase
+      fork
+        begin
+          wslots(limit);
+          $display("watchdog: run %s passed %0d root cycles", test_name, limit);
+          pending_summary();
+          fatal("watchdog expired");
+        end
+      join_none
+      bring_up();
+      case (test_name)
+        "workload": run_workload();
+        "latency": run_latency();
+        "random": run_random();
+        "reset_root": run_reset_root();
+        "reset_half": run_reset_half();
+        "reset_qtr": run_reset_qtr();
+        "malformed": run_malformed();
+        "flow": run_flow();
+        "divsync": run_divsync();
+        "regs": run_regs();
+        "hazard": run_hazard();
+        "ready": run_ready();
+        default: fatal($sformatf("unknown run %s", test_name));
+      endcase
+      wait_done(8000, "end of run");
+      wslots(60);
+      settle_credits("end of run");
+      check_memory();
+      $display("run %s: %0d MemWr, %0d MemRd, %0d TX lines (%0d with err)", test_name, memwr_seen, memrd_seen, tx_lines, tx_err_lines);
+      finish_run();
+    endtask
+
+  endclass
+
+  initial begin
+    static runner program_run = new;
+    program_run.main();
+  end
+
+endmodule
