@@ -45,6 +45,6 @@ model-test:
 	python3 model/cxb_model.py --self-test
 
 random-cases:
-	python3 model/cxb_model.py --gen tests/cases --seed 1
+	python3 model/cxb_model.py --gen tests/cases --seed 1 --channels $(NUM_CHANNELS) --count 700
 
 include tools/sim.mk

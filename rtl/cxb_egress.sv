@@ -191,7 +191,10 @@ module cxb_egress #(
   end
 
   always_ff @(posedge clk_root) begin
-    if (first_valid) begin
+    if (rst_root) begin
+      ilk_tx_data <= 256'd0;
+    end
+    else if (first_valid) begin
       ilk_tx_data <= first_lost ? 256'd0 : line_rd_data;
     end
     else if (second_valid) begin

@@ -444,8 +444,10 @@ module cxb_tb;
       $display("BENCH PASS");
       $finish;
     end
-    $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
-    $fatal(1, "bench failed");
+    else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $fatal(1, "bench failed");
+    end
   endtask
 
   task automatic fail(string msg);
