@@ -105,6 +105,9 @@ module cxb_packer #(
 
   // header stage
   logic             hdr_any;
+  logic             hdr_live;
+  logic [1:0]       wr_chosen;
+  logic             rd_chosen;
   logic [1:0][63:0] hdr_msg;
   logic [1:0][45:0] wr_issue_addr;
   logic [45:0]      rd_issue_addr;
@@ -249,7 +252,11 @@ module cxb_packer #(
     end
   end
 
-  assign go = active & link_ready;
+  // a header chosen in one cycle leaves at the end of the next, and only if go holds
+  // there. The link layer lowers its ready only while the half reset is asserted, so a
+  // header that cannot leave is dropped, and that reset clears the rest of its choice.
+  assign go = active & link_ready & ~rst_half;
+  assign hdr_live = hdr_any & go;
 
   always_ff @(posedge clk_half) begin
     if (rst_half) begin
@@ -316,8 +323,8 @@ module cxb_packer #(
   always_comb begin
     flit_next = '0;
     data_mask = '0;
-    flit_next[0] = hdr_any;
-    if (hdr_any) begin
+    flit_next[0] = hdr_live;
+    if (hdr_live) begin
       flit_next[16 +: 128] = {hdr_msg[1], hdr_msg[0]};
       for (int i = 1; i < 4; i++) begin
         if (3'(i) <= sent) begin
@@ -545,8 +552,8 @@ module cxb_packer #(
     if (rst_half) begin
       hdr_any <= 1'b0;
       hdr_lines <= '0;
-      wr_issue <= '0;
-      rd_issue <= 1'b0;
+      wr_chosen <= '0;
+      rd_chosen <= 1'b0;
       wr_mask <= '0;
       rd_mask <= '0;
       wr_ptr <= '0;
@@ -554,12 +561,10 @@ module cxb_packer #(
       ahead <= '0;
     end
     else begin
-      if (go) begin
-        hdr_any <= take_rd | take_w0;
-        hdr_lines <= line_count;
-      end
-      wr_issue <= line_valid;
-      rd_issue <= take_rd;
+      hdr_any <= take_rd | take_w0;
+      hdr_lines <= line_count;
+      wr_chosen <= line_valid;
+      rd_chosen <= take_rd;
       wr_mask <= w0_hot | w1_hot;
       rd_mask <= rd_grant & {N{take_rd}};
       if (take_w1) begin
@@ -587,6 +592,10 @@ module cxb_packer #(
     rd_issue_tag <= r_tag;
     rd_issue_addr <= r_addr;
   end
+
+  // issue events name exactly the messages of the flit that leaves at the next edge
+  assign wr_issue = wr_chosen & {2{go}};
+  assign rd_issue = rd_chosen & go;
 
   assign wr_issue_next[0] = wr_issue_addr[0] + 46'd1;
   assign wr_issue_next[1] = wr_issue_addr[1] + 46'd1;

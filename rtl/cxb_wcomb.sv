@@ -135,6 +135,9 @@ module cxb_wcomb #(
   logic [SLOT_W-1:0]         load_rd_slot;
   logic                      load_land;
   logic                      load_fill;
+  logic [NUM_CHANNELS-1:0]   wr_load_hit;
+  logic [NUM_CHANNELS-1:0]   rd_load_hit;
+  logic [NUM_CHANNELS-1:0]   load_used;
   logic [45:0]               fill_addr;
 
   // macros
@@ -264,6 +267,12 @@ module cxb_wcomb #(
       free_now[c] = tail_valid[c] & tail_passed[c]
                   & (tail_read[c] ? read_all[c] : (tail_drop[c] | ~tail_out[c]));
       alloc_hit[c] = alloc_valid & (alloc_chan == CHAN_W'(c));
+      wr_load_hit[c] = load_fill & ~load_rd[0] & (load_rd[LOAD_W-1:1] == CHAN_W'(c))
+                     & (load_rd_slot == next_wr[c]) & has_wr[c] & ~wr_addr_ok[c];
+      rd_load_hit[c] = load_fill & load_rd[0] & (load_rd[LOAD_W-1:1] == CHAN_W'(c))
+                     & (load_rd_slot == tail[c]) & tail_valid[c] & tail_read[c];
+      // a landed word is taken where no earlier branch of the address update wins
+      load_used[c] = (wr_load_hit[c] & ~issued[c] & ~skip[c]) | (rd_load_hit[c] & ~free_now[c] & ~read_issued[c]);
     end
   end
 
@@ -307,8 +316,7 @@ module cxb_wcomb #(
         else if (read_issued[c]) begin
           rd_line_addr[c] <= rd_issue_next;
         end
-        else if (load_fill & load_rd[0] & (load_rd[LOAD_W-1:1] == CHAN_W'(c))
-                 & (load_rd_slot == tail[c]) & tail_valid[c] & tail_read[c]) begin
+        else if (rd_load_hit[c]) begin
           rd_line_addr[c] <= fill_addr;
           rd_addr_ok[c] <= 1'b1;
         end
@@ -335,8 +343,7 @@ module cxb_wcomb #(
         else if (skip[c]) begin
           wr_addr_ok[c] <= 1'b0;
         end
-        else if (load_fill & ~load_rd[0] & (load_rd[LOAD_W-1:1] == CHAN_W'(c))
-                 & (load_rd_slot == next_wr[c]) & has_wr[c] & ~wr_addr_ok[c]) begin
+        else if (wr_load_hit[c]) begin
           wr_line_addr[c] <= fill_addr;
           wr_addr_ok[c] <= 1'b1;
         end
@@ -520,8 +527,10 @@ module cxb_wcomb #(
   // ordering checks
   always_ff @(posedge clk_root) begin
     // the upper bits of an address word are written as zero
-    assert (~load_land | (addr_rdata[63:46] == '0))
-      else $error("address word read back with nonzero upper bits");
+    if (~rst_root) begin
+      assert (~(|load_used) | (addr_rdata[63:46] == '0))
+        else $error("address word read back with nonzero upper bits");
+    end
     if (~rst_half) begin
       for (int b = 0; b < 2; b++) begin
         assert (~(bank_rd_valid[b] & ~half_first & ~bank_served[b] & bank_write[b]))

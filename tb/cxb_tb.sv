@@ -1302,6 +1302,8 @@ module cxb_tb;
         $display("note: rst_half_n driven high at slot %0d", slot);
         half_release_slot = slot;
         half_release_hidx = half_idx;
+        // the link layer left reset with nothing waiting for data
+        m2s_wait.delete();
         ready_rise_checked = !outputs_live;
       end
     end
@@ -2050,6 +2052,7 @@ module cxb_tb;
       if (nch < MAXCH) begin
         wr_full(nch, abase(6, 0), 1, 32'(serial++), F_NONE, 0, 0, 1'b1, 1'b0);
         mw_exp[nch].delete();
+        shadow.delete(abase(6, 0));
         exp_drop_cmd++;
         wait_done(600, "invalid channel");
         check_counters("burst to a channel above NUM_CHANNELS");
