@@ -1,0 +1,56 @@
+include tools/checks.mk
+
+CHECK_DIR = $(BUILD)/checks
+CHECK_FLOW = $(BUILD)/flow
+CHECK_KIT = $(FLOW_HOME)/platforms/asap7
+CHECK_STITCH_LOG = $(CHECK_FLOW)/orfs/logs/asap7/cxb/base/3_1_place_gp_skip_io.log
+CHECK_THREADS ?= 3
+
+# the furthest layout and netlist that the flow has written
+CHECK_DEF ?= $(firstword $(wildcard $(CHECK_FLOW)/final/cxb.def $(CHECK_FLOW)/def/6_final.def \
+    $(CHECK_FLOW)/def/5_3_fillcell.def $(CHECK_FLOW)/def/5_2_route.def $(CHECK_FLOW)/def/4_1_cts.def) \
+    $(CHECK_FLOW)/def/3_3_place_gp.def)
+CHECK_NETLIST ?= $(firstword $(wildcard $(CHECK_FLOW)/final/cxb.v) $(CHECK_FLOW)/cxb_placed.v)
+CHECK_SPEF ?= $(firstword $(wildcard $(CHECK_FLOW)/final/cxb.spef))
+
+CHECK_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(CHECK_KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+    $(addprefix $(CHECK_KIT)/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
+CHECK_SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+    $(addprefix $(CHECK_KIT)/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_64x256.lib)
+
+CHECKS = check-clocks check-slvt check-util check-latency check-scan check-xprop
+
+.PHONY: checks $(CHECKS)
+
+# insertion, skew in each domain and launch-capture skew across ratios, at the slow corner
+check-clocks:
+	@python3 signoff/scripts/check_clocks.py --def $(CHECK_DEF) --sdc constraints/cxb_func.sdc \
+	    --lef $(CHECK_LEFS) --lib $(CHECK_SLOW_LIBS) --rc-tcl $(CHECK_KIT)/setRC.tcl \
+	    --rcx-rules $(CHECK_KIT)/rcx_patterns.rules --spef "$(CHECK_SPEF)" --log $(CHECK_DIR)/clocks/sta.log
+
+check-slvt:
+	@python3 signoff/scripts/check_slvt.py --netlist $(firstword $(CHECK_NETLIST) $(CHECK_FLOW)/synth/cxb.v)
+
+check-util:
+	@python3 signoff/scripts/check_util.py --floorplan $(CHECK_FLOW)/def/2_1_floorplan.def \
+	    --netlist $(CHECK_FLOW)/def/1_synth.def --placed $(CHECK_FLOW)/def/3_3_place_gp.def \
+	    --lef "$(CHECK_KIT)/lef/asap7_tech_1x_201209.lef" --lef "$(CHECK_KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
+	    --lef "$(CHECK_KIT)/lef/fakeram*.lef"
+
+# reads the logs of sim-verilator, which must be newer than the sources
+check-latency:
+	@python3 signoff/scripts/check_latency.py --logs $(BUILD)/tb/verilator \
+	    --sources $(wildcard rtl/*.sv tb/*.sv models/*.v)
+
+check-scan:
+	@python3 signoff/scripts/check_scan.py --netlist $(CHECK_NETLIST) --report $(CHECK_STITCH_LOG) \
+	    --work $(CHECK_DIR)/scan --cells $(CHECK_KIT)/verilog/stdcell --jobs $(CHECK_THREADS)
+
+# every check, going on past failures
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory -s $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
