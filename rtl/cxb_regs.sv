@@ -125,11 +125,21 @@ module cxb_regs #(
   end
 
   // status and counter copies
+  // The copies read as zero until the clears that follow the quarter reset have reached the
+  // counting domains, so a read in the first cycle after the reset gives the defaults.
   always_ff @(posedge clk_qtr) begin
-    status_q <= {status_poison, status_overflow, status_malformed, status_phase_slip};
-    drop_cmd_q <= cnt_drop_cmd;
-    drop_len_q <= cnt_drop_len;
-    tx_err_q <= cnt_tx_err;
+    if (rst_qtr | ~started) begin
+      status_q <= 4'b0;
+      drop_cmd_q <= 16'b0;
+      drop_len_q <= 16'b0;
+      tx_err_q <= 16'b0;
+    end
+    else begin
+      status_q <= {status_poison, status_overflow, status_malformed, status_phase_slip};
+      drop_cmd_q <= cnt_drop_cmd;
+      drop_len_q <= cnt_drop_len;
+      tx_err_q <= cnt_tx_err;
+    end
   end
 
   // read data
