@@ -4,10 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it. Each finding was shown with a concrete
 failing case, and the plan was fixed before the RTL was written. The table
-gives the case, its severity, the fix and the bench run, model property or
-sign-off check that fails without the fix. Bench runs are named by their
-``+test`` value, and the models are ``formal/cxb_msgs.m`` (messages) and
-``formal/cxb_pipe.m`` (packer and egress pipeline).
+gives the case, its severity, the fix and the run that covers it. Testbench
+runs are named by their ``+test`` value, and model runs by their name in
+``make model`` (*Model checking*, section "Runs and counterexamples").
 
 Plan review
 -----------
@@ -38,15 +37,17 @@ Plan review
      - No separate read queue. A read takes a ring entry, and XOFF is
        asserted while fewer entries are free than the reaction window can
        take.
-     - ``flow`` (one-beat reads behind a write that awaits its NDR, with
-       DROP_CMD at 0)
+     - ``flow`` (three one-beat reads and a four-line write in each XOFF
+       window, with DROP_CMD and STATUS bit 2 at 0)
    * - R3
      - With ``ilk_tx_xoff[5]`` held, channel 5 kept sending four-line reads
        until its lines held all 128 tags, and every other channel's reads
        stopped.
      - serious
-     - A reserved share of tags for each channel and a capped shared pool.
-     - ``flow``, ``formal/cxb_msgs.m`` (no deadlock with one channel held)
+     - A reserved share of tags for each channel (four at 16 channels) and a
+       shared pool with a cap of 16 tags for each channel.
+     - ``flow`` (other channels finish while one is held), model run
+       ``msgs`` (no deadlock with one channel held)
    * - R4
      - Channel 0 received R1, W1, R2. The stale candidate register let R2
        issue before W1, two channels take one tag, and egress send a line
@@ -55,8 +56,10 @@ Plan review
      - The issuing channel is masked from the next choice, tags and credits
        are counted down in the cycle of use, and egress masks its pick until
        the pop is confirmed.
-     - ``formal/cxb_pipe.m`` (order, single tag owner, single release),
-       ``random``
+     - model runs ``pipe_no_read_mask``, ``pipe_no_write_mask``,
+       ``pipe_no_tag_countdown``, ``pipe_no_credit_countdown``,
+       ``pipe_egress_no_mask``, ``pipe_egress_short_mask``, and
+       ``hazard``, ``flow``, ``random``
    * - R5
      - A disagreeing ``div_sync`` placed phase 0 one root edge after both
        divided clocks had risen, giving 889 ps divided cycles against
@@ -65,8 +68,8 @@ Plan review
      - A disagreeing pulse closes both gates until the new phase, so a
        divided period only lengthens. No functional reset touches the
        counter.
-     - ``divsync`` (half-rate outputs change only at half edges, and
-       ``div_phase``)
+     - ``divsync`` (half-rate outputs change only at the expected half
+       edges)
    * - R6
      - ``rst_root_n`` alone with buffers 2 and 3 of channel 0 awaiting NDR
        restarted the ring at 0, and a second MemWr with tag 2 issued while
@@ -74,7 +77,7 @@ Plan review
      - serious
      - After a root reset a channel's ring stays closed, with XOFF at 1,
        until none of its buffers is outstanding.
-     - ``reset_root``, ``formal/cxb_msgs.m`` (no buffer reuse)
+     - ``reset_root``, model run ``msgs_no_ring_wait``
    * - R7
      - With read positions kept as four-bit ring pointers, a read that waited
        while eight later writes completed could not be told from one behind
@@ -82,7 +85,8 @@ Plan review
      - serious
      - A read issues only from the tail of its ring, so no pointer
        comparison is needed.
-     - ``formal/cxb_msgs.m`` (no read passes an earlier write), ``hazard``
+     - model run ``msgs`` (no read passes an earlier write), ``hazard``
+       (read after write on every ring slot)
    * - R8
      - A four-line write lost its EOP on beat 8 after line 0 had issued, so
        the burst could not be dropped whole, and holding every line for EOP
@@ -97,7 +101,8 @@ Plan review
      - moderate
      - The bridge grants NDR and DRS pools after the half reset, and the
        pools and the open DRS bound are stated.
-     - ``ready``, and every run that reads
+     - ``ready`` (exactly the granted credits are used), and every run that
+       reads
    * - R10
      - Four bad one-beat bursts in a row were counted once, because root
        pulses were sampled at quarter edges, and half pulses acted twice in
@@ -119,20 +124,20 @@ Plan review
        of about 3.2 mW, so the IR load is about 58 mW and not 30 mW.
      - moderate
      - The grid is sized for the sum.
-     - Sign-off static IR check
+     - sign-off static IR check, pending
    * - R13
      - The read latency table merged the S2M register and slot decode into
        one half cycle, and the write path left out the address read.
      - minor
      - Read path 9 root cycles with margin 3. The packer keeps each tail
        address in registers.
-     - ``latency``
+     - ``latency`` (9 root cycles each way)
    * - R14
      - 256 / ``NUM_CHANNELS`` is a fraction for 17 to 31 channels, and
        ``reg_req`` held one cycle past ``reg_ack`` could apply a write twice.
      - minor
-     - ``NUM_CHANNELS`` is 16 or 32. A request is taken once, on its rising
-       edge.
+     - ``NUM_CHANNELS`` is 16 or 32, and is set to 16. A request is taken
+       once, when its registered ``reg_req`` rises.
      - ``regs`` (request held past its acknowledge)
 
 The review also checked, and found consistent, the pin counts against the
@@ -163,7 +168,7 @@ detail. Each changed the plan, so each is recorded in the same form.
      - serious
      - Exact edges for agreeing and disagreeing pulses, and the
        ``div_phase`` output.
-     - ``divsync``
+     - ``divsync`` (``div_phase`` against p(k) in every root cycle)
    * - S2
      - The bridge and the link layer left reset in different cycles, and the
        credits that one side granted while the other was still in reset were
@@ -178,17 +183,102 @@ detail. Each changed the plan, so each is recorded in the same form.
      - serious
      - A MemWr is held while an earlier write of its channel with the same
        address hash awaits its NDR. The later write wins.
-     - ``hazard``, ``formal/cxb_msgs.m`` (later data kept)
+     - ``hazard`` (device completes the newer write first), model run
+       ``msgs_no_hash_hold``
    * - S4
      - ``rst_root_n`` alone cut off the data of a MemWr whose header had been
        sent, leaving the link with a header and no data.
      - serious
      - The bank-read part of the write combiner is reset by the half reset.
-     - ``reset_root``
+     - ``hazard`` (root reset with a MemWr header ahead of its data),
+       ``reset_root``
    * - S5
      - After ``rst_half_n`` an old response arrived and completed a new
        request that had reused its tag.
      - serious
      - The link layer drains or cancels every earlier transaction and
        discards its responses before it raises its ready.
-     - ``reset_half``, ``formal/cxb_msgs.m`` (late responses)
+     - ``reset_half``, ``hazard`` (reads cut by a half reset), model run
+       ``msgs_no_drain``
+
+Failure without the fix
+-----------------------
+
+For four serious findings a model run turns the fix off and finds the
+failure. The others rest on a testbench check that the failure would trip,
+or are not shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Id
+     - Shown by
+     - Evidence
+   * - R1
+     - check in ``workload``
+     - The run fails below 28.8 GB/s, and the review's count gives 24.0 GB/s
+       without the fix.
+   * - R2
+     - check in ``flow``
+     - With a two-deep read queue the third read of an XOFF window has no
+       place and is dropped, which the DROP_CMD check catches.
+   * - R3
+     - not shown
+     - The ``flow`` run holds 24 lines on one channel, too few to take all
+       128 tags, so it passes without the reserved share. The message model
+       has reserved tags only and no variant without them.
+   * - R4
+     - six model runs
+     - ``pipe_no_read_mask``, ``pipe_no_write_mask``,
+       ``pipe_no_tag_countdown``, ``pipe_no_credit_countdown``,
+       ``pipe_egress_no_mask`` and ``pipe_egress_short_mask`` each find the
+       failure of the rule they turn off.
+   * - R5
+     - check in ``divsync``
+     - Without the held gates ``clk_half`` rises at edge s+2, where the
+       testbench expects none, and a half-rate output that changes there
+       fails the run. The short cycle itself is a timing fault that
+       simulation does not show.
+   * - R6
+     - ``msgs_no_ring_wait``
+     - An NDR arrives for an entry that was not issued.
+   * - R7
+     - not shown
+     - The fix removed the pointer comparison, so there is no variant to
+       run. ``msgs`` and ``hazard`` check the ordering rule that it
+       protects.
+   * - S1
+     - check in ``divsync``
+     - ``div_phase`` is compared with the expected phase in every root
+       cycle.
+   * - S2
+     - check in ``ready``
+     - Credits granted while the other side is in reset would be lost, and
+       the run checks that the bridge uses exactly the 12 credits granted.
+   * - S3
+     - ``msgs_no_hash_hold``
+     - A later write passes an earlier write of its line. ``hazard`` also
+       compares memory after the device completes the newer write first.
+   * - S4
+     - check in ``hazard``
+     - The run applies a root reset while a MemWr header is ahead of its
+       data and waits for those writes to complete. Without the fix their
+       data never follows and the run times out.
+   * - S5
+     - ``msgs_no_drain``
+     - A late NDR or DRS names a buffer or tag that is not outstanding. The
+       testbench's link layer keeps the drain rule, so no testbench run
+       shows this failure.
+
+Status as built
+---------------
+
+S1 to S5 are fixed in the design as built. S1 is fixed by the exact divider
+edges for agreeing and disagreeing ``div_sync`` pulses and by the
+``div_phase`` output. S2 is fixed by the ready levels both ways. S3 is
+fixed by the same-hash hold in the write combiner. S4 is fixed by resetting
+the bank-read part of the write combiner with the half reset. S5 is fixed
+as a rule on the link layer, which must drain before it raises
+``cxl_link_ready``. The bridge cannot check that rule alone, so it is
+stated in *Interface*, section "Credits and ready".

@@ -5,8 +5,9 @@ The ``cxb`` block is one Interlaken-to-CXL.mem bridge of the packet-buffer
 chiplet, and the chiplet places four copies of it. Each copy abuts the
 Interlaken protocol layer on its west edge and the CXL link layer on its
 east edge, and takes its clock, resets, divider sync, scan and register
-port on its south edge. It is one flat level with nine SRAM macros. These
-notes give what chip integration needs around the block. The behaviour at
+port on its south edge. It is one flat level with nine SRAM macros, built
+with 16 channels. These notes give what chip integration needs around the
+block. The behaviour at
 the ports is specified in *Interface* and the design in *Specification*.
 
 Pins
@@ -122,13 +123,15 @@ Reset sequence
 The three resets are asynchronous and active low, one for each domain. At
 power-up the chiplet must use the following order:
 
-#. Start ``clk_root`` with all three resets asserted.
+#. Start ``clk_root`` with all three resets asserted. ``rst_root_n`` and
+   ``rst_half_n`` must be asserted together, because the read-tag state in
+   the root domain is cleared only while both domains are in reset.
 #. Pulse ``div_sync`` for one root cycle, to the bridge and both neighbours
    together. The divider has no defined phase before this pulse.
 #. Keep every reset asserted for at least eight quarter cycles after the
-   pulse, so that each synchronizer sees its divided clock running. A
-   ``phase_slip`` raised by the first alignment is then cleared by the
-   quarter reset.
+   pulse, so that each synchronizer sees its divided clock running.
+   ``phase_slip`` is held at 0 while the quarter reset is asserted, so the
+   first alignment is not reported.
 #. Release the resets in any order. The east link layer is reset with
    ``rst_half_n`` and released with it or later.
 
@@ -142,9 +145,9 @@ Rules for the neighbours
 The bridge relies on its neighbours to keep the following rules, each stated
 in full in *Interface*:
 
-* The west neighbour sends one burst at a time on RX, keeps the XOFF rule of
-  section "RX flow control", and treats a TX line cut off by a root reset as
-  a burst without EOP (section "Resets").
+* The west neighbour uses channels 0 to 15, sends one burst at a time on
+  RX, keeps the XOFF rule of section "RX flow control", and treats a TX line
+  cut off by a root reset as a burst without EOP (section "Resets").
 * The link layer raises ``cxl_link_ready`` only after it has drained or
   cancelled every transaction from before its reset and discarded their
   responses. It grants M2S credits and sends S2M flits only after it has
@@ -152,9 +155,10 @@ in full in *Interface*:
   during ``rst_half_n`` (section "Credits and ready").
 * The link layer keeps the S2M rules of section "East flits", including the
   bound on open DRS lines, and answers only outstanding tags.
-* For the stated throughput, the memory round trip stays within the bound of
-  section "RX flow control", and credits are returned without limiting the
-  rate.
+* For the stated throughput, the memory round trip stays within 300 root
+  cycles (section "RX flow control"), credits are returned without limiting
+  the rate, and reads are spread over at least two channels, because egress
+  releases one line every four root cycles for each channel.
 * The register requester keeps the handshake of section "Register port".
 
 SRAM power
@@ -228,40 +232,65 @@ repository.
      - ``pins_west.txt``, ``pins_east.txt``
      - The lists described under "Pins"
 
-Estimates and pending figures
------------------------------
+Estimates and measured figures
+------------------------------
 
 The following are estimates and are marked so wherever they appear:
 
-* The cell count of about 48,000 and the die of about 150 by 225 um, until
-  the outline is fixed at RTL freeze.
+* The outline, until it is fixed at RTL freeze. The plan derived about 150
+  by 225 um from 48,000 cells, and run trial-16 gave a core of 164.5 by
+  246.8 um.
 * The SRAM power figures, and the IR drop that rests on them, because the
   macros have abstract views and typical Liberty only.
 * SRAM timing, which rests on typical views with a 10% derate.
-* The memory round trip bound, which is derived and not measured.
+* The memory round trip bound of 300 root cycles, which is derived and not
+  measured.
+
+The block is larger than the plan's estimate of about 48,000 placed cells.
+It was not cut or padded to meet it. The runs are recorded in *Runs*, and
+the testbench figures come from commit 8c109ce.
 
 .. list-table:: Figures that come from runs
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 22 22 16
 
    * - Figure
      - Target
      - Measured
-   * - Die size
+     - Run
+   * - Core size
      - 1.5 x as tall as wide
-     - pending (layout run)
+     - 164.5 x 246.8 um
+     - trial-16
    * - Placed cells
-     - about 48,000
-     - pending (layout run)
+     - about 48,000 (estimate)
+     - 74,897
+     - trial-16
    * - Setup and hold slack, both modes
      - at least 0
-     - pending (sign-off run)
+     - pending
+     - sign-off run
    * - Static IR drop on each rail
      - at most 3%
-     - pending (sign-off run)
-   * - Write and read throughput
+     - pending
+     - sign-off run
+   * - Write throughput
      - at least 28.8 GB/s
-     - pending (workload run)
-   * - Write and read latency
-     - at most 14 and 12 root cycles
-     - pending (latency run)
+     - 31.49 GB/s
+     - ``workload``
+   * - Read throughput
+     - at least 28.8 GB/s
+     - 28.80 GB/s
+     - ``workload``
+   * - Write latency
+     - at most 14 root cycles
+     - 9
+     - ``latency``
+   * - Read latency
+     - at most 12 root cycles
+     - 9
+     - ``latency``
+
+The trial-16 figures are from synthesis and global placement without the
+clock tree, routing or hold repair, so they will change in the full layout
+run.

@@ -11,6 +11,11 @@ the link layer. The register port runs on ``clk_qtr``. This document gives
 what is seen at these ports and registers, and the testbench is written from
 it. The design behind them is in *Specification*.
 
+The block is built with ``NUM_CHANNELS`` at 16, so channels 0 to 15 are
+valid. Bits 31 to 16 of ``ilk_rx_xoff`` are always 1, bits 31 to 16 of
+``ilk_tx_xoff`` are ignored, and a command on channel 16 or above is
+dropped.
+
 Conventions
 -----------
 
@@ -223,6 +228,11 @@ edges according to the domain. No port accepts a transfer while the logic
 behind it is in reset. Each reset may be asserted alone, in the middle of
 traffic.
 
+At power-up ``rst_root_n`` and ``rst_half_n`` must be asserted together,
+because the read-tag state is cleared only while both domains are in reset
+at the same time. The power-up sequence is given in *Integration notes*,
+section "Reset sequence".
+
 .. list-table:: Each reset alone
    :header-rows: 1
    :widths: 14 86
@@ -238,25 +248,32 @@ traffic.
        not issued are dropped. Read lines that had not been sent west are
        never sent, and their DRS are accepted and discarded. After the reset
        a channel's ring stays closed, with its XOFF bit at 1, until none of
-       its buffers is outstanding, and then restarts empty. DROP_CMD, DROP_LEN, TX_ERR and STATUS bits 1 to 3 are cleared.
-       Configuration is kept.
+       its buffers is outstanding, and then restarts empty. An NDR for a
+       buffer of a cleared ring is consumed. DROP_CMD, DROP_LEN, TX_ERR and
+       STATUS bits 1 to 3 are cleared. Configuration is kept.
    * - ``rst_half_n``
      - While the reset is asserted, ``cxl_bridge_ready`` is 0, no M2S flit is
        sent, S2M flits and M2S credit returns are ignored, and no S2M credit
        is returned. The link layer is reset at the same time. Writes whose
        MemWr had been sent are retired without their NDR, and their data may
-       be lost. Writes that had not issued are issued after the reset. Reads
-       whose line had been completely received are sent west as usual. Reads
-       whose MemRd had been sent and whose line was not complete are sent west
-       with ``ilk_tx_err`` at 1 and undefined data, in request order, while
-       the reset is still asserted. RX goes on accepting commands while the
-       rings have entries. Counters, status and configuration are kept.
+       be lost. A retired write counts as completed, so its ring entry is
+       freed in ring order as after an NDR, and its buffer index may be named
+       by a new MemWr after the reset. Writes that had not issued are issued
+       after the reset. Reads whose line had been completely received are
+       sent west as usual. Reads whose MemRd had been sent and whose line was
+       not complete are lost. They are sent west in request order, while the
+       reset is still asserted, with ``ilk_tx_err`` at 1 and both data beats
+       zero. RX goes on accepting commands while the rings have entries.
+       Counters, status and configuration are kept.
    * - ``rst_qtr_n``
      - While the reset is asserted, ``reg_ack`` stays low and no request is
        taken. The configuration returns to its defaults, and traffic goes on
-       under them from the cycle in which the reset takes effect. Counters and
-       STATUS read 0 after the reset. An event caused in the last two quarter
-       cycles of the reset may or may not be counted.
+       under them from the cycle in which the reset takes effect. The
+       counters and STATUS bits, which are kept in the root domain, are
+       cleared after the reset ends. Every event dated (as in "Register
+       port") at or before quarter edge 3 is cleared, and every event dated
+       at or after quarter edge 4 is counted. ``phase_slip`` is held at 0
+       while the reset is asserted.
 
 The first access after each reset is defined as follows:
 
@@ -268,12 +285,17 @@ The first access after each reset is defined as follows:
   it at 1 are counted if ``cxl_link_ready`` was already 1, and the handshake
   in "Credits and ready" governs the rest.
 * After ``rst_qtr_n``, a request captured at quarter edge 3 is taken, and a
-  request held high through the reset counts as captured there.
+  request held high through the reset counts as captured there. A read of
+  STATUS or a counter taken there returns 0.
 
-A line counts as completely received when its last DRS data slot was
-launched at least 12 root cycles before ``rst_half_n`` fell. A line whose
-last data slot was launched after the fall, or never, is sent with the
-error. A line between the two may be sent either way (the order is free).
+A line counts as completely received when its last DRS data slot was in an
+S2M flit launched at or before the second-last half edge before
+``rst_half_n`` fell. A line whose last data slot was launched after the
+fall, or never, is lost. A line whose last data slot was in the flit
+launched at the last half edge before the fall may be sent either way (the
+order is free). It is lost when the reset synchronizer samples the fall at
+the next half edge, because the line then reaches the reorder tracker in
+the first half cycle of the reset.
 
 West RX
 -------
@@ -380,10 +402,9 @@ The most entries that the four beats of the window can take is seven,
 from three one-beat reads and then the command beat of a four-line write. A
 write command can be followed by another command inside the window only if
 it is a one-line write of three beats, and that gives at most five entries.
-The default threshold is therefore 7. It fits the ring of 8 entries at 32
-channels and of 16 at 16 channels. A threshold below 7 lets a neighbour
-that keeps the rule overflow a ring, and one above the ring size holds the
-channel's XOFF at 1.
+The default threshold is therefore 7, which fits the ring of 16 entries. A
+threshold below 7 lets a neighbour that keeps the rule overflow a ring, and
+one above the ring size holds the channel's XOFF at 1.
 
 When the NDR for the oldest entry of a ring arrives, the freed entry shows
 in the ``ilk_rx_xoff`` bits launched at most 10 root cycles after the link
@@ -394,15 +415,18 @@ when the memory round trip R stays within the bound derived below. R is
 counted from the launch of the M2S flit that holds a MemWr header to the
 launch of the S2M flit that holds its NDR, or from the launch of the M2S
 flit that holds a MemRd to the launch of the S2M flit that holds the line's
-last DRS data slot. The derivation takes 32 channels and 256-byte write
-bursts round robin over all channels, so channel c sends a burst every
-32 x 9 = 288 root cycles. With the threshold at 7 and a ring of 8, the XOFF
-bit of c is 0 only while at most one entry is in use. Entries are freed in
-ring order, so lines 0 to 2 of a burst must be free before the channel's
-next burst, while line 3 may still be outstanding. The write latency bound
-is taken as the allowance for each MemWr header.
+last DRS data slot. The derivation takes 256-byte write bursts round robin
+over all 16 channels, so channel c sends a burst every 16 x 9 = 144 root
+cycles. With the threshold at 7 and a ring of 16, the XOFF bit of c is 0
+only while at most nine entries are in use. The two previous bursts of the
+channel may still hold their eight entries, so at most one entry of the
+burst before them, launched 3 x 144 = 432 root cycles before the next
+command, may be in use. Entries are freed in ring order, so lines 0 to 2
+of that burst must be free before the next command, while line 3 may still
+be outstanding. The write latency bound is taken as the allowance for each
+MemWr header.
 
-.. list-table:: Write round trip bound at 32 channels, for a burst whose command beat is launched at edge T
+.. list-table:: Write round trip bound at 16 channels, for a burst whose command beat is launched at edge T
    :header-rows: 1
    :widths: 64 36
 
@@ -417,11 +441,11 @@ is taken as the allowance for each MemWr header.
    * - Entry shown free in ``ilk_rx_xoff``, at the latest
      - T + 30 + R
    * - XOFF bit that governs the next command of channel c, launched
-     - T + 288 - 2 = T + 286
+     - T + 432 - 2 = T + 430
    * - Next command beat of channel c
-     - T + 288
+     - T + 432
 
-The condition T + 30 + R <= T + 286 gives R <= 256 root cycles (227.6 ns).
+The condition T + 30 + R <= T + 430 gives R <= 400 root cycles.
 
 For reads the bound comes from the tags. At the stated rate of 0.4 lines a
 root cycle, the 128 tags allow each tag to be held 128 / 0.4 = 320 root
@@ -429,8 +453,8 @@ cycles on average. A tag is held from the slot choice, two root cycles
 before its MemRd flit is launched, through R and the read latency of at most
 12 root cycles to TX beat 0, one more cycle for beat 1, and at most five
 cycles until the tag is offered again. That gives R + 20 <= 320, or
-R <= 300 root cycles. At 32 channels each channel then holds its two
-reserved tags and two shared ones, which uses the shared pool exactly.
+R <= 300 root cycles. Each channel then holds its four reserved tags and
+four shared ones, which uses the shared pool exactly.
 
 .. list-table:: Round trip bound
    :header-rows: 1
@@ -440,20 +464,19 @@ reserved tags and two shared ones, which uses the shared pool exactly.
      - Write bound
      - Read bound
      - Bound
+   * - 16 (as built)
+     - 400
+     - 300
+     - 300 root cycles (266.7 ns)
    * - 32
      - 256
      - 300
      - 256 root cycles
-   * - 16
-     - 400
-     - 300
-     - 300 root cycles
 
-At 16 channels a ring holds 16 entries and XOFF is 0 while at most nine are
-in use, so the entries of the two previous bursts of a channel may still be
-held. The line that binds is then line 2 of the burst before those, launched
-288 + 144 = 432 root cycles before the next command, which moves the write
-bound to 400. The tag bound does not change with the channel count.
+The stated throughput therefore holds for R up to 300 root cycles. At 32
+channels a ring holds 8 entries, a channel sends a burst every 288 root
+cycles, and line 2 of the previous burst binds, which gives the write bound
+of 256.
 
 West TX
 -------
@@ -462,17 +485,19 @@ Each read line leaves as one two-beat burst on consecutive root cycles.
 Beat 0 has ``ilk_tx_sop`` at 1 and carries bytes 0 to 31. Beat 1 has
 ``ilk_tx_eop`` at 1 and carries bytes 32 to 63. ``ilk_tx_chan`` carries the
 channel on both beats. ``ilk_tx_err`` is 1 on beat 1 of a line whose data was
-poisoned or lost, and 0 on every other beat. The data of such a line is
-undefined. Every line sent with the error is counted in TX_ERR.
+poisoned or lost, and 0 on every other beat. A poisoned line carries the data
+of its DRS. A lost line (see "Resets") carries zero data on both beats. Every
+line sent with the error is counted in TX_ERR.
 
 Lines of one channel leave in request order, which is the order of the read
 commands and, within a command, line order. Lines of different channels
-leave in any order.
+leave in any order. Egress releases at most one line every four root cycles
+for each channel, and at most one line every two root cycles in all.
 
-When the neighbour launches ``ilk_tx_xoff[c]`` at 1 at root edge u, no SOP
-for channel c is launched at edge u+4 or later while it stays at 1. A line
-whose beat 0 has been launched always completes. Lines of other channels are
-not held.
+When the neighbour launches ``ilk_tx_xoff[c]`` at 1 at root edge u, an SOP
+for channel c may still be launched at edge u+3, and none is launched at edge
+u+4 or later while it stays at 1. A line whose beat 0 has been launched
+always completes. Lines of other channels are not held.
 
 East flits
 ----------
@@ -595,20 +620,32 @@ ready level and grants its credits only after it has seen the other's:
 * The link layer is reset with the bridge's half domain. Before it raises
   ``cxl_link_ready`` after a reset, it must have drained or cancelled every
   transaction from before the reset and discarded their responses, so that
-  no response to a request from before the reset arrives afterwards. It
-  lowers ``cxl_link_ready`` only while ``rst_half_n`` is asserted.
+  no response to a request from before the reset arrives afterwards. The
+  bridge cannot check this rule, because a late response may name a buffer
+  or tag that is outstanding again.
+* The link layer must lower ``cxl_link_ready`` only while ``rst_half_n`` is
+  asserted.
+
+A MemWr or MemRd counts as issued only when the flit that holds its header
+is launched with ``cxl_m2s_valid`` at 1, and only then does it take a credit
+and make its buffer or tag outstanding. The bridge chooses a header one half
+cycle before its flit leaves and cannot withdraw it except by the half
+reset, which is why ``cxl_link_ready`` may fall only during that reset.
 
 Register port
 -------------
 
 The requester holds ``reg_req`` at 1, with ``reg_we``, ``reg_addr`` and
-``reg_wdata``, until ``reg_ack`` is 1. ``reg_ack`` is 1 for one quarter
-cycle, launched at the quarter edge after the one that captures the request.
-For a read, ``reg_rdata`` holds the value while ``reg_ack`` is 1. A new
-request may start only after ``reg_req`` has been 0 for at least one quarter
-cycle, and a request that is still held after its ``reg_ack`` is not taken
-again. Addresses are byte addresses. An unmapped address, including one that
-is not a multiple of 4, reads 0, ignores a write and is still acknowledged.
+``reg_wdata``, until ``reg_ack`` is 1. All four are registered at the pins,
+and a request is taken in the quarter cycle in which the registered
+``reg_req`` rises. ``reg_ack`` is 1 for one quarter cycle. It is launched
+two quarter edges after the requester launches ``reg_req``, which is the
+quarter edge after the one that captures the request. For a read,
+``reg_rdata`` holds the value while ``reg_ack`` is 1. A new request may
+start only after ``reg_req`` has been 0 for at least one quarter cycle, and
+a request that is still held after its ``reg_ack`` is not taken again.
+Addresses are byte addresses. An unmapped address, including one that is
+not a multiple of 4, reads 0, ignores a write and is still acknowledged.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -623,7 +660,7 @@ is not a multiple of 4, reads 0, ignores a write and is still acknowledged.
      - ID
      - read only
      - 0xCB01_00NN
-     - NN is ``NUM_CHANNELS`` (0x20 or 0x10).
+     - NN is ``NUM_CHANNELS``, 0x10 as built (0xCB01_0010).
    * - 0x004
      - CHAN_EN
      - read, write
@@ -677,10 +714,13 @@ beat 1. Then the following holds:
   q.
 
 Events, command beats and XOFF bits dated between these edges may fall on
-either side (the order is free). ``phase_slip`` is cleared by
-``rst_qtr_n``, so a pulse that aligns the divider while the quarter domain
-is in reset is not reported. Disabling a channel drops its later commands
-and sets its XOFF bit, and the work that it had already accepted completes.
+either side (the order is free). STATUS and the counters are copied into
+the quarter domain, and the copies read 0 in the first quarter cycle after
+``rst_qtr_n``, until the clears that follow the reset have taken effect.
+``phase_slip`` is held at 0 while the quarter domain is in reset, so a pulse
+that aligns the divider during that reset, such as the one at power-up, is
+not reported. Disabling a channel drops its later commands and sets its
+XOFF bit, and the work that it had already accepted completes.
 
 Ordering and shared resources
 -----------------------------
@@ -698,9 +738,10 @@ with two zero bits above them.
    * - Writes of one channel
      - MemWr messages are issued in arrival order.
    * - Two writes of one channel to one line, or to lines with the same hash
-     - The later MemWr is held until the earlier one has its NDR, and so are
-       the writes of the channel that follow it. Memory keeps the later data.
-       The hold counts as contention for the latency bound.
+     - The later MemWr is held until every earlier write of its channel with
+       the same hash has its NDR, and so are the writes of the channel that
+       follow it. Memory keeps the later data. The hold counts as contention
+       for the latency bound.
    * - A read after a write of one channel to the same line
      - The read issues only after every earlier write of its channel has its
        NDR, and returns the new data.
@@ -725,10 +766,14 @@ with two zero bits above them.
        only when the neighbour has broken the XOFF rule.
    * - A buffer index
      - Never named by a new MemWr while its earlier MemWr may still receive
-       an NDR, including across either reset.
+       an NDR. After ``rst_root_n`` a channel's ring stays closed until every
+       NDR for its buffers has arrived. After ``rst_half_n`` a buffer index
+       may be named again at once, because the link layer has discarded the
+       earlier transaction.
    * - A read tag
-     - Never named by a new MemRd while a DRS for it may still arrive,
-       including across either reset.
+     - Never named by a new MemRd while a DRS for it may still arrive. After
+       ``rst_root_n`` a tag whose DRS is still due stays busy until the DRS
+       arrives, and that DRS is consumed and discarded.
    * - An M2S credit returned in the cycle in which one is used
      - Both count.
    * - Two NDR or two DRS headers in one flit
@@ -759,4 +804,7 @@ window of the sustained run, with lines counted as MemWr data completed on
 M2S for writes and as TX lines for reads. The stated figure is at least
 28.8 GB/s for writes alone and for reads alone, with 256-byte bursts round
 robin over all channels, a memory round trip within the bound of "RX flow
-control", and credits returned without limiting the rate.
+control", and credits returned without limiting the rate. Reads need at
+least two channels with lines ready, because egress releases one line every
+four root cycles for each channel, which is 18 GB/s with one channel
+active.

@@ -10,20 +10,19 @@ west. The chiplet carries four bridges, one for each Interlaken link, and
 this document covers one of them.
 
 The block is built in ASAP7 as one flat level, ``cxb``, with nine SRAM
-macros and about 48,000 cells. It runs from a 1.125 GHz root clock and makes
-its own half-rate and quarter-rate clocks. What is seen at the ports and
+macros and 16 channels. It runs from a 1.125 GHz root clock and makes its
+own half-rate and quarter-rate clocks. What is seen at the ports and
 registers is specified in the document *Interface*, and the notes for chip
 integration are in *Integration notes*.
 
 Levels and names
 ----------------
 
-The block is implemented flat. At about 48,000 cells it places and routes in
-minutes, and a flat block keeps every path between the three clock rates in
-one timing graph and all three clocks on one tree, which the cross-ratio skew
-limit needs. There is no hardened partition, so no flat-timing script is
-needed. The names below are fixed, because the locked sign-off limits use
-them.
+The block is implemented flat. At its size it places in minutes, and a flat
+block keeps every path between the three clock rates in one timing graph and
+all three clocks on one tree, which the cross-ratio skew limit needs. There
+is no hardened partition, so no flat-timing script is needed. The names
+below are fixed, because the locked sign-off limits use them.
 
 .. list-table::
    :header-rows: 1
@@ -43,36 +42,63 @@ them.
    * - Port prefixes
      - ``ilk_`` west, ``cxl_`` east, ``reg_`` register port
    * - Sizing parameter
-     - ``NUM_CHANNELS``, 16 or 32, default 32
+     - ``NUM_CHANNELS``, 16 or 32, set to 16 (the default in ``rtl/cxb.sv``)
 
 The block holds 256 write buffers and 128 read tags whatever the channel
 count. ``NUM_CHANNELS`` must divide both pools evenly, and 16 and 32 are the
 only values in the accepted range of 16 to 32 that do, because 256 has no
-other divisor there. It is set after trial synthesis to the value that comes
-nearest 48,000 placed cells. Throughput does not depend on it.
+other divisor there. The value was chosen after trial synthesis and
+placement at both counts (runs trial-16 and trial-32 in *Runs*).
 
-.. list-table:: Sizes that follow from the channel count
+.. list-table:: Trial synthesis at both channel counts
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 16 22 18 44
+
+   * - Channels
+     - Synthesized cells
+     - Placed cells
+     - Timing at global placement
+   * - 16
+     - 66,794
+     - 74,897
+     - met on all three clocks
+   * - 32
+     - 81,505
+     - 91,217
+     - clk_half -42.1 ps, clk_root -19.8 ps
+
+Both counts are over the plan's estimate of about 48,000 placed cells, and
+16 channels is 56% over it. ``NUM_CHANNELS`` is 16, the count nearest the
+estimate and the only one that met timing. Nothing was cut or added to move
+the count. Most of the cells are in the write combiner (the per-channel
+address registers and the address hash of every entry) and in the packer's
+data staging. Throughput does not depend on the channel count.
+
+.. list-table:: Sizes at 16 channels
+   :header-rows: 1
+   :widths: 64 36
 
    * - Quantity
-     - 32 channels
-     - 16 channels
+     - Value
    * - Ring entries (buffers) of a channel, 256 / ``NUM_CHANNELS``
-     - 8
      - 16
    * - Buffer index
-     - channel x 8 + slot
      - channel x 16 + slot
    * - Reserved read tags of a channel
-     - 2 (tags 2c and 2c+1)
      - 4 (tags 4c to 4c+3)
    * - Shared read tags (tags 64 to 127)
      - 64
-     - 64
    * - Cap on shared tags held by one channel
      - 16
-     - 16
+   * - XOFF threshold, default
+     - 7
+   * - Memory round trip for the stated throughput
+     - up to 300 root cycles
+
+At 32 channels a ring has 8 entries, each channel has 2 reserved tags (tags
+2c and 2c+1), and the round trip bound is 256 root cycles. The bound is
+derived in *Interface*, section "RX flow control", and
+``model/cxb_model.py --bound`` prints it for either count.
 
 Data flow
 ---------
@@ -176,6 +202,13 @@ rules apply:
 The reorder tracker offers each channel its next tag as a register that
 already excludes a tag issued at the same half edge, so the packer may use
 the offered tag whenever the offer is valid in its choice cycle.
+
+A header chosen in one half cycle leaves in the flit launched at the end of
+the next, and it counts as issued only if that flit leaves valid. Only then
+does the write combiner move past the entry and the reorder tracker put the
+tag on its list. The link layer lowers ``cxl_link_ready`` only while
+``rst_half_n`` is asserted, so a chosen header is lost only in a half reset,
+which also clears the credit and outstanding state of its choice.
 
 Every path between the three rates is one flop-to-flop hop timed at one root
 period. Configuration crosses from ``clk_qtr`` through a register stage
@@ -364,7 +397,18 @@ domain. Two choices are not obvious from the unit list:
   the read data path) is reset by the half reset, not the root reset, so a
   MemWr whose header has been sent still gets its data after a root reset.
 * Tag lists and tag busy state are in the root domain and survive a half
-  reset, so issued reads can be returned west with an error in order.
+  reset, so issued reads can be returned west with an error in order. A line
+  lost in a half reset is sent with ``ilk_tx_err`` and zero data, because
+  its data may never have reached the read-line macros.
+
+The read-tag state has no reset of its own. A root reset loads it from the
+outstanding bits, which only a half reset clears, so ``rst_root_n`` and
+``rst_half_n`` must be asserted together at power-up. The counters and the
+STATUS bits are kept in the root domain beside their events. The quarter
+reset clears them through the clear toggles, which all change once in the
+first quarter cycle after the reset, and ``phase_slip`` is held at 0 while
+the quarter reset is asserted. The alignment pulse at power-up is therefore
+not reported.
 
 A write buffer or read tag is never reused while a message that names it may
 still arrive.
@@ -442,42 +486,59 @@ interfaces carry it as follows:
 
 Writes and reads at full rate together would use every RX beat and every
 flit slot, so the stated throughput is measured for writes alone and for
-reads alone. The memory round trip up to which it holds is derived in
-*Interface*, section "RX flow control".
+reads alone. The memory round trip up to which it holds is 300 root cycles
+at 16 channels, as derived in *Interface*, section "RX flow control".
 
-.. list-table:: Latency and throughput results
+Egress releases at most one line every four root cycles for each channel,
+because a picked channel stays masked until its tag list has popped and the
+new head's ready bit has been read. One active channel therefore reads at
+most 64 B x 1.125 / 4 = 18 GB/s. The stated rate holds with two or more
+channels active, and the workload run spreads its bursts over all 16
+channels.
+
+.. list-table:: Latency and throughput results, testbench on commit 8c109ce
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 18 16 16 16
 
    * - Figure
      - Bound
      - Planned
      - Measured
+     - Run
    * - Write latency, root cycles
      - at most 14
      - 8 to 9
-     - pending (latency run)
+     - 9
+     - ``latency``
    * - Read latency, root cycles
      - at most 12
      - 9
-     - pending (latency run)
+     - 9
+     - ``latency``
    * - Write throughput, GB/s
      - at least 28.8
      - 28.8
-     - pending (workload run)
+     - 31.49
+     - ``workload``
    * - Read throughput, GB/s
      - at least 28.8
      - 28.8
-     - pending (workload run)
+     - 28.80
+     - ``workload``
+
+The latencies are the maximum over the samples of the latency run. The
+write figure is above 28.8 GB/s because a 256-byte burst takes nine RX beats
+and not ten, so RX can deliver up to 32 GB/s.
 
 Floorplan
 ---------
 
 The die is a rectangle 1.5 times as tall as it is wide, sized at 54%
-utilization of cells and macros. The outline is fixed at RTL freeze. Until
-then it rests on the estimate below, and trial synthesis replaces the cell
-area. The average cell area assumes about one flop in seven, at 0.29 um2 a
-flop and about 0.06 to 0.13 um2 a gate.
+utilization of cells and macros. The outline is fixed at RTL freeze. The
+floorplan step computes it from the area of the synthesized cells and the
+macros. The estimate below was made from the plan's cell count before any
+synthesis. Its average cell area assumes about one flop in seven, at
+0.29 um2 a flop and about 0.06 to 0.13 um2 a gate.
 
 .. list-table:: Die size estimate
    :header-rows: 1
@@ -504,9 +565,11 @@ flop and about 0.06 to 0.13 um2 a gate.
    * - Height, 1.5 x width
      - 225 um
 
-The macros take 37% of the core. The cells take 27% of the 21,350 um2 left
-beside the macros, which leaves room for the pin channels, keep-outs, hold
-buffers and the growth that scan and the clock tree bring.
+In run trial-16 the floorplan step gave a core of 164.5 by 246.8 um
+(40,600 um2), larger than the estimate because the block has 74,897 placed
+cells instead of 48,000. The macros take 31% of that core. The macro groups
+below were checked against the smaller estimated core, so they also fit the
+larger one.
 
 The write path runs west to east across the north half of the die and the
 read path east to west across the south half. Every fakeram macro has all
@@ -703,7 +766,7 @@ database. The scripts that name the tools are in ``tools/``.
      - pending (layout run)
    * - SLVT share of cells
      - at most 28%
-     - pending (layout run)
+     - 5.6% at global placement (trial-16), final pending (layout run)
 
 Verification
 ------------
@@ -779,6 +842,73 @@ output is unknown after reset, and the floorplan and scan targets.
 Model-checking results
 ----------------------
 
-This section will list what the models decided, and what their writer had to
-decide, once they have run. The models, their sizes and what they leave out
-are described in *Model checking*.
+Both models were run by ``make model`` as described in *Model checking*,
+which gives their sizes, run times and what they leave out. The design runs
+``msgs``, ``pipe_packer`` and ``pipe_egress`` find no error. Each variant
+run turns one rule off and finds the failure that the rule prevents, and
+each of those failures is covered by a testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Failure found with the rule turned off
+   * - ``msgs_no_drain``
+     - A late NDR or DRS names a buffer or tag that is not outstanding.
+   * - ``msgs_no_ring_wait``
+     - An NDR arrives for an entry that was not issued.
+   * - ``msgs_no_hash_hold``
+     - A later write passes an earlier write of its line.
+   * - ``pipe_no_read_mask``
+     - A read passes an earlier write of its channel.
+   * - ``pipe_no_write_mask``
+     - A later write passes an earlier write of its line.
+   * - ``pipe_no_tag_countdown``
+     - A tag is given to two reads.
+   * - ``pipe_no_credit_countdown``
+     - A Req credit is spent twice.
+   * - ``pipe_egress_no_mask``
+     - A line is sent twice.
+   * - ``pipe_egress_short_mask``
+     - A line is released before its data or from an empty list.
+
+The models made the following rules necessary, and the design holds each
+of them:
+
+#. A write that a half reset retires counts as completed in its ring entry.
+   The entry is freed when it reaches the tail, in ring order, as after an
+   NDR.
+#. After a half reset the link layer drains or cancels every earlier
+   transaction before it raises ``cxl_link_ready``. The bridge issues
+   nothing and takes no S2M flit until it has sampled ``cxl_link_ready``
+   at 1.
+#. A ring entry may be taken again while the link layer still drains a
+   retired write that named it, because no response reaches the bridge
+   before ``cxl_link_ready`` rises.
+#. After a root reset an NDR for a cleared entry is consumed and clears the
+   buffer's outstanding bit. A DRS for a tag whose list was cleared is
+   consumed and discarded, and the tag becomes free only then. The tag
+   offer excludes every tag whose outstanding bit is set.
+#. After a root reset a channel's ring stays closed until none of its
+   buffers is outstanding.
+#. The same-line hold compares a MemWr with every earlier write of its
+   channel that awaits its NDR.
+#. The packer issues the oldest waiting read or the oldest complete write
+   of a channel's ring when the registered candidate allows it, and only
+   when that entry is still valid.
+#. The tag offer registered at a half edge excludes the tag issued in the
+   cycle that ends at that edge. The credit-available bits are computed
+   from the counters' next values.
+#. Egress masks a channel from the cycle after its pick until a head-ready
+   bit computed after the pop is in use, which is two cycles when the pop
+   follows the pick by one cycle.
+#. The read case of the channel mask (R1, W1, R2 on one channel) needs a
+   ring of three entries and two Req credits in the model. With two entries
+   R2 is not in the ring in the cycle after R1 issues, and with one Req
+   credit the countdown alone stops R2.
+
+Rules 1 to 6 are seen at the ports and are stated in *Interface*, sections
+"Resets", "Credits and ready" and "Ordering and shared resources". Rule 9
+sets the release rate of one line every four root cycles for each channel
+given in section "West TX".
