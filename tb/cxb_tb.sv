@@ -243,6 +243,7 @@ module cxb_tb;
   bit           root_win_open /*verilator public_flat_rw*/ = 0;
   bit           closed_check [MAXCH];
   bit           outputs_live /*verilator public_flat_rw*/ = 0;
+  bit           root_clock_on /*verilator public_flat_rw*/ = 1;
 
   // west RX model
   beat_t        rxq [MAXCH][$];
@@ -250,6 +251,9 @@ module cxb_tb;
   int           rx_cur /*verilator public_flat_rw*/ = -1;
   int           rx_rr /*verilator public_flat_rw*/ = 0;
   int           rx_idle /*verilator public_flat_rw*/ = 0;
+  int           rx_group /*verilator public_flat_rw*/ = 1;
+  int           rx_group_left /*verilator public_flat_rw*/ = 0;
+  int           rx_last /*verilator public_flat_rw*/ = 0;
   bit           rx_pause /*verilator public_flat_rw*/ = 0;
   bit           rx_resume_on_root /*verilator public_flat_rw*/ = 0;
   bit           rx_garbage /*verilator public_flat_rw*/ = 0;
@@ -258,6 +262,8 @@ module cxb_tb;
   logic [31:0]  xoff_h2 /*verilator public_flat_rw*/ = '1;
   longint       last_wdata_slot /*verilator public_flat_rw*/ = 0;
   int           inuse_lb [MAXCH];
+  int           inuse_ub [MAXCH];
+  longint       chan_quiet [MAXCH];
   int           cmd_c0 /*verilator public_flat_rw*/ = -1;
   int           cmd_e0 /*verilator public_flat_rw*/ = 0;
   int           cmd_c1 /*verilator public_flat_rw*/ = -1;
@@ -432,8 +438,11 @@ module cxb_tb;
     return init_line(a);
   endfunction
 
+  // a region and channel base, with bits 43:36, 31:22 and 15:8 filled so that every
+  // line address bit toggles across the runs
   function automatic logic [45:0] abase(int region, int c);
-    return (46'(region) << 32) | (46'(c) << 16);
+    logic [31:0] h = mix32(32'(region * 64 + c) ^ 32'h5bd1_e995);
+    return (46'(region) << 32) | (46'(c) << 16) | (46'(h[7:0]) << 8) | (46'(h[17:8]) << 22) | (46'(h[25:18]) << 36);
   endfunction
 
   // errors and end of run
@@ -563,6 +572,18 @@ module cxb_tb;
         if (!busy) closed_check[c] = 0;
         else if (!ilk_rx_xoff[c]) fail($sformatf("ilk_rx_xoff[%0d] low after the root reset while a buffer of the channel is outstanding", c));
       end
+    end
+    // XOFF low while a channel surely has the entries: the in-use bound counts every
+    // command since the channel was last seen idle
+    for (int c = 0; c < nch; c++) begin
+      bit idle = rxq[c].size() == 0 && rx_cur != c && mw_exp[c].size() == 0 && mr_exp[c].size() == 0 &&
+                 slot - chan_quiet[c] > 24;
+      for (int b = c * ring; b < (c + 1) * ring && idle; b++) if (buf_busy[b]) idle = 0;
+      if (idle) inuse_ub[c] = 0;
+      if (ilk_rx_xoff[c] && inuse_ub[c] <= ring - thresh && chan_en[c] && rst_root_n && rst_half_n && rst_qtr_n &&
+          slot > root_release_slot + 24 && slot > half_release_slot + 24 && slot > qtr_release_slot + 40 &&
+          slot > cfg_slot + 16 && !(root_win_open && closed_check[c]))
+        fail($sformatf("ilk_rx_xoff[%0d] high with at most %0d of %0d ring entries in use (threshold %0d)", c, inuse_ub[c], ring, thresh));
     end
     if (xoff_check_on) begin
       for (int c = 0; c < nch; c++) begin
@@ -734,6 +755,7 @@ module cxb_tb;
     a = m[57:12];
     c = b / ring;
     memwr_seen++;
+    chan_quiet[c] = slot;
     if (!(half_assert_slot > half_release_slot)) begin
       if (rwd_used + 1 > rwd_granted) fail("MemWr sent without an RwD credit");
     end
@@ -815,6 +837,7 @@ module cxb_tb;
       return;
     end
     r = mr_exp[c].pop_front();
+    chan_quiet[c] = slot;
     if (r.need > 32'(wr_prefix[c]))
       fail($sformatf("MemRd %h on channel %0d passed an earlier write: %0d writes must have NDR, %0d have", a, c, r.need, wr_prefix[c]));
     for (int i = 0; i < tx_exp[c].size(); i++) begin
@@ -922,6 +945,7 @@ module cxb_tb;
           if (s.seq != 32'hFFFF_FFFF) mark_done(int'(s.chan), int'(s.seq));
           buf_busy[s.tag] = 0;
           inuse_lb[s.chan]--;
+          chan_quiet[s.chan] = slot;
           nh++;
           s2m_q.delete(i);
         end else if (s.drs && drs_crd > 0 && open0 + newdrs < 2) begin
@@ -1022,6 +1046,7 @@ module cxb_tb;
     end
     for (int i = 0; i < 128; i++) tag_busy[i] = 0;
     for (int c = 0; c < MAXCH; c++) begin
+      inuse_ub[c] = 1000;
       for (int i = 0; i < tx_exp[c].size(); i++) begin
         texp_t x = tx_exp[c][i];
         if (x.issued && x.mode != 3'(M_OPTIONAL)) begin
@@ -1158,7 +1183,15 @@ module cxb_tb;
         rx_idle--;
         return;
       end
-      for (int i = 0; i < MAXCH; i++) begin
+      // a group of bursts goes to one channel back to back, within its XOFF
+      if (rx_group_left > 0 && rxq[rx_last].size() > 0) begin
+        b = rxq[rx_last][0];
+        if (b.gap == 0 && !(b.sop && !b.ignore_xoff && xoff_h2[rx_last])) begin
+          rx_cur = rx_last;
+          rx_group_left--;
+        end
+      end
+      for (int i = 0; i < MAXCH && rx_cur < 0; i++) begin
         c = (rx_rr + i) % MAXCH;
         if (rxq[c].size() == 0) continue;
         b = rxq[c][0];
@@ -1172,6 +1205,8 @@ module cxb_tb;
         end
         rx_cur = c;
         rx_rr = (c + 1) % MAXCH;
+        rx_last = c;
+        rx_group_left = rx_group - 1;
         break;
       end
       if (rx_cur < 0) return;
@@ -1190,7 +1225,9 @@ module cxb_tb;
     ilk_rx_chan = 5'(rx_cur);
     ilk_rx_sop = b.sop;
     ilk_rx_eop = b.eop;
+    chan_quiet[rx_cur] = slot;
     if (b.sop) begin
+      inuse_ub[rx_cur] += (b.data[63:60] == 4'h1) ? 1 : ((b.data[63:60] == 4'h2) ? 4 : 0);
       inuse_lb[rx_cur] += int'(b.entries);
       cmd_c0 = rx_cur;
       cmd_e0 = int'(b.entries);
@@ -1228,6 +1265,7 @@ module cxb_tb;
         tx_exp[c][i] = t;
       end
       inuse_lb[c] = 0;
+      inuse_ub[c] = 1000;
     end
     rx_cur = -1;
     rx_idle = 0;
@@ -1342,10 +1380,90 @@ module cxb_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888889;
     forever begin
-      #(period_ns * 500.0) clk_root = 1'b1;
+      #(period_ns * 500.0) clk_root = root_clock_on;
       #(period_ns * 500.0) clk_root = 1'b0;
     end
   end
+
+  // test clock: one 10 ns scan_clk period, inputs change while it is low
+  task automatic scan_cycle();
+    #5000 scan_clk = 1'b1;
+    #5000 scan_clk = 1'b0;
+  endtask
+
+  task automatic shift_idle_check(int edge_n);
+    if (cxl_m2s_valid || cxl_m2s_flit != '0 || cxl_s2m_ndr_crd != '0 || cxl_s2m_drs_crd != '0)
+      fail($sformatf("test mode, scan edge %0d: east output active with cxl_link_ready low", edge_n));
+    if (ilk_tx_valid || ilk_tx_data != '0 || ilk_tx_chan != '0 || ilk_tx_sop || ilk_tx_eop || ilk_tx_err)
+      fail($sformatf("test mode, scan edge %0d: TX output active with no read outstanding", edge_n));
+    if (!reg_ack && reg_rdata != '0) fail($sformatf("test mode, scan edge %0d: reg_rdata %h outside an ack", edge_n, reg_rdata));
+  endtask
+
+  // test mode, entered with every reset asserted, puts scan_clk on all three trees.
+  // scan_en stays 0, so every flop takes its functional input at each scan_clk edge, in
+  // the RTL and in a netlist with its chains stitched alike.
+  task automatic test_mode_phase();
+    logic [1:0] p;
+    logic [31:0] all;
+    all = (nch >= 32) ? 32'hFFFF_FFFF : ((32'h1 << nch) - 1);
+    root_clock_on = 0;
+    #(period_ns * 4000.0);
+    outputs_live = 0;
+    phase_known = 0;
+    test_mode = 1'b1;
+    repeat (3) scan_cycle();
+
+    // the divider counts scan_clk edges: captured at edge s, p(s+1) = 3 and p(s+2) = 0
+    div_sync = 1'b1;
+    scan_cycle();
+    div_sync = 1'b0;
+    p = 2'd3;
+    for (int i = 1; i <= 9; i++) begin
+      scan_cycle();
+      if (div_phase !== p) fail($sformatf("test mode: div_phase %b at scan edge s+%0d after div_sync, expected %0d", div_phase, i, p));
+      p = p + 2'd1;
+    end
+
+    // resets released between scan edges 0 and 1
+    rst_root_n = 1'b1;
+    rst_half_n = 1'b1;
+    rst_qtr_n = 1'b1;
+    for (int e = 1; e <= 3; e++) begin
+      scan_cycle();
+      shift_idle_check(e);
+      if (cxl_bridge_ready !== (e >= 3))
+        fail($sformatf("test mode: cxl_bridge_ready %b at scan edge %0d after rst_half_n rose, expected it launched at 1 at edge 3", cxl_bridge_ready, e));
+    end
+
+    // register read at scan_clk rate: captured at edge 4, acknowledged at edge 5
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = R_ID;
+    scan_cycle();
+    shift_idle_check(4);
+    if (reg_ack) fail("test mode: reg_ack at the scan edge that captured the request");
+    scan_cycle();
+    shift_idle_check(5);
+    if (reg_ack !== 1'b1 || reg_rdata !== (32'hCB01_0000 | 32'(nch)))
+      fail($sformatf("test mode: reg_ack %b reg_rdata %h at scan edge 5, expected the ID read acknowledged", reg_ack, reg_rdata));
+    reg_req = 1'b0;
+    reg_addr = '0;
+    for (int e = 6; e <= 14; e++) begin
+      scan_cycle();
+      shift_idle_check(e);
+      if (reg_ack || reg_rdata != '0) fail($sformatf("test mode: reg_ack %b reg_rdata %h at scan edge %0d with no request", reg_ack, reg_rdata, e));
+      if (!cxl_bridge_ready) fail($sformatf("test mode: cxl_bridge_ready fell at scan edge %0d", e));
+    end
+    if (ilk_rx_xoff !== ~all) fail($sformatf("test mode: ilk_rx_xoff %h at scan edge 14 after the root reset, expected %h", ilk_rx_xoff, ~all));
+
+    // back to the functional mode through a reset of every domain
+    rst_root_n = 1'b0;
+    rst_half_n = 1'b0;
+    rst_qtr_n = 1'b0;
+    repeat (4) scan_cycle();
+    #5000 test_mode = 1'b0;
+    root_clock_on = 1;
+  endtask
 
   class runner;
 
@@ -1483,6 +1601,23 @@ module cxb_tb;
     task automatic rd(int c, logic [45:0] a, int n);
       rd_full(c, a, n, F_NONE, 0, 0, 1'b0, 1'b0);
     endtask
+
+    // a beat without SOP while no burst is open
+    task automatic stray(int c, bit eop);
+      beat_t bb;
+      bb = '0;
+      bb.data = {8{32'h0BAD_BEA7}};
+      bb.first = 1'b1;
+      bb.last = 1'b1;
+      bb.eop = eop;
+      rxq[c].push_back(bb);
+      exp_drop_len++;
+    endtask
+
+    // the same address with its low nibble changed to give hash h
+    function automatic logic [45:0] with_hash(logic [45:0] a, logic [3:0] h);
+      return a ^ 46'(addr_hash(a) ^ h);
+    endfunction
 
     // test program helpers, called at root rising edges
     task automatic wslots(int n);
@@ -1683,6 +1818,7 @@ module cxb_tb;
       gbps = 64.0 * real'(b - a) * 1.125 / real'(t1 - t0);
       $display("write phase: %0d lines, window of %0d lines in %0d root cycles", total, b - a, t1 - t0);
       $display("FIGURE write_gbps %0.2f", gbps);
+      if (gbps < 28.8 - 1e-6) fail($sformatf("write throughput %0.3f GB/s, below the stated 28.8 GB/s", gbps));
       tx_sop_slots.delete();
       for (int r = 0; r < 8; r++) begin
         for (int c = 0; c < nch; c++) rd(c, abase(1, c) + 46'(4 * r), 4);
@@ -1693,6 +1829,7 @@ module cxb_tb;
       gbps = 64.0 * real'(b - a) * 1.125 / real'(t1 - t0);
       $display("read phase: %0d lines, window of %0d lines in %0d root cycles", total, b - a, t1 - t0);
       $display("FIGURE read_gbps %0.2f", gbps);
+      if (gbps < 28.8 - 1e-6) fail($sformatf("read throughput %0.3f GB/s, below the stated 28.8 GB/s", gbps));
       check_counters("workload");
       reg_chk(R_STATUS, 32'h0, 32'hE);
     endtask
@@ -1921,6 +2058,9 @@ module cxb_tb;
       reg_chk(R_XOFF_THRESH, 32'd4, '1);
       wslots(30);
       if (!ilk_rx_xoff[off]) fail($sformatf("ilk_rx_xoff[%0d] low after disabling the channel", off));
+
+      // one event of each kind for the reset to clear
+      qtr_events(0);
       for (int r = 0; r < 4; r++) begin
         for (int c = 0; c < 10; c++) begin
           if (c == off) continue;
@@ -1952,9 +2092,40 @@ module cxb_tb;
       reg_start_in_reset = 0;
       reg_chk(R_STATUS, 32'h0, '1);
       reg_chk(R_DROP_CMD, 32'h0, '1);
+      reg_chk(R_DROP_LEN, 32'h0, '1);
+      reg_chk(R_TX_ERR, 32'h0, '1);
       reg_chk(R_XOFF_THRESH, 32'd7, '1);
       wait_done(20000, "traffic across the quarter reset");
       check_counters("reset_qtr");
+
+      // a clear moves its toggle, so the reset is repeated with every toggle written
+      // once, and counters and STATUS must read 0 after it either way
+      reg_wr(R_STATUS, 32'hF);
+      reg_wr(R_DROP_CMD, 32'h0);
+      reg_wr(R_DROP_LEN, 32'h0);
+      reg_wr(R_TX_ERR, 32'h0);
+      exp_drop_cmd = 0;
+      exp_drop_len = 0;
+      tx_err_lines = 0;
+      qtr_events(1);
+      rst_qtr_want = 0;
+      wslots(40);
+      rst_qtr_want = 1;
+      wslots(40);
+      reg_chk(R_STATUS, 32'h0, '1);
+      reg_chk(R_DROP_CMD, 32'h0, '1);
+      reg_chk(R_DROP_LEN, 32'h0, '1);
+      reg_chk(R_TX_ERR, 32'h0, '1);
+      check_counters("second quarter reset");
+    endtask
+
+    task automatic qtr_events(int k);
+      stray(ch(3 + k), 1'b1);
+      rd_full(ch(4 + k), abase(2, ch(4 + k)), 1, F_BADOP, 5, 0, 1'b0, 1'b0);
+      rd(ch(5 + k), 46'h3000_0000_0100 | abase(k, ch(5 + k)), 1);
+      wait_done(2000, "events ahead of the quarter reset");
+      check_counters("ahead of the quarter reset");
+      reg_chk(R_STATUS, 32'hA, 32'hE);
     endtask
 
     task automatic run_malformed();
@@ -2035,6 +2206,45 @@ module cxb_tb;
       wr(c, 46'h3FFF_FFFF_FFFF, 2);
       rd(c, 46'h3FFF_FFFF_FFFF, 2);
       wait_done(800, "address wrap");
+      // bursts cut short on every channel: four cut at their first data beat drop sixteen
+      // entries in a row, so every ring slot holds a dropped line once, and cuts at later
+      // beats send the lines completed before the fault
+      for (int k = 0; k < 4; k++) begin
+        for (int cc = 0; cc < nch; cc++) wr_full(cc, abase(9, cc) + 46'(16 * k), 4, 32'(serial++), F_EARLY, 1, 0, 1'b0, 1'b0);
+      end
+      for (int k = 0; k < 7; k++) begin
+        int cut [7] = '{3, 5, 7, 4, 6, 2, 8};
+        for (int cc = 0; cc < nch; cc++) begin
+          int j = cut[(k + cc) % 7];
+          if (j == 8) wr_full(cc, abase(9, cc) + 46'(64 + 16 * k), 4, 32'(serial++), F_MISSING, 0, 0, 1'b0, 1'b0);
+          else wr_full(cc, abase(9, cc) + 46'(64 + 16 * k), 4, 32'(serial++), F_EARLY, j, 0, 1'b0, 1'b0);
+        end
+      end
+      // drops marked while the write pointer waits behind a write held by the hash, so
+      // the pointer reaches them later; three rounds of ten entries cover every slot
+      lat_min = 250;
+      lat_max = 250;
+      for (int k = 0; k < 3; k++) begin
+        for (int cc = 0; cc < nch; cc++) begin
+          logic [45:0] a1 = abase(10, cc) + 46'(k << 8);
+          wr(cc, a1, 1);
+          wr(cc, a1 ^ 46'h110, 1);
+          wr_full(cc, abase(10, cc) + 46'(k << 8) + 46'h40, 4, 32'(serial++), F_EARLY, 1, 0, 1'b0, 1'b0);
+          wr_full(cc, abase(10, cc) + 46'(k << 8) + 46'h80, 4, 32'(serial++), F_EARLY, 1, 0, 1'b0, 1'b0);
+        end
+      end
+      wait_done(6000, "drops behind a held write");
+      lat_min = 20;
+      lat_max = 60;
+      // the channel still works, sent lines were written once and dropped ones never
+      for (int cc = 0; cc < nch; cc++) begin
+        wr(cc, abase(9, cc) + 46'h200, 2);
+        rd(cc, abase(9, cc) + 46'h200, 2);
+        rd(cc, abase(9, cc) + 46'(64 + 16 * (cc % 7)), 4);
+        rd(cc, abase(9, cc), 1);
+      end
+      wait_done(8000, "bursts cut on every ring slot");
+      check_counters("bursts cut on every ring slot");
       // disabled channel
       c = ch(29);
       en = '1;
@@ -2192,6 +2402,20 @@ module cxb_tb;
         wait_done(4000, "traffic across a div_sync pulse");
       end
       if (slips_expected != 3) fail($sformatf("divsync run made %0d disagreeing pulses, intended 3", slips_expected));
+
+      // test mode between two resets of every domain, then traffic again
+      rst_root_want = 0;
+      rst_half_want = 0;
+      rst_qtr_want = 0;
+      wslots(8);
+      test_mode_phase();
+      bring_up();
+      for (int c = 0; c < 8; c++) begin
+        wr(c, abase(7, c), 2);
+        rd(c, abase(7, c), 2);
+      end
+      wait_done(4000, "traffic after test mode");
+      check_counters("after test mode");
     endtask
 
     task automatic run_regs();
@@ -2268,6 +2492,25 @@ module cxb_tb;
       reg_wr(R_DROP_LEN, 32'h1);
       exp_drop_len = 0;
       check_counters("regs after clear");
+      // writes elsewhere keep DROP_LEN, its own write clears it, and counting resumes
+      stray(ch(6), 1'b0);
+      stray(ch(7), 1'b1);
+      wait_done(400, "stray beats");
+      reg_wr(R_DROP_CMD, 32'h0);
+      reg_wr(R_TX_ERR, 32'h0);
+      reg_wr(R_STATUS, 32'hF);
+      reg_wr(R_CHAN_EN, 32'hFFFF_FFFF);
+      reg_wr(R_XOFF_THRESH, 32'd7);
+      reg_wr(R_ID, 32'h0);
+      reg_wr(12'h01C, 32'hFFFF_FFFF);
+      reg_wr(12'h015, 32'hFFFF_FFFF);
+      reg_chk(R_DROP_LEN, 32'd2, '1);
+      reg_wr(R_DROP_LEN, 32'hFFFF_FFFF);
+      exp_drop_len = 0;
+      reg_chk(R_DROP_LEN, 32'h0, '1);
+      stray(ch(8), 1'b1);
+      wait_done(400, "stray beat after the clear");
+      check_counters("DROP_LEN counting after its clear");
       // back-to-back requests: each is taken once
       for (int k = 0; k < 6; k++) begin
         reg_push(1'b1, R_XOFF_THRESH, 32'(k + 2), '0, '0);
@@ -2295,6 +2538,67 @@ module cxb_tb;
       wr(c, a, 1);
       rd(c, a, 1);
       wait_done(4000, "write after write");
+      check_memory();
+
+      // read after write on every channel and ring slot. Each round starts at an empty
+      // ring, so the write is at the tail when its read arrives, and the read must wait
+      // for the NDR. Three entries a round move the write round all sixteen slots.
+      lat_min = 40;
+      lat_max = 80;
+      dev_order = 0;
+      for (int k = 0; k < 16; k++) begin
+        for (int cc = 0; cc < nch; cc++) begin
+          logic [45:0] a1 = abase(7, cc) + 46'(k);
+          wr(cc, a1, 1);
+          rd(cc, a1, 1);
+          rd(cc, a1 + 46'h100, 1);
+        end
+        wait_done(1000, "read after write at the ring tail");
+      end
+
+      // on every channel, each ring slot in turn holds a write, a read of the same line and
+      // a write to another line of the same hash (three entries a round, so the roles move
+      // round all sixteen slots). The read waits for the first write's NDR and returns its
+      // data. The second write may pass the read but is held by the hash.
+      lat_min = 40;
+      lat_max = 160;
+      dev_order = 0;
+      rx_group = 3;
+      for (int k = 0; k < 17; k++) begin
+        for (int cc = 0; cc < nch; cc++) begin
+          logic [45:0] a1 = with_hash(abase(6, cc) + 46'(k << 8), 4'((k + cc) % 15 + 1));
+          wr(cc, a1, 1);
+          rd(cc, a1, 1);
+          wr(cc, a1 ^ 46'h110, 1);
+        end
+      end
+      wait_done(12000, "same-hash writes on every ring slot");
+      // line 1 of a two-line burst has the hash of the single write before it, line 0 not,
+      // so line 0 may issue and line 1 waits for the earlier NDR
+      lat_min = 150;
+      lat_max = 150;
+      rx_group = 2;
+      for (int k = 0; k < 16; k++) begin
+        for (int cc = 0; cc < nch; cc++) begin
+          logic [45:0] a1 = abase(8, cc) + 46'(k << 12);
+          logic [45:0] b0 = abase(9, cc) + 46'(k << 12);
+          b0[3:0] = 4'h0;
+          b0[7:4] = b0[7:4] ^ addr_hash(b0) ^ addr_hash(a1) ^ 4'h1;
+          wr(cc, a1, 1);
+          wr(cc, b0, 2);
+        end
+      end
+      wait_done(12000, "second line of a burst held by an earlier write");
+      rx_group = 1;
+      // two lines of one burst with one hash: the second is held until the first has its NDR
+      for (int k = 0; k < 3; k++) begin
+        for (int cc = 0; cc < nch; cc++) begin
+          logic [45:0] a1 = abase(6, cc) + 46'h10_007F + 46'(k << 8);
+          wr(cc, a1, 2);
+          rd(cc, a1, 2);
+        end
+      end
+      wait_done(4000, "two lines of one hash in a burst");
       check_memory();
       // root reset between a MemWr header and its data
       lat_min = 40;
@@ -2405,6 +2709,8 @@ module cxb_tb;
       int limit;
       for (int i = 0; i < MAXCH; i++) begin
         inuse_lb[i] = 0;
+        inuse_ub[i] = 0;
+        chan_quiet[i] = 0;
         wr_seq[i] = 0;
         wr_prefix[i] = 0;
         tx_xoff_rise[i] = 0;
