@@ -221,7 +221,7 @@ def main():
     seen = set()
     flops = {name for name, (master, _) in components.items() if master.startswith("SDF")}
     def loads(net):
-        """Pins on a net, seen through the buffers and inverters that the flow adds."""
+        """Pins on a net, seen through the buffers, inverters and port gates that the flow adds."""
         found, queue, visited = [], [net], set()
         while queue:
             net = queue.pop()
@@ -230,7 +230,10 @@ def main():
             visited.add(net)
             for inst, pin in nets.get(net, []):
                 master = components.get(inst, ("", None))[0]
-                if master.startswith(("BUF", "INV", "HB", "CKINV", "CKBUF")) and pin == "A":
+                passes = master.startswith(("BUF", "INV", "HB", "CKINV", "CKBUF"))
+                # the gate that holds a chain's port low in the functional mode
+                passes = passes or (master.startswith("AND2") and inst.startswith("scan_out_chain"))
+                if passes and pin == "A":
                     queue.append(by_pin.get((inst, "Y")))
                 else:
                     found.append((inst, pin))

@@ -33,11 +33,13 @@ export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
 
 # macros
 # Rows reach the pin edges of the macros, which face east or west, and stop one keep-out short of
-# their north and south edges. macros.tcl adds the keep-out on the side without pins.
+# their north and south edges. macros.tcl adds the keep-out on the side without pins and cuts the
+# rows there. Two macros face each channel, so it carries both their pin rows and their hold
+# buffers: at 6 um the read-line channel needed 150% of its tracks in global routing.
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 2
-export CXB_CHANNEL = 6.0
+export CXB_CHANNEL = 12.0
 export CXB_KEEPOUT = 2.0
 
 # power grid
@@ -63,3 +65,8 @@ export SKIP_REPORT_METRICS = 1
 # file. Flops stay RVT and keep a scan twin.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASR* \
     DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
+
+# later stages, one file each, so that a change reruns the flow from that stage
+include $(flow_dir)/clock_tree.mk
+include $(flow_dir)/routing.mk
+include $(flow_dir)/finishing.mk

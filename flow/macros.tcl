@@ -81,6 +81,7 @@ put line1a $x $y MY
 put line1b [expr {$x + $line_width + $channel}] $y R0
 
 # keep-outs on every edge without pins, clipped to the core
+set keepouts {}
 foreach role [dict keys $roles] {
     set box [[dict get $macro $role] getBBox]
     set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
@@ -95,7 +96,44 @@ foreach role [dict keys $roles] {
         lassign $strip a b c d
         set a [expr {max($a, [$core xMin])}]; set c [expr {min($c, [$core xMax])}]
         set b [expr {max($b, [$core yMin])}]; set d [expr {min($d, [$core yMax])}]
-        if {$a < $c && $b < $d} { odb::dbBlockage_create $block $a $b $c $d }
+        if {$a < $c && $b < $d} {
+            odb::dbBlockage_create $block $a $b $c $d
+            lappend keepouts [list $a $b $c $d]
+        }
+    }
+}
+
+# Rows stop at the keep-outs, so the end caps that the tap step puts at each row end stay out of
+# them. The tap step itself cuts rows only at the macro edges and their north and south halos.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set cuts {}
+    foreach keepout $keepouts {
+        lassign $keepout a b c d
+        if {[$box yMin] < $d && [$box yMax] > $b && $a < [$box xMax] && $c > [$box xMin]} { lappend cuts [list $a $c] }
+    }
+    if {![llength $cuts]} continue
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set first 0
+    set segments {}
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut a c
+        set last [expr {int(floor(double($a - $origin_x) / $step)) - 1}]
+        if {$last >= $first} { lappend segments [list $first $last] }
+        set first [expr {max($first, int(ceil(double($c - $origin_x) / $step)))}]
+    }
+    if {$first <= [$row getSiteCount] - 1} { lappend segments [list $first [expr {[$row getSiteCount] - 1}]] }
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    foreach segment $segments index [lsearch -all $segments *] {
+        lassign $segment first last
+        if {$last - $first < 10} continue
+        odb::dbRow_create $block ${name}_$index $site [expr {$origin_x + $first * $step}] $origin_y \
+            $orient $direction [expr {$last - $first + 1}] $step
     }
 }
 

@@ -68,6 +68,7 @@ proc sweep {block net} {
 }
 
 set lengths {}
+set chain_ends {}
 foreach order $chains chain [lsearch -all $chains *] {
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach flop $order {
@@ -82,8 +83,8 @@ foreach order $chains chain [lsearch -all $chains *] {
     set out [$block findBTerm "scan_out\[$chain\]"]
     set old [$out getNet]
     $out disconnect
-    $out connect $previous
     sweep $block $old
+    lappend chain_ends $previous
     lappend lengths [llength $order]
 }
 
@@ -120,6 +121,21 @@ foreach order $chains chain [lsearch -all $chains *] {
         $leaf setPlacementStatus PLACED
         incr leaves
     }
+}
+# Each chain's end reaches its port through an AND with the chain's scan enable, so scan_out
+# stays low in the functional mode as the RTL ties it.
+set gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+foreach end $chain_ends chain [lsearch -all $chain_ends *] {
+    set out_net [odb::dbNet_create $block "scan_out_chain$chain"]
+    [$block findBTerm "scan_out\[$chain\]"] connect $out_net
+    set out_gate [odb::dbInst_create $block $gate "scan_out_chain${chain}_gate"]
+    [$out_gate findITerm A] connect $end
+    [$out_gate findITerm B] connect [$block findNet "scan_en_chain$chain"]
+    [$out_gate findITerm Y] connect $out_net
+    foreach iterm [$end getITerms] {
+        if {[$iterm isOutputSignal]} { $out_gate setLocation {*}[[$iterm getInst] getLocation] }
+    }
+    $out_gate setPlacementStatus PLACED
 }
 global_connect
 

@@ -27,7 +27,7 @@ define write_key
 	@rm -f $(FLOW_KEYS)/$(1).key.new
 endef
 
-.PHONY: synth place equiv early check-floorplan flow-keys
+.PHONY: synth place cts grt route layout image handoff equiv early check-floorplan flow-keys
 .PHONY: FORCE
 FORCE:
 
@@ -47,7 +47,8 @@ synth: $(NETLIST)
 
 # layout stages, each with the files it reads
 STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-    3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+    3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts \
+    5_1_grt 5_2_route 5_3_eco 5_4_fill 6_report
 inputs_1_synth = $(NETLIST) $(FUNC_SDC)
 inputs_2_1_floorplan = flow/floorplan.tcl flow/pins.tcl flow/pins_west.txt flow/pins_east.txt flow/scan_swap.tcl
 inputs_2_2_floorplan_macro = flow/macros.tcl
@@ -56,6 +57,15 @@ inputs_2_4_floorplan_pdn = flow/pdn.tcl
 inputs_3_1_place_gp_skip_io = flow/scan_stitch.tcl
 inputs_3_2_place_iop =
 inputs_3_3_place_gp = flow/place_check.tcl
+inputs_3_4_place_resized =
+inputs_3_5_place_dp =
+inputs_4_1_cts = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC) tools/tools.mk
+inputs_5_1_grt = flow/routing.mk
+inputs_5_2_route =
+inputs_5_3_eco = flow/eco.tcl
+inputs_5_4_fill = flow/finishing.mk flow/fill.tcl
+inputs_6_report = flow/final_pre.tcl
+
 previous_1_synth =
 previous_2_1_floorplan = 1_synth
 previous_2_2_floorplan_macro = 2_1_floorplan
@@ -64,17 +74,29 @@ previous_2_4_floorplan_pdn = 2_3_floorplan_tapcell
 previous_3_1_place_gp_skip_io = 2_4_floorplan_pdn
 previous_3_2_place_iop = 3_1_place_gp_skip_io
 previous_3_3_place_gp = 3_2_place_iop
+previous_3_4_place_resized = 3_3_place_gp
+previous_3_5_place_dp = 3_4_place_resized
+previous_4_1_cts = 3_5_place_dp
+previous_5_1_grt = 4_1_cts
+previous_5_2_route = 5_1_grt
+previous_5_3_eco = 5_2_route
+previous_5_4_fill = 5_3_eco
+previous_6_report = 5_4_fill
+
+# how a stage runs, and the database that it leaves; by default the stock flow's step of that name
+run_stage = $(if $(value run_$(1)),$(run_$(1)),$(ORFS) do-$(1))
+odb_stage = $(if $(value odb_$(1)),$(odb_$(1)),$(1))
 
 define stage_rules
 $(FLOW_KEYS)/$(1).key: FORCE $(inputs_$(1)) $(if $(previous_$(1)),$(FLOW_KEYS)/$(previous_$(1)).key)
-	$$(call write_key,$(1),$(if $(previous_$(1)),$(FLOW_KEYS)/$(previous_$(1)).key) $(FLOW_CONFIG) $(inputs_$(1)))
+	$$(call write_key,$(1),$(if $(previous_$(1)),$(FLOW_KEYS)/$(previous_$(1)).key) $(if $(filter 1_% 2_% 3_%,$(1)),$(FLOW_CONFIG)) $(inputs_$(1)))
 
 $(FLOW_DEF)/$(1).def: $(FLOW_KEYS)/$(1).key $(if $(previous_$(1)),$(FLOW_DEF)/$(previous_$(1)).def)
 	@mkdir -p $(FLOW_DEF) $(FLOW_RESULTS)
 	$$(stage_$(1))
-	$(ORFS) do-$(1)
+	$$(call run_stage,$(1))
 	$$(after_$(1))
-	CXB_ODB=$(FLOW_RESULTS)/$(1).odb CXB_DEF=$$@.new $$(def_extra_$(1)) $(LAYOUT_SCRIPT) flow/write_def.tcl \
+	CXB_ODB=$(FLOW_RESULTS)/$$(call odb_stage,$(1)).odb CXB_DEF=$$@.new $$(def_extra_$(1)) $(LAYOUT_SCRIPT) flow/write_def.tcl \
 	    > $(FLOW_DEF)/$(1).log 2>&1 || (tail $(FLOW_DEF)/$(1).log; exit 1)
 	mv $$@.new $$@
 endef
@@ -83,8 +105,67 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 stage_1_synth = cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 after_2_4_floorplan_pdn = $(ORFS) do-2_floorplan do-2_floorplan.sdc
 def_extra_3_3_place_gp = CXB_NETLIST_OUT=$(FLOW_BUILD)/cxb_placed.v
+after_3_5_place_dp = $(ORFS) do-3_place do-3_place.sdc
+after_4_1_cts = $(ORFS) do-4_cts
+run_5_3_eco = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco
+run_5_4_fill = $(ORFS) run RUN_SCRIPT=$(abspath flow/fill.tcl) RUN_LOG_NAME_STEM=5_4_fill
+odb_5_4_fill = 5_route
+run_6_report = $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+odb_6_report = 6_final
 
 place: $(FLOW_DEF)/3_3_place_gp.def
+cts: $(FLOW_DEF)/4_1_cts.def
+grt: $(FLOW_DEF)/5_1_grt.def
+route: $(FLOW_DEF)/5_2_route.def
+
+# final database as DEF, GDS, netlist and parasitics, where sign-off and the hand-off read them
+FINAL_DIR = $(FLOW_BUILD)/final
+$(FINAL_DIR)/cxb.def: $(FLOW_DEF)/6_report.def
+	@mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $@.new && mv $@.new $@
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/cxb.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_DIR)/cxb.spef
+
+$(FINAL_DIR)/cxb.gds: $(FINAL_DIR)/cxb.def
+	$(ORFS) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $@.new && mv $@.new $@
+
+layout: $(FINAL_DIR)/cxb.def $(FINAL_DIR)/cxb.gds
+
+# picture of the final layout for the README
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+$(FLOW_BUILD)/layout.png: $(FINAL_DIR)/cxb.def flow/layout_image.tcl
+	CXB_LEFS="$(LAYOUT_LEFS)" CXB_DEF=$(FINAL_DIR)/cxb.def CXB_IMAGE=$@ CXB_IMAGE_PIXELS=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads $(TOOL_THREADS) flow/layout_image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1 \
+	    || (tail $(FLOW_BUILD)/layout_image.log; exit 1)
+	test -s $@
+
+image: $(FLOW_BUILD)/layout.png
+
+# hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics, constraints
+# and pin orders. The models are written from constraints without the driving cell, which would
+# otherwise count into every arc.
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_CORNERS = slow typical fast
+handoff: $(FINAL_DIR)/cxb.def $(FINAL_DIR)/cxb.gds
+	@mkdir -p $(HANDOFF_DIR)
+	grep -v set_driving_cell $(FUNC_SDC) > $(FLOW_BUILD)/handoff_views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$corner \
+	        CXB_HANDOFF_CORNER=$$corner CXB_HANDOFF_SDC=$(abspath $(FLOW_BUILD)/handoff_views.sdc) \
+	        CXB_HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) > $(FLOW_BUILD)/handoff_$$corner.log 2>&1 \
+	        || { tail $(FLOW_BUILD)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/cxb.gds $(FINAL_DIR)/cxb.v $(FINAL_DIR)/cxb.spef $(HANDOFF_DIR)/
+	cp constraints/cxb_func.sdc constraints/cxb_shift.sdc flow/pins_west.txt flow/pins_east.txt $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+# whole sign-off of the final layout; it takes most of the machine, so it runs alone
+SIGNOFF_OUT = $(BUILD)/signoff/full
+signoff: layout
+	signoff run signoff/cxb.toml --out $(SIGNOFF_OUT) -j 8
 
 # equivalence of the placed netlist with the RTL, in a folder that is not behind a link
 EQUIV_DIR = $(realpath $(BUILD))/flow/equiv

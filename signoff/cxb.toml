@@ -45,3 +45,32 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+
+# scan is stitched by the layout flow; the functional netlist has none
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and scan_en is 0 in functional mode"
+
+# reset inputs pass the two-flop reset synchronizers of the clock generator
+[[crossing]]
+scheme = "reset"
+from = ["rst_root_n", "rst_half_n", "rst_qtr_n"]
+to = ["u_clkgen.u_rst_root.u_sync.meta", "u_clkgen.u_rst_half.u_sync.meta", "u_clkgen.u_rst_qtr.u_sync.meta"]
+reason = "asynchronous reset inputs, each synchronized by its own two-flop synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["ilk_tx_xoff[16]", "ilk_tx_xoff[17]", "ilk_tx_xoff[18]", "ilk_tx_xoff[19]", "ilk_tx_xoff[20]", "ilk_tx_xoff[21]", "ilk_tx_xoff[22]", "ilk_tx_xoff[23]", "ilk_tx_xoff[24]", "ilk_tx_xoff[25]", "ilk_tx_xoff[26]", "ilk_tx_xoff[27]", "ilk_tx_xoff[28]", "ilk_tx_xoff[29]", "ilk_tx_xoff[30]", "ilk_tx_xoff[31]"]
+reason = "TX XOFF bits of channels at or above NUM_CHANNELS (16) have no channel behind them"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "register writes carry 16 meaningful bits at 16 channels; the upper data bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["cxl_s2m_flit[5]", "cxl_s2m_flit[6]", "cxl_s2m_flit[7]", "cxl_s2m_flit[8]", "cxl_s2m_flit[9]", "cxl_s2m_flit[10]", "cxl_s2m_flit[11]", "cxl_s2m_flit[12]", "cxl_s2m_flit[13]", "cxl_s2m_flit[14]", "cxl_s2m_flit[15]"]
+reason = "reserved bits of the S2M flit header are ignored, as the interface specifies"

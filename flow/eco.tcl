@@ -1,0 +1,84 @@
+# last repairs on the routed database: extracted timing, repair of what still fails, and the
+# changed nets routed again
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_3_eco.spef
+
+define_process_corner -ext_model_index 0 X
+proc extract {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc figures {} {
+    list setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] \
+        setup_ends [sta::endpoint_violation_count max] hold_wns [worst_slack -min] \
+        hold_tns [total_negative_slack -min] hold_ends [sta::endpoint_violation_count min] \
+        slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]
+}
+
+proc failing {figures} {
+    expr {[dict get $figures setup_ends] || [dict get $figures hold_ends] ||
+        [dict get $figures slew] || [dict get $figures capacitance] || [dict get $figures fanout]}
+}
+
+extract $spef
+set before [figures]
+set after $before
+set changed 0
+
+if {[failing $before]} {
+    # where every cell stands, to find what the repair touched
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    global_route -start_incremental
+    repair_design_helper
+    repair_timing_helper
+    detailed_placement
+
+    # wires of every net at a new, resized or moved cell go, and those nets are routed again
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set changed [dict size $nets]
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
+
+    extract $spef
+    set after [figures]
+}
+
+# before and after, in ps
+file mkdir $::env(CXB_REPORTS)
+set report [open $::env(CXB_REPORTS)/eco.txt w]
+puts $report [format "%-12s %12s %12s" figure before after]
+foreach key [dict keys $before] {
+    puts $report [format "%-12s %12s %12s" $key [dict get $before $key] [dict get $after $key]]
+}
+puts $report "nets routed again: $changed"
+close $report
+puts "eco: [expr {$changed ? "$changed nets routed again" : "nothing to repair"}]"
+
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
