@@ -41,9 +41,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # clock gates
-# Instantiated gates stay as they are. Data registers of 32 bits and more that share an enable get
-# a gate of their own.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32
+# Instantiated gates stay as they are. Root-domain data registers of 32 bits and more that share an
+# enable get a gate of their own. The half and quarter domains already run on gated clocks, and
+# eqcheck 0.14 finds no partner for a second gate behind those, so their units keep the enable
+# multiplexer.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32 -except {u_packer u_unpacker u_rob u_regs}
 
 set rtl_options [list -top $top]
 foreach {name value} $env(SYNTH_PARAMS) {

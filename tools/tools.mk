@@ -22,5 +22,8 @@ EQCHECK_SLOW_LIBS = $(foreach vt,RVT LVT SLVT,\
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 EQUIV_JOB = python3 tools/eqcheck_job.py --libs "$(EQCHECK_SLOW_LIBS)" --threads $(TOOL_THREADS) \
-    --gatesyn $(GATESYN)
+    --gatesyn $(GATESYN) --wall 480
 EQUIV_RUN = $(EQCHECK) --config
+
+# layout tool options beyond OpenROAD's: the tree builder spends skew on timing unless it is bounded
+export LAYOUT_TREE_ARGS = -max_skew 40
