@@ -165,7 +165,11 @@ handoff: $(FINAL_DIR)/cxb.def $(FINAL_DIR)/cxb.gds
 # whole sign-off of the final layout; it takes most of the machine, so it runs alone
 SIGNOFF_OUT = $(BUILD)/signoff/full
 signoff: layout
-	signoff run signoff/cxb.toml --out $(SIGNOFF_OUT) -j 8
+	@rc=0; \
+	signoff run signoff/cxb.toml --out $(SIGNOFF_OUT) -j 8 || rc=1; \
+	$(MAKE) --no-print-directory sim-verilator || rc=1; \
+	$(MAKE) --no-print-directory checks || rc=1; \
+	exit $$rc
 
 # equivalence of the placed netlist with the RTL, in a folder that is not behind a link
 EQUIV_DIR = $(realpath $(BUILD))/flow/equiv

@@ -41,10 +41,51 @@ table.
      - not run
      - 74,897
      - 164.538 x 246.780
+   * - L4
+     - 351e3e8
+     - global route
+     - +22
+     - 0
+     - +10
+     - 1,255 tracks
+     - not run
+     - not recorded
+     - 164.538 x 246.780
+   * - L5
+     - 351e3e8
+     - global route
+     - +31
+     - 0
+     - +10
+     - 352 tracks
+     - not run
+     - not recorded
+     - 164.538 x 246.780
+   * - L6 / S1
+     - 351e3e8
+     - GDS, full sign-off
+     - +63 (clk_root)
+     - 0
+     - +3.7 (func), -39.7 (shift)
+     - none left
+     - 0
+     - 79,163
+     - 164.538 x 246.780
+   * - L7 / S2
+     - 351e3e8
+     - GDS, slack group
+     - +41.4
+     - 0
+     - +9.8
+     - none left
+     - 0
+     - not recorded
+     - 164.538 x 246.780
 
 Records
 -------
 
-.. toctree::
-
-   trial_synthesis
+* `Trial synthesis and placement <trial_synthesis.rst>`_
+* `Equivalence with inferred clock gates <equivalence.rst>`_
+* `First layout to GDS <first_layout.rst>`_
+* `First sign-off run <first_signoff.rst>`_

@@ -9,6 +9,8 @@ from collections import defaultdict
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+# the chain end reaches its port through an AND with scan_en
+OUTPUT_GATE = re.compile(r"^scan_out_chain\d+_gate$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+(?:\s*\[\d+\])?)\s*=\s*(\S+(?:\s*\[\d+\])?)\s*;", re.M)
@@ -55,7 +57,8 @@ def next_stage(cells, loads, net, ports):
             master, connections = cells[inst]
             if SCAN_FLOP.match(master) and pin == "SI":
                 found.append(("flop", inst, inversions[current]))
-            elif (BUFFER.match(master) or INVERTER.match(master) or master == "BUF_ASSIGN") and pin == "A":
+            elif (BUFFER.match(master) or INVERTER.match(master) or master == "BUF_ASSIGN" or
+                  (OUTPUT_GATE.match(inst) and master.startswith("AND2"))) and pin == "A":
                 output = connections.get("Y")
                 if output and output not in inversions:
                     inversions[output] = inversions[current] + (1 if INVERTER.match(master) else 0)
