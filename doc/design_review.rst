@@ -205,8 +205,8 @@ Failure without the fix
 -----------------------
 
 For four serious findings a model run turns the fix off and finds the
-failure. The others rest on a testbench check that the failure would trip,
-or are not shown.
+failure. For R3 and R7 a copy of the RTL without the fix failed the named
+run. The others rest on a testbench check that the failure would trip.
 
 .. list-table::
    :header-rows: 1
@@ -224,10 +224,11 @@ or are not shown.
      - With a two-deep read queue the third read of an XOFF window has no
        place and is dropped, which the DROP_CMD check catches.
    * - R3
-     - not shown
-     - The ``flow`` run holds 24 lines on one channel, too few to take all
-       128 tags, so it passes without the reserved share. The message model
-       has reserved tags only and no variant without them.
+     - check in ``flow``
+     - One channel is held by ``ilk_tx_xoff`` while it sends 160 read lines
+       and the other channels keep reading. The testbench fails if the held
+       channel ever has more than its 4 reserved and 16 shared tags in
+       flight, and a copy of the RTL without the cap failed it with 21.
    * - R4
      - six model runs
      - ``pipe_no_read_mask``, ``pipe_no_write_mask``,
@@ -244,10 +245,11 @@ or are not shown.
      - ``msgs_no_ring_wait``
      - An NDR arrives for an entry that was not issued.
    * - R7
-     - not shown
-     - The fix removed the pointer comparison, so there is no variant to
-       run. ``msgs`` and ``hazard`` check the ordering rule that it
-       protects.
+     - check in ``flow``
+     - A read waits at the ring tail for a tag while a held write awaits
+       its NDR and eight later writes complete. A copy of the RTL that frees
+       a write entry at issue let the read pass the held write, which the
+       run reported.
    * - S1
      - check in ``divsync``
      - ``div_phase`` is compared with the expected phase in every root

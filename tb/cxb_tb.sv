@@ -351,6 +351,10 @@ module cxb_tb;
   int           tag_chan [128];
   logic [31:0]  tag_id [128];
   longint       line_done [int];
+  int           rd_inflight [MAXCH];
+  int           rd_inflight_max [MAXCH];
+  longint       ndr_slot_chan [MAXCH];
+  bit           tag_count_on /*verilator public_flat_rw*/ = 0;
   bit           hdr_ahead_seen /*verilator public_flat_rw*/ = 0;
   bit           rst_root_on_hdr_ahead /*verilator public_flat_rw*/ = 0;
   bit           meas_latency /*verilator public_flat_rw*/ = 0;
@@ -619,6 +623,7 @@ module cxb_tb;
       tx_beat0 = ilk_tx_data;
       tx_sop_slot = slot;
       tx_sop_slots.push_back(slot);
+      if (tag_count_on && rd_inflight[c] > 0) rd_inflight[c]--;
       if (meas_latency && read_meas_armed) begin
         int l = int'(slot - last_drs_slot);
         rlat_n++;
@@ -852,6 +857,13 @@ module cxb_tb;
     tag_id[t] = r.id;
     if (r.last) inuse_lb[c]--;
     if (link_blocked()) return;
+    // a tag is held from its MemRd until its line leaves west
+    if (tag_count_on) begin
+      rd_inflight[c]++;
+      if (rd_inflight[c] > rd_inflight_max[c]) rd_inflight_max[c] = rd_inflight[c];
+      if (rd_inflight[c] > 64 / nch + 16)
+        fail($sformatf("channel %0d holds %0d read tags, more than its %0d reserved and 16 shared", c, rd_inflight[c], 64 / nch));
+    end
     tag_busy[t] = 1;
     if (dev_rdcnt.exists(a)) n = dev_rdcnt[a];
     else n = 0;
@@ -944,6 +956,7 @@ module cxb_tb;
           dmem[s.addr] = s.data;
           if (s.seq != 32'hFFFF_FFFF) mark_done(int'(s.chan), int'(s.seq));
           buf_busy[s.tag] = 0;
+          ndr_slot_chan[s.chan] = slot;
           inuse_lb[s.chan]--;
           chan_quiet[s.chan] = slot;
           nh++;
@@ -1298,7 +1311,8 @@ module cxb_tb;
     check_outputs();
     tx_monitor();
     if (half_edge) link_step();
-    if (qtr_edge) reg_step();
+    // a netlist starts from random state, so the port is judged only once the first reset has acted
+    if (qtr_edge && slot >= 16) reg_step();
     rx_step();
     if (slot == root_assert_slot + 16) close_root_window();
 
@@ -2008,6 +2022,26 @@ module cxb_tb;
       end
       wait_done(20000, "traffic after the root reset");
       for (int c = 0; c < nch; c++) if (closed_check[c]) fail($sformatf("channel %0d still closed at the end", c));
+
+      // one-cycle pulses of rst_root_n in each divider phase, while reads and writes wait
+      // to issue. Work that had not issued is dropped, and no line of a dropped read is
+      // sent west.
+      lat_min = 80;
+      lat_max = 160;
+      for (int p = 0; p < 4; p++) begin
+        for (int c = 0; c < 12; c++) begin
+          if (c % 2 == 0) rd(c, abase(10, c) + 46'(4 * p), 4);
+          else wr(c, abase(11, c) + 46'(4 * p), 2);
+        end
+        wslots(40 + 7 * p);
+        while (p_exp != 2'(p)) wslots(1);
+        rst_root_want = 0;
+        wslots(1);
+        rst_root_want = 1;
+        wslots(40);
+        for (int c = 0; c < 12; c++) rd(c, abase(12, c) + 46'(4 * p), 1);
+        wait_done(6000, "traffic after a one-cycle root reset");
+      end
     endtask
 
     task automatic run_reset_half();
@@ -2043,6 +2077,25 @@ module cxb_tb;
       wait_done(20000, "traffic after the half reset");
       $display("TX lines with err after the half reset: %0d", tx_err_lines);
       check_counters("reset_half");
+
+      // a half reset in each root cycle around a lone write's header choice. A write whose
+      // header had not left when the reset took effect is issued after it, and its data
+      // is read from the buffer again.
+      lat_min = 20;
+      lat_max = 40;
+      for (int k = 0; k < 12; k++) begin
+        int c = ch(k + 3);
+        longint t0 = slot;
+        wr(c, abase(10, c) + 46'(k), 1);
+        while (last_wdata_slot <= t0) wslots(1);
+        wslots(k);
+        rst_half_want = 0;
+        wslots(16);
+        rst_half_want = 1;
+        wait_done(2000, "a write across a half reset");
+        rd(c, abase(10, c) + 46'(k), 1);
+        wait_done(2000, "a read of that write");
+      end
     endtask
 
     task automatic run_reset_qtr();
@@ -2325,10 +2378,12 @@ module cxb_tb;
       end
       m2s_starve = 0;
       wait_done(6000, "traffic after credits returned");
-      // one channel held by ilk_tx_xoff while the others run
+      // one channel held by ilk_tx_xoff asks for more lines than there are tags, while the
+      // others read. It may hold its reserved tags and the shared cap, and no more.
+      tag_count_on = 1;
       tx_xoff_want[held] = 1'b1;
       wslots(2);
-      for (int r = 0; r < 6; r++) rd(held, abase(3, held) + 46'(4 * r), 4);
+      for (int r = 0; r < 40; r++) rd(held, abase(3, held) + 46'(4 * r), 4);
       for (int r = 0; r < 3; r++) begin
         for (int c = 0; c < 16; c++) begin
           if (c == held || c == filler) continue;
@@ -2343,15 +2398,73 @@ module cxb_tb;
           n++;
           others = 0;
           for (int c = 0; c < MAXCH; c++) if (c != held && (tx_exp[c].size() != 0 || rxq[c].size() != 0)) others = 1;
-        end while (others && n < 8000);
+        end while (others && n < 1500);
+        $display("other channels done %0d root cycles into the hold of channel %0d", n, held);
         if (others) begin
           pending_summary();
-          fail($sformatf("other channels did not finish while ilk_tx_xoff[%0d] was held", held));
+          fail($sformatf("other channels' reads not done within 1500 root cycles while ilk_tx_xoff[%0d] was held", held));
         end
-        if (tx_exp[held].size() != 24) $display("note: %0d lines of the held channel still queued", tx_exp[held].size());
+        // the held channel takes the shared tags that the others have freed
+        wslots(300);
+        $display("held channel: at most %0d read tags in flight, %0d lines waiting", rd_inflight_max[held], tx_exp[held].size());
+        if (tx_exp[held].size() != 160) fail($sformatf("held channel sent %0d lines during its XOFF", 160 - tx_exp[held].size()));
       end
       tx_xoff_want[held] = 1'b0;
       wait_done(6000, "held channel after release");
+      // a read at its ring tail waits for a tag, and for the NDR of the write before it,
+      // while eight later writes of its channel complete. It must neither pass the write
+      // nor wait on once the NDR has come.
+      begin
+        int rc = ch(12);
+        logic [45:0] ra = abase(11, rc) + 46'h40;
+        longint seen0;
+        longint ndr_slot;
+        int busy;
+        int n = 0;
+        tx_xoff_want[rc] = 1'b1;
+        wslots(2);
+        for (int r = 0; r < 5; r++) rd(rc, abase(11, rc) + 46'(4 * r), 4);
+        while (mr_exp[rc].size() != 0 && n < 2000) begin
+          wslots(1);
+          n++;
+        end
+        if (mr_exp[rc].size() != 0) fail($sformatf("channel %0d: 20 read lines did not all issue on its reserved and shared tags", rc));
+        lat_min = 700;
+        lat_max = 700;
+        seen0 = memwr_seen;
+        wr(rc, ra, 1);
+        while (memwr_seen == seen0 && n < 4000) begin
+          wslots(1);
+          n++;
+        end
+        lat_min = 30;
+        lat_max = 60;
+        rd(rc, ra, 1);
+        for (int k = 0; k < 8; k++) wr(rc, with_hash(abase(11, rc) + 46'(8'h80 + 8'h10 * k), addr_hash(ra) ^ 4'(k + 1)), 1);
+        n = 0;
+        do begin
+          wslots(1);
+          n++;
+          busy = 0;
+          for (int b = rc * ring; b < (rc + 1) * ring; b++) busy += int'(buf_busy[b]);
+        end while (!(mw_exp[rc].size() == 0 && busy == 1 && rxq[rc].size() == 0) && n < 600);
+        if (!(mw_exp[rc].size() == 0 && busy == 1 && mr_exp[rc].size() == 1))
+          fail($sformatf("channel %0d: later writes not complete around a waiting read (%0d MemWr due, %0d buffers busy, %0d MemRd due)",
+                         rc, mw_exp[rc].size(), busy, mr_exp[rc].size()));
+        tx_xoff_want[rc] = 1'b0;
+        n = 0;
+        while (busy != 0 && n < 1000) begin
+          wslots(1);
+          n++;
+          busy = 0;
+          for (int b = rc * ring; b < (rc + 1) * ring; b++) busy += int'(buf_busy[b]);
+        end
+        ndr_slot = slot;
+        while (mr_exp[rc].size() != 0 && slot - ndr_slot < 100) wslots(1);
+        $display("read at the ring tail issued %0d root cycles after the NDR of the write before it", slot - ndr_slot);
+        if (mr_exp[rc].size() != 0) fail($sformatf("channel %0d: read still waiting 100 root cycles after the NDR of the write before it", rc));
+        wait_done(4000, "read waiting at the ring tail");
+      end
       // neighbour at the limit of ilk_rx_xoff: reads and a four-line write in each reaction window
       lat_min = 150;
       lat_max = 260;
@@ -2600,6 +2713,37 @@ module cxb_tb;
       end
       wait_done(4000, "two lines of one hash in a burst");
       check_memory();
+
+      // on every channel, a read command that arrives as the tail entry frees, with a read
+      // between them that becomes the tail in that cycle and must keep its own address.
+      // The arrival moves across the cycles after the NDR, and three entries a round
+      // alternate the parity of the tail slot.
+      lat_min = 80;
+      lat_max = 80;
+      for (int k = 0; k < 16; k++) begin
+        longint t0 = slot;
+        bit sent [MAXCH];
+        int left = nch;
+        for (int cc = 0; cc < nch; cc++) begin
+          logic [45:0] a1 = abase(12, cc) + 46'(4 * k);
+          wr(cc, a1, 1);
+          rd(cc, a1 + 46'd1, 1);
+          sent[cc] = 0;
+        end
+        while (left > 0) begin
+          wslots(1);
+          for (int cc = 0; cc < nch; cc++) begin
+            if (!sent[cc] && ndr_slot_chan[cc] > t0 && slot >= ndr_slot_chan[cc] + (k / 2 + cc) % 8) begin
+              rd(cc, abase(12, cc) + 46'(4 * k + 2), 1);
+              sent[cc] = 1;
+              left--;
+            end
+          end
+          if (slot > t0 + 2000) fatal("no NDR for a write ahead of a read");
+        end
+        wait_done(1000, "read arriving as the tail frees");
+      end
+
       // root reset between a MemWr header and its data
       lat_min = 40;
       lat_max = 80;
@@ -2715,6 +2859,9 @@ module cxb_tb;
         wr_prefix[i] = 0;
         tx_xoff_rise[i] = 0;
         closed_check[i] = 0;
+        rd_inflight[i] = 0;
+        ndr_slot_chan[i] = 0;
+        rd_inflight_max[i] = 0;
       end
       for (int i = 0; i < 256; i++) buf_busy[i] = 0;
       for (int i = 0; i < 128; i++) tag_busy[i] = 0;
