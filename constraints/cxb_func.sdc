@@ -42,7 +42,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 # scan_clk is deselected by the test clock mux here; the delay only gives its pin a start
-set_input_delay {*}[at_mean_arrival clk_root] 0 [get_ports scan_clk]
+set_input_delay {*}[at_mean_arrival clk_root] -max 1 [get_ports scan_clk]
+set_input_delay {*}[at_mean_arrival clk_root] -min 0 [get_ports scan_clk]
 
 # west and divider sync, on clk_root
 set root_inputs [get_ports {ilk_rx_valid ilk_rx_sop ilk_rx_eop ilk_rx_chan* ilk_rx_data* ilk_tx_xoff* div_sync}]

@@ -10,7 +10,7 @@ set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    set first_stage [regexp {u_sync\\?[./]meta$} [$inst getName]]
+    set first_stage [regexp {u_sync\\?[./]meta(\$\S*)?$} [$inst getName]]
     lappend flops [list $inst $x $y $first_stage]
 }
 set total [llength $flops]

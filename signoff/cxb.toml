@@ -32,7 +32,7 @@ output_ns = [0.0, 0.420]
 [[timing.port]]
 name = ["scan_clk"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.001]
 
 [[macro]]
 name = "fakeram_256x128"
