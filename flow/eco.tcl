@@ -29,10 +29,30 @@ proc failing {figures} {
         [dict get $figures slew] || [dict get $figures capacitance] || [dict get $figures fanout]}
 }
 
+# signal nets that the router's last report names in a violation: their wires go and they are
+# routed again around what is fixed there (supply nets and macro blockages are left as they are)
+proc knot_nets {block report} {
+    if {![file exists $report]} { error "eco: no router report $report" }
+    set names [dict create]
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+            if {$net eq "NULL"} { error "eco: the router report names net $name, which the database lacks" }
+            if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set names $name $net }
+        }
+    }
+    close $in
+    return $names
+}
+
 extract $spef
 set before [figures]
 set after $before
-set changed 0
+set nets [dict create]
+set started 0
 
 if {[failing $before]} {
     # where every cell stands, to find what the repair touched
@@ -42,12 +62,12 @@ if {[failing $before]} {
     }
 
     global_route -start_incremental
+    set started 1
     repair_design_helper
     repair_timing_helper
     detailed_placement
 
     # wires of every net at a new, resized or moved cell go, and those nets are routed again
-    set nets [dict create]
     foreach inst [$block getInsts] {
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
         set name [$inst getName]
@@ -57,13 +77,26 @@ if {[failing $before]} {
             if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
         }
     }
+}
+
+set knots [knot_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt]
+puts "eco: [dict size $knots] signal nets in the router's remaining violations: [dict keys $knots]"
+if {[dict size $knots] && !$started} {
+    global_route -start_incremental
+    set started 1
+}
+set nets [dict merge $nets $knots]
+
+set changed [dict size $nets]
+if {$started} {
     dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    set changed [dict size $nets]
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
+    set left [knot_nets $block $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
+    puts "eco: [dict size $left] signal nets left in violations after the ECO route: [dict keys $left]"
 
     extract $spef
     set after [figures]
@@ -76,7 +109,7 @@ puts $report [format "%-12s %12s %12s" figure before after]
 foreach key [dict keys $before] {
     puts $report [format "%-12s %12s %12s" $key [dict get $before $key] [dict get $after $key]]
 }
-puts $report "nets routed again: $changed"
+puts $report "nets routed again: $changed ([dict size $knots] of them for the router's violations)"
 close $report
 puts "eco: [expr {$changed ? "$changed nets routed again" : "nothing to repair"}]"
 

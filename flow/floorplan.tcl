@@ -8,10 +8,20 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
+# a plain flop counts at the area of the scan twin that replaces it after the floorplan
+source [file join [file dirname [info script]] scan_twins.tcl]
 set cell_area 0.0
 set macro_area 0.0
+set twinned 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(DFF[HL]QNx\d)_ASAP7_75t_(\w+)$} [$master getName] -> kind flavor] &&
+        [dict exists $::cxb_scan_twins $kind]} {
+        set twin [[ord::get_db] findMaster "[dict get $::cxb_scan_twins $kind]_ASAP7_75t_$flavor"]
+        if {$twin eq "NULL"} { error "floorplan: no scan twin of [$master getName]" }
+        set master $twin
+        incr twinned
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -36,7 +46,7 @@ set die_height [expr {$height + 2 * $margin}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 $die_width $die_height]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: cells %.1f um2 (%d flops at their scan twins' area), macros %.1f um2" $cell_area $twinned $macro_area]
 puts [format "floorplan: core %.3f x %.3f um (height/width %.3f), utilization %.1f%%" \
     $width $height [expr {$height / $width}] [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]

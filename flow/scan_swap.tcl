@@ -2,7 +2,8 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-set twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+source [file join [file dirname [info script]] scan_twins.tcl]
+set twins $::cxb_scan_twins
 set scan_en [$block findNet scan_en]
 if {$scan_en eq "NULL"} {
     set scan_en [odb::dbNet_create $block scan_en]

@@ -27,7 +27,7 @@ define write_key
 	@rm -f $(FLOW_KEYS)/$(1).key.new
 endef
 
-.PHONY: synth place cts grt route layout image handoff equiv early check-floorplan flow-keys
+.PHONY: synth place cts grt route layout image handoff equiv equiv-final early check-floorplan flow-keys
 .PHONY: FORCE
 FORCE:
 
@@ -50,7 +50,7 @@ STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_flo
     3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts \
     5_1_grt 5_2_route 5_3_eco 5_4_fill 6_report
 inputs_1_synth = $(NETLIST) $(FUNC_SDC)
-inputs_2_1_floorplan = flow/floorplan.tcl flow/pins.tcl flow/pins_west.txt flow/pins_east.txt flow/scan_swap.tcl
+inputs_2_1_floorplan = flow/scan_twins.tcl flow/floorplan.tcl flow/pins.tcl flow/pins_west.txt flow/pins_east.txt flow/scan_swap.tcl
 inputs_2_2_floorplan_macro = flow/macros.tcl
 inputs_2_3_floorplan_tapcell =
 inputs_2_4_floorplan_pdn = flow/pdn.tcl
@@ -169,6 +169,7 @@ signoff: layout
 	signoff run signoff/cxb.toml --out $(SIGNOFF_OUT) -j 8 || rc=1; \
 	$(MAKE) --no-print-directory sim-verilator || rc=1; \
 	$(MAKE) --no-print-directory checks || rc=1; \
+	$(MAKE) --no-print-directory equiv-final || rc=1; \
 	exit $$rc
 
 # equivalence of the placed netlist with the RTL, in a folder that is not behind a link
@@ -178,6 +179,15 @@ equiv: $(FLOW_DEF)/3_3_place_gp.def
 	$(EQUIV_JOB) --work $(EQUIV_DIR) --netlist $(FLOW_BUILD)/cxb_placed.v --hints $(SYNTH_DIR)/hints \
 	    --param NUM_CHANNELS=$(NUM_CHANNELS) $(RTL_FILES) > $(EQUIV_DIR)/job.log 2>&1 || (tail $(EQUIV_DIR)/job.log; exit 1)
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+# the same on the routed netlist, with its clock trees, hold buffers and port buffers: it stands in
+# for the gate-level run that the sign-off simulation cannot judge on that netlist (signoff/pending)
+EQUIV_FINAL_DIR = $(realpath $(BUILD))/flow/equiv_final
+equiv-final: $(FINAL_DIR)/cxb.def
+	@mkdir -p $(EQUIV_FINAL_DIR)
+	$(EQUIV_JOB) --work $(EQUIV_FINAL_DIR) --netlist $(FINAL_DIR)/cxb.v --hints $(SYNTH_DIR)/hints \
+	    --param NUM_CHANNELS=$(NUM_CHANNELS) $(RTL_FILES) > $(EQUIV_FINAL_DIR)/job.log 2>&1 || (tail $(EQUIV_FINAL_DIR)/job.log; exit 1)
+	cd $(EQUIV_FINAL_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
 # early sign-off of the constraints and taps on the placed layout
 early: $(FLOW_DEF)/3_3_place_gp.def
