@@ -4,6 +4,7 @@
 import argparse
 import glob
 import gzip
+import os
 import re
 import sys
 from collections import defaultdict
@@ -140,9 +141,21 @@ def main():
     width, height = core[2] - core[0], core[3] - core[1]
     if abs(height / width - 1.5) > 0.01:
         faults.append(f"outline: height/width {height / width:.3f}")
+    # the floorplan counts each plain flop at its scan twin's area, from the same table as the swap
+    twin_text = open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_twins.tcl")).read()
+    twin_list = re.search(r"set ::cxb_scan_twins \{([^}]*)\}", twin_text)
+    if not twin_list:
+        faults.append("start: no scan twin table in scan_twins.tcl")
+        twins = {}
+    else:
+        words = twin_list.group(1).split()
+        twins = dict(zip(words[0::2], words[1::2]))
     start_components = read_def(args.start)[2]
     start_area = 0.0
     for master, _ in start_components.values():
+        plain = re.match(r"(DFF[HL]QNx\d)_ASAP7_75t_(\w+)$", master)
+        if plain and plain.group(1) in twins:
+            master = f"{twins[plain.group(1)]}_ASAP7_75t_{plain.group(2)}"
         if master not in sizes:
             faults.append(f"start: no size for {master}")
             break

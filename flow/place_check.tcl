@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] scan_port_buffers.tcl]
+
 # placement gate: every endpoint constrained, every constraint matched, macros legal, supplies connected
 set block [ord::get_db_block]
 set faults {}

@@ -123,7 +123,8 @@ foreach order $chains chain [lsearch -all $chains *] {
     }
 }
 # Each chain's end reaches its port through an AND with the chain's scan enable, so scan_out
-# stays low in the functional mode as the RTL ties it.
+# stays low in the functional mode as the RTL ties it. Its port buffer comes after global
+# placement (scan_port_buffers.tcl), since the flow removes buffers at that point.
 set gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 foreach end $chain_ends chain [lsearch -all $chain_ends *] {
     set out_net [odb::dbNet_create $block "scan_out_chain$chain"]
