@@ -536,7 +536,14 @@ Floorplan
 The die is a rectangle 1.5 times as tall as it is wide, sized at 54%
 utilization of cells and macros. The outline is fixed at RTL freeze. The
 floorplan step computes it from the area of the synthesized cells and the
-macros. The estimate below was made from the plan's cell count before any
+macros, with each plain flop counted at the area of the scan flop that
+replaces it after the floorplan.
+
+RTL freeze: the RTL is frozen at commit 8c109ce (the last commit that
+changes ``rtl/`` or ``models/``). The frozen outline, from layout runs L9
+and L10 on that RTL: core 167.346 x 251.100 um, die 171.666 x 255.420 um
+(43,847 um2 of die). A later RTL change needs a reason from a report, a
+review finding or a failing test, written in its commit. The estimate below was made from the plan's cell count before any
 synthesis. Its average cell area assumes about one flop in seven, at
 0.29 um2 a flop and about 0.06 to 0.13 um2 a gate.
 

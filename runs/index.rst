@@ -81,6 +81,36 @@ table.
      - 0
      - not recorded
      - 164.538 x 246.780
+   * - L8 / S3
+     - 8c109ce
+     - GDS, full sign-off
+     - +38.7
+     - 0
+     - +3.8 (shift)
+     - none left
+     - 0 (one router spot)
+     - 78,979
+     - 163.890 x 245.700
+   * - L9
+     - 8c109ce
+     - GDS
+     - +19.8 (flow's analysis)
+     - 0
+     - +1.3 (flow's analysis)
+     - not recorded
+     - no signal net in a router violation
+     - not recorded
+     - 167.346 x 251.100
+   * - L10
+     - 8c109ce
+     - GDS, own checks
+     - +43.4 (flow's analysis)
+     - 0
+     - not recorded
+     - not recorded
+     - no signal net in a router violation
+     - not recorded
+     - 167.346 x 251.100
 
 Records
 -------
@@ -89,3 +119,4 @@ Records
 * `Equivalence with inferred clock gates <equivalence.rst>`_
 * `First layout to GDS <first_layout.rst>`_
 * `First sign-off run <first_signoff.rst>`_
+* `Second whole sign-off run and the layouts after it <second_signoff.rst>`_

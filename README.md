@@ -11,51 +11,62 @@ and holds nine SRAM macros.
 
 ![Layout of cxb](doc/layout.png)
 
-The routed block (layout run L7 on the RTL of commit 351e3e8 with the register fix of the next commits applied; metal above M5 hidden so the macros show): the four write-data macros across the north half, the address macro beside the packer at the east, and the four read-line macros as a 2x2 block in the south half. Core 164.5 x 246.8 um.
+The routed block (layout run L10 on the RTL of commit 8c109ce; metal above M5 hidden so the macros show): the four write-data macros across the north half, the address macro beside the packer at the east, and the four read-line macros as a 2x2 block in the south half. Core 167.3 x 251.1 um.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models and a full
-layout to GDS exist at 16 channels, and the first whole sign-off run (S1)
-passed 19 checks; its failures were fixed in the configuration, the flow
-and the bench (see [runs](runs/index.rst)), and a second whole run is the
-next step. Open items stand in [signoff/pending](signoff/pending):
+The design is **not signed off**. The RTL is **frozen at commit 8c109ce**
+(see the specification, Floorplan); the frozen outline is a core of
+167.346 x 251.100 um in a die of 171.666 x 255.420 um (43,847 um2).
+The last whole sign-off run, S3 (layout L8, RTL of 8c109ce), passed 24
+checks and failed four; three of them were fixed in the flow since (router
+spot, scan_out port buffers, scan_clk budget) and checked on the layouts L9
+and L10 as [runs/second_signoff.rst](runs/second_signoff.rst) says: on L10
+the routing, electrical and slack groups pass (run S5, `--only`). No
+whole run has been made on L10 yet. Open items stand in
+[signoff/pending](signoff/pending):
 
-- The design is about 56% over the 48,000-cell estimate (74,897 placed
-  cells at 16 channels, run trial-16), within the locked ceiling of 96,000.
-  Nothing was cut or padded.
-- The floorplan stage is at 56.4% utilization against the 54% start,
-  because the outline is sized before the scan flops are swapped in.
-- The clock insertion and cross-ratio skew checks of the project have not
-  yet passed on the routed tree.
+- The own clock check on L10 reads a clk_root insertion delay of 363 ps
+  against the 350 ps limit at the slow corner (divided clocks 349 and
+  348 ps against 420; all skews within 80 ps).
+- The divsync run on the final netlist fails in the sign-off simulation.
+  It is listed as a fault of the simulation ('tool:' row): a zero-delay
+  gate held an old value for a whole scan_clk half period. The equivalence
+  of the routed netlist with the RTL (`make equiv-final`) stands in for it.
+- runs/signoff.csv holds S3's figures, not yet those of a run on L10.
+- The design is about 56% over the 48,000-cell estimate (66,659
+  synthesized and 78,979 placed cells at 16 channels, run S3), within the
+  locked ceiling of 96,000. Nothing was cut or padded.
 - Inferred clock gating covers the root domain only, because the
   equivalence check could not relate gates behind the divider gates
   ([record](runs/equivalence.rst)).
-- RTL freeze is not yet declared.
 
 ## Targets and results
 
-Bench figures are from the `workload` and `latency` runs on commit
-d131468; layout figures from runs L7 and S1/S2 (commit 351e3e8 RTL).
+Bench figures are from the `workload` and `latency` runs; layout figures
+from the whole run S3 (layout L8) unless another run is named. All on the
+RTL of commit 8c109ce; this README's figures were written at the commit
+that last changed this file.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| write throughput | at least 28.8 GB/s | 31.49 GB/s | bench workload |
-| read throughput | at least 28.8 GB/s | 28.80 GB/s | bench workload |
-| write latency, last beat to MemWr header | at most 14 root cycles | 9 | bench latency |
-| read latency, last DRS slot to first TX beat | at most 12 root cycles | 9 | bench latency |
-| setup slack, functional, slow corner | at least 0 | +41.4 ps (worst mode and corner) | S2 |
-| hold slack | at least 0 | +9.8 ps | S2 |
-| clock insertion, slow corner | 350 ps root, 420 ps divided | mean arrival 301, 303, 301 ps | S1 |
-| skew within a domain | at most 80 ps | 24 ps (sign-off) | S1 |
-| cross-ratio launch/capture skew | at most 80 ps | pending (own check) | |
+| write throughput | at least 28.8 GB/s | 31.49 GB/s | S3 bench workload |
+| read throughput | at least 28.8 GB/s | 28.80 GB/s | S3 bench workload |
+| write latency, last beat to MemWr header | at most 14 root cycles | 9 | S3 bench latency |
+| read latency, last DRS slot to first TX beat | at most 12 root cycles | 9 | S3 bench latency |
+| setup slack, slow corner | at least 0 | +38.7 ps (S3); +52.6 ps (L10, slack group) | S3, S5 |
+| hold slack | at least 0 | +3.8 ps (S3); +2.8 ps (L10, slack group) | S3, S5 |
+| clock insertion, slow corner | 350 ps root, 420 ps divided | mean arrival 311, 308, 312 ps (S3); own check 363, 349, 348 ps (L10, fails for clk_root) | S3, L10 |
+| skew within a domain | at most 80 ps | 35.7 ps (S3); 34, 12, 6 ps (L10) | S3, L10 |
+| cross-ratio launch/capture skew | at most 80 ps | 22 ps root-half, 16 ps root-quarter | L10 |
 | SLVT share | at most 28% of cells | 3.4% | L6 |
-| static IR drop | at most 3% per rail | pending (S1 power run failed) | |
-| routing layers | M1 to M7 | M1 to M7, 0 router violations | L7 |
-| DRC, LVS | no marker beyond a stock block's | pass | S1 |
-| cells | estimate 48,000, ceiling 96,000 | 66,815 synthesized | S1 |
+| static IR drop | at most 3% per rail | 1.25% | S3 |
+| routing layers, router rules | M1 to M7, no violation | M1 to M7; routing group passes on L10 | S5 |
+| DRC, LVS | no marker beyond a stock block's | pass | S3 |
+| floorplan utilization | 54% | 54.0% | L10 |
+| cells | estimate 48,000, ceiling 96,000 | 66,659 synthesized, 78,979 placed | S3 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI draw |
-| coverage | 90% lines and branches | 99.6% lines, 99.4% branches | bench |
+| coverage | 90% lines and branches | 99.6% lines, 99.4% branches | S3 |
 
 ## Building and testing
 
@@ -74,7 +85,8 @@ sign-off run on the placed DEF. Other targets:
 | `make model` | the two protocol models (outside CI; installs the model checker) |
 | `make synth place` | synthesis, then the layout through global placement |
 | `make route` | clock tree, routing, ECO stage, fill and GDS |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off and the own checks |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off, the own checks and `make equiv-final` |
+| `make equiv-final` | equivalence of the routed netlist with the RTL |
 | `make checks` | the own checks: clocks, SLVT, utilization, latency, scan, four-state |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin orders in `build/handoff/` |
 
