@@ -87,3 +87,11 @@ both modes and all corners). routing and electrical passed every design
 item; each failed only its own pending row (router rules, port buffers),
 which nothing failed under any more, and those rows were then removed. The
 other groups were not run on L10.
+
+Other own checks on L10
+-----------------------
+
+``make -k check-slvt check-latency check-scan check-xprop`` on L10: SLVT
+3.5% of 78,791 cells (limit 28%); latency 9 and 9 root cycles, 31.49 and
+28.80 GB/s; all 16 scan chains shift (801 or 802 flops each); no unknown
+control output bit in 256 root cycles after reset. All passed.

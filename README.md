@@ -59,7 +59,7 @@ that last changed this file.
 | clock insertion, slow corner | 350 ps root, 420 ps divided | mean arrival 311, 308, 312 ps (S3); own check 363, 349, 348 ps (L10, fails for clk_root) | S3, L10 |
 | skew within a domain | at most 80 ps | 35.7 ps (S3); 34, 12, 6 ps (L10) | S3, L10 |
 | cross-ratio launch/capture skew | at most 80 ps | 22 ps root-half, 16 ps root-quarter | L10 |
-| SLVT share | at most 28% of cells | 3.4% | L6 |
+| SLVT share | at most 28% of cells | 3.5% of 78,791 cells | L10 |
 | static IR drop | at most 3% per rail | 1.25% | S3 |
 | routing layers, router rules | M1 to M7, no violation | M1 to M7; routing group passes on L10 | S5 |
 | DRC, LVS | no marker beyond a stock block's | pass | S3 |
