@@ -91,3 +91,9 @@ max = 14
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 12
+
+# frozen outline: core 167.346 x 251.100 um at 54% starting utilization, height 1.5 times width;
+# die 171.666 x 255.420 um
+[[goal]]
+figure = "die_area_um2"
+max = 43847
