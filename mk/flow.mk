@@ -164,9 +164,10 @@ handoff: $(FINAL_DIR)/cxb.def $(FINAL_DIR)/cxb.gds
 
 # whole sign-off of the final layout; it takes most of the machine, so it runs alone
 SIGNOFF_OUT = $(BUILD)/signoff/full
+SIGNOFF_ARGS ?=
 signoff: layout
 	@rc=0; \
-	signoff run signoff/cxb.toml --out $(SIGNOFF_OUT) -j 8 || rc=1; \
+	signoff run signoff/cxb.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || rc=1; \
 	$(MAKE) --no-print-directory sim-verilator || rc=1; \
 	$(MAKE) --no-print-directory checks || rc=1; \
 	$(MAKE) --no-print-directory equiv-final || rc=1; \

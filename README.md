@@ -85,7 +85,7 @@ sign-off run on the placed DEF. Other targets:
 | `make model` | the two protocol models (outside CI; installs the model checker) |
 | `make synth place` | synthesis, then the layout through global placement |
 | `make route` | clock tree, routing, ECO stage, fill and GDS |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off, the own checks and `make equiv-final` |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off, the own checks and `make equiv-final`; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make equiv-final` | equivalence of the routed netlist with the RTL |
 | `make checks` | the own checks: clocks, SLVT, utilization, latency, scan, four-state |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin orders in `build/handoff/` |
