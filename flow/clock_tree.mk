@@ -5,12 +5,15 @@
 export PRE_CTS_TCL = $(flow_dir)/cts_pre.tcl
 export POST_CTS_TCL = $(flow_dir)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The clock buffers are LVT: an RVT tree reached 378 to 400 ps at the slow corner, over the
-# 350 ps insertion limit of clk_root, and LVT brought it to 307 to 323 ps.
-export CXB_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_L
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# The clock buffers are SLVT. At the slow corner with parasitics an RVT tree reached 378 to 400 ps
+# on clk_root, LVT 363 ps, and SLVT 316 ps, against the 350 ps limit; the root buffer is no larger
+# than the tree's, since it drives only the top of the tree and the divider gates.
+export CXB_CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) $(LAYOUT_TREE_ARGS)
 
 # repair margins, in ps, at both corners
+# With 10 ps of hold margin the routed block kept 6.7 ps at the fast corner and 2.8 ps on the
+# shift mode's register port, less than a top that times the block flat takes off.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15

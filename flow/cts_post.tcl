@@ -66,6 +66,12 @@ foreach entry $::cxb_sram_clocks {
 global_connect
 detailed_placement
 
+# The trunk from the mux to the root buffer crosses half the core. At the tree's width its far end
+# rose in 72 ps, so it is drawn at three times the width.
+set trunk [[[$block findInst $::cxb_root_buffer] findITerm A] getNet]
+create_ndr -name cxb_trunk -width {M5 0.072 M6 0.096 M7 0.096} -spacing {M5 0.048 M6 0.064 M7 0.064}
+assign_ndr -ndr cxb_trunk -net [$trunk getName]
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CXB_SDC_FUNC)

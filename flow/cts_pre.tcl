@@ -39,6 +39,16 @@ set core_mid_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set core_mid_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 
+# Every cell on the way to a sink is in the tree's insertion delay: the mux and the clock gates
+# that synthesis gives in RVT are taken to the tree's threshold.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} $master -> size]} {
+        replace_cell [$inst getName] ${size}_ASAP7_75t_SL
+    }
+}
+replace_cell u_clkgen.u_mux.u_cell AO22x2_ASAP7_75t_SL
+
 # test clock mux on the first rows above the clock pin
 set mux [clock_cell u_clkgen.u_mux.u_cell]
 set select [clock_cell u_clkgen.u_mux.u_select]
