@@ -1,11 +1,22 @@
-# last repairs on the routed database: extracted timing, repair of what still fails, and the
-# changed nets routed again
+# last repairs on the routed database, one mode a pass: extracted timing, repair of what misses
+# its aim, and the changed nets routed again
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+set mode $::env(CXB_ECO_MODE)
+if {$mode eq "shift"} {
+    # The shift constraints set their port budgets against the built tree, so they are read
+    # through a file that says the tree is built.
+    set sdc $::env(RESULTS_DIR)/5_3_eco_shift_in.sdc
+    set out [open $sdc w]
+    puts $out "set ::clock_tree_built 1\nsource $::env(CXB_SDC_SHIFT)"
+    close $out
+    load_design $::env(CXB_ECO_FROM).odb [file tail $sdc]
+} else {
+    load_design $::env(CXB_ECO_FROM).odb 5_1_grt.sdc
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_3_eco.spef
+set spef $::env(RESULTS_DIR)/$::env(CXB_ECO_TO).spef
 
 define_process_corner -ext_model_index 0 X
 proc extract {spef} {
@@ -24,8 +35,10 @@ proc figures {} {
         fanout [sta::max_fanout_violation_count]
 }
 
+# Hold is repaired up to the margin wherever it has fallen under the aim: the routed block keeps
+# some picoseconds in hand for a top that times it flat.
 proc failing {figures} {
-    expr {[dict get $figures setup_ends] || [dict get $figures hold_ends] ||
+    expr {[dict get $figures setup_ends] || [dict get $figures hold_wns] < $::env(CXB_ECO_HOLD_AIM) ||
         [dict get $figures slew] || [dict get $figures capacitance] || [dict get $figures fanout]}
 }
 
@@ -63,8 +76,12 @@ if {[failing $before]} {
 
     global_route -start_incremental
     set started 1
-    repair_design_helper
-    repair_timing_helper
+    if {$mode eq "shift"} {
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    } else {
+        repair_design_helper
+        repair_timing_helper
+    }
     detailed_placement
 
     # wires of every net at a new, resized or moved cell go, and those nets are routed again
@@ -79,7 +96,7 @@ if {[failing $before]} {
     }
 }
 
-set knots [knot_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt]
+set knots [knot_nets $block $::env(REPORTS_DIR)/$::env(CXB_ECO_DRC_IN)]
 puts "eco: [dict size $knots] signal nets in the router's remaining violations: [dict keys $knots]"
 if {[dict size $knots] && !$started} {
     global_route -start_incremental
@@ -94,24 +111,31 @@ if {$started} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
-    set left [knot_nets $block $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
+    detailed_route -output_drc $::env(REPORTS_DIR)/$::env(CXB_ECO_TO)_drc.rpt -verbose 1
+    set left [knot_nets $block $::env(REPORTS_DIR)/$::env(CXB_ECO_TO)_drc.rpt]
     puts "eco: [dict size $left] signal nets left in violations after the ECO route: [dict keys $left]"
 
     extract $spef
     set after [figures]
 }
 
+# the next pass reads the violations that this database still has
+if {!$started} {
+    file copy -force $::env(REPORTS_DIR)/$::env(CXB_ECO_DRC_IN) $::env(REPORTS_DIR)/$::env(CXB_ECO_TO)_drc.rpt
+}
+
 # before and after, in ps
 file mkdir $::env(CXB_REPORTS)
-set report [open $::env(CXB_REPORTS)/eco.txt w]
+set report [open $::env(CXB_REPORTS)/eco_$mode.txt w]
 puts $report [format "%-12s %12s %12s" figure before after]
 foreach key [dict keys $before] {
     puts $report [format "%-12s %12s %12s" $key [dict get $before $key] [dict get $after $key]]
 }
 puts $report "nets routed again: $changed ([dict size $knots] of them for the router's violations)"
 close $report
-puts "eco: [expr {$changed ? "$changed nets routed again" : "nothing to repair"}]"
+puts "eco $mode: [expr {$changed ? "$changed nets routed again" : "nothing to repair"}]"
 
-write_db $::env(RESULTS_DIR)/5_3_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
+write_db $::env(RESULTS_DIR)/$::env(CXB_ECO_TO).odb
+if {$mode eq "func"} {
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(CXB_ECO_TO).sdc
+}

@@ -62,7 +62,7 @@ inputs_3_5_place_dp =
 inputs_4_1_cts = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC) tools/tools.mk
 inputs_5_1_grt = flow/routing.mk
 inputs_5_2_route =
-inputs_5_3_eco = flow/eco.tcl
+inputs_5_3_eco = flow/eco.tcl constraints/cxb_shift.sdc
 inputs_5_4_fill = flow/finishing.mk flow/fill.tcl
 inputs_6_report = flow/final_pre.tcl
 
@@ -107,7 +107,10 @@ after_2_4_floorplan_pdn = $(ORFS) do-2_floorplan do-2_floorplan.sdc
 def_extra_3_3_place_gp = CXB_NETLIST_OUT=$(FLOW_BUILD)/cxb_placed.v
 after_3_5_place_dp = $(ORFS) do-3_place do-3_place.sdc
 after_4_1_cts = $(ORFS) do-4_cts
-run_5_3_eco = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco
+run_5_3_eco = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_shift CXB_ECO_MODE=shift \
+        CXB_ECO_FROM=5_2_route CXB_ECO_TO=5_3_shift CXB_ECO_DRC_IN=5_route_drc.rpt \
+    && $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco CXB_ECO_MODE=func \
+        CXB_ECO_FROM=5_3_shift CXB_ECO_TO=5_3_eco CXB_ECO_DRC_IN=5_3_shift_drc.rpt
 run_5_4_fill = $(ORFS) run RUN_SCRIPT=$(abspath flow/fill.tcl) RUN_LOG_NAME_STEM=5_4_fill
 odb_5_4_fill = 5_route
 run_6_report = $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
