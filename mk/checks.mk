@@ -54,3 +54,17 @@ checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# worst setup and hold path of each cross-ratio risk named in the specification, slow corner
+RISK_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+    $(addprefix $(CHECK_KIT)/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_64x256.lib)
+.PHONY: risk-paths
+risk-paths:
+	@mkdir -p $(CHECK_DIR)
+	@test -s "$(CHECK_SPEF)" || { echo "risk-paths: no parasitics of a routed layout"; exit 1; }
+	@CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(RISK_LIBS)" CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/cxb_func.sdc \
+	    CHECK_SPEF=$(CHECK_SPEF) timeout 1800 openroad -no_init -no_splash -threads 1 -exit \
+	    signoff/scripts/risk_paths.tcl > $(CHECK_DIR)/risk_paths.log 2>&1 \
+	    && grep -q '^done$$' $(CHECK_DIR)/risk_paths.log \
+	    || { tail -3 $(CHECK_DIR)/risk_paths.log; echo "risk-paths: timing session failed"; exit 1; }
+	@grep '^risk ' $(CHECK_DIR)/risk_paths.log | tee $(CHECK_DIR)/risk_paths.txt

@@ -156,6 +156,8 @@ signoff: layout
 	$(MAKE) --no-print-directory sim-verilator || rc=1; \
 	$(MAKE) --no-print-directory checks || rc=1; \
 	$(MAKE) --no-print-directory equiv-final || rc=1; \
+	$(MAKE) --no-print-directory gatesim-final || rc=1; \
+	$(MAKE) --no-print-directory risk-paths || rc=1; \
 	exit $$rc
 
 # equivalence of the placed netlist with the RTL, in a folder that is not behind a link

@@ -1,10 +1,14 @@
 include = "signoff/cxb.limits.toml"
 design = "design.json"
 
+# a layout built in another folder: -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/flow/synth/cxb.v"
-def = "build/flow/final/cxb.def"
-gds = "build/flow/final/cxb.gds"
+synth = "$build/flow/synth/cxb.v"
+def = "$build/flow/final/cxb.def"
+gds = "$build/flow/final/cxb.gds"
 
 [[mode]]
 name = "func"
