@@ -23,8 +23,18 @@ proc draw {} {
     gui::set_display_controls "Instances/Physical/Fill cell" visible false
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Instances/*" visible false
-    foreach layer {V5 M6 V6 M7 V7 M8 V8 M9} {
-        gui::set_display_controls "Layers/$layer" visible false
+    if {$::env(CXB_IMAGE_VIEW) eq "tree"} {
+        # placement with the clock nets alone, on every layer
+        foreach kind {Signal Reset {Tie off} Analog Scan} {
+            gui::set_display_controls "Nets/$kind" visible false
+        }
+        foreach layer {V8 M9 M8} {
+            gui::set_display_controls "Layers/$layer" visible false
+        }
+    } else {
+        foreach layer {V5 M6 V6 M7 V7 M8 V8 M9} {
+            gui::set_display_controls "Layers/$layer" visible false
+        }
     }
     save_image -resolution $::resolution $::env(CXB_IMAGE)
 }

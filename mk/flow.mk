@@ -139,13 +139,14 @@ layout: $(FINAL_DIR)/cxb.def $(FINAL_DIR)/cxb.gds
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
-$(FLOW_BUILD)/layout.png: $(FINAL_DIR)/cxb.def flow/layout_image.tcl
+$(FLOW_BUILD)/layout.png $(FLOW_BUILD)/clock_tree.png: $(FLOW_BUILD)/%.png: $(FINAL_DIR)/cxb.def flow/layout_image.tcl
 	CXB_LEFS="$(LAYOUT_LEFS)" CXB_DEF=$(FINAL_DIR)/cxb.def CXB_IMAGE=$@ CXB_IMAGE_PIXELS=800 QT_QPA_PLATFORM=offscreen \
+	    CXB_IMAGE_VIEW=$(if $(filter clock_tree,$*),tree,layout) \
 	    openroad -exit -no_splash -threads $(TOOL_THREADS) flow/layout_image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1 \
 	    || (tail $(FLOW_BUILD)/layout_image.log; exit 1)
 	test -s $@
 
-image: $(FLOW_BUILD)/layout.png
+image: $(FLOW_BUILD)/layout.png $(FLOW_BUILD)/clock_tree.png
 
 # whole sign-off of the final layout; it takes most of the machine, so it runs alone
 SIGNOFF_OUT = $(BUILD)/signoff/full
