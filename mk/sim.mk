@@ -8,7 +8,7 @@ ROOT_PERIOD_NS := 0.888889
 
 # one entry a run; a colon separates further plusargs
 BENCH_RUNS := test=workload test=latency test=random:seed=1 test=reset_root test=reset_half test=reset_qtr \
-              test=malformed test=flow test=divsync test=regs test=hazard test=ready
+              test=malformed test=flow test=divsync test=regs test=hazard test=ready test=line_latency
 
 run_args = +$(subst :, +,$(1)) +period_ns=$(ROOT_PERIOD_NS)
 run_name = $(subst =,_,$(subst :,_,$(1)))

@@ -122,6 +122,7 @@ module cxb_tb;
     logic         last;
     logic         ignore_xoff;
     logic         last_data;
+    logic         line_end;
     logic [7:0]   gap;
     logic [3:0]   entries;
   } beat_t;
@@ -261,6 +262,10 @@ module cxb_tb;
   logic [31:0]  xoff_h1 /*verilator public_flat_rw*/ = '1;
   logic [31:0]  xoff_h2 /*verilator public_flat_rw*/ = '1;
   longint       last_wdata_slot /*verilator public_flat_rw*/ = 0;
+  bit           meas_line_latency /*verilator public_flat_rw*/ = 0;
+  longint       line_end_slots [MAXCH][$];
+  int           line_lat_max /*verilator public_flat_rw*/ = 0;
+  int           line_lat_n /*verilator public_flat_rw*/ = 0;
   int           inuse_lb [MAXCH];
   int           inuse_ub [MAXCH];
   longint       chan_quiet [MAXCH];
@@ -777,6 +782,17 @@ module cxb_tb;
       if (l > wlat_max) wlat_max = l;
       $display("sample write latency %0d root cycles", l);
     end
+    if (meas_line_latency) begin
+      if (line_end_slots[c].size() == 0) begin
+        fail($sformatf("MemWr for buffer %0d on channel %0d before the last beat of its line", b, c));
+      end else begin
+        int l = int'(slot - line_end_slots[c].pop_front());
+        line_lat_n++;
+        if (l > line_lat_max) line_lat_max = l;
+        if (l > 9)
+          fail($sformatf("MemWr for buffer %0d on channel %0d launched %0d root cycles after the last beat of its line, planned path at most 9", b, c, l));
+      end
+    end
     mw_hdr_slots.push_back(slot);
     while (mw_exp[c].size() > 0 && mw_exp[c][0].opt && mw_exp[c][0].addr != a) begin
       e = mw_exp[c].pop_front();
@@ -1246,6 +1262,7 @@ module cxb_tb;
       cmd_e0 = int'(b.entries);
     end
     if (b.last_data) last_wdata_slot = slot;
+    if (b.line_end && meas_line_latency) line_end_slots[rx_cur].push_back(slot);
     if (b.last || rxq[rx_cur].size() == 0) rx_cur = -1;
   endtask
 
@@ -1491,6 +1508,7 @@ module cxb_tb;
       b.last = 1'b0;
       b.ignore_xoff = ign;
       b.last_data = last_data;
+      b.line_end = 1'b0;
       b.gap = 8'(gap);
       b.entries = 4'(entries);
       bld.push_back(b);
@@ -1584,6 +1602,11 @@ module cxb_tb;
         line = seed_line(dseed, (b - 1) / 2);
         push_beat(line[256*((b - 1) % 2) +: 256], 1'b0, (b == sent) && fault != F_MISSING && fault != F_SOPIN, 1'b0, 0, 1'b0, 0,
                   fault == F_NONE && b == sent);
+        if (fault == F_NONE && b % 2 == 0) begin
+          beat_t e = bld.pop_back();
+          e.line_end = 1'b1;
+          bld.push_back(e);
+        end
       end
       if (fault == F_MISSING) push_beat(cmd_beat(4'h0, 4'h0, '0), 1'b0, 1'b1, 1'b0, 0, 1'b0, 0, 1'b0);
       commit(c, fault != F_SOPIN);
@@ -1874,6 +1897,29 @@ module cxb_tb;
       $display("FIGURE read_latency_cycles %0d", rlat_max);
       if (wlat_max > 14) $display("note: write latency %0d exceeds the bound of 14 root cycles", wlat_max);
       if (rlat_max > 12) $display("note: read latency %0d exceeds the bound of 12 root cycles", rlat_max);
+    endtask
+
+    // lone write bursts on every channel, each line held to the planned write path of 8 to 9
+    // root cycles from its own last beat. The lines of a burst complete one a half cycle, so a
+    // line that misses the choice right after its predecessor shows as a late header. Bursts
+    // of 4, 4, 4, 4, 2, 4, 4, 4 and 4 lines put every pair of neighbouring ring slots inside
+    // one burst, wherever the ring starts.
+    task automatic run_line_latency();
+      int lines [9] = '{4, 4, 4, 4, 2, 4, 4, 4, 4};
+      lat_min = 16;
+      lat_max = 24;
+      dev_order = 1;
+      meas_line_latency = 1;
+      for (int c = 0; c < nch; c++) begin
+        for (int k = 0; k < 9; k++) begin
+          wr(c, abase(13, c) + 46'(4 * k), lines[k]);
+          wait_done(600, "lone write burst");
+          wslots(k % 3 + 3);
+        end
+      end
+      meas_line_latency = 0;
+      if (line_lat_n != nch * 34) fail($sformatf("line latency taken for %0d lines, expected %0d", line_lat_n, nch * 34));
+      $display("line write latency: at most %0d root cycles over %0d lines", line_lat_max, line_lat_n);
     endtask
 
     logic [127:0] stim [0:4095];
@@ -2895,6 +2941,7 @@ module cxb_tb;
         "regs": run_regs();
         "hazard": run_hazard();
         "ready": run_ready();
+        "line_latency": run_line_latency();
         default: fatal($sformatf("unknown run %s", test_name));
       endcase
       wait_done(8000, "end of run");
