@@ -201,6 +201,48 @@ detail. Each changed the plan, so each is recorded in the same form.
      - ``reset_half``, ``hazard`` (reads cut by a half reset), model run
        ``msgs_no_drain``
 
+Layout cases
+------------
+
+These faults were found while the layout was closed. Each changed the
+flow, so each is recorded in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - On layout L10 the latest ``clk_root`` sink, a register behind an
+       inferred clock gate, was reached 363 ps after the clock pin at the
+       slow corner, over the 350 ps limit. The test clock mux and the
+       clock gates were RVT cells from synthesis, the root buffer was a
+       BUFx24 with 41 ps of delay into a light load, and the trunk from the
+       south pin to the centre was drawn at minimum width, so its far end
+       rose in 72 ps.
+     - serious
+     - SLVT tree buffers, mux and clock gates, a root buffer of the tree's
+       own size, and a trunk at three times the width. The latest sink is
+       now reached at 274 ps.
+     - ``make check-clocks`` in every ``make signoff``, layout L11 and
+       the closing run C1
+   * - L2
+     - The flow repaired hold with the functional constraints only. In the
+       shift mode the register-port inputs, timed on ``scan_clk`` against
+       the mean arrival of all three trees, were captured on the quarter
+       tree 38 ps after that mean at the fast corner and kept 2.8 ps of hold
+       slack (run S6), less than a top that times the block flat takes off.
+     - serious
+     - The ECO stage repairs hold in the shift mode first and then in the
+       functional mode, whenever a mode's hold slack is under 10 ps, up to
+       the 15 ps margin that the tree's repair also uses.
+     - sign-off slack group in every mode and corner, trial tD and the
+       closing run C1
+
 Failure without the fix
 -----------------------
 

@@ -739,18 +739,44 @@ uncertainty. The margins below are before the derates.
 Paths between the rates are timed at one root period of 888.9 ps. The
 hardest of them is the packer reading a root-rate SRAM bank, where the
 macro's 218 ps clock-to-output leaves about 500 ps for wire and the slot
-multiplexer after setup, uncertainty and derates.
+multiplexer after setup, uncertainty and derates. The three cross-ratio
+paths named as the main risks have the worst slacks below on the signed-off
+layout (layout L11, closing run C1, slow corner with parasitics,
+``make risk-paths``).
 
-Synthesis uses the slow corner with RVT, LVT and SLVT cells. Flops and clock
-buffers are RVT unless the insertion target needs LVT, and SLVT stays at or
-below 28% of cells. Synthesis keeps every register and the instantiated
+.. list-table:: Cross-ratio risks
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Risk
+     - Worst setup path
+     - Worst hold path
+   * - 512-bit line split into root-rate beats
+     - +381.8 ps, ``u_unpacker.line_data[803]`` to the read-line macro
+       ``u_rob.u_line0b.u_ram``
+     - +109.6 ps, ``u_unpacker.line_data[943]`` to
+       ``u_rob.u_line0b.u_ram``
+   * - Half-rate packer reading root-rate SRAM banks
+     - +143.2 ps, ``u_wcomb.bank_rd_data[329]`` to
+       ``u_packer.cxl_m2s_flit[473]``
+     - +69.0 ps, ``u_wcomb.bank_rd_data[440]`` to ``u_packer.store[22]``
+   * - Quarter-rate configuration fan-out to the channel contexts
+     - +239.9 ps, ``u_regs.cfg_xoff_thresh[3]`` to
+       ``u_ingress.thresh_plus[11]``
+     - +97.9 ps, ``u_regs.cfg_chan_en[7]`` to ``u_ingress.cnt_drop_len[6]``
+
+Synthesis uses the slow corner with RVT, LVT and SLVT cells. Flops are RVT,
+the clock tree is SLVT for the insertion target, and SLVT stays at or below
+28% of cells. Synthesis keeps every register and the instantiated
 clock gates, and infers clock gates on wide data registers. The layout uses
 the stock flow with the project's own floorplan, pin, macro, power grid,
 scan, clock tree and repair steps as hooks. Scan flops are swapped in after
 the floorplan, and 16 balanced chains are stitched by location after the
 first global placement. The clock tree is built from the centre with a skew
 bound. The last violations are fixed by a scripted ECO stage on the routed
-database. The scripts that name the tools are in ``tools/``.
+database, which repairs hold in the shift mode and then in the functional
+mode wherever a mode has under 10 ps, up to 15 ps, so that a top that times
+the block flat still finds hold margin inside it. The scripts that name the tools are in ``tools/``.
 
 .. list-table:: Clock targets
    :header-rows: 1
@@ -761,19 +787,26 @@ database. The scripts that name the tools are in ``tools/``.
      - Measured
    * - Insertion delay, ``clk_root``
      - at most 350 ps
-     - pending (layout run)
+     - 274 ps
    * - Insertion delay, ``clk_half`` and ``clk_qtr``
      - at most 420 ps
-     - pending (layout run)
+     - 263 ps and 264 ps
    * - Skew within each domain
      - at most 80 ps
-     - pending (layout run)
+     - 25, 15 and 6 ps
    * - Skew between launch and capture clocks on cross-ratio paths
      - at most 80 ps
-     - pending (layout run)
+     - 18 ps (root and half), 12 ps (root and quarter)
    * - SLVT share of cells
      - at most 28%
-     - 5.6% at global placement (trial-16), final pending (layout run)
+     - 3.4% of 79,494 cells
+
+The measured figures are from the project's clock and SLVT checks on layout
+L11 (closing run C1), at the slow corner with the layout's parasitics.
+Insertion is the latest arrival at any register or macro clock pin. The
+tree's buffers, the test clock mux and the clock gates are SLVT, the root
+buffer is the tree's own BUFx12f, and the trunk from the south pin to the
+centre is drawn at three times the width.
 
 Verification
 ------------

@@ -111,6 +111,66 @@ table.
      - no signal net in a router violation
      - not recorded
      - 167.346 x 251.100
+   * - L10 / S6
+     - 8c109ce
+     - GDS, full sign-off
+     - +52.6
+     - 0
+     - +2.8 (shift)
+     - not recorded
+     - 0
+     - 78,791
+     - 167.346 x 251.100
+   * - tA
+     - 8c109ce
+     - GDS, own clock check
+     - +25.1 (flow's analysis)
+     - 0
+     - +7.7 (flow's analysis)
+     - 630 tracks, no edge short
+     - no signal net in a router violation
+     - 78,839
+     - 167.346 x 251.100
+   * - tB
+     - 8c109ce
+     - GDS, own clock check
+     - +42.8 (flow's analysis)
+     - 0
+     - +2.5 (flow's analysis)
+     - not recorded
+     - no signal net in a router violation
+     - 78,624
+     - 167.346 x 251.100
+   * - tC
+     - 8c109ce
+     - GDS, partial sign-off
+     - +69.8
+     - 0
+     - +1.9 (shift)
+     - 697 tracks, no edge short
+     - no signal net in a router violation
+     - 77,931
+     - 167.346 x 251.100
+   * - tD
+     - 8c109ce
+     - GDS, partial sign-off
+     - +70.8
+     - 0
+     - +16.9 (shift)
+     - 590 tracks, no edge short
+     - no signal net in a router violation
+     - 79,494
+     - 167.346 x 251.100
+   * - L11 / C1
+     - 8c109ce
+     - GDS, full sign-off
+     - +70.8
+     - 0
+     - +16.9 (shift)
+     - 590 tracks, no edge short
+     - 0
+     - 79,494
+     - 167.346 x 251.100
 
 Records
 -------
@@ -120,3 +180,4 @@ Records
 * `First layout to GDS <first_layout.rst>`_
 * `First sign-off run <first_signoff.rst>`_
 * `Second whole sign-off run and the layouts after it <second_signoff.rst>`_
+* `Closure to sign-off <closure.rst>`_

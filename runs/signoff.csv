@@ -3,16 +3,16 @@ cxb,bench_read_gbps,28.8
 cxb,bench_read_latency_cycles,9
 cxb,bench_write_gbps,31.49
 cxb,bench_write_latency_cycles,9
-cxb,cell_area_um2,11222
+cxb,cell_area_um2,11296.3
 cxb,core_area_um2,42020.6
 cxb,die_area_um2,43846.9
 cxb,excepted_endpoints,6
 cxb,exceptions,6
-cxb,hold_slack_ns,0.002798
+cxb,hold_slack_ns,0.016912
 cxb,max_delays_ns,0.888889
 cxb,period_ns,0.888889
-cxb,power_mw,86.0991
-cxb,setup_slack_ns,0.0526
+cxb,power_mw,86.6809
+cxb,setup_slack_ns,0.070776
 cxb,synth_cells,66659
 cxb,timed_endpoints,56326
-cxb,wire_length_um,781316
+cxb,wire_length_um,776222
