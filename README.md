@@ -9,64 +9,68 @@ request order and sent west. The block runs from a 1.125 GHz root clock
 with an on-block divide-by-2 (flit rate) and divide-by-4 (register port),
 and holds nine SRAM macros.
 
-![Layout of cxb](doc/layout.png)
+<img src="doc/layout.png" alt="Layout of cxb" width="280"> <img src="doc/clock_tree.png" alt="Placement and clock nets of cxb" width="280">
 
-The routed block (layout run L10 on the RTL of commit 8c109ce; metal above M5 hidden so the macros show): the four write-data macros across the north half, the address macro beside the packer at the east, and the four read-line macros as a 2x2 block in the south half. Core 167.3 x 251.1 um.
+Layout L11 of the closing run C1 (RTL of commit 8c109ce). Left, the routed block with metal above M5 hidden so the macros show: the four write-data macros across the north half, the address macro beside the packer at the east, and the four read-line macros as a 2x2 block in the south half. Right, the macros with the clock nets alone: the trunk from the clock pin at the south edge to the root buffer at the centre, and the root, half and quarter trees from there. Core 167.3 x 251.1 um.
 
 ## Status
 
-The design is **not signed off**. The RTL is **frozen at commit 8c109ce**
-(see the specification, Floorplan); the frozen outline is a core of
+The RTL is **frozen at commit 8c109ce** with the outline, a core of
 167.346 x 251.100 um in a die of 171.666 x 255.420 um (43,847 um2).
-The last whole sign-off run, S3 (layout L8, RTL of 8c109ce), passed 24
-checks and failed four; three of them were fixed in the flow since (router
-spot, scan_out port buffers, scan_clk budget) and checked on the layouts L9
-and L10 as [runs/second_signoff.rst](runs/second_signoff.rst) says: on L10
-the routing, electrical and slack groups pass (run S5, `--only`). No
-whole run has been made on L10 yet. Open items stand in
-[signoff/pending](signoff/pending):
+The closing run C1, `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 3fc0fee, ended **SIGNOFF OPEN**: 27 checks passed and
+the only open item is the row of [signoff/pending](signoff/pending) below.
+Every own check passed on the same layout (clock insertion, skew and
+cross-ratio skew, SLVT, utilization, latency, scan shift through all 16
+chains, four-state), the routed netlist was proved equal to the RTL, and
+the routed-netlist divsync run passed. The block is therefore **not signed
+off**. [runs/closure.rst](runs/closure.rst) records the run and how each
+item was closed.
 
-- The own clock check on L10 reads a clk_root insertion delay of 363 ps
-  against the 350 ps limit at the slow corner (divided clocks 349 and
-  348 ps against 420; all skews within 80 ps).
-- The divsync run on the final netlist fails in the sign-off simulation.
-  It is listed as a fault of the simulation ('tool:' row): a zero-delay
-  gate held an old value for a whole scan_clk half period. The equivalence
-  of the routed netlist with the RTL (`make equiv-final`) stands in for it.
-- runs/signoff.csv holds S3's figures, not yet those of a run on L10.
-- The design is about 56% over the 48,000-cell estimate (66,659
-  synthesized and 78,979 placed cells at 16 channels, run S3), within the
-  locked ceiling of 96,000. Nothing was cut or padded.
+Open:
+
+- The sign-off simulation of the routed netlist takes `reg_req` one
+  scan_clk edge late in the test-mode phase of divsync. It stays pending as
+  a fault of that simulation ('tool:' row). The same netlist passes the run
+  in the event-driven four-state simulation with the kit's cell models
+  (`make gatesim-final`), and `make equiv-final` proves it equal to the
+  RTL with `test_mode` free, which covers that register read.
+- The design is 66% over the 48,000-cell estimate (66,659 synthesized and
+  79,494 placed cells at 16 channels), within the locked ceiling of
+  96,000. Nothing was cut or padded.
 - Inferred clock gating covers the root domain only, because the
   equivalence check could not relate gates behind the divider gates
   ([record](runs/equivalence.rst)).
+- One mutant of the write combiner (``~load_rd[0]`` stuck at 1) survives
+  the testbench, and no reachable state was found in which it changes an
+  output; it is not proved equivalent.
 
 ## Targets and results
 
-Bench figures are from the `workload` and `latency` runs; layout figures
-from the whole run S3 (layout L8) unless another run is named. All on the
-RTL of commit 8c109ce; this README's figures were written at the commit
-that last changed this file.
+All figures are from layout L11 and the closing run C1 on the RTL of
+commit 8c109ce; bench figures come from its `workload` and `latency` runs
+and clock figures from the own clock check, at the slow corner with the
+layout's parasitics. This table was written at commit f065c5f.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| write throughput | at least 28.8 GB/s | 31.49 GB/s | S3 bench workload |
-| read throughput | at least 28.8 GB/s | 28.80 GB/s | S3 bench workload |
-| write latency, last beat to MemWr header | at most 14 root cycles | 9 | S3 bench latency |
-| read latency, last DRS slot to first TX beat | at most 12 root cycles | 9 | S3 bench latency |
-| setup slack, slow corner | at least 0 | +38.7 ps (S3); +52.6 ps (L10, slack group) | S3, S5 |
-| hold slack | at least 0 | +3.8 ps (S3); +2.8 ps (L10, slack group) | S3, S5 |
-| clock insertion, slow corner | 350 ps root, 420 ps divided | mean arrival 311, 308, 312 ps (S3); own check 363, 349, 348 ps (L10, fails for clk_root) | S3, L10 |
-| skew within a domain | at most 80 ps | 35.7 ps (S3); 34, 12, 6 ps (L10) | S3, L10 |
-| cross-ratio launch/capture skew | at most 80 ps | 22 ps root-half, 16 ps root-quarter | L10 |
-| SLVT share | at most 28% of cells | 3.5% of 78,791 cells | L10 |
-| static IR drop | at most 3% per rail | 1.25% | S3 |
-| routing layers, router rules | M1 to M7, no violation | M1 to M7; routing group passes on L10 | S5 |
-| DRC, LVS | no marker beyond a stock block's | pass | S3 |
-| floorplan utilization | 54% | 54.0% | L10 |
-| cells | estimate 48,000, ceiling 96,000 | 66,659 synthesized, 78,979 placed | S3 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI draw |
-| coverage | 90% lines and branches | 99.6% lines, 99.4% branches | S3 |
+| target | limit | measured |
+|---|---|---|
+| write throughput | at least 28.8 GB/s | 31.49 GB/s |
+| read throughput | at least 28.8 GB/s | 28.80 GB/s |
+| write latency, last beat to MemWr header | at most 14 root cycles | 9 |
+| read latency, last DRS slot to first TX beat | at most 12 root cycles | 9 |
+| setup slack, slow corner | at least 0 | +70.8 ps |
+| hold slack, every mode and corner | at least 0 | +16.9 ps (shift, fast corner) |
+| clock insertion, slow corner | 350 ps root, 420 ps divided | 274 ps root, 263 and 264 ps divided |
+| skew within a domain | at most 80 ps | 25, 15 and 6 ps |
+| cross-ratio launch/capture skew | at most 80 ps | 18 ps root-half, 12 ps root-quarter |
+| SLVT share | at most 28% of cells | 3.4% of 79,494 cells |
+| static IR drop | at most 3% per rail | 1.50% |
+| routing layers, router rules | M1 to M7, no violation | M2 to M7 for signals, no router violation |
+| DRC, LVS | no marker beyond a stock block's | pass |
+| floorplan utilization | 54% | 54.0% |
+| cells | estimate 48,000, ceiling 96,000 | 66,659 synthesized, 79,494 placed |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
+| coverage | 90% lines and branches | 99.6% lines, 99.4% branches |
 
 ## Building and testing
 
@@ -85,8 +89,11 @@ sign-off run on the placed DEF. Other targets:
 | `make model` | the two protocol models (outside CI; installs the model checker) |
 | `make synth place` | synthesis, then the layout through global placement |
 | `make route` | clock tree, routing, ECO stage, fill and GDS |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off, the own checks and `make equiv-final`; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off, the own checks, `make equiv-final`, `make gatesim-final` and `make risk-paths`; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make equiv-final` | equivalence of the routed netlist with the RTL |
+| `make gatesim-final` | the divsync run on the routed netlist in the four-state simulator with the kit's cell models |
+| `make risk-paths` | worst setup and hold path of the three cross-ratio risks |
+| `make image` | the two pictures of the final layout |
 | `make checks` | the own checks: clocks, SLVT, utilization, latency, scan, four-state |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin orders in `build/handoff/` |
 
