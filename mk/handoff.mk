@@ -1,19 +1,59 @@
-.PHONY: handoff
+.PHONY: handoff check-handoff
 
-# hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics, constraints
-# and pin orders. The models are written from constraints without the driving cell, which would
-# otherwise count into every arc.
+# hand-off views of the final layout, written afresh on each call
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_CORNERS = slow typical fast
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+# the timing views are written from constraints without the driving cell, which would otherwise
+# count into every arc
+HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/cxb_func_model.sdc
+HANDOFF_SESSION = $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) NUM_CORES=$(TOOL_THREADS) \
+    CXB_HANDOFF_SDC=$(abspath $(HANDOFF_MODEL_SDC)) CXB_HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+# the open timer for latency, port margins and power
+HANDOFF_REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff_report.tcl) OPENROAD_EXE=openroad NUM_CORES=1 \
+    CXB_HANDOFF_SDC=$(abspath $(FUNC_SDC)) CXB_HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+    CXB_HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/cxb.v) CXB_HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/cxb.spef) \
+    CXB_HANDOFF_LIMITS=$(abspath signoff/cxb.limits.toml)
+
 handoff: $(FINAL_DIR)/cxb.def $(FINAL_DIR)/cxb.gds
-	@mkdir -p $(HANDOFF_DIR)
-	grep -v set_driving_cell $(FUNC_SDC) > $(FLOW_BUILD)/handoff_views.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	    $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$corner \
-	        CXB_HANDOFF_CORNER=$$corner CXB_HANDOFF_SDC=$(abspath $(FLOW_BUILD)/handoff_views.sdc) \
-	        CXB_HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) > $(FLOW_BUILD)/handoff_$$corner.log 2>&1 \
-	        || { tail $(FLOW_BUILD)/handoff_$$corner.log; exit 1; }; \
-	done
+	rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_WORK)
+
+# layout, netlist, parasitics of the kit's one set of extraction rules, constraints, pin orders
 	cp $(FINAL_DIR)/cxb.gds $(FINAL_DIR)/cxb.v $(FINAL_DIR)/cxb.spef $(HANDOFF_DIR)/
-	cp constraints/cxb_func.sdc constraints/cxb_shift.sdc flow/pins_west.txt flow/pins_east.txt $(HANDOFF_DIR)/
+	cp constraints/cxb_func.sdc constraints/cxb_shift.sdc $(HANDOFF_DIR)/
+	cp flow/pins_west.txt flow/pins_east.txt flow/pins_south.txt $(HANDOFF_DIR)/
+	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF_MODEL_SDC)
+
+# a timing view for each corner, in a session of its own; the abstract and the LVS netlist
+	for corner in slow fast; do \
+	    $(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_$$corner CXB_HANDOFF_CORNER=$$corner \
+	        > $(HANDOFF_WORK)/handoff_$$corner.log 2>&1 || { tail $(HANDOFF_WORK)/handoff_$$corner.log; exit 1; }; \
+	done
+
+# latency and port margins at slow and fast, power at typical, side by side
+	@status=0; pids=""; \
+	for corner in slow fast typical; do \
+	    $(HANDOFF_REPORT) RUN_LOG_NAME_STEM=handoff_report_$$corner CXB_HANDOFF_CORNER=$$corner \
+	        > $(HANDOFF_WORK)/report_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow fast typical; do \
+	    grep -q "^Error\|^\[ERROR" $(HANDOFF_WORK)/report_$$corner.log && { tail -3 $(HANDOFF_WORK)/report_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+	$(MAKE) --no-print-directory check-handoff
 	ls -l $(HANDOFF_DIR)
+
+# the views read back against each other and against the routed block
+check-handoff:
+	python3 signoff/scripts/check_handoff.py --views $(HANDOFF_DIR) --sdc $(HANDOFF_MODEL_SDC) \
+	    --lef $(CHECK_LEFS) --slow-libs $(call handoff_libs,SS) --fast-libs $(call handoff_libs,FF) \
+	    --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --work $(HANDOFF_WORK)/check \
+	    --threads $(shell echo $$(( ($(TOOL_THREADS) + 1) / 2 )))
+
+# the flow's cell libraries of one corner, with the macros
+handoff_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+    SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+    $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_64x256.lib)
