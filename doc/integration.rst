@@ -6,12 +6,39 @@ chiplet, and the chiplet places four copies of it. Each copy abuts the
 Interlaken protocol layer on its west edge and the CXL link layer on its
 east edge, and takes its clock, resets, divider sync, scan and register
 port on its south edge. It is one flat level with nine SRAM macros, built
-with 16 channels. These notes give what chip integration needs around the
-block. The behaviour at
-the ports is specified in *Interface* and the design in *Specification*.
+with 16 channels. The behaviour at the ports is specified in *Interface* and
+the design in *Specification*.
 
-Pins
-----
+The figures in these notes come from layout L10 and from the runs named with
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What was run on layout L10
+   * - H1
+     - ``make handoff``: the views, their check, and the open timer's
+       latency, port margin and power reports at the slow, fast and typical
+       corners
+   * - P1
+     - The sign-off power and drop checks alone (``--only power,ir``), with
+       the workload run of the testbench on the routed netlist
+   * - S5
+     - The sign-off slack, routing and electrical groups (*Runs*, "Second
+       whole sign-off run and the layouts after it")
+   * - L10 checks
+     - The project's own clock, scan and latency checks (*Runs*, the same
+       record)
+
+Block outline and pins
+----------------------
+
+The die is 171.666 um wide and 255.420 um tall. Signals are routed on M1 to
+M7, and M8 and M9 carry the supply mesh. The abstract blocks M1 to M7 over
+the whole die and gives both supplies as pins on M8 and M9, so the chiplet's
+mesh can run over the block and join it on either layer.
 
 .. list-table::
    :header-rows: 1
@@ -36,21 +63,27 @@ Pins
      - 121
      - M5
      - Scan, test controls, resets and ``div_sync`` west of the middle,
-       ``clk_root`` at the middle, ``div_phase`` and the register port east
-       of it, all within 40 um of the middle
+       ``clk_root`` at x = 84.876 um, ``div_phase`` and the register port
+       east of it, all within 40 um of the middle
+   * - Supplies
+     - 2
+     - M8, M9
+     - ``VDD`` and ``VSS`` straps, 1.6 um wide at a 21.6 um pitch
 
-The west and east orders are written by the team and kept in
-``flow/pins_west.txt`` and ``flow/pins_east.txt``, which
-``flow/pin_order.py`` generates. Each file lists one port bit a line from the
-north end of the edge to the south end, and a line holding ``--`` divides the
-north half from the south half. The ports appear in the order below.
+The pin orders are written by ``flow/pin_order.py`` and handed off as
+``pins_west.txt``, ``pins_east.txt`` and ``pins_south.txt``. Each file lists
+one port bit a line, from north to south on the west and east edges and from
+west to east on the south edge. A line holding ``--`` divides the groups of
+an edge: the north and south halves on the west and east edges, and on the
+south edge the pins west of ``clk_root``, the clock, and the pins east of
+it. The ports appear in the order below.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Group
-     - Ports, north to south
+     - Ports, in list order
    * - West, north half
      - ``ilk_rx_valid``, ``ilk_rx_sop``, ``ilk_rx_eop``, ``ilk_rx_chan``,
        ``ilk_rx_data``, ``ilk_rx_xoff``
@@ -63,33 +96,183 @@ north half from the south half. The ports appear in the order below.
    * - East, south half
      - ``cxl_link_ready``, ``cxl_s2m_valid``, ``cxl_s2m_flit``,
        ``cxl_s2m_ndr_crd``, ``cxl_s2m_drs_crd``
+   * - South, west of the clock
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``scan_clk``,
+       ``rst_qtr_n``, ``rst_half_n``, ``rst_root_n``, ``div_sync``
+   * - South, east of the clock
+     - ``div_phase``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``,
+       ``reg_ack``, ``reg_rdata``
 
-The bits of a bus run from bit 0 at the north end to the top bit at the
-south end. The pins of a list alternate between M4 and M6 in list order,
-and each layer's pins are spread evenly over that layer's tracks in their
-half of the edge. A neighbour that abuts the block must use the same lists,
-so that its pins meet these.
+The bits of a bus run from bit 0 to the top bit in list order. On the west
+and east edges the pins of a list alternate between M4 and M6, and each
+layer's pins are spread evenly over that layer's tracks in their half of the
+edge. A neighbour that abuts the block must use the same lists, so that its
+pins meet these.
 
-Clocks and divider sync
------------------------
+Clocks
+------
 
-``clk_root`` (1.125 GHz) enters at the middle of the south edge. The block
-makes ``clk_half`` and ``clk_qtr`` itself, and both neighbours divide the
-same root locally. All three align to one ``div_sync`` pulse from the
-chiplet, so the half-rate east ports and the quarter-rate register port are
-in phase on both sides of each boundary. The chiplet must deliver the pulse
-so that the bridge and its neighbours capture it at the same root edge. The
-bridge shows its divider phase on ``div_phase``, from which the chiplet or a
-neighbour can check the alignment. A disagreeing pulse realigns the bridge
-by lengthening the divided periods and sets ``phase_slip`` in STATUS. The
-exact edges are in *Specification*, section "Divider phase", and the port
-relation in *Interface*, section "Divider sync and phase".
+``clk_root`` (1.125 GHz) enters on M5 at the middle of the south edge. The
+block makes ``clk_half`` and ``clk_qtr`` itself with two clock gates at the
+centre of the die, behind the test clock multiplexer, so all three trees
+start from one root buffer. The insertion delays below run from the
+``clk_root`` pin to the clock pins of the registers and macros, with the 5%
+derates of the constraints (the earliest at the early derate, the latest at
+the late one), from run H1.
 
-The clock tree has at most 350 ps of insertion delay on ``clk_root`` and
-420 ps on the divided clocks, counted from the ``clk_root`` pin. Port
-budgets count from the mean clock arrival at the port registers, so the
-neighbours' budgets must be set against their own mean arrivals in the same
-way. ``scan_clk`` (100 MHz) is used in the shift mode only.
+.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H1
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - Slow corner (ps)
+     - Fast corner (ps)
+     - Limit at the slow corner
+   * - ``clk_root``
+     - 281.6 to 363.1
+     - 173.3 to 227.9
+     - 350 ps
+   * - ``clk_half``
+     - 287.0 to 348.8
+     - 173.1 to 210.4
+     - 420 ps
+   * - ``clk_qtr``
+     - 293.2 to 347.5
+     - 181.3 to 213.6
+     - 420 ps
+
+The own clock check on layout L10 measured 363 ps of insertion on
+``clk_root`` over 8,645 sinks at the slow corner, over the 350 ps limit, and
+349 ps and 348 ps on the divided clocks. The skew within each domain was 34,
+12 and 6 ps, and between launch and capture clocks across ratios 22 ps
+(root to half) and 16 ps (root to quarter), all within 80 ps.
+
+The timing views carry the tree as clock tree paths on ``clk_root``, which
+the chiplet's tree balances against. At zero input slew they give 291.6 ps
+(earliest) and 340.1 ps (latest) at the slow corner, and 180.4 ps and
+215.0 ps at the fast corner, on the rising edge. Port budgets count from the
+mean clock arrival at the port registers, so the neighbours' budgets must be
+set against their own mean arrivals in the same way. ``scan_clk`` (100 MHz)
+is used in the shift mode only.
+
+Divider sync and divided-clock edges
+------------------------------------
+
+Both neighbours divide the same root locally, and all three divide in phase
+because they align to one ``div_sync`` pulse from the chiplet. The pulse is
+high for exactly one root cycle and reaches the bridge and both neighbours
+at the same root edge. The bridge registers it at the pin. When it is
+captured high at root edge s, the divider phase p(s+2) is 0, and both
+divided clocks rise at the edges where the phase is 0 (``clk_qtr``) or 0
+and 2 (``clk_half``). An agreeing pulse changes nothing. A disagreeing
+pulse lengthens the divided periods to realign them, never shortens them,
+and sets ``phase_slip`` in STATUS. A pulse held high for two cycles acts as
+two pulses, of which the second disagrees. The rule in full is in
+*Specification*, section "Divider phase".
+
+``div_phase`` shows the phase at the boundary. During the root cycle after
+edge k it holds p(k), so a root edge is a half edge of the block when
+``div_phase`` captured at it reads 1 or 3, and a quarter edge when it reads
+3. ``div_phase`` is timed on ``clk_root`` with a 420 ps output
+budget, like the west outputs (*Interface*, section "Divider sync and
+phase").
+
+Budgets and margins
+-------------------
+
+The budgets are the external delays of *Interface*, section "Ports", at the
+slow corner, counted from the mean clock arrival at the port registers. The
+margins below are the worst slack of each group of ports in the functional
+constraints as signed off, setup at the slow corner and hold at the fast
+one, from run H1. Ports that feed nothing at 16 channels are left out.
+
+.. list-table:: Port margins, run H1
+   :header-rows: 1
+   :widths: 30 12 16 20 22
+
+   * - Ports
+     - Clock
+     - Budget
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - West inputs, with ``ilk_tx_xoff``
+     - root
+     - 400 ps in
+     - 171.2
+     - 10.3
+   * - West outputs, with ``ilk_rx_xoff``
+     - root
+     - 420 ps out
+     - 91.5
+     - 53.6
+   * - East inputs
+     - half
+     - 850 ps in
+     - 422.0
+     - 15.9
+   * - East outputs
+     - half
+     - 900 ps out
+     - 405.0
+     - 56.8
+   * - ``div_sync``
+     - root
+     - 400 ps in
+     - 167.1
+     - 36.5
+   * - ``div_phase``
+     - root
+     - 420 ps out
+     - 263.1
+     - 69.4
+   * - Register port inputs
+     - quarter
+     - 1.6 ns in
+     - 1747.2
+     - 30.0
+   * - Register port outputs
+     - quarter
+     - 1.6 ns out
+     - 1741.2
+     - 51.8
+
+Inside the block, run S5 found +52.6 ps of setup slack and +2.8 ps of hold
+slack at the worst mode and corner. A top that times the block flat
+therefore has 2.8 ps of hold margin inside it, and its flat run must confirm
+hold there.
+
+Timing views
+------------
+
+The Liberty views (``cxb_slow.lib``, ``cxb_fast.lib``) are written at the
+slow and fast corners, each in a session with one corner loaded, from the
+routed database with its parasitics and a copy of the functional
+constraints without ``set_driving_cell``. Their conventions:
+
+* Every arc is related to the rising edge of ``clk_root``. The east ports
+  and the register port belong to ``clk_half`` and ``clk_qtr``, whose rising
+  edges are every second and every fourth root edge, so the top must time
+  their paths with a setup multiplier of 2 and 4 root cycles, and hold at the
+  launching edge, counted from the edges that ``div_phase`` marks.
+* Setup and hold arcs include the block's 5% derates and no clock
+  uncertainty, which the top adds itself.
+* Clock-to-output arcs carry no derate. The top applies its own to them, as
+  to any cell. Their load axis counts the block's own wire at the pin, given
+  as the pin's capacitance, and the load outside.
+* 1,719 ports with a budget have arcs in both views. 60 ports with a budget
+  have none, because no timed path reaches them: the 11 reserved bits of the
+  S2M flit header, the 16 upper bits of ``ilk_tx_xoff`` and of ``reg_wdata``,
+  which have no channel or register behind them at 16 channels, the 16
+  ``scan_out`` bits, which are 0 in the functional mode, and ``scan_clk``.
+
+The hand-off check compares the views with the open timer on the routed
+netlist and parasitics, at 49 sample ports (the first and last bit of each
+bus on each edge) and both corners. The 144 setup and clock-to-output
+figures agreed within 0.5 ps in run H1. The hold figures agreed within
+0.6 ps except on ``cxl_s2m_valid``, where the view asks for 5.8 ps more
+hold at the slow corner and 2.4 ps more at the fast corner than the open
+timer, because the two timers compute one AO32 delay on that path
+differently. The view is the more cautious of the two there.
 
 Constraints by mode
 -------------------
@@ -102,20 +285,21 @@ Constraints by mode
      - File
      - Contents
    * - ``func``
-     - ``constraints/cxb_func.sdc``
+     - ``cxb_func.sdc``
      - ``clk_root`` at 888.889 ps, ``clk_half`` and ``clk_qtr`` generated at
        the clock gate outputs, ``test_mode`` and ``scan_en`` at 0, port
        delays by interface, resets bounded to one root period with no hold
-       check, scan ports not timed
+       check, scan ports with the west budgets
    * - ``shift``
-     - ``constraints/cxb_shift.sdc``
+     - ``cxb_shift.sdc``
      - ``scan_clk`` at 10 ns on all three trees, ``test_mode`` and
        ``scan_en`` at 1, every port at 4.0 ns each way on ``scan_clk``
 
 Both files are in ps and fF, use 27 ps setup and 8 ps hold uncertainty and
 5% derates (10% on the SRAMs), and model every input as driven by a
-``BUFx4_ASAP7_75t_R`` and every output as loaded by 4 fF. The port budgets
-are listed in *Interface*, section "Ports".
+``BUFx4_ASAP7_75t_R`` and every output as loaded by 4 fF. They take the port
+budgets against the mean clock arrival from the sign-off command's SDC
+helper, which they source, so they are read with that helper installed.
 
 Reset sequence
 --------------
@@ -139,20 +323,37 @@ Each reset may later be asserted alone, and *Interface*, section "Resets"
 states what each does. A further ``div_sync`` pulse that agrees with the
 phase changes nothing.
 
-Rules for the neighbours
-------------------------
+Ready levels and the link layer's drain rule
+--------------------------------------------
 
-The bridge relies on its neighbours to keep the following rules, each stated
-in full in *Interface*:
+The bridge and the link layer may leave reset in different cycles, so each
+shows a ready level and grants its credits only after it has seen the
+other's:
+
+* ``cxl_bridge_ready`` is 1 from the first half cycle after the half domain
+  leaves reset, and 0 during its reset.
+* ``cxl_link_ready`` is registered at the pin. While the registered value is
+  0 the bridge ignores S2M flits and M2S credit returns, sends no flit and
+  returns no credit.
+* The link layer grants M2S credits and sends S2M flits only after it has
+  sampled ``cxl_bridge_ready`` at 1, and raises ``cxl_link_ready`` at least
+  one half cycle before its first credit return or flit.
+* Before it raises ``cxl_link_ready`` after a reset, the link layer must
+  have drained or cancelled every transaction from before the reset and
+  discarded their responses. The bridge cannot check this, because a late
+  response may name a buffer or tag that is outstanding again.
+* The link layer lowers ``cxl_link_ready`` only while ``rst_half_n`` is
+  asserted, because the bridge cannot withdraw a header once chosen.
+
+The handshake in full is in *Interface*, section "Credits and ready".
+
+Other rules for the neighbours
+------------------------------
 
 * The west neighbour uses channels 0 to 15, sends one burst at a time on
-  RX, keeps the XOFF rule of section "RX flow control", and treats a TX line
-  cut off by a root reset as a burst without EOP (section "Resets").
-* The link layer raises ``cxl_link_ready`` only after it has drained or
-  cancelled every transaction from before its reset and discarded their
-  responses. It grants M2S credits and sends S2M flits only after it has
-  sampled ``cxl_bridge_ready`` at 1, and lowers ``cxl_link_ready`` only
-  during ``rst_half_n`` (section "Credits and ready").
+  RX, keeps the XOFF rule of *Interface*, section "RX flow control", and
+  treats a TX line cut off by a root reset as a burst without EOP (section
+  "Resets").
 * The link layer keeps the S2M rules of section "East flits", including the
   bound on open DRS lines, and answers only outstanding tags.
 * For the stated throughput, the memory round trip stays within 300 root
@@ -161,136 +362,153 @@ in full in *Interface*:
   releases one line every four root cycles for each channel.
 * The register requester keeps the handshake of section "Register port".
 
-SRAM power
-----------
+Test mode and scan
+------------------
 
-The block holds nine SRAM macros, all clocked by the root clock. The figures
-below are the stated estimates used for IR drop. Sign-off adds each macro's
-own Liberty power to them, about 3.16 mW a macro with its clock running
-every root cycle, so the grid is sized for 58.4 mW of SRAM power in all
-(*Specification*, section "Power grid and IR drop").
+In the shift mode ``test_mode`` and ``scan_en`` are both 1. The test clock
+multiplexer then selects ``scan_clk``, and ``test_mode`` opens the test
+enable of both clock gates, so ``scan_clk`` drives all three trees with the
+dividers held. The shift mode is signed off with ``scan_clk`` at 100 MHz and
+every port at 4.0 ns each way. In the functional mode both controls are 0,
+and every ``scan_out`` bit is 0, because each chain end passes an AND with
+``scan_en``.
 
-.. list-table::
+The block has 16 scan chains, stitched by location after the first global
+placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
+passes its inverted output to the next, so the chain inverts at every
+stage, and the pattern tool takes the order from the netlist. On layout L10
+the own scan check shifted every chain through, with 801 or 802 flops each.
+
+Power and IR drop
+-----------------
+
+Two power runs were made at the typical corner on the routed netlist with
+its parasitics. Run P1 took its activity from the testbench's workload run
+on the routed netlist at the signed-off period. Run H1 is vectorless, because
+the testbench writes no activity file. It sets 0.1 toggles per clock cycle on
+every data input, holds the test controls and resets still, and lets the
+timer carry that through the logic, so every SRAM clock runs at the full
+root rate. The SRAM macros have abstract views and typical Liberty only, so
+their power and the drop that rests on it are estimates.
+
+.. list-table:: SRAM power at the typical corner
    :header-rows: 1
-   :widths: 30 30 12 28
+   :widths: 22 28 12 13 13 12
 
    * - Macro
      - Instances
-     - Stated
-     - Role
+     - Stated for IR, each
+     - Liberty, P1
+     - Liberty, H1
+     - Stated and P1, all of the kind
    * - ``fakeram_256x128``
-     - ``u_wcomb/u_wdata0`` to ``u_wdata3``
+     - ``u_wcomb.u_wdata0`` to ``u_wdata3``
      - 4 mW
-     - write data
+     - 3.18 to 3.25 mW
+     - 3.16 mW
+     - 28.8 mW
    * - ``fakeram7_64x256``
-     - ``u_rob/u_line0a`` to ``u_line1b``
+     - ``u_rob.u_line0a`` to ``u_line1b``
      - 3 mW
-     - read lines
+     - 3.24 to 3.26 mW
+     - 3.16 mW
+     - 25.0 mW
    * - ``fakeram_256x64``
-     - ``u_wcomb/u_addr``
+     - ``u_wcomb.u_addr``
      - 2 mW
-     - buffer address
+     - 3.22 mW
+     - 3.17 mW
+     - 5.2 mW
 
-The block's own static drop is held to 3% of the supply (21 mV at the
-typical corner). The drop in the chiplet's grid above the block's M9 supply
-pins adds to it and belongs to the chiplet's budget.
+The Liberty power of a macro is almost all its clock, 1.345 pJ at each edge,
+which is why the two runs agree. For the drop analysis the stated figure of
+each macro is added to its Liberty power, so the block took 86.1 mW in run
+P1: 56.1 mW from the Liberty of the cells and macros at the workload's
+activity, and 30.0 mW of stated SRAM power. Run H1 gives 58.0 mW for the
+Liberty part of the block, of which the nine macros take 28.4 mW.
+
+.. list-table:: Static drop, run P1
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Rail
+     - Drop
+     - Share of the supply
+     - Worst place
+   * - ``VDD``
+     - 7.47 mV
+     - 1.07%
+     - a clock buffer at 43.4, 81.3 um
+   * - ``VSS``
+     - 7.09 mV
+     - 1.01%
+     - a register at 68.2, 249.5 um
+
+The drop was computed with ideal sources on the block's eight M9 pin
+straps of each rail, so it is the block's own share. The chip's limit of 3%
+is shared out between the levels, because their drops add. The block uses
+1.07% of it, which leaves 1.93% (13.5 mV at the typical 0.70 V) for the
+chiplet's grid down to the block's M8 and M9 pins.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database and collects them
-in ``build/handoff/``. They are build outputs and are not kept in the
-repository.
+``make handoff`` builds the views from the final layout into
+``build/handoff/`` and then reads them back. They are build outputs and are
+not kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 18 36 46
 
    * - View
      - File in ``build/handoff/``
      - Notes
    * - GDS
      - ``cxb.gds``
-     - Routed block with the macro layouts merged
+     - The flow's final layout with the cell layouts merged. The kit has no
+       layout of its SRAM macros, so their cells are empty and must be
+       replaced by the memory layouts
    * - LEF
      - ``cxb.lef``
-     - Abstract with pins, obstructions and the M9 supply pins
+     - Size, signal pins on their layers and places, M1 to M7 blocked, supply
+       pins on M8 and M9
    * - Liberty
-     - ``cxb_slow.lib``, ``cxb_fast.lib``, ``cxb_typical.lib``
-     - One timing view a corner, each written alone from constraints without
-       the driving cells
-   * - Netlist
-     - ``cxb.v``
-     - Final routed netlist with scan
+     - ``cxb_slow.lib``, ``cxb_fast.lib``
+     - One timing view a corner, each written alone
+   * - Netlists
+     - ``cxb.v``, ``cxb_lvs.v``
+     - The routed netlist for simulation, and the same with supplies and
+       physical cells for LVS at the top
    * - SPEF
      - ``cxb.spef``
-     - Extracted parasitics (ASAP7 has one set of extraction rules)
+     - Parasitics of the final layout. The kit has one set of extraction
+       rules, so there is one SPEF for both corners
    * - SDC
      - ``cxb_func.sdc``, ``cxb_shift.sdc``
-     - The constraints of both modes
+     - The constraints of both modes, as signed off
    * - Pin orders
-     - ``pins_west.txt``, ``pins_east.txt``
-     - The lists described under "Pins"
+     - ``pins_west.txt``, ``pins_east.txt``, ``pins_south.txt``
+     - The lists described under "Block outline and pins"
+   * - Reports
+     - ``cxb_timing_slow.rpt``, ``cxb_timing_fast.rpt``,
+       ``cxb_power.rpt``, ``cxb_sram_power.txt``
+     - Insertion delay and port margins at each corner, power, and each SRAM
+       against its stated figure
 
-Estimates and measured figures
-------------------------------
+The check fails unless the abstract's pins, the netlist's ports, the GDS pin
+labels and the pin order files name the same pins on the same edges in the
+same order, every budgeted port with a timed path has arcs in both timing
+views, and the views' setup and clock-to-output figures at the sample ports
+agree with the open timer within 3 ps. A view that is missing or a timing
+run that fails is a failure. It was seen to fail on a timing view with one
+setup value moved by 10 ps and one port's setup arcs removed, on an abstract
+with two pins exchanged, and on a missing view.
 
-The following are estimates and are marked so wherever they appear:
+Open items
+----------
 
-* The outline, until it is fixed at RTL freeze. The plan derived about 150
-  by 225 um from 48,000 cells, and run trial-16 gave a core of 164.5 by
-  246.8 um.
-* The SRAM power figures, and the IR drop that rests on them, because the
-  macros have abstract views and typical Liberty only.
-* SRAM timing, which rests on typical views with a 10% derate.
-* The memory round trip bound of 300 root cycles, which is derived and not
-  measured.
-
-The block is larger than the plan's estimate of about 48,000 placed cells.
-It was not cut or padded to meet it. The runs are recorded in *Runs*, and
-the testbench figures come from commit 8c109ce.
-
-.. list-table:: Figures that come from runs
-   :header-rows: 1
-   :widths: 40 22 22 16
-
-   * - Figure
-     - Target
-     - Measured
-     - Run
-   * - Core size
-     - 1.5 x as tall as wide
-     - 164.5 x 246.8 um
-     - trial-16
-   * - Placed cells
-     - about 48,000 (estimate)
-     - 74,897
-     - trial-16
-   * - Setup and hold slack, both modes
-     - at least 0
-     - pending
-     - sign-off run
-   * - Static IR drop on each rail
-     - at most 3%
-     - pending
-     - sign-off run
-   * - Write throughput
-     - at least 28.8 GB/s
-     - 31.49 GB/s
-     - ``workload``
-   * - Read throughput
-     - at least 28.8 GB/s
-     - 28.80 GB/s
-     - ``workload``
-   * - Write latency
-     - at most 14 root cycles
-     - 9
-     - ``latency``
-   * - Read latency
-     - at most 12 root cycles
-     - 9
-     - ``latency``
-
-The trial-16 figures are from synthesis and global placement without the
-clock tree, routing or hold repair, so they will change in the full layout
-run.
+* On layout L10 the insertion delay of ``clk_root`` is 363 ps at the slow
+  corner, over the 350 ps limit.
+* The hold margin inside the block is 2.8 ps at the worst mode and corner.
+* The SRAM macros have no layout in the kit and typical Liberty only.
