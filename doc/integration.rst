@@ -298,8 +298,9 @@ Constraints by mode
 Both files are in ps and fF, use 27 ps setup and 8 ps hold uncertainty and
 5% derates (10% on the SRAMs), and model every input as driven by a
 ``BUFx4_ASAP7_75t_R`` and every output as loaded by 4 fF. They take the port
-budgets against the mean clock arrival from the sign-off command's SDC
-helper, which they source, so they are read with that helper installed.
+budgets against the mean clock arrival from procedures of the sign-off
+command, whose file they source, so that file must be installed where they
+are read.
 
 Reset sequence
 --------------
