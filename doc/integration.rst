@@ -9,28 +9,24 @@ port on its south edge. It is one flat level with nine SRAM macros, built
 with 16 channels. The behaviour at the ports is specified in *Interface* and
 the design in *Specification*.
 
-The figures in these notes come from layout L10 and from the runs named with
-them:
+The figures in these notes come from layout L11, the layout of the closing
+run C1 and of the release, and from the runs named with them:
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - Run
-     - What was run on layout L10
-   * - H1
+     - What was run on layout L11
+   * - H2
      - ``make handoff``: the views, their check, and the open timer's
        latency, port margin and power reports at the slow, fast and typical
        corners
-   * - P1
-     - The sign-off power and drop checks alone (``--only power,ir``), with
-       the workload run of the testbench on the routed netlist
-   * - S5
-     - The sign-off slack, routing and electrical groups (*Runs*, "Second
-       whole sign-off run and the layouts after it")
-   * - L10 checks
-     - The project's own clock, scan and latency checks (*Runs*, the same
-       record)
+   * - C1
+     - The closing run, ``make signoff`` from a clean checkout: the whole
+       sign-off, with its power and drop checks on the workload run of the
+       testbench on the routed netlist, and the project's own clock, scan
+       and latency checks (*Runs*, "Closure to sign-off")
 
 Block outline and pins
 ----------------------
@@ -118,9 +114,9 @@ centre of the die, behind the test clock multiplexer, so all three trees
 start from one root buffer. The insertion delays below run from the
 ``clk_root`` pin to the clock pins of the registers and macros, with the 5%
 derates of the constraints (the earliest at the early derate, the latest at
-the late one), from run H1.
+the late one), from run H2.
 
-.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H1
+.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H2
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -129,31 +125,35 @@ the late one), from run H1.
      - Fast corner (ps)
      - Limit at the slow corner
    * - ``clk_root``
-     - 281.6 to 363.1
-     - 173.3 to 227.9
+     - 212.1 to 274.1
+     - 142.4 to 189.9
      - 350 ps
    * - ``clk_half``
-     - 287.0 to 348.8
-     - 173.1 to 210.4
+     - 211.2 to 262.6
+     - 141.4 to 177.6
      - 420 ps
    * - ``clk_qtr``
-     - 293.2 to 347.5
-     - 181.3 to 213.6
+     - 222.8 to 263.8
+     - 149.7 to 177.5
      - 420 ps
 
-The own clock check on layout L10 measured 363 ps of insertion on
-``clk_root`` over 8,645 sinks at the slow corner, over the 350 ps limit, and
-349 ps and 348 ps on the divided clocks. The skew within each domain was 34,
-12 and 6 ps, and between launch and capture clocks across ratios 22 ps
-(root to half) and 16 ps (root to quarter), all within 80 ps.
+The own clock check in run C1 measured 274 ps of insertion on ``clk_root``
+over 8,645 sinks at the slow corner, within the 350 ps limit, and 263 ps and
+264 ps on the divided clocks. The skew within each domain was 25, 15 and
+6 ps, and between launch and capture clocks across ratios 18 ps (root to
+half, 174,972 register pairs) and 12 ps (root to quarter, 147 pairs), all
+within 80 ps. The latest sink is the clock pin of the address macro
+(``u_wcomb.u_addr``), behind its own clock buffer. The tree's buffers,
+the root buffer and the test clock multiplexer are SLVT cells, and SLVT
+cells are 3.4% of the 79,494 placed cells.
 
 The timing views carry the tree as clock tree paths on ``clk_root``, which
-the chiplet's tree balances against. At zero input slew they give 291.6 ps
-(earliest) and 340.1 ps (latest) at the slow corner, and 180.4 ps and
-215.0 ps at the fast corner, on the rising edge. Port budgets count from the
-mean clock arrival at the port registers, so the neighbours' budgets must be
-set against their own mean arrivals in the same way. ``scan_clk`` (100 MHz)
-is used in the shift mode only.
+the chiplet's tree balances against. At zero input slew they give 219.5 ps
+(earliest) and 257.3 ps (latest) at the slow corner, and 147.8 ps and
+179.5 ps at the fast corner, on the rising edge (run H2). Port budgets count
+from the mean clock arrival at the port registers, so the neighbours'
+budgets must be set against their own mean arrivals in the same way.
+``scan_clk`` (100 MHz) is used in the shift mode only.
 
 Divider sync and divided-clock edges
 ------------------------------------
@@ -184,9 +184,9 @@ The budgets are the external delays of *Interface*, section "Ports", at the
 slow corner, counted from the mean clock arrival at the port registers. The
 margins below are the worst slack of each group of ports in the functional
 constraints as signed off, setup at the slow corner and hold at the fast
-one, from run H1. Ports that feed nothing at 16 channels are left out.
+one, from run H2. Ports that feed nothing at 16 channels are left out.
 
-.. list-table:: Port margins, run H1
+.. list-table:: Port margins, run H2
    :header-rows: 1
    :widths: 30 12 16 20 22
 
@@ -198,48 +198,53 @@ one, from run H1. Ports that feed nothing at 16 channels are left out.
    * - West inputs, with ``ilk_tx_xoff``
      - root
      - 400 ps in
-     - 171.2
-     - 10.3
+     - 213.5
+     - 19.1
    * - West outputs, with ``ilk_rx_xoff``
      - root
      - 420 ps out
-     - 91.5
-     - 53.6
+     - 116.7
+     - 57.5
    * - East inputs
      - half
      - 850 ps in
-     - 422.0
-     - 15.9
+     - 375.0
+     - 30.8
    * - East outputs
      - half
      - 900 ps out
-     - 405.0
-     - 56.8
+     - 443.3
+     - 57.4
    * - ``div_sync``
      - root
      - 400 ps in
-     - 167.1
-     - 36.5
+     - 222.1
+     - 32.7
    * - ``div_phase``
      - root
      - 420 ps out
-     - 263.1
-     - 69.4
+     - 280.7
+     - 57.0
    * - Register port inputs
      - quarter
      - 1.6 ns in
-     - 1747.2
-     - 30.0
+     - 1706.9
+     - 43.4
    * - Register port outputs
      - quarter
      - 1.6 ns out
-     - 1741.2
-     - 51.8
+     - 1729.2
+     - 52.9
 
-Inside the block, run S5 found +52.6 ps of setup slack and +2.8 ps of hold
-slack at the worst mode and corner. A top that times the block flat
-therefore has 2.8 ps of hold margin inside it, and its flat run must confirm
-hold there.
+Inside the block, run C1 found +70.8 ps of setup slack at the worst mode
+and corner (functional mode, slow corner) and +16.9 ps of hold slack (shift
+mode, fast corner). The worst functional hold slack is +17.3 ps, also at
+the fast corner. Both worst hold paths run from the port
+``ilk_rx_data[183]`` to its input register. A top that times the block flat
+therefore has 16.9 ps of hold margin inside it (17.3 ps in the functional
+mode). A flat analysis that reads hold a few picoseconds worse than the
+block's own still passes there, and only a difference beyond that margin
+needs repair at the top. The top's flat run must confirm hold there.
 
 Timing views
 ------------
@@ -268,11 +273,12 @@ constraints without ``set_driving_cell``. Their conventions:
 The hand-off check compares the views with the open timer on the routed
 netlist and parasitics, at 49 sample ports (the first and last bit of each
 bus on each edge) and both corners. The 144 setup and clock-to-output
-figures agreed within 0.5 ps in run H1. The hold figures agreed within
-0.6 ps except on ``cxl_s2m_valid``, where the view asks for 5.8 ps more
-hold at the slow corner and 2.4 ps more at the fast corner than the open
-timer, because the two timers compute one AO32 delay on that path
-differently. The view is the more cautious of the two there.
+figures agreed within 0.4 ps in run H2. The hold figures agreed within
+0.7 ps except on ``cxl_s2m_valid``, where the view asks for 5.8 ps more
+hold at the slow corner and 2.5 ps more at the fast corner than the open
+timer. On layout L10 the same gap was traced to one AO32 delay on that path,
+which the two timers compute differently, and on L11 it was not traced
+again. The view is the more cautious of the two there.
 
 Constraints by mode
 -------------------
@@ -377,20 +383,21 @@ and every ``scan_out`` bit is 0, because each chain end passes an AND with
 The block has 16 scan chains, stitched by location after the first global
 placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
 passes its inverted output to the next, so the chain inverts at every
-stage, and the pattern tool takes the order from the netlist. On layout L10
-the own scan check shifted every chain through, with 801 or 802 flops each.
+stage, and the pattern tool takes the order from the netlist. In run C1 the
+own scan check shifted every chain through, with 801 or 802 flops each.
 
 Power and IR drop
 -----------------
 
 Two power runs were made at the typical corner on the routed netlist with
-its parasitics. Run P1 took its activity from the testbench's workload run
-on the routed netlist at the signed-off period. Run H1 is vectorless, because
-the testbench writes no activity file. It sets 0.1 toggles per clock cycle on
-every data input, holds the test controls and resets still, and lets the
-timer carry that through the logic, so every SRAM clock runs at the full
-root rate. The SRAM macros have abstract views and typical Liberty only, so
-their power and the drop that rests on it are estimates.
+its parasitics. The power check of the whole run C1 took its activity from
+the testbench's workload run on the routed netlist at the signed-off period.
+Run H2 is vectorless, because the testbench writes no activity file. It
+sets 0.1 toggles per clock cycle on every data input, holds the test
+controls and resets still, and lets the timer carry that through the logic,
+so every SRAM clock runs at the full root rate. The SRAM macros have
+abstract views and typical Liberty only, so their power and the drop that
+rests on it are estimates.
 
 .. list-table:: SRAM power at the typical corner
    :header-rows: 1
@@ -399,9 +406,9 @@ their power and the drop that rests on it are estimates.
    * - Macro
      - Instances
      - Stated for IR, each
-     - Liberty, P1
-     - Liberty, H1
-     - Stated and P1, all of the kind
+     - Liberty, C1
+     - Liberty, H2
+     - Stated and C1, all of the kind
    * - ``fakeram_256x128``
      - ``u_wcomb.u_wdata0`` to ``u_wdata3``
      - 4 mW
@@ -411,7 +418,7 @@ their power and the drop that rests on it are estimates.
    * - ``fakeram7_64x256``
      - ``u_rob.u_line0a`` to ``u_line1b``
      - 3 mW
-     - 3.24 to 3.26 mW
+     - 3.24 to 3.27 mW
      - 3.16 mW
      - 25.0 mW
    * - ``fakeram_256x64``
@@ -423,12 +430,12 @@ their power and the drop that rests on it are estimates.
 
 The Liberty power of a macro is almost all its clock, 1.345 pJ at each edge,
 which is why the two runs agree. For the drop analysis the stated figure of
-each macro is added to its Liberty power, so the block took 86.1 mW in run
-P1: 56.1 mW from the Liberty of the cells and macros at the workload's
-activity, and 30.0 mW of stated SRAM power. Run H1 gives 58.0 mW for the
+each macro is added to its Liberty power, so the block took 86.7 mW in run
+C1: 56.7 mW from the Liberty of the cells and macros at the workload's
+activity, and 30.0 mW of stated SRAM power. Run H2 gives 58.5 mW for the
 Liberty part of the block, of which the nine macros take 28.4 mW.
 
-.. list-table:: Static drop, run P1
+.. list-table:: Static drop, run C1
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -437,19 +444,19 @@ Liberty part of the block, of which the nine macros take 28.4 mW.
      - Share of the supply
      - Worst place
    * - ``VDD``
-     - 7.47 mV
-     - 1.07%
-     - a clock buffer at 43.4, 81.3 um
+     - 8.9 mV
+     - 1.27%
+     - a leaf clock buffer at 102.8, 249.8 um
    * - ``VSS``
-     - 7.09 mV
-     - 1.01%
-     - a register at 68.2, 249.5 um
+     - 10.5 mV
+     - 1.50%
+     - a clock buffer at 68.0, 191.2 um
 
 The drop was computed with ideal sources on the block's eight M9 pin
 straps of each rail, so it is the block's own share. The chip's limit of 3%
 is shared out between the levels, because their drops add. The block uses
-1.07% of it, which leaves 1.93% (13.5 mV at the typical 0.70 V) for the
-chiplet's grid down to the block's M8 and M9 pins.
+1.50% of it on ``VSS``, which leaves 1.50% (10.5 mV at the typical 0.70 V)
+for the chiplet's grid down to the block's M8 and M9 pins.
 
 Hand-off views
 --------------
@@ -509,7 +516,14 @@ with two pins exchanged, and on a missing view.
 Open items
 ----------
 
-* On layout L10 the insertion delay of ``clk_root`` is 363 ps at the slow
-  corner, over the 350 ps limit.
-* The hold margin inside the block is 2.8 ps at the worst mode and corner.
-* The SRAM macros have no layout in the kit and typical Liberty only.
+The only open row of the sign-off is the run divsync of the final netlist
+in the sign-off simulation, which is kept pending as a fault of that
+simulation. In the test-mode phase that simulation takes ``reg_req`` one
+``scan_clk`` edge late, although the gate on that path is a plain
+assignment from the port in its netlist. Two runs stand in for it, and
+both passed in run C1. ``make gatesim-final`` runs divsync on the routed
+netlist in the four-state simulator with the kit's cell models, and ``make
+equiv-final`` proves the routed netlist equal to the RTL with ``test_mode``
+free, which covers the test-mode register read (*Runs*, "Closure to
+sign-off", section "Gate-level run of divsync"). The SRAM macros have no
+layout in the kit and typical Liberty only.
