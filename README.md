@@ -13,12 +13,25 @@ and holds nine SRAM macros.
 
 Layout L11 of the closing run C1 (RTL of commit 8c109ce). Left, the routed block with metal above M5 hidden so the macros show: the four write-data macros across the north half, the address macro beside the packer at the east, and the four read-line macros as a 2x2 block in the south half. Right, the macros with the clock nets alone: the trunk from the clock pin at the south edge to the root buffer at the centre, and the root, half and quarter trees from there. Core 167.3 x 251.1 um.
 
+## Release 1.0
+
+Release 1.0 is commit e0a228c, tagged `v1.0`. From a clean checkout of it,
+the whole run R1 (`make signoff SIGNOFF_ARGS=--record`) ended SIGNOFF OPEN
+with the one 'tool:' row below, every own check passing, and the release
+run R2 (`signoff run signoff/cxb.toml --release`) ended SIGNOFF FAIL on that
+same row, since a release allows nothing open. The hand-off views were
+built from R1's layout by `make handoff` at commit e0013fa and passed their
+check (run H2). [runs/release-1.0.rst](runs/release-1.0.rst) records the
+three runs, and the [integration notes](doc/integration.rst) give the
+integrator the clocks, budgets, margins, test mode and power.
+
 ## Status
 
 The RTL is **frozen at commit 8c109ce** with the outline, a core of
 167.346 x 251.100 um in a die of 171.666 x 255.420 um (43,847 um2).
 The closing run C1, `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit 3fc0fee, ended **SIGNOFF OPEN**: 27 checks passed and
+checkout of commit 3fc0fee, and the release run R1 on the same layout
+from commit e0a228c ended **SIGNOFF OPEN**: 27 checks passed and
 the only open item is the row of [signoff/pending](signoff/pending) below.
 Every own check passed on the same layout (clock insertion, skew and
 cross-ratio skew, SLVT, utilization, latency, scan shift through all 16
@@ -47,10 +60,10 @@ Open:
 
 ## Targets and results
 
-All figures are from layout L11 and the closing run C1 on the RTL of
-commit 8c109ce; bench figures come from its `workload` and `latency` runs
+All figures are from layout L11, the closing run C1 and the release run R1
+(the same figures) on the RTL of commit 8c109ce; bench figures come from its `workload` and `latency` runs
 and clock figures from the own clock check, at the slow corner with the
-layout's parasitics. This table was written at commit f065c5f.
+layout's parasitics. This table was written at commit f065c5f and checked against R1.
 
 | target | limit | measured |
 |---|---|---|
