@@ -386,7 +386,10 @@ Each domain has its own asynchronous active-low reset input, which a two-flop
 synchronizer on the domain's clock turns into a synchronous reset. Assertion
 and release both pass the synchronizer, and functional flops use synchronous
 reset only, because no ASAP7 scan flop has an asynchronous one. Each domain's
-reset is also given to the other domains as a level. The first transfer
+reset is also given to the other domains as a level. The RTL's assertions
+judge nothing until the synchronized reset of each domain that they read
+has been asserted once, because the registers before that edge hold
+whatever state they powered up in. The first transfer
 accepted after a reset, and what each reset alone does at the ports, are
 specified in *Interface*, section "Resets".
 
@@ -539,11 +542,14 @@ floorplan step computes it from the area of the synthesized cells and the
 macros, with each plain flop counted at the area of the scan flop that
 replaces it after the floorplan.
 
-RTL freeze: the RTL is frozen at commit 8c109ce (the last commit that
-changes ``rtl/`` or ``models/``). The frozen outline, from layout runs L9
-and L10 on that RTL: core 167.346 x 251.100 um, die 171.666 x 255.420 um
-(43,847 um2 of die). A later RTL change needs a reason from a report, a
-review finding or a failing test, written in its commit. The estimate below was made from the plan's cell count before any
+RTL freeze: the RTL was frozen at commit 8c109ce. The one change since is
+the qualification of the assertions by a first reset (section "Resets"),
+whose reason was a random-start run of the testbench that stopped on an
+assertion before reset; it leaves the synthesized netlist byte for byte
+unchanged, so the frozen outline and layouts stand. The frozen outline,
+from layout runs L9 and L10: core 167.346 x 251.100 um, die
+171.666 x 255.420 um (43,847 um2 of die). A later RTL change needs a reason
+from a report, a review finding or a failing test, written in its commit. The estimate below was made from the plan's cell count before any
 synthesis. Its average cell area assumes about one flop in seven, at
 0.29 um2 a flop and about 0.06 to 0.13 um2 a gate.
 

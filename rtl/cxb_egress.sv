@@ -231,9 +231,17 @@ module cxb_egress #(
     end
   end
 
+  // The assertions judge nothing until their domain's synchronized reset has acted once, so a
+  // start from random register state is not judged before reset. The flags feed only
+  // assertions, and synthesis drops them with the assertions.
+  logic root_reset_seen = 1'b0;
+  always_ff @(posedge clk_root) begin
+    if (rst_root) root_reset_seen <= 1'b1;
+  end
+
   // line pacing
   always_ff @(posedge clk_root) begin
-    if (!rst_root) begin
+    if (!rst_root && root_reset_seen) begin
       assert (!(pick_valid && !half_en));
       assert (!(pick_valid && first_valid));
       assert (!(first_valid && second_valid));

@@ -624,9 +624,17 @@ module cxb_packer #(
     end
   end
 
+  // The assertions judge nothing until their domain's synchronized reset has acted once, so a
+  // start from random register state is not judged before reset. The flags feed only
+  // assertions, and synthesis drops them with the assertions.
+  logic half_reset_seen = 1'b0;
+  always_ff @(posedge clk_half) begin
+    if (rst_half) half_reset_seen <= 1'b1;
+  end
+
   // ordering checks
   always_ff @(posedge clk_half) begin
-    if (~rst_half) begin
+    if (~rst_half & half_reset_seen) begin
       assert (~(line_valid[0] & buf_out[line_buf[0]]))
         else $error("buffer %0d issued while outstanding", line_buf[0]);
       assert (~(line_valid[1] & buf_out[line_buf[1]]))

@@ -352,9 +352,22 @@ module cxb_rob #(
 
   assign line_rd_data = read_beat ? second_data[read_pair] : first_data[read_pair];
 
+  // The assertions judge nothing until the synchronized resets of both domains have acted once, so a
+  // start from random register state is not judged before reset. The flags feed only
+  // assertions, and synthesis drops them with the assertions.
+  logic root_reset_seen = 1'b0;
+  always_ff @(posedge clk_root) begin
+    if (rst_root) root_reset_seen <= 1'b1;
+  end
+
+  logic half_reset_seen = 1'b0;
+  always_ff @(posedge clk_half) begin
+    if (rst_half) half_reset_seen <= 1'b1;
+  end
+
   // ordering and reuse rules
   always_ff @(posedge clk_root) begin
-    if (!rst_root) begin
+    if (!rst_root && root_reset_seen && half_reset_seen) begin
       assert (!(issue && busy[rd_issue_tag]));
       assert (!(issue && pop1_valid && pop1_tag == rd_issue_tag));
       assert (!(write_second && !half_in_reset && !outstanding[drs_tag]));

@@ -197,9 +197,17 @@ module cxb_unpacker (
     end
   end
 
+  // The assertions judge nothing until their domain's synchronized reset has acted once, so a
+  // start from random register state is not judged before reset. The flags feed only
+  // assertions, and synthesis drops them with the assertions.
+  logic half_reset_seen = 1'b0;
+  always_ff @(posedge clk_half) begin
+    if (rst_half) half_reset_seen <= 1'b1;
+  end
+
   // link layer rules
   always_ff @(posedge clk_half) begin
-    if (!rst_half) begin
+    if (!rst_half && half_reset_seen) begin
       assert ({1'b0, open_count} + {1'b0, new_count} <= 3'd2);
       assert (!(open_count == 2'd0 && fill != 2'd0));
       assert (!(open_count + new_count == 2'd1 && fill_total > 3'd4));

@@ -524,20 +524,30 @@ module cxb_wcomb #(
     .rdata (data_rdata[3])
   );
 
+  // The assertions judge nothing until the synchronized resets that they read have acted once, so a
+  // start from random register state is not judged before reset. The flags feed only
+  // assertions, and synthesis drops them with the assertions.
+  logic root_reset_seen = 1'b0;
+  logic half_reset_seen = 1'b0;
+  always_ff @(posedge clk_root) begin
+    if (rst_root) root_reset_seen <= 1'b1;
+    if (rst_half) half_reset_seen <= 1'b1;
+  end
+
   // ordering checks
   always_ff @(posedge clk_root) begin
     // the upper bits of an address word are written as zero
-    if (~rst_root) begin
+    if (~rst_root & root_reset_seen) begin
       assert (~(|load_used) | (addr_rdata[63:46] == '0))
         else $error("address word read back with nonzero upper bits");
     end
-    if (~rst_half) begin
+    if (~rst_half & half_reset_seen) begin
       for (int b = 0; b < 2; b++) begin
         assert (~(bank_rd_valid[b] & ~half_first & ~bank_served[b] & bank_write[b]))
           else $error("bank %0d read missed its half cycle", b);
       end
     end
-    if (~rst_root) begin
+    if (~rst_root & root_reset_seen) begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         assert (~(issued[c] & ~(has_wr[c] & ~wr_is_read[c] & wr_is_done[c] & wr_addr_ok[c])))
           else $error("write issued on channel %0d without a complete line", c);
