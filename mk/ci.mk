@@ -1,5 +1,5 @@
-CI_CHECKS ?= lock,design,bench,mutants
-CI_STEPS = lint ci-signoff place check-floorplan equiv early
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_STEPS = lint sim-verilator ci-signoff place check-floorplan equiv early
 
 .PHONY: ci ci-signoff
 

@@ -9,6 +9,11 @@ ROOT_PERIOD_NS := 0.888889
 # one entry a run; a colon separates further plusargs
 BENCH_RUNS := test=workload test=latency test=random:seed=1 test=reset_root test=reset_half test=reset_qtr \
               test=malformed test=flow test=divsync test=regs test=hazard test=ready test=line_latency
+# runs that start again from a random state of every register and memory, as after power-up: the
+# bench and the RTL's assertions must judge nothing before each domain's reset has acted
+RANDOM_START_RUNS := test=workload test=random:seed=1 test=reset_root test=reset_half test=reset_qtr test=regs \
+              test=divsync test=line_latency
+RANDOM_START_SEEDS ?= 1 2
 
 run_args = +$(subst :, +,$(1)) +period_ns=$(ROOT_PERIOD_NS)
 run_name = $(subst =,_,$(subst :,_,$(1)))
@@ -20,7 +25,7 @@ $(SIM_DIR)/bench.f: $(RTL_SOURCES) $(SRAM_MODELS) $(BENCH_SOURCES) mk/sim.mk
 	@printf '%s\n' $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) > $@
 
 $(SIM_DIR)/verilator/V$(BENCH_TOP): $(SIM_DIR)/bench.f
-	verilator --binary --timing --timescale 1ps/1ps -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ps/1ps --x-initial unique --x-assign unique -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/verilator -f $(SIM_DIR)/bench.f > $(SIM_DIR)/verilator.log 2>&1 \
 	  || { tail -30 $(SIM_DIR)/verilator.log; exit 1; }
 
@@ -38,6 +43,21 @@ sim-verilator: $(SIM_DIR)/verilator/V$(BENCH_TOP)
 	  else \
 	    failed=1; printf 'FAIL %-22s %6d ms  %s\n' "$$run" $$ms "$$(grep -m1 -E 'ERROR|BENCH FAIL|Error' $$log)"; \
 	  fi; \
+	done; \
+	for seed in $(RANDOM_START_SEEDS); do \
+	for run in $(RANDOM_START_RUNS); do \
+	  args="+$$(echo $$run | sed 's/:/ +/g') +period_ns=$(ROOT_PERIOD_NS) +verilator+rand+reset+2 +verilator+seed+$$seed"; \
+	  log=$(SIM_DIR)/verilator/random_start_$${seed}_$$(echo $$run | tr ':=' '__').log; \
+	  start=$$(date +%s%N); \
+	  $(SIM_DIR)/verilator/V$(BENCH_TOP) $$args > $$log 2>&1; rc=$$?; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$rc -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf 'PASS %-22s %6d ms  random start, seed %s\n' "$$run" $$ms $$seed; \
+	  else \
+	    failed=1; printf 'FAIL %-22s %6d ms  random start, seed %s: %s\n' "$$run" $$ms $$seed \
+	      "$$(grep -m1 -E 'ERROR|BENCH FAIL|Error|Assertion|assert' $$log)"; \
+	  fi; \
+	done; \
 	done; \
 	exit $$failed
 
