@@ -16,10 +16,10 @@ sim: $(SIM_DIR)/bench.f
 	done; \
 	exit $$failed
 
-# divsync run of the routed netlist, four-state from X, with the kit's cell models and no
+# one run of the routed netlist (divsync unless GATESIM_TEST names another), four-state from X, with the kit's cell models and no
 # cell delays. The kit has RVT models only, so LVT and SLVT cells are read as their RVT
 # twins, which have the same function.
-GATESIM_DIR = $(BUILD)/gatesim
+GATESIM_DIR = $(BUILD)/gatesim/$(GATESIM_TEST)
 GATESIM_NETLIST ?= $(BUILD)/flow/final/cxb.v
 GATESIM_TEST ?= divsync
 GATESIM_TIMEOUT ?= 600
