@@ -291,22 +291,35 @@ Constraints by mode
      - File
      - Contents
    * - ``func``
-     - ``cxb_func.sdc``
+     - ``cxb_func_slow.sdc``, ``cxb_func_fast.sdc``
      - ``clk_root`` at 888.889 ps, ``clk_half`` and ``clk_qtr`` generated at
        the clock gate outputs, ``test_mode`` and ``scan_en`` at 0, port
        delays by interface, resets bounded to one root period with no hold
        check, scan ports with the west budgets
    * - ``shift``
-     - ``cxb_shift.sdc``
+     - ``cxb_shift_slow.sdc``, ``cxb_shift_fast.sdc``
      - ``scan_clk`` at 10 ns on all three trees, ``test_mode`` and
        ``scan_en`` at 1, every port at 4.0 ns each way on ``scan_clk``
 
-Both files are in ps and fF, use 27 ps setup and 8 ps hold uncertainty and
+The files are in ps and fF, use 27 ps setup and 8 ps hold uncertainty and
 5% derates (10% on the SRAMs), and model every input as driven by a
-``BUFx4_ASAP7_75t_R`` and every output as loaded by 4 fF. They take the port
-budgets against the mean clock arrival from procedures of the sign-off
-command, whose file they source, so that file must be installed where they
-are read.
+``BUFx4_ASAP7_75t_R`` and every output as loaded by 4 fF.
+
+Each port budget counts from the mean clock arrival at the registers of its
+clock. The project's constraints in ``constraints/`` find that point, once
+the tree is built, through a procedure of the sign-off command, which names
+the register whose clock arrival lies nearest the mean as the budget's
+``-reference_pin``. ``make handoff`` runs that procedure on the final
+netlist and parasitics, in one timing session for each mode and corner with
+that corner alone loaded, as sign-off does, and writes each register it
+chooses into a copy of the mode's constraints as a plain ``-clock`` and
+``-reference_pin`` pair, with the clocks propagated. The hand-off SDCs
+therefore read alone in any SDC timer and source no other file. They are
+valid for this layout only, and the two corners can choose different
+registers, so there is one file for each mode and corner. The hand-off check
+reads each one alone with the routed netlist and SPEF and requires the worst
+setup and hold slack of every port group (edge, direction and clock) to
+equal that of the signed-off constraints within 1 ps.
 
 Reset sequence
 --------------
@@ -493,8 +506,10 @@ not kept in the repository.
      - Parasitics of the final layout. The kit has one set of extraction
        rules, so there is one SPEF for both corners
    * - SDC
-     - ``cxb_func.sdc``, ``cxb_shift.sdc``
-     - The constraints of both modes, as signed off
+     - ``cxb_func_slow.sdc``, ``cxb_func_fast.sdc``, ``cxb_shift_slow.sdc``,
+       ``cxb_shift_fast.sdc``
+     - The constraints of both modes as signed off, standalone, one file for
+       each corner
    * - Pin orders
      - ``pins_west.txt``, ``pins_east.txt``, ``pins_south.txt``
      - The lists described under "Block outline and pins"
@@ -508,7 +523,9 @@ The check fails unless the abstract's pins, the netlist's ports, the GDS pin
 labels and the pin order files name the same pins on the same edges in the
 same order, every budgeted port with a timed path has arcs in both timing
 views, and the views' setup and clock-to-output figures at the sample ports
-agree with the open timer within 3 ps. A view that is missing or a timing
+agree with the open timer within 3 ps, and every standalone SDC gives the
+port groups the slacks of the signed-off constraints within 1 ps. A view
+that is missing or a timing
 run that fails is a failure. It was seen to fail on a timing view with one
 setup value moved by 10 ps and one port's setup arcs removed, on an abstract
 with two pins exchanged, and on a missing view.

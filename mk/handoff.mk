@@ -8,6 +8,10 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/cxb_func_model.sdc
 HANDOFF_SESSION = $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) NUM_CORES=$(TOOL_THREADS) \
     CXB_HANDOFF_SDC=$(abspath $(HANDOFF_MODEL_SDC)) CXB_HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+# the open timer for the standalone constraints
+HANDOFF_SDC = $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) OPENROAD_EXE=openroad NUM_CORES=1 \
+    CXB_HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) CXB_HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
+    CXB_HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/cxb.v) CXB_HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/cxb.spef)
 # the open timer for latency, port margins and power
 HANDOFF_REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff_report.tcl) OPENROAD_EXE=openroad NUM_CORES=1 \
     CXB_HANDOFF_SDC=$(abspath $(FUNC_SDC)) CXB_HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
@@ -20,7 +24,6 @@ handoff: $(FINAL_DIR)/cxb.def $(FINAL_DIR)/cxb.gds
 
 # layout, netlist, parasitics of the kit's one set of extraction rules, constraints, pin orders
 	cp $(FINAL_DIR)/cxb.gds $(FINAL_DIR)/cxb.v $(FINAL_DIR)/cxb.spef $(HANDOFF_DIR)/
-	cp constraints/cxb_func.sdc constraints/cxb_shift.sdc $(HANDOFF_DIR)/
 	cp flow/pins_west.txt flow/pins_east.txt flow/pins_south.txt $(HANDOFF_DIR)/
 	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF_MODEL_SDC)
 
@@ -29,6 +32,19 @@ handoff: $(FINAL_DIR)/cxb.def $(FINAL_DIR)/cxb.gds
 	    $(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_$$corner CXB_HANDOFF_CORNER=$$corner \
 	        > $(HANDOFF_WORK)/handoff_$$corner.log 2>&1 || { tail $(HANDOFF_WORK)/handoff_$$corner.log; exit 1; }; \
 	done
+
+# standalone constraints of each mode and corner, side by side
+	@status=0; pids=""; \
+	for mode in func shift; do for corner in slow fast; do \
+	    $(HANDOFF_SDC) RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner CXB_HANDOFF_MODE=$$mode CXB_HANDOFF_CORNER=$$corner \
+	        CXB_HANDOFF_SOURCE_SDC=$(abspath constraints)/cxb_$$mode.sdc > $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in func shift; do for corner in slow fast; do \
+	    grep -q "^handoff_sdc: $$mode $$corner" $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log \
+	        || { tail -3 $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; status=1; }; \
+	done; done; \
+	exit $$status
 
 # latency and port margins at slow and fast, power at typical, side by side
 	@status=0; pids=""; \
@@ -47,7 +63,7 @@ handoff: $(FINAL_DIR)/cxb.def $(FINAL_DIR)/cxb.gds
 
 # the views read back against each other and against the routed block
 check-handoff:
-	python3 signoff/scripts/check_handoff.py --views $(HANDOFF_DIR) --sdc $(HANDOFF_MODEL_SDC) \
+	python3 signoff/scripts/check_handoff.py --views $(HANDOFF_DIR) --sdc $(HANDOFF_MODEL_SDC) --signed $(HANDOFF_WORK) \
 	    --lef $(CHECK_LEFS) --slow-libs $(call handoff_libs,SS) --fast-libs $(call handoff_libs,FF) \
 	    --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --work $(HANDOFF_WORK)/check \
 	    --threads $(shell echo $$(( ($(TOOL_THREADS) + 1) / 2 )))

@@ -15,6 +15,9 @@ BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = {"M8", "M9"}
 EDGES = ("west", "east", "south")
 TOLERANCE_PS = 3.0
+# standalone SDCs against the signed-off ones, worst slack of each port group
+SDC_TOLERANCE_PS = 1.0
+MODES = ("func", "shift")
 # the figures that the top reads from the view; hold is printed beside them
 JUDGED = ("setup", "late", "early")
 SHOWN_FAULTS = 20
@@ -231,10 +234,46 @@ def run_timing(corner, args, libs, no_arc, samples):
     return lines
 
 
+def run_standalone(mode, corner, args, libs):
+    name = f"{mode}_{corner}"
+    log = os.path.join(args.work, f"sdc_{name}.log")
+    env = dict(os.environ, CHECK_LEFS=" ".join(args.lef), CHECK_LIBS=" ".join(libs),
+               CHECK_NETLIST=os.path.join(args.views, "cxb.v"),
+               CHECK_SPEF=os.path.join(args.views, "cxb.spef"), CHECK_SDC=os.path.join(args.views, f"cxb_{name}.sdc"),
+               CHECK_GROUPS=os.path.join(args.signed, f"sdc_{name}_signed.txt"))
+    command = ["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+               os.path.join(HERE, "check_handoff_sdc.tcl")]
+    try:
+        with open(log, "w") as output:
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=env,
+                                    timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"standalone SDC session {name} timed out after {args.timeout} s, see {log}")
+    text = open(log).read()
+    if status != 0 or "\ndone\n" not in text or re.search(r"^\[ERROR|^Error|^\[WARNING.*(?:not found|no match|matches nothing)", text, re.M | re.I):
+        raise CheckError(f"standalone SDC session {name} failed (exit {status}), see {log}")
+    return read_groups(text.splitlines(), log)
+
+
+def read_groups(lines, source):
+    groups = {}
+    for line in lines:
+        words = line.split()
+        if words[:1] != ["group"]:
+            continue
+        if len(words) != 5:
+            raise CheckError(f"{source}: can't read the line '{line}'")
+        groups[words[1]] = (int(words[2]), *[None if word == "none" else float(word) for word in words[3:5]])
+    if not groups:
+        raise CheckError(f"{source}: no port group")
+    return groups
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--sdc", required=True, help="the functional constraints the timing views were written from")
+    parser.add_argument("--signed", required=True, help="port group slacks of the signed-off SDCs, by mode and corner")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--slow-libs", nargs="+", required=True)
     parser.add_argument("--fast-libs", nargs="+", required=True)
@@ -253,8 +292,10 @@ def main():
 def check(args):
     views = {name: os.path.join(args.views, name) for name in
              ("cxb.lef", "cxb.v", "cxb_lvs.v", "cxb.gds", "cxb.spef", "cxb_slow.lib", "cxb_fast.lib",
-              "pins_west.txt", "pins_east.txt", "pins_south.txt")}
-    inputs = [*views.values(), args.sdc, args.layers, *args.lef, *args.slow_libs, *args.fast_libs]
+              "pins_west.txt", "pins_east.txt", "pins_south.txt",
+              *[f"cxb_{mode}_{corner}.sdc" for mode in MODES for corner in ("slow", "fast")])}
+    signed = [os.path.join(args.signed, f"sdc_{mode}_{corner}_signed.txt") for mode in MODES for corner in ("slow", "fast")]
+    inputs = [*views.values(), *signed, args.sdc, args.layers, *args.lef, *args.slow_libs, *args.fast_libs]
     missing = [path for path in inputs if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if missing:
         raise CheckError(f"no {missing[0]}")
@@ -438,6 +479,44 @@ def check(args):
                 print(f"check-handoff: {corner} {name} {figure} view {value:.1f} block {figures[name][figure]:.1f} ps")
     print(f"check-handoff: {compared} setup and clock-to-output figures at {len(samples)} sample ports and two "
           f"corners, largest gap {worst:.1f} ps (limit {TOLERANCE_PS:.0f}); hold figures up to {widest_hold:.1f} ps apart")
+
+    # standalone SDCs
+    # Each is read alone in a session of its own with the netlist and parasitics, and every port group
+    # must show the worst setup and hold slack that the signed-off SDC gives at that mode and corner.
+    with ThreadPoolExecutor(max_workers=4) as pool:
+        jobs = {(mode, corner): pool.submit(run_standalone, mode, corner, args, libs[corner])
+                for mode in MODES for corner in ("slow", "fast")}
+        standalone = {key: job.result() for key, job in jobs.items()}
+    widest = 0.0
+    group_count = 0
+    for (mode, corner), groups in standalone.items():
+        name = f"{mode}_{corner}"
+        signed_lines = open(os.path.join(args.signed, f"sdc_{name}_signed.txt")).read().splitlines()
+        reference = read_groups(signed_lines, f"sdc_{name}_signed.txt")
+        unsearched = [line.split()[1] for line in signed_lines if line.startswith("unsearched ")]
+        if unsearched:
+            print(f"check-handoff: standalone SDC {name}: {', '.join(unsearched)} budgeted and not searched, "
+                  f"as in the generator")
+        if set(groups) != set(reference):
+            faults.append(f"standalone SDC {name}: port groups {sorted(set(groups) ^ set(reference))} "
+                          f"are in only one of the two timings")
+        for group in sorted(set(groups) & set(reference)):
+            group_count += 1
+            for side, index in (("setup", 1), ("hold", 2)):
+                mine, theirs = groups[group][index], reference[group][index]
+                if (mine is None) != (theirs is None):
+                    faults.append(f"standalone SDC {name}: {group} {side} slack {mine} against {theirs} signed off")
+                    continue
+                if mine is None:
+                    continue
+                widest = max(widest, abs(mine - theirs))
+                if abs(mine - theirs) > SDC_TOLERANCE_PS:
+                    faults.append(f"standalone SDC {name}: {group} {side} slack {mine:.1f} ps, "
+                                  f"{theirs:.1f} ps signed off")
+            print(f"check-handoff: standalone SDC {name} {group} ({groups[group][0]} ports) setup "
+                  f"{groups[group][1]} hold {groups[group][2]} ps")
+    print(f"check-handoff: standalone SDCs, {group_count} port groups in two modes and two corners, largest "
+          f"slack gap {widest:.2f} ps (limit {SDC_TOLERANCE_PS:.0f})")
 
     for fault in faults[:SHOWN_FAULTS]:
         print(f"check-handoff: {fault} FAIL")
