@@ -181,6 +181,16 @@ table.
      - 0
      - 79,494
      - 167.346 x 251.100
+   * - L11 / R3
+     - e823671 (netlist of 8c109ce)
+     - GDS, full sign-off (release 1.0.1)
+     - +70.8
+     - 0
+     - +16.9 (shift)
+     - 590 tracks, no edge short
+     - 0
+     - 79,494
+     - 167.346 x 251.100
 
 Records
 -------
@@ -192,3 +202,4 @@ Records
 * `Second whole sign-off run and the layouts after it <second_signoff.rst>`_
 * `Closure to sign-off <closure.rst>`_
 * `Release 1.0 <release-1.0.rst>`_
+* `Release 1.0.1 <release-1.0.1.rst>`_

@@ -13,32 +13,38 @@ and holds nine SRAM macros.
 
 Layout L11 of the closing run C1 (RTL of commit 8c109ce). Left, the routed block with metal above M5 hidden so the macros show: the four write-data macros across the north half, the address macro beside the packer at the east, and the four read-line macros as a 2x2 block in the south half. Right, the macros with the clock nets alone: the trunk from the clock pin at the south edge to the root buffer at the centre, and the root, half and quarter trees from there. Core 167.3 x 251.1 um.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit e0a228c, tagged `v1.0`. From a clean checkout of it,
-the whole run R1 (`make signoff SIGNOFF_ARGS=--record`) ended SIGNOFF OPEN
-with the one 'tool:' row below, every own check passing, and the release
-run R2 (`signoff run signoff/cxb.toml --release`) ended SIGNOFF FAIL on that
-same row, since a release allows nothing open. The hand-off views were
-built from R1's layout by `make handoff` at commit e0013fa and passed their
-check (run H2). [runs/release-1.0.rst](runs/release-1.0.rst) records the
-three runs, and the [integration notes](doc/integration.rst) give the
-integrator the clocks, budgets, margins, test mode and power.
+The current release is 1.0.1, commit 9b31eac, tagged `v1.0.1`. Its whole
+run R3 (`make signoff SIGNOFF_ARGS=--record`), release run R4
+(`signoff run signoff/cxb.toml --release`) and hand-off run H3
+(`make handoff`) all come from one clean checkout of that commit, on one
+layout. Against release 1.0 it hands off standalone SDCs (one for each mode
+and corner, with the port budgets written out as plain reference pins),
+runs `line_latency` in sign-off as a further bench run and on the routed
+netlist, and qualifies the RTL's assertions by a first reset so that the
+testbench also runs from a random start. The synthesized netlist and the
+layout are the same as release 1.0's, and so are every figure below.
+[runs/release-1.0.1.rst](runs/release-1.0.1.rst) records the three runs,
+[runs/release-1.0.rst](runs/release-1.0.rst) the first release, and the
+[integration notes](doc/integration.rst) give the integrator the clocks,
+budgets, margins, test mode and power.
 
 ## Status
 
-The RTL is **frozen at commit 8c109ce** with the outline, a core of
-167.346 x 251.100 um in a die of 171.666 x 255.420 um (43,847 um2).
-The closing run C1, `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit 3fc0fee, and the release run R1 on the same layout
-from commit e0a228c ended **SIGNOFF OPEN**: 27 checks passed and
-the only open item is the row of [signoff/pending](signoff/pending) below.
+The RTL was frozen at commit 8c109ce with the outline, a core of
+167.346 x 251.100 um in a die of 171.666 x 255.420 um (43,847 um2). Its one
+change since, the assertion qualification of release 1.0.1, leaves the
+synthesized netlist unchanged. The whole run R3 of release 1.0.1 ended
+**SIGNOFF OPEN**: 26 checks passed (the lock comparison was not applicable
+in that checkout, and `signoff lock` passes in the project's own) and the
+only open item is the row of [signoff/pending](signoff/pending) below.
 Every own check passed on the same layout (clock insertion, skew and
 cross-ratio skew, SLVT, utilization, latency, scan shift through all 16
 chains, four-state), the routed netlist was proved equal to the RTL, and
-the routed-netlist divsync run passed. The block is therefore **not signed
-off**. [runs/closure.rst](runs/closure.rst) records the run and how each
-item was closed.
+the routed-netlist divsync and line_latency runs passed. The block is
+therefore **not signed off**. [runs/closure.rst](runs/closure.rst) records
+how each item was closed.
 
 Open:
 
@@ -60,10 +66,11 @@ Open:
 
 ## Targets and results
 
-All figures are from layout L11, the closing run C1 and the release run R1
-(the same figures) on the RTL of commit 8c109ce; bench figures come from its `workload` and `latency` runs
-and clock figures from the own clock check, at the slow corner with the
-layout's parasitics. This table was written at commit f065c5f and checked against R1.
+All figures are from the whole run R3 of release 1.0.1 (commit 9b31eac,
+layout L11, the same figures as C1 and R1 of release 1.0); bench figures
+come from its `workload` and `latency` runs and clock figures from the own
+clock check, at the slow corner with the layout's parasitics. The table was
+checked against R3.
 
 | target | limit | measured |
 |---|---|---|
@@ -82,7 +89,7 @@ layout's parasitics. This table was written at commit f065c5f and checked agains
 | DRC, LVS | no marker beyond a stock block's | pass |
 | floorplan utilization | 54% | 54.0% |
 | cells | estimate 48,000, ceiling 96,000 | 66,659 synthesized, 79,494 placed |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (29 of 30 without the extra bench run) |
 | coverage | 90% lines and branches | 99.6% lines, 99.4% branches |
 
 ## Building and testing
@@ -91,24 +98,25 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs lint, the sign-off lock, design, bench and mutant checks, synthesis
+It runs lint, every testbench run from a zero and from a random start, the
+sign-off lock, design, bench, coverage and mutant checks, synthesis
 and the layout flow through global placement with its floorplan and scan
 check, equivalence of the placed netlist with the RTL, and the early
 sign-off run on the placed DEF. Other targets:
 
 | target | what it does |
 |---|---|
-| `make sim-verilator`, `make sim` | every testbench run, two-state and four-state |
+| `make sim-verilator`, `make sim` | every testbench run, two-state (also from a random start) and four-state |
 | `make model` | the two protocol models (outside CI; installs the model checker) |
 | `make synth place` | synthesis, then the layout through global placement |
 | `make route` | clock tree, routing, ECO stage, fill and GDS |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off, the own checks, `make equiv-final`, `make gatesim-final` and `make risk-paths`; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make equiv-final` | equivalence of the routed netlist with the RTL |
-| `make gatesim-final` | the divsync run on the routed netlist in the four-state simulator with the kit's cell models |
+| `make gatesim-final` | the divsync run (or `GATESIM_TEST`) on the routed netlist in the four-state simulator with the kit's cell models |
 | `make risk-paths` | worst setup and hold path of the three cross-ratio risks |
 | `make image` | the two pictures of the final layout |
 | `make checks` | the own checks: clocks, SLVT, utilization, latency, scan, four-state |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin orders in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, standalone SDCs and pin orders in `build/handoff/`, then their check |
 
 `build/` is expected to be a link to a folder outside the checkout (CI
 makes one under /var/cache). The project needs the machine's `signoff`
