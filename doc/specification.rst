@@ -416,6 +416,81 @@ not reported.
 A write buffer or read tag is never reused while a message that names it may
 still arrive.
 
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Most root-domain flops are loaded in few cycles, yet their clock pins and
+the leaf buffers that drive them take most of the cells' power. The groups
+below are therefore given clock gates of their own. Every gate is
+instantiated in the RTL through the wrapper ``cxb_register_gate`` around the
+kit's ICGx1, so the RTL and the netlist hold the same gate and the
+equivalence check compares the flops behind it one for one. Synthesis infers
+no further gate behind such a gate.
+
+.. list-table:: Gated register groups, all in the root domain
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Registers
+     - Gates
+     - Flops
+     - Enable of the gate
+   * - ``u_wcomb`` entry state (``ent_hash``, ``ent_read``, ``ent_lines``,
+       ``ent_done``, ``ent_drop``)
+     - 16, one a channel
+     - 2,304
+     - Any write of the channel's entries: an allocation, a completed line, a
+       drop or an address hash of that channel
+   * - ``u_wcomb.wr_line_addr``
+     - 16, one a channel
+     - 736
+     - A write allocation of the channel, a write issued on it, or an address
+       word landing for its next write
+   * - ``u_wcomb.rd_line_addr``
+     - 16, one a channel
+     - 736
+     - A read allocation of the channel, a read issued on it, or an address
+       word landing for its tail read
+   * - ``u_rob.successor``
+     - 16, one for each 8 tags
+     - 896
+     - ``link_push`` to a tag of the block
+
+An enable may open its gate in a cycle in which no register behind it
+changes, because each register keeps its own load condition in the RTL and
+holds its value when that is false. The enable of a gate must cover every
+load of every register behind it. A gate must also open whenever a
+synchronous reset of its registers is asserted. None of the groups above
+has a reset, because they hold their value in a root reset, but a later
+group with a reset (the tag state of ``u_rob``, for example) takes the reset
+into its enable.
+
+The test enable of every register gate is ``scan_en``. In the shift mode the
+gates are open, so every flop behind them shifts at each ``scan_clk`` edge.
+With ``test_mode`` at 1 and ``scan_en`` at 0 the capture edge passes a gate
+only where its functional enable is high, so capture also tests the enable
+logic. The two divider gates keep ``test_mode`` on their test enables.
+
+At the slow corner the root clock reaches a gate about 47 ps before the
+flops behind it, since the gate and one level of buffers come after it, and
+the gate's latch needs its enable about 51 ps before that edge. An enable
+therefore has to settle about 70 ps earlier than a data input of the same
+flops, within a period of 888.9 ps. The write combiner's enables are decoded
+from registers through a few cells (a channel compare and an OR), and the
+registers arrive about 400 to 480 ps after the launching edge, so about
+500 ps are left. The successor enable is the late one, because
+``link_push`` compares the popped tag with each channel's tail. On layout
+L11 the load select of ``successor`` had 155 ps of slack at the flops,
+which leaves about 85 ps at a gate before the shallower block decode is
+counted.
+
+The SRAM clocks are not gated, so the stated SRAM power stands. The half
+and quarter domains keep their enable multiplexers. At the workload's
+activity on layout L11 the clock pins of the gated flops took about 6.0 mW
+of the cells' 27.6 mW, at the typical corner. The gates and the tree behind
+them add a root-tree stage of about 20 ps at the slow corner and 64 loads on
+``scan_en``, which is timed only in the shift mode.
+
 Latency and throughput
 ----------------------
 
