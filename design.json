@@ -5,6 +5,7 @@
     "rtl/cxb_reset_sync.sv",
     "rtl/cxb_clock_mux.sv",
     "rtl/cxb_clock_gate.sv",
+    "rtl/cxb_register_gate.sv",
     "rtl/cxb_sram_256x128.sv",
     "rtl/cxb_sram_256x64.sv",
     "rtl/cxb_sram_64x256.sv",

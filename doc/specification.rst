@@ -184,8 +184,8 @@ Units
    * - Wrappers
      -
      - ``cxb_sram_256x128``, ``cxb_sram_256x64``, ``cxb_sram_64x256``,
-       ``cxb_clock_gate``, ``cxb_clock_mux``, ``cxb_sync``,
-       ``cxb_reset_sync``
+       ``cxb_clock_gate``, ``cxb_register_gate``, ``cxb_clock_mux``,
+       ``cxb_sync``, ``cxb_reset_sync``
 
 The packer is the hardest unit. Its slot choice, credit update and ordering
 check must close in one half-rate cycle over all channels, and both latency

@@ -8,6 +8,7 @@ module cxb_rob #(
   input  logic                                half_first,
   input  logic                                half_en,
   input  logic                                half_in_reset,
+  input  logic                                scan_en,
 
   input  logic                                rd_issue,
   input  logic [6:0]                          rd_issue_tag,
@@ -66,6 +67,7 @@ module cxb_rob #(
   logic                         link_push;
   logic [6:0]                   issue_tail;
   logic                         empty_push;
+  logic [15:0]                  successor_load;
 
   logic         pop1_valid;
   logic [4:0]   pop1_chan;
@@ -157,10 +159,33 @@ module cxb_rob #(
 
   assign pop_successor = successor[pop1_tag];
 
-  always_ff @(posedge clk_root) begin
-    if (link_push) begin
-      successor[issue_tail] <= rd_issue_tag;
+  // successors behind a clock gate for each block of 8 tags
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      successor_load[b] = link_push & (issue_tail[6:3] == 4'(b));
     end
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_successor
+    logic            successor_clk;
+    logic [7:0][6:0] successor_q;
+
+    cxb_register_gate u_gate (
+      .clk         (clk_root),
+      .enable      (successor_load[b]),
+      .test_enable (scan_en),
+      .gclk        (successor_clk)
+    );
+
+    always_ff @(posedge successor_clk) begin
+      for (int t = 0; t < 8; t++) begin
+        if (link_push & (issue_tail == 7'(8*b+t))) begin
+          successor_q[t] <= rd_issue_tag;
+        end
+      end
+    end
+
+    assign successor[8*b +: 8] = successor_q;
   end
 
   always_ff @(posedge clk_root) begin

@@ -5,6 +5,7 @@ module cxb_wcomb #(
   input  logic                          rst_root,
   input  logic                          rst_half,
   input  logic                          half_first,
+  input  logic                          scan_en,
 
   input  logic                          alloc_valid,
   input  logic [7:0]                    alloc_buf,
@@ -120,6 +121,14 @@ module cxb_wcomb #(
   logic [RING-1:0]                     done_slot;
   logic [NUM_CHANNELS-1:0]             drop_chan_hit;
   logic [NUM_CHANNELS-1:0]             done_chan_hit;
+  logic [NUM_CHANNELS-1:0]             hash_chan_hit;
+  logic [NUM_CHANNELS-1:0]             wr_fill_cmd;
+  logic [NUM_CHANNELS-1:0]             rd_fill_cmd;
+
+  // clock gate enables
+  logic [NUM_CHANNELS-1:0]             entry_write;
+  logic [NUM_CHANNELS-1:0]             wr_line_load;
+  logic [NUM_CHANNELS-1:0]             rd_line_load;
 
   // address macro loads
   logic [2*NUM_CHANNELS-1:0] load_need;
@@ -267,6 +276,10 @@ module cxb_wcomb #(
       free_now[c] = tail_valid[c] & tail_passed[c]
                   & (tail_read[c] ? read_all[c] : (tail_drop[c] | ~tail_out[c]));
       alloc_hit[c] = alloc_valid & (alloc_chan == CHAN_W'(c));
+      // an entry that arrives at an empty ring, or as the next one, takes its address from the command
+      wr_fill_cmd[c] = alloc_hit[c] & ~alloc_read & (pending_wr[c] == (SLOT_W+1)'(advance[c]));
+      rd_fill_cmd[c] = alloc_hit[c] & alloc_read
+                     & (~tail_valid[c] | (free_now[c] & (alloc_slot == tail[c] + SLOT_W'(1))));
       wr_load_hit[c] = load_fill & ~load_rd[0] & (load_rd[LOAD_W-1:1] == CHAN_W'(c))
                      & (load_rd_slot == next_wr[c]) & has_wr[c] & ~wr_addr_ok[c];
       rd_load_hit[c] = load_fill & load_rd[0] & (load_rd[LOAD_W-1:1] == CHAN_W'(c))
@@ -304,20 +317,13 @@ module cxb_wcomb #(
           lines_issued[c] <= lines_issued[c] + 3'd1;
         end
 
-        // a read that arrives at an empty ring takes its address from the command
-        if (alloc_hit[c] & alloc_read
-            & (~tail_valid[c] | (free_now[c] & (alloc_slot == tail[c] + SLOT_W'(1))))) begin
-          rd_line_addr[c] <= fill_addr;
+        if (rd_fill_cmd[c]) begin
           rd_addr_ok[c] <= 1'b1;
         end
         else if (free_now[c]) begin
           rd_addr_ok[c] <= 1'b0;
         end
-        else if (read_issued[c]) begin
-          rd_line_addr[c] <= rd_issue_next;
-        end
-        else if (rd_load_hit[c]) begin
-          rd_line_addr[c] <= fill_addr;
+        else if (rd_load_hit[c] & ~read_issued[c]) begin
           rd_addr_ok[c] <= 1'b1;
         end
 
@@ -330,25 +336,85 @@ module cxb_wcomb #(
         used[c] <= used[c] - (SLOT_W+1)'(free_now[c])
                  + (alloc_hit[c] ? (SLOT_W+1)'(alloc_entries) : '0);
 
-        // the next line of the same burst follows at the next address, and a write
-        // that becomes the next one as it arrives takes its address from the command.
-        if (alloc_hit[c] & ~alloc_read & (pending_wr[c] == (SLOT_W+1)'(advance[c]))) begin
-          wr_line_addr[c] <= fill_addr;
+        if (wr_fill_cmd[c]) begin
           wr_addr_ok[c] <= 1'b1;
         end
         else if (issued[c]) begin
-          wr_line_addr[c] <= issued_next[c];
           wr_addr_ok[c] <= wr_next_cont[c] & (pending_wr[c] > (SLOT_W+1)'(1));
         end
         else if (skip[c]) begin
           wr_addr_ok[c] <= 1'b0;
         end
         else if (wr_load_hit[c]) begin
-          wr_line_addr[c] <= fill_addr;
           wr_addr_ok[c] <= 1'b1;
         end
       end
     end
+  end
+
+  // tail addresses, behind a clock gate for each channel
+  // The gate enables take every load without its priority, and each register keeps its own
+  // load condition, so a gate that opens without a load changes nothing.
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      wr_line_load[c] = (alloc_hit[c] & ~alloc_read) | issued[c]
+                      | (load_fill & ~load_rd[0] & (load_rd[LOAD_W-1:1] == CHAN_W'(c)));
+      rd_line_load[c] = (alloc_hit[c] & alloc_read) | read_issued[c]
+                      | (load_fill & load_rd[0] & (load_rd[LOAD_W-1:1] == CHAN_W'(c)));
+    end
+  end
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_line
+    logic        wr_clk;
+    logic        rd_clk;
+    logic [45:0] wr_line_addr_q;
+    logic [45:0] rd_line_addr_q;
+
+    cxb_register_gate u_wr_gate (
+      .clk         (clk_root),
+      .enable      (wr_line_load[c]),
+      .test_enable (scan_en),
+      .gclk        (wr_clk)
+    );
+
+    cxb_register_gate u_rd_gate (
+      .clk         (clk_root),
+      .enable      (rd_line_load[c]),
+      .test_enable (scan_en),
+      .gclk        (rd_clk)
+    );
+
+    // the next line of the same burst follows at the next address
+    always_ff @(posedge wr_clk) begin
+      if (~rst_root) begin
+        if (wr_fill_cmd[c]) begin
+          wr_line_addr_q <= fill_addr;
+        end
+        else if (issued[c]) begin
+          wr_line_addr_q <= issued_next[c];
+        end
+        else if (wr_load_hit[c] & ~skip[c]) begin
+          wr_line_addr_q <= fill_addr;
+        end
+      end
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (~rst_root) begin
+        if (rd_fill_cmd[c]) begin
+          rd_line_addr_q <= fill_addr;
+        end
+        else if (read_issued[c] & ~free_now[c]) begin
+          rd_line_addr_q <= rd_issue_next;
+        end
+        else if (rd_load_hit[c] & ~free_now[c]) begin
+          rd_line_addr_q <= fill_addr;
+        end
+      end
+    end
+
+    assign wr_line_addr[c] = wr_line_addr_q;
+    assign rd_line_addr[c] = rd_line_addr_q;
   end
 
   // entry state
@@ -363,34 +429,60 @@ module cxb_wcomb #(
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       drop_chan_hit[c] = (drop_chan == CHAN_W'(c));
       done_chan_hit[c] = (beat_wr_buf[7 -: CHAN_W] == CHAN_W'(c));
+      hash_chan_hit[c] = (addr_wr_buf[7 -: CHAN_W] == CHAN_W'(c));
+      entry_write[c] = alloc_hit[c] | (beat_wr_valid & beat_wr_done & done_chan_hit[c])
+                     | (drop_valid & drop_chan_hit[c]) | (addr_wr_valid & hash_chan_hit[c]);
     end
   end
 
-  always_ff @(posedge clk_root) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
+  // one clock gate for the entries of each channel
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_entry
+    logic                 entry_clk;
+    logic [RING-1:0]      ent_read_q;
+    logic [RING-1:0]      ent_done_q;
+    logic [RING-1:0]      ent_drop_q;
+    logic [RING-1:0][1:0] ent_lines_q;
+    logic [RING-1:0][3:0] ent_hash_q;
+
+    cxb_register_gate u_gate (
+      .clk         (clk_root),
+      .enable      (entry_write[c]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       for (int s = 0; s < RING; s++) begin
         if (alloc_hit[c] & alloc_mask[s]) begin
-          ent_read[c*RING+s] <= alloc_read;
-          ent_done[c*RING+s] <= 1'b0;
-          ent_drop[c*RING+s] <= 1'b0;
-          ent_lines[c*RING+s] <= alloc_read ? 2'(alloc_count - 3'd1) : alloc_index[s];
+          ent_read_q[s] <= alloc_read;
+          ent_done_q[s] <= 1'b0;
+          ent_drop_q[s] <= 1'b0;
+          ent_lines_q[s] <= alloc_read ? 2'(alloc_count - 3'd1) : alloc_index[s];
         end
         else begin
           if (done_chan_hit[c] & done_slot[s]) begin
-            ent_done[c*RING+s] <= 1'b1;
+            ent_done_q[s] <= 1'b1;
           end
           if (drop_chan_hit[c] & drop_mask[s]) begin
-            ent_drop[c*RING+s] <= 1'b1;
+            ent_drop_q[s] <= 1'b1;
           end
         end
       end
     end
-  end
 
-  always_ff @(posedge clk_root) begin
-    if (addr_wr_valid) begin
-      ent_hash[addr_wr_buf] <= fold(addr_wr_addr);
+    always_ff @(posedge entry_clk) begin
+      for (int s = 0; s < RING; s++) begin
+        if (addr_wr_valid & (addr_wr_buf == 8'(c*RING+s))) begin
+          ent_hash_q[s] <= fold(addr_wr_addr);
+        end
+      end
     end
+
+    assign ent_read[c*RING +: RING] = ent_read_q;
+    assign ent_done[c*RING +: RING] = ent_done_q;
+    assign ent_drop[c*RING +: RING] = ent_drop_q;
+    assign ent_lines[c*RING +: RING] = ent_lines_q;
+    assign ent_hash[c*RING +: RING] = ent_hash_q;
   end
 
   // address macro loads
