@@ -44,8 +44,9 @@ set_design_rules -same_polarity
 # Instantiated gates stay as they are. Root-domain data registers of 32 bits and more that share an
 # enable get a gate of their own. The half and quarter domains already run on gated clocks, and
 # eqcheck 0.14 finds no partner for a second gate behind those, so their units keep the enable
-# multiplexer.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32 -except {u_packer u_unpacker u_rob u_regs}
+# multiplexer. For the same reason the registers behind the RTL's own gates get none.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32 \
+    -except {u_packer u_unpacker u_rob u_regs u_wcomb.g_entry* u_wcomb.g_line*}
 
 set rtl_options [list -top $top]
 foreach {name value} $env(SYNTH_PARAMS) {
