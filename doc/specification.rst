@@ -427,7 +427,7 @@ kit's ICGx1, so the RTL and the netlist hold the same gate and the
 equivalence check compares the flops behind it one for one. Synthesis infers
 no further gate behind such a gate.
 
-.. list-table:: Gated register groups, all in the root domain
+.. list-table:: Gated register groups
    :header-rows: 1
    :widths: 26 12 12 50
 
@@ -455,6 +455,10 @@ no further gate behind such a gate.
      - 16, one for each 8 tags
      - 896
      - ``link_push`` to a tag of the block
+   * - ``u_packer.store`` (half domain)
+     - 8, one an entry
+     - 1,024
+     - A bank slot landing in the entry
 
 An enable may open its gate in a cycle in which no register behind it
 changes, because each register keeps its own load condition in the RTL and
@@ -484,12 +488,15 @@ L11 the load select of ``successor`` had 155 ps of slack at the flops,
 which leaves about 85 ps at a gate before the shallower block decode is
 counted.
 
-The SRAM clocks are not gated, so the stated SRAM power stands. The half
-and quarter domains keep their enable multiplexers. At the workload's
-activity on layout L11 the clock pins of the gated flops took about 6.0 mW
-of the cells' 27.6 mW, at the typical corner. The gates and the tree behind
-them add a root-tree stage of about 20 ps at the slow corner and 64 loads on
-``scan_en``, which is timed only in the shift mode.
+The store gates are clocked by ``clk_half``, so they stand behind the
+divider gate. Their enables come from half-domain registers and have a
+whole half period. Every other register of the half and quarter domains
+keeps its enable multiplexer. The SRAM clocks are not gated, so the stated
+SRAM power stands. At the workload's activity on layout L11 the clock pins
+of the gated root-domain flops took about 6.0 mW of the cells' 27.6 mW, at
+the typical corner. The gates and the tree behind them add a tree stage of
+about 20 ps at the slow corner and 72 loads on ``scan_en``, which is timed
+only in the shift mode.
 
 Latency and throughput
 ----------------------

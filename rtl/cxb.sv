@@ -246,6 +246,7 @@ module cxb #(
   ) u_packer (
     .clk_half        (clk_half),
     .rst_half        (rst_half),
+    .scan_en         (scan_en),
     .cxl_m2s_valid   (cxl_m2s_valid),
     .cxl_m2s_flit    (cxl_m2s_flit),
     .cxl_m2s_req_crd (cxl_m2s_req_crd),

@@ -3,6 +3,7 @@ module cxb_packer #(
 ) (
   input  logic                          clk_half,
   input  logic                          rst_half,
+  input  logic                          scan_en,
 
   output logic                          cxl_m2s_valid,
   output logic [527:0]                  cxl_m2s_flit,
@@ -137,6 +138,7 @@ module cxb_packer #(
   logic [STORE_W-1:0]      store_rd;
   logic [STORE_W-1:0]      store_wr;
   logic [STORE_W-1:0]      store_count;
+  logic [STORE-1:0]        store_load;
   logic [STORE_W:0]        pledged;
   logic [STORE_W:0]        pledged_after;
 
@@ -357,15 +359,38 @@ module cxb_packer #(
     cxl_m2s_flit <= flit_next;
   end
 
-  // slot store
-  always_ff @(posedge clk_half) begin
+  // slot store, behind a clock gate for each entry
+  always_comb begin
     for (int e = 0; e < STORE; e++) begin
+      store_load[e] = 1'b0;
       for (int j = 0; j < 4; j++) begin
         if ((3'(j) < arrival_count) & (wrap((STORE_W+1)'(store_wr) + (STORE_W+1)'(j)) == STORE_W'(e))) begin
-          store[e] <= arrival[j];
+          store_load[e] = 1'b1;
         end
       end
     end
+  end
+
+  for (genvar e = 0; e < STORE; e++) begin : g_store
+    logic         store_clk;
+    logic [127:0] store_q;
+
+    cxb_register_gate u_gate (
+      .clk         (clk_half),
+      .enable      (store_load[e]),
+      .test_enable (scan_en),
+      .gclk        (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      for (int j = 0; j < 4; j++) begin
+        if ((3'(j) < arrival_count) & (wrap((STORE_W+1)'(store_wr) + (STORE_W+1)'(j)) == STORE_W'(e))) begin
+          store_q <= arrival[j];
+        end
+      end
+    end
+
+    assign store[e] = store_q;
   end
 
   always_ff @(posedge clk_half) begin
