@@ -647,6 +647,21 @@ module cxb_wcomb #(
           else $error("read issued on channel %0d without a read at the ring tail", c);
       end
     end
+    // every load behind a register gate opens the gate in the same cycle
+    if (~rst_root & root_reset_seen) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        for (int s = 0; s < RING; s++) begin
+          assert (entry_write[c] | ~((alloc_hit[c] & alloc_mask[s]) | (done_chan_hit[c] & done_slot[s])
+                                     | (drop_chan_hit[c] & drop_mask[s])
+                                     | (addr_wr_valid & (addr_wr_buf == 8'(c*RING+s)))))
+            else $error("entry %0d of channel %0d loaded behind a closed gate", s, c);
+        end
+        assert (wr_line_load[c] | ~(wr_fill_cmd[c] | issued[c] | (wr_load_hit[c] & ~skip[c])))
+          else $error("write line address of channel %0d loaded behind a closed gate", c);
+        assert (rd_line_load[c] | ~(rd_fill_cmd[c] | ((read_issued[c] | rd_load_hit[c]) & ~free_now[c])))
+          else $error("read line address of channel %0d loaded behind a closed gate", c);
+      end
+    end
   end
 
 endmodule
