@@ -26,6 +26,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(macro_libs)
 export PRE_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
 export CXB_UTILIZATION = 54
 export CXB_ASPECT = 1.5
+# the outline frozen at RTL freeze (layouts L9 and L10), which a later RTL change keeps
+export CXB_CORE_SIZE = 167.346 251.100
 export FOOTPRINT_TCL = $(flow_dir)/pins.tcl
 export CXB_PINS_WEST = $(flow_dir)/pins_west.txt
 export CXB_PINS_EAST = $(flow_dir)/pins_east.txt

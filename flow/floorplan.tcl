@@ -38,6 +38,11 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set width [expr {round(sqrt($core_target / $aspect) / $site_width) * $site_width}]
 set height [expr {round($aspect * $width / $row_height) * $row_height}]
 
+# the outline frozen at RTL freeze stands once it is given
+if {[info exists ::env(CXB_CORE_SIZE)] && $::env(CXB_CORE_SIZE) ne ""} {
+    lassign $::env(CXB_CORE_SIZE) width height
+}
+
 # margin for the edge pins, in whole rows
 set margin [expr {8 * $row_height}]
 set die_width [expr {$width + 2 * $margin}]
