@@ -454,7 +454,8 @@ no further gate behind such a gate.
    * - ``u_rob.successor``
      - 16, one for each 8 tags
      - 896
-     - ``link_push`` to a tag of the block
+     - ``link_push`` while the channel's tail tag (``issue_tail``) lies in
+       the block
    * - ``u_packer.store`` (half domain)
      - 8, one an entry
      - 1,024
@@ -462,41 +463,44 @@ no further gate behind such a gate.
 
 An enable may open its gate in a cycle in which no register behind it
 changes, because each register keeps its own load condition in the RTL and
-holds its value when that is false. The enable of a gate must cover every
-load of every register behind it. A gate must also open whenever a
-synchronous reset of its registers is asserted. None of the groups above
-has a reset, because they hold their value in a root reset, but a later
-group with a reset (the tag state of ``u_rob``, for example) takes the reset
-into its enable.
+holds its value when that is false. The enable of a gate is the same-cycle
+OR of every load of every register behind it, never a registered copy, and
+RTL assertions check in every testbench run that no load happens behind a
+closed gate. A gate must also open on every load that a reset level causes,
+of its own domain or of another. None of the groups above has a reset. Their
+contents are not read after a root reset, because the ring and list valid
+state is reset, and across a half reset alone they must hold, which they
+do because their gates stay closed while the packer is in reset.
 
 The test enable of every register gate is ``scan_en``. In the shift mode the
 gates are open, so every flop behind them shifts at each ``scan_clk`` edge.
 With ``test_mode`` at 1 and ``scan_en`` at 0 the capture edge passes a gate
-only where its functional enable is high, so capture also tests the enable
-logic. The two divider gates keep ``test_mode`` on their test enables.
+only where its functional enable is high. No capture mode is constrained or
+simulated, so that behaviour is not checked. The two divider gates keep
+``test_mode`` on their test enables.
 
 At the slow corner the root clock reaches a gate about 47 ps before the
 flops behind it, since the gate and one level of buffers come after it, and
 the gate's latch needs its enable about 51 ps before that edge. An enable
 therefore has to settle about 70 ps earlier than a data input of the same
-flops, within a period of 888.9 ps. The write combiner's enables are decoded
-from registers through a few cells (a channel compare and an OR), and the
-registers arrive about 400 to 480 ps after the launching edge, so about
-500 ps are left. The successor enable is the late one, because
-``link_push`` compares the popped tag with each channel's tail. On layout
-L11 the load select of ``successor`` had 155 ps of slack at the flops,
-which leaves about 85 ps at a gate before the shallower block decode is
-counted.
+flops. Within the period of 888.9 ps, less 27 ps of uncertainty, the 47 ps
+of earlier clock and the 51 ps of latch setup, about 764 ps remain, and the
+enables start at registers that switch about 400 to 480 ps after the edge.
+Several enable terms (the packer's issue bits through ``wr_take``,
+``rd_take`` and ``link_push``) start at half-domain registers, so those
+enables are cross-ratio paths into the gate's clock pin, and the clock check
+counts the gate clock pins among its capture points.
 
 The store gates are clocked by ``clk_half``, so they stand behind the
 divider gate. Their enables come from half-domain registers and have a
 whole half period. Every other register of the half and quarter domains
 keeps its enable multiplexer. The SRAM clocks are not gated, so the stated
-SRAM power stands. At the workload's activity on layout L11 the clock pins
-of the gated root-domain flops took about 6.0 mW of the cells' 27.6 mW, at
-the typical corner. The gates and the tree behind them add a tree stage of
-about 20 ps at the slow corner and 72 loads on ``scan_en``, which is timed
-only in the shift mode.
+SRAM power stands. In the sign-off power run of layout L11 (workload
+activity, typical corner) the clock pins of the gated root-domain flops took
+about 6.0 mW of the cells' 27.6 mW. The gates and the tree behind them add a
+tree stage of about 20 ps at the slow corner. The gates' test enables are
+buffered from ``scan_en`` in groups of 16 by place. ``scan_en`` is held by
+case analysis in both modes, so only its slew and capacitance are checked.
 
 Latency and throughput
 ----------------------
@@ -758,9 +762,10 @@ The static drop must stay within 3% of the supply on each rail, which is
 the whole limit. At 0.70 V the SRAM load alone draws 58.4 mW / 0.70 V =
 83 mA, so the grid's effective resistance from the supply pins to the
 macros must stay below 21 mV / 83 mA = 0.25 ohm before the logic's share is
-added. The logic power comes from the activity of the workload run. SRAM
-clocks may be gated while a macro is idle, which lowers the Liberty part.
-The Liberty power is typical only, so the drop is an estimate.
+added. The logic power comes from the activity of the workload run. The
+SRAM clocks run in every root cycle, so the Liberty part and the stated
+SRAM power are those of ungated macros. The Liberty power is typical only,
+so the drop is an estimate.
 
 .. list-table:: Power and IR drop results
    :header-rows: 1
