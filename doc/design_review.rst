@@ -315,6 +315,70 @@ run. The others rest on a testbench check that the failure would trip.
        testbench's link layer keeps the drain rule, so no testbench run
        shows this failure.
 
+Register clock gating review
+----------------------------
+
+The plan of register clock gating (*Specification*, section "Register clock
+gating") changes the clock structure after the first release, so it was
+reviewed from the requirements, the specification and the plan alone before
+its layout. The serious findings and the minor ones that changed the plan
+are below. The plan text was corrected for all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An entry-state gate whose enable lacks the address-hash term leaves
+       ``ent_hash`` of lines 1 to 3 of a burst stale. The only effect is a
+       lost same-line hold, which the testbench sees only when a later write
+       to the same line meets reordered NDRs.
+     - serious
+     - Assertions in the write combiner that every load of a register
+       behind a gate opens that gate in the same cycle, in every run.
+     - every testbench run. A copy without the hash term failed 12 of the
+       13 runs on the assertion.
+   * - G2
+     - A mutant that widens an enable (a term stuck at 1, the test enable
+       stuck at 1) changes no output, because each register keeps its own
+       load condition, so no test can catch it. A gate that opens too often
+       shows only as power.
+     - serious
+     - Such mutants are left to the sign-off mutant check, which proves a
+       mutant that changes no output equivalent and draws another. The
+       power check on the workload run shows an enable that opens too
+       often.
+     - mutant check (the test-enable and ``entry_write`` mutants were
+       proved equivalent), power check in *Runs*, "Power recovery"
+   * - G3
+     - "``link_push`` to a tag of the block" can be read as the block of the
+       pushed tag, which loses every successor whose tail lies in another
+       block.
+     - minor
+     - The enable names the tail's block (``issue_tail``).
+     - ``workload`` and ``random`` (lines out of order), the assertions of
+       G1 do not cover ``u_rob``
+   * - G4
+     - Enable terms from the packer's issue bits start in the half domain,
+       so the gate clock pins are capture points of cross-ratio paths that
+       the clock check did not measure.
+     - minor
+     - The clock check measures gate clock pins as capture points.
+     - own clock check on the gated layouts
+   * - G5
+     - A gate built to open on its own synchronous reset would miss loads
+       that another domain's reset level causes (the tag state of
+       ``u_rob`` under a half reset alone).
+     - minor
+     - A gate opens on every load that any reset level causes. No gated
+       group has a reset.
+     - ``reset_half``, ``reset_root``
+
 Status as built
 ---------------
 
