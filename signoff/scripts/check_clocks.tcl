@@ -94,6 +94,7 @@ foreach launch $domains {
         set pairs 0
         set ports 0
         set scan 0
+        set gates 0
         set worst -1.0
         set worst_pair {}
         foreach end $ends {
@@ -106,8 +107,17 @@ foreach launch $domains {
                 continue
             }
             set capture_pin [sta::Path_pin [$end target_clk_path]]
+            # A clock gate's enable is captured at the gate's own clock pin, which is no register. The
+            # timer aborted on queries at or next to that pin, so such an end takes its worst path's
+            # own clock skew.
             if {![info exists latency($capture_pin)]} {
-                puts "cross $launch $capture capture pin [get_full_name $capture_pin] unmeasured"
+                set skew [expr {abs([sta::time_sta_ui [sta::PathEnd_clk_skew $end]])}]
+                incr gates
+                incr pairs
+                if {$skew > $worst} {
+                    set worst $skew
+                    set worst_pair [list enable_path [get_full_name $capture_pin]]
+                }
                 continue
             }
             foreach start [get_fanin -to [$end pin] -startpoints_only -flat] {
@@ -122,6 +132,7 @@ foreach launch $domains {
         }
         puts [format "cross %s %s endpoints %d pairs %d ports %d scan %d worst %.1f from %s to %s" $launch \
             $capture [llength $ends] $pairs $ports $scan $worst [lindex $worst_pair 0] [lindex $worst_pair 1]]
+        puts "cross $launch $capture gate clock pins $gates"
     }
 }
 puts "done"
