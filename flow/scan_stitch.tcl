@@ -122,6 +122,32 @@ foreach order $chains chain [lsearch -all $chains *] {
         incr leaves
     }
 }
+# the clock gates' test enables, a buffer for each 16 gates in order of place
+set gates {}
+foreach iterm [$scan_en getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SE"} continue
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend gates [list [expr {$y / 40000}] $x $inst]
+}
+set gates [lmap gate [lsort -integer -index 1 [lsort -integer -index 0 $gates]] { lindex $gate 2 }]
+for {set first 0} {$first < [llength $gates]} {incr first 16} {
+    set group [lrange $gates $first [expr {$first + 15}]]
+    set leaf_net [odb::dbNet_create $block "scan_en_gates_$first"]
+    set leaf [odb::dbInst_create $block $buffer "scan_en_gates_${first}_buffer"]
+    [$leaf findITerm A] connect $scan_en
+    [$leaf findITerm Y] connect $leaf_net
+    foreach inst $group {
+        set enable [$inst findITerm SE]
+        $enable disconnect
+        $enable connect $leaf_net
+    }
+    $leaf setLocation {*}[centre $group]
+    $leaf setPlacementStatus PLACED
+}
+puts "scan_en: [llength $gates] clock gates behind [expr {([llength $gates] + 15) / 16}] buffers"
+
 # Each chain's end reaches its port through an AND with the chain's scan enable, so scan_out
 # stays low in the functional mode as the RTL ties it. Its port buffer comes after global
 # placement (scan_port_buffers.tcl), since the flow removes buffers at that point.
