@@ -382,12 +382,20 @@ module cxb_packer #(
       .gclk        (store_clk)
     );
 
-    always_ff @(posedge store_clk) begin
-      for (int j = 0; j < 4; j++) begin
+    // the gate opens exactly when a slot lands here, so the entry takes that slot and needs no hold path
+    logic [127:0] store_next;
+
+    always_comb begin
+      store_next = arrival[0];
+      for (int j = 1; j < 4; j++) begin
         if ((3'(j) < arrival_count) & (wrap((STORE_W+1)'(store_wr) + (STORE_W+1)'(j)) == STORE_W'(e))) begin
-          store_q <= arrival[j];
+          store_next = arrival[j];
         end
       end
+    end
+
+    always_ff @(posedge store_clk) begin
+      store_q <= store_next;
     end
 
     assign store[e] = store_q;

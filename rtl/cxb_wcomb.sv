@@ -353,14 +353,11 @@ module cxb_wcomb #(
   end
 
   // tail addresses, behind a clock gate for each channel
-  // The gate enables take every load without its priority, and each register keeps its own
-  // load condition, so a gate that opens without a load changes nothing.
+  // Each gate opens exactly on a load of its register, so the register needs no hold path.
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      wr_line_load[c] = (alloc_hit[c] & ~alloc_read) | issued[c]
-                      | (load_fill & ~load_rd[0] & (load_rd[LOAD_W-1:1] == CHAN_W'(c)));
-      rd_line_load[c] = (alloc_hit[c] & alloc_read) | read_issued[c]
-                      | (load_fill & load_rd[0] & (load_rd[LOAD_W-1:1] == CHAN_W'(c)));
+      wr_line_load[c] = ~rst_root & (wr_fill_cmd[c] | issued[c] | (wr_load_hit[c] & ~skip[c]));
+      rd_line_load[c] = ~rst_root & (rd_fill_cmd[c] | ((read_issued[c] | rd_load_hit[c]) & ~free_now[c]));
     end
   end
 
@@ -386,31 +383,11 @@ module cxb_wcomb #(
 
     // the next line of the same burst follows at the next address
     always_ff @(posedge wr_clk) begin
-      if (~rst_root) begin
-        if (wr_fill_cmd[c]) begin
-          wr_line_addr_q <= fill_addr;
-        end
-        else if (issued[c]) begin
-          wr_line_addr_q <= issued_next[c];
-        end
-        else if (wr_load_hit[c] & ~skip[c]) begin
-          wr_line_addr_q <= fill_addr;
-        end
-      end
+      wr_line_addr_q <= (issued[c] & ~wr_fill_cmd[c]) ? issued_next[c] : fill_addr;
     end
 
     always_ff @(posedge rd_clk) begin
-      if (~rst_root) begin
-        if (rd_fill_cmd[c]) begin
-          rd_line_addr_q <= fill_addr;
-        end
-        else if (read_issued[c] & ~free_now[c]) begin
-          rd_line_addr_q <= rd_issue_next;
-        end
-        else if (rd_load_hit[c] & ~free_now[c]) begin
-          rd_line_addr_q <= fill_addr;
-        end
-      end
+      rd_line_addr_q <= (read_issued[c] & ~rd_fill_cmd[c]) ? rd_issue_next : fill_addr;
     end
 
     assign wr_line_addr[c] = wr_line_addr_q;
