@@ -461,9 +461,13 @@ no further gate behind such a gate.
      - 1,024
      - A bank slot landing in the entry
 
-An enable may open its gate in a cycle in which no register behind it
-changes, because each register keeps its own load condition in the RTL and
-holds its value when that is false. The enable of a gate is the same-cycle
+The gates of the line addresses and of the slot store open exactly on a
+load, with the root reset in the line addresses' enables, so those registers
+load unconditionally behind their gate and have no hold multiplexer. The
+entry state and the successors are loaded slot by slot or tag by tag under
+one gate, so there an enable may open its gate in a cycle in which no
+register behind it changes, because each register keeps its own load
+condition in the RTL and holds its value when that is false. The enable of a gate is the same-cycle
 OR of every load of every register behind it, never a registered copy, and
 RTL assertions check in every testbench run that no load happens behind a
 closed gate. A gate must also open on every load that a reset level causes,

@@ -45,6 +45,11 @@ top = "cxb_tb"
 files = ["tb/cxb_tb.sv"]
 plusargs = ["+test=line_latency"]
 
+# power recovery by register clock gating, on the workload run with the SRAM figures unchanged
+[[goal]]
+figure = "power_mw"
+max = 81.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
