@@ -181,6 +181,36 @@ table.
      - 0
      - 79,494
      - 167.346 x 251.100
+   * - P1
+     - 3a4740f
+     - GDS, partial sign-off
+     - +57.6
+     - 0
+     - not judged
+     - not recorded
+     - 0
+     - not recorded
+     - 167.346 x 251.100
+   * - P2
+     - 3a4740f
+     - GDS, power and own checks
+     - +24.8 (flow)
+     - 0
+     - +11.7 (shift, flow)
+     - not recorded
+     - 0
+     - 80,855
+     - 167.346 x 251.100
+   * - P3
+     - 737cfa9
+     - GDS, partial sign-off
+     - P3_SETUP
+     - 0
+     - P3_HOLD
+     - not recorded
+     - 0
+     - 79,036
+     - 167.346 x 251.100
 
 Records
 -------
@@ -192,3 +222,4 @@ Records
 * `Second whole sign-off run and the layouts after it <second_signoff.rst>`_
 * `Closure to sign-off <closure.rst>`_
 * `Release 1.0 <release-1.0.rst>`_
+* `Power recovery <power.rst>`_
