@@ -184,8 +184,8 @@ Units
    * - Wrappers
      -
      - ``cxb_sram_256x128``, ``cxb_sram_256x64``, ``cxb_sram_64x256``,
-       ``cxb_clock_gate``, ``cxb_clock_mux``, ``cxb_sync``,
-       ``cxb_reset_sync``
+       ``cxb_clock_gate``, ``cxb_register_gate``, ``cxb_clock_mux``,
+       ``cxb_sync``, ``cxb_reset_sync``
 
 The packer is the hardest unit. Its slot choice, credit update and ordering
 check must close in one half-rate cycle over all channels, and both latency
@@ -415,6 +415,96 @@ not reported.
 
 A write buffer or read tag is never reused while a message that names it may
 still arrive.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Most root-domain flops are loaded in few cycles, yet their clock pins and
+the leaf buffers that drive them take most of the cells' power. The groups
+below are therefore given clock gates of their own. Every gate is
+instantiated in the RTL through the wrapper ``cxb_register_gate`` around the
+kit's ICGx1, so the RTL and the netlist hold the same gate and the
+equivalence check compares the flops behind it one for one. Synthesis infers
+no further gate behind such a gate.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Registers
+     - Gates
+     - Flops
+     - Enable of the gate
+   * - ``u_wcomb`` entry state (``ent_hash``, ``ent_read``, ``ent_lines``,
+       ``ent_done``, ``ent_drop``)
+     - 16, one a channel
+     - 2,304
+     - Any write of the channel's entries: an allocation, a completed line, a
+       drop or an address hash of that channel
+   * - ``u_wcomb.wr_line_addr``
+     - 16, one a channel
+     - 736
+     - A write allocation of the channel, a write issued on it, or an address
+       word landing for its next write
+   * - ``u_wcomb.rd_line_addr``
+     - 16, one a channel
+     - 736
+     - A read allocation of the channel, a read issued on it, or an address
+       word landing for its tail read
+   * - ``u_rob.successor``
+     - 16, one for each 8 tags
+     - 896
+     - ``link_push`` while the channel's tail tag (``issue_tail``) lies in
+       the block
+   * - ``u_packer.store`` (half domain)
+     - 8, one an entry
+     - 1,024
+     - A bank slot landing in the entry
+
+The gates of the line addresses and of the slot store open exactly on a
+load, with the root reset in the line addresses' enables, so those registers
+load unconditionally behind their gate and have no hold multiplexer. The
+entry state and the successors are loaded slot by slot or tag by tag under
+one gate, so there an enable may open its gate in a cycle in which no
+register behind it changes, because each register keeps its own load
+condition in the RTL and holds its value when that is false. The enable of a gate is the same-cycle
+OR of every load of every register behind it, never a registered copy, and
+RTL assertions check in every testbench run that no load happens behind a
+closed gate. A gate must also open on every load that a reset level causes,
+of its own domain or of another. None of the groups above has a reset. Their
+contents are not read after a root reset, because the ring and list valid
+state is reset, and across a half reset alone they must hold, which they
+do because their gates stay closed while the packer is in reset.
+
+The test enable of every register gate is ``scan_en``. In the shift mode the
+gates are open, so every flop behind them shifts at each ``scan_clk`` edge.
+With ``test_mode`` at 1 and ``scan_en`` at 0 the capture edge passes a gate
+only where its functional enable is high. No capture mode is constrained or
+simulated, so that behaviour is not checked. The two divider gates keep
+``test_mode`` on their test enables.
+
+At the slow corner the root clock reaches a gate about 47 ps before the
+flops behind it, since the gate and one level of buffers come after it, and
+the gate's latch needs its enable about 51 ps before that edge. An enable
+therefore has to settle about 70 ps earlier than a data input of the same
+flops. Within the period of 888.9 ps, less 27 ps of uncertainty, the 47 ps
+of earlier clock and the 51 ps of latch setup, about 764 ps remain, and the
+enables start at registers that switch about 400 to 480 ps after the edge.
+Several enable terms (the packer's issue bits through ``wr_take``,
+``rd_take`` and ``link_push``) start at half-domain registers, so those
+enables are cross-ratio paths into the gate's clock pin, and the clock check
+counts the gate clock pins among its capture points.
+
+The store gates are clocked by ``clk_half``, so they stand behind the
+divider gate. Their enables come from half-domain registers and have a
+whole half period. Every other register of the half and quarter domains
+keeps its enable multiplexer. The SRAM clocks are not gated, so the stated
+SRAM power stands. In the sign-off power run of layout L11 (workload
+activity, typical corner) the clock pins of the gated root-domain flops took
+about 6.0 mW of the cells' 27.6 mW. The gates and the tree behind them add a
+tree stage of about 20 ps at the slow corner. The gates' test enables are
+buffered from ``scan_en`` in groups of 16 by place. ``scan_en`` is held by
+case analysis in both modes, so only its slew and capacitance are checked.
 
 Latency and throughput
 ----------------------
@@ -676,9 +766,10 @@ The static drop must stay within 3% of the supply on each rail, which is
 the whole limit. At 0.70 V the SRAM load alone draws 58.4 mW / 0.70 V =
 83 mA, so the grid's effective resistance from the supply pins to the
 macros must stay below 21 mV / 83 mA = 0.25 ohm before the logic's share is
-added. The logic power comes from the activity of the workload run. SRAM
-clocks may be gated while a macro is idle, which lowers the Liberty part.
-The Liberty power is typical only, so the drop is an estimate.
+added. The logic power comes from the activity of the workload run. The
+SRAM clocks run in every root cycle, so the Liberty part and the stated
+SRAM power are those of ungated macros. The Liberty power is typical only,
+so the drop is an estimate.
 
 .. list-table:: Power and IR drop results
    :header-rows: 1

@@ -204,6 +204,7 @@ module cxb #(
     .rst_root      (rst_root),
     .rst_half      (rst_half),
     .half_first    (half_first),
+    .scan_en       (scan_en),
     .alloc_valid   (alloc_valid),
     .alloc_buf     (alloc_buf),
     .alloc_count   (alloc_count),
@@ -245,6 +246,7 @@ module cxb #(
   ) u_packer (
     .clk_half        (clk_half),
     .rst_half        (rst_half),
+    .scan_en         (scan_en),
     .cxl_m2s_valid   (cxl_m2s_valid),
     .cxl_m2s_flit    (cxl_m2s_flit),
     .cxl_m2s_req_crd (cxl_m2s_req_crd),
@@ -301,6 +303,7 @@ module cxb #(
     .rst_root      (rst_root),
     .rst_half      (rst_half),
     .half_first    (half_first),
+    .scan_en       (scan_en),
     .half_en       (half_en),
     .half_in_reset (rst_half),
     .rd_issue      (rd_issue),

@@ -190,6 +190,35 @@ table.
      - 590 tracks, no edge short
      - 0
      - 79,494
+   * - P1
+     - 3a4740f
+     - GDS, partial sign-off
+     - +57.6
+     - 0
+     - not judged
+     - not recorded
+     - 0
+     - not recorded
+     - 167.346 x 251.100
+   * - P2
+     - 3a4740f
+     - GDS, power and own checks
+     - +24.8 (flow)
+     - 0
+     - +11.7 (shift, flow)
+     - not recorded
+     - 0
+     - 80,855
+     - 167.346 x 251.100
+   * - P3
+     - 737cfa9
+     - GDS, partial sign-off
+     - P3_SETUP
+     - 0
+     - P3_HOLD
+     - not recorded
+     - 0
+     - 79,036
      - 167.346 x 251.100
 
 Records
@@ -203,3 +232,4 @@ Records
 * `Closure to sign-off <closure.rst>`_
 * `Release 1.0 <release-1.0.rst>`_
 * `Release 1.0.1 <release-1.0.1.rst>`_
+* `Power recovery <power.rst>`_
