@@ -632,13 +632,16 @@ floorplan step computes it from the area of the synthesized cells and the
 macros, with each plain flop counted at the area of the scan flop that
 replaces it after the floorplan.
 
-RTL freeze: the RTL was frozen at commit 8c109ce. The one change since is
-the qualification of the assertions by a first reset (section "Resets"),
-whose reason was a random-start run of the testbench that stopped on an
-assertion before reset; it leaves the synthesized netlist byte for byte
-unchanged, so the frozen outline and layouts stand. The frozen outline,
-from layout runs L9 and L10: core 167.346 x 251.100 um, die
-171.666 x 255.420 um (43,847 um2 of die). A later RTL change needs a reason
+RTL freeze: the RTL was frozen at commit 8c109ce and the freeze moved to
+commit 737cfa9 with the register clock gating (section "Register clock
+gating"), whose reason is the power report of release 1.0 (*Runs*, "Power
+recovery"). In between, the assertions were qualified by a first reset
+(section "Resets"), because a random-start run of the testbench stopped on
+an assertion before reset, and that left the synthesized netlist byte for
+byte unchanged. The outline stayed frozen across both changes, and the
+floorplan keeps it instead of sizing it from the synthesized area: core
+167.346 x 251.100 um, die 171.666 x 255.420 um (43,847 um2 of die), from
+layout runs L9 and L10. A later RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit. The estimate below was made from the plan's cell count before any
 synthesis. Its average cell area assumes about one flop in seven, at
 0.29 um2 a flop and about 0.06 to 0.13 um2 a gate.
