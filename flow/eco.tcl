@@ -12,6 +12,10 @@ if {$mode eq "shift"} {
     load_design $::env(CXB_ECO_FROM).odb [file tail $sdc]
 } else {
     load_design $::env(CXB_ECO_FROM).odb 5_1_grt.sdc
+    # scan_en is held at 0 here, and a held net shows no slew, so the tree that fans it out to the
+    # scan flops and clock gates was never repaired for slew. Freed, it is an unclocked input whose
+    # tree the slew repair below sees.
+    unset_case_analysis [get_ports scan_en]
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
