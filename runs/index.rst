@@ -213,9 +213,9 @@ table.
    * - P3
      - 737cfa9
      - GDS, partial sign-off
-     - P3_SETUP
+     - +32.5
      - 0
-     - P3_HOLD
+     - +16.5
      - not recorded
      - 0
      - 79,036

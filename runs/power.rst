@@ -1,4 +1,4 @@
-Power recovery (P1 to P3)
+Power recovery (P1 to P5)
 =========================
 
 Release 1.0 left clock gating to synthesis in the root domain alone, with
@@ -101,7 +101,25 @@ P3 gives the line address and slot store gates their exact load
 conditions, so those 2,496 flops load unconditionally behind their gates
 and lose their hold multiplexers (synthesis: 63,934 cells against 66,668),
 and the ECO stage repairs any mode under 15 ps. The shift pass then
-repaired a hold miss of -0.1 ps to +17.4 ps.
+repaired a hold miss of -0.1 ps to +17.4 ps. A partial sign-off run of P3
+(design, bench, size, placement, routing, slack, power, IR drop and
+electrical, with ``--record``) measured 78.1 mW and 79,036 placed cells,
+with setup +32.5 ps and hold +16.5 ps, but the cell area came out 0.5% over
+release 1.0's, and the electrical check failed on the ``scan_en`` tree::
+
+    fail slew/func/SS: 54 pins over; worst rebuffer2332/A 0.4009 ns (at most 0.32), u_wcomb.wr_addr_ok[11]$_SDFFE_PP0P_/SE 0.4009 ns (at most 0.32)
+
+The repairs had rebuilt the tree into chains of small inverters.
+``scan_en`` is held by case analysis in both modes, so the flow never saw
+the slew of that tree.
+
+P4 kept the scan stitch's own tree (a buffer for each chain and one for each
+32 flops or 16 gates) behind a port buffer, marked do-not-touch. It was
+weaker still (133 pins over, 0.41 ns at the register block's flops), so the
+change was taken back.
+
+P5 frees ``scan_en`` in the functional pass of the ECO stage, so that the
+slew repair sees the tree.
 
 .. list-table:: Before and after
    :header-rows: 1
@@ -113,7 +131,7 @@ repaired a hold miss of -0.1 ps to +17.4 ps.
    * - ``power_mw``
      - 86.7
      - 77.7
-     - P3_POWER
+     - 78.1
    * - Placed cells
      - 79,494
      - 80,855
@@ -121,15 +139,15 @@ repaired a hold miss of -0.1 ps to +17.4 ps.
    * - Cell area (um2)
      - 11,296.3
      - not measured
-     - P3_AREA
+     - 11,353.8
    * - Setup, slow corner (ps)
      - +70.8
      - +57.6 (P1)
-     - P3_SETUP
+     - +32.5
    * - Hold, fast corner (ps)
      - +16.9
      - +11.7 (shift, flow)
-     - P3_HOLD
+     - +16.5 (functional)
    * - Insertion root, half, quarter (ps)
      - 274, 263, 264
      - 278, 277, 272
@@ -146,6 +164,14 @@ repaired a hold miss of -0.1 ps to +17.4 ps.
      - 3.4%
      - 1.7%
      - 3.1%
+   * - Static IR drop
+     - 1.50%
+     - not measured
+     - 0.96%
+   * - Electrical (slew)
+     - pass
+     - not measured
+     - 54 pins on the ``scan_en`` tree
 
 The insertion and skew figures are the own clock check's. The cross-ratio
 figure now includes the gate clock pins that capture enables from
