@@ -30,12 +30,29 @@ layout are the same as release 1.0's, and so are every figure below.
 [integration notes](doc/integration.rst) give the integrator the clocks,
 budgets, margins, test mode and power.
 
+## Work since release 1.0.1
+
+The main branch carries register clock gating toward a release 1.1 that
+has not been run. 72 clock gates are instantiated in the RTL: 64 in the
+root domain on the write combiner's entry state and line addresses and the
+reorder successors, and 8 behind the half-rate clock on the packer's slot
+store ([Specification](doc/specification.rst), section "Register clock
+gating"). The placed netlist is proved equal to the RTL. On layout P3 a
+partial sign-off run measured `power_mw` 78.1 against 86.7 (goal at most
+81.0 in [signoff/cxb.toml](signoff/cxb.toml)), 79,036 placed cells and an
+IR drop of 0.96%. Its cell area was 11,353.8 um2, 0.5% over release 1.0.1's
+11,296.3, and its `scan_en` tree failed the slew check. Layout P5 repairs
+that tree in the ECO stage. [runs/power.rst](runs/power.rst) records the
+analysis, the review and the layouts. The table below is still release
+1.0.1's.
+
 ## Status
 
-The RTL was frozen at commit 8c109ce with the outline, a core of
-167.346 x 251.100 um in a die of 171.666 x 255.420 um (43,847 um2). Its one
-change since, the assertion qualification of release 1.0.1, leaves the
-synthesized netlist unchanged. The whole run R3 of release 1.0.1 ended
+The RTL of release 1.0.1 is that of commit 8c109ce, with the assertion
+qualification, which leaves the synthesized netlist unchanged, and the
+outline is a core of 167.346 x 251.100 um in a die of 171.666 x 255.420 um
+(43,847 um2). The RTL freeze has since moved to commit 737cfa9, the register
+clock gating above, on the same outline. The whole run R3 of release 1.0.1 ended
 **SIGNOFF OPEN**: 26 checks passed (the lock comparison was not applicable
 in that checkout, and `signoff lock` passes in the project's own) and the
 only open item is the row of [signoff/pending](signoff/pending) below.
@@ -57,9 +74,10 @@ Open:
 - The design is 66% over the 48,000-cell estimate (66,659 synthesized and
   79,494 placed cells at 16 channels), within the locked ceiling of
   96,000. Nothing was cut or padded.
-- Inferred clock gating covers the root domain only, because the
-  equivalence check could not relate gates behind the divider gates
-  ([record](runs/equivalence.rst)).
+- In release 1.0.1 inferred clock gating covers the root domain only,
+  because the equivalence check could not relate inferred gates behind the
+  divider gates ([record](runs/equivalence.rst)). Gates instantiated in the
+  RTL behind them do prove, and the work since the release uses them.
 - One mutant of the write combiner (``~load_rd[0]`` stuck at 1) survives
   the testbench, and no reachable state was found in which it changes an
   output; it is not proved equivalent.
