@@ -220,6 +220,26 @@ table.
      - 0
      - 79,036
      - 167.346 x 251.100
+   * - P4
+     - 737cfa9
+     - GDS, partial sign-off
+     - +42.9
+     - 0
+     - +16.4
+     - not recorded
+     - 0
+     - 78,945
+     - 167.346 x 251.100
+   * - P5
+     - 737cfa9
+     - GDS, partial sign-off
+     - +32.5
+     - 0
+     - +18.6
+     - not recorded
+     - 0
+     - 80,435
+     - 167.346 x 251.100
 
 Records
 -------

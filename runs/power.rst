@@ -119,7 +119,13 @@ weaker still (133 pins over, 0.41 ns at the register block's flops), so the
 change was taken back.
 
 P5 frees ``scan_en`` in the functional pass of the ECO stage, so that the
-slew repair sees the tree.
+slew repair sees the tree. The pass then saw the same 54 violations that
+sign-off had found and repaired them, and the partial sign-off run of P5
+(with ``--record``) passed the electrical and slack checks: setup +32.5 ps,
+hold +18.6 ps, ``power_mw`` 78.3. The repair placed about 1,400 more cells,
+so P5 places 80,435 cells, over release 1.0.1's 79,494, with a cell area
+of 11,467.8 um2 (1.5% over). ``runs/signoff.csv`` holds P5's figures from
+that run.
 
 .. list-table:: Before and after
    :header-rows: 1
@@ -128,50 +134,62 @@ slew repair sees the tree.
      - L11 (release 1.0)
      - P2
      - P3
+     - P5
    * - ``power_mw``
      - 86.7
      - 77.7
      - 78.1
+     - 78.3
    * - Placed cells
      - 79,494
      - 80,855
      - 79,036
+     - 80,435
    * - Cell area (um2)
      - 11,296.3
      - not measured
      - 11,353.8
+     - 11,467.8
    * - Setup, slow corner (ps)
      - +70.8
      - +57.6 (P1)
+     - +32.5
      - +32.5
    * - Hold, fast corner (ps)
      - +16.9
      - +11.7 (shift, flow)
      - +16.5 (functional)
+     - +18.6 (functional)
    * - Insertion root, half, quarter (ps)
      - 274, 263, 264
      - 278, 277, 272
      - 282, 272, 269
+     - 282, 272, 268
    * - Skew root, half, quarter (ps)
      - 25, 15, 6
      - 26, 25, 6
+     - 34, 22, 4
      - 34, 22, 4
    * - Cross-ratio skew root-half, root-quarter (ps)
      - 18, 12
      - 33, 17
      - 26, 11
+     - 26, 11
    * - SLVT share
      - 3.4%
      - 1.7%
      - 3.1%
+     - 3.0%
    * - Static IR drop
      - 1.50%
      - not measured
+     - 0.96%
      - 0.96%
    * - Electrical (slew)
      - pass
      - not measured
      - 54 pins on the ``scan_en`` tree
+     - pass
 
 The insertion and skew figures are the own clock check's. The cross-ratio
 figure now includes the gate clock pins that capture enables from
@@ -179,6 +197,13 @@ figure now includes the gate clock pins that capture enables from
 
 Not measured or left open
 -------------------------
+
+- Release 1.1 was not run. The power goal is met on every gated layout, but
+  no gated layout yet holds every figure of release 1.0.1 together. P3 held
+  the placed cell count but not the cell area (0.5% over) and failed the
+  slew check on ``scan_en``. P5 passes that check but places 941 cells more
+  than release 1.0.1, in 1.5% more cell area. The hold buffers are most of the growth: 5,030 on L11
+  against about 7,300 on P3, with the root skew at 34 ps against 25.
 
 - The mutant check on the gated RTL caught 29 of 30 and 19 of 20. A new
   survivor, 24, holds ``ent_done`` of channel 12 when an entry is reused.

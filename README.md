@@ -41,10 +41,14 @@ gating"). The placed netlist is proved equal to the RTL. On layout P3 a
 partial sign-off run measured `power_mw` 78.1 against 86.7 (goal at most
 81.0 in [signoff/cxb.toml](signoff/cxb.toml)), 79,036 placed cells and an
 IR drop of 0.96%. Its cell area was 11,353.8 um2, 0.5% over release 1.0.1's
-11,296.3, and its `scan_en` tree failed the slew check. Layout P5 repairs
-that tree in the ECO stage. [runs/power.rst](runs/power.rst) records the
-analysis, the review and the layouts. The table below is still release
-1.0.1's.
+11,296.3, and its `scan_en` tree failed the slew check. Layout P5, which the
+flow on this branch builds, repairs that tree in the ECO stage and passes
+the electrical and slack checks (setup +32.5 ps, hold +18.6 ps, 78.3 mW),
+but places 80,435 cells in 11,467.8 um2, over release 1.0.1's 79,494 cells
+and 11,296.3 um2. Release 1.1 waits for a layout that holds both.
+[runs/power.rst](runs/power.rst) records the analysis, the review and the
+layouts, and `runs/signoff.csv` now holds P5's figures. The table below is
+still release 1.0.1's.
 
 ## Status
 
