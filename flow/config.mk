@@ -51,6 +51,8 @@ export PDN_TCL = $(flow_dir)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
 export CXB_SCAN_CHAINS = 16
+# height in um of the windows in which a chain takes one clock source after the other
+export CXB_SCAN_WINDOW = 10
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/place_check.tcl
 
 # routing

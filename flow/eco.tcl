@@ -12,10 +12,19 @@ if {$mode eq "shift"} {
     load_design $::env(CXB_ECO_FROM).odb [file tail $sdc]
 } else {
     load_design $::env(CXB_ECO_FROM).odb 5_1_grt.sdc
-    # scan_en is held at 0 here, and a held net shows no slew, so the tree that fans it out to the
-    # scan flops and clock gates was never repaired for slew. Freed, it is an unclocked input whose
-    # tree the slew repair below sees.
-    unset_case_analysis [get_ports scan_en]
+}
+# scan_en is held at 0 in the functional mode, and a held net shows no slew, so the tree that fans
+# it out to the scan flops and clock gates would never be repaired for slew. It is freed for the
+# electrical figures and the slew repair alone: freed during the hold repair as well, it opened
+# the shift paths to functional-mode hold repair, which sign-off does not time (layout P5 took
+# about 1,400 hold buffers more than P3 so).
+proc scan_en_free {free} {
+    if {$::env(CXB_ECO_MODE) ne "func"} return
+    if {$free} {
+        unset_case_analysis [get_ports scan_en]
+    } else {
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -32,11 +41,14 @@ proc extract {spef} {
 }
 
 proc figures {} {
-    list setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] \
+    set timing [list setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] \
         setup_ends [sta::endpoint_violation_count max] hold_wns [worst_slack -min] \
-        hold_tns [total_negative_slack -min] hold_ends [sta::endpoint_violation_count min] \
-        slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-        fanout [sta::max_fanout_violation_count]
+        hold_tns [total_negative_slack -min] hold_ends [sta::endpoint_violation_count min]]
+    scan_en_free 1
+    set electrical [list slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]]
+    scan_en_free 0
+    concat $timing $electrical
 }
 
 # Hold is repaired up to the margin wherever it has fallen under the aim: the routed block keeps
@@ -83,7 +95,9 @@ if {[failing $before]} {
     if {$mode eq "shift"} {
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     } else {
+        scan_en_free 1
         repair_design_helper
+        scan_en_free 0
         repair_timing_helper
     }
     detailed_placement
