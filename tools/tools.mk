@@ -27,3 +27,9 @@ EQUIV_RUN = $(EQCHECK) --config
 
 # layout tool options beyond OpenROAD's: the tree builder spends skew on timing unless it is bounded
 export LAYOUT_TREE_ARGS = -max_skew 40
+# Hold repair also pads ends that already meet the hold margin narrowly, up to 0.6% of the cell
+# area at each call (RSZ-9495: "endpoints meet hold too narrowly for coupling and variation"); on
+# layout P6 that was 380 of the functional ECO pass's hold buffers with every end over the margin,
+# and most of the shift pass's 1,703 for 53 ends under it. -hold_missed_only repairs the ends under
+# the margin alone, which the flow's margin then covers.
+export LAYOUT_HOLD_ARGS = -hold_missed_only
