@@ -16,4 +16,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # With 10 ps of hold margin the routed block kept 6.7 ps at the fast corner and 2.8 ps on the
 # shift mode's register port, less than a top that times the block flat takes off.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 15
+# Hold repair mends only the ends under the margin (LAYOUT_HOLD_ARGS), so they come out at about
+# the margin: with 15 ps, layout P7 ended its functional ECO pass at +14.9 ps, under the +15 ps
+# that the block keeps at sign-off. 18 ps leaves room for the last routes and extraction.
+export HOLD_SLACK_MARGIN = 18

@@ -80,7 +80,8 @@ set_propagated_clock [all_clocks]
 unset_path_exceptions -hold -from [get_ports {rst_root_n rst_half_n rst_qtr_n}]
 estimate_parasitics -placement
 
-repair_timing_helper
+# hold repair takes the layout tool's hold options (LAYOUT_HOLD_ARGS, tools/tools.mk)
+repair_timing_helper {*}$::env(LAYOUT_HOLD_ARGS)
 detailed_placement
 estimate_parasitics -placement
 

@@ -93,12 +93,12 @@ if {[failing $before]} {
     global_route -start_incremental
     set started 1
     if {$mode eq "shift"} {
-        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(LAYOUT_HOLD_ARGS)
     } else {
         scan_en_free 1
         repair_design_helper
         scan_en_free 0
-        repair_timing_helper
+        repair_timing_helper {*}$::env(LAYOUT_HOLD_ARGS)
     }
     detailed_placement
 

@@ -1,7 +1,9 @@
-# global and detailed routing on M2 to M7 (config.mk), with M1 pins reached by vias
+# global and detailed routing on M2 to M7 (config.mk), with M1 pins reached by vias; the stage's
+# timing repair takes the layout tool's hold options (LAYOUT_HOLD_ARGS)
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # last repairs on the routed database, shift mode first, then the functional mode; a mode whose
 # hold slack has fallen under the aim is repaired up to the hold margin again
 export CXB_ECO_TCL = $(flow_dir)/eco.tcl
-export CXB_ECO_HOLD_AIM = 15
+export CXB_ECO_HOLD_AIM = 17

@@ -60,9 +60,9 @@ inputs_3_3_place_gp = flow/scan_port_buffers.tcl flow/place_check.tcl
 inputs_3_4_place_resized =
 inputs_3_5_place_dp =
 inputs_4_1_cts = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC) tools/tools.mk
-inputs_5_1_grt = flow/routing.mk
+inputs_5_1_grt = flow/routing.mk flow/grt_pre.tcl tools/tools.mk
 inputs_5_2_route =
-inputs_5_3_eco = flow/eco.tcl constraints/cxb_shift.sdc
+inputs_5_3_eco = flow/eco.tcl constraints/cxb_shift.sdc tools/tools.mk
 inputs_5_4_fill = flow/finishing.mk flow/fill.tcl
 inputs_6_report = flow/final_pre.tcl
 
