@@ -17,6 +17,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # shift mode's register port, less than a top that times the block flat takes off.
 export SETUP_SLACK_MARGIN = 5
 # Hold repair mends only the ends under the margin (LAYOUT_HOLD_ARGS), so they come out at about
-# the margin: with 15 ps, layout P7 ended its functional ECO pass at +14.9 ps, under the +15 ps
-# that the block keeps at sign-off. 18 ps leaves room for the last routes and extraction.
-export HOLD_SLACK_MARGIN = 18
+# the margin, and sign-off reads some of them worse: with 15 ps, layout P7 ended its functional
+# ECO pass at +14.9 ps; with 18 ps, P8 ended at +16.2 ps in the flow, and sign-off read +13.6 ps
+# (shift mode, fast corner, on a register port path that the flow put at +17.8 ps) and +13.8 ps
+# at an SRAM write-data pin, under the +15 ps that the block keeps. 22 ps covers that gap of up to
+# 4.2 ps: P9 signed off at +17.3 ps.
+export HOLD_SLACK_MARGIN = 22

@@ -6,4 +6,4 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # last repairs on the routed database, shift mode first, then the functional mode; a mode whose
 # hold slack has fallen under the aim is repaired up to the hold margin again
 export CXB_ECO_TCL = $(flow_dir)/eco.tcl
-export CXB_ECO_HOLD_AIM = 17
+export CXB_ECO_HOLD_AIM = 21
