@@ -377,7 +377,8 @@ Modes
      - ``test_mode`` and ``scan_en`` are 1. The multiplexer selects
        ``scan_clk``, and ``test_mode`` drives the test enable of both clock
        gates, so ``scan_clk`` drives all three trees with the dividers held.
-       Sixteen scan chains are stitched by location.
+       Sixteen scan chains are stitched by location, with the flops behind
+       one clock source taken together in windows of 10 um.
 
 Resets
 ~~~~~~
@@ -872,11 +873,16 @@ clock gates, and infers clock gates on wide data registers. The layout uses
 the stock flow with the project's own floorplan, pin, macro, power grid,
 scan, clock tree and repair steps as hooks. Scan flops are swapped in after
 the floorplan, and 16 balanced chains are stitched by location after the
-first global placement. The clock tree is built from the centre with a skew
-bound. The last violations are fixed by a scripted ECO stage on the routed
-database, which repairs hold in the shift mode and then in the functional
-mode wherever a mode has under 10 ps, up to 15 ps, so that a top that times
-the block flat still finds hold margin inside it. The scripts that name the tools are in ``tools/``.
+first global placement; along each chain, windows of 10 um take the flops
+of one clock source (a clock gate, a divider gate or the root) after the
+other, so that few shift paths cross between gated branches. The clock tree
+is built from the centre with a skew bound. Hold repair mends only the ends
+under its margin of 22 ps, which covers the few picoseconds that sign-off
+reads worse than the flow. The last violations are fixed by a scripted ECO
+stage on the routed database, which repairs hold in the shift mode and then
+in the functional mode wherever a mode has under 21 ps, up to 22 ps, so
+that the block keeps at least +15 ps at sign-off and a top that times the
+block flat still finds hold margin inside it. The scripts that name the tools are in ``tools/``.
 
 .. list-table:: Clock targets
    :header-rows: 1

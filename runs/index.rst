@@ -190,6 +190,7 @@ table.
      - 590 tracks, no edge short
      - 0
      - 79,494
+     - 167.346 x 251.100
    * - P1
      - 3a4740f
      - GDS, partial sign-off
@@ -239,6 +240,46 @@ table.
      - not recorded
      - 0
      - 80,435
+     - 167.346 x 251.100
+   * - P6
+     - 737cfa9
+     - GDS, flow figures
+     - +32.2 (flow)
+     - 0
+     - +19.3 (flow)
+     - 645 tracks, no edge short
+     - no signal net in a router violation
+     - 78,459
+     - 167.346 x 251.100
+   * - P7
+     - 737cfa9
+     - GDS, flow figures
+     - +39.6 (flow)
+     - 0
+     - +14.9 (functional, flow)
+     - 564 tracks, no edge short
+     - no signal net in a router violation
+     - 75,349
+     - 167.346 x 251.100
+   * - P8
+     - 737cfa9
+     - GDS, partial sign-off
+     - +63.0
+     - 0
+     - +13.6 (shift)
+     - 694 tracks, no edge short
+     - no signal net in a router violation
+     - 76,193
+     - 167.346 x 251.100
+   * - P9
+     - 737cfa9
+     - GDS, partial sign-off
+     - +36.2
+     - 0
+     - +17.3 (shift)
+     - 674 tracks, no edge short
+     - no signal net in a router violation
+     - 77,539
      - 167.346 x 251.100
 
 Records

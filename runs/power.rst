@@ -124,8 +124,50 @@ sign-off had found and repaired them, and the partial sign-off run of P5
 (with ``--record``) passed the electrical and slack checks: setup +32.5 ps,
 hold +18.6 ps, ``power_mw`` 78.3. The repair placed about 1,400 more cells,
 so P5 places 80,435 cells, over release 1.0.1's 79,494, with a cell area
-of 11,467.8 um2 (1.5% over). ``runs/signoff.csv`` holds P5's figures from
-that run.
+of 11,467.8 um2 (1.5% over). ``runs/signoff.csv`` held P5's figures from
+that run until P9.
+
+P6 to P9 go after the hold buffers, which were most of the growth (5,030 on
+L11, 7,273 on P3 and 8,668 on P5). A count of where each chain of hold
+buffers ends, by the clock source of its launching and capturing register,
+showed three causes.
+
+- Shift paths between flops behind different clock gates. The chains were
+  stitched in plain order of place, and the gated flops lie among the
+  others, so 3,776 of the 12,821 links changed clock source, and about
+  2,100 hold chains on P5 ended at such a link. The stitch now takes, in
+  windows of 10 um along each run, one clock source after the other,
+  starting with the one that ended the last window: 1,272 links change
+  source on P6, for about a fifth more chain wire in an estimate on P5's
+  placement.
+- The functional ECO pass of P5 freed ``scan_en`` for its hold repair too,
+  so that shift paths were repaired under functional clocking, which
+  sign-off does not time: about 1,400 of P5's hold buffers came from that
+  pass. ``scan_en`` is now freed for the electrical figures and the slew
+  repair alone.
+- Padding. Each hold repair of the layout tool also pads ends that already
+  meet the margin narrowly, up to 0.6% of the cell area at each call. On P6
+  the functional ECO pass found every end over the margin and still put in
+  380 hold buffers, and the shift pass put in 1,703 for 53 ends under it.
+  The repairs now mend only the ends under the margin
+  (``LAYOUT_HOLD_ARGS`` in ``tools/tools.mk``).
+
+P6 (the first two fixes) placed 78,459 cells in 11,339.0 um2, with 6,244
+hold buffers. P7 (all three, margin 15 ps) placed 75,349 cells in
+11,083.8 um2 with 3,148 hold buffers, but its functional ECO pass ended at
++14.9 ps, since ends mended to the margin come out at about the margin.
+P8 (margin 18 ps, ECO aim 17 ps) placed 76,193 cells in 11,141.3 um2; its
+partial sign-off run with ``--record`` passed every check that it ran, but
+read +13.6 ps of hold (shift mode, fast corner, ``reg_addr[10]`` into the
+register block, a path that the flow put at +17.8 ps) and +13.8 ps at an
+SRAM write-data pin, under the +15 ps that the block keeps. P9 (margin
+22 ps, ECO aim 21 ps) covers that gap. Its partial sign-off run with
+``--record`` (design, bench, size, placement, routing, slack, power, IR drop
+and electrical) passed all nine checks: setup +36.2 ps, hold +17.3 ps (shift
+mode, fast corner; +18.7 ps functional), ``power_mw`` 78.2, IR drop 1.00%
+on VDD and 1.09% on VSS, 77,539 placed cells in 11,245.2 um2, and the own
+clock, SLVT, utilization and scan checks passed on it. ``runs/signoff.csv``
+holds P9's figures from that run.
 
 .. list-table:: Before and after
    :header-rows: 1
@@ -135,60 +177,78 @@ that run.
      - P2
      - P3
      - P5
+     - P9
    * - ``power_mw``
      - 86.7
      - 77.7
      - 78.1
      - 78.3
+     - 78.2
    * - Placed cells
      - 79,494
      - 80,855
      - 79,036
      - 80,435
+     - 77,539
    * - Cell area (um2)
      - 11,296.3
      - not measured
      - 11,353.8
      - 11,467.8
+     - 11,245.2
+   * - Hold buffers
+     - 5,030
+     - 6,269
+     - 7,273
+     - 8,668
+     - 5,333
    * - Setup, slow corner (ps)
      - +70.8
      - +57.6 (P1)
      - +32.5
      - +32.5
+     - +36.2
    * - Hold, fast corner (ps)
      - +16.9
      - +11.7 (shift, flow)
      - +16.5 (functional)
      - +18.6 (functional)
+     - +17.3 (shift)
    * - Insertion root, half, quarter (ps)
      - 274, 263, 264
      - 278, 277, 272
      - 282, 272, 269
      - 282, 272, 268
+     - 290, 285, 281
    * - Skew root, half, quarter (ps)
      - 25, 15, 6
      - 26, 25, 6
      - 34, 22, 4
      - 34, 22, 4
+     - 26, 21, 3
    * - Cross-ratio skew root-half, root-quarter (ps)
      - 18, 12
      - 33, 17
      - 26, 11
      - 26, 11
+     - 21, 14
    * - SLVT share
      - 3.4%
      - 1.7%
      - 3.1%
      - 3.0%
+     - 5.0%
    * - Static IR drop
      - 1.50%
      - not measured
      - 0.96%
      - 0.96%
+     - 1.00% VDD, 1.09% VSS
    * - Electrical (slew)
      - pass
      - not measured
      - 54 pins on the ``scan_en`` tree
+     - pass
      - pass
 
 The insertion and skew figures are the own clock check's. The cross-ratio
@@ -198,13 +258,14 @@ figure now includes the gate clock pins that capture enables from
 Not measured or left open
 -------------------------
 
-- Release 1.1 was not run. The power goal is met on every gated layout, but
-  no gated layout yet holds every figure of release 1.0.1 together. P3 held
-  the placed cell count but not the cell area (0.5% over) and failed the
-  slew check on ``scan_en``. P5 passes that check but places 941 cells more
-  than release 1.0.1, in 1.5% more cell area. The hold buffers are most of the growth: 5,030 on L11
-  against about 7,300 on P3, with the root skew at 34 ps against 25.
-
+- P9 is the first gated layout that holds every figure of release 1.0.1
+  that its partial sign-off run and the own checks measured. The whole
+  sign-off, the release run and the hand-off of release 1.1 come from the
+  flow that builds it; *Release 1.1* records them.
+- P3 and P5 are kept above as they were measured: P3 held the placed cell
+  count but not the cell area (0.5% over) and failed the slew check on
+  ``scan_en``; P5 passed that check but placed 941 cells more than release
+  1.0.1, in 1.5% more cell area.
 - The mutant check on the gated RTL caught 29 of 30 and 19 of 20. A new
   survivor, 24, holds ``ent_done`` of channel 12 when an entry is reused.
   Before gating the same condition was one expression for every channel, so

@@ -3,16 +3,16 @@ cxb,bench_read_gbps,28.8
 cxb,bench_read_latency_cycles,9
 cxb,bench_write_gbps,31.49
 cxb,bench_write_latency_cycles,9
-cxb,cell_area_um2,11467.8
+cxb,cell_area_um2,11245.2
 cxb,core_area_um2,42020.6
 cxb,die_area_um2,43846.9
 cxb,excepted_endpoints,6
 cxb,exceptions,6
-cxb,hold_slack_ns,0.018583
+cxb,hold_slack_ns,0.01725
 cxb,max_delays_ns,0.888889
 cxb,period_ns,0.888889
-cxb,power_mw,78.251
-cxb,setup_slack_ns,0.032474
+cxb,power_mw,78.1688
+cxb,setup_slack_ns,0.036197
 cxb,synth_cells,63925
 cxb,timed_endpoints,56326
-cxb,wire_length_um,756734
+cxb,wire_length_um,758400

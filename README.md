@@ -32,23 +32,23 @@ budgets, margins, test mode and power.
 
 ## Work since release 1.0.1
 
-The main branch carries register clock gating toward a release 1.1 that
-has not been run. 72 clock gates are instantiated in the RTL: 64 in the
-root domain on the write combiner's entry state and line addresses and the
-reorder successors, and 8 behind the half-rate clock on the packer's slot
-store ([Specification](doc/specification.rst), section "Register clock
-gating"). The placed netlist is proved equal to the RTL. On layout P3 a
-partial sign-off run measured `power_mw` 78.1 against 86.7 (goal at most
-81.0 in [signoff/cxb.toml](signoff/cxb.toml)), 79,036 placed cells and an
-IR drop of 0.96%. Its cell area was 11,353.8 um2, 0.5% over release 1.0.1's
-11,296.3, and its `scan_en` tree failed the slew check. Layout P5, which the
-flow on this branch builds, repairs that tree in the ECO stage and passes
-the electrical and slack checks (setup +32.5 ps, hold +18.6 ps, 78.3 mW),
-but places 80,435 cells in 11,467.8 um2, over release 1.0.1's 79,494 cells
-and 11,296.3 um2. Release 1.1 waits for a layout that holds both.
-[runs/power.rst](runs/power.rst) records the analysis, the review and the
-layouts, and `runs/signoff.csv` now holds P5's figures. The table below is
-still release 1.0.1's.
+The main branch carries register clock gating toward release 1.1. 72 clock
+gates are instantiated in the RTL: 64 in the root domain on the write
+combiner's entry state and line addresses and the reorder successors, and 8
+behind the half-rate clock on the packer's slot store
+([Specification](doc/specification.rst), section "Register clock gating").
+The placed netlist is proved equal to the RTL. The first gated layouts met
+the power goal but placed more cells, mostly hold buffers, than release
+1.0.1. Layout P9, which the flow on this branch builds, stitches the scan
+chains by clock source, repairs hold only at the ends under a 22 ps
+margin, and keeps the functional ECO pass's hold repair off the shift
+paths. Its partial sign-off run measured `power_mw` 78.2 against 86.7 (goal
+at most 81.0 in [signoff/cxb.toml](signoff/cxb.toml)), setup +36.2 ps, hold
++17.3 ps, IR drop 1.09%, and 77,539 placed cells in 11,245.2 um2 against
+release 1.0.1's 79,494 and 11,296.3. [runs/power.rst](runs/power.rst)
+records the analysis, the review and the layouts P1 to P9, and
+`runs/signoff.csv` holds P9's figures. The table below is still release
+1.0.1's.
 
 ## Status
 
