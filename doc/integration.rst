@@ -9,24 +9,25 @@ port on its south edge. It is one flat level with nine SRAM macros, built
 with 16 channels. The behaviour at the ports is specified in *Interface* and
 the design in *Specification*.
 
-The figures in these notes come from layout L11, the layout of the closing
-run C1 and of the release, and from the runs named with them:
+The figures in these notes are those of release 1.1 (*Runs*, "Release
+1.1"). They come from layout P9, the layout of that release, and from the
+runs named with them:
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - Run
-     - What was run on layout L11
-   * - H2
+     - What was run on layout P9
+   * - H4
      - ``make handoff``: the views, their check, and the open timer's
        latency, port margin and power reports at the slow, fast and typical
        corners
-   * - C1
-     - The closing run, ``make signoff`` from a clean checkout: the whole
-       sign-off, with its power and drop checks on the workload run of the
-       testbench on the routed netlist, and the project's own clock, scan
-       and latency checks (*Runs*, "Closure to sign-off")
+   * - R5
+     - The whole run of the release, ``make signoff`` from a clean checkout
+       of the tagged commit: the whole sign-off, with its power and drop
+       checks on the workload run of the testbench on the routed netlist,
+       and the project's own clock, scan and latency checks
 
 Block outline and pins
 ----------------------
@@ -114,9 +115,9 @@ centre of the die, behind the test clock multiplexer, so all three trees
 start from one root buffer. The insertion delays below run from the
 ``clk_root`` pin to the clock pins of the registers and macros, with the 5%
 derates of the constraints (the earliest at the early derate, the latest at
-the late one), from run H2.
+the late one), from run H4.
 
-.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H2
+.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H4
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -125,32 +126,34 @@ the late one), from run H2.
      - Fast corner (ps)
      - Limit at the slow corner
    * - ``clk_root``
-     - 212.1 to 274.1
-     - 142.4 to 189.9
+     - 227.0 to 290.5
+     - 156.0 to 199.1
      - 350 ps
    * - ``clk_half``
-     - 211.2 to 262.6
-     - 141.4 to 177.6
+     - 226.8 to 284.9
+     - 150.7 to 189.2
      - 420 ps
    * - ``clk_qtr``
-     - 222.8 to 263.8
-     - 149.7 to 177.5
+     - 238.6 to 280.9
+     - 165.6 to 193.6
      - 420 ps
 
-The own clock check in run C1 measured 274 ps of insertion on ``clk_root``
-over 8,645 sinks at the slow corner, within the 350 ps limit, and 263 ps and
-264 ps on the divided clocks. The skew within each domain was 25, 15 and
-6 ps, and between launch and capture clocks across ratios 18 ps (root to
-half, 174,972 register pairs) and 12 ps (root to quarter, 147 pairs), all
-within 80 ps. The latest sink is the clock pin of the address macro
+The own clock check in run R5 measured 290 ps of insertion on ``clk_root``
+over 8,661 sinks at the slow corner, within the 350 ps limit, and 285 ps and
+281 ps on the divided clocks. The skew within each domain was 26, 21 and
+3 ps, and between launch and capture clocks across ratios 21 ps (root to
+half, 175,020 register pairs) and 14 ps (root to quarter, 163 pairs), all
+within 80 ps. 72 of the root and half trees' branches run behind register
+clock gates (*Specification*, section "Register clock gating"); their
+registers are among the sinks above. The latest sink is the clock pin of the address macro
 (``u_wcomb.u_addr``), behind its own clock buffer. The tree's buffers,
 the root buffer and the test clock multiplexer are SLVT cells, and SLVT
-cells are 3.4% of the 79,494 placed cells.
+cells are 5.0% of the 77,539 placed cells.
 
 The timing views carry the tree as clock tree paths on ``clk_root``, which
-the chiplet's tree balances against. At zero input slew they give 219.5 ps
-(earliest) and 257.3 ps (latest) at the slow corner, and 147.8 ps and
-179.5 ps at the fast corner, on the rising edge (run H2). Port budgets count
+the chiplet's tree balances against. At zero input slew they give 235.9 ps
+(earliest) and 273.0 ps (latest) at the slow corner, and 157.4 ps and
+188.2 ps at the fast corner, on the rising edge (run H4). Port budgets count
 from the mean clock arrival at the port registers, so the neighbours'
 budgets must be set against their own mean arrivals in the same way.
 ``scan_clk`` (100 MHz) is used in the shift mode only.
@@ -184,9 +187,9 @@ The budgets are the external delays of *Interface*, section "Ports", at the
 slow corner, counted from the mean clock arrival at the port registers. The
 margins below are the worst slack of each group of ports in the functional
 constraints as signed off, setup at the slow corner and hold at the fast
-one, from run H2. Ports that feed nothing at 16 channels are left out.
+one, from run H4. Ports that feed nothing at 16 channels are left out.
 
-.. list-table:: Port margins, run H2
+.. list-table:: Port margins, run H4
    :header-rows: 1
    :widths: 30 12 16 20 22
 
@@ -198,51 +201,52 @@ one, from run H2. Ports that feed nothing at 16 channels are left out.
    * - West inputs, with ``ilk_tx_xoff``
      - root
      - 400 ps in
-     - 213.5
-     - 19.1
+     - 177.4
+     - 20.2
    * - West outputs, with ``ilk_rx_xoff``
      - root
      - 420 ps out
-     - 116.7
-     - 57.5
+     - 149.6
+     - 54.4
    * - East inputs
      - half
      - 850 ps in
-     - 375.0
-     - 30.8
+     - 443.7
+     - 31.7
    * - East outputs
      - half
      - 900 ps out
-     - 443.3
-     - 57.4
+     - 504.7
+     - 51.2
    * - ``div_sync``
      - root
      - 400 ps in
-     - 222.1
-     - 32.7
+     - 193.7
+     - 34.2
    * - ``div_phase``
      - root
      - 420 ps out
-     - 280.7
-     - 57.0
+     - 303.1
+     - 56.2
    * - Register port inputs
      - quarter
      - 1.6 ns in
-     - 1706.9
-     - 43.4
+     - 1697.0
+     - 44.7
    * - Register port outputs
      - quarter
      - 1.6 ns out
-     - 1729.2
-     - 52.9
+     - 1697.4
+     - 58.1
 
-Inside the block, run C1 found +70.8 ps of setup slack at the worst mode
-and corner (functional mode, slow corner) and +16.9 ps of hold slack (shift
-mode, fast corner). The worst functional hold slack is +17.3 ps, also at
-the fast corner. Both worst hold paths run from the port
-``ilk_rx_data[183]`` to its input register. A top that times the block flat
-therefore has 16.9 ps of hold margin inside it (17.3 ps in the functional
-mode). A flat analysis that reads hold a few picoseconds worse than the
+Inside the block, run R5 found +36.2 ps of setup slack at the worst mode
+and corner (functional mode, slow corner) and +17.3 ps of hold slack (shift
+mode, fast corner, from the port ``reg_addr[0]`` to its input register).
+The worst functional hold slack is +18.7 ps, also at the fast corner, at a
+write-data pin of the SRAM ``u_rob.u_line1a``. The flow repairs hold to
+22 ps, because sign-off reads some ends up to about 4 ps worse than the
+flow. A top that times the block flat therefore has 17.3 ps of hold margin
+inside it (18.7 ps in the functional mode). A flat analysis that reads hold a few picoseconds worse than the
 block's own still passes there, and only a difference beyond that margin
 needs repair at the top. The top's flat run must confirm hold there.
 
@@ -273,12 +277,12 @@ constraints without ``set_driving_cell``. Their conventions:
 The hand-off check compares the views with the open timer on the routed
 netlist and parasitics, at 49 sample ports (the first and last bit of each
 bus on each edge) and both corners. The 144 setup and clock-to-output
-figures agreed within 0.4 ps in run H2. The hold figures agreed within
-0.7 ps except on ``cxl_s2m_valid``, where the view asks for 5.8 ps more
-hold at the slow corner and 2.5 ps more at the fast corner than the open
+figures agreed within 0.5 ps in run H4. The hold figures agreed within
+0.6 ps except on ``cxl_s2m_valid``, where the view asks for 6.0 ps more
+hold at the slow corner and 2.4 ps more at the fast corner than the open
 timer. On layout L10 the same gap was traced to one AO32 delay on that path,
-which the two timers compute differently, and on L11 it was not traced
-again. The view is the more cautious of the two there.
+which the two timers compute differently, and on later layouts it was not
+traced again. The view is the more cautious of the two there.
 
 Constraints by mode
 -------------------
@@ -394,18 +398,19 @@ and every ``scan_out`` bit is 0, because each chain end passes an AND with
 ``scan_en``.
 
 The block has 16 scan chains, stitched by location after the first global
-placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
+placement, with the flops behind one clock source taken together in
+windows of 10 um. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
 passes its inverted output to the next, so the chain inverts at every
-stage, and the pattern tool takes the order from the netlist. In run C1 the
-own scan check shifted every chain through, with 801 or 802 flops each.
+stage, and the pattern tool takes the order from the netlist. In run R5 the
+own scan check shifted every chain through, with 802 or 803 flops each.
 
 Power and IR drop
 -----------------
 
 Two power runs were made at the typical corner on the routed netlist with
-its parasitics. The power check of the whole run C1 took its activity from
+its parasitics. The power check of the whole run R5 took its activity from
 the testbench's workload run on the routed netlist at the signed-off period.
-Run H2 is vectorless, because the testbench writes no activity file. It
+Run H4 is vectorless, because the testbench writes no activity file. It
 sets 0.1 toggles per clock cycle on every data input, holds the test
 controls and resets still, and lets the timer carry that through the logic,
 so every SRAM clock runs at the full root rate. The SRAM macros have
@@ -419,36 +424,39 @@ rests on it are estimates.
    * - Macro
      - Instances
      - Stated for IR, each
-     - Liberty, C1
-     - Liberty, H2
-     - Stated and C1, all of the kind
+     - Liberty, R5
+     - Liberty, H4
+     - Stated and R5, all of the kind
    * - ``fakeram_256x128``
      - ``u_wcomb.u_wdata0`` to ``u_wdata3``
      - 4 mW
-     - 3.18 to 3.25 mW
+     - 3.19 to 3.30 mW
      - 3.16 mW
-     - 28.8 mW
+     - 29.0 mW
    * - ``fakeram7_64x256``
      - ``u_rob.u_line0a`` to ``u_line1b``
      - 3 mW
-     - 3.24 to 3.27 mW
+     - 3.24 to 3.26 mW
      - 3.16 mW
      - 25.0 mW
    * - ``fakeram_256x64``
      - ``u_wcomb.u_addr``
      - 2 mW
-     - 3.22 mW
+     - 3.20 mW
      - 3.17 mW
      - 5.2 mW
 
 The Liberty power of a macro is almost all its clock, 1.345 pJ at each edge,
 which is why the two runs agree. For the drop analysis the stated figure of
-each macro is added to its Liberty power, so the block took 86.7 mW in run
-C1: 56.7 mW from the Liberty of the cells and macros at the workload's
-activity, and 30.0 mW of stated SRAM power. Run H2 gives 58.5 mW for the
-Liberty part of the block, of which the nine macros take 28.4 mW.
+each macro is added to its Liberty power, so the block took 78.2 mW in run
+R5: 48.2 mW from the Liberty of the cells and macros at the workload's
+activity (19.0 mW of it in the cells), and 30.0 mW of stated SRAM power.
+Release 1.0.1 took 86.7 mW on the same workload; the register clock gates
+took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H4
+gives 50.3 mW for the Liberty part of the block, of which the nine macros
+take 28.4 mW.
 
-.. list-table:: Static drop, run C1
+.. list-table:: Static drop, run R5
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -457,18 +465,18 @@ Liberty part of the block, of which the nine macros take 28.4 mW.
      - Share of the supply
      - Worst place
    * - ``VDD``
-     - 8.9 mV
-     - 1.27%
-     - a leaf clock buffer at 102.8, 249.8 um
+     - 7.0 mV
+     - 1.00%
+     - a clock buffer at 43.7, 86.1 um
    * - ``VSS``
-     - 10.5 mV
-     - 1.50%
-     - a clock buffer at 68.0, 191.2 um
+     - 7.6 mV
+     - 1.09%
+     - a flop at 37.7, 248.4 um
 
 The drop was computed with ideal sources on the block's eight M9 pin
 straps of each rail, so it is the block's own share. The chip's limit of 3%
 is shared out between the levels, because their drops add. The block uses
-1.50% of it on ``VSS``, which leaves 1.50% (10.5 mV at the typical 0.70 V)
+1.09% of it on ``VSS``, which leaves 1.91% (13.4 mV at the typical 0.70 V)
 for the chiplet's grid down to the block's M8 and M9 pins.
 
 Hand-off views
@@ -538,7 +546,7 @@ in the sign-off simulation, which is kept pending as a fault of that
 simulation. In the test-mode phase that simulation takes ``reg_req`` one
 ``scan_clk`` edge late, although the gate on that path is a plain
 assignment from the port in its netlist. Two runs stand in for it, and
-both passed in run C1. ``make gatesim-final`` runs divsync on the routed
+both passed in run R5. ``make gatesim-final`` runs divsync on the routed
 netlist in the four-state simulator with the kit's cell models, and ``make
 equiv-final`` proves the routed netlist equal to the RTL with ``test_mode``
 free, which covers the test-mode register read (*Runs*, "Closure to

@@ -281,6 +281,16 @@ table.
      - no signal net in a router violation
      - 77,539
      - 167.346 x 251.100
+   * - P9 / R5
+     - 737cfa9
+     - GDS, full sign-off (release 1.1)
+     - +36.2
+     - 0
+     - +17.3 (shift)
+     - 674 tracks, no edge short
+     - 0
+     - 77,539
+     - 167.346 x 251.100
 
 Records
 -------
@@ -294,3 +304,4 @@ Records
 * `Release 1.0 <release-1.0.rst>`_
 * `Release 1.0.1 <release-1.0.1.rst>`_
 * `Power recovery <power.rst>`_
+* `Release 1.1 <release-1.1.rst>`_

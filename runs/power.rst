@@ -255,18 +255,149 @@ The insertion and skew figures are the own clock check's. The cross-ratio
 figure now includes the gate clock pins that capture enables from
 ``clk_half`` (48 of them).
 
+Power by part and register group, L11 against P9
+------------------------------------------------
+
+Both from the instance table of each run's power check (typical corner,
+workload activity), with the baseline's method: each instance classed by
+tracing the routed netlist from the clock multiplexer, and the clock-pin
+share of the flops from a second session in which every flop's D, QN, SI
+and SE toggle 0 times with their duty kept. A new session on P9 with that
+recipe gave all 191,588 rows of P9's table with a largest difference of 0,
+and in both runs the instance total plus the stated 30 mW equals
+``power_mw`` (86.681 and 78.169 mW). The P9 figures come from its partial
+sign-off run above; the SRAM figures rest on the typical-only macro views.
+
+.. list-table:: Cells and SRAM (mW)
+   :header-rows: 1
+
+   * - Part
+     - L11
+     - P9
+   * - Flops (12,821 on L11, 12,837 on P9)
+     - 14.769
+     - 8.462
+   * - of which clock-pin power
+     - 13.336
+     - 6.820
+   * - Clock tree leaf buffers (318, 460)
+     - 5.928
+     - 3.195
+   * - Upper tree, root buffer and multiplexer (58, 157)
+     - 1.085
+     - 1.383
+   * - Clock gates: 72 instantiated, 18 inferred, 2 divider gates
+     - 0.035 (no instantiated gates)
+     - 0.093
+   * - Hold buffers (5,030, 5,333)
+     - 0.644
+     - 0.696
+   * - Repair buffers (6,856, 6,411)
+     - 2.212
+     - 2.118
+   * - Port buffers
+     - 0.437
+     - 0.436
+   * - Other logic
+     - 2.499
+     - 2.618
+   * - Cells
+     - 27.609
+     - 18.999
+   * - SRAM Liberty power
+     - 29.072
+     - 29.170
+   * - ``power_mw`` (with the stated 30 mW)
+     - 86.681
+     - 78.169
+
+The cells lost 8.6 mW, 31% of their 27.6 mW, against the 5.6 mW (20%) of
+the goal. The SRAM figure moved by 0.1 mW with the activity at its pins.
+
+.. list-table:: Register groups (mW); leaf buffer power split evenly over the pins that each buffer drives
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Gates
+     - Flops L11
+     - Flops P9
+     - Leaf buffers L11
+     - Leaf buffers P9
+   * - ``u_wcomb.ent_hash``
+     - 1,024
+     - 16
+     - 1.332
+     - 0.035
+     - 0.572
+     - 0.019
+   * - ``u_rob.successor``
+     - 896
+     - 16
+     - 1.158
+     - 0.014
+     - 0.473
+     - 0.007
+   * - ``u_wcomb.wr_line_addr``
+     - 736
+     - 16
+     - 0.992
+     - 0.108
+     - 0.411
+     - 0.016
+   * - ``u_wcomb.rd_line_addr``
+     - 736
+     - 16
+     - 0.967
+     - 0.112
+     - 0.406
+     - 0.015
+   * - ``u_packer.store`` (half)
+     - 1,024
+     - 8
+     - 0.764
+     - 0.297
+     - 0.286
+     - 0.078
+   * - ``u_unpacker.line_data`` (half, not gated)
+     - 1,024
+     - 0
+     - 0.760
+     - 0.772
+     - 0.276
+     - 0.267
+   * - ``u_wcomb`` ``ent_lines``, ``ent_read``, ``ent_done``, ``ent_drop``
+     - 1,280
+     - the 16 entry gates
+     - 1.676
+     - 0.045
+     - 0.691
+     - 0.025
+
+The line address and slot store flops lost their hold multiplexers, so
+their D pins follow the shared bus while the clock is off (the D toggle
+rate of a ``wr_line_addr`` flop rose from 6.7e5 to 2.55e8 per second).
+That data power, about 0.1 mW on each line address group and 0.18 mW on
+the store, is why their flop power stays above their clock-pin power. P9
+has 16 more flops than L11, all in ``u_ingress.chan_en_q`` (32 against
+16), whose RTL did not change. Its upper 16 bits are read only where the
+channel number is checked against the 16 channels first, so they never
+reach an output; synthesis of release 1.0 removed them and synthesis of the
+gated RTL keeps them. The RTL stays frozen, so they stay.
+
 Not measured or left open
 -------------------------
 
-- P9 is the first gated layout that holds every figure of release 1.0.1
-  that its partial sign-off run and the own checks measured. The whole
-  sign-off, the release run and the hand-off of release 1.1 come from the
-  flow that builds it; *Release 1.1* records them.
+- P9 is the layout of release 1.1. Its whole run R5 repeated every figure
+  of P9's partial run and passed every own check, and the release run R6
+  and the hand-off run H4 ran on it (*Release 1.1*). Both end on the
+  'tool:' row of the sign-off simulation alone, as in release 1.0.1.
 - P3 and P5 are kept above as they were measured: P3 held the placed cell
   count but not the cell area (0.5% over) and failed the slew check on
   ``scan_en``; P5 passed that check but placed 941 cells more than release
   1.0.1, in 1.5% more cell area.
-- The mutant check on the gated RTL caught 29 of 30 and 19 of 20. A new
+- The mutant check on the gated RTL caught 29 of 30 and 19 of 20 (28 of
+  30 in a release run, which does not count the extra bench). A new
   survivor, 24, holds ``ent_done`` of channel 12 when an entry is reused.
   Before gating the same condition was one expression for every channel, so
   a mutant hit all sixteen. The testbench is locked, so no test was added.

@@ -14,5 +14,5 @@ cxb,period_ns,0.888889
 cxb,power_mw,78.1688
 cxb,setup_slack_ns,0.036197
 cxb,synth_cells,63925
-cxb,timed_endpoints,56326
+cxb,timed_endpoints,56534
 cxb,wire_length_um,758400
