@@ -36,9 +36,12 @@ foreach macro $macros {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASR* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL}
 
 # registers as written
+# The power-up rule is set outright: no power-up value is chosen, and a register stays only if its
+# first value can outlast one clock of reset. Under the default rule the gated RTL kept
+# u_ingress.chan_en_q[31:16], which nothing observes at 16 channels.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -keep_power_up 1
 
 # clock gates
 # Instantiated gates stay as they are. Root-domain data registers of 32 bits and more that share an
