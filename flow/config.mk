@@ -61,7 +61,7 @@ export MAX_ROUTING_LAYER = M7
 
 # run time
 export NUM_CORES = 8
-export CXB_REPORTS = $(project_dir)/build/flow/reports
+export CXB_REPORTS = $(dir $(WORK_HOME))reports
 export SKIP_REPORT_METRICS = 1
 
 # cells kept out
