@@ -291,6 +291,16 @@ table.
      - 0
      - 77,539
      - 167.346 x 251.100
+   * - N1
+     - 737cfa9
+     - GDS, sign-off design, rtl, structure and equiv only
+     - +49.0 (flow)
+     - 0 (flow)
+     - +17.2 (shift, flow)
+     - 665 tracks, no edge short
+     - not run
+     - 76,219
+     - 167.346 x 251.100
 
 Records
 -------
@@ -305,3 +315,4 @@ Records
 * `Release 1.0.1 <release-1.0.1.rst>`_
 * `Power recovery <power.rst>`_
 * `Release 1.1 <release-1.1.rst>`_
+* `Unobserved channel enable bits <channel_enable_bits.rst>`_
