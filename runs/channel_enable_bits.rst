@@ -119,6 +119,8 @@ netlist::
 
 The rtl check proved 12,904 of 12,923 register next states and all 866
 outputs, and found no difference in 64 random runs of 20,000 cycles.
+``make gatesim-final`` passed on N1's routed netlist for the divsync and
+line_latency runs (3 s each).
 
 Report folder
 -------------
@@ -133,8 +135,8 @@ netlist was the same as N1's byte for byte.
 Not run
 -------
 
-- Sign-off timing, electrical, power, IR drop, DRC, LVS, the benches on
-  the netlists, coverage and mutants were not run on N1. The setup and
+- Sign-off timing, electrical, power, IR drop, DRC, LVS, the gatesim
+  check, coverage and mutants were not run on N1. The setup and
   hold figures above are the flow's, not sign-off's.
 - The 19 register next states that the rtl check left to random cycles
   were not compared with a run on P9.
