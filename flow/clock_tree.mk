@@ -15,7 +15,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # repair margins, in ps, at both corners
 # With 10 ps of hold margin the routed block kept 6.7 ps at the fast corner and 2.8 ps on the
 # shift mode's register port, less than a top that times the block flat takes off.
-export SETUP_SLACK_MARGIN = 5
+# Setup repair stops once every end meets the setup margin, and paths that start inside it are
+# left as they are. At 5 ps the gated layout P9 began the repair at -5 ps, so few cells were sized
+# up, and the packer's candidate paths from the root domain ended at +36 ps against +71 ps on
+# layout L11 (runs/setup_margin.rst). The margin is the block's setup margin of release 1.0.1.
+export SETUP_SLACK_MARGIN = 70
 # Hold repair mends only the ends under the margin (LAYOUT_HOLD_ARGS), so they come out at about
 # the margin, and sign-off reads some of them worse: with 15 ps, layout P7 ended its functional
 # ECO pass at +14.9 ps; with 18 ps, P8 ended at +16.2 ps in the flow, and sign-off read +13.6 ps
