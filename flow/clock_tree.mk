@@ -13,13 +13,15 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) $(LAYOUT_TREE_ARGS)
 
 # repair margins, in ps, at both corners
+# Setup repair stops once every end meets the setup margin, and paths that start inside it are
+# left as they are. At 5 ps the gated layout P9 began the repair at -5 ps and sized up few cells,
+# so the packer's candidate paths from the root domain signed off at +36 ps against +71 ps on
+# release 1.0.1 (runs/setup_margin.rst). Sign-off reads setup 10 to 15 ps better than the flow's
+# routed figure, and the routed figure ends 5 to 20 ps over the margin, so 55 ps aims sign-off at
+# the 70 ps of release 1.0.1. At 70 ps the faster cells took about 1,000 more hold buffers.
+export SETUP_SLACK_MARGIN = 55
 # With 10 ps of hold margin the routed block kept 6.7 ps at the fast corner and 2.8 ps on the
 # shift mode's register port, less than a top that times the block flat takes off.
-# Setup repair stops once every end meets the setup margin, and paths that start inside it are
-# left as they are. At 5 ps the gated layout P9 began the repair at -5 ps, so few cells were sized
-# up, and the packer's candidate paths from the root domain ended at +36 ps against +71 ps on
-# layout L11 (runs/setup_margin.rst). The margin is the block's setup margin of release 1.0.1.
-export SETUP_SLACK_MARGIN = 70
 # Hold repair mends only the ends under the margin (LAYOUT_HOLD_ARGS), so they come out at about
 # the margin, and sign-off reads some of them worse: with 15 ps, layout P7 ended its functional
 # ECO pass at +14.9 ps; with 18 ps, P8 ended at +16.2 ps in the flow, and sign-off read +13.6 ps
