@@ -951,9 +951,8 @@ below. Each ends with ``BENCH PASS`` when every check held.
        ``FIGURE read_gbps`` and gives the activity for power.
    * - ``latency``
      - Isolated lines. Prints ``FIGURE write_latency_cycles`` and
-       ``FIGURE read_latency_cycles``, the maximum over its samples.
-   * - ``line_latency``
-     - Lone write bursts of two and four lines on every channel, laid so
+       ``FIGURE read_latency_cycles``, the maximum over its samples. Then
+       lone write bursts of two and four lines on every channel, laid so
        that every pair of neighbouring ring slots falls inside one burst.
        Each line's MemWr header must leave within the 9 root cycles of the
        write path above, counted from that line's own last beat.

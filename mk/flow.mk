@@ -158,7 +158,7 @@ signoff: layout
 	$(MAKE) --no-print-directory checks || rc=1; \
 	$(MAKE) --no-print-directory equiv-final || rc=1; \
 	$(MAKE) --no-print-directory gatesim-final || rc=1; \
-	$(MAKE) --no-print-directory gatesim-final GATESIM_TEST=line_latency || rc=1; \
+	$(MAKE) --no-print-directory gatesim-final GATESIM_TEST=latency || rc=1; \
 	$(MAKE) --no-print-directory risk-paths || rc=1; \
 	exit $$rc
 

@@ -38,13 +38,6 @@ name = ["scan_clk"]
 modes = ["func"]
 input_ns = [0.0, 0.001]
 
-# design.json holds the bench's limit of twelve runs, so the write-path latency run stands here as a
-# thirteenth run of the same bench, for coverage and mutants
-[[extra_bench]]
-top = "cxb_tb"
-files = ["tb/cxb_tb.sv"]
-plusargs = ["+test=line_latency"]
-
 # power recovery by register clock gating, on the workload run with the SRAM figures unchanged
 [[goal]]
 figure = "power_mw"

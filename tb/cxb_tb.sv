@@ -1897,6 +1897,7 @@ module cxb_tb;
       $display("FIGURE read_latency_cycles %0d", rlat_max);
       if (wlat_max > 14) $display("note: write latency %0d exceeds the bound of 14 root cycles", wlat_max);
       if (rlat_max > 12) $display("note: read latency %0d exceeds the bound of 12 root cycles", rlat_max);
+      line_latency_phase();
     endtask
 
     // lone write bursts on every channel, each line held to the planned write path of 8 to 9
@@ -1904,7 +1905,7 @@ module cxb_tb;
     // line that misses the choice right after its predecessor shows as a late header. Bursts
     // of 4, 4, 4, 4, 2, 4, 4, 4 and 4 lines put every pair of neighbouring ring slots inside
     // one burst, wherever the ring starts.
-    task automatic run_line_latency();
+    task automatic line_latency_phase();
       int lines [9] = '{4, 4, 4, 4, 2, 4, 4, 4, 4};
       lat_min = 16;
       lat_max = 24;
@@ -2941,7 +2942,6 @@ module cxb_tb;
         "regs": run_regs();
         "hazard": run_hazard();
         "ready": run_ready();
-        "line_latency": run_line_latency();
         default: fatal($sformatf("unknown run %s", test_name));
       endcase
       wait_done(8000, "end of run");
