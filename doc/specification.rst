@@ -953,9 +953,12 @@ below. Each ends with ``BENCH PASS`` when every check held.
      - Isolated lines. Prints ``FIGURE write_latency_cycles`` and
        ``FIGURE read_latency_cycles``, the maximum over its samples. Then
        lone write bursts of two and four lines on every channel, laid so
-       that every pair of neighbouring ring slots falls inside one burst.
-       Each line's MemWr header must leave within the 9 root cycles of the
-       write path above, counted from that line's own last beat.
+       that every pair of neighbouring ring slots falls inside one burst,
+       and a last burst of two lines on every channel with 20 idle cycles
+       before each data beat, whose entries reuse slots of sent lines. Each
+       line's MemWr header must leave within the 9 root cycles of the write
+       path above, counted from that line's own last beat, and never before
+       it.
    * - ``random``
      - Random mixed traffic on all channels (seed 1).
    * - ``reset_root``

@@ -1615,6 +1615,24 @@ module cxb_tb;
       if (fault == F_EARLY || fault == F_MISSING || fault == F_SOPIN || fault == F_WREOP) exp_drop_len++;
     endtask
 
+    // a write burst of n lines with the west idle for pause root cycles before every data beat
+    task automatic wr_paused(int c, logic [45:0] a, int n, int pause);
+      logic [511:0] line;
+      push_beat(cmd_beat(4'h2, 4'(2 * n), a), 1'b1, 1'b0, 1'b1, 0, 1'b0, n, 1'b0);
+      for (int b = 1; b <= 2 * n; b++) begin
+        line = seed_line(32'(serial), (b - 1) / 2);
+        push_beat(line[256*((b - 1) % 2) +: 256], 1'b0, b == 2 * n, 1'b0, pause, 1'b0, 0, b == 2 * n);
+        if (b % 2 == 0) begin
+          beat_t e = bld.pop_back();
+          e.line_end = 1'b1;
+          bld.push_back(e);
+        end
+      end
+      commit(c, 1'b1);
+      for (int i = 0; i < n; i++) expect_write_line(c, a + 46'(i), seed_line(32'(serial), i));
+      serial++;
+    endtask
+
     task automatic rd_full(int c, logic [45:0] a, int n, int fault, int fbeat, int gap, bit ign, bit cont);
       logic [3:0] op = 4'h1;
       logic [3:0] len = 4'(2 * n);
@@ -1905,6 +1923,10 @@ module cxb_tb;
     // line that misses the choice right after its predecessor shows as a late header. Bursts
     // of 4, 4, 4, 4, 2, 4, 4, 4 and 4 lines put every pair of neighbouring ring slots inside
     // one burst, wherever the ring starts.
+    // A last burst of two lines then has the west idle for 20 root cycles before each data
+    // beat. Its entries reuse ring slots whose earlier lines were sent, so a line that is
+    // offered to the packer before its own beats have arrived shows as an early header or as
+    // data of the slot's earlier line.
     task automatic line_latency_phase();
       int lines [9] = '{4, 4, 4, 4, 2, 4, 4, 4, 4};
       lat_min = 16;
@@ -1917,9 +1939,12 @@ module cxb_tb;
           wait_done(600, "lone write burst");
           wslots(k % 3 + 3);
         end
+        wr_paused(c, abase(13, c) + 46'(36), 2, 20);
+        wait_done(600, "write burst with idle beats inside its lines");
+        wslots(3);
       end
       meas_line_latency = 0;
-      if (line_lat_n != nch * 34) fail($sformatf("line latency taken for %0d lines, expected %0d", line_lat_n, nch * 34));
+      if (line_lat_n != nch * 36) fail($sformatf("line latency taken for %0d lines, expected %0d", line_lat_n, nch * 36));
       $display("line write latency: at most %0d root cycles over %0d lines", line_lat_max, line_lat_n);
     endtask
 
