@@ -954,8 +954,9 @@ below. Each ends with ``BENCH PASS`` when every check held.
        ``FIGURE read_latency_cycles``, the maximum over its samples. Then
        lone write bursts of two and four lines on every channel, laid so
        that every pair of neighbouring ring slots falls inside one burst,
-       and a last burst of two lines on every channel with 20 idle cycles
-       before each data beat, whose entries reuse slots of sent lines. Each
+       and then four-line bursts that fill every channel's ring once, with 12
+       idle cycles before each data beat, whose entries reuse slots of sent
+       lines. Each
        line's MemWr header must leave within the 9 root cycles of the write
        path above, counted from that line's own last beat, and never before
        it.

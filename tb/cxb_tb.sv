@@ -1923,10 +1923,10 @@ module cxb_tb;
     // line that misses the choice right after its predecessor shows as a late header. Bursts
     // of 4, 4, 4, 4, 2, 4, 4, 4 and 4 lines put every pair of neighbouring ring slots inside
     // one burst, wherever the ring starts.
-    // A last burst of two lines then has the west idle for 20 root cycles before each data
-    // beat. Its entries reuse ring slots whose earlier lines were sent, so a line that is
-    // offered to the packer before its own beats have arrived shows as an early header or as
-    // data of the slot's earlier line.
+    // Four-line bursts that fill the ring once then have the west idle for 12 root cycles
+    // before each data beat. Every entry reuses a ring slot whose earlier line was sent, so a
+    // line that is offered to the packer before its own beats have arrived shows as an early
+    // header or as data of the slot's earlier line.
     task automatic line_latency_phase();
       int lines [9] = '{4, 4, 4, 4, 2, 4, 4, 4, 4};
       lat_min = 16;
@@ -1939,12 +1939,15 @@ module cxb_tb;
           wait_done(600, "lone write burst");
           wslots(k % 3 + 3);
         end
-        wr_paused(c, abase(13, c) + 46'(36), 2, 20);
-        wait_done(600, "write burst with idle beats inside its lines");
-        wslots(3);
+        for (int k = 0; k < ring / 4; k++) begin
+          wr_paused(c, abase(13, c) + 46'(36 + 4 * k), 4, 12);
+          wait_done(600, "write burst with idle beats inside its lines");
+          wslots(3);
+        end
       end
       meas_line_latency = 0;
-      if (line_lat_n != nch * 36) fail($sformatf("line latency taken for %0d lines, expected %0d", line_lat_n, nch * 36));
+      if (line_lat_n != nch * (34 + ring))
+        fail($sformatf("line latency taken for %0d lines, expected %0d", line_lat_n, nch * (34 + ring)));
       $display("line write latency: at most %0d root cycles over %0d lines", line_lat_max, line_lat_n);
     endtask
 
