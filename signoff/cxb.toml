@@ -18,6 +18,23 @@ sdc = ["constraints/cxb_func.sdc"]
 name = "shift"
 sdc = ["constraints/cxb_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/cxb_capture.sdc"]
+
+# scan capture: scan_clk on all three trees with the functional data paths, as in shift
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # the divider phase output, beside div_sync on clk_root
 [[timing.port]]
 name = ["div_phase*"]
