@@ -10,6 +10,7 @@ export SYNTH_NETLIST_FILES = $(CXB_NETLIST)
 export SDC_FILE = $(project_dir)/constraints/cxb_func.sdc
 export CXB_SDC_FUNC = $(project_dir)/constraints/cxb_func.sdc
 export CXB_SDC_SHIFT = $(project_dir)/constraints/cxb_shift.sdc
+export CXB_SDC_CAPTURE = $(project_dir)/constraints/cxb_capture.sdc
 
 # libraries: all three thresholds, slow corner first
 export ASAP7_USE_VT = RVT LVT SLVT

@@ -76,7 +76,8 @@ assign_ndr -ndr cxb_trunk -net [$trunk getName]
 set ::clock_tree_built 1
 read_sdc $::env(CXB_SDC_FUNC)
 set_propagated_clock [all_clocks]
-# The shift mode times the resets as plain inputs on scan_clk, so the flow repairs their hold too.
+# The shift and capture modes time the resets as plain inputs on scan_clk, so the flow repairs
+# their hold too.
 unset_path_exceptions -hold -from [get_ports {rst_root_n rst_half_n rst_qtr_n}]
 estimate_parasitics -placement
 

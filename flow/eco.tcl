@@ -2,12 +2,12 @@
 # its aim, and the changed nets routed again
 source $::env(SCRIPTS_DIR)/load.tcl
 set mode $::env(CXB_ECO_MODE)
-if {$mode eq "shift"} {
-    # The shift constraints set their port budgets against the built tree, so they are read
+if {$mode in {shift capture}} {
+    # The test constraints set their port budgets against the built tree, so they are read
     # through a file that says the tree is built.
-    set sdc $::env(RESULTS_DIR)/5_3_eco_shift_in.sdc
+    set sdc $::env(RESULTS_DIR)/5_3_eco_${mode}_in.sdc
     set out [open $sdc w]
-    puts $out "set ::clock_tree_built 1\nsource $::env(CXB_SDC_SHIFT)"
+    puts $out "set ::clock_tree_built 1\nsource $::env(CXB_SDC_[string toupper $mode])"
     close $out
     load_design $::env(CXB_ECO_FROM).odb [file tail $sdc]
 } else {
@@ -92,7 +92,7 @@ if {[failing $before]} {
 
     global_route -start_incremental
     set started 1
-    if {$mode eq "shift"} {
+    if {$mode in {shift capture}} {
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(LAYOUT_HOLD_ARGS)
     } else {
         scan_en_free 1

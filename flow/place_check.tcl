@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set faults {}
 
 # constraints, read again to see what they match
-foreach sdc [list $::env(CXB_SDC_SHIFT) $::env(CXB_SDC_FUNC)] {
+foreach sdc [list $::env(CXB_SDC_SHIFT) $::env(CXB_SDC_CAPTURE) $::env(CXB_SDC_FUNC)] {
     with_output_to_variable text { read_sdc $sdc }
     foreach line [split $text "\n"] {
         if {[regexp {not found|does nothing|matches nothing|STA-0366|STA-0471|Error} $line]} {

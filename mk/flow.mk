@@ -56,13 +56,13 @@ inputs_2_3_floorplan_tapcell =
 inputs_2_4_floorplan_pdn = flow/pdn.tcl
 inputs_3_1_place_gp_skip_io = flow/scan_stitch.tcl
 inputs_3_2_place_iop =
-inputs_3_3_place_gp = flow/scan_port_buffers.tcl flow/place_check.tcl
+inputs_3_3_place_gp = flow/scan_port_buffers.tcl flow/place_check.tcl constraints/cxb_shift.sdc constraints/cxb_capture.sdc
 inputs_3_4_place_resized =
 inputs_3_5_place_dp =
 inputs_4_1_cts = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC) tools/tools.mk
 inputs_5_1_grt = flow/routing.mk flow/grt_pre.tcl tools/tools.mk
 inputs_5_2_route =
-inputs_5_3_eco = flow/eco.tcl constraints/cxb_shift.sdc tools/tools.mk
+inputs_5_3_eco = flow/eco.tcl constraints/cxb_shift.sdc constraints/cxb_capture.sdc tools/tools.mk
 inputs_5_4_fill = flow/finishing.mk flow/fill.tcl
 inputs_6_report = flow/final_pre.tcl
 
@@ -109,8 +109,10 @@ after_3_5_place_dp = $(ORFS) do-3_place do-3_place.sdc
 after_4_1_cts = $(ORFS) do-4_cts
 run_5_3_eco = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_shift CXB_ECO_MODE=shift \
         CXB_ECO_FROM=5_2_route CXB_ECO_TO=5_3_shift CXB_ECO_DRC_IN=5_route_drc.rpt \
+    && $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_capture CXB_ECO_MODE=capture \
+        CXB_ECO_FROM=5_3_shift CXB_ECO_TO=5_3_capture CXB_ECO_DRC_IN=5_3_shift_drc.rpt \
     && $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco CXB_ECO_MODE=func \
-        CXB_ECO_FROM=5_3_shift CXB_ECO_TO=5_3_eco CXB_ECO_DRC_IN=5_3_shift_drc.rpt
+        CXB_ECO_FROM=5_3_capture CXB_ECO_TO=5_3_eco CXB_ECO_DRC_IN=5_3_capture_drc.rpt
 run_5_4_fill = $(ORFS) run RUN_SCRIPT=$(abspath flow/fill.tcl) RUN_LOG_NAME_STEM=5_4_fill
 odb_5_4_fill = 5_route
 run_6_report = $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
