@@ -156,7 +156,7 @@ the chiplet's tree balances against. At zero input slew they give 235.9 ps
 188.2 ps at the fast corner, on the rising edge (run H4). Port budgets count
 from the mean clock arrival at the port registers, so the neighbours'
 budgets must be set against their own mean arrivals in the same way.
-``scan_clk`` (100 MHz) is used in the shift mode only.
+``scan_clk`` (100 MHz) is used in the shift and capture modes only.
 
 Divider sync and divided-clock edges
 ------------------------------------
@@ -304,6 +304,9 @@ Constraints by mode
      - ``cxb_shift_slow.sdc``, ``cxb_shift_fast.sdc``
      - ``scan_clk`` at 10 ns on all three trees, ``test_mode`` and
        ``scan_en`` at 1, every port at 4.0 ns each way on ``scan_clk``
+   * - ``capture``
+     - ``cxb_capture_slow.sdc``, ``cxb_capture_fast.sdc``
+     - as ``shift``, with ``scan_en`` at 0
 
 The files are in ps and fF, use 27 ps setup and 8 ps hold uncertainty and
 5% derates (10% on the SRAMs), and model every input as driven by a
@@ -389,13 +392,38 @@ Other rules for the neighbours
 Test mode and scan
 ------------------
 
-In the shift mode ``test_mode`` and ``scan_en`` are both 1. The test clock
-multiplexer then selects ``scan_clk``, and ``test_mode`` opens the test
-enable of both clock gates, so ``scan_clk`` drives all three trees with the
-dividers held. The shift mode is signed off with ``scan_clk`` at 100 MHz and
-every port at 4.0 ns each way. In the functional mode both controls are 0,
-and every ``scan_out`` bit is 0, because each chain end passes an AND with
-``scan_en``.
+With ``test_mode`` at 1 the test clock multiplexer selects ``scan_clk``,
+and ``test_mode`` opens the test enable of both divider gates, so
+``scan_clk`` drives all three trees. A pattern is loaded and unloaded with
+``scan_en`` at 1 (the shift mode) and captured with ``scan_en`` at 0 (the
+capture mode), as described in *Specification*, section "Scan test", which
+also gives the state of the dividers, clock gates, resets and SRAMs in each
+step. Both modes are signed off with the following tester timing.
+
+.. list-table:: Tester timing
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - ``scan_clk``
+     - 100 MHz (10 ns), rising edges only
+   * - Inputs, every port but the clocks and test controls
+     - change only from a rising edge to 4.0 ns after it
+   * - Outputs
+     - valid from 4.0 ns before a rising edge until that edge
+   * - ``test_mode``, ``scan_en``
+     - static in each step, changed only while ``scan_clk`` is low and at
+       least 5 ns before the next rising edge
+   * - Entry to test mode
+     - with ``clk_root`` stopped low, ``scan_clk`` low and every reset
+       asserted, since the clock multiplexer has a static select
+
+The delays count from the mean clock arrival at the registers, as the
+functional budgets do. ``scan_en`` and ``test_mode`` are held by case
+analysis and not timed. In the capture step every ``scan_out`` bit is 0,
+because each chain end passes an AND with ``scan_en``, and the same holds in
+the functional mode.
 
 The block has 16 scan chains, stitched by location after the first global
 placement, with the flops behind one clock source taken together in
@@ -515,8 +543,9 @@ not kept in the repository.
        rules, so there is one SPEF for both corners
    * - SDC
      - ``cxb_func_slow.sdc``, ``cxb_func_fast.sdc``, ``cxb_shift_slow.sdc``,
-       ``cxb_shift_fast.sdc``
-     - The constraints of both modes as signed off, standalone, one file for
+       ``cxb_shift_fast.sdc``, ``cxb_capture_slow.sdc``,
+       ``cxb_capture_fast.sdc``
+     - The constraints of every mode as signed off, standalone, one file for
        each corner
    * - Pin orders
      - ``pins_west.txt``, ``pins_east.txt``, ``pins_south.txt``

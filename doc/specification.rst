@@ -38,7 +38,7 @@ below are fixed, because the locked sign-off limits use them.
      - ``clk_root`` and ``scan_clk`` (ports), ``clk_half`` and ``clk_qtr``
        (generated on the block)
    * - Modes
-     - ``func`` and ``shift``
+     - ``func``, ``shift`` and ``capture``
    * - Port prefixes
      - ``ilk_`` west, ``cxl_`` east, ``reg_`` register port
    * - Sizing parameter
@@ -312,7 +312,7 @@ Clocks, modes and resets
      - test pin
      - 100 MHz
      - 10 ns
-     - shift mode only
+     - shift and capture modes only
 
 ``clk_root`` enters at the south edge and passes the test clock multiplexer,
 whose output is the root tree. At the centre of the die two clock gates,
@@ -379,6 +379,10 @@ Modes
        gates, so ``scan_clk`` drives all three trees with the dividers held.
        Sixteen scan chains are stitched by location, with the flops behind
        one clock source taken together in windows of 10 um.
+   * - ``capture``
+     - ``test_mode`` is 1 and ``scan_en`` is 0. ``scan_clk`` drives all
+       three trees as in ``shift``, and every flop takes its functional
+       input.
 
 Resets
 ~~~~~~
@@ -479,10 +483,9 @@ do because their gates stay closed while the packer is in reset.
 
 The test enable of every register gate is ``scan_en``. In the shift mode the
 gates are open, so every flop behind them shifts at each ``scan_clk`` edge.
-With ``test_mode`` at 1 and ``scan_en`` at 0 the capture edge passes a gate
-only where its functional enable is high. No capture mode is constrained or
-simulated, so that behaviour is not checked. The two divider gates keep
-``test_mode`` on their test enables.
+In the capture mode a gate passes the capture edge only where its functional
+enable is high, and the capture constraints time those enables on
+``scan_clk``. The two divider gates keep ``test_mode`` on their test enables.
 
 At the slow corner the root clock reaches a gate about 47 ps before the
 flops behind it, since the gate and one level of buffers come after it, and
@@ -505,7 +508,64 @@ activity, typical corner) the clock pins of the gated root-domain flops took
 about 6.0 mW of the cells' 27.6 mW. The gates and the tree behind them add a
 tree stage of about 20 ps at the slow corner. The gates' test enables are
 buffered from ``scan_en`` in groups of 16 by place. ``scan_en`` is held by
-case analysis in both modes, so only its slew and capacitance are checked.
+case analysis in every mode, so only its slew and capacitance are checked.
+
+Scan test
+~~~~~~~~~
+
+In test mode (``test_mode`` at 1) each pattern is applied in three steps on
+``scan_clk``:
+
+1. Load: ``scan_en`` is 1 and each of the 16 chains shifts one bit from
+   ``scan_in[i]`` at every ``scan_clk`` edge, until every flop holds the
+   pattern.
+2. Capture: ``scan_en`` falls to 0, the pattern's inputs are applied and one
+   ``scan_clk`` edge loads every flop with its functional input. The outputs
+   are compared before that edge.
+3. Unload: ``scan_en`` rises to 1 and the chains shift the captured state out
+   on ``scan_out[i]``, while the next pattern is loaded in the same way.
+
+The sign-off mode ``shift`` times the load and unload steps, and the mode
+``capture`` times the capture step. The clock logic behaves as follows in
+each step.
+
+.. list-table:: Clock and reset logic in test mode
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Element
+     - Load and unload (``scan_en`` 1)
+     - Capture (``scan_en`` 0)
+   * - Test clock multiplexer
+     - selects ``scan_clk``
+     - selects ``scan_clk``
+   * - Divider gates (``clk_half``, ``clk_qtr``)
+     - open at every edge, because their test enable is ``test_mode``
+     - open at every edge, because their test enable is ``test_mode``
+   * - Phase counter, gate enables, half-edge strobes, ``div_phase``
+     - scan flops, which shift chain data
+     - take their next value from the loaded counter and ``div_sync``
+       register as in the functional mode. The gate enables have no effect,
+       and the root units' half-edge strobes follow the counter
+   * - Register gates and the gates that synthesis inferred
+     - open at every edge, because their test enable is ``scan_en``
+     - open only where the functional enable is high
+   * - Reset synchronizers
+     - scan flops, which shift chain data, so a reset input has no effect
+     - the first stage takes the reset input and the second stage's loaded
+       value is the domain's synchronous reset for the capture edge
+   * - SRAM macros
+     - clocked at every edge, with inputs from shifting flops, so they may
+       be written
+     - clocked at the capture edge, with inputs from the loaded flops
+
+Every ``scan_clk`` edge therefore clocks the root, half and quarter domains
+together, and paths between the domains are timed on one clock in both test
+modes. The SRAM macros are in no chain, so a pattern must treat their
+contents and read data as unknown. ``scan_out[i]`` is the last flop of chain
+i through an AND with ``scan_en``, so it is 0 during capture. The tester's
+timing and the chain lengths are given in *Integration notes*, section
+"Test mode and scan".
 
 Latency and throughput
 ----------------------
@@ -795,14 +855,18 @@ so the drop is an estimate.
 Constraints and flow
 --------------------
 
-The constraints are one file for each mode, ``constraints/cxb_func.sdc`` and
-``constraints/cxb_shift.sdc``, arranged by clock and interface, in ps and fF.
+The constraints are one file for each mode, ``constraints/cxb_func.sdc``,
+``constraints/cxb_shift.sdc`` and ``constraints/cxb_capture.sdc``, arranged by
+clock and interface, in ps and fF.
 They set the clock uncertainty (27 ps setup and 8 ps hold), 5% derates early
 and late on cells and nets, and 10% on the SRAMs, which have typical views
 only. Port delays count from the mean clock arrival at the port registers.
 The asynchronous reset inputs get a maximum delay and no hold check, with a
-written reason. The functional mode sets ``test_mode`` and ``scan_en`` to 0
-by case analysis and the shift mode sets them to 1.
+written reason in the functional mode. The two test modes time them as
+ordinary inputs on ``scan_clk``, because the tester applies them with the
+rest of a pattern. By case analysis the functional mode sets ``test_mode``
+and ``scan_en`` to 0, the shift mode sets both to 1, and the capture mode
+sets ``test_mode`` to 1 and ``scan_en`` to 0.
 
 Every input and output is registered at the boundary, so the budget left
 inside the block is the clock period less the outside delay and the setup
@@ -879,10 +943,10 @@ other, so that few shift paths cross between gated branches. The clock tree
 is built from the centre with a skew bound. Hold repair mends only the ends
 under its margin of 22 ps, which covers the few picoseconds that sign-off
 reads worse than the flow. The last violations are fixed by a scripted ECO
-stage on the routed database, which repairs hold in the shift mode and then
-in the functional mode wherever a mode has under 21 ps, up to 22 ps, so
-that the block keeps at least +15 ps at sign-off and a top that times the
-block flat still finds hold margin inside it. The scripts that name the tools are in ``tools/``.
+stage on the routed database, which repairs hold in the shift mode, the
+capture mode and then the functional mode wherever a mode has under 21 ps,
+up to 22 ps, so that the block keeps at least +15 ps at sign-off and a top
+that times the block flat still finds hold margin inside it. The scripts that name the tools are in ``tools/``.
 
 .. list-table:: Clock targets
    :header-rows: 1
