@@ -944,7 +944,7 @@ is built from the centre with a skew bound. Hold repair mends only the ends
 under its margin of 22 ps, which covers the few picoseconds that sign-off
 reads worse than the flow. The last violations are fixed by a scripted ECO
 stage on the routed database, which repairs hold in the shift mode, the
-capture mode and then the functional mode wherever a mode has under 21 ps,
+functional mode and then the capture mode wherever a mode has under 21 ps,
 up to 22 ps, so that the block keeps at least +15 ps at sign-off and a top
 that times the block flat still finds hold margin inside it. The scripts that name the tools are in ``tools/``.
 

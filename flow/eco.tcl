@@ -154,6 +154,7 @@ close $report
 puts "eco $mode: [expr {$changed ? "$changed nets routed again" : "nothing to repair"}]"
 
 write_db $::env(RESULTS_DIR)/$::env(CXB_ECO_TO).odb
+# the stages after this one read the functional constraints under the stage's name
 if {$mode eq "func"} {
-    write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(CXB_ECO_TO).sdc
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
 }

@@ -3,7 +3,10 @@
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
-# last repairs on the routed database, shift and capture modes first, then the functional mode; a
-# mode whose hold slack has fallen under the aim is repaired up to the hold margin again
+# last repairs on the routed database, shift mode first, then the functional and capture modes; a
+# mode whose hold slack has fallen under the aim is repaired up to the hold margin again. The
+# capture pass comes last because the capture and functional modes share nearly every hold path:
+# placed before the functional pass on layout P9 it added 3 buffers that changed that pass's
+# repairs and cost 0.7 ps of functional setup, and after it it finds nothing to repair.
 export CXB_ECO_TCL = $(flow_dir)/eco.tcl
 export CXB_ECO_HOLD_AIM = 21

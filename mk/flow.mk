@@ -109,10 +109,10 @@ after_3_5_place_dp = $(ORFS) do-3_place do-3_place.sdc
 after_4_1_cts = $(ORFS) do-4_cts
 run_5_3_eco = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_shift CXB_ECO_MODE=shift \
         CXB_ECO_FROM=5_2_route CXB_ECO_TO=5_3_shift CXB_ECO_DRC_IN=5_route_drc.rpt \
-    && $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_capture CXB_ECO_MODE=capture \
-        CXB_ECO_FROM=5_3_shift CXB_ECO_TO=5_3_capture CXB_ECO_DRC_IN=5_3_shift_drc.rpt \
     && $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco CXB_ECO_MODE=func \
-        CXB_ECO_FROM=5_3_capture CXB_ECO_TO=5_3_eco CXB_ECO_DRC_IN=5_3_capture_drc.rpt
+        CXB_ECO_FROM=5_3_shift CXB_ECO_TO=5_3_func CXB_ECO_DRC_IN=5_3_shift_drc.rpt \
+    && $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_capture CXB_ECO_MODE=capture \
+        CXB_ECO_FROM=5_3_func CXB_ECO_TO=5_3_eco CXB_ECO_DRC_IN=5_3_func_drc.rpt
 run_5_4_fill = $(ORFS) run RUN_SCRIPT=$(abspath flow/fill.tcl) RUN_LOG_NAME_STEM=5_4_fill
 odb_5_4_fill = 5_route
 run_6_report = $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
