@@ -8,7 +8,8 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/cxb_func_model.sdc
 HANDOFF_SESSION = $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) NUM_CORES=$(TOOL_THREADS) \
     CXB_HANDOFF_SDC=$(abspath $(HANDOFF_MODEL_SDC)) CXB_HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
-# the open timer for the standalone constraints
+# the open timer for the standalone constraints of each mode
+HANDOFF_MODES = func shift capture
 HANDOFF_SDC = $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) OPENROAD_EXE=openroad NUM_CORES=1 \
     CXB_HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) CXB_HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
     CXB_HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/cxb.v) CXB_HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/cxb.spef)
@@ -35,12 +36,12 @@ handoff: $(FINAL_DIR)/cxb.def $(FINAL_DIR)/cxb.gds
 
 # standalone constraints of each mode and corner, side by side
 	@status=0; pids=""; \
-	for mode in func shift; do for corner in slow fast; do \
+	for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
 	    $(HANDOFF_SDC) RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner CXB_HANDOFF_MODE=$$mode CXB_HANDOFF_CORNER=$$corner \
 	        CXB_HANDOFF_SOURCE_SDC=$(abspath constraints)/cxb_$$mode.sdc > $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for mode in func shift; do for corner in slow fast; do \
+	for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
 	    grep -q "^handoff_sdc: $$mode $$corner" $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log \
 	        || { tail -3 $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; status=1; }; \
 	done; done; \

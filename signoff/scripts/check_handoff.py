@@ -17,7 +17,7 @@ EDGES = ("west", "east", "south")
 TOLERANCE_PS = 3.0
 # standalone SDCs against the signed-off ones, worst slack of each port group
 SDC_TOLERANCE_PS = 1.0
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 # the figures that the top reads from the view; hold is printed beside them
 JUDGED = ("setup", "late", "early")
 SHOWN_FAULTS = 20
@@ -515,7 +515,7 @@ def check(args):
                                   f"{theirs:.1f} ps signed off")
             print(f"check-handoff: standalone SDC {name} {group} ({groups[group][0]} ports) setup "
                   f"{groups[group][1]} hold {groups[group][2]} ps")
-    print(f"check-handoff: standalone SDCs, {group_count} port groups in two modes and two corners, largest "
+    print(f"check-handoff: standalone SDCs, {group_count} port groups in {len(MODES)} modes and two corners, largest "
           f"slack gap {widest:.2f} ps (limit {SDC_TOLERANCE_PS:.0f})")
 
     for fault in faults[:SHOWN_FAULTS]:
