@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] scan_port_buffers.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # placement gate: every endpoint constrained, every constraint matched, macros legal, supplies connected
 set block [ord::get_db_block]
@@ -16,8 +17,22 @@ foreach sdc [list $::env(CXB_SDC_SHIFT) $::env(CXB_SDC_FUNC)] {
 
 # functional constraints: no endpoint, port or register left without a check
 with_output_to_variable text { check_setup -verbose }
+set warnings {}
 foreach line [split $text "\n"] {
-    if {[string match Warning* $line]} { lappend faults "check_setup: $line" }
+    if {[string match Warning* $line]} {
+        lappend warnings $line {}
+    } elseif {[llength $warnings] && [string trim $line] ne ""} {
+        lset warnings end [concat [lindex $warnings end] [list [string trim $line]]]
+    }
+}
+# The spare flops have their clock tied low on purpose, so they are the only unclocked
+# registers allowed. The warning stands whenever it lists anything else or lists nothing.
+foreach {line items} $warnings {
+    if {[string match {*unclocked register*} $line]} {
+        set others [lsearch -all -inline -not -regexp $items {^spare_\d+_flop/}]
+        if {[llength $items] && ![llength $others]} continue
+    }
+    lappend faults "check_setup: $line"
 }
 
 # macros: fixed, on the manufacturing grid, inside the core, apart
