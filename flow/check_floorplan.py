@@ -4,16 +4,21 @@
 import argparse
 import glob
 import gzip
+import math
 import os
 import re
 import sys
 from collections import defaultdict
 
+# spare cells: share of the cell area in percent, and the largest distance in um from a point of
+# the core to the centre of the nearest group
+SPARE_SHARE = (0.8, 1.2)
+SPARE_REACH = 25.0
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
 
 def read_lef_sizes(paths):
-    sizes, pin_sides = {}, {}
+    sizes, pin_sides, inputs = {}, {}, {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as lef:
@@ -23,6 +28,8 @@ def read_lef_sizes(paths):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
+            inputs[name] = {pin.group(1) for pin in re.finditer(r"PIN (\S+)\s+DIRECTION INPUT ;(.*?)END \1", body, re.S)
+                            if "USE POWER" not in pin.group(2) and "USE GROUND" not in pin.group(2)}
             if "CLASS BLOCK" in body:
                 xs = []
                 for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
@@ -31,7 +38,7 @@ def read_lef_sizes(paths):
                             xs.append((float(rect.group(1)) + float(rect.group(2))) / 2)
                 width = sizes[name][0]
                 pin_sides[name] = "west" if xs and max(xs) < width / 2 else "east"
-    return sizes, pin_sides
+    return sizes, pin_sides, inputs
 
 
 def read_def(path):
@@ -131,7 +138,7 @@ def main():
     keepout = float(settings.get("CXB_KEEPOUT", "0"))
     chain_target = int(settings.get("CXB_SCAN_CHAINS", "0"))
     lefs = [path for pattern in args.lef for path in glob.glob(pattern)]
-    sizes, pin_sides = read_lef_sizes(lefs)
+    sizes, pin_sides, lef_inputs = read_lef_sizes(lefs)
     die, rows, components, pins, blockages, nets = read_def(args.placed)
 
     # outline and utilization
@@ -232,7 +239,7 @@ def main():
             by_pin[member] = net
     lengths = []
     seen = set()
-    flops = {name for name, (master, _) in components.items() if master.startswith("SDF")}
+    flops = {name for name, (master, _) in components.items() if master.startswith("SDF") and not name.startswith("spare_")}
     def loads(net):
         """Pins on a net, seen through the buffers, inverters and port gates that the flow adds."""
         found, queue, visited = [], [net], set()
@@ -277,6 +284,60 @@ def main():
     if seen != flops:
         faults.append(f"{len(flops - seen)} scan flops on no chain")
 
+    # spare cell groups: the whole mix in each, every input on the group's tie cell, outputs open,
+    # and no point of the core farther from a group than the specification allows
+    spare_text = open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "spare_cells.tcl")).read()
+    spare_list = re.search(r"set ::spare_mix \{([^}]*)\}", spare_text)
+    if not spare_list:
+        faults.append("spares: no cell mix in spare_cells.tcl")
+    words = spare_list.group(1).split() if spare_list else []
+    mix = {role: f"{cell}_ASAP7_75t_R" for role, cell in zip(words[0::2], words[1::2])}
+    groups = defaultdict(dict)
+    for name, (master, placed) in components.items():
+        match = re.match(r"spare_(\d+)_(\w+)$", name)
+        if match:
+            groups[match.group(1)][match.group(2)] = (master, placed)
+        elif name.startswith("spare_"):
+            faults.append(f"spares: {name} belongs to no group")
+    spare_pins = {(inst, pin): net for (inst, pin), net in by_pin.items() if inst.startswith("spare_")}
+    centres, spare_area = [], 0.0
+    for group, cells in sorted(groups.items()):
+        if {role: master for role, (master, _) in cells.items()} != mix:
+            faults.append(f"spares: group {group} holds {len(cells)} cells, not the mix of {len(mix)}")
+            continue
+        if any(placed is None for _, placed in cells.values()):
+            faults.append(f"spares: group {group} is not placed")
+            continue
+        tie = f"spare_{group}_tie_low"
+        wanted = {(f"spare_{group}_{role}", pin) for role, master in mix.items() for pin in lef_inputs.get(master, ())}
+        wanted.add((f"spare_{group}_tie_low", "L"))
+        found = {key for key, net in spare_pins.items() if key[0].startswith(f"spare_{group}_")}
+        if any(spare_pins[key] != tie for key in found) or found != wanted:
+            faults.append(f"spares: group {group} has pins off its tie net or inputs not tied")
+        xs = [placed[0] for _, placed in cells.values()] + [placed[0] + sizes[master][0] for master, placed in cells.values()]
+        ys = [placed[1] for _, placed in cells.values()]
+        centres.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2 + 0.135))
+        spare_area += sum(sizes[master][0] * sizes[master][1] for master, _ in cells.values())
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master, placed in components.values()
+                    if master in sizes and master not in pin_sides)
+    spare_share = 100 * spare_area / cell_area if cell_area else 0.0
+    if not SPARE_SHARE[0] <= spare_share <= SPARE_SHARE[1]:
+        faults.append(f"spares: {spare_share:.2f}% of the cell area, not {SPARE_SHARE[0]}% to {SPARE_SHARE[1]}%")
+    # the core sampled every micron; half the sample's diagonal is added, so the figure is a bound
+    reach, farthest = 0.0, None
+    if centres:
+        for step_y in range(math.ceil(height)):
+            y = min(core[1] + step_y + 0.5, core[3])
+            for step_x in range(math.ceil(width)):
+                x = min(core[0] + step_x + 0.5, core[2])
+                distance = min((cx - x) ** 2 + (cy - y) ** 2 for cx, cy in centres) ** 0.5
+                if distance > reach:
+                    reach, farthest = distance, (x, y)
+        reach += 0.5 * 2 ** 0.5
+    if not centres or reach > SPARE_REACH:
+        where = f" at ({farthest[0]:.1f}, {farthest[1]:.1f})" if farthest else ""
+        faults.append(f"spares: a point of the core{where} lies {reach:.1f} um from the nearest group, over {SPARE_REACH} um")
+
     # routing layers
     if settings.get("MAX_ROUTING_LAYER") != "M7" or settings.get("MIN_ROUTING_LAYER") not in ("M1", "M2"):
         faults.append(f"signal layers {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}")
@@ -285,6 +346,8 @@ def main():
           f"utilization at the start {start_utilization:.1f}%")
     print(f"{len(macros)} macros, {len(pins)} pins, {len(lengths)} scan chains of "
           f"{min(lengths, default=0)} to {max(lengths, default=0)} flops")
+    print(f"{len(centres)} complete spare groups of {len(mix)} cells, {len(centres) * len(mix)} cells, {spare_area:.1f} um2, "
+          f"{spare_share:.2f}% of {cell_area:.1f} um2 of cells; every point of the core within {reach:.1f} um of a group")
     for fault in faults:
         print(f"FAIL {fault}")
     print("floorplan check " + ("failed" if faults else "passed"))
