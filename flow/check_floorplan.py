@@ -308,7 +308,7 @@ def main():
         if any(placed is None for _, placed in cells.values()):
             faults.append(f"spares: group {group} is not placed")
             continue
-        tie = f"spare_{group}_tie_low"
+        tie = f"spare_{group}_zero"
         wanted = {(f"spare_{group}_{role}", pin) for role, master in mix.items() for pin in lef_inputs.get(master, ())}
         wanted.add((f"spare_{group}_tie_low", "L"))
         found = {key for key, net in spare_pins.items() if key[0].startswith(f"spare_{group}_")}

@@ -120,7 +120,7 @@ proc place_group {index x} {
     lassign [lindex $::spare_rows $index] origin y height site orient
     set left $x
     set prefix [format "spare_%02d" [llength $::spare_groups]]
-    set low [odb::dbNet_create $block ${prefix}_tie_low]
+    set low [odb::dbNet_create $block ${prefix}_zero]
     foreach {role cell} $::spare_mix {
         set master [dict get $::spare_masters $role]
         set inst [odb::dbInst_create $block $master ${prefix}_$role]
