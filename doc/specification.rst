@@ -722,6 +722,90 @@ has about 4,690 M4 tracks and 3,520 M6 tracks, so the 1,068 east pins,
 split between the two layers, use about one M4 track in nine and one M6
 track in seven.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a later functional change can be
+made in the metal layers alone. They are placed in 70 groups of 16 cells,
+1,120 cells and 116.3 um2 in all, which is about 1% of the cell area. A
+group holds what a register bit needs with its next-state logic (set,
+write 1 to clear, hold) and its read path into the register read
+multiplexer, or a few gates of detection logic beside the packer.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell (RVT)
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 1
+     - register bit, the scan flop that the flow uses for every register
+   * - ``NAND2x1``, ``AND2x2``
+     - 2, 1
+     - next-state terms, address decode
+   * - ``NOR2x1``, ``OR2x2``
+     - 2, 1
+     - next-state terms, detection
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - set and clear with hold
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1, 1
+     - read multiplexer leg
+   * - ``INVx1``, ``BUFx2``
+     - 2, 1
+     - polarity, drive
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group at 0
+   * - ``TIEHIx1``
+     - 1
+     - spare constant 1, output open
+
+Every input of a group is tied to the group's own ``TIELOx1``, the flop's
+``D``, ``SI``, ``SE`` and ``CLK`` included, and every output is open. The
+tied clock keeps the spare flop off the clock tree and out of the scan
+chains. The spare flops are the only unclocked registers that the
+placement gate accepts. Instances are named ``spare_NN_ROLE`` (such as
+``spare_07_aoi21``) and each group's tie net ``spare_NN_zero``.
+
+The groups are created after global placement, before the cells are
+legalized, so the other cells are moved around them. A group's cells
+abut in one row, are fixed in place and are dont_touch, so that repair
+neither resizes nor removes them. The flop is the exception, because the
+clock tree builder stops at a dont_touch flop. 1.0% of the cell area at
+that point (10,853 um2) divided by a group's 1.662 um2 gives 65 groups,
+which a grid of 7 columns by 10 rows over the core rounds up to 70, with
+a pitch of 23.9 by 25.1 um. Each grid point off the macros takes a group at the free
+place nearest it (54 groups). Each of the 16 grid points on a macro is
+replaced by a group at the free place nearest the point of the core that
+is farthest from every group placed so far, which puts these groups along
+the macro edges and in the macro channels. On the layout, group 03 lies
+7.7 um from the middle of the register block's cells (``u_regs``), and
+groups 37 and 38 lie 13 um from the packer's Req and RwD credit counters.
+
+No point of the core may be more than 25 um from the centre of a spare
+group. The grid alone would give 17.3 um, half the diagonal of a grid
+cell. The macros are reached only from their edges, and the points inside
+the read-line macros raise the figure to 24.5 um. The floorplan check
+fails when a point of the core is farther than 25 um from a group, when a
+group lacks a cell of its mix or has an input off its tie, or when the
+spare cells are outside 0.8% to 1.2% of the cell area.
+
+A metal-only change keeps every cell in place, the spares included, and
+leaves the base layers unchanged. It rewires M1 to M7 and the vias between
+them, and the M8 and M9 grid stays as it is. To use a spare input, the tie
+net's wire and via to that pin are removed and the pin is routed to the
+new net. Inputs that the change does not use stay on the tie. A spare
+flop's ``CLK`` is cut from its tie and joined to the clock of its new
+domain (``clk_qtr`` for a register bit), whose tree then has one more
+sink, and ``SE`` and ``SI`` can be joined to ``scan_en`` and a chain in
+the same way. A constant bit that must change from 0 to 1, such as a bit
+of the ID register's read value, is taken from the ``TIEHIx1`` of the
+nearest group.
+
 Power grid and IR drop
 ----------------------
 
