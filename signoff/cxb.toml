@@ -76,6 +76,8 @@ from = ["rst_root_n", "rst_half_n", "rst_qtr_n"]
 to = ["u_clkgen.u_rst_root.u_sync.meta", "u_clkgen.u_rst_half.u_sync.meta", "u_clkgen.u_rst_qtr.u_sync.meta"]
 reason = "asynchronous reset inputs, each synchronized by its own two-flop synchronizer"
 
+# The spare cells (spare_*) give the structure check no finding, with their inputs tied and their
+# outputs open, so they have no [[allow]] row: a row that matches no finding fails the check.
 [[allow]]
 what = "unread_input"
 names = ["ilk_tx_xoff[16]", "ilk_tx_xoff[17]", "ilk_tx_xoff[18]", "ilk_tx_xoff[19]", "ilk_tx_xoff[20]", "ilk_tx_xoff[21]", "ilk_tx_xoff[22]", "ilk_tx_xoff[23]", "ilk_tx_xoff[24]", "ilk_tx_xoff[25]", "ilk_tx_xoff[26]", "ilk_tx_xoff[27]", "ilk_tx_xoff[28]", "ilk_tx_xoff[29]", "ilk_tx_xoff[30]", "ilk_tx_xoff[31]"]
