@@ -291,6 +291,16 @@ table.
      - 0
      - 77,539
      - 167.346 x 251.100
+   * - SP1
+     - 737cfa9
+     - GDS, partial sign-off
+     - +30.9 (flow)
+     - 0
+     - +22.0 (flow)
+     - 666 tracks, no edge short
+     - no signal net in a router violation
+     - 79,249 (1,120 spares)
+     - 167.346 x 251.100
 
 Records
 -------
@@ -305,3 +315,4 @@ Records
 * `Release 1.0.1 <release-1.0.1.rst>`_
 * `Power recovery <power.rst>`_
 * `Release 1.1 <release-1.1.rst>`_
+* `Spare cells <spare_cells.rst>`_
