@@ -56,7 +56,8 @@ inputs_2_3_floorplan_tapcell =
 inputs_2_4_floorplan_pdn = flow/pdn.tcl
 inputs_3_1_place_gp_skip_io = flow/scan_stitch.tcl
 inputs_3_2_place_iop =
-inputs_3_3_place_gp = flow/scan_port_buffers.tcl flow/place_check.tcl constraints/cxb_shift.sdc constraints/cxb_capture.sdc
+inputs_3_3_place_gp = flow/scan_port_buffers.tcl flow/spare_cells.tcl flow/place_check.tcl constraints/cxb_shift.sdc \
+    constraints/cxb_capture.sdc
 inputs_3_4_place_resized =
 inputs_3_5_place_dp =
 inputs_4_1_cts = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC) tools/tools.mk

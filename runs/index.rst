@@ -301,6 +301,16 @@ table.
      - not run
      - 76,219
      - 167.346 x 251.100
+   * - SP1
+     - 737cfa9
+     - GDS, partial sign-off
+     - +30.9 (flow)
+     - 0
+     - +22.0 (flow)
+     - 666 tracks, no edge short
+     - no signal net in a router violation
+     - 79,249 (1,120 spares)
+     - 167.346 x 251.100
 
 Records
 -------
@@ -316,3 +326,4 @@ Records
 * `Power recovery <power.rst>`_
 * `Release 1.1 <release-1.1.rst>`_
 * `Unobserved channel enable bits <channel_enable_bits.rst>`_
+* `Spare cells <spare_cells.rst>`_
