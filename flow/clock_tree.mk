@@ -16,7 +16,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # Setup repair stops once every end meets the setup margin, and paths that start inside it are
 # left as they are. At 5 ps the gated layout P9 began the repair at -5 ps and sized up few cells,
 # so the packer's candidate paths from the root domain signed off at +36 ps against +71 ps on
-# release 1.0.1 (runs/setup_margin.rst). Sign-off reads setup 10 to 15 ps better than the flow's
+# release 1.0.1 (runs/setup_margin.rst). Sign-off reads setup 8 to 15 ps better than the flow's
 # routed figure, and the routed figure ends 5 to 20 ps over the margin, so 55 ps aims sign-off at
 # the 70 ps of release 1.0.1. At 70 ps the faster cells took about 1,000 more hold buffers.
 export SETUP_SLACK_MARGIN = 55
