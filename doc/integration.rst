@@ -243,7 +243,9 @@ Inside the block, run R5 found +36.2 ps of setup slack at the worst mode
 and corner (functional mode, slow corner) and +17.3 ps of hold slack (shift
 mode, fast corner, from the port ``reg_addr[0]`` to its input register).
 The worst functional hold slack is +18.7 ps, also at the fast corner, at a
-write-data pin of the SRAM ``u_rob.u_line1a``. The flow repairs hold to
+write-data pin of the SRAM ``u_rob.u_line1a``. The capture mode, timed on
+the same layout after the release, has +17.2 ps on the same register port
+path as the shift mode and +18.7 ps inside the block. The flow repairs hold to
 22 ps, because sign-off reads some ends up to about 4 ps worse than the
 flow. A top that times the block flat therefore has 17.3 ps of hold margin
 inside it (18.7 ps in the functional mode). A flat analysis that reads hold a few picoseconds worse than the

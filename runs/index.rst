@@ -291,6 +291,26 @@ table.
      - 0
      - 77,539
      - 167.346 x 251.100
+   * - CAP1
+     - 737cfa9
+     - GDS, partial sign-off (slack and electrical)
+     - +35.5
+     - 0
+     - +17.3 (shift and capture)
+     - not recorded
+     - no signal net in a router violation
+     - 77,538
+     - 167.346 x 251.100
+   * - CAP2 (= P9)
+     - 737cfa9
+     - GDS, partial sign-off with the capture mode, hand-off
+     - +36.2
+     - 0
+     - +17.2 (shift and capture)
+     - 674 tracks, no edge short
+     - no signal net in a router violation
+     - 77,539
+     - 167.346 x 251.100
 
 Records
 -------
@@ -305,3 +325,4 @@ Records
 * `Release 1.0.1 <release-1.0.1.rst>`_
 * `Power recovery <power.rst>`_
 * `Release 1.1 <release-1.1.rst>`_
+* `Capture mode <capture.rst>`_

@@ -72,8 +72,11 @@ Open:
   equivalent. A release run, which does not count the extra bench run
   `line_latency`, also leaves 22. The bench is locked, so no test was
   added.
-- The capture mode (`test_mode` at 1, `scan_en` at 0) is neither
-  constrained nor simulated.
+- Release 1.1 was signed off without the capture mode (`test_mode` at 1,
+  `scan_en` at 0). The mode is constrained and timed since, and layout P9
+  holds +17.2 ps of hold and +5.28 ns of setup in it
+  ([runs/capture.rst](runs/capture.rst)). Capture patterns are not
+  simulated through the chains.
 
 ## Targets and results
 
