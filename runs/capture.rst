@@ -109,9 +109,13 @@ hand-off check reads each alone against the signed-off constraints::
     check-handoff: standalone SDCs, 42 port groups in 3 modes and two corners, largest slack gap 0.00 ps (limit 1)
     check-handoff: PASS
 
-The capture files hold the same 12 port groups as the shift files, for
+The capture files hold the same 6 port groups a corner as the shift files, for
 example ``south_input_scan_clk`` (66 ports) at the fast corner with setup
-+5,654.2 ps and hold +25.4 ps.
++5,654.2 ps and hold +25.4 ps. The check was seen to fail on a copy of the
+hand-off views whose ``cxb_capture_fast.sdc`` set the inputs' ``-min`` delay
+to 10 ps in place of 0::
+
+    check-handoff: standalone SDC capture_fast: south_input_scan_clk hold slack 35.4 ps, 25.4 ps signed off FAIL
 
 Open
 ----
