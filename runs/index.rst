@@ -311,6 +311,26 @@ table.
      - no signal net in a router violation
      - 79,249 (1,120 spares)
      - 167.346 x 251.100
+   * - CAP1
+     - 737cfa9
+     - GDS, partial sign-off (slack and electrical)
+     - +35.5
+     - 0
+     - +17.3 (shift and capture)
+     - not recorded
+     - no signal net in a router violation
+     - 77,538
+     - 167.346 x 251.100
+   * - CAP2 (= P9)
+     - 737cfa9
+     - GDS, partial sign-off with the capture mode, hand-off
+     - +36.2
+     - 0
+     - +17.2 (shift and capture)
+     - 674 tracks, no edge short
+     - no signal net in a router violation
+     - 77,539
+     - 167.346 x 251.100
 
 Records
 -------
@@ -327,3 +347,4 @@ Records
 * `Release 1.1 <release-1.1.rst>`_
 * `Unobserved channel enable bits <channel_enable_bits.rst>`_
 * `Spare cells <spare_cells.rst>`_
+* `Capture mode <capture.rst>`_
