@@ -305,3 +305,4 @@ Records
 * `Release 1.0.1 <release-1.0.1.rst>`_
 * `Power recovery <power.rst>`_
 * `Release 1.1 <release-1.1.rst>`_
+* `Testbench for the surviving mutants <mutant_tests.rst>`_
