@@ -348,3 +348,4 @@ Records
 * `Unobserved channel enable bits <channel_enable_bits.rst>`_
 * `Spare cells <spare_cells.rst>`_
 * `Capture mode <capture.rst>`_
+* `Testbench for the surviving mutants <mutant_tests.rst>`_
