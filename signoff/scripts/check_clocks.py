@@ -54,6 +54,9 @@ def main():
     largest = int(re.search(r"^largest clock net (\d+)", text, re.M).group(1))
     if largest > TREE_LEAF_SINKS:
         print(f"check-clocks: note: {args.layout} has no clock tree, one net drives {largest} sinks")
+    spares = int(re.search(r"^spare (\d+)$", text, re.M).group(1))
+    if spares:
+        print(f"check-clocks: note: {spares} spare flops with their clocks tied, left out")
     unclocked = re.search(r"^unclocked (\d+) ?(.*)$", text, re.M)
     if int(unclocked.group(1)):
         print(f"check-clocks: {unclocked.group(1)} clock pins without one functional clock, first "

@@ -37,7 +37,15 @@ set domains {clk_root clk_half clk_qtr}
 array set latency {}
 array set domain {}
 set unclocked {}
+set spares {}
 foreach pin [all_registers -clock_pins] {
+    # spare flops: clock on their group's tie net
+    set net [get_nets -of_objects $pin]
+    if {[string match spare_* [get_full_name $pin]] && $net ne "" &&
+        [regexp {^spare_\d+_zero$} [get_full_name $net]]} {
+        lappend spares [get_full_name $pin]
+        continue
+    }
     set names [lmap clock [get_property $pin clocks] { get_name $clock }]
     set names [lmap name $names { if {$name in $domains} { set name } else continue }]
     set arrival [get_property $pin arrival_max_rise]
@@ -50,6 +58,7 @@ foreach pin [all_registers -clock_pins] {
 }
 
 puts "unclocked [llength $unclocked] [lrange $unclocked 0 2]"
+puts "spare [llength $spares]"
 
 # largest clock net, which shows whether a tree is built
 array set fanout {}

@@ -14,6 +14,7 @@ OUTPUT_GATE = re.compile(r"^scan_out_chain\d+_gate$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+(?:\s*\[\d+\])?)\s*=\s*(\S+(?:\s*\[\d+\])?)\s*;", re.M)
+SPARE_TIE = re.compile(r"^spare_\d+_zero$")
 REPORT = re.compile(r"scan: (\d+) chains of (\d+) to (\d+) flops, (\d+) in all")
 
 
@@ -96,8 +97,16 @@ def trace(cells, loads, count):
                 raise ValueError(f"chain {chain}: {name} has no output net")
         chains.append((length, inversions % 2))
     scan_flops = [name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)]
-    missing = [name for name in scan_flops if name not in seen]
-    return chains, len(scan_flops), missing
+    spares = [name for name in scan_flops if is_spare(cells[name][1], name)]
+    missing = [name for name in scan_flops if name not in seen and name not in spares]
+    return chains, len(scan_flops), missing, spares
+
+
+def is_spare(connections, name):
+    """A spare flop stays out of the chains: every input on its group's tie net."""
+    tie = SPARE_TIE.match(connections.get("CLK", ""))
+    return bool(name.startswith("spare_") and tie and
+                all(connections.get(pin) == tie.group(0) for pin in ("CLK", "D", "SI", "SE")))
 
 
 def main():
@@ -110,13 +119,15 @@ def main():
 
     try:
         cells, loads = read_netlist(args.netlist)
-        chains, flop_count, missing = trace(cells, loads, args.chains)
+        chains, flop_count, missing, spares = trace(cells, loads, args.chains)
     except (OSError, ValueError) as error:
         print(f"check-scan: chains not traced: {error} FAIL")
         return 1
 
     lengths = [length for length, _ in chains]
     status = 0
+    if spares:
+        print(f"check-scan: note: {len(spares)} spare flops with tied inputs, out of the chains")
     if missing:
         print(f"check-scan: {len(missing)} of {flop_count} scan flops in no chain, first {missing[0]} FAIL")
         status = 1
