@@ -331,6 +331,46 @@ table.
      - no signal net in a router violation
      - 77,539
      - 167.346 x 251.100
+   * - E1 (P9, setup margin 70 ps)
+     - 737cfa9
+     - GDS, partial sign-off
+     - +87.1
+     - 0
+     - +17.2 (shift)
+     - not recorded
+     - not run
+     - 77,798
+     - 167.346 x 251.100
+   * - I1 (N1, setup margin 70 ps)
+     - 737cfa9
+     - GDS
+     - +89.0 (flow)
+     - 0
+     - +22.0 (flow)
+     - not recorded
+     - not run
+     - 77,736
+     - 167.346 x 251.100
+   * - I3 (N1, setup margin 55 ps)
+     - 737cfa9
+     - GDS, partial sign-off
+     - +76.2
+     - 0
+     - +19.9 (shift)
+     - 546 tracks, no edge short
+     - not run
+     - 77,401
+     - 167.346 x 251.100
+   * - I4 (I3 with spare cells and the capture pass)
+     - 737cfa9
+     - GDS, partial sign-off
+     - +118.2
+     - 0
+     - +18.1 (shift and capture)
+     - 674 tracks, no edge short
+     - not run
+     - 77,553 (1,120 spares)
+     - 167.346 x 251.100
 
 Records
 -------
@@ -349,3 +389,4 @@ Records
 * `Spare cells <spare_cells.rst>`_
 * `Capture mode <capture.rst>`_
 * `Testbench for the surviving mutants <mutant_tests.rst>`_
+* `Setup margin <setup_margin.rst>`_
