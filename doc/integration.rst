@@ -9,8 +9,8 @@ port on its south edge. It is one flat level with nine SRAM macros, built
 with 16 channels. The behaviour at the ports is specified in *Interface* and
 the design in *Specification*.
 
-The figures in these notes are those of release 1.1 (*Runs*, "Release
-1.1"). They come from layout P9, the layout of that release, and from the
+The figures in these notes are those of release 1.2 (*Runs*, "Release
+1.2"). They come from layout I4, the layout of that release, and from the
 runs named with them:
 
 .. list-table::
@@ -18,12 +18,12 @@ runs named with them:
    :widths: 16 84
 
    * - Run
-     - What was run on layout P9
-   * - H4
+     - What was run on layout I4
+   * - H5
      - ``make handoff``: the views, their check, and the open timer's
        latency, port margin and power reports at the slow, fast and typical
        corners
-   * - R5
+   * - R7
      - The whole run of the release, ``make signoff`` from a clean checkout
        of the tagged commit: the whole sign-off, with its power and drop
        checks on the workload run of the testbench on the routed netlist,
@@ -115,9 +115,9 @@ centre of the die, behind the test clock multiplexer, so all three trees
 start from one root buffer. The insertion delays below run from the
 ``clk_root`` pin to the clock pins of the registers and macros, with the 5%
 derates of the constraints (the earliest at the early derate, the latest at
-the late one), from run H4.
+the late one), from run H5.
 
-.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H4
+.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H5
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -126,34 +126,34 @@ the late one), from run H4.
      - Fast corner (ps)
      - Limit at the slow corner
    * - ``clk_root``
-     - 227.0 to 290.5
-     - 156.0 to 199.1
+     - 221.7 to 292.4
+     - 150.0 to 206.5
      - 350 ps
    * - ``clk_half``
-     - 226.8 to 284.9
-     - 150.7 to 189.2
+     - 216.4 to 282.0
+     - 146.0 to 185.9
      - 420 ps
    * - ``clk_qtr``
-     - 238.6 to 280.9
-     - 165.6 to 193.6
+     - 224.3 to 267.0
+     - 155.9 to 185.4
      - 420 ps
 
-The own clock check in run R5 measured 290 ps of insertion on ``clk_root``
-over 8,661 sinks at the slow corner, within the 350 ps limit, and 285 ps and
-281 ps on the divided clocks. The skew within each domain was 26, 21 and
-3 ps, and between launch and capture clocks across ratios 21 ps (root to
-half, 175,020 register pairs) and 14 ps (root to quarter, 163 pairs), all
-within 80 ps. 72 of the root and half trees' branches run behind register
+The own clock check in run R7 measured 292 ps of insertion on ``clk_root``
+over 8,645 sinks at the slow corner, within the 350 ps limit, and 282 ps and
+267 ps on the divided clocks. The skew within each domain was 32, 31 and
+6 ps, and between launch and capture clocks across ratios 40 ps (root to
+half, 175,020 register pairs) and 21 ps (root to quarter, 147 pairs), all
+within 80 ps. The 70 spare flops have their clocks tied and are no sinks. 72 of the root and half trees' branches run behind register
 clock gates (*Specification*, section "Register clock gating"); their
 registers are among the sinks above. The latest sink is the clock pin of the address macro
 (``u_wcomb.u_addr``), behind its own clock buffer. The tree's buffers,
 the root buffer and the test clock multiplexer are SLVT cells, and SLVT
-cells are 5.0% of the 77,539 placed cells.
+cells are 4.9% of the 77,553 placed cells.
 
 The timing views carry the tree as clock tree paths on ``clk_root``, which
-the chiplet's tree balances against. At zero input slew they give 235.9 ps
-(earliest) and 273.0 ps (latest) at the slow corner, and 157.4 ps and
-188.2 ps at the fast corner, on the rising edge (run H4). Port budgets count
+the chiplet's tree balances against. At zero input slew they give 225.0 ps
+(earliest) and 274.7 ps (latest) at the slow corner, and 152.6 ps and
+195.3 ps at the fast corner, on the rising edge (run H5). Port budgets count
 from the mean clock arrival at the port registers, so the neighbours'
 budgets must be set against their own mean arrivals in the same way.
 ``scan_clk`` (100 MHz) is used in the shift and capture modes only.
@@ -187,9 +187,9 @@ The budgets are the external delays of *Interface*, section "Ports", at the
 slow corner, counted from the mean clock arrival at the port registers. The
 margins below are the worst slack of each group of ports in the functional
 constraints as signed off, setup at the slow corner and hold at the fast
-one, from run H4. Ports that feed nothing at 16 channels are left out.
+one, from run H5. Ports that feed nothing at 16 channels are left out.
 
-.. list-table:: Port margins, run H4
+.. list-table:: Port margins, run H5
    :header-rows: 1
    :widths: 30 12 16 20 22
 
@@ -201,54 +201,51 @@ one, from run H4. Ports that feed nothing at 16 channels are left out.
    * - West inputs, with ``ilk_tx_xoff``
      - root
      - 400 ps in
-     - 177.4
-     - 20.2
+     - 189.3
+     - 29.2
    * - West outputs, with ``ilk_rx_xoff``
      - root
      - 420 ps out
-     - 149.6
-     - 54.4
+     - 148.9
+     - 43.4
    * - East inputs
      - half
      - 850 ps in
-     - 443.7
-     - 31.7
+     - 451.5
+     - 29.2
    * - East outputs
      - half
      - 900 ps out
-     - 504.7
-     - 51.2
+     - 585.6
+     - 56.2
    * - ``div_sync``
      - root
      - 400 ps in
-     - 193.7
-     - 34.2
+     - 217.2
+     - 36.4
    * - ``div_phase``
      - root
      - 420 ps out
-     - 303.1
-     - 56.2
+     - 278.5
+     - 53.5
    * - Register port inputs
      - quarter
      - 1.6 ns in
-     - 1697.0
-     - 44.7
+     - 1735.7
+     - 37.6
    * - Register port outputs
      - quarter
      - 1.6 ns out
-     - 1697.4
-     - 58.1
+     - 1678.3
+     - 51.9
 
-Inside the block, run R5 found +36.2 ps of setup slack at the worst mode
-and corner (functional mode, slow corner) and +17.3 ps of hold slack (shift
-mode, fast corner, from the port ``reg_addr[0]`` to its input register).
-The worst functional hold slack is +18.7 ps, also at the fast corner, at a
-write-data pin of the SRAM ``u_rob.u_line1a``. The capture mode, timed on
-the same layout after the release, has +17.2 ps on the same register port
-path as the shift mode and +18.7 ps inside the block. The flow repairs hold to
+Inside the block, run R7 found +118.2 ps of setup slack at the worst mode
+and corner (functional mode, slow corner) and +18.1 ps of hold slack (shift
+and capture modes, fast corner). The worst functional hold slack is
++19.3 ps, also at the fast corner. The flow repairs hold to
 22 ps, because sign-off reads some ends up to about 4 ps worse than the
-flow. A top that times the block flat therefore has 17.3 ps of hold margin
-inside it (18.7 ps in the functional mode). A flat analysis that reads hold a few picoseconds worse than the
+flow. A top that times the block flat therefore has 18.1 ps of hold margin
+inside it (19.3 ps in the functional mode). A flat analysis that reads hold a few picoseconds worse than the
 block's own still passes there, and only a difference beyond that margin
 needs repair at the top. The top's flat run must confirm hold there.
 
@@ -279,10 +276,9 @@ constraints without ``set_driving_cell``. Their conventions:
 The hand-off check compares the views with the open timer on the routed
 netlist and parasitics, at 49 sample ports (the first and last bit of each
 bus on each edge) and both corners. The 144 setup and clock-to-output
-figures agreed within 0.5 ps in run H4. The hold figures agreed within
-0.6 ps except on ``cxl_s2m_valid``, where the view asks for 6.0 ps more
-hold at the slow corner and 2.4 ps more at the fast corner than the open
-timer. On layout L10 the same gap was traced to one AO32 delay on that path,
+figures agreed within 0.4 ps in run H5, and the hold figures within
+0.5 ps. In run H4 of release 1.1 the view asked for 6.0 ps more hold on
+``cxl_s2m_valid`` at the slow corner than the open timer. On layout L10 the same gap was traced to one AO32 delay on that path,
 which the two timers compute differently, and on later layouts it was not
 traced again. The view is the more cautious of the two there.
 
@@ -431,16 +427,17 @@ The block has 16 scan chains, stitched by location after the first global
 placement, with the flops behind one clock source taken together in
 windows of 10 um. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
 passes its inverted output to the next, so the chain inverts at every
-stage, and the pattern tool takes the order from the netlist. In run R5 the
-own scan check shifted every chain through, with 802 or 803 flops each.
+stage, and the pattern tool takes the order from the netlist. In run R7 the
+own scan check shifted every chain through, with 801 or 802 flops each.
+The 70 spare flops are in no chain.
 
 Power and IR drop
 -----------------
 
 Two power runs were made at the typical corner on the routed netlist with
-its parasitics. The power check of the whole run R5 took its activity from
+its parasitics. The power check of the whole run R7 took its activity from
 the testbench's workload run on the routed netlist at the signed-off period.
-Run H4 is vectorless, because the testbench writes no activity file. It
+Run H5 is vectorless, because the testbench writes no activity file. It
 sets 0.1 toggles per clock cycle on every data input, holds the test
 controls and resets still, and lets the timer carry that through the logic,
 so every SRAM clock runs at the full root rate. The SRAM macros have
@@ -454,8 +451,8 @@ rests on it are estimates.
    * - Macro
      - Instances
      - Stated for IR, each
-     - Liberty, R5
-     - Liberty, H4
+     - Liberty, R5 of release 1.1
+     - Liberty, H4 of release 1.1
      - Stated and R5, all of the kind
    * - ``fakeram_256x128``
      - ``u_wcomb.u_wdata0`` to ``u_wdata3``
@@ -478,15 +475,16 @@ rests on it are estimates.
 
 The Liberty power of a macro is almost all its clock, 1.345 pJ at each edge,
 which is why the two runs agree. For the drop analysis the stated figure of
-each macro is added to its Liberty power, so the block took 78.2 mW in run
-R5: 48.2 mW from the Liberty of the cells and macros at the workload's
-activity (19.0 mW of it in the cells), and 30.0 mW of stated SRAM power.
+each macro is added to its Liberty power, so the block took 77.9 mW in run
+R7: 47.9 mW from the Liberty of the cells and macros at the workload's
+activity (18.7 mW of it in the cells, the spare cells included), and
+30.0 mW of stated SRAM power.
 Release 1.0.1 took 86.7 mW on the same workload; the register clock gates
-took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H4
-gives 50.3 mW for the Liberty part of the block, of which the nine macros
+took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H5
+gives 49.1 mW for the Liberty part of the block, of which the nine macros
 take 28.4 mW.
 
-.. list-table:: Static drop, run R5
+.. list-table:: Static drop, run R7
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -495,18 +493,18 @@ take 28.4 mW.
      - Share of the supply
      - Worst place
    * - ``VDD``
-     - 7.0 mV
-     - 1.00%
-     - a clock buffer at 43.7, 86.1 um
-   * - ``VSS``
      - 7.6 mV
      - 1.09%
-     - a flop at 37.7, 248.4 um
+     - the top row of a macro channel at 82.6, 247.6 um
+   * - ``VSS``
+     - 9.1 mV
+     - 1.30%
+     - the top row of a macro channel at 82.6, 247.9 um
 
 The drop was computed with ideal sources on the block's eight M9 pin
 straps of each rail, so it is the block's own share. The chip's limit of 3%
 is shared out between the levels, because their drops add. The block uses
-1.09% of it on ``VSS``, which leaves 1.91% (13.4 mV at the typical 0.70 V)
+1.30% of it on ``VSS``, which leaves 1.70% (11.9 mV at the typical 0.70 V)
 for the chiplet's grid down to the block's M8 and M9 pins.
 
 Hand-off views
@@ -577,7 +575,7 @@ in the sign-off simulation, which is kept pending as a fault of that
 simulation. In the test-mode phase that simulation takes ``reg_req`` one
 ``scan_clk`` edge late, although the gate on that path is a plain
 assignment from the port in its netlist. Two runs stand in for it, and
-both passed in run R5. ``make gatesim-final`` runs divsync on the routed
+both passed in run R7. ``make gatesim-final`` runs divsync on the routed
 netlist in the four-state simulator with the kit's cell models, and ``make
 equiv-final`` proves the routed netlist equal to the RTL with ``test_mode``
 free, which covers the test-mode register read (*Runs*, "Closure to

@@ -1024,7 +1024,11 @@ the floorplan, and 16 balanced chains are stitched by location after the
 first global placement; along each chain, windows of 10 um take the flops
 of one clock source (a clock gate, a divider gate or the root) after the
 other, so that few shift paths cross between gated branches. The clock tree
-is built from the centre with a skew bound. Hold repair mends only the ends
+is built from the centre with a skew bound. Setup is repaired to a margin
+of 55 ps. Sign-off reads the routed setup 8 to 15 ps better than the flow,
+and the flow ends 5 to 20 ps over its margin, so this keeps about 70 ps at
+sign-off, where a repair to a few picoseconds leaves paths on slow cells
+whenever placement alone comes close to the period. Hold repair mends only the ends
 under its margin of 22 ps, which covers the few picoseconds that sign-off
 reads worse than the flow. The last violations are fixed by a scripted ECO
 stage on the routed database, which repairs hold in the shift mode, the

@@ -3,16 +3,16 @@ cxb,bench_read_gbps,28.8
 cxb,bench_read_latency_cycles,9
 cxb,bench_write_gbps,31.49
 cxb,bench_write_latency_cycles,9
-cxb,cell_area_um2,11245.2
+cxb,cell_area_um2,11260.8
 cxb,core_area_um2,42020.6
 cxb,die_area_um2,43846.9
 cxb,excepted_endpoints,6
-cxb,exceptions,6
-cxb,hold_slack_ns,0.01725
+cxb,exceptions,8
+cxb,hold_slack_ns,0.01813
 cxb,max_delays_ns,0.888889
 cxb,period_ns,0.888889
-cxb,power_mw,78.1688
-cxb,setup_slack_ns,0.036197
-cxb,synth_cells,63925
-cxb,timed_endpoints,56534
-cxb,wire_length_um,758400
+cxb,power_mw,77.869
+cxb,setup_slack_ns,0.118168
+cxb,synth_cells,63531
+cxb,timed_endpoints,84697
+cxb,wire_length_um,755345

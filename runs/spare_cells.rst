@@ -137,6 +137,22 @@ taken off its tie net:
    FAIL spares: group 05 has pins off its tie net or inputs not tied
    FAIL spares: group 40 holds 15 cells, not the mix of 16
 
+Own clock and scan checks
+-------------------------
+
+The spare flops are scan flops with every input on their group's tie net, so
+they are in no chain and have no clock. The own clock check and scan check
+first failed on them on layout I4 (``70 clock pins without one functional
+clock``, ``70 of 12891 scan flops in no chain``). Both now leave out a flop
+whose name starts with ``spare_`` and whose clock (for the scan check, also
+its data, scan input and scan enable) is on a net ``spare_NN_zero``, and
+say how many they left out. Any other flop still fails. The scan check failed
+on a copy of I4's routed netlist with the scan enable of ``spare_05_flop``
+moved to ``scan_en`` (``1 of 12891 scan flops in no chain, first
+spare_05_flop``), and the clock check on a copy of its DEF with the net
+``spare_00_zero`` renamed (``1 clock pins without one functional clock,
+first spare_00_flop/CLK``).
+
 Not run
 -------
 

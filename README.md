@@ -11,45 +11,53 @@ and holds nine SRAM macros.
 
 <img src="doc/layout.png" alt="Layout of cxb" width="280"> <img src="doc/clock_tree.png" alt="Placement and clock nets of cxb" width="280">
 
-Layout P9 of release 1.1 (whole run R5, RTL of commit 737cfa9), drawn by `make image`. Left, the routed block with metal above M5 hidden so the macros show: the four write-data macros across the north half, the address macro beside the packer at the east, and the four read-line macros as a 2x2 block in the south half. Right, the macros with the clock nets alone: the trunk from the clock pin at the south edge to the root buffer at the centre, and the root, half and quarter trees from there, with the branches behind the register clock gates. Core 167.3 x 251.1 um.
+Layout I4 of release 1.2 (whole run R7, RTL of commit 737cfa9), drawn by `make image`. Left, the routed block with metal above M5 hidden so the macros show: the four write-data macros across the north half, the address macro beside the packer at the east, and the four read-line macros as a 2x2 block in the south half. Right, the macros with the clock nets alone: the trunk from the clock pin at the south edge to the root buffer at the centre, and the root, half and quarter trees from there, with the branches behind the register clock gates. Core 167.3 x 251.1 um.
 
-## Release 1.1
+## Release 1.2
 
-The current release is 1.1, commit 60efc89, tagged `v1.1`. Its whole run
-R5 (`make signoff SIGNOFF_ARGS=--record`), release run R6
-(`signoff run signoff/cxb.toml --release`) and hand-off run H4
+The current release is 1.2, commit 6a82fee, tagged `v1.2`. Its whole run
+R7 (`make signoff SIGNOFF_ARGS=--record`), release run R8
+(`signoff run signoff/cxb.toml --release`) and hand-off run H5
 (`make handoff`) all come from one clean checkout of that commit, on one
-layout, P9. Against release 1.0.1 it adds register clock gating: 72 clock
-gates instantiated in the RTL, 64 in the root domain on the write
-combiner's entry state and line addresses and the reorder successors, and
-8 behind the half-rate clock on the packer's slot store
-([Specification](doc/specification.rst), section "Register clock
-gating"). `power_mw` fell from 86.7 to 78.2 (goal at most 81.0 in
-[signoff/cxb.toml](signoff/cxb.toml)), the cells' share from 27.6 to
-19.0 mW, with the SRAM figures unchanged, on the same outline and with
-fewer placed cells (77,539 against 79,494) in less cell area (11,245.2
-against 11,296.3 um2). The scan chains are stitched by clock source, and
-hold is repaired only at the ends under a 22 ps margin.
-[runs/release-1.1.rst](runs/release-1.1.rst) records the three runs,
-[runs/power.rst](runs/power.rst) the analysis, the review and the layouts
-P1 to P9, [runs/release-1.0.1.rst](runs/release-1.0.1.rst) the previous
-release (tag `v1.0.1`, which still builds its own layout L11), and the
-[integration notes](doc/integration.rst) give the integrator the clocks,
-budgets, margins, test mode and power of release 1.1.
+layout, I4. Against release 1.1 (tag `v1.1`):
+
+- Setup is repaired to a 55 ps margin. The fall to +36.2 ps in release 1.1
+  came from a repair aimed at 5 ps that left the packer's candidate paths
+  on slow cells; setup is now +118.2 ps
+  ([runs/setup_margin.rst](runs/setup_margin.rst)).
+- Synthesis gives the power-up rule outright, which removes the 16
+  unobserved flops of `u_ingress.chan_en_q`
+  ([runs/channel_enable_bits.rst](runs/channel_enable_bits.rst)).
+- Scan capture (`test_mode` at 1, `scan_en` at 0) is a third timed mode,
+  `capture`, with its constraints, an ECO pass and hand-off SDCs; the test
+  protocol is in the [specification](doc/specification.rst), section
+  "Scan test" ([runs/capture.rst](runs/capture.rst)).
+- 70 spare-cell groups of 16 cells (1,120 cells, 116.3 um2) lie within
+  25 um of every point of the core, for metal-only changes; the floorplan
+  check in CI counts and spaces them ([runs/spare_cells.rst](runs/spare_cells.rst)).
+- The latency run kills mutants 24 and 22 and holds the former extra bench
+  run, so a release run counts the same bench as a whole run
+  ([runs/mutant_tests.rst](runs/mutant_tests.rst)).
+
+[runs/release-1.2.rst](runs/release-1.2.rst) records the three runs and a
+table against release 1.1, [runs/release-1.1.rst](runs/release-1.1.rst) the
+previous release, and the [integration notes](doc/integration.rst) give the
+integrator the clocks, budgets, margins, test protocol and power of
+release 1.2.
 
 ## Status
 
-The RTL of release 1.1 is that of commit 737cfa9, the RTL freeze, and the
-outline is a core of 167.346 x 251.100 um in a die of 171.666 x 255.420 um
-(43,847 um2), frozen since release 1.0. The whole run R5 ended
-**SIGNOFF OPEN**: 26 checks passed (the lock comparison was not applicable
-in that checkout, and `signoff lock` passes in the project's own) and the
-only open item is the row of [signoff/pending](signoff/pending) below. The
-release run R6 failed on that row alone. Every own check passed on the same
-layout (clock insertion, skew and cross-ratio skew, SLVT, utilization,
-latency, scan shift through all 16 chains, four-state), the routed netlist
-was proved equal to the RTL, and the routed-netlist divsync run and the
-lone-burst write run (since then part of the latency run) passed. The block is therefore **not signed off**.
+The RTL is that of commit 737cfa9, the RTL freeze, and the outline is a
+core of 167.346 x 251.100 um in a die of 171.666 x 255.420 um (43,847 um2),
+frozen since release 1.0. The whole run R7 ended **SIGNOFF OPEN**: 26
+checks passed (the lock comparison was not applicable in that checkout, and
+`signoff lock` passes in the project's own) and the only open item is the
+row of [signoff/pending](signoff/pending) below. The release run R8 failed
+on that row alone. Every own check passed on the same layout (clock
+insertion, skew and cross-ratio skew, SLVT, utilization, latency, scan
+shift through all 16 chains, four-state), the routed netlist was proved
+equal to the RTL, and the routed-netlist divsync and latency runs passed.
+The block is therefore **not signed off**.
 [runs/closure.rst](runs/closure.rst) records how each item was first
 closed.
 
@@ -58,35 +66,33 @@ Open:
 - The sign-off simulation of the routed netlist takes `reg_req` one
   scan_clk edge late in the test-mode phase of divsync. It stays pending as
   a fault of that simulation ('tool:' row); it was tried again with
-  sign-off 1.6d on layouts P5 and P9 and fails in the same way. The same
-  netlist passes the run in the event-driven four-state simulation with the
-  kit's cell models (`make gatesim-final`), and `make equiv-final` proves it
+  sign-off 1.6d in R7 and R8 and fails in the same way. The same netlist
+  passes the run in the event-driven four-state simulation with the kit's
+  cell models (`make gatesim-final`), and `make equiv-final` proves it
   equal to the RTL with `test_mode` free, which covers that register read.
-- The design is 33% over the 48,000-cell estimate (63,925 synthesized and
-  77,539 placed cells at 16 channels), within the locked ceiling of
-  96,000. Nothing was cut or padded.
+- The spare groups cost some of release 1.1's clock and drop figures, all
+  within their limits: root insertion 292 ps (290), skew 32 and 31 ps (26
+  and 21), cross-ratio skew 40 and 21 ps (21 and 14), drop on `VSS` 1.30%
+  (1.09%). The same flow without spare cells (layout I3) held them
+  ([runs/release-1.2.rst](runs/release-1.2.rst), "Not held or left open").
 - Mutant 102 (``~load_rd[0]`` stuck at 1 in `wr_load_hit`) survives the
-  bench. It widens a write-address load to a read-address load that lands
-  on the write pointer's slot, and that slot then still holds the read,
-  whose skip takes priority. No reachable state was found that changes an
-  output, but it is not proved equivalent: a proof of the write combiner
-  against the mutant, under the ingress and packer contracts, took 24
-  minutes for six steps of bounded search and its induction did not finish.
-  Mutants 24 and 22 are caught by the latency run.
-- Release 1.1 was signed off without the capture mode (`test_mode` at 1,
-  `scan_en` at 0). The mode is constrained and timed since, and layout P9
-  holds +17.2 ps of hold and +5.28 ns of setup in it
-  ([runs/capture.rst](runs/capture.rst)). Capture patterns are not
-  simulated through the chains.
+  bench. No reachable state was found that changes an output, but it is not
+  proved equivalent: a proof of the write combiner against the mutant took
+  24 minutes for six steps of bounded search and its induction did not
+  finish.
+- Capture patterns are not simulated through the chains; the own scan check
+  covers shift only.
+- The design is 32% over the 48,000-cell estimate (63,531 synthesized and
+  76,433 placed cells without the spare cells, at 16 channels), within the
+  locked ceiling of 96,000. Nothing was cut or padded.
 
 ## Targets and results
 
-All figures are from the whole run R5 of release 1.1 (commit 60efc89,
-layout P9); bench figures come from its `workload` and `latency` runs and
+All figures are from the whole run R7 of release 1.2 (commit 6a82fee,
+layout I4); bench figures come from its `workload` and `latency` runs and
 clock figures from the own clock check, at the slow corner with the
-layout's parasitics. The table was checked against R5. Release 1.0.1's
-figures are in [runs/release-1.1.rst](runs/release-1.1.rst), "Before and
-after".
+layout's parasitics. Release 1.1's figures are in
+[runs/release-1.2.rst](runs/release-1.2.rst), "Before and after".
 
 | target | limit | measured |
 |---|---|---|
@@ -94,19 +100,19 @@ after".
 | read throughput | at least 28.8 GB/s | 28.80 GB/s |
 | write latency, last beat to MemWr header | at most 14 root cycles | 9 |
 | read latency, last DRS slot to first TX beat | at most 12 root cycles | 9 |
-| setup slack, slow corner | at least 0 | +36.2 ps |
-| hold slack, every mode and corner | at least 0 (the block keeps +15 ps) | +17.3 ps (shift, fast corner) |
-| clock insertion, slow corner | 350 ps root, 420 ps divided | 290 ps root, 285 and 281 ps divided |
-| skew within a domain | at most 80 ps | 26, 21 and 3 ps |
-| cross-ratio launch/capture skew | at most 80 ps | 21 ps root-half, 14 ps root-quarter |
-| SLVT share | at most 28% of cells | 5.0% of 77,539 cells |
-| static IR drop | at most 3% per rail | 1.09% |
-| power (goal of release 1.1) | at most 81.0 mW | 78.2 mW |
+| setup slack, slow corner | at least 0 | +118.2 ps |
+| hold slack, every mode and corner | at least 0 (the block keeps +15 ps) | +18.1 ps (shift and capture, fast corner) |
+| clock insertion, slow corner | 350 ps root, 420 ps divided | 292 ps root, 282 and 267 ps divided |
+| skew within a domain | at most 80 ps | 32, 31 and 6 ps |
+| cross-ratio launch/capture skew | at most 80 ps | 40 ps root-half, 21 ps root-quarter |
+| SLVT share | at most 28% of cells | 4.9% of 77,553 cells |
+| static IR drop | at most 3% per rail | 1.30% |
+| power (goal since release 1.1) | at most 81.0 mW | 77.9 mW |
 | routing layers, router rules | M1 to M7, no violation | M2 to M7 for signals, no router violation |
 | DRC, LVS | no marker beyond a stock block's | pass |
-| floorplan utilization | 54% | 53.7% |
-| cells | estimate 48,000, ceiling 96,000 | 63,925 synthesized, 77,539 placed |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (bench of this branch, one bench for whole and release runs) |
+| floorplan utilization | 54% | 53.6% |
+| cells | estimate 48,000, ceiling 96,000 | 63,531 synthesized, 77,553 placed (1,120 of them spare cells) |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (whole run and release run) |
 | coverage | 90% lines and branches | 99.6% lines, 99.5% branches |
 
 ## Building and testing
