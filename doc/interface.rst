@@ -264,13 +264,14 @@ section "Reset sequence".
        not complete are lost. They are sent west in request order, while the
        reset is still asserted, with ``ilk_tx_err`` at 1 and both data beats
        zero. RX goes on accepting commands while the rings have entries.
-       Counters, status and configuration are kept.
+       STATUS bit 4 is cleared. The counters, STATUS bits 0 to 3 and the
+       configuration are kept.
    * - ``rst_qtr_n``
      - While the reset is asserted, ``reg_ack`` stays low and no request is
        taken. The configuration returns to its defaults, and traffic goes on
        under them from the cycle in which the reset takes effect. The
-       counters and STATUS bits, which are kept in the root domain, are
-       cleared after the reset ends. Every event dated (as in "Register
+       counters and STATUS bits, which are kept in the root domain (bit 4 in
+       the half domain), are cleared after the reset ends. Every event dated (as in "Register
        port") at or before quarter edge 3 is cleared, and every event dated
        at or after quarter edge 4 is counted. ``phase_slip`` is held at 0
        while the reset is asserted.
@@ -592,7 +593,11 @@ and RwD for MemWr. Each message takes one credit. Both counters are 0 after
 ``rst_half_n``, and the link layer grants every credit as a return of 0 to 3
 a half cycle on ``cxl_m2s_req_crd`` and ``cxl_m2s_rwd_crd``. The counters are
 8 bits wide, so the link layer must never hold more than 255 credits of a
-class at the bridge.
+class at the bridge. A return that breaks this rule wraps its counter. From
+release 1.3 it also sets STATUS bit 4 (``credit_overflow``) at the half edge
+at which the counter takes it, when the count before that edge plus the
+return is more than 255 plus the messages issued at that edge. Returns
+ignored while the registered ``cxl_link_ready`` is 0 set nothing.
 
 For S2M the bridge grants 8 NDR credits and 8 DRS credits after the
 handshake below, at most 3 of each class a half cycle. It then returns one
@@ -659,8 +664,10 @@ not a multiple of 4, reads 0, ignores a write and is still acknowledged.
    * - 0x000
      - ID
      - read only
-     - 0xCB01_00NN
-     - NN is ``NUM_CHANNELS``, 0x10 as built (0xCB01_0010).
+     - 0xCB02_00NN
+     - NN is ``NUM_CHANNELS``, 0x10 as built (0xCB02_0010). Release 1.2
+       reads 0xCB01_00NN, and the metal revision of release 1.3 reads
+       0xCB02_00NN.
    * - 0x004
      - CHAN_EN
      - read, write
@@ -679,8 +686,10 @@ not a multiple of 4, reads 0, ignores a write and is still acknowledged.
      - 0
      - Bit 0 ``phase_slip``, set by a disagreeing ``div_sync`` pulse. Bit 1,
        a malformed burst or command. Bit 2, a burst dropped for lack of ring
-       entries. Bit 3, a line whose DRS had poison at 1 sent west. Bits 31:4
-       read 0.
+       entries. Bit 3, a line whose DRS had poison at 1 sent west. Bit 4
+       ``credit_overflow``, a credit return that took the Req or RwD counter
+       past 255 (release 1.3; in release 1.2 bit 4 reads 0). Bits 31:5 read
+       0.
    * - 0x010
      - DROP_CMD
      - read, any write clears
@@ -703,7 +712,9 @@ levels. Let q be the quarter edge that captures a request, and count root
 edges from it. An event is dated by the root edge at which its cause was
 launched at a port (the command or data beat for drops, ``div_sync`` for a
 phase slip) or, for TX_ERR and STATUS bit 3, by the launch of the line's
-beat 1. Then the following holds:
+beat 1. STATUS bit 4 is dated by the launch of the credit return on
+``cxl_m2s_req_crd`` or ``cxl_m2s_rwd_crd`` that took its counter past 255.
+Then the following holds:
 
 * A read includes every event dated at or before q-8 and no event dated at
   or after q.
