@@ -6,7 +6,7 @@ ECO_PATCHES = eco/rtl.patch eco/tb.patch
 .PHONY: eco-src eco-sim
 
 # patched copy of the RTL and the testbench, and its design description
-$(ECO_SRC)/design.json: $(ECO_PATCHES) $(RTL_SOURCES) $(BENCH_SOURCES) design.json eco/design_json.py
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv) design.json eco/design_json.py
 	rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
