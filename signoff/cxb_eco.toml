@@ -12,6 +12,34 @@ synth = "$build/eco/synth/cxb.v"
 def = "$build/eco/final/cxb.def"
 gds = "$build/eco/final/cxb.gds"
 
+# a metal-only change: cells, fill, pins and outline of release 1.2 stay, and the change is wired on
+# M1 to M7 and their vias; the supply layers above are held too. The start is release 1.2's routed
+# database in the DEF that the flow writes of it, since sign-off's reader takes no database of the
+# layout tool's newer schema.
+[frozen]
+start = "$build/flow/final/cxb.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9", "V9"]
+reason = "release 1.3 changes only metal and via layers of release 1.2, whose masks stand"
+
+# the change plan of the specification: spare cells are rewired, and no cell is added, removed or
+# moved; 51 nets change their pins
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 51
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cxb_func.sdc"]

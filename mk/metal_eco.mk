@@ -1,0 +1,61 @@
+# release 1.3: a metal-only change on the routed database of release 1.2
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+
+.PHONY: eco-src eco-sim
+
+# patched copy of the RTL and the testbench, and its design description
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv) design.json eco/design_json.py
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 eco/design_json.py --src $(ECO_SRC) design.json > $@.new && mv $@.new $@
+
+eco-src: $(ECO_SRC)/design.json
+
+# the patched RTL synthesized with release 1.2's script: the reference of the changed layout's
+# equivalence
+ECO_SYNTH = $(ECO_DIR)/synth
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(ECO_SYNTH)/cxb.v: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+	@mkdir -p $(ECO_SYNTH)
+	SYNTH_OUT=$(abspath $(ECO_SYNTH)) SYNTH_SDC=$(FUNC_SDC) SYNTH_PARAMS="NUM_CHANNELS $(NUM_CHANNELS)" \
+	SYNTH_FILES="$(ECO_RTL)" $(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
+
+eco-synth: $(ECO_SYNTH)/cxb.v
+.PHONY: eco-synth
+
+eco-sim: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(ECO_DIR)/tb \
+	    RTL_SOURCES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" BENCH_SOURCES=$(ECO_SRC)/tb/cxb_tb.sv
+
+# the change on release 1.2's routed database, then the flow's final report and GDS on the result
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_RESULTS = $(ECO_FLOW)/orfs/results/asap7/cxb/base
+ECO_FINAL = $(ECO_DIR)/final
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+    WORK_HOME=$(abspath $(ECO_FLOW)/orfs) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT_EXE) \
+    CXB_NETLIST=$(abspath $(NETLIST))
+
+$(FLOW_KEYS)/eco_metal.key: FORCE $(FLOW_KEYS)/6_report.key flow/eco_metal.tcl
+	$(call write_key,eco_metal,$(FLOW_KEYS)/6_report.key flow/eco_metal.tcl)
+
+$(ECO_FINAL)/cxb.def: $(FLOW_KEYS)/eco_metal.key $(FINAL_DIR)/cxb.def
+	rm -rf $(ECO_FLOW) $(ECO_FINAL)
+	@mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) RUN_LOG_NAME_STEM=5_eco_metal CXB_ECO_START=5_eco_start.odb
+	$(ORFS_ECO) do-6_final.sdc do-6_report
+	cp $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/
+	cp $(ECO_RESULTS)/6_final.def $@.new && mv $@.new $@
+	cd $(ECO_FINAL) && mv 6_final.v cxb.v && mv 6_final.spef cxb.spef
+
+$(ECO_FINAL)/cxb.gds: $(ECO_FINAL)/cxb.def
+	$(ORFS_ECO) do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@.new && mv $@.new $@
+
+eco-layout: $(ECO_FINAL)/cxb.def $(ECO_FINAL)/cxb.gds
+.PHONY: eco-layout
