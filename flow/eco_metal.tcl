@@ -173,50 +173,14 @@ dict for {name net} $touched {
     if {$drivers != 1 || $loads == 0} { error "eco: net $name has $drivers drivers and $loads loads" }
 }
 
-# the touched nets are routed again, the rest of the wiring stays: every other signal net is kept
-# from the router while it runs
-set held {}
-foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net isDoNotTouch]} continue
-    $net setDoNotTouch 1
-    lappend held $net
-}
-global_route -start_incremental
+# the touched nets lose their wires, and the edited design goes to the router as DEF, in which
+# every other net's wiring is held (flow/eco_hold.py)
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_metal_drc.rpt -verbose 1
-
-# The router's closing check also lists release 1.2's pins hemmed in by obstructions and supply
-# wires, which name no signal net; a violation on a signal net fails the change.
-set report [open $::env(REPORTS_DIR)/5_eco_metal_drc.rpt]
-set knotted {}
-while {[gets $report line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-        set net [$block findNet [string map {\\ ""} $name]]
-        if {$net eq "NULL" || (![$net isSpecial] && [$net getSigType] ni {POWER GROUND})} { lappend knotted $name }
-    }
-}
-close $report
-if {[llength $knotted]} { error "eco: the router leaves violations on [lsort -unique $knotted]" }
-
-foreach net $held { $net setDoNotTouch 0 }
-
-foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne $now} {
-        error "eco: [$inst getName] was added or moved"
-    }
-}
-if {[llength [$block getInsts]] != [dict size $placed]} { error "eco: the cell count changed" }
-
-file mkdir $::env(CXB_REPORTS)
-set report [open $::env(CXB_REPORTS)/eco_metal_nets.txt w]
-puts $report [join [lsort [dict keys $touched]] \n]
-close $report
-puts "eco: [expr {[llength $plan] / 3}] pin connections, [dict size $touched] nets routed again"
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_def $::env(RESULTS_DIR)/5_eco_edit.def
+set list [open $::env(RESULTS_DIR)/5_eco_nets.txt w]
+puts $list [join [lsort [dict keys $touched]] \n]
+close $list
+puts "eco: [expr {[llength $plan] / 3}] pin connections, [dict size $touched] nets to route again"

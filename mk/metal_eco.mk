@@ -39,15 +39,23 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
     WORK_HOME=$(abspath $(ECO_FLOW)/orfs) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT_EXE) \
     CXB_NETLIST=$(abspath $(NETLIST))
 
-$(FLOW_KEYS)/eco_metal.key: FORCE $(FLOW_KEYS)/6_report.key flow/eco_metal.tcl
-	$(call write_key,eco_metal,$(FLOW_KEYS)/6_report.key flow/eco_metal.tcl)
+$(FLOW_KEYS)/eco_metal.key: FORCE $(FLOW_KEYS)/6_report.key flow/eco_metal.tcl flow/eco_hold.py flow/eco_route.tcl \
+    flow/eco_finish.tcl
+	$(call write_key,eco_metal,$(FLOW_KEYS)/6_report.key flow/eco_metal.tcl flow/eco_hold.py flow/eco_route.tcl \
+	    flow/eco_finish.tcl)
 
+# The edit and the route run in sessions of their own: the router gets the edited design as DEF with
+# every net but the changed ones fixed, so that it moves no other wire.
 $(ECO_FINAL)/cxb.def: $(FLOW_KEYS)/eco_metal.key $(FINAL_DIR)/cxb.def
 	rm -rf $(ECO_FLOW) $(ECO_FINAL)
 	@mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) RUN_LOG_NAME_STEM=5_eco_metal CXB_ECO_START=5_eco_start.odb
+	python3 flow/eco_hold.py hold --nets $(ECO_RESULTS)/5_eco_nets.txt $(ECO_RESULTS)/5_eco_edit.def $(ECO_RESULTS)/5_eco_held.def
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_eco_route
+	python3 flow/eco_hold.py release --start $(FINAL_DIR)/cxb.def $(ECO_RESULTS)/5_eco_routed.def $(ECO_RESULTS)/5_eco_final.def
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_finish.tcl) RUN_LOG_NAME_STEM=5_eco_finish
 	$(ORFS_ECO) do-6_final.sdc do-6_report
 	cp $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/
 	cp $(ECO_RESULTS)/6_final.def $@.new && mv $@.new $@
