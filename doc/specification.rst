@@ -842,9 +842,10 @@ a pitch of 23.9 by 25.1 um. Each grid point off the macros takes a group at the 
 place nearest it (54 groups). Each of the 16 grid points on a macro is
 replaced by a group at the free place nearest the point of the core that
 is farthest from every group placed so far, which puts these groups along
-the macro edges and in the macro channels. On the layout, group 03 lies
-7.7 um from the middle of the register block's cells (``u_regs``), and
-groups 37 and 38 lie 13 um from the packer's Req and RwD credit counters.
+the macro edges and in the macro channels. On layout I4 of release 1.2,
+group 03 lies 7.7 um from the middle of the register block's cells
+(``u_regs``), and groups 31 and 29 lie 8.7 um and 11.8 um from the top bits
+of the packer's Req and RwD credit counters.
 
 No point of the core may be more than 25 um from the centre of a spare
 group. The grid alone would give 17.3 um, half the diagonal of a grid
@@ -865,6 +866,88 @@ sink, and ``SE`` and ``SI`` can be joined to ``scan_en`` and a chain in
 the same way. A constant bit that must change from 0 to 1, such as a bit
 of the ID register's read value, is taken from the ``TIEHIx1`` of the
 nearest group.
+
+Metal-only change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds STATUS bit 4 (``credit_overflow``) and reads the ID as
+0xCB02_00NN (*Interface*, sections "Credits and ready" and "Register
+port"). It is made on release 1.2's routed database in the metal layers
+alone. The RTL of the change is the patch ``eco/rtl.patch``, and the plan
+below was taken from release 1.2's routed netlist. Net names such as
+``_019538_`` are those of that netlist, which rebuilds unchanged.
+
+A counter passes 255 exactly when its top bit falls while its next value
+is below 64. With a change of -3 to +3 a half cycle, a counter at 128 or
+more cannot fall below 125 without wrapping, and a wrap from 253 to 255
+lands on 0 to 2. The detection therefore reads the counters' flops and
+their ``D`` pins only, as ``set = q7 & ~d7 & ~d6`` for each class, and
+needs no adder. The bit itself follows the other STATUS bits: a flop in
+the half domain, cleared by the half reset and by a change of the clear
+toggle, which two half-domain flops copy from the quarter domain. The
+quarter domain has the toggle flop (bit 4 of the clear toggles), the
+status copy and one more leg of the read multiplexer.
+
+.. list-table:: Logic built from spare cells
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Group
+     - Cells used
+     - Function
+   * - 31
+     - ``INVx1``, ``NOR2x1``, ``INVx1``, flop
+     - ``q7`` of Req, ``~d7 & ~d6`` of Req, clear copy flop
+   * - 29
+     - ``INVx1``, ``NOR2x1``
+     - ``q7`` of RwD, ``~d7 & ~d6`` of RwD
+   * - 30
+     - ``AOI22x1``, ``NAND2x1``, ``AND2x2``, flop, ``BUFx2``
+     - set of either class, hold, clear and half reset; the
+       ``credit_overflow`` flop, and a buffer for its long net to group 03
+   * - 32
+     - ``INVx1``, ``NAND2x1``, ``OAI21x1``, ``AND2x2``, flop
+     - clear previous flop, no-clear term (XNOR of the two copies) and
+       the half reset (``net6809``, high out of reset)
+   * - 09
+     - ``AOI21x1``, ``NAND2x1``, ``OAI21x1``, ``AND2x2``, flop, ``BUFx2``
+     - clear toggle bit 4: flips after the quarter reset and on a STATUS
+       write with data bit 4 at 1 (``_019350_`` started, ``_019699_`` no
+       STATUS write, ``_019344_`` out of reset), and a buffer for its long
+       net to group 31
+   * - 03
+     - ``NOR2x1``, flop, ``INVx1``, ``AOI21x1``, ``INVx1``
+     - status copy (``_019538_``, reset or not started), read leg
+       ``_019513_ & status`` ORed into ``_019534_`` at the ``A1`` pin of
+       ``reg_rdata[4]``'s ``OA21x2``
+   * - 04
+     - ``OR2x2``, ``TIELOx1``
+     - ID bit 17 from the ID decode ``_019537_``, and bit 16's ID leg
+       (``B`` of ``_084968_``) moved onto the group's tie
+
+The three half-domain flops take the clock leaf of the Req counter
+(``clknet_leaf_55__014422_``), and the two quarter-domain flops that of
+STATUS bit 3's toggle and copy (``clknet_leaf_2__014464_``). Their ``SE``
+and ``SI`` stay on the tie, so the five flops are outside the scan chains
+and their logic is not covered by scan patterns.
+
+The change uses 32 spare cells of 7 groups and adds no cell. It changes the
+pins of 53 nets, 28 new and 25 of release 1.2 (seven spare tie nets, two
+clock leaf nets and 16 signal nets), and only these may be routed again.
+The two nets that cross about 130 um between the register port and the
+packer are driven by a group's ``BUFx2``, because a flop's ``QN`` gave
+them 0.44 ns of slew at the slow corner against the 0.32 ns limit.
+Every other net keeps its wiring, and the router is given them as fixed
+wires.
+
+The slowest new path starts at the Req and RwD counters' next-state logic,
+which met setup with 222 ps and 232 ps to spare at the slow corner on
+release 1.2, and adds ``NOR2``, ``AOI22``, ``NAND2`` and ``AND2`` with
+about 40 um of wire, about 110 ps. The quarter-domain paths had over
+2.9 ns of slack, and the crossings between the half and quarter domains
+have a half cycle of 1.78 ns for about 130 um of wire. The two clear
+copies sit on one clock leaf, so the path between them has no skew for
+hold.
 
 Power grid and IR drop
 ----------------------

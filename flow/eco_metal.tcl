@@ -4,7 +4,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CXB_ECO_START) 5_route.sdc
 set block [ord::get_db_block]
 
-# connections, from the change plan of the specification ("Metal-only change of release 1.3")
+# connections, from the change plan of the specification ("Metal-only change of release 1.3"); the
+# two nets that cross between the register port and the packer are driven by a spare buffer, since
+# a flop's output took 0.44 ns of slew over the 130 um
 #   INSTANCE PIN NET, where NET is
 #     {new NAME}      a net that the change adds, driven by a spare output
 #     {net NAME}      a net of release 1.2
@@ -37,7 +39,7 @@ set plan [list \
     spare_30_flop    CLK  $half_leaf \
     spare_30_flop    D    {new eco_credit_overflow_next} \
     spare_30_flop    QN   {new eco_credit_overflow_n} \
-    spare_31_inv_1   A    {new eco_clear_toggle_n} \
+    spare_31_inv_1   A    {new eco_clear_toggle_far} \
     spare_31_inv_1   Y    {new eco_clear_copy_next} \
     spare_31_flop    CLK  $half_leaf \
     spare_31_flop    D    {new eco_clear_copy_next} \
@@ -74,8 +76,12 @@ set plan [list \
     spare_09_flop    CLK  {pin u_regs.clr_status_tgl[3]$_DFFE_PP_ CLK} \
     spare_09_flop    D    {new eco_clear_toggle_next} \
     spare_09_flop    QN   {new eco_clear_toggle_n} \
+    spare_09_buf     A    {new eco_clear_toggle_n} \
+    spare_09_buf     Y    {new eco_clear_toggle_far} \
     spare_03_nor2_0  A    {net _019538_} \
-    spare_03_nor2_0  B    {new eco_credit_overflow_n} \
+    spare_30_buf     A    {new eco_credit_overflow_n} \
+    spare_30_buf     Y    {new eco_credit_overflow_far} \
+    spare_03_nor2_0  B    {new eco_credit_overflow_far} \
     spare_03_nor2_0  Y    {new eco_status_next} \
     spare_03_flop    CLK  {pin u_regs.status_q[3]$_SDFF_PP0_ CLK} \
     spare_03_flop    D    {new eco_status_next} \

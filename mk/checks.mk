@@ -38,13 +38,17 @@ check-util:
 	    --lef "$(CHECK_KIT)/lef/fakeram*.lef"
 
 # reads the logs of sim-verilator, which must be newer than the sources
+LATENCY_LOGS ?= $(BUILD)/tb/verilator
+LATENCY_SOURCES ?= $(wildcard rtl/*.sv tb/*.sv models/*.v)
 check-latency:
-	@python3 signoff/scripts/check_latency.py --logs $(BUILD)/tb/verilator \
-	    --sources $(wildcard rtl/*.sv tb/*.sv models/*.v)
+	@python3 signoff/scripts/check_latency.py --logs $(LATENCY_LOGS) --sources $(LATENCY_SOURCES)
 
+# flops that a metal-only change built from spare flops, which stay out of the chains
+SCAN_OFF_CHAIN ?=
 check-scan:
 	@python3 signoff/scripts/check_scan.py --netlist $(CHECK_NETLIST) --report $(CHECK_STITCH_LOG) \
-	    --work $(CHECK_DIR)/scan --cells $(CHECK_KIT)/verilog/stdcell --jobs $(CHECK_THREADS)
+	    --work $(CHECK_DIR)/scan --cells $(CHECK_KIT)/verilog/stdcell --jobs $(CHECK_THREADS) \
+	    $(if $(SCAN_OFF_CHAIN),--off-chain $(SCAN_OFF_CHAIN))
 
 # every check, going on past failures
 checks:

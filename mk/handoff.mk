@@ -1,30 +1,34 @@
 .PHONY: handoff check-handoff
 
-# hand-off views of the final layout, written afresh on each call
-HANDOFF_DIR = $(BUILD)/handoff
+# hand-off views of the final layout, written afresh on each call: release 1.3's changed layout, or
+# with HANDOFF_OF=base release 1.2's
+HANDOFF_OF ?= eco
+HANDOFF_FINAL = $(if $(filter base,$(HANDOFF_OF)),$(BUILD)/flow/final,$(BUILD)/eco/final)
+HANDOFF_ORFS = $(if $(filter base,$(HANDOFF_OF)),$(ORFS),$(ORFS_ECO))
+HANDOFF_DIR = $(BUILD)/handoff$(if $(filter base,$(HANDOFF_OF)),_base)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 # the timing views are written from constraints without the driving cell, which would otherwise
 # count into every arc
 HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/cxb_func_model.sdc
-HANDOFF_SESSION = $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) NUM_CORES=$(TOOL_THREADS) \
+HANDOFF_SESSION = $(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) NUM_CORES=$(TOOL_THREADS) \
     CXB_HANDOFF_SDC=$(abspath $(HANDOFF_MODEL_SDC)) CXB_HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 # the open timer for the standalone constraints of each mode
 HANDOFF_MODES = func shift capture
-HANDOFF_SDC = $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) OPENROAD_EXE=openroad NUM_CORES=1 \
+HANDOFF_SDC = $(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) OPENROAD_EXE=openroad NUM_CORES=1 \
     CXB_HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) CXB_HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
     CXB_HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/cxb.v) CXB_HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/cxb.spef)
 # the open timer for latency, port margins and power
-HANDOFF_REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff_report.tcl) OPENROAD_EXE=openroad NUM_CORES=1 \
+HANDOFF_REPORT = $(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_report.tcl) OPENROAD_EXE=openroad NUM_CORES=1 \
     CXB_HANDOFF_SDC=$(abspath $(FUNC_SDC)) CXB_HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
     CXB_HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/cxb.v) CXB_HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/cxb.spef) \
     CXB_HANDOFF_LIMITS=$(abspath signoff/cxb.limits.toml)
 
-handoff: $(FINAL_DIR)/cxb.def $(FINAL_DIR)/cxb.gds
+handoff: $(HANDOFF_FINAL)/cxb.def $(HANDOFF_FINAL)/cxb.gds
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_WORK)
 
 # layout, netlist, parasitics of the kit's one set of extraction rules, constraints, pin orders
-	cp $(FINAL_DIR)/cxb.gds $(FINAL_DIR)/cxb.v $(FINAL_DIR)/cxb.spef $(HANDOFF_DIR)/
+	cp $(HANDOFF_FINAL)/cxb.gds $(HANDOFF_FINAL)/cxb.v $(HANDOFF_FINAL)/cxb.spef $(HANDOFF_DIR)/
 	cp flow/pins_west.txt flow/pins_east.txt flow/pins_south.txt $(HANDOFF_DIR)/
 	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF_MODEL_SDC)
 

@@ -67,3 +67,30 @@ $(ECO_FINAL)/cxb.gds: $(ECO_FINAL)/cxb.def
 
 eco-layout: $(ECO_FINAL)/cxb.def $(ECO_FINAL)/cxb.gds
 .PHONY: eco-layout
+
+# own checks on the changed layout, with the patched sources; the five flops that the change built
+# from spare flops stay out of the scan chains
+ECO_OFF_CHAIN = spare_03_flop,spare_09_flop,spare_30_flop,spare_31_flop,spare_32_flop
+ECO_CHECK_VARS = CHECK_DEF=$(ECO_FINAL)/cxb.def CHECK_NETLIST=$(ECO_FINAL)/cxb.v CHECK_SPEF=$(ECO_FINAL)/cxb.spef \
+    CHECK_DIR=$(ECO_DIR)/checks LATENCY_LOGS=$(ECO_DIR)/tb/verilator XPROP_DESIGN=$(ECO_SRC)/design.json \
+    XPROP_DIR=$(ECO_DIR)/checks/xprop SCAN_OFF_CHAIN=$(ECO_OFF_CHAIN)
+.PHONY: eco-checks eco-equiv-final eco-gatesim-final eco-risk-paths
+
+eco-checks: $(ECO_FINAL)/cxb.def $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS) \
+	    LATENCY_SOURCES="$$(echo $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/tb/*.sv models/*.v)"
+
+eco-risk-paths: $(ECO_FINAL)/cxb.def
+	$(MAKE) --no-print-directory risk-paths $(ECO_CHECK_VARS)
+
+# the changed layout's netlist against the patched RTL
+ECO_EQUIV_DIR = $(realpath $(BUILD))/eco/equiv_final
+eco-equiv-final: $(ECO_FINAL)/cxb.def $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_EQUIV_DIR)
+	$(EQUIV_JOB) --work $(ECO_EQUIV_DIR) --netlist $(ECO_FINAL)/cxb.v --hints $(SYNTH_DIR)/hints \
+	    --param NUM_CHANNELS=$(NUM_CHANNELS) $(ECO_RTL) > $(ECO_EQUIV_DIR)/job.log 2>&1 || (tail $(ECO_EQUIV_DIR)/job.log; exit 1)
+	cd $(ECO_EQUIV_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+eco-gatesim-final: $(ECO_FINAL)/cxb.def $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory gatesim-final GATESIM_NETLIST=$(ECO_FINAL)/cxb.v BENCH_SOURCES=$(ECO_SRC)/tb/cxb_tb.sv \
+	    GATESIM_DIR=$(ECO_DIR)/gatesim/$(GATESIM_TEST) GATESIM_TEST=$(GATESIM_TEST)

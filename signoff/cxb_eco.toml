@@ -23,7 +23,7 @@ layers = ["V7", "M8", "V8", "M9", "V9"]
 reason = "release 1.3 changes only metal and via layers of release 1.2, whose masks stand"
 
 # the change plan of the specification: spare cells are rewired, and no cell is added, removed or
-# moved; 51 nets change their pins
+# moved; 53 nets change their pins
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -38,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 51
+max = 53
 
 [[mode]]
 name = "func"

@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--off-chain", default="", help="flops that a metal-only change added from spares, out of the chains")
     args = parser.parse_args()
 
     if not os.path.isfile(args.netlist):
@@ -43,6 +44,8 @@ def main():
     # chain lengths and inversions from the netlist
     table = os.path.join(args.work, "chains.hex")
     command = [sys.executable, os.path.join(HERE, "scan_chains.py"), "--netlist", args.netlist, "--out", table]
+    if args.off_chain:
+        command += ["--off-chain", args.off_chain]
     if args.report:
         command += ["--report", args.report]
     traced = subprocess.run(command, capture_output=True, text=True, timeout=600)

@@ -102,6 +102,15 @@ def trace(cells, loads, count):
     return chains, len(scan_flops), missing, spares
 
 
+def off_chain(missing, allowed):
+    """Flops that a metal-only change built from spare flops stay out of the chains when listed;
+    a listed flop that is on a chain, or that the netlist lacks, is an error."""
+    extra = [name for name in allowed if name not in missing]
+    if extra:
+        raise ValueError(f"listed as out of the chains but not found there: {extra[0]}")
+    return [name for name in missing if name not in allowed]
+
+
 def is_spare(connections, name):
     """A spare flop stays out of the chains: every input on its group's tie net."""
     tie = SPARE_TIE.match(connections.get("CLK", ""))
@@ -115,11 +124,16 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--report", help="log of the stitching step")
     parser.add_argument("--out", required=True, help="one line a chain: length and inversion (0 or 1), in hex")
+    parser.add_argument("--off-chain", default="", help="comma-separated flops of a metal-only change, out of the chains")
     args = parser.parse_args()
 
     try:
         cells, loads = read_netlist(args.netlist)
         chains, flop_count, missing, spares = trace(cells, loads, args.chains)
+        allowed = [name for name in args.off_chain.split(",") if name]
+        if allowed:
+            missing = off_chain(missing, allowed)
+            print(f"check-scan: note: {len(allowed)} flops of the metal-only change out of the chains: {', '.join(allowed)}")
     except (OSError, ValueError) as error:
         print(f"check-scan: chains not traced: {error} FAIL")
         return 1
