@@ -1,7 +1,8 @@
 # four-state run of the RTL from an unknown start, in the simulator
 XPROP_DIR = $(BUILD)/checks/xprop
 XPROP_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
-XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XPROP_DESIGN ?= design.json
+XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XPROP_DESIGN)"))["files"]))')
 
 check-xprop:
 	@mkdir -p $(XPROP_DIR)
