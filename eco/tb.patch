@@ -9,7 +9,7 @@
  
    // dut ports
    logic         clk_root = 1'b0;
-@@ -369,6 +371,17 @@
+@@ -369,6 +371,19 @@
    int           rlat_n /*verilator public_flat_rw*/ = 0;
    bit           read_meas_armed /*verilator public_flat_rw*/ = 0;
  
@@ -20,6 +20,8 @@
 +  int           over_amount /*verilator public_flat_rw*/ = 1;
 +  longint       over_date /*verilator public_flat_rw*/ = -1;
 +  bit           over_live /*verilator public_flat_rw*/ = 0;
++  bit           over_wraps /*verilator public_flat_rw*/ = 1;
++  longint       last_sop_slot /*verilator public_flat_rw*/ = 0;
 +  bit           spurious_returns /*verilator public_flat_rw*/ = 0;
 +  longint       req_issue_slot /*verilator public_flat_rw*/ = -1;
 +  longint       rwd_issue_slot /*verilator public_flat_rw*/ = -1;
@@ -27,7 +29,7 @@
    // register port model
    rreq_t        reg_q [$];
    bit           reg_active /*verilator public_flat_rw*/ = 0;
-@@ -771,6 +784,7 @@
+@@ -771,6 +786,7 @@
      end
      rwd_used++;
      rwd_free++;
@@ -35,7 +37,7 @@
      if (buf_busy[b]) fail($sformatf("MemWr names buffer %0d while it is outstanding", b));
      for (int i = c * ring; i < (c + 1) * ring; i++) begin
        if (buf_busy[i] && addr_hash(buf_addr[i]) == addr_hash(a))
-@@ -845,6 +859,7 @@
+@@ -845,6 +861,7 @@
      end
      req_used++;
      req_free++;
@@ -43,7 +45,7 @@
      if (tag_busy[t]) fail($sformatf("MemRd names read tag %0d while it is outstanding", t));
      c = -1;
      for (int i = 0; i < MAXCH; i++) begin
-@@ -1037,6 +1052,11 @@
+@@ -1037,6 +1054,11 @@
      int h;
      cxl_m2s_req_crd = '0;
      cxl_m2s_rwd_crd = '0;
@@ -55,11 +57,14 @@
      if (link_blocked() || !bready_h1 || half_idx - link_up_hidx < 1 || m2s_starve) return;
      g = (req_free > 3) ? 3 : req_free;
      h = (rwd_free > 3) ? 3 : rwd_free;
-@@ -1050,12 +1070,36 @@
+@@ -1050,12 +1072,48 @@
        if (g < 0) g = 0;
        if (h < 0) h = 0;
      end
-+    // one class filled to its target past the pool, and at over_slot taken past 255
++    // one class filled to its target past the pool, and at over_slot taken past 255. After a
++    // fill the pool is overdrawn and returns nothing until the bridge has used the excess.
++    if (g < 0) g = 0;
++    if (h < 0) h = 0;
 +    if (fill_class >= 0) begin
 +      longint held = (fill_class == 0) ? req_granted - req_used : rwd_granted - rwd_used;
 +      longint want = (slot == over_slot) ? held + over_amount : longint'(fill_target);
@@ -78,21 +83,30 @@
      rwd_free -= h;
      req_granted += g;
      rwd_granted += h;
-+    // the bridge's counter wraps, so the link forgets 256 credits
++    // the bridge's counter wraps, so the link forgets 256 credits. A return that is meant to
++    // meet an issue at the counter stays counted until the issue.
 +    if (req_granted - req_used > 255) begin
-+      if (fill_class != 0 || slot != over_slot) fail($sformatf("link model: %0d Req credits held by the bridge", req_granted - req_used));
-+      req_granted -= 256;
-+      req_free += 256;
++      if (fill_class != 0) fail($sformatf("link model: %0d Req credits held by the bridge", req_granted - req_used));
++      else if (slot == over_slot && over_wraps) credit_wrap(0);
 +    end
 +    if (rwd_granted - rwd_used > 255) begin
-+      if (fill_class != 1 || slot != over_slot) fail($sformatf("link model: %0d RwD credits held by the bridge", rwd_granted - rwd_used));
++      if (fill_class != 1) fail($sformatf("link model: %0d RwD credits held by the bridge", rwd_granted - rwd_used));
++      else if (slot == over_slot && over_wraps) credit_wrap(1);
++    end
++  endtask
++
++  task automatic credit_wrap(int cls);
++    if (cls == 0) begin
++      req_granted -= 256;
++      req_free += 256;
++    end else begin
 +      rwd_granted -= 256;
 +      rwd_free += 256;
 +    end
    endtask
  
    task automatic link_reset();
-@@ -1151,6 +1195,8 @@
+@@ -1151,6 +1209,8 @@
          if (reg_cur.we && reg_rdata != '0) fail($sformatf("reg_rdata %h not zero in a write ack", reg_rdata));
          if (!reg_cur.we && ((reg_rdata ^ reg_cur.exp) & reg_cur.mask) != '0)
            fail($sformatf("register %h read %h, expected %h (mask %h)", reg_cur.addr, reg_rdata, reg_cur.exp, reg_cur.mask));
@@ -101,7 +115,15 @@
          reg_last = reg_rdata;
          reg_active = 0;
          reg_done++;
-@@ -1475,7 +1521,7 @@
+@@ -1262,6 +1322,7 @@
+       cmd_e0 = int'(b.entries);
+     end
+     if (b.last_data) last_wdata_slot = slot;
++    if (b.sop) last_sop_slot = slot;
+     if (b.line_end && meas_line_latency) line_end_slots[rx_cur].push_back(slot);
+     if (b.last || rxq[rx_cur].size() == 0) rx_cur = -1;
+   endtask
+@@ -1475,7 +1536,7 @@
      if (reg_ack) fail("test mode: reg_ack at the scan edge that captured the request");
      scan_cycle();
      shift_idle_check(5);
@@ -110,7 +132,7 @@
        fail($sformatf("test mode: reg_ack %b reg_rdata %h at scan edge 5, expected the ID read acknowledged", reg_ack, reg_rdata));
      reg_req = 1'b0;
      reg_addr = '0;
-@@ -1787,6 +1833,81 @@
+@@ -1787,6 +1848,81 @@
        end
      endtask
  
@@ -192,7 +214,7 @@
      task automatic check_memory();
        logic [45:0] a;
        int n = 0;
-@@ -1831,7 +1952,7 @@
+@@ -1831,7 +1967,7 @@
          end
        end
        reg_rd(R_ID, v);
@@ -201,7 +223,7 @@
        nch = int'(v[7:0]);
        ring = 256 / nch;
        $display("bridge with %0d channels, ring of %0d entries", nch, ring);
-@@ -1886,7 +2007,7 @@
+@@ -1886,7 +2022,7 @@
        $display("FIGURE read_gbps %0.2f", gbps);
        if (gbps < 28.8 - 1e-6) fail($sformatf("read throughput %0.3f GB/s, below the stated 28.8 GB/s", gbps));
        check_counters("workload");
@@ -210,7 +232,7 @@
      endtask
  
      task automatic run_latency();
-@@ -2058,7 +2179,7 @@
+@@ -2058,7 +2194,7 @@
        wait_done(60000, "random traffic");
        if (tx_err_lines != file_tx_err) fail($sformatf("random: %0d TX lines with err, reference model gives %0d", tx_err_lines, file_tx_err));
        check_counters("random");
@@ -219,7 +241,7 @@
      endtask
  
      task automatic run_reset_root();
-@@ -2067,6 +2188,8 @@
+@@ -2067,6 +2203,8 @@
        lat_max = 220;
        dev_order = 0;
        drs_gaps = 1;
@@ -228,7 +250,7 @@
        for (int r = 0; r < 6; r++) begin
          for (int c = 0; c < 12; c++) begin
            if (c % 3 == 2) rd(c, abase(3, c) + 46'(4 * r), 4);
-@@ -2086,6 +2209,7 @@
+@@ -2086,6 +2224,7 @@
        // access in the first cycle after the reset: launched at release + 2, captured at edge 3
        rd_full(idle, abase(6, idle), 2, F_NONE, 0, 0, 1'b1, 1'b0);
        rx_resume_on_root = 1;
@@ -236,7 +258,7 @@
        rst_root_want = 1;
        wslots(40);
        for (int c = 0; c < 12; c++) begin
-@@ -2097,6 +2221,10 @@
+@@ -2097,6 +2236,10 @@
        end
        wait_done(20000, "traffic after the root reset");
        for (int c = 0; c < nch; c++) if (closed_check[c]) fail($sformatf("channel %0d still closed at the end", c));
@@ -247,7 +269,7 @@
  
        // one-cycle pulses of rst_root_n in each divider phase, while reads and writes wait
        // to issue. Work that had not issued is dropped, and no line of a dropped read is
-@@ -2124,6 +2252,8 @@
+@@ -2124,6 +2267,8 @@
        lat_max = 200;
        dev_order = 0;
        drs_gaps = 1;
@@ -256,7 +278,7 @@
        for (int r = 0; r < 6; r++) begin
          for (int c = 0; c < 12; c++) begin
            if (c % 3 == 2) rd(c, abase(3, c) + 46'(4 * r), 4);
-@@ -2134,13 +2264,16 @@
+@@ -2134,13 +2279,16 @@
        rst_half_want = 0;
        wslots(3);
        for (int c = 12; c < 16; c++) rd(c, abase(9, c), 2);
@@ -274,7 +296,7 @@
        rst_half_want = 1;
        for (int c = 0; c < 12; c++) begin
          if (c % 3 == 2) rd(c, abase(7, c), 2);
-@@ -2150,6 +2283,7 @@
+@@ -2150,6 +2298,7 @@
          end
        end
        wait_done(20000, "traffic after the half reset");
@@ -282,7 +304,7 @@
        $display("TX lines with err after the half reset: %0d", tx_err_lines);
        check_counters("reset_half");
  
-@@ -2189,6 +2323,7 @@
+@@ -2189,6 +2338,7 @@
  
        // one event of each kind for the reset to clear
        qtr_events(0);
@@ -290,7 +312,7 @@
        for (int r = 0; r < 4; r++) begin
          for (int c = 0; c < 10; c++) begin
            if (c == off) continue;
-@@ -2219,6 +2354,7 @@
+@@ -2219,6 +2369,7 @@
        end
        reg_start_in_reset = 0;
        reg_chk(R_STATUS, 32'h0, '1);
@@ -298,7 +320,7 @@
        reg_chk(R_DROP_CMD, 32'h0, '1);
        reg_chk(R_DROP_LEN, 32'h0, '1);
        reg_chk(R_TX_ERR, 32'h0, '1);
-@@ -2228,7 +2364,7 @@
+@@ -2228,7 +2379,7 @@
  
        // a clear moves its toggle, so the reset is repeated with every toggle written
        // once, and counters and STATUS must read 0 after it either way
@@ -307,7 +329,7 @@
        reg_wr(R_DROP_CMD, 32'h0);
        reg_wr(R_DROP_LEN, 32'h0);
        reg_wr(R_TX_ERR, 32'h0);
-@@ -2236,9 +2372,29 @@
+@@ -2236,9 +2387,29 @@
        exp_drop_len = 0;
        tx_err_lines = 0;
        qtr_events(1);
@@ -337,7 +359,7 @@
        wslots(40);
        reg_chk(R_STATUS, 32'h0, '1);
        reg_chk(R_DROP_CMD, 32'h0, '1);
-@@ -2551,7 +2707,54 @@
+@@ -2551,7 +2722,109 @@
        wait_done(20000, "ring at the XOFF limit");
        xoff_check_on = 0;
        check_counters("flow");
@@ -345,6 +367,61 @@
 +      reg_chk(R_STATUS, 32'h0, 32'h14);
 +      credit_overflow_phase(0);
 +      credit_overflow_phase(1);
++      credit_meet_issue(0);
++      credit_meet_issue(1);
++    endtask
++
++    // A return launched two half cycles ahead of a message of its class, which the input
++    // register and the counter take in one half cycle each, meets the message at the counter.
++    // With the counter at 256 less the return it then sets nothing, and a deeper pipeline
++    // meets a lower count, so the bit stays clear for any depth. Lone messages without such
++    // a return come between, the first measures the edge at which the message issues after
++    // its last beat, and each brings the counter back to the fill.
++    task automatic credit_meet_issue(int cls);
++      int c = ch(11);
++      int amount = (cls == 0) ? 1 : 2;
++      longint latency = -1;
++      lat_min = 40;
++      lat_max = 40;
++      credit_fill(cls, 256 - amount);
++      for (int k = 0; k < 4; k++) begin
++        longint t0;
++        longint start;
++        longint issue;
++        int n = 0;
++        while (p_exp != 2'd1) wslots(1);
++        t0 = slot;
++        if (cls == 0) rd(c, abase(15, c) + 46'(k), 1);
++        else wr(c, abase(15, c) + 46'(k), 1);
++        while (((cls == 0) ? last_sop_slot : last_wdata_slot) <= t0) wslots(1);
++        start = (cls == 0) ? last_sop_slot : last_wdata_slot;
++        if (k % 2 == 1) begin
++          over_slot = start + latency - 4;
++          over_amount = amount;
++          over_wraps = 0;
++        end
++        while (((cls == 0) ? req_issue_slot : rwd_issue_slot) <= start) begin
++          wslots(1);
++          n++;
++          if (n > 200) fatal($sformatf("lone %s not issued with %0d credits at the bridge", (cls == 0) ? "MemRd" : "MemWr", held_credits(cls)));
++        end
++        issue = (cls == 0) ? req_issue_slot : rwd_issue_slot;
++        wait_done(1000, "lone message with the counter near 255");
++        wslots(20);
++        if (k == 0) begin
++          latency = issue - start;
++          $display("lone %s issued %0d root cycles after its last beat", (cls == 0) ? "MemRd" : "MemWr", latency);
++        end
++        if (issue != start + latency)
++          fail($sformatf("lone %s issued %0d root cycles after its last beat, first measured %0d", (cls == 0) ? "MemRd" : "MemWr", issue - start, latency));
++        if (k % 2 == 0) continue;
++        $display("%s return of %0d at root edge %0d, two half cycles ahead of the message at %0d, on %0d credits",
++                 (cls == 0) ? "Req" : "RwD", amount, over_slot, issue, 256 - amount);
++        reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
++        over_wraps = 1;
++      end
++      fill_class = -1;
++      over_live = 0;
 +    endtask
 +
 +    // Returns past 255 on one class while the other class's traffic runs, with STATUS reads and
@@ -393,7 +470,7 @@
      endtask
  
      task automatic sync_pulse(int target);
-@@ -2575,7 +2778,7 @@
+@@ -2575,7 +2848,7 @@
            wr(c, abase(round + 1, c), 2);
            rd(c, abase(round + 1, c), 2);
          end
@@ -402,7 +479,7 @@
          wslots(60 + 13 * round);
          slips0 = slips_expected;
          sync_pulse(tgt[round]);
-@@ -2610,7 +2813,7 @@
+@@ -2610,7 +2883,7 @@
        logic [31:0] all;
        logic [31:0] v;
        all = (nch >= 32) ? 32'hFFFF_FFFF : ((32'h1 << nch) - 1);
@@ -411,7 +488,7 @@
        reg_chk(R_CHAN_EN, all, '1);
        reg_chk(R_XOFF_THRESH, 32'd7, '1);
        reg_chk(R_STATUS, 32'h0, 32'hFFFF_FFFF);
-@@ -2622,7 +2825,7 @@
+@@ -2622,7 +2895,7 @@
        reg_chk(12'hFFC, 32'h0, '1);
        // read-only and unmapped writes are ignored
        reg_wr(R_ID, 32'h0);
@@ -420,7 +497,7 @@
        reg_wr(12'h020, 32'hFFFF_FFFF);
        reg_chk(12'h020, 32'h0, '1);
        reg_chk(R_CHAN_EN, all, '1);
-@@ -2896,11 +3099,17 @@
+@@ -2896,11 +3169,17 @@
          wr(c, abase(1, c), 2);
          rd(c, abase(1, c), 2);
        end
@@ -439,7 +516,7 @@
        // every granted credit is used: grant a fixed number and queue more work
        link_want = 0;
        rst_half_want = 0;
-@@ -2974,6 +3183,7 @@
+@@ -2974,6 +3253,7 @@
        endcase
        wait_done(8000, "end of run");
        wslots(60);
