@@ -371,12 +371,12 @@
 +      credit_meet_issue(1);
 +    endtask
 +
-+    // A return launched two half cycles ahead of a message of its class, which the input
-+    // register and the counter take in one half cycle each, meets the message at the counter.
-+    // With the counter at 256 less the return it then sets nothing, and a deeper pipeline
-+    // meets a lower count, so the bit stays clear for any depth. Lone messages without such
-+    // a return come between, the first measures the edge at which the message issues after
-+    // its last beat, and each brings the counter back to the fill.
++    // A return launched two half cycles ahead of a message's flit passes the input register
++    // and reaches the counter no earlier than that flit's edge, so with the counter at 256
++    // less the return the message's credit keeps the count at 255 and nothing is set. Lone
++    // messages without such a return come between them, the first measures the edge at
++    // which the message issues after its last beat, and each brings the counter back to the
++    // fill.
 +    task automatic credit_meet_issue(int cls);
 +      int c = ch(11);
 +      int amount = (cls == 0) ? 1 : 2;
