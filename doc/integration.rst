@@ -348,6 +348,23 @@ Each reset may later be asserted alone, and *Interface*, section "Resets"
 states what each does. A further ``div_sync`` pulse that agrees with the
 phase changes nothing.
 
+Revisions and the credit overflow bit
+-------------------------------------
+
+Release 1.3 is a metal-only change of release 1.2: cells, fill, pins, pin
+order and outline are those of release 1.2, and only wires and vias on M1
+to M7 differ. Software tells the two apart by the ID register, which reads
+0xCB01_0010 on release 1.2 and 0xCB02_0010 on release 1.3.
+
+Release 1.3 adds STATUS bit 4, ``credit_overflow``. It is set when the link
+layer returns more Req or RwD credits than the bridge's 8-bit counters can
+hold (more than 255 of a class at the bridge), and is cleared by writing 1
+to it and by ``rst_half_n``. The counters still wrap, so a set bit means
+that the link layer broke the rule in *Interface*, section "Credits and
+ready", and that the bridge's credit count is wrong until the next half
+reset. The link layer must keep the rule on both releases, since release
+1.2 reads bit 4 as 0.
+
 Ready levels and the link layer's drain rule
 --------------------------------------------
 

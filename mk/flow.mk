@@ -156,15 +156,21 @@ image: $(FLOW_BUILD)/layout.png $(FLOW_BUILD)/clock_tree.png
 SIGNOFF_OUT = $(BUILD)/signoff/full
 SIGNOFF_ECO_OUT = $(BUILD)/signoff/eco
 SIGNOFF_JOBS ?= 6
+# The configured draw of the change's configuration puts no mutant in the lines that the change
+# adds; this draw puts one there (cxb_packer.sv, req_over inverted), and runs beside it.
+ECO_MUTANT_SEED = 2
 SIGNOFF_ARGS ?=
 signoff: layout eco-layout eco-synth eco-src
 	@mkdir -p $(BUILD)/signoff
 	@rc=0; \
 	signoff run signoff/cxb.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
 	signoff run signoff/cxb_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_ECO_OUT).log 2>&1 & eco=$$!; \
+	signoff run signoff/cxb_eco.toml --only mutants --seed $(ECO_MUTANT_SEED) --out $(SIGNOFF_ECO_OUT)_seed$(ECO_MUTANT_SEED) -j 3 \
+	    > $(SIGNOFF_ECO_OUT)_seed$(ECO_MUTANT_SEED).log 2>&1 & seed=$$!; \
 	wait $$base || rc=1; \
 	wait $$eco || rc=1; \
-	cat $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log; \
+	wait $$seed || rc=1; \
+	cat $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log $(SIGNOFF_ECO_OUT)_seed$(ECO_MUTANT_SEED).log; \
 	echo "== own checks of release 1.2"; \
 	$(MAKE) --no-print-directory sim-verilator || rc=1; \
 	$(MAKE) --no-print-directory checks || rc=1; \

@@ -85,9 +85,9 @@ eco-risk-paths: $(ECO_FINAL)/cxb.def
 
 # the changed layout's netlist against the patched RTL
 ECO_EQUIV_DIR = $(realpath $(BUILD))/eco/equiv_final
-eco-equiv-final: $(ECO_FINAL)/cxb.def $(ECO_SRC)/design.json
+eco-equiv-final: $(ECO_FINAL)/cxb.def $(ECO_SYNTH)/cxb.v
 	@mkdir -p $(ECO_EQUIV_DIR)
-	$(EQUIV_JOB) --work $(ECO_EQUIV_DIR) --netlist $(ECO_FINAL)/cxb.v --hints $(SYNTH_DIR)/hints \
+	$(EQUIV_JOB) --wall 1500 --work $(ECO_EQUIV_DIR) --netlist $(ECO_FINAL)/cxb.v --hints $(ECO_SYNTH)/hints \
 	    --param NUM_CHANNELS=$(NUM_CHANNELS) $(ECO_RTL) > $(ECO_EQUIV_DIR)/job.log 2>&1 || (tail $(ECO_EQUIV_DIR)/job.log; exit 1)
 	cd $(ECO_EQUIV_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
