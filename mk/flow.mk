@@ -181,6 +181,7 @@ signoff: layout eco-layout eco-synth eco-src
 	echo "== own checks of release 1.3"; \
 	$(MAKE) --no-print-directory eco-sim || rc=1; \
 	$(MAKE) --no-print-directory eco-checks || rc=1; \
+	$(MAKE) --no-print-directory eco-equiv-synth || rc=1; \
 	$(MAKE) --no-print-directory eco-equiv-final || rc=1; \
 	$(MAKE) --no-print-directory eco-gatesim-final GATESIM_TEST=divsync || rc=1; \
 	$(MAKE) --no-print-directory eco-gatesim-final GATESIM_TEST=latency || rc=1; \

@@ -87,10 +87,20 @@ eco-risk-paths: $(ECO_FINAL)/cxb.def
 ECO_EQUIV_DIR = $(realpath $(BUILD))/eco/equiv_final
 eco-equiv-final: $(ECO_FINAL)/cxb.def $(ECO_SYNTH)/cxb.v
 	@mkdir -p $(ECO_EQUIV_DIR)
-	$(EQUIV_JOB) --wall 1500 --work $(ECO_EQUIV_DIR) --netlist $(ECO_FINAL)/cxb.v --hints $(ECO_SYNTH)/hints \
+	$(EQUIV_JOB) --work $(ECO_EQUIV_DIR) --netlist $(ECO_FINAL)/cxb.v --hints $(ECO_SYNTH)/hints \
 	    --param NUM_CHANNELS=$(NUM_CHANNELS) $(ECO_RTL) > $(ECO_EQUIV_DIR)/job.log 2>&1 || (tail $(ECO_EQUIV_DIR)/job.log; exit 1)
 	cd $(ECO_EQUIV_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
 eco-gatesim-final: $(ECO_FINAL)/cxb.def $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory gatesim-final GATESIM_NETLIST=$(ECO_FINAL)/cxb.v BENCH_SOURCES=$(ECO_SRC)/tb/cxb_tb.sv \
 	    GATESIM_DIR=$(ECO_DIR)/gatesim/$(GATESIM_TEST) GATESIM_TEST=$(GATESIM_TEST)
+
+# the patched RTL's synthesized netlist against the patched RTL: with sign-off's equivalence of the
+# changed layout against that netlist, it ties the changed layout to the patched RTL
+ECO_EQUIV_SYNTH_DIR = $(realpath $(BUILD))/eco/equiv_synth
+.PHONY: eco-equiv-synth
+eco-equiv-synth: $(ECO_SYNTH)/cxb.v
+	@mkdir -p $(ECO_EQUIV_SYNTH_DIR)
+	$(EQUIV_JOB) --work $(ECO_EQUIV_SYNTH_DIR) --netlist $(ECO_SYNTH)/cxb.v --hints $(ECO_SYNTH)/hints \
+	    --param NUM_CHANNELS=$(NUM_CHANNELS) $(ECO_RTL) > $(ECO_EQUIV_SYNTH_DIR)/job.log 2>&1 || (tail $(ECO_EQUIV_SYNTH_DIR)/job.log; exit 1)
+	cd $(ECO_EQUIV_SYNTH_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
