@@ -1,0 +1,275 @@
+module wcomb_miter #(
+  parameter int NUM_CHANNELS = 16
+) (
+  input  logic                 clk_root,
+  input  logic                 rst_root,
+  input  logic                 rst_half,
+  input  logic                 half_first,
+  input  logic                 scan_en,
+  input  logic                 alloc_valid,
+  input  logic [7:0]           alloc_buf,
+  input  logic [2:0]           alloc_count,
+  input  logic                 alloc_read,
+  input  logic [45:0]          alloc_addr,
+  input  logic                 addr_wr_valid,
+  input  logic [7:0]           addr_wr_buf,
+  input  logic [45:0]          addr_wr_addr,
+  input  logic                 beat_wr_valid,
+  input  logic                 beat_wr_bank,
+  input  logic [7:0]           beat_wr_buf,
+  input  logic [255:0]         beat_wr_data,
+  input  logic                 beat_wr_done,
+  input  logic                 drop_valid,
+  input  logic [7:0]           drop_buf,
+  input  logic [2:0]           drop_count,
+  input  logic [1:0]           wr_issue,
+  input  logic [1:0][4:0]      wr_issue_chan,
+  input  logic [1:0][45:0]     wr_issue_next,
+  input  logic                 rd_issue,
+  input  logic [4:0]           rd_issue_chan,
+  input  logic [45:0]          rd_issue_next,
+  input  logic [255:0]         buf_out,
+  input  logic [1:0]           bank_rd_valid,
+  input  logic [1:0][7:0]      bank_rd_buf
+);
+
+  localparam int N = NUM_CHANNELS;
+  localparam int RING = 256 / N;
+  localparam int SLOT_W = $clog2(RING);
+  localparam int CHAN_W = $clog2(N);
+  localparam int LOAD_W = CHAN_W + 1;
+
+  logic [N-1:0]        gold_ring_free;
+  logic                gold_root_hold;
+  logic [N-1:0]        gold_cand_wr;
+  logic [N-1:0]        gold_cand_wr_next;
+  logic [N-1:0]        gold_cand_rd;
+  logic [N-1:0][7:0]   gold_wr_buf;
+  logic [N-1:0][45:0]  gold_wr_addr;
+  logic [N-1:0][45:0]  gold_rd_addr;
+  logic [1:0][255:0]   gold_bank_rd_data;
+  logic [N-1:0]        changed_ring_free;
+  logic                changed_root_hold;
+  logic [N-1:0]        changed_cand_wr;
+  logic [N-1:0]        changed_cand_wr_next;
+  logic [N-1:0]        changed_cand_rd;
+  logic [N-1:0][7:0]   changed_wr_buf;
+  logic [N-1:0][45:0]  changed_wr_addr;
+  logic [N-1:0][45:0]  changed_rd_addr;
+  logic [1:0][255:0]   changed_bank_rd_data;
+
+  wcomb_gold #(.NUM_CHANNELS(N)) gold (.*,
+    .ring_free    (gold_ring_free),
+    .root_hold    (gold_root_hold),
+    .cand_wr      (gold_cand_wr),
+    .cand_wr_next (gold_cand_wr_next),
+    .cand_rd      (gold_cand_rd),
+    .wr_buf       (gold_wr_buf),
+    .wr_addr      (gold_wr_addr),
+    .rd_addr      (gold_rd_addr),
+    .bank_rd_data (gold_bank_rd_data)
+  );
+
+`ifdef EQUIVALENCE
+  wcomb_changed #(.NUM_CHANNELS(N)) changed (.*,
+    .ring_free    (changed_ring_free),
+    .root_hold    (changed_root_hold),
+    .cand_wr      (changed_cand_wr),
+    .cand_wr_next (changed_cand_wr_next),
+    .cand_rd      (changed_cand_rd),
+    .wr_buf       (changed_wr_buf),
+    .wr_addr      (changed_wr_addr),
+    .rd_addr      (changed_rd_addr),
+    .bank_rd_data (changed_bank_rd_data)
+  );
+`endif
+
+  // start and first reset
+  logic first = 1'b1;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_root) begin
+    first <= 1'b0;
+    if (rst_root) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+`ifdef EQUIVALENCE
+  // macro read data
+  // Both copies read the same macro contents, because their macro inputs are equal (asserted
+  // below), so the read data of the cut macros is one free value shared by both.
+  always_comb begin
+    assume (changed.addr_rdata == gold.addr_rdata);
+    assume (changed.data_rdata == gold.data_rdata);
+  end
+
+  // state of the two copies
+  logic state_same;
+
+  assign state_same = (changed.rst_root_q == gold.rst_root_q)
+                    & (changed.ring_free == gold.ring_free)
+                    & (changed.tail == gold.tail)
+                    & (changed.tail_hot == gold.tail_hot)
+                    & (changed.next_wr == gold.next_wr)
+                    & (changed.next_wr_hot == gold.next_wr_hot)
+                    & (changed.pending_wr == gold.pending_wr)
+                    & (changed.used == gold.used)
+                    & (changed.lines_issued == gold.lines_issued)
+                    & (changed.wr_addr_ok == gold.wr_addr_ok)
+                    & (changed.rd_addr_ok == gold.rd_addr_ok)
+                    & (changed.wr_line_addr == gold.wr_line_addr)
+                    & (changed.rd_line_addr == gold.rd_line_addr)
+                    & (changed.ent_read == gold.ent_read)
+                    & (changed.ent_done == gold.ent_done)
+                    & (changed.ent_drop == gold.ent_drop)
+                    & (changed.ent_lines == gold.ent_lines)
+                    & (changed.ent_hash == gold.ent_hash)
+                    & (changed.load_scan == gold.load_scan)
+                    & (changed.load_sel_valid == gold.load_sel_valid)
+                    & (changed.load_rd_valid == gold.load_rd_valid)
+                    & (changed.load_sel == gold.load_sel)
+                    & (changed.load_sel_buf == gold.load_sel_buf)
+                    & (changed.load_rd == gold.load_rd)
+                    & (changed.load_rd_slot == gold.load_rd_slot)
+                    & (changed.bank_served == gold.bank_served)
+                    & (changed.bank_taken == gold.bank_taken)
+                    & (changed.bank_rd_data == gold.bank_rd_data);
+
+  // both copies power up alike
+  always_comb begin
+    if (first) begin
+      assume (state_same);
+    end
+  end
+`endif
+
+  // the root reset is asserted in the first cycle
+  always_comb begin
+    if (first) begin
+      assume (rst_root);
+    end
+  end
+
+  // ingress allocation
+  // Entries are taken at the ring head, in arrival order, and only while the ring has them.
+  logic [CHAN_W-1:0] alloc_chan;
+  logic [SLOT_W-1:0] alloc_slot;
+  logic [SLOT_W:0]   alloc_entries;
+
+  assign alloc_chan = alloc_buf[7 -: CHAN_W];
+  assign alloc_slot = alloc_buf[SLOT_W-1:0];
+  assign alloc_entries = alloc_read ? (SLOT_W+1)'(1) : (SLOT_W+1)'(alloc_count);
+
+  always_comb begin
+    if (alloc_valid & ~rst_root) begin
+      assume (alloc_slot == gold.tail[alloc_chan] + gold.used[alloc_chan][SLOT_W-1:0]);
+      assume ((SLOT_W+2)'(gold.used[alloc_chan]) + (SLOT_W+2)'(alloc_entries) <= (SLOT_W+2)'(RING));
+    end
+  end
+
+  // divider phase
+  // A half period is at least two root cycles, so two half edges are never one root cycle apart.
+  logic half_first_q;
+
+  always_ff @(posedge clk_root) begin
+    half_first_q <= half_first;
+  end
+
+  always_comb begin
+    if (~first) begin
+      assume (~(half_first & half_first_q));
+    end
+  end
+
+  // packer read issue
+  // The packer registers cand_rd at each half edge and chooses from that register in the half
+  // cycle after it, with the channel that issued at that edge masked. The choice issues at the
+  // next half edge. A root reset drops every read that has not issued.
+  logic [N-1:0] cand_rd_q;
+  logic [N-1:0] rd_allowed;
+
+  always_ff @(posedge clk_root) begin
+    cand_rd_q <= gold_cand_rd;
+    if (rst_root) begin
+      rd_allowed <= '0;
+    end
+    else if (half_first) begin
+      rd_allowed <= cand_rd_q & ~gold.read_issued;
+    end
+  end
+
+  always_comb begin
+    if (rd_issue & half_first & ~rst_root & (rd_issue_chan < 5'(N))) begin
+      assume (rd_allowed[rd_issue_chan[CHAN_W-1:0]]);
+    end
+  end
+
+  // equivalence
+`ifdef EQUIVALENCE
+  always_comb begin
+    assert (state_same);
+    assert (changed_ring_free == gold_ring_free);
+    assert (changed_root_hold == gold_root_hold);
+    assert (changed_cand_wr == gold_cand_wr);
+    assert (changed_cand_wr_next == gold_cand_wr_next);
+    assert (changed_cand_rd == gold_cand_rd);
+    assert (changed_wr_buf == gold_wr_buf);
+    assert (changed_wr_addr == gold_wr_addr);
+    assert (changed_rd_addr == gold_rd_addr);
+    assert (changed_bank_rd_data == gold_bank_rd_data);
+    assert (changed.addr_ce == gold.addr_ce);
+    assert (changed.addr_addr == gold.addr_addr);
+    assert (changed.bank_write == gold.bank_write);
+    assert (changed.bank_read == gold.bank_read);
+    assert (changed.bank_addr == gold.bank_addr);
+  end
+`endif
+
+  // invariants of the unchanged copy
+  // The lemmas task proves them for that copy alone. The equivalence task takes them as
+  // assumptions, which holds because every state of its traces is a reachable one.
+  `include "wcomb_lemmas.svh"
+
+  // reached behaviour, so that the assumptions are seen to leave the loads and issues possible
+  always_comb begin
+    if (reset_seen & ~rst_root) begin
+      cover (gold.load_fill & gold.load_rd[0]);
+      cover (gold.load_fill & ~gold.load_rd[0]);
+      cover (|gold.read_issued);
+    end
+  end
+
+endmodule
+
+// every macro is cut, and its read data is a free input
+(* blackbox *)
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+endmodule
+
+(* blackbox *)
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+endmodule
+
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+endmodule
