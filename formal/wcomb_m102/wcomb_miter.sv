@@ -200,7 +200,7 @@ module wcomb_miter #(
   end
 
   always_comb begin
-    if (rd_issue & half_first & ~rst_root & (rd_issue_chan < 5'(N))) begin
+    if (rd_issue & half_first & ~rst_root & (6'(rd_issue_chan) < 6'(N))) begin
       assume (rd_allowed[rd_issue_chan[CHAN_W-1:0]]);
     end
   end
