@@ -390,3 +390,4 @@ Records
 * `Capture mode <capture.rst>`_
 * `Testbench for the surviving mutants <mutant_tests.rst>`_
 * `Setup margin <setup_margin.rst>`_
+* `Mutant 102 proof <mutant_102.rst>`_

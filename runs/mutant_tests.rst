@@ -31,6 +31,8 @@ reach a difference. A proof of the write combiner against the mutant, with
 the allocation and read-issue rules of its neighbours as assumptions, was
 tried. Bounded search to six steps passed after 24 minutes and the
 induction did not finish, so nothing was proved and the proof is not kept.
+The mutant was later proved equivalent by induction with invariants
+(*Mutant 102 proof*).
 
 Results
 -------

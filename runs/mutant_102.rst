@@ -1,0 +1,204 @@
+Mutant 102 proof
+================
+
+Mutant 102 of the sign-off mutant check sets the term ``~load_rd[0]`` of
+``wr_load_hit`` in ``rtl/cxb_wcomb.sv`` (line 283) to 1, so that an address
+word loaded for a channel's tail read also counts as the word for its next
+write. The bench does not kill it. ``make formal-m102`` proves that the
+mutated write combiner keeps the register state and outputs of the design in
+every state reached after the first root reset, under the rules of its
+neighbours listed below. The RTL and the testbench are unchanged.
+
+Why the mutant changes nothing
+------------------------------
+
+A read-address load is started only for the tail entry of its channel, a
+read that still has lines to issue and whose address register is empty. That
+read cannot issue, so it cannot be freed, before the word lands, and no
+allocation can take its slot. When the word lands, the slot is therefore
+still the tail read. The extra term also needs the write pointer on that slot
+with writes pending, and then the pointer stands on a read and ``skip`` is
+set. ``skip`` wins over the landed word in the update of ``wr_addr_ok`` and is
+taken out of the gate enable of ``wr_line_addr``, which are the only places
+where ``wr_load_hit`` acts apart from an assertion.
+
+Method
+------
+
+``formal/wcomb_m102/copies.py`` writes two copies of the write combiner from
+the RTL at each run. Both take each register gate as the clock enable
+(enable or test enable) of the registers behind it, which is what the gate
+does at each root edge. The second copy carries the mutant. The script fails
+unless every rewrite matches exactly. ``formal/wcomb_m102/prove.py`` runs
+three tasks by SymbiYosys with Yices, each at induction depth 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Task
+     - Content
+   * - ``lemmas``
+     - The unchanged copy alone. Proves the invariants below by induction.
+   * - ``equivalence``
+     - Both copies with shared inputs, the invariants taken as proved. Proves
+       by induction that every register of the two copies, the macro inputs
+       and all outputs are equal.
+   * - ``reach``
+     - The unchanged copy under the same assumptions. Must reach a
+       read-address word landing, a write-address word landing and a read
+       issue, so that the assumptions are seen to leave them possible.
+
+.. list-table:: Invariants (``formal/wcomb_m102/wcomb_lemmas.svh``)
+   :header-rows: 1
+   :widths: 100
+
+   * - Every state after the first cycle follows a root reset.
+   * - ``tail_hot`` and ``next_wr_hot`` are the one-hot copies of ``tail``
+       and ``next_wr``.
+   * - At most one address load is in flight (``load_sel_valid`` and
+       ``load_rd_valid`` are never both set).
+   * - A read-address load, selected or in flight, names the tail slot of its
+       channel, which is in use and holds a read without ``read_all`` and
+       without ``rd_addr_ok``.
+   * - A landing read-address word whose slot is the write pointer of its
+       channel, with writes pending, meets ``skip``.
+   * - A read candidate registered by the packer, and a choice that the packer
+       may still issue, name a channel whose tail is a read with
+       ``rd_addr_ok`` set and lines left, until the packer can act on it.
+
+Assumptions
+-----------
+
+Every input not named here is free in every cycle: write issues and their
+channels, data beats, completed lines, drops, address writes, the buffer
+outstanding bits, bank read requests, the half reset, ``scan_en`` and the
+macro read data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Assumption
+     - Where it is stated
+   * - Both copies start in the same state, with the root reset asserted in
+       the first cycle.
+     - *Integration notes*, "Reset sequence". The claim covers the states
+       after a root reset.
+   * - An allocation takes entries at the ring head (``tail`` plus ``used``)
+       and no more than the ring has free (``used`` plus the new entries at
+       most 16).
+     - *Specification*, "Data flow" (a ring in arrival order); *Interface*,
+       "Ordering and shared resources" (an entry is taken at the command
+       beat) and "Resets" (a command is accepted if its ring is open and has
+       the entries); *Specification*, "Resets" (a buffer is never reused
+       while a message naming it may still arrive).
+   * - Two half edges are never one root cycle apart (``half_first`` is
+       never high in two root cycles in a row).
+     - *Specification*, "Divider phase": ``clk_half`` rises where p is 0 or
+       2, and a realignment only lengthens a divided period.
+   * - A read issue in the first root cycle of a half cycle names a channel
+       whose ``cand_rd`` was registered at the half edge before, that did
+       not issue at that edge, and with no root reset in between.
+     - *Specification*, "Units" (candidate registers one cycle stale, a
+       channel that issues is masked from the next choice, a header chosen in
+       one half cycle leaves at the end of the next) and "Model-checking
+       results", rule 7; *Interface*, "Resets" (after ``rst_root_n``, reads
+       that had not issued are dropped).
+
+The ingress meets the allocation rule by construction. Its free count plus
+the registered frees equals the free entries less the allocation in flight,
+which holds after every root reset.
+
+Reductions
+----------
+
+* The five macros are cut. Their read data is one free value, shared by the
+  two copies, which is sound because the two copies give the macros the same
+  inputs (asserted in every cycle), and a free value covers any contents.
+* The RTL's own assertions are removed from both copies. They drive nothing.
+* Nothing is cut from the channels. The proof runs at 16 channels, the
+  design's value. At 32 channels only the lemmas and the reach task
+  finished (see "Not checked").
+* The ingress and the packer are replaced by the assumptions above, which
+  allow more than these units do, apart from the case under "Not checked".
+
+Results
+-------
+
+From ``make formal-m102`` on commit ede277a, each task on one thread, with
+two other proof runs beside it::
+
+    PASS lemmas: proved by induction, 13 s
+    PASS equivalence: proved by induction, 1070 s
+    PASS reach: every cover reached, 16 s
+
+The same files before that commit, which changes nothing at 16 channels,
+took 14, 824 and 11 s with no other proof run beside them. Two other
+solver settings of the equivalence task were tried and not kept: without
+the first satisfiability check of the assumptions it took 946 s, and with
+the design synthesized to gates first it had no result after 21 minutes. At 32 channels
+(``NUM_CHANNELS=32``)::
+
+    PASS lemmas: proved by induction, 18 s
+    FAIL equivalence: no result after 1800 s
+    PASS reach: every cover reached, 18 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bounded search
+     - Induction
+     - Time
+   * - Earlier miter, no invariants
+     - 6 steps passed
+     - did not finish
+     - 24 min
+   * - This proof, 16 channels
+     - complete
+     - complete
+     - 14 to 18 min
+   * - This proof, 32 channels
+     - lemmas complete
+     - equivalence not finished
+     - stopped at 30 min
+
+The run was seen to fail on wrong inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Result
+   * - An observable change, ``wr_fill_cmd`` without its pending-write
+       check (``M102_ARGS="--old \"& (pending_wr[c] == (SLOT_W+1)'(advance[c]))\" --new \"& 1'b1\""``)
+     - ``FAIL equivalence``, induction fails on ``state_same`` and
+       ``wr_addr`` after 153 s, ``make`` exits with 2
+   * - The read-issue assumption taken out (a copy of the files)
+     - ``FAIL lemmas``, induction fails on the tail-read lemma of a landing
+       read-address word after 9 s
+   * - First version at 32 channels, whose read-issue assumption compared the
+       channel with 32 in five bits, so that it never applied
+     - ``FAIL lemmas`` on the same lemma after 10 s, fixed by a six-bit
+       comparison
+
+Not checked
+-----------
+
+The equivalence at 32 channels is not proved. Its induction gave no result
+within the 30-minute limit of the run, which counts as a failure. The
+design is built at 16 channels.
+
+The reach task does not show the extra term of the mutant firing. A cover of
+it was not reached in 10 steps, the search of step 11 had no result after
+7 minutes, and the cover was dropped.
+
+The packer takes ``root_hold`` into its read choice only in the last root
+cycle of the half cycle. Where a disagreeing ``div_sync`` pulse lengthens that
+half cycle, a root reset that ends two or more root cycles before its end
+would not drop a read chosen from a candidate registered before the reset,
+against the rule of *Interface*, "Resets" that the proof assumes. Such a read
+would count as issued for whatever read is then at the tail. This follows
+from reading the RTL and was not simulated.

@@ -76,10 +76,12 @@ Open:
   (1.09%). The same flow without spare cells (layout I3) held them
   ([runs/release-1.2.rst](runs/release-1.2.rst), "Not held or left open").
 - Mutant 102 (``~load_rd[0]`` stuck at 1 in `wr_load_hit`) survives the
-  bench. No reachable state was found that changes an output, but it is not
-  proved equivalent: a proof of the write combiner against the mutant took
-  24 minutes for six steps of bounded search and its induction did not
-  finish.
+  bench, and `make formal-m102` proves by induction that it changes no
+  register or output of the write combiner, under the allocation, divider
+  and read-issue rules of the specification
+  ([runs/mutant_102.rst](runs/mutant_102.rst)). That record also notes a
+  case read from the packer's RTL, not simulated, in which a root reset
+  inside a lengthened half cycle may not drop a chosen read.
 - Capture patterns are not simulated through the chains; the own scan check
   covers shift only.
 - The design is 32% over the 48,000-cell estimate (63,531 synthesized and
