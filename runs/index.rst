@@ -391,3 +391,5 @@ Records
 * `Testbench for the surviving mutants <mutant_tests.rst>`_
 * `Setup margin <setup_margin.rst>`_
 * `Release 1.3 testbench <eco_testbench.rst>`_
+* `Mutant 102 proof <mutant_102.rst>`_
+* `Metal-only change of release 1.3 <eco_metal.rst>`_
