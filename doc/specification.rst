@@ -1222,6 +1222,16 @@ below. Each ends with ``BENCH PASS`` when every check held.
      - The two sides leaving reset in different cycles, and the initial
        credit grants.
 
+With release 1.3's testbench patch the runs also check STATUS bit 4. The
+``flow`` run takes the Req and then the RwD counter past 255 in mid-traffic
+and reads and clears the bit at the edges of the windows of *Interface*,
+section "Register port". The three reset runs set the bit before their
+reset and read STATUS in the first quarter cycle after it. The ``ready`` run
+returns credits while ``cxl_link_ready`` is low, which set nothing. Every run
+fails on a set bit that no return could have set, and checks that it ends
+clear, and the ID checks expect 0xCB02_00NN (*Runs*, "Release 1.3
+testbench").
+
 The project's own scripts cover what sign-off does not measure: insertion
 delay for each clock, skew within each domain, skew between launch and
 capture clocks on every cross-ratio path, SLVT share, a scan shift

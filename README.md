@@ -11,52 +11,50 @@ and holds nine SRAM macros.
 
 <img src="doc/layout.png" alt="Layout of cxb" width="280"> <img src="doc/clock_tree.png" alt="Placement and clock nets of cxb" width="280">
 
-Layout I4 of release 1.2 (whole run R7, RTL of commit 737cfa9), drawn by `make image`. Left, the routed block with metal above M5 hidden so the macros show: the four write-data macros across the north half, the address macro beside the packer at the east, and the four read-line macros as a 2x2 block in the south half. Right, the macros with the clock nets alone: the trunk from the clock pin at the south edge to the root buffer at the centre, and the root, half and quarter trees from there, with the branches behind the register clock gates. Core 167.3 x 251.1 um.
+Layout I4 of release 1.2 (whole run R7, RTL of commit 737cfa9), drawn by `make image`; release 1.3 keeps its cells, macros and supply grid and changes the wiring of 53 nets. Left, the routed block with metal above M5 hidden so the macros show: the four write-data macros across the north half, the address macro beside the packer at the east, and the four read-line macros as a 2x2 block in the south half. Right, the macros with the clock nets alone: the trunk from the clock pin at the south edge to the root buffer at the centre, and the root, half and quarter trees from there, with the branches behind the register clock gates. Core 167.3 x 251.1 um.
 
-## Release 1.2
+## Release 1.3
 
-The current release is 1.2, commit 6a82fee, tagged `v1.2`. Its whole run
-R7 (`make signoff SIGNOFF_ARGS=--record`), release run R8
-(`signoff run signoff/cxb.toml --release`) and hand-off run H5
-(`make handoff`) all come from one clean checkout of that commit, on one
-layout, I4. Against release 1.1 (tag `v1.1`):
+The current release is 1.3, commit d4e57a1, tagged `v1.3`. It is a
+metal-only change of release 1.2 (tag `v1.2`): STATUS bit 4,
+`credit_overflow`, is set when the link layer returns Req or RwD credits
+past the bridge's 8-bit counters, and ID reads 0xCB02_00NN (0xCB01_00NN on
+release 1.2), as *Interface*, sections "Credits and ready" and "Register
+port", give them. Release 1.2's RTL, testbench and scripts are unchanged,
+and `make` rebuilds its database. The change is kept as patches in `eco/`
+(RTL and testbench), applied by make to a copy, and as a script on release
+1.2's routed database that rewires 32 spare cells of 7 groups; the plan is
+in the [specification](doc/specification.rst), section "Metal-only change
+of release 1.3", and the record in [runs/eco_metal.rst](runs/eco_metal.rst).
+Its own sign-off configuration, `signoff/cxb_eco.toml`, has the same limits,
+a frozen table with release 1.2's routed database as its start, and goals
+for the change. Frozen figures of the whole run:
 
-- Setup is repaired to a 55 ps margin. The fall to +36.2 ps in release 1.1
-  came from a repair aimed at 5 ps that left the packer's candidate paths
-  on slow cells; setup is now +118.2 ps
-  ([runs/setup_margin.rst](runs/setup_margin.rst)).
-- Synthesis gives the power-up rule outright, which removes the 16
-  unobserved flops of `u_ingress.chan_en_q`
-  ([runs/channel_enable_bits.rst](runs/channel_enable_bits.rst)).
-- Scan capture (`test_mode` at 1, `scan_en` at 0) is a third timed mode,
-  `capture`, with its constraints, an ECO pass and hand-off SDCs; the test
-  protocol is in the [specification](doc/specification.rst), section
-  "Scan test" ([runs/capture.rst](runs/capture.rst)).
-- 70 spare-cell groups of 16 cells (1,120 cells, 116.3 um2) lie within
-  25 um of every point of the core, for metal-only changes; the floorplan
-  check in CI counts and spaces them ([runs/spare_cells.rst](runs/spare_cells.rst)).
-- The latency run kills mutants 24 and 22 and holds the former extra bench
-  run, so a release run counts the same bench as a whole run
-  ([runs/mutant_tests.rst](runs/mutant_tests.rst)).
+| figure | goal | measured |
+|---|---|---|
+| cells added, removed, moved | 0 | 0, 0, 0 (none resized) |
+| nets routed again | at most 53 (the plan) | 53 |
+| base layers, placement, ports, pins, pin order, outline | unchanged | 0 changes |
+| V7 to V9, M8, M9 (supply grid) | unchanged | 0 changes |
 
-[runs/release-1.2.rst](runs/release-1.2.rst) records the three runs and a
-table against release 1.1, [runs/release-1.1.rst](runs/release-1.1.rst) the
-previous release, and the [integration notes](doc/integration.rst) give the
-integrator the clocks, budgets, margins, test protocol and power of
-release 1.2.
+The whole run R9 (`make signoff SIGNOFF_ARGS=--record`, both
+configurations), the release run R10
+(`signoff run signoff/cxb_eco.toml --release`) and the hand-off run H6
+(`make handoff`, the changed layout's views) come from one clean checkout of
+that commit; [runs/release-1.3.rst](runs/release-1.3.rst) records them with
+a table against release 1.2. Release 1.2's runs are in
+[runs/release-1.2.rst](runs/release-1.2.rst).
 
 ## Status
 
-The RTL is that of commit 737cfa9, the RTL freeze, and the outline is a
-core of 167.346 x 251.100 um in a die of 171.666 x 255.420 um (43,847 um2),
-frozen since release 1.0. The whole run R7 ended **SIGNOFF OPEN**: 26
-checks passed (the lock comparison was not applicable in that checkout, and
-`signoff lock` passes in the project's own) and the only open item is the
-row of [signoff/pending](signoff/pending) below. The release run R8 failed
-on that row alone. Every own check passed on the same layout (clock
-insertion, skew and cross-ratio skew, SLVT, utilization, latency, scan
-shift through all 16 chains, four-state), the routed netlist was proved
-equal to the RTL, and the routed-netlist divsync and latency runs passed.
+The RTL is that of commit 737cfa9, the RTL freeze, with the patch of release
+1.3 on top, and the outline is a core of 167.346 x 251.100 um in a die of
+171.666 x 255.420 um (43,847 um2), frozen since release 1.0. Both
+configurations end **SIGNOFF OPEN** in R9: release 1.2's with 26 checks
+passed and release 1.3's with 28, each open only on its 'tool:' row of
+[signoff/pending](signoff/pending) below. The release run R10 fails on that
+row alone. The own checks pass on both layouts, except the equivalence of
+the hand-edited netlist against the patched RTL, which is undecided (below).
 The block is therefore **not signed off**.
 [runs/closure.rst](runs/closure.rst) records how each item was first
 closed.
@@ -64,24 +62,41 @@ closed.
 Open:
 
 - The sign-off simulation of the routed netlist takes `reg_req` one
-  scan_clk edge late in the test-mode phase of divsync. It stays pending as
-  a fault of that simulation ('tool:' row); it was tried again with
-  sign-off 1.6d in R7 and R8 and fails in the same way. The same netlist
-  passes the run in the event-driven four-state simulation with the kit's
-  cell models (`make gatesim-final`), and `make equiv-final` proves it
-  equal to the RTL with `test_mode` free, which covers that register read.
+  scan_clk edge late in the test-mode phase of divsync, on release 1.2's
+  and on release 1.3's netlist. It stays pending as a fault of that
+  simulation ('tool:' rows), tried again with sign-off 1.6d. The same
+  netlists pass the run in the event-driven four-state simulation with the
+  kit's cell models (`make gatesim-final`, `make eco-gatesim-final`).
+- `make eco-equiv-final`, the changed layout's netlist against the patched
+  RTL, ends undecided (exit 2) after budgets of 480 and 1,500 s, and stands
+  in signoff/pending. Sign-off's equivalence proves that netlist equal to
+  the resynthesized patched RTL, and `make eco-equiv-synth` proves that
+  netlist equal to the patched RTL.
+- The change's five flops keep their scan inputs tied, so they are outside
+  the scan chains and scan patterns do not cover the new logic.
+- The configured mutant draw of release 1.3's configuration puts no mutant
+  in the new lines. `make signoff` runs a second draw (seed 2) beside it,
+  which puts one there (`req_over` inverted) and catches it; a draw with
+  seed 4 fails the bar with 24 of 30, on six survivors in release 1.2's
+  logic ([runs/eco_testbench.rst](runs/eco_testbench.rst)). Two wrong
+  versions of the detection (without the ready term, or without the issue
+  term) pass every run, because the interface does not fix when a return
+  is counted against an issue of the same half cycle.
 - The spare groups cost some of release 1.1's clock and drop figures, all
   within their limits: root insertion 292 ps (290), skew 32 and 31 ps (26
   and 21), cross-ratio skew 40 and 21 ps (21 and 14), drop on `VSS` 1.30%
-  (1.09%). The same flow without spare cells (layout I3) held them
-  ([runs/release-1.2.rst](runs/release-1.2.rst), "Not held or left open").
+  (1.09%). The same flow without spare cells (layout I3) held them. Getting
+  them back needs a new base layout, which a metal-only release cannot
+  give; keeping the groups off the clock gates' and tree's sites, or placing
+  them after the tree, is left to the next base release.
 - Mutant 102 (``~load_rd[0]`` stuck at 1 in `wr_load_hit`) survives the
   bench, and `make formal-m102` proves by induction that it changes no
-  register or output of the write combiner, under the allocation, divider
-  and read-issue rules of the specification
-  ([runs/mutant_102.rst](runs/mutant_102.rst)). That record also notes a
-  case read from the packer's RTL, not simulated, in which a root reset
-  inside a lengthened half cycle may not drop a chosen read.
+  register or output of the write combiner at 16 channels, under the
+  allocation, divider and read-issue rules of the specification
+  ([runs/mutant_102.rst](runs/mutant_102.rst)); at 32 channels the proof
+  did not finish. That record also notes a case read from the packer's RTL,
+  not simulated, in which a root reset inside a lengthened half cycle may
+  not drop a chosen read.
 - Capture patterns are not simulated through the chains; the own scan check
   covers shift only.
 - The design is 32% over the 48,000-cell estimate (63,531 synthesized and
@@ -90,11 +105,12 @@ Open:
 
 ## Targets and results
 
-All figures are from the whole run R7 of release 1.2 (commit 6a82fee,
-layout I4); bench figures come from its `workload` and `latency` runs and
-clock figures from the own clock check, at the slow corner with the
-layout's parasitics. Release 1.1's figures are in
-[runs/release-1.2.rst](runs/release-1.2.rst), "Before and after".
+All figures are from release 1.3's configuration in the whole run R9
+(commit d4e57a1, layout M3 on I4); bench figures come from its `workload`
+and `latency` runs on the patched sources and clock figures from the own
+clock check on the changed layout, at the slow corner with the layout's
+parasitics. Release 1.2's figures are in
+[runs/release-1.3.rst](runs/release-1.3.rst), "Before and after".
 
 | target | limit | measured |
 |---|---|---|
@@ -102,19 +118,19 @@ layout's parasitics. Release 1.1's figures are in
 | read throughput | at least 28.8 GB/s | 28.80 GB/s |
 | write latency, last beat to MemWr header | at most 14 root cycles | 9 |
 | read latency, last DRS slot to first TX beat | at most 12 root cycles | 9 |
-| setup slack, slow corner | at least 0 | +118.2 ps |
-| hold slack, every mode and corner | at least 0 (the block keeps +15 ps) | +18.1 ps (shift and capture, fast corner) |
-| clock insertion, slow corner | 350 ps root, 420 ps divided | 292 ps root, 282 and 267 ps divided |
-| skew within a domain | at most 80 ps | 32, 31 and 6 ps |
-| cross-ratio launch/capture skew | at most 80 ps | 40 ps root-half, 21 ps root-quarter |
+| setup slack, slow corner | at least 0 | +67.1 ps |
+| hold slack, every mode and corner | at least 0 (the block keeps +15 ps) | +17.5 ps (shift and capture, fast corner) |
+| clock insertion, slow corner | 350 ps root, 420 ps divided | 292 ps root, 282 and 272 ps divided |
+| skew within a domain | at most 80 ps | 32, 31 and 12 ps |
+| cross-ratio launch/capture skew | at most 80 ps | 40 ps root-half, 21 ps root-quarter, 5 ps half-quarter |
 | SLVT share | at most 28% of cells | 4.9% of 77,553 cells |
 | static IR drop | at most 3% per rail | 1.30% |
-| power (goal since release 1.1) | at most 81.0 mW | 77.9 mW |
-| routing layers, router rules | M1 to M7, no violation | M2 to M7 for signals, no router violation |
+| power (goal since release 1.1) | at most 81.0 mW | 77.8 mW |
+| routing layers, router rules | M1 to M7, no violation | M2 to M7 for signals, no router violation on a signal net |
 | DRC, LVS | no marker beyond a stock block's | pass |
 | floorplan utilization | 54% | 53.6% |
-| cells | estimate 48,000, ceiling 96,000 | 63,531 synthesized, 77,553 placed (1,120 of them spare cells) |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (whole run and release run) |
+| cells | estimate 48,000, ceiling 96,000 | 63,531 synthesized, 77,553 placed (1,120 of them spare cells, 32 in use) |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 |
 | coverage | 90% lines and branches | 99.6% lines, 99.5% branches |
 
 ## Building and testing
@@ -124,8 +140,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs lint, every testbench run from a zero and from a random start, the
-sign-off lock, design, bench, coverage and mutant checks, synthesis
-and the layout flow through global placement with its floorplan and scan
+sign-off lock, design, bench, coverage and mutant checks, the design and
+bench checks of release 1.3's patched sources, synthesis and the layout flow through global placement with its floorplan and scan
 check, equivalence of the placed netlist with the RTL, and the early
 sign-off run on the placed DEF. Other targets:
 
@@ -135,13 +151,18 @@ sign-off run on the placed DEF. Other targets:
 | `make model` | the two protocol models (outside CI; installs the model checker) |
 | `make synth place` | synthesis, then the layout through global placement |
 | `make route` | clock tree, routing, ECO stage, fill and GDS |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off, the own checks, `make equiv-final`, `make gatesim-final` and `make risk-paths`; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
+| `make signoff` | rebuilds release 1.2 to GDS and release 1.3's change on it, runs both sign-off configurations side by side (and a second mutant draw of release 1.3's), then the own checks of each; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
+| `make eco-src`, `make eco-sim` | release 1.3's patched RTL and testbench in `build/eco/src/`, and every testbench run on them |
+| `make eco-layout` | the metal-only change on release 1.2's routed database, its final report and GDS in `build/eco/final/` |
+| `make eco-checks`, `make eco-risk-paths`, `make eco-gatesim-final` | the own checks, risk paths and four-state routed-netlist run on the changed layout |
+| `make eco-equiv-synth`, `make eco-equiv-final` | equivalence of the patched RTL's synthesis, and of the changed layout's netlist, with the patched RTL |
+| `make formal-m102` | the proof that mutant 102 changes no output (outside CI) |
 | `make equiv-final` | equivalence of the routed netlist with the RTL |
 | `make gatesim-final` | the divsync run (or `GATESIM_TEST`) on the routed netlist in the four-state simulator with the kit's cell models |
 | `make risk-paths` | worst setup and hold path of the three cross-ratio risks |
 | `make image` | the two pictures of the final layout |
 | `make checks` | the own checks: clocks, SLVT, utilization, latency, scan, four-state |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, standalone SDCs and pin orders in `build/handoff/`, then their check |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, standalone SDCs and pin orders of release 1.3 in `build/handoff/`, then their check (`HANDOFF_OF=base`: release 1.2's, in `build/handoff_base/`) |
 
 `build/` is expected to be a link to a folder outside the checkout (CI
 makes one under /var/cache). The project needs the machine's `signoff`
