@@ -9,9 +9,9 @@ port on its south edge. It is one flat level with nine SRAM macros, built
 with 16 channels. The behaviour at the ports is specified in *Interface* and
 the design in *Specification*.
 
-The figures in these notes are those of release 1.2 (*Runs*, "Release
-1.2"). They come from layout I4, the layout of that release, and from the
-runs named with them:
+The figures in these notes are those of release 1.3 (*Runs*, "Release
+1.3"). They come from layout M3, release 1.2's layout I4 with the metal-only
+change of release 1.3, and from the runs named with them:
 
 .. list-table::
    :header-rows: 1
@@ -19,15 +19,16 @@ runs named with them:
 
    * - Run
      - What was run on layout I4
-   * - H5
+   * - H6
      - ``make handoff``: the views, their check, and the open timer's
        latency, port margin and power reports at the slow, fast and typical
        corners
-   * - R7
+   * - R9
      - The whole run of the release, ``make signoff`` from a clean checkout
-       of the tagged commit: the whole sign-off, with its power and drop
-       checks on the workload run of the testbench on the routed netlist,
-       and the project's own clock, scan and latency checks
+       of the tagged commit: the whole sign-off of release 1.3's
+       configuration, with its power and drop checks on the workload run of
+       the testbench on the routed netlist, and the project's own clock,
+       scan and latency checks on the changed layout
 
 Block outline and pins
 ----------------------
@@ -115,9 +116,9 @@ centre of the die, behind the test clock multiplexer, so all three trees
 start from one root buffer. The insertion delays below run from the
 ``clk_root`` pin to the clock pins of the registers and macros, with the 5%
 derates of the constraints (the earliest at the early derate, the latest at
-the late one), from run H5.
+the late one), from run H6.
 
-.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H5
+.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H6
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -134,16 +135,19 @@ the late one), from run H5.
      - 146.0 to 185.9
      - 420 ps
    * - ``clk_qtr``
-     - 224.3 to 267.0
-     - 155.9 to 185.4
+     - 224.3 to 272.5
+     - 155.9 to 189.3
      - 420 ps
 
-The own clock check in run R7 measured 292 ps of insertion on ``clk_root``
+The own clock check in run R9 measured 292 ps of insertion on ``clk_root``
 over 8,645 sinks at the slow corner, within the 350 ps limit, and 282 ps and
-267 ps on the divided clocks. The skew within each domain was 32, 31 and
-6 ps, and between launch and capture clocks across ratios 40 ps (root to
-half, 175,020 register pairs) and 21 ps (root to quarter, 147 pairs), all
-within 80 ps. The 70 spare flops have their clocks tied and are no sinks. 72 of the root and half trees' branches run behind register
+272 ps on the divided clocks. The skew within each domain was 32, 31 and
+12 ps, and between launch and capture clocks across ratios 40 ps (root to
+half, 175,022 register pairs), 21 ps (root to quarter, 147 pairs) and 5 ps
+(half to quarter, 2 pairs), all within 80 ps. The latest quarter-rate sink
+is release 1.3's clear toggle flop (``spare_09_flop``), which put 5 ps on
+that tree's insertion. The 65 unused spare flops have their clocks tied and
+are no sinks. 72 of the root and half trees' branches run behind register
 clock gates (*Specification*, section "Register clock gating"); their
 registers are among the sinks above. The latest sink is the clock pin of the address macro
 (``u_wcomb.u_addr``), behind its own clock buffer. The tree's buffers,
@@ -153,7 +157,7 @@ cells are 4.9% of the 77,553 placed cells.
 The timing views carry the tree as clock tree paths on ``clk_root``, which
 the chiplet's tree balances against. At zero input slew they give 225.0 ps
 (earliest) and 274.7 ps (latest) at the slow corner, and 152.6 ps and
-195.3 ps at the fast corner, on the rising edge (run H5). Port budgets count
+195.3 ps at the fast corner, on the rising edge (run H6). Port budgets count
 from the mean clock arrival at the port registers, so the neighbours'
 budgets must be set against their own mean arrivals in the same way.
 ``scan_clk`` (100 MHz) is used in the shift and capture modes only.
@@ -187,9 +191,9 @@ The budgets are the external delays of *Interface*, section "Ports", at the
 slow corner, counted from the mean clock arrival at the port registers. The
 margins below are the worst slack of each group of ports in the functional
 constraints as signed off, setup at the slow corner and hold at the fast
-one, from run H5. Ports that feed nothing at 16 channels are left out.
+one, from run H6. Ports that feed nothing at 16 channels are left out.
 
-.. list-table:: Port margins, run H5
+.. list-table:: Port margins, run H6
    :header-rows: 1
    :widths: 30 12 16 20 22
 
@@ -239,12 +243,13 @@ one, from run H5. Ports that feed nothing at 16 channels are left out.
      - 1678.3
      - 51.9
 
-Inside the block, run R7 found +118.2 ps of setup slack at the worst mode
-and corner (functional mode, slow corner) and +18.1 ps of hold slack (shift
-and capture modes, fast corner). The worst functional hold slack is
+Inside the block, run R9 found +67.1 ps of setup slack at the worst mode
+and corner (functional mode, slow corner, on release 1.3's credit overflow
+detection) and +17.5 ps of hold slack (shift and capture modes, fast
+corner). The worst functional hold slack is
 +19.3 ps, also at the fast corner. The flow repairs hold to
 22 ps, because sign-off reads some ends up to about 4 ps worse than the
-flow. A top that times the block flat therefore has 18.1 ps of hold margin
+flow. A top that times the block flat therefore has 17.5 ps of hold margin
 inside it (19.3 ps in the functional mode). A flat analysis that reads hold a few picoseconds worse than the
 block's own still passes there, and only a difference beyond that margin
 needs repair at the top. The top's flat run must confirm hold there.
@@ -276,7 +281,7 @@ constraints without ``set_driving_cell``. Their conventions:
 The hand-off check compares the views with the open timer on the routed
 netlist and parasitics, at 49 sample ports (the first and last bit of each
 bus on each edge) and both corners. The 144 setup and clock-to-output
-figures agreed within 0.4 ps in run H5, and the hold figures within
+figures agreed within 0.4 ps in run H6, and the hold figures within
 0.5 ps. In run H4 of release 1.1 the view asked for 6.0 ps more hold on
 ``cxl_s2m_valid`` at the slow corner than the open timer. On layout L10 the same gap was traced to one AO32 delay on that path,
 which the two timers compute differently, and on later layouts it was not
@@ -444,17 +449,18 @@ The block has 16 scan chains, stitched by location after the first global
 placement, with the flops behind one clock source taken together in
 windows of 10 um. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
 passes its inverted output to the next, so the chain inverts at every
-stage, and the pattern tool takes the order from the netlist. In run R7 the
+stage, and the pattern tool takes the order from the netlist. In run R9 the
 own scan check shifted every chain through, with 801 or 802 flops each.
-The 70 spare flops are in no chain.
+The 70 spare flops are in no chain, the five that release 1.3 uses
+included, so scan patterns do not cover the credit overflow logic.
 
 Power and IR drop
 -----------------
 
 Two power runs were made at the typical corner on the routed netlist with
-its parasitics. The power check of the whole run R7 took its activity from
+its parasitics. The power check of the whole run R9 took its activity from
 the testbench's workload run on the routed netlist at the signed-off period.
-Run H5 is vectorless, because the testbench writes no activity file. It
+Run H6 is vectorless, because the testbench writes no activity file. It
 sets 0.1 toggles per clock cycle on every data input, holds the test
 controls and resets still, and lets the timer carry that through the logic,
 so every SRAM clock runs at the full root rate. The SRAM macros have
@@ -492,16 +498,16 @@ rests on it are estimates.
 
 The Liberty power of a macro is almost all its clock, 1.345 pJ at each edge,
 which is why the two runs agree. For the drop analysis the stated figure of
-each macro is added to its Liberty power, so the block took 77.9 mW in run
-R7: 47.9 mW from the Liberty of the cells and macros at the workload's
+each macro is added to its Liberty power, so the block took 77.8 mW in run
+R9: 47.8 mW from the Liberty of the cells and macros at the workload's
 activity (18.7 mW of it in the cells, the spare cells included), and
 30.0 mW of stated SRAM power.
 Release 1.0.1 took 86.7 mW on the same workload; the register clock gates
-took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H5
+took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H6
 gives 49.1 mW for the Liberty part of the block, of which the nine macros
 take 28.4 mW.
 
-.. list-table:: Static drop, run R7
+.. list-table:: Static drop, run R9
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -591,10 +597,15 @@ The only open row of the sign-off is the run divsync of the final netlist
 in the sign-off simulation, which is kept pending as a fault of that
 simulation. In the test-mode phase that simulation takes ``reg_req`` one
 ``scan_clk`` edge late, although the gate on that path is a plain
-assignment from the port in its netlist. Two runs stand in for it, and
-both passed in run R7. ``make gatesim-final`` runs divsync on the routed
-netlist in the four-state simulator with the kit's cell models, and ``make
-equiv-final`` proves the routed netlist equal to the RTL with ``test_mode``
-free, which covers the test-mode register read (*Runs*, "Closure to
-sign-off", section "Gate-level run of divsync"). The SRAM macros have no
+assignment from the port in its netlist. The same row stands open for
+release 1.2's netlist and for release 1.3's. ``make gatesim-final`` and
+``make eco-gatesim-final`` run divsync on the two routed netlists in the
+four-state simulator with the kit's cell models, and both passed in run R9.
+``make equiv-final`` proves release 1.2's routed netlist equal to the RTL
+with ``test_mode`` free, which covers the test-mode register read (*Runs*,
+"Closure to sign-off", section "Gate-level run of divsync"). For release
+1.3 the equivalence tool does not decide the hand-edited netlist against
+the patched RTL; sign-off's equivalence proves it equal to the
+resynthesized patched RTL, and ``make eco-equiv-synth`` proves that netlist
+equal to the patched RTL. The SRAM macros have no
 layout in the kit and typical Liberty only.

@@ -371,6 +371,36 @@ table.
      - not run
      - 77,553 (1,120 spares)
      - 167.346 x 251.100
+   * - M1 (release 1.3 change on I4, routed with the edit)
+     - 737cfa9 and the release 1.3 patch
+     - GDS, frozen check
+     - not judged
+     - not judged
+     - not judged
+     - no global route (incremental)
+     - none on signal nets
+     - 77,553 (30 spares in use)
+     - 167.346 x 251.100
+   * - M2 (M1 with the other nets fixed)
+     - 737cfa9 and the release 1.3 patch
+     - GDS, partial sign-off
+     - met, 54 of 54 slack items (slew failed on 7 pins)
+     - 0
+     - met
+     - no global route (incremental)
+     - none on signal nets
+     - 77,553 (30 spares in use)
+     - 167.346 x 251.100
+   * - M3 (M2 with two spare buffers)
+     - 737cfa9 and the release 1.3 patch
+     - GDS, whole sign-off
+     - +67.1
+     - 0
+     - +17.5 (shift and capture)
+     - no global route (incremental)
+     - none on signal nets
+     - 77,553 (32 spares in use)
+     - 167.346 x 251.100
 
 Records
 -------
@@ -393,3 +423,4 @@ Records
 * `Release 1.3 testbench <eco_testbench.rst>`_
 * `Mutant 102 proof <mutant_102.rst>`_
 * `Metal-only change of release 1.3 <eco_metal.rst>`_
+* `Release 1.3 <release-1.3.rst>`_
