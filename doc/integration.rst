@@ -24,11 +24,13 @@ change of release 1.3, and from the runs named with them:
        latency, port margin and power reports at the slow, fast and typical
        corners
    * - R9
-     - The whole run of the release, ``make signoff`` from a clean checkout
-       of the tagged commit: the whole sign-off of release 1.3's
-       configuration, with its power and drop checks on the workload run of
-       the testbench on the routed netlist, and the project's own clock,
-       scan and latency checks on the changed layout
+     - ``make signoff`` from a clean checkout of the release commit: both
+       layouts rebuilt, and the project's own clock, scan and latency
+       checks on the changed layout (its sign-off runs were cut short)
+   * - E1
+     - The whole sign-off of release 1.3's configuration on the same
+       layout, with its power and drop checks on the workload run of the
+       testbench on the routed netlist
 
 Block outline and pins
 ----------------------
@@ -243,7 +245,7 @@ one, from run H6. Ports that feed nothing at 16 channels are left out.
      - 1678.3
      - 51.9
 
-Inside the block, run R9 found +67.1 ps of setup slack at the worst mode
+Inside the block, run E1 found +67.1 ps of setup slack at the worst mode
 and corner (functional mode, slow corner, on release 1.3's credit overflow
 detection) and +17.5 ps of hold slack (shift and capture modes, fast
 corner). The worst functional hold slack is
@@ -458,7 +460,7 @@ Power and IR drop
 -----------------
 
 Two power runs were made at the typical corner on the routed netlist with
-its parasitics. The power check of the whole run R9 took its activity from
+its parasitics. The power check of the whole run E1 took its activity from
 the testbench's workload run on the routed netlist at the signed-off period.
 Run H6 is vectorless, because the testbench writes no activity file. It
 sets 0.1 toggles per clock cycle on every data input, holds the test
@@ -499,7 +501,7 @@ rests on it are estimates.
 The Liberty power of a macro is almost all its clock, 1.345 pJ at each edge,
 which is why the two runs agree. For the drop analysis the stated figure of
 each macro is added to its Liberty power, so the block took 77.8 mW in run
-R9: 47.8 mW from the Liberty of the cells and macros at the workload's
+E1: 47.8 mW from the Liberty of the cells and macros at the workload's
 activity (18.7 mW of it in the cells, the spare cells included), and
 30.0 mW of stated SRAM power.
 Release 1.0.1 took 86.7 mW on the same workload; the register clock gates
@@ -507,7 +509,7 @@ took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H6
 gives 49.1 mW for the Liberty part of the block, of which the nine macros
 take 28.4 mW.
 
-.. list-table:: Static drop, run R9
+.. list-table:: Static drop, run E1
    :header-rows: 1
    :widths: 30 20 25 25
 

@@ -15,8 +15,9 @@ Layout I4 of release 1.2 (whole run R7, RTL of commit 737cfa9), drawn by `make i
 
 ## Release 1.3
 
-The current release is 1.3, commit d4e57a1, tagged `v1.3`. It is a
-metal-only change of release 1.2 (tag `v1.2`): STATUS bit 4,
+Release 1.3 is prepared at commit d4e57a1 and not yet tagged: its whole
+run from a clean checkout was cut short (below), so the tagged release is
+still 1.2 (`v1.2`). Release 1.3 is a metal-only change of release 1.2: STATUS bit 4,
 `credit_overflow`, is set when the link layer returns Req or RwD credits
 past the bridge's 8-bit counters, and ID reads 0xCB02_00NN (0xCB01_00NN on
 release 1.2), as *Interface*, sections "Credits and ready" and "Register
@@ -28,7 +29,7 @@ in the [specification](doc/specification.rst), section "Metal-only change
 of release 1.3", and the record in [runs/eco_metal.rst](runs/eco_metal.rst).
 Its own sign-off configuration, `signoff/cxb_eco.toml`, has the same limits,
 a frozen table with release 1.2's routed database as its start, and goals
-for the change. Frozen figures of the whole run:
+for the change. Frozen figures of its whole run E1:
 
 | figure | goal | measured |
 |---|---|---|
@@ -40,21 +41,26 @@ for the change. Frozen figures of the whole run:
 The whole run R9 (`make signoff SIGNOFF_ARGS=--record`, both
 configurations), the release run R10
 (`signoff run signoff/cxb_eco.toml --release`) and the hand-off run H6
-(`make handoff`, the changed layout's views) come from one clean checkout of
-that commit; [runs/release-1.3.rst](runs/release-1.3.rst) records them with
-a table against release 1.2. Release 1.2's runs are in
-[runs/release-1.2.rst](runs/release-1.2.rst).
+(`make handoff`, the changed layout's views) were started from one clean
+checkout of that commit. R9 rebuilt both layouts byte for byte and passed
+its own checks, but its two sign-off runs were killed by the machine's
+out-of-memory handler, because R10 and a second mutant draw ran beside
+them; R10 and H6 ran to their end. [runs/release-1.3.rst](runs/release-1.3.rst)
+records them with a table against release 1.2, and release 1.2's runs are
+in [runs/release-1.2.rst](runs/release-1.2.rst). The whole run is to be
+repeated, with the release run started after it, before `v1.3` is set.
 
 ## Status
 
 The RTL is that of commit 737cfa9, the RTL freeze, with the patch of release
 1.3 on top, and the outline is a core of 167.346 x 251.100 um in a die of
 171.666 x 255.420 um (43,847 um2), frozen since release 1.0. Both
-configurations end **SIGNOFF OPEN** in R9: release 1.2's with 26 checks
-passed and release 1.3's with 28, each open only on its 'tool:' row of
-[signoff/pending](signoff/pending) below. The release run R10 fails on that
-row alone. The own checks pass on both layouts, except the equivalence of
-the hand-edited netlist against the patched RTL, which is undecided (below).
+configurations ended **SIGNOFF OPEN** in their last whole runs: release
+1.2's with 26 checks passed (R7) and release 1.3's with 28 (E1, in the
+project's own checkout), each open only on its 'tool:' row of
+[signoff/pending](signoff/pending) below. The own checks of R9 pass on both
+layouts, except the equivalence of the hand-edited netlist against the
+patched RTL, which is undecided (below).
 The block is therefore **not signed off**.
 [runs/closure.rst](runs/closure.rst) records how each item was first
 closed.
@@ -105,10 +111,11 @@ Open:
 
 ## Targets and results
 
-All figures are from release 1.3's configuration in the whole run R9
-(commit d4e57a1, layout M3 on I4); bench figures come from its `workload`
-and `latency` runs on the patched sources and clock figures from the own
-clock check on the changed layout, at the slow corner with the layout's
+All figures are from release 1.3's configuration in its whole run E1
+(layout M3 on I4, commit 52e725a, whose sources and scripts equal
+d4e57a1's); bench figures come from its `workload` and `latency` runs on
+the patched sources and clock figures from the own clock check of R9 on the
+changed layout, at the slow corner with the layout's
 parasitics. Release 1.2's figures are in
 [runs/release-1.3.rst](runs/release-1.3.rst), "Before and after".
 
