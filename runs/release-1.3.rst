@@ -90,7 +90,18 @@ rebuilt byte for byte.
 Release run R10
 ---------------
 
-RESULT_R10
+``signoff run signoff/cxb_eco.toml --release`` on R9's changed layout, 94
+minutes, ran to its end beside R9::
+
+    SIGNOFF FAIL cxb_eco (not signed off): 28 passed; failed: gatesim; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       11 of 11 items passed, 524 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+
+A release allows nothing open, so the divsync row fails here as in release
+1.2's R8. It is the only failure, and the record check passed against the
+figures of E1. With one bench for both kinds of run, the mutant figures
+equal E1's (30 of 30 and 19 of 20).
 
 Hand-off run H6
 ---------------

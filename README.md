@@ -45,7 +45,9 @@ configurations), the release run R10
 checkout of that commit. R9 rebuilt both layouts byte for byte and passed
 its own checks, but its two sign-off runs were killed by the machine's
 out-of-memory handler, because R10 and a second mutant draw ran beside
-them; R10 and H6 ran to their end. [runs/release-1.3.rst](runs/release-1.3.rst)
+them; R10 and H6 ran to their end. R10 failed on the 'tool:' divsync row
+alone (28 passed, the frozen, goal and record checks among them), and H6
+passed. [runs/release-1.3.rst](runs/release-1.3.rst)
 records them with a table against release 1.2, and release 1.2's runs are
 in [runs/release-1.2.rst](runs/release-1.2.rst). The whole run is to be
 repeated, with the release run started after it, before `v1.3` is set.
