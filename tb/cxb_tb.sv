@@ -222,6 +222,7 @@ module cxb_tb;
   bit           half_edge /*verilator public_flat_rw*/ = 0;
   bit           qtr_edge /*verilator public_flat_rw*/ = 0;
   longint       last_half_slot /*verilator public_flat_rw*/ = -100;
+  longint       prior_half_slot /*verilator public_flat_rw*/ = -100;
   longint       last_qtr_slot /*verilator public_flat_rw*/ = -100;
   longint       half_idx /*verilator public_flat_rw*/ = 0;
   int           slips_expected /*verilator public_flat_rw*/ = 0;
@@ -245,6 +246,21 @@ module cxb_tb;
   bit           closed_check [MAXCH];
   bit           outputs_live /*verilator public_flat_rw*/ = 0;
   bit           root_clock_on /*verilator public_flat_rw*/ = 1;
+
+  // root reset inside a half cycle that a disagreeing div_sync pulse lengthens
+  bit           slip_armed /*verilator public_flat_rw*/ = 0;
+  logic [45:0]  slip_addr /*verilator public_flat_rw*/ = '0;
+  int           slip_lines /*verilator public_flat_rw*/ = 0;
+  int           slip_seen /*verilator public_flat_rw*/ = 0;
+  int           slip_pending /*verilator public_flat_rw*/ = 0;
+  int           slip_offset /*verilator public_flat_rw*/ = 3;
+  longint       slip_line0_slot /*verilator public_flat_rw*/ = -1;
+  longint       slip_rst_slot /*verilator public_flat_rw*/ = -1;
+  longint       slip_edge_a /*verilator public_flat_rw*/ = -1;
+  longint       slip_edge_b /*verilator public_flat_rw*/ = -1;
+  bit           slip_done /*verilator public_flat_rw*/ = 0;
+  bit           slip_sync /*verilator public_flat_rw*/ = 1;
+  bit           slip_write /*verilator public_flat_rw*/ = 0;
 
   // west RX model
   beat_t        rxq [MAXCH][$];
@@ -526,6 +542,7 @@ module cxb_tb;
     end
     if (half_edge) begin
       if (slot - last_half_slot < 2) fail("divided half period shorter than two root cycles in the reference schedule");
+      prior_half_slot = last_half_slot;
       last_half_slot = slot;
     end
     if (qtr_edge) begin
@@ -754,6 +771,25 @@ module cxb_tb;
     end
   endtask
 
+  // the header of a flit was chosen at the half edge before its launch. rst_root_n rises
+  // between release edges 0 and 1, so a choice at edge 3 or later was made after the reset.
+  task automatic slip_probe(string what, logic [45:0] a);
+    string kind = slip_write ? "write" : "read";
+    if (!slip_armed || a - slip_addr >= 46'(slip_lines)) return;
+    $display("note: %s for line %0d of the probed %s chosen at slot %0d, launched at slot %0d",
+             what, a - slip_addr, kind, prior_half_slot, slot);
+    if (slip_rst_slot >= 0 && prior_half_slot >= slip_rst_slot + 4)
+      fail($sformatf("%s for line %0d of a %s dropped by the root reset: chosen at slot %0d and launched at slot %0d, after rst_root_n fell at slot %0d and rose at slot %0d",
+                     what, a - slip_addr, kind, prior_half_slot, slot, slip_rst_slot, slip_rst_slot + 1));
+    else if (slip_rst_slot >= 0 && prior_half_slot > slip_rst_slot) begin
+      slip_pending++;
+    end
+    else begin
+      if (slip_seen == 0) slip_line0_slot = slot;
+      slip_seen++;
+    end
+  endtask
+
   task automatic m2s_memwr(logic [63:0] m);
     logic [7:0] b;
     logic [45:0] a;
@@ -765,6 +801,7 @@ module cxb_tb;
     a = m[57:12];
     c = b / ring;
     memwr_seen++;
+    if (slip_write) slip_probe($sformatf("MemWr buffer %0d", b), a);
     chan_quiet[c] = slot;
     if (!(half_assert_slot > half_release_slot)) begin
       if (rwd_used + 1 > rwd_granted) fail("MemWr sent without an RwD credit");
@@ -839,6 +876,7 @@ module cxb_tb;
     t = m[10:4];
     a = m[57:12];
     memrd_seen++;
+    if (!slip_write) slip_probe($sformatf("MemRd tag %0d", t), a);
     if (m[11]) fail("MemRd tag bit 7 set");
     if (!(half_assert_slot > half_release_slot)) begin
       if (req_used + 1 > req_granted) fail("MemRd sent without a Req credit");
@@ -1332,6 +1370,28 @@ module cxb_tb;
     if (qtr_edge && slot >= 16) reg_step();
     rx_step();
     if (slot == root_assert_slot + 16) close_root_window();
+
+    // probed case: line 0 of the burst leaves at half edge j, line 1 is chosen at j+2 and leaves
+    // at j+4, where line 2 is registered as a candidate. A pulse captured at j+3 disagrees and
+    // holds the next half edge to j+9. rst_root_n is low for the one slot j+offset.
+    if (slip_line0_slot >= 0 && !slip_done) begin
+      if (slot == slip_line0_slot + 2 && slip_sync) begin
+        sync_mode = 0;
+        sync_want = 1;
+      end
+      if (slot == slip_line0_slot + slip_offset) begin
+        rst_root_want = 0;
+        slip_rst_slot = slot;
+      end
+      if (slot == slip_line0_slot + slip_offset + 1) rst_root_want = 1;
+      if (half_edge && slot > slip_line0_slot) begin
+        if (slip_edge_a < 0 && slot >= slip_line0_slot + 4) slip_edge_a = slot;
+        else if (slip_edge_a >= 0 && slip_edge_b < 0) begin
+          slip_edge_b = slot;
+          slip_done = 1;
+        end
+      end
+    end
 
     // divider sync requests
     div_sync = 1'b0;
@@ -2606,6 +2666,102 @@ module cxb_tb;
       check_counters("after test mode");
     endtask
 
+    // a four-line read issues every second half edge, and its next line is registered as a
+    // candidate at the edge between. A disagreeing div_sync pulse lengthens the half cycle that
+    // starts at that edge to five root cycles, and a one-slot root reset falls inside it, ending
+    // before its last root cycle. Interface, "Resets": reads that had not issued are dropped and
+    // their lines are never sent west, so no MemRd may name a line chosen after the reset ended.
+    // A later read on the channel must then issue all its lines and return its own data.
+    // With write set, the probed burst is a four-line write whose beats come every second root
+    // cycle, so that its lines also issue every second half edge. No MemWr may then name a line
+    // chosen after the reset, and a later write on the channel must issue and read back.
+    task automatic run_reset_slip(bit write);
+      int first = 2;
+      int last = 4;
+      int c;
+      int n;
+      int slips0;
+      int sent0;
+      int memwr0;
+      int memrd0;
+      int tx0;
+      string how;
+      string kind = write ? "write" : "read";
+      string msg = write ? "MemWr" : "MemRd";
+      logic [45:0] a;
+      if ($value$plusargs("slip_offset=%d", first)) last = first;
+      // control: the same resets without the pulse, so that every half cycle is two root cycles
+      if ($value$plusargs("slip_sync=%d", n)) slip_sync = (n != 0);
+      lat_min = 40;
+      lat_max = 80;
+      dev_order = 0;
+      slip_write = write;
+      for (int k = first; k <= last; k++) begin
+        n = 0;
+        c = ch(k);
+        a = abase(write ? 15 : 13, c) + 46'(8 * k);
+        slip_addr = a;
+        slip_lines = 4;
+        slip_seen = 0;
+        slip_pending = 0;
+        slip_offset = k;
+        slip_line0_slot = -1;
+        slip_rst_slot = -1;
+        slip_edge_a = -1;
+        slip_edge_b = -1;
+        slip_done = 0;
+        slips0 = slips_expected;
+        sent0 = write ? memwr_seen : memrd_seen;
+        slip_armed = 1;
+        if (write) wr_paused(c, a, 4, 1);
+        else rd(c, a, 4);
+        while (!slip_done) begin
+          wslots(1);
+          n++;
+          if (n > 400) fatal($sformatf("offset %0d: the probed %s did not reach the reset (line 0 at slot %0d)", k, kind, slip_line0_slot));
+        end
+        how = slip_sync ? "div_sync captured at the slot before the first" : "no div_sync pulse";
+        $display("offset %0d: channel %0d, line 0 launched at slot %0d, rst_root_n low in slot %0d, half edges at slots %0d and %0d (%0d root cycles), %s",
+                 k, c, slip_line0_slot, slip_rst_slot, slip_edge_a, slip_edge_b, slip_edge_b - slip_edge_a, how);
+        if (slip_sync) begin
+          if (slips_expected != slips0 + 1) fail($sformatf("offset %0d: the div_sync pulse did not disagree", k));
+          if (slip_edge_a != slip_line0_slot + 4 || slip_edge_b != slip_line0_slot + 9)
+            fail($sformatf("offset %0d: half edges at slots %0d and %0d, intended %0d and %0d", k, slip_edge_a, slip_edge_b,
+                           slip_line0_slot + 4, slip_line0_slot + 9));
+          if (slip_seen != 2)
+            fail($sformatf("offset %0d: %0d lines of the probed %s chosen before the reset, intended 2", k, slip_seen, kind));
+        end
+        wslots(200);
+        n = (write ? memwr_seen : memrd_seen) - sent0;
+        if (n != slip_seen + slip_pending)
+          fail($sformatf("offset %0d: %0d %s after the probed %s started, %0d chosen before the reset fell and %0d while it was pending",
+                         k, n, msg, kind, slip_seen, slip_pending));
+        wait_done(2000, write ? "writes issued before the reset" : "reads issued before the reset");
+        if (write) begin
+          // every issued write had its NDR, so the ring has reopened and the link holds its whole S2M grant
+          if (closed_check[c]) fail($sformatf("offset %0d: channel %0d still closed after its writes completed", k, c));
+          settle_credits($sformatf("offset %0d", k));
+          if (req_used > req_granted || rwd_used > rwd_granted)
+            fail($sformatf("offset %0d: %0d Req and %0d RwD credits used, %0d and %0d granted", k, req_used, rwd_used, req_granted, rwd_granted));
+        end
+        reg_chk(R_STATUS, slip_sync ? 32'h1 : 32'h0, 32'h1);
+        if (slip_sync) reg_wr(R_STATUS, 32'h1);
+
+        // a later burst on the same channel issues all its lines
+        memwr0 = memwr_seen;
+        memrd0 = memrd_seen;
+        tx0 = tx_lines;
+        if (write) wr(c, abase(16, c) + 46'(8 * k), 2);
+        rd(c, abase(write ? 16 : 14, c) + 46'(8 * k), 2);
+        wait_done(2000, write ? "a write after the reset on the probed channel" : "a read after the reset on the probed channel");
+        if (write && memwr_seen != memwr0 + 2) fail($sformatf("offset %0d: %0d MemWr for a two-line write after the reset", k, memwr_seen - memwr0));
+        if (memrd_seen != memrd0 + 2) fail($sformatf("offset %0d: %0d MemRd for a two-line read after the reset", k, memrd_seen - memrd0));
+        if (tx_lines != tx0 + 2) fail($sformatf("offset %0d: %0d TX lines for a two-line read after the reset", k, tx_lines - tx0));
+        slip_armed = 0;
+      end
+      slip_write = 0;
+    endtask
+
     task automatic run_regs();
       logic [31:0] all;
       logic [31:0] v;
@@ -2967,6 +3123,8 @@ module cxb_tb;
         "malformed": run_malformed();
         "flow": run_flow();
         "divsync": run_divsync();
+        "reset_slip": run_reset_slip(0);
+        "reset_slip_write": run_reset_slip(1);
         "regs": run_regs();
         "hazard": run_hazard();
         "ready": run_ready();
