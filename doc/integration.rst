@@ -355,6 +355,15 @@ Each reset may later be asserted alone, and *Interface*, section "Resets"
 states what each does. A further ``div_sync`` pulse that agrees with the
 phase changes nothing.
 
+Releases 1.2 and 1.3 have a fault that this sequence avoids. When a
+disagreeing ``div_sync`` pulse lengthens a half cycle while traffic runs and
+``rst_root_n`` is asserted and released inside that half cycle, the packer
+can still issue a read or a write that the root reset should have dropped. A
+dropped read then sends a line west and leaves its channel unable to finish
+its next read, and a dropped write can carry another line's data to its
+address. The chiplet must therefore pulse ``div_sync`` only while the divided
+domains are in reset (*Runs*, "Root reset in a lengthened half cycle").
+
 Revisions and the credit overflow bit
 -------------------------------------
 
@@ -611,3 +620,8 @@ the patched RTL; sign-off's equivalence proves it equal to the
 resynthesized patched RTL, and ``make eco-equiv-synth`` proves that netlist
 equal to the patched RTL. The SRAM macros have no
 layout in the kit and typical Liberty only.
+
+The fault of "Reset sequence" (a root reset inside a half cycle that a
+disagreeing ``div_sync`` pulse lengthens) is open in releases 1.2 and 1.3.
+The testbench runs ``reset_slip`` and ``reset_slip_write`` (``make
+sim-misses``) fail on both, and their controls without the pulse pass.

@@ -1232,6 +1232,13 @@ fails on a set bit that no return could have set, and checks that it ends
 clear, and the ID checks expect 0xCB02_00NN (*Runs*, "Release 1.3
 testbench").
 
+Two further runs, ``reset_slip`` and ``reset_slip_write``, assert
+``rst_root_n`` for one root cycle inside a half cycle that a disagreeing
+``div_sync`` pulse lengthens, during a read and during a write. Both fail
+on the RTL of releases 1.2 and 1.3, so they are kept out of the default
+lists and run by ``make sim-misses`` (*Runs*, "Root reset in a lengthened
+half cycle").
+
 The project's own scripts cover what sign-off does not measure: insertion
 delay for each clock, skew within each domain, skew between launch and
 capture clocks on every cross-ratio path, SLVT share, a scan shift

@@ -18,7 +18,13 @@ RANDOM_START_SEEDS ?= 1 2
 run_args = +$(subst :, +,$(1)) +period_ns=$(ROOT_PERIOD_NS)
 run_name = $(subst =,_,$(subst :,_,$(1)))
 
-.PHONY: sim sim-verilator model-test random-cases
+.PHONY: sim sim-verilator sim-misses model-test random-cases
+
+# runs that fail on the RTL and are listed as open; the target fails while they do
+MISSED_RUNS := test=reset_slip test=reset_slip_write
+
+sim-misses:
+	$(MAKE) --no-print-directory sim-verilator BENCH_RUNS="$(MISSED_RUNS)" RANDOM_START_SEEDS=
 
 $(SIM_DIR)/bench.f: $(RTL_SOURCES) $(SRAM_MODELS) $(BENCH_SOURCES) mk/sim.mk
 	@mkdir -p $(SIM_DIR)

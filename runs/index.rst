@@ -424,3 +424,4 @@ Records
 * `Mutant 102 proof <mutant_102.rst>`_
 * `Metal-only change of release 1.3 <eco_metal.rst>`_
 * `Release 1.3 <release-1.3.rst>`_
+* `Root reset in a lengthened half cycle <reset_slip.rst>`_

@@ -198,7 +198,8 @@ it was not reached in 10 steps, the search of step 11 had no result after
 The packer takes ``root_hold`` into its read choice only in the last root
 cycle of the half cycle. Where a disagreeing ``div_sync`` pulse lengthens that
 half cycle, a root reset that ends two or more root cycles before its end
-would not drop a read chosen from a candidate registered before the reset,
-against the rule of *Interface*, "Resets" that the proof assumes. Such a read
-would count as issued for whatever read is then at the tail. This follows
-from reading the RTL and was not simulated.
+does not drop a read chosen from a candidate registered before the reset,
+against the rule of *Interface*, "Resets" that the proof assumes. The runs of
+*Root reset in a lengthened half cycle* show it for reads and for writes, so
+the proof covers only runs in which no root reset falls inside a lengthened
+half cycle.
