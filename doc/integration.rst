@@ -19,18 +19,15 @@ change of release 1.3, and from the runs named with them:
 
    * - Run
      - What was run on layout I4
-   * - H6
+   * - H7
      - ``make handoff``: the views, their check, and the open timer's
        latency, port margin and power reports at the slow, fast and typical
        corners
-   * - R9
+   * - R11
      - ``make signoff`` from a clean checkout of the release commit: both
-       layouts rebuilt, and the project's own clock, scan and latency
-       checks on the changed layout (its sign-off runs were cut short)
-   * - E1
-     - The whole sign-off of release 1.3's configuration on the same
-       layout, with its power and drop checks on the workload run of the
-       testbench on the routed netlist
+       layouts rebuilt, the whole sign-off of both configurations, with the
+       power and drop checks on the workload run of the testbench on the
+       routed netlist, and the project's own clock, scan and latency checks
 
 Block outline and pins
 ----------------------
@@ -118,9 +115,9 @@ centre of the die, behind the test clock multiplexer, so all three trees
 start from one root buffer. The insertion delays below run from the
 ``clk_root`` pin to the clock pins of the registers and macros, with the 5%
 derates of the constraints (the earliest at the early derate, the latest at
-the late one), from run H6.
+the late one), from run H7.
 
-.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H6
+.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H7
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -141,7 +138,7 @@ the late one), from run H6.
      - 155.9 to 189.3
      - 420 ps
 
-The own clock check in run R9 measured 292 ps of insertion on ``clk_root``
+The own clock check in run R11 measured 292 ps of insertion on ``clk_root``
 over 8,645 sinks at the slow corner, within the 350 ps limit, and 282 ps and
 272 ps on the divided clocks. The skew within each domain was 32, 31 and
 12 ps, and between launch and capture clocks across ratios 40 ps (root to
@@ -159,7 +156,7 @@ cells are 4.9% of the 77,553 placed cells.
 The timing views carry the tree as clock tree paths on ``clk_root``, which
 the chiplet's tree balances against. At zero input slew they give 225.0 ps
 (earliest) and 274.7 ps (latest) at the slow corner, and 152.6 ps and
-195.3 ps at the fast corner, on the rising edge (run H6). Port budgets count
+195.3 ps at the fast corner, on the rising edge (run H7). Port budgets count
 from the mean clock arrival at the port registers, so the neighbours'
 budgets must be set against their own mean arrivals in the same way.
 ``scan_clk`` (100 MHz) is used in the shift and capture modes only.
@@ -193,9 +190,9 @@ The budgets are the external delays of *Interface*, section "Ports", at the
 slow corner, counted from the mean clock arrival at the port registers. The
 margins below are the worst slack of each group of ports in the functional
 constraints as signed off, setup at the slow corner and hold at the fast
-one, from run H6. Ports that feed nothing at 16 channels are left out.
+one, from run H7. Ports that feed nothing at 16 channels are left out.
 
-.. list-table:: Port margins, run H6
+.. list-table:: Port margins, run H7
    :header-rows: 1
    :widths: 30 12 16 20 22
 
@@ -245,7 +242,7 @@ one, from run H6. Ports that feed nothing at 16 channels are left out.
      - 1678.3
      - 51.9
 
-Inside the block, run E1 found +67.1 ps of setup slack at the worst mode
+Inside the block, run R11 found +67.1 ps of setup slack at the worst mode
 and corner (functional mode, slow corner, on release 1.3's credit overflow
 detection) and +17.5 ps of hold slack (shift and capture modes, fast
 corner). The worst functional hold slack is
@@ -283,7 +280,7 @@ constraints without ``set_driving_cell``. Their conventions:
 The hand-off check compares the views with the open timer on the routed
 netlist and parasitics, at 49 sample ports (the first and last bit of each
 bus on each edge) and both corners. The 144 setup and clock-to-output
-figures agreed within 0.4 ps in run H6, and the hold figures within
+figures agreed within 0.4 ps in run H7, and the hold figures within
 0.5 ps. In run H4 of release 1.1 the view asked for 6.0 ps more hold on
 ``cxl_s2m_valid`` at the slow corner than the open timer. On layout L10 the same gap was traced to one AO32 delay on that path,
 which the two timers compute differently, and on later layouts it was not
@@ -460,7 +457,7 @@ The block has 16 scan chains, stitched by location after the first global
 placement, with the flops behind one clock source taken together in
 windows of 10 um. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
 passes its inverted output to the next, so the chain inverts at every
-stage, and the pattern tool takes the order from the netlist. In run R9 the
+stage, and the pattern tool takes the order from the netlist. In run R11 the
 own scan check shifted every chain through, with 801 or 802 flops each.
 The 70 spare flops are in no chain, the five that release 1.3 uses
 included, so scan patterns do not cover the credit overflow logic.
@@ -469,9 +466,9 @@ Power and IR drop
 -----------------
 
 Two power runs were made at the typical corner on the routed netlist with
-its parasitics. The power check of the whole run E1 took its activity from
+its parasitics. The power check of the whole run R11 took its activity from
 the testbench's workload run on the routed netlist at the signed-off period.
-Run H6 is vectorless, because the testbench writes no activity file. It
+Run H7 is vectorless, because the testbench writes no activity file. It
 sets 0.1 toggles per clock cycle on every data input, holds the test
 controls and resets still, and lets the timer carry that through the logic,
 so every SRAM clock runs at the full root rate. The SRAM macros have
@@ -510,15 +507,15 @@ rests on it are estimates.
 The Liberty power of a macro is almost all its clock, 1.345 pJ at each edge,
 which is why the two runs agree. For the drop analysis the stated figure of
 each macro is added to its Liberty power, so the block took 77.8 mW in run
-E1: 47.8 mW from the Liberty of the cells and macros at the workload's
+R11: 47.8 mW from the Liberty of the cells and macros at the workload's
 activity (18.7 mW of it in the cells, the spare cells included), and
 30.0 mW of stated SRAM power.
 Release 1.0.1 took 86.7 mW on the same workload; the register clock gates
-took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H6
+took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H7
 gives 49.1 mW for the Liberty part of the block, of which the nine macros
 take 28.4 mW.
 
-.. list-table:: Static drop, run E1
+.. list-table:: Static drop, run R11
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -611,7 +608,7 @@ simulation. In the test-mode phase that simulation takes ``reg_req`` one
 assignment from the port in its netlist. The same row stands open for
 release 1.2's netlist and for release 1.3's. ``make gatesim-final`` and
 ``make eco-gatesim-final`` run divsync on the two routed netlists in the
-four-state simulator with the kit's cell models, and both passed in run R9.
+four-state simulator with the kit's cell models, and both passed in run R11.
 ``make equiv-final`` proves release 1.2's routed netlist equal to the RTL
 with ``test_mode`` free, which covers the test-mode register read (*Runs*,
 "Closure to sign-off", section "Gate-level run of divsync"). For release

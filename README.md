@@ -15,9 +15,8 @@ Layout I4 of release 1.2 (whole run R7, RTL of commit 737cfa9), drawn by `make i
 
 ## Release 1.3
 
-Release 1.3 is prepared at commit d4e57a1 and not yet tagged: its whole
-run from a clean checkout was cut short (below), so the tagged release is
-still 1.2 (`v1.2`). Release 1.3 is a metal-only change of release 1.2: STATUS bit 4,
+Release 1.3 is commit d4e57a1, tagged `v1.3`. It is a metal-only change
+of release 1.2: STATUS bit 4,
 `credit_overflow`, is set when the link layer returns Req or RwD credits
 past the bridge's 8-bit counters, and ID reads 0xCB02_00NN (0xCB01_00NN on
 release 1.2), as *Interface*, sections "Credits and ready" and "Register
@@ -29,7 +28,7 @@ in the [specification](doc/specification.rst), section "Metal-only change
 of release 1.3", and the record in [runs/eco_metal.rst](runs/eco_metal.rst).
 Its own sign-off configuration, `signoff/cxb_eco.toml`, has the same limits,
 a frozen table with release 1.2's routed database as its start, and goals
-for the change. Frozen figures of its whole run E1:
+for the change. Frozen figures of its whole run R11:
 
 | figure | goal | measured |
 |---|---|---|
@@ -38,31 +37,33 @@ for the change. Frozen figures of its whole run E1:
 | base layers, placement, ports, pins, pin order, outline | unchanged | 0 changes |
 | V7 to V9, M8, M9 (supply grid) | unchanged | 0 changes |
 
-The whole run R9 (`make signoff SIGNOFF_ARGS=--record`, both
-configurations), the release run R10
-(`signoff run signoff/cxb_eco.toml --release`) and the hand-off run H6
-(`make handoff`, the changed layout's views) were started from one clean
-checkout of that commit. R9 rebuilt both layouts byte for byte and passed
-its own checks, but its two sign-off runs were killed by the machine's
-out-of-memory handler, because R10 and a second mutant draw ran beside
-them; R10 and H6 ran to their end. R10 failed on the 'tool:' divsync row
-alone (28 passed, the frozen, goal and record checks among them), and H6
-passed. [runs/release-1.3.rst](runs/release-1.3.rst)
-records them with a table against release 1.2, and release 1.2's runs are
-in [runs/release-1.2.rst](runs/release-1.2.rst). The whole run is to be
-repeated, with the release run started after it, before `v1.3` is set.
+The whole run R11 (`make signoff SIGNOFF_ARGS=--record`, both
+configurations and the own checks of both layouts), the release run R12
+(`signoff run signoff/cxb_eco.toml --release`) and the hand-off run H7
+(`make handoff`, the changed layout's views) ran from one clean checkout of
+that commit. R11 rebuilt both layouts and rewrote the sign-off record byte
+for byte, so its figures equal those of release 1.2's whole run R7 and of
+the change's whole run E1. Both configurations ended open on their 'tool:'
+divsync row alone. R12 failed on that row alone (28 passed, the frozen,
+goal and record checks among them), since a release allows nothing open,
+and H7 passed.
+[runs/release-1.3.rst](runs/release-1.3.rst) records them with a table
+against release 1.2, and release 1.2's runs are in
+[runs/release-1.2.rst](runs/release-1.2.rst). An earlier attempt at the
+same commit (R9, R10, H6) lost R9's sign-off runs to the out-of-memory
+handler.
 
 ## Status
 
 The RTL is that of commit 737cfa9, the RTL freeze, with the patch of release
 1.3 on top, and the outline is a core of 167.346 x 251.100 um in a die of
 171.666 x 255.420 um (43,847 um2), frozen since release 1.0. Both
-configurations ended **SIGNOFF OPEN** in their last whole runs: release
-1.2's with 26 checks passed (R7) and release 1.3's with 28 (E1, in the
-project's own checkout), each open only on its 'tool:' row of
-[signoff/pending](signoff/pending) below. The own checks of R9 pass on both
-layouts, except the equivalence of the hand-edited netlist against the
-patched RTL, which is undecided (below).
+configurations ended **SIGNOFF OPEN** in the whole run R11, release 1.2's
+with 26 checks passed and release 1.3's with 27 (28 in its run E1 in the
+project's own checkout, where the lock comparison also runs), each open
+only on its 'tool:' row of [signoff/pending](signoff/pending) below. The
+own checks of R11 pass on both layouts, except the equivalence of the
+hand-edited netlist against the patched RTL, which is undecided (below).
 The block is therefore **not signed off**.
 [runs/closure.rst](runs/closure.rst) records how each item was first
 closed.
@@ -102,9 +103,23 @@ Open:
   register or output of the write combiner at 16 channels, under the
   allocation, divider and read-issue rules of the specification
   ([runs/mutant_102.rst](runs/mutant_102.rst)); at 32 channels the proof
-  did not finish. That record also notes a case read from the packer's RTL,
-  not simulated, in which a root reset inside a lengthened half cycle may
-  not drop a chosen read.
+  did not finish. The proof assumes the read-issue rule that the next
+  item shows broken, so it covers only runs without that case.
+- A root reset asserted and released inside a half cycle that a
+  disagreeing `div_sync` pulse lengthens does not stop the packer: a read
+  or a write that the reset dropped is still issued, a dropped read sends a
+  line west and stalls its channel's next read, and a dropped write can
+  carry another line's data to its address. The testbench runs
+  `reset_slip` and `reset_slip_write` (`make sim-misses`) fail on releases
+  1.2 and 1.3, and are kept out of the default lists; their controls
+  without the pulse pass. The integration notes make the chiplet pulse
+  `div_sync` only while the divided domains are in reset, as the reset
+  sequence does. The fix (a root reset seen in any root cycle of the half
+  cycle holds the choice) is left to a later release
+  ([runs/reset_slip.rst](runs/reset_slip.rst)).
+- The seed-2 mutant draw of release 1.3's configuration passes with four
+  survivors in release 1.2's logic (20, 103, 105, 106), and the seed-4 draw
+  fails the bar (above); no better test for them has been written yet.
 - Capture patterns are not simulated through the chains; the own scan check
   covers shift only.
 - The design is 32% over the 48,000-cell estimate (63,531 synthesized and
@@ -113,10 +128,10 @@ Open:
 
 ## Targets and results
 
-All figures are from release 1.3's configuration in its whole run E1
-(layout M3 on I4, commit 52e725a, whose sources and scripts equal
-d4e57a1's); bench figures come from its `workload` and `latency` runs on
-the patched sources and clock figures from the own clock check of R9 on the
+All figures are from release 1.3's configuration in the whole run R11
+(layout M3 on I4, commit d4e57a1), whose recorded figures equal those of
+run E1; bench figures come from its `workload` and `latency` runs on the
+patched sources and clock figures from R11's own clock check on the
 changed layout, at the slow corner with the layout's
 parasitics. Release 1.2's figures are in
 [runs/release-1.3.rst](runs/release-1.3.rst), "Before and after".
@@ -157,6 +172,7 @@ sign-off run on the placed DEF. Other targets:
 | target | what it does |
 |---|---|
 | `make sim-verilator`, `make sim` | every testbench run, two-state (also from a random start) and four-state |
+| `make sim-misses` | the two runs that fail on the RTL and are listed as open (root reset in a lengthened half cycle) |
 | `make model` | the two protocol models (outside CI; installs the model checker) |
 | `make synth place` | synthesis, then the layout through global placement |
 | `make route` | clock tree, routing, ECO stage, fill and GDS |
