@@ -2177,6 +2177,45 @@ module cxb_tb;
         for (int c = 0; c < 12; c++) rd(c, abase(12, c) + 46'(4 * p), 1);
         wait_done(6000, "traffic after a one-cycle root reset");
       end
+
+      // one-cycle pulses of rst_root_n swept across the two beats of a poisoned line, which
+      // ilk_tx_xoff holds until its data is in and releases in one divider phase, since
+      // egress picks only in the first root cycle of a half cycle. The pulse that takes
+      // effect at the EOP beat cuts the line after beat 0, and ilk_tx_err must stay 0 with
+      // ilk_tx_valid.
+      lat_min = 30;
+      lat_max = 30;
+      begin
+        int c = ch(5);
+        int lead;
+        int cut = 0;
+        longint t0;
+        logic [45:0] a = abase(13, c) | (46'h3 << 44);
+        tx_xoff_want[c] = 1'b1;
+        rd(c, a, 1);
+        wslots(300);
+        while (p_exp != 2'd0) wslots(1);
+        t0 = slot;
+        tx_xoff_want[c] = 1'b0;
+        wait_done(400, "a poisoned line released by ilk_tx_xoff");
+        lead = int'(tx_sop_slots[$] - t0);
+        for (int k = 0; k < 6; k++) begin
+          tx_xoff_want[c] = 1'b1;
+          rd(c, a + 46'(k + 1), 1);
+          wslots(300);
+          while (p_exp != 2'd0) wslots(1);
+          tx_xoff_want[c] = 1'b0;
+          wslots(lead + k - 5);
+          rst_root_want = 0;
+          wslots(1);
+          rst_root_want = 1;
+          wslots(40);
+          if (tx_sop_slots[$] == root_assert_slot + 2) cut++;
+          wait_done(2000, "traffic after a root reset at a TX line");
+        end
+        $display("note: %0d of 6 root reset pulses took effect between the beats of a TX line", cut);
+        if (cut == 0) fail("no root reset took effect between the two beats of a TX line");
+      end
     endtask
 
     task automatic run_reset_half();
