@@ -72,3 +72,53 @@ With no extra bench, the whole and release runs judge the same bench, so
 the figures after apply to both. The twelve runs passed in both simulators,
 from zero and from two random starts. No layout, gate-level run or
 whole sign-off run was made.
+
+Survivors of the seed-2 draw
+----------------------------
+
+A mutant draw with seed 2 left four survivors in the logic of release 1.2
+(release 1.3's whole run R11). One check was added for them, inside the
+``reset_root`` run, since the bench already has its twelve runs. It holds a
+poisoned read line with ``ilk_tx_xoff`` until its data is in, releases it in
+one divider phase, and sweeps one-cycle ``rst_root_n`` pulses across the two
+beats of six such lines. The pulse that takes effect at the EOP beat cuts
+the line after beat 0, and ``ilk_tx_err`` must then read 0 with
+``ilk_tx_valid`` (*Interface*, "Resets"). The run fails if no pulse falls
+between the beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - 105, root reset of ``ilk_tx_err`` removed
+     - Caught by ``reset_root``. ``ilk_tx_err`` stays 1 with
+       ``ilk_tx_valid`` at 0 after the cut.
+   * - 20, reorder tracker's tag compare never equal
+     - Survives. The lost rule keeps a reserved tag offered at one edge
+       from being offered at the next, and the packer already keeps the
+       channel that issued from issuing at the next edge. What changes at
+       the ports is which reserved tag a MemRd carries and, at the shared
+       tag cap, a read that leaves one half cycle earlier. The interface
+       fixes neither.
+   * - 103, ``~alloc_read`` stuck at 1 in the write address fill
+     - Survives. A read that arrives with no write pending loads its
+       address for one cycle. The skip of the next cycle clears the address
+       flag, and every path that sets it again reloads the address, so
+       nothing reaches the packer.
+   * - 106, ``3 < queue_count`` stuck at 0 in the packer's line count
+     - Survives. It acts only when four lines are queued. At most five
+       lines can be ahead of their data, and a probe in a scratch copy saw
+       no more than three queued in any run.
+
+The reasons for 20, 103 and 106 come from reading the RTL and one probe,
+and none is proved. ``signoff run signoff/cxb.toml --only mutants --seed 2``
+on commit a601e68::
+
+    PASS  mutants      2 of 2 items passed, 532 s
+
+with 29 of 30 caught over all modules and 18 of 20 in control logic, and
+survivors 20, 103 and 106. The twelve runs passed in the two-state simulator
+from zero and from two random starts, on the RTL and on release 1.3's
+patched sources, whose testbench patch still applies. No layout or
+gate-level run was made.

@@ -117,9 +117,12 @@ Open:
   sequence does. The fix (a root reset seen in any root cycle of the half
   cycle holds the choice) is left to a later release
   ([runs/reset_slip.rst](runs/reset_slip.rst)).
-- The seed-2 mutant draw of release 1.3's configuration passes with four
-  survivors in release 1.2's logic (20, 103, 105, 106), and the seed-4 draw
-  fails the bar (above); no better test for them has been written yet.
+- The seed-2 mutant draw of release 1.3's configuration passed in R11 with
+  four survivors in release 1.2's logic (20, 103, 105, 106). The
+  `reset_root` run now catches 105; 20, 103 and 106 survive, with reasons
+  read from the RTL but not proved
+  ([runs/mutant_tests.rst](runs/mutant_tests.rst)). The seed-4 draw still
+  fails the bar (above).
 - Capture patterns are not simulated through the chains; the own scan check
   covers shift only.
 - The design is 32% over the 48,000-cell estimate (63,531 synthesized and
