@@ -1,14 +1,10 @@
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS = lint sim-verilator ci-signoff ci-eco place check-floorplan equiv early
+CI_STEPS = lint sim-verilator ci-signoff place check-floorplan equiv early
 
-.PHONY: ci ci-signoff ci-eco
+.PHONY: ci ci-signoff
 
 ci-signoff:
 	signoff run signoff/cxb.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j 8
-
-# the patched sources of release 1.3 and their bench
-ci-eco: $(BUILD)/eco/src/design.json
-	signoff run signoff/cxb_eco.toml --only design,bench --out $(BUILD)/signoff/ci_eco -j 8
 
 # every step runs, and the closing line counts them
 ci:

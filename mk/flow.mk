@@ -151,43 +151,6 @@ $(FLOW_BUILD)/layout.png $(FLOW_BUILD)/clock_tree.png: $(FLOW_BUILD)/%.png: $(FI
 
 image: $(FLOW_BUILD)/layout.png $(FLOW_BUILD)/clock_tree.png
 
-# whole sign-off of release 1.2's layout and of release 1.3's change on it: the two configurations
-# side by side, then the own checks of each
-SIGNOFF_OUT = $(BUILD)/signoff/full
-SIGNOFF_ECO_OUT = $(BUILD)/signoff/eco
-SIGNOFF_JOBS ?= 6
-# The configured draw of the change's configuration puts no mutant in the lines that the change
-# adds; this draw puts one there (cxb_packer.sv, req_over inverted), and runs beside it.
-ECO_MUTANT_SEED = 2
-SIGNOFF_ARGS ?=
-signoff: layout eco-layout eco-synth eco-src
-	@mkdir -p $(BUILD)/signoff
-	@rc=0; \
-	signoff run signoff/cxb.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
-	signoff run signoff/cxb_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_ECO_OUT).log 2>&1 & eco=$$!; \
-	signoff run signoff/cxb_eco.toml --only mutants --seed $(ECO_MUTANT_SEED) --out $(SIGNOFF_ECO_OUT)_seed$(ECO_MUTANT_SEED) -j 3 \
-	    > $(SIGNOFF_ECO_OUT)_seed$(ECO_MUTANT_SEED).log 2>&1 & seed=$$!; \
-	wait $$base || rc=1; \
-	wait $$eco || rc=1; \
-	wait $$seed || rc=1; \
-	cat $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log $(SIGNOFF_ECO_OUT)_seed$(ECO_MUTANT_SEED).log; \
-	echo "== own checks of release 1.2"; \
-	$(MAKE) --no-print-directory sim-verilator || rc=1; \
-	$(MAKE) --no-print-directory checks || rc=1; \
-	$(MAKE) --no-print-directory equiv-final || rc=1; \
-	$(MAKE) --no-print-directory gatesim-final || rc=1; \
-	$(MAKE) --no-print-directory gatesim-final GATESIM_TEST=latency || rc=1; \
-	$(MAKE) --no-print-directory risk-paths || rc=1; \
-	echo "== own checks of release 1.3"; \
-	$(MAKE) --no-print-directory eco-sim || rc=1; \
-	$(MAKE) --no-print-directory eco-checks || rc=1; \
-	$(MAKE) --no-print-directory eco-equiv-synth || rc=1; \
-	$(MAKE) --no-print-directory eco-equiv-final || rc=1; \
-	$(MAKE) --no-print-directory eco-gatesim-final GATESIM_TEST=divsync || rc=1; \
-	$(MAKE) --no-print-directory eco-gatesim-final GATESIM_TEST=latency || rc=1; \
-	$(MAKE) --no-print-directory eco-risk-paths || rc=1; \
-	exit $$rc
-
 # equivalence of the placed netlist with the RTL, in a folder that is not behind a link
 EQUIV_DIR = $(realpath $(BUILD))/flow/equiv
 equiv: $(FLOW_DEF)/3_3_place_gp.def

@@ -1,11 +1,9 @@
 .PHONY: handoff check-handoff
 
-# hand-off views of the final layout, written afresh on each call: release 1.3's changed layout, or
-# with HANDOFF_OF=base release 1.2's
-HANDOFF_OF ?= eco
-HANDOFF_FINAL = $(if $(filter base,$(HANDOFF_OF)),$(BUILD)/flow/final,$(BUILD)/eco/final)
-HANDOFF_ORFS = $(if $(filter base,$(HANDOFF_OF)),$(ORFS),$(ORFS_ECO))
-HANDOFF_DIR = $(BUILD)/handoff$(if $(filter base,$(HANDOFF_OF)),_base)
+# hand-off views of the final layout, written afresh on each call
+HANDOFF_FINAL = $(BUILD)/flow/final
+HANDOFF_ORFS = $(ORFS)
+HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 # the timing views are written from constraints without the driving cell, which would otherwise
 # count into every arc
