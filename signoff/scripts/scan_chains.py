@@ -25,6 +25,9 @@ def net_name(text):
 def read_netlist(path):
     with open(path) as handle:
         text = handle.read()
+    # without endmodule, the search below backtracks over the rest of the file at every semicolon
+    if not re.search(r"^\s*endmodule", text, re.M):
+        raise ValueError(f"{path}: no endmodule")
     body = re.search(r"^\s*module\s+\w+.*?;(.*)^\s*endmodule", text, re.S | re.M)
     if not body:
         raise ValueError(f"{path}: no module")
