@@ -13,3 +13,6 @@ check-xprop:
 	result=$$(grep '^check-xprop:' $(XPROP_DIR)/run.log); \
 	echo "$${result:-check-xprop: no result (exit $$status), see $(XPROP_DIR)/run.log FAIL}"; \
 	[ $$status -eq 0 ] && [ -n "$$result" ] && ! echo "$$result" | grep -q 'FAIL$$'
+
+# simulator of check-capture: the check appends the file list, the top and its plusargs
+CAPTURE_SIMULATOR = poppy sim --timescale 1ns/1ps -nospecify --seed 1 --threads 1 --build-threads 1
