@@ -18,7 +18,7 @@ CHECK_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(CHECK_KIT)/l
 CHECK_SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
     $(addprefix $(CHECK_KIT)/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_64x256.lib)
 
-CHECKS = check-clocks check-slvt check-util check-latency check-scan check-xprop
+CHECKS = check-clocks check-slvt check-util check-latency check-scan check-capture check-xprop
 
 .PHONY: checks $(CHECKS)
 
@@ -49,6 +49,16 @@ check-scan:
 	@python3 signoff/scripts/check_scan.py --netlist $(CHECK_NETLIST) --report $(CHECK_STITCH_LOG) \
 	    --work $(CHECK_DIR)/scan --cells $(CHECK_KIT)/verilog/stdcell --jobs $(CHECK_THREADS) \
 	    $(if $(SCAN_OFF_CHAIN),--off-chain $(SCAN_OFF_CHAIN))
+
+# random patterns loaded through the chains, one capture edge, and the unloaded state against the
+# RTL's next state; the RTL must be the one that the netlist was built from
+CAPTURE_RTL ?= $(RTL_FILES)
+CAPTURE_PATTERNS ?= 64
+CAPTURE_TIMEOUT ?= 1200
+check-capture:
+	@python3 signoff/scripts/check_capture.py --netlist $(CHECK_NETLIST) --report $(CHECK_STITCH_LOG) \
+	    --rtl "$(CAPTURE_RTL)" --cells $(CHECK_KIT)/verilog/stdcell --simulator "$(CAPTURE_SIMULATOR)" \
+	    --work $(CHECK_DIR)/capture --patterns $(CAPTURE_PATTERNS) --timeout $(CAPTURE_TIMEOUT)
 
 # every check, going on past failures
 checks:
