@@ -567,6 +567,75 @@ i through an AND with ``scan_en``, so it is 0 during capture. The tester's
 timing and the chain lengths are given in *Integration notes*, section
 "Test mode and scan".
 
+Capture simulation
+^^^^^^^^^^^^^^^^^^
+
+The own check ``check-capture`` simulates the three steps on the netlist,
+the routed one when it exists and otherwise the placed one. It loads 64
+random patterns through the 16 chains, gives each one capture edge and
+unloads it while the next pattern loads. Every unloaded bit is compared
+with the next state that the RTL gives for the same loaded state. The
+reference is a second simulation of the RTL alone, in test mode with
+``scan_en`` at 0. Each register that the netlist holds on a chain is set by
+its RTL name to its loaded value, because synthesis keeps the register
+names, and the RTL then gets one ``scan_clk`` edge. The chain order and the
+inversions are traced from the netlist, and the chain lengths must agree
+with the stitching step's report.
+
+Both sides hold the same random inputs through the pattern, the three
+resets among them. The share of ones in the loaded state is 50, 90, 10, 75
+and 25% in turn, so that in some patterns the loaded reset synchronizers
+release every domain and in others they hold a domain in reset. The outputs
+are compared as well, after the load and before the capture edge. Both
+sides use the SRAM models in ``models/``, and after the load the read data
+of every macro is set to the same random word on both sides, because the
+macros are in no chain and the load writes them with shifting data. The
+RTL's assertions are turned off in the reference, since a random state
+breaks the invariants that they check. An unknown bit on either side counts
+as a difference.
+
+The check fails when a flop other than a spare flop with tied inputs is in
+no chain, because such a flop holds no loaded state. For that reason it
+does not apply to the metal-only change of release 1.3, whose five flops
+are outside the chains. The reference must be the RTL from which the
+netlist was built.
+
+.. list-table:: Reach of the capture simulation
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Element
+     - Checked
+   * - Next-state logic of every flop on a chain, with the flop's scan
+       multiplexer in its functional position
+     - yes, for the patterns applied. There is no fault model and no
+       coverage figure
+   * - Register gates and inferred clock gates
+     - through the flops behind them, whose capture follows the functional
+       enable
+   * - Divider in test mode
+     - the phase counter, gate enables and strobes take their next state
+       from the loaded counter and ``div_sync``. The divider gates are held
+       open by ``test_mode`` on both sides, so their enable path has no
+       effect, and the division of ``clk_root`` is not simulated
+   * - Reset synchronizers
+     - the first stage captures the reset input and the loaded second stage
+       acts as the domain's reset
+   * - Input and output ports
+     - every input is random and the outputs are compared before the
+       capture edge. ``clk_root`` is held at 0
+   * - Chains
+     - the load and the unload of every flop
+   * - SRAM macros
+     - their read data at the capture edge only. Contents, the write at
+       the capture edge and the path from address to read data are not
+       checked
+   * - Timing
+     - no cell or wire has a delay. The capture edge is timed in the
+       sign-off mode ``capture``
+   * - Functional mode
+     - not simulated, since ``test_mode`` is 1 throughout
+
 Latency and throughput
 ----------------------
 
@@ -1242,8 +1311,10 @@ half cycle").
 The project's own scripts cover what sign-off does not measure: insertion
 delay for each clock, skew within each domain, skew between launch and
 capture clocks on every cross-ratio path, SLVT share, a scan shift
-simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, and the floorplan and scan targets.
+simulation through every chain, a capture simulation through the chains
+against the RTL (section "Capture simulation"), a four-state simulation in
+which no control output is unknown after reset, and the floorplan and scan
+targets.
 
 Model-checking results
 ----------------------
