@@ -50,15 +50,16 @@ check-scan:
 	    --work $(CHECK_DIR)/scan --cells $(CHECK_KIT)/verilog/stdcell --jobs $(CHECK_THREADS) \
 	    $(if $(SCAN_OFF_CHAIN),--off-chain $(SCAN_OFF_CHAIN))
 
-# random patterns loaded through the chains, one capture edge, and the unloaded state against the
-# RTL's next state; the RTL must be the one that the netlist was built from
+# random patterns through the chains, captured and compared with the RTL that the netlist was built from
 CAPTURE_RTL ?= $(RTL_FILES)
 CAPTURE_PATTERNS ?= 64
+CAPTURE_SEED ?= 1
 CAPTURE_TIMEOUT ?= 1200
 check-capture:
 	@python3 signoff/scripts/check_capture.py --netlist $(CHECK_NETLIST) --report $(CHECK_STITCH_LOG) \
 	    --rtl "$(CAPTURE_RTL)" --cells $(CHECK_KIT)/verilog/stdcell --simulator "$(CAPTURE_SIMULATOR)" \
-	    --work $(CHECK_DIR)/capture --patterns $(CAPTURE_PATTERNS) --timeout $(CAPTURE_TIMEOUT)
+	    --work $(CHECK_DIR)/capture --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) \
+	    --timeout $(CAPTURE_TIMEOUT)
 
 # every check, going on past failures
 checks:

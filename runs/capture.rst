@@ -123,3 +123,4 @@ Open
 The capture mode is timed but its patterns are not simulated through the
 chains: the own scan check covers shift alone, and the testbench's
 test-mode phase runs capture edges from reset without a loaded pattern.
+The own check ``check-capture`` now does so (*Capture through the chains*).

@@ -418,6 +418,7 @@ Records
 * `Unobserved channel enable bits <channel_enable_bits.rst>`_
 * `Spare cells <spare_cells.rst>`_
 * `Capture mode <capture.rst>`_
+* `Capture through the chains <capture_chains.rst>`_
 * `Testbench for the surviving mutants <mutant_tests.rst>`_
 * `Setup margin <setup_margin.rst>`_
 * `Release 1.3 testbench <eco_testbench.rst>`_
