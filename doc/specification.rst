@@ -622,8 +622,9 @@ netlist was built.
      - the first stage captures the reset input and the loaded second stage
        acts as the domain's reset
    * - Input and output ports
-     - every input is random and the outputs are compared before the
-       capture edge. ``clk_root`` is held at 0
+     - every input other than the clocks and test controls is random, and
+       the outputs are compared before the capture edge. ``clk_root`` is
+       held at 0
    * - Chains
      - the load and the unload of every flop
    * - SRAM macros
