@@ -1,4 +1,4 @@
-  // every input but the clocks and test controls, in one vector
+  // test controls and ports
   logic         scan_clk = 1'b0;
   logic         scan_en = 1'b1;
   logic [15:0]  scan_in = '0;
@@ -39,6 +39,7 @@
   logic         reg_ack;
   logic [31:0]  reg_rdata;
 
+  // every input but the clocks and test controls, in one vector
   localparam int INPUT_BITS = 3 + 1 + 3 + 5 + 256 + 32 + 2 + 2 + 1 + 528 + 1 + 2 + 12 + 32;
   logic [INPUT_BITS-1:0] inputs = '0;
 
