@@ -20,6 +20,7 @@ import scan_chains  # noqa: E402
 CHAINS = 16
 TESTS = os.path.join(ROOT, "tests", "capture")
 SRAM = re.compile(r"^fakeram")
+SRAM_INPUTS = ("ce_in", "we_in", "addr_in", "wd_in")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 # the synthesized register keeps its RTL name, with a suffix for the kind of flop
 REGISTER = re.compile(r"^(.*?)(?:\$\S*)?$")
@@ -154,6 +155,10 @@ def prepare(args, chains, srams, work):
         lines = ["  task automatic deposit_srams(input int pattern);"]
         for number, sram in enumerate(srams):
             lines.append(f"    {hierarchical(sram, escaped)}.rd_out = sram_words[pattern * SRAMS + {number}];")
+        lines += ["  endtask", "", "  task automatic dump_srams(input int pattern);"]
+        for number, sram in enumerate(srams):
+            pins = ", ".join(f"{hierarchical(sram, escaped)}.{pin}" for pin in SRAM_INPUTS)
+            lines.append(f'    $fdisplay(macros, "%0d {number} %h", pattern, {{{pins}}});')
         lines.append("  endtask")
         return lines
 
@@ -201,6 +206,16 @@ def bits_of(text, width):
         else:
             bits += [None] * 4
     return (bits + [0] * width)[:width]
+
+
+def differing(netlist, rtl):
+    """Bits of two hex words that differ or are unknown; a missing or short word counts as one."""
+    width = 4 * len(rtl)
+    netlist_bits, rtl_bits = bits_of(netlist, width), bits_of(rtl, width)
+    wrong = [bit for bit in range(width) if netlist_bits[bit] is None or netlist_bits[bit] != rtl_bits[bit]]
+    if not rtl or len(netlist) != len(rtl):
+        wrong.append(-1)
+    return wrong
 
 
 def main():
@@ -262,7 +277,8 @@ def main():
 
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    for stale in ("unload.txt", "reference.txt", "outputs.txt", "reference_outputs.txt"):
+    for stale in ("unload.txt", "reference.txt", "outputs.txt", "reference_outputs.txt", "macros.txt",
+                  "reference_macros.txt"):
         if os.path.exists(os.path.join(work, stale)):
             os.remove(os.path.join(work, stale))
     patterns, names, registers = prepare(args, chains, srams, work)
@@ -309,6 +325,11 @@ def main():
         for name in ("outputs.txt", "reference_outputs.txt"):
             with open(os.path.join(work, name)) as handle:
                 outputs.append(dict((int(pattern), value) for pattern, value in map(str.split, handle)))
+        macros = []
+        for name in ("macros.txt", "reference_macros.txt"):
+            with open(os.path.join(work, name)) as handle:
+                macros.append(dict(((int(pattern), int(number)), value)
+                                   for pattern, number, value in map(str.split, handle)))
     except (OSError, ValueError, IndexError) as error:
         return fail(f"results unreadable: {error}")
 
@@ -333,23 +354,24 @@ def main():
                     changed += 1
         compared += count
 
-        # outputs before the capture edge
-        netlist_outputs, rtl_outputs = (side.get(pattern, "") for side in outputs)
-        width = 4 * len(rtl_outputs)
-        netlist_bits, rtl_bits = bits_of(netlist_outputs, width), bits_of(rtl_outputs, width)
-        ports_differ = [bit for bit in range(width)
-                        if netlist_bits[bit] is None or netlist_bits[bit] != rtl_bits[bit]]
-        if not rtl_outputs or len(netlist_outputs) != len(rtl_outputs):
-            ports_differ.append(-1)
+        # outputs and macro inputs before the capture edge
+        ports_differ = differing(outputs[0].get(pattern, ""), outputs[1].get(pattern, ""))
+        macros_differ = []
+        for number, sram in enumerate(srams):
+            wrong = differing(macros[0].get((pattern, number), ""), macros[1].get((pattern, number), ""))
+            if wrong:
+                macros_differ.append(f"{sram} ({len(wrong)} bits)")
 
-        verdict = "PASS" if count == total and not differ and not ports_differ else "FAIL"
+        verdict = "PASS" if count == total and not differ and not ports_differ and not macros_differ else "FAIL"
         failures += verdict == "FAIL"
         print(f"check-capture: pattern {pattern} (ones {density:.0%}): {count} flops compared, "
-              f"{changed} changed at capture, {len(differ)} differ, {len(ports_differ)} output bits differ "
-              f"{verdict}")
+              f"{changed} changed at capture, {len(differ)} differ, {len(ports_differ)} output bits and "
+              f"{len(macros_differ)} macros' inputs differ {verdict}")
         for name, loaded, expected, got in differ[:5]:
             print(f"check-capture:   {plain(name)}: loaded {loaded}, RTL {shown(expected)}, "
                   f"netlist {shown(got)}")
+        for text in macros_differ[:5]:
+            print(f"check-capture:   inputs of {text}")
     seconds = time.time() - start
     if compared == 0 or compared != total * args.patterns:
         return fail(f"{compared} of {total * args.patterns} bits compared")

@@ -11,6 +11,7 @@ module capture_tb;
   string         folder;
   int            unload;
   int            ports;
+  int            macros;
 
   `include "capture_netlist.svh"
 
@@ -35,6 +36,7 @@ module capture_tb;
     $readmemh({folder, "/srams.hex"}, sram_words);
     unload = $fopen({folder, "/unload.txt"}, "w");
     ports = $fopen({folder, "/outputs.txt"}, "w");
+    macros = $fopen({folder, "/macros.txt"}, "w");
 
     // load the first pattern
     scan_en = 1'b1;
@@ -48,6 +50,7 @@ module capture_tb;
       scan_en = 1'b0;
       deposit_srams(pattern);
       #2 $fdisplay(ports, "%0d %h", pattern, outputs);
+      dump_srams(pattern);
       #2 scan_clk = 1'b1;
       #5 scan_clk = 1'b0;
       #1 scan_en = 1'b1;
@@ -61,6 +64,7 @@ module capture_tb;
 
     $fclose(unload);
     $fclose(ports);
+    $fclose(macros);
     $display("check-capture: netlist run ended after %0d patterns", PATTERNS);
     $finish;
   end

@@ -11,6 +11,7 @@ module reference_tb;
   string                    folder;
   int                       captured;
   int                       ports;
+  int                       macros;
 
   `include "capture_reference.svh"
 
@@ -23,6 +24,7 @@ module reference_tb;
     $readmemh({folder, "/srams.hex"}, sram_words);
     captured = $fopen({folder, "/reference.txt"}, "w");
     ports = $fopen({folder, "/reference_outputs.txt"}, "w");
+    macros = $fopen({folder, "/reference_macros.txt"}, "w");
 
     // A random state breaks the invariants that the RTL's assertions hold in operation.
     $assertoff;
@@ -34,6 +36,7 @@ module reference_tb;
       load_state(pattern);
       deposit_srams(pattern);
       #2 $fdisplay(ports, "%0d %h", pattern, outputs);
+      dump_srams(pattern);
       #3 scan_clk = 1'b1;
       #4 dump_state(pattern);
       #1 scan_clk = 1'b0;
@@ -42,6 +45,7 @@ module reference_tb;
 
     $fclose(captured);
     $fclose(ports);
+    $fclose(macros);
     $display("check-capture: reference run ended after %0d patterns", PATTERNS);
     $finish;
   end
