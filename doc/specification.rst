@@ -586,7 +586,8 @@ Both sides hold the same random inputs through the pattern, the three
 resets among them. The share of ones in the loaded state is 50, 90, 10, 75
 and 25% in turn, so that in some patterns the loaded reset synchronizers
 release every domain and in others they hold a domain in reset. The outputs
-are compared as well, after the load and before the capture edge. Both
+and the SRAM macros' enable, address and write data pins are compared as
+well, after the load and before the capture edge. Both
 sides use the SRAM models in ``models/``, and after the load the read data
 of every macro is set to the same random word on both sides, because the
 macros are in no chain and the load writes them with shifting data. The
@@ -628,9 +629,9 @@ netlist was built.
    * - Chains
      - the load and the unload of every flop
    * - SRAM macros
-     - their read data at the capture edge only. Contents, the write at
-       the capture edge and the path from address to read data are not
-       checked
+     - their input pins before the capture edge, and their read data as it
+       is set on both sides. The contents, the write at the capture edge
+       and the path from address to read data are not checked
    * - Timing
      - no cell or wire has a delay. The capture edge is timed in the
        sign-off mode ``capture``

@@ -15,7 +15,8 @@ patterns through them, gives each one capture edge with ``test_mode`` at 1
 and ``scan_en`` at 0, and unloads it while the next pattern loads. A second
 simulation sets the RTL's registers by name to the same loaded state, holds
 the same inputs and SRAM read data, and gives one ``scan_clk`` edge. Every
-unloaded bit and every output before the capture edge must agree. Both
+unloaded bit must agree, and so must every output and every input pin of
+the nine SRAM macros before the capture edge. Both
 simulations run side by side on one core each.
 
 Runs
@@ -45,7 +46,7 @@ are out of the chains.
      - 719 to 3,414
      - 820,544
      - 0
-     - 45
+     - 40
      - PASS
    * - ``before``, routed
      - 12,821
@@ -59,21 +60,21 @@ are out of the chains.
      - 750 to 3,841
      - 820,544
      - 0
-     - 40
+     - 50
      - PASS
    * - ``g1``, placed
      - 12,821
      - 719 to 3,414
      - 820,544
      - 0
-     - 40
+     - 41
      - PASS
    * - ``g1``, routed
      - 12,821
      - 719 to 3,414
      - 820,544
      - 0
-     - 54
+     - 42
      - PASS
 
 "Changed at capture" counts the flops whose captured value differs from the
@@ -81,18 +82,18 @@ loaded one, so it shows that the capture edge did work in every pattern. The
 range is the same on the four netlists of seed 1, because both builds
 stitched the same chains in the same order, so the seed gives the same
 patterns. The times are wall time for the whole check. The netlist
-simulation of the routed ``before`` took 23 seconds when run alone, and most
-of the rest is reading the netlist and writing the patterns. A run of 2
-patterns took 16 seconds and one of 32 patterns 32 seconds. The peak memory
+simulation of the routed ``before`` took about 23 seconds when run alone,
+and most of the rest is reading the netlist and writing the patterns. The
+peak memory
 of a run was 1.2 GB. The routed run of ``before`` ends::
 
-    check-capture: pattern 63 (ones 75%): 12821 flops compared, 2666 changed at capture, 0 differ, 0 output bits differ PASS
-    check-capture: 64 patterns through 16 chains, 820544 bits compared, 0 patterns differ, 40 s PASS
+    check-capture: pattern 63 (ones 75%): 12821 flops compared, 2666 changed at capture, 0 differ, 0 output bits and 0 macros' inputs differ PASS
+    check-capture: 64 patterns through 16 chains, 820544 bits compared, 0 patterns differ, 41 s PASS
 
 Broken netlists
 ---------------
 
-Three copies of the routed netlist of ``before`` were changed in one cell
+Four copies of the routed netlist of ``before`` were changed in one cell
 each, and the check failed on each:
 
 .. list-table::
@@ -111,12 +112,15 @@ each, and the check failed on each:
    * - The output buffer of ``reg_ack`` made an inverter
      - 64 of 64, one output bit
      - FAIL
+   * - An inverter on the write enable of ``u_wcomb.u_wdata0.u_ram``
+     - 64 of 64, that macro's inputs alone
+     - FAIL
 
 For example::
 
-    check-capture: pattern 1 (ones 90%): 12821 flops compared, 1676 changed at capture, 1 differ, 0 output bits differ FAIL
+    check-capture: pattern 1 (ones 90%): 12821 flops compared, 1676 changed at capture, 1 differ, 0 output bits and 0 macros' inputs differ FAIL
     check-capture:   u_ingress.addr_wr_buf[0]$_DFF_P_: loaded 1, RTL 1, netlist 0
-    check-capture: 64 patterns through 16 chains, 820544 bits compared, 13 patterns differ, 41 s FAIL
+    check-capture: 64 patterns through 16 chains, 820544 bits compared, 13 patterns differ, 48 s FAIL
 
 The exchanged inputs change the gate's output only when A1 and B differ and
 A2 is 0, so 51 patterns passed that flop. A fault of that kind is found only
