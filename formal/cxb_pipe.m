@@ -11,6 +11,7 @@ const
   -- packer cut (writes, atomic egress) and egress cut (reads only, pipelined egress)
   PIPELINED_EGRESS: false;
   WRITES: true;
+  READS: true;
 
   -- design rules; each variant run sets one of them off
   READ_MASK: true;
@@ -20,6 +21,15 @@ const
   CREDIT_COUNTDOWN: true;
   EGRESS_MASK_CYCLES: 2;
 
+  -- root cycles, disagreeing div_sync pulses and root resets, checked in a cut of their own
+  ROOT_RESETS: false;
+  LONG_HALF: 6;
+  SECOND_CHANNEL: true;
+
+  -- the packer sees a root reset from its rise to the next half edge; release 1.2 read
+  -- the hold only in the last root cycle of the half cycle
+  STICKY_HOLD: true;
+
 type
   chan_t: 0..NUM_CHANNELS-1;
   slot_t: 0..RING-1;
@@ -28,11 +38,13 @@ type
   list_index_t: 0..LIST-1;
   list_len_t: 0..LIST;
   line_t: 0..1;
+  root_left_t: 0..LONG_HALF-1;
 
   entry_state_t: enum { ENTRY_FREE, WRITE_FULL, WRITE_ISSUED, WRITE_DONE, READ_WAIT };
   entry_t: record
     state: entry_state_t;
     line: line_t;
+    young: boolean;
   end;
 
   ring_t: record
@@ -41,8 +53,9 @@ type
     count: count_t;
   end;
 
-  -- the line-ready bit stays set in TAG_SENT until the pop
-  tag_state_t: enum { TAG_FREE, TAG_WAIT, TAG_READY, TAG_SENT };
+  -- the line-ready bit stays set in TAG_SENT until the pop. A tag whose list a root
+  -- reset cleared stays busy in TAG_DROPPED until its DRS is discarded.
+  tag_state_t: enum { TAG_FREE, TAG_WAIT, TAG_READY, TAG_SENT, TAG_DROPPED };
   tag_entry_t: record
     state: tag_state_t;
     place: list_index_t;
@@ -63,6 +76,13 @@ var
   tx_xoff: array [chan_t] of boolean;
   hold_channel1: boolean;
   input_taken: boolean;
+
+  -- root domain inside the half cycle
+  root_left: root_left_t;
+  rst_root: boolean;
+  rst_root_q: boolean;
+  hold_sticky: boolean;
+  ring_closed: boolean;
 
   -- registers computed a cycle ahead
   write_ready_q: boolean;
@@ -128,12 +148,48 @@ begin
     & (c != 0 | (forall s: slot_t do !buf_out[s] end));
 end;
 
+-- end of a root cycle in the root domain
+procedure root_edge();
+begin
+  if rst_root then
+    for c: chan_t do
+      for s: slot_t do
+        ring[c].entry[s].state := ENTRY_FREE;
+        undefine ring[c].entry[s].line;
+        ring[c].entry[s].young := false;
+      end;
+      ring[c].tail := 0;
+      ring[c].count := 0;
+      for i: list_index_t do
+        undefine list[c].tag[i];
+      end;
+      list[c].length := 0;
+    end;
+    for t: tag_t do
+      if tag[t].state = TAG_WAIT then
+        tag[t].state := TAG_DROPPED;
+      elsif tag[t].state != TAG_DROPPED then
+        tag[t].state := TAG_FREE;
+      end;
+      undefine tag[t].place;
+    end;
+    ring_closed := exists s: slot_t do buf_out[s] end;
+    if STICKY_HOLD then
+      hold_sticky := true;
+    end;
+  elsif ring_closed & (forall s: slot_t do !buf_out[s] end) then
+    ring_closed := false;
+  end;
+  rst_root_q := rst_root;
+end;
+
 startstate
 begin
   for c: chan_t do
     for s: slot_t do
       ring[c].entry[s].state := ENTRY_FREE;
       undefine ring[c].entry[s].line;
+      ring[c].entry[s].young := false;
     end;
     ring[c].tail := 0;
     ring[c].count := 0;
@@ -165,6 +221,11 @@ begin
   req_ok_q := false;
   rwd_ok_q := false;
   issued_write_q := false;
+  root_left := 0;
+  rst_root := false;
+  rst_root_q := false;
+  hold_sticky := false;
+  ring_closed := false;
 end;
 
 rule "tx xoff 1 held for ever"
@@ -175,10 +236,18 @@ begin
   tx_xoff[1] := true;
 end;
 
+-- the synchronized root reset changes at a root edge and lasts any number of root cycles
+rule "root reset toggles"
+  ROOT_RESETS
+==>
+begin
+  rst_root := !rst_root;
+end;
+
 -- inputs change at a clock edge, between two cycles
 ruleset l: line_t do
   rule "write arrives"
-    !input_taken & WRITES & ring[0].count < RING
+    !input_taken & WRITES & ring[0].count < RING & !rst_root & !ring_closed
   ==>
   var s: slot_t;
   begin
@@ -187,13 +256,15 @@ ruleset l: line_t do
     assert ring[0].entry[s].state = ENTRY_FREE "command overwrites a ring entry";
     ring[0].entry[s].state := WRITE_FULL;
     ring[0].entry[s].line := l;
+    ring[0].entry[s].young := ROOT_RESETS;
     ring[0].count := ring[0].count + 1;
   end;
 end;
 
 ruleset c: chan_t do
   rule "read arrives"
-    !input_taken & ring[c].count < (c = 0 ? RING : 1)
+    !input_taken & ring[c].count < (c = 0 ? RING : 1) & !rst_root
+    & (c = 0 ? READS & !ring_closed : SECOND_CHANNEL)
   ==>
   var s: slot_t;
   begin
@@ -201,6 +272,7 @@ ruleset c: chan_t do
     s := slot_at(c, ring[c].count);
     assert ring[c].entry[s].state = ENTRY_FREE "command overwrites a ring entry";
     ring[c].entry[s].state := READ_WAIT;
+    ring[c].entry[s].young := ROOT_RESETS;
     ring[c].count := ring[c].count + 1;
   end;
 end;
@@ -214,6 +286,8 @@ ruleset n: slot_t do
     buf_out[n] := false;
     if ring[0].entry[n].state = WRITE_ISSUED then
       ring[0].entry[n].state := WRITE_DONE;
+    elsif ring_closed then
+      -- buffer of a ring that a root reset cleared
     else
       error "NDR for a write that is not outstanding";
     end;
@@ -222,11 +296,15 @@ end;
 
 ruleset d: tag_t do
   rule "DRS arrives"
-    !input_taken & tag[d].state = TAG_WAIT
+    !input_taken & (tag[d].state = TAG_WAIT | tag[d].state = TAG_DROPPED)
   ==>
   begin
     input_taken := true;
-    tag[d].state := TAG_READY;
+    if tag[d].state = TAG_WAIT then
+      tag[d].state := TAG_READY;
+    else
+      tag[d].state := TAG_FREE;
+    end;
   end;
 end;
 
@@ -248,7 +326,7 @@ end;
 
 ruleset c: chan_t do
   rule "line leaves west"
-    !input_taken & !PIPELINED_EGRESS & list[c].length > 0 & !tx_xoff[c]
+    !input_taken & !PIPELINED_EGRESS & list[c].length > 0 & !tx_xoff[c] & !rst_root
     & tag[list[c].tag[0]].state = TAG_READY
   ==>
   var t: tag_t;
@@ -269,11 +347,24 @@ ruleset c: chan_t do
   end;
 end;
 
--- one half-rate cycle
-rule "cycle"
-  true
+-- a root cycle inside a half cycle
+rule "root cycle"
+  root_left > 0
+==>
+begin
+  root_edge();
+  root_left := root_left - 1;
+end;
+
+-- the last root cycle of a half cycle and the half edge that ends it. A disagreeing
+-- div_sync pulse makes the next half cycle five or six root cycles long.
+ruleset length: 0..2 do
+rule "half edge"
+  root_left = 0 & (length = 0 | ROOT_RESETS)
 ==>
   var
+    root_hold: boolean;
+    hold: boolean;
     read_go: array [chan_t] of boolean;
     read_chan: chan_t;
     read_any: boolean;
@@ -295,17 +386,19 @@ rule "cycle"
     rwd_next: 0..RWD_POOL;
   begin
     input_taken := false;
+    root_hold := rst_root | rst_root_q;
+    hold := root_hold | hold_sticky;
 
     -- candidates for the next cycle, from this cycle's state
     for j: tag_t do
       busy[j] := tag[j].state != TAG_FREE;
     end;
-    write_ready := oldest(0, WRITE_FULL) < RING;
+    write_ready := !root_hold & oldest(0, WRITE_FULL) < RING;
     if write_ready then
       write_ready := !hash_held(0, oldest(0, WRITE_FULL));
     end;
     for i: chan_t do
-      read_ready[i] := ring[i].count > 0 & ring[i].entry[ring[i].tail].state = READ_WAIT;
+      read_ready[i] := !root_hold & ring[i].count > 0 & ring[i].entry[ring[i].tail].state = READ_WAIT;
       head_ok[i] := PIPELINED_EGRESS & list[i].length > 0 & !tx_xoff[i];
       if head_ok[i] then
         head_ok[i] := tag[list[i].tag[0]].state = TAG_READY | tag[list[i].tag[0]].state = TAG_SENT;
@@ -317,8 +410,7 @@ rule "cycle"
     -- packer choice from registered candidates
     read_any := false;
     for i: chan_t do
-      read_go[i] := read_ready_q[i] & tag_ok_q[i] & req_ok_q
-                    & oldest(i, READ_WAIT) < RING
+      read_go[i] := read_ready_q[i] & tag_ok_q[i] & req_ok_q & !hold
                     & !(READ_MASK & issued_read_q[i])
                     & !(CROSS_MASK & i = 0 & issued_write_q);
       if read_go[i] & !read_any then
@@ -326,7 +418,7 @@ rule "cycle"
         read_chan := i;
       end;
     end;
-    write_go := write_ready_q & rwd_ok_q & oldest(0, WRITE_FULL) < RING
+    write_go := write_ready_q & rwd_ok_q & !hold
                 & !(WRITE_MASK & issued_write_q)
                 & !(CROSS_MASK & issued_read_q[0]);
 
@@ -341,12 +433,14 @@ rule "cycle"
       end;
     end;
 
-    -- read issue takes the live oldest read of the channel
+    -- read issue takes the live oldest read of the channel, which must be the entry that
+    -- the candidate was computed from
     req_next := req_credit;
     if read_any then
       c := read_chan;
       k := oldest(c, READ_WAIT);
-      assert k < RING "read issued with no read waiting";
+      assert k < RING "read issued for no waiting entry";
+      assert !ring[c].entry[slot_at(c, k)].young "read issued for an entry newer than its candidate";
       assert !write_before(c, k) "read passes an earlier write of its channel";
       assert req_credit > 0 "Req credit spent twice";
       issued_tag := tag_next_q[c];
@@ -368,8 +462,9 @@ rule "cycle"
     rwd_next := rwd_credit;
     if write_go then
       k := oldest(0, WRITE_FULL);
-      assert k < RING "write issued with no line waiting";
+      assert k < RING "write issued for no waiting entry";
       s := slot_at(0, k);
+      assert !ring[0].entry[s].young "write issued for an entry newer than its candidate";
       assert !hash_held(0, k) "later write passes earlier write of its line";
       assert !buf_out[s] "buffer issued while outstanding";
       assert rwd_credit > 0 "RwD credit spent twice";
@@ -424,6 +519,11 @@ rule "cycle"
         undefine ring[0].entry[i].line;
       end;
     end;
+    for i: chan_t do
+      for j: slot_t do
+        ring[i].entry[j].young := false;
+      end;
+    end;
 
     -- registers for the next cycle
     write_ready_q := write_ready;
@@ -442,10 +542,10 @@ rule "cycle"
     end;
     for i: chan_t do
       if !busy[i] then
-        tag_ok_q[i] := true;
+        tag_ok_q[i] := !rst_root;
         tag_next_q[i] := i;
       elsif !busy[SHARED_TAG] then
-        tag_ok_q[i] := true;
+        tag_ok_q[i] := !rst_root;
         tag_next_q[i] := SHARED_TAG;
       else
         tag_ok_q[i] := false;
@@ -462,7 +562,19 @@ rule "cycle"
     end;
     req_credit := req_next;
     rwd_credit := rwd_next;
+
+    -- the root domain ends the same cycle
+    root_edge();
+    hold_sticky := false;
+    if !ROOT_RESETS then
+      root_left := 0;
+    elsif length = 0 then
+      root_left := 1;
+    else
+      root_left := LONG_HALF - 3 + length;
+    end;
   end;
+end;
 
 liveness "channel 0 completes while channel 1 may be held"
   channel_quiet(0);

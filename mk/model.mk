@@ -11,12 +11,15 @@ MODEL_RUNS = \
   msgs_no_hash_hold|cxb_msgs|HASH_HOLD=false|later write passes earlier write of its line; \
   pipe_packer|cxb_pipe||pass; \
   pipe_egress|cxb_pipe|PIPELINED_EGRESS=true WRITES=false|pass; \
-  pipe_no_read_mask|cxb_pipe|READ_MASK=false CROSS_MASK=false|read passes an earlier write of its channel; \
-  pipe_no_write_mask|cxb_pipe|WRITE_MASK=false CROSS_MASK=false RWD_POOL=2|later write passes earlier write of its line; \
+  pipe_no_read_mask|cxb_pipe|READ_MASK=false CROSS_MASK=false|read issued for no waiting entry; \
+  pipe_no_write_mask|cxb_pipe|WRITE_MASK=false CROSS_MASK=false RWD_POOL=2|write issued for no waiting entry; \
   pipe_no_tag_countdown|cxb_pipe|TAG_COUNTDOWN=false|tag given to two reads; \
   pipe_no_credit_countdown|cxb_pipe|CREDIT_COUNTDOWN=false|Req credit spent twice; \
   pipe_egress_no_mask|cxb_pipe|PIPELINED_EGRESS=true WRITES=false EGRESS_MASK_CYCLES=0|line sent twice; \
-  pipe_egress_short_mask|cxb_pipe|PIPELINED_EGRESS=true WRITES=false EGRESS_MASK_CYCLES=1|line released
+  pipe_egress_short_mask|cxb_pipe|PIPELINED_EGRESS=true WRITES=false EGRESS_MASK_CYCLES=1|line released; \
+  pipe_reset|cxb_pipe|ROOT_RESETS=true SECOND_CHANNEL=false|pass; \
+  pipe_reset_last_cycle_read|cxb_pipe|ROOT_RESETS=true SECOND_CHANNEL=false STICKY_HOLD=false WRITES=false|read issued for no waiting entry; \
+  pipe_reset_last_cycle_write|cxb_pipe|ROOT_RESETS=true SECOND_CHANNEL=false STICKY_HOLD=false READS=false|write issued for no waiting entry
 
 .PHONY: model model-tool
 
@@ -26,7 +29,8 @@ model-tool:
 	  apt-get install -y rumur || exit 1; \
 	fi
 
-# each run is a copy of its model with the listed constants changed
+# each run is a copy of its model with the listed constants changed. A run that must
+# fail takes one thread, so that its trace is a shortest one.
 model: model-tool
 	@mkdir -p $(MODEL_DIR)
 	@failed=0; \
@@ -46,7 +50,9 @@ model: model-tool
 	    grep -q "^  $$key: " $(MODEL_DIR)/$$name.m || { echo "$$name: no constant $$key"; exit 1; }; \
 	    sed -i "s/^  $$key: .*;/  $$key: $$value;/" $(MODEL_DIR)/$$name.m; \
 	  done; \
-	  rumur --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$$name.c $(MODEL_DIR)/$$name.m > $(MODEL_DIR)/$$name.gen.log 2>&1 \
+	  threads=$(MODEL_THREADS); \
+	  if [ "$$expect" != pass ]; then threads=1; fi; \
+	  rumur --threads $$threads --output $(MODEL_DIR)/$$name.c $(MODEL_DIR)/$$name.m > $(MODEL_DIR)/$$name.gen.log 2>&1 \
 	    && cc $(MODEL_CFLAGS) -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c > $(MODEL_DIR)/$$name.cc.log 2>&1; \
 	  if [ $$? -ne 0 ]; then echo "FAIL $$name: model does not build"; failed=1; continue; fi; \
 	  start=$$(date +%s); \
