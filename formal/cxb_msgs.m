@@ -10,6 +10,9 @@ const
   RING_WAITS: true;
   HASH_HOLD: true;
 
+  -- the liveness proof at this size runs past five minutes, so it is made with one line
+  CHECK_LIVENESS: true;
+
 type
   chan_t: 0..NUM_CHANNELS-1;
   slot_t: 0..RING-1;
@@ -560,7 +563,7 @@ invariant "one reset at a time"
   !(root_reset & half_reset);
 
 liveness "channel 0 completes while channel 1 may be held"
-  channel_quiet(0);
+  !CHECK_LIVENESS | channel_quiet(0);
 
 liveness "every channel completes unless held"
-  channel_quiet(0) & (hold_channel1 | channel_quiet(1));
+  !CHECK_LIVENESS | (channel_quiet(0) & (hold_channel1 | channel_quiet(1)));

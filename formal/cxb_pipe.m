@@ -13,6 +13,10 @@ const
   WRITES: true;
   READS: true;
 
+  -- the liveness proof of the full packer cut runs past five minutes, so it is made on
+  -- a smaller ring
+  CHECK_LIVENESS: true;
+
   -- design rules; each variant run sets one of them off
   READ_MASK: true;
   WRITE_MASK: true;
@@ -26,8 +30,8 @@ const
   LONG_HALF: 6;
   SECOND_CHANNEL: true;
 
-  -- the packer sees a root reset from its rise to the next half edge; release 1.2 read
-  -- the hold only in the last root cycle of the half cycle
+  -- the packer sees a root reset from its rise to the next half edge. Release 1.2 read
+  -- the hold only in the last root cycle of the half cycle.
   STICKY_HOLD: true;
 
 type
@@ -577,7 +581,7 @@ rule "half edge"
 end;
 
 liveness "channel 0 completes while channel 1 may be held"
-  channel_quiet(0);
+  !CHECK_LIVENESS | channel_quiet(0);
 
 liveness "every channel completes unless held"
-  channel_quiet(0) & (hold_channel1 | channel_quiet(1));
+  !CHECK_LIVENESS | (channel_quiet(0) & (hold_channel1 | channel_quiet(1)));

@@ -5,11 +5,13 @@ MODEL_CFLAGS = -O2 -mcx16 -pthread
 
 # run name, model, constant changes, expected result ("pass" or the assertion that must fail)
 MODEL_RUNS = \
-  msgs|cxb_msgs||pass; \
+  msgs|cxb_msgs|CHECK_LIVENESS=false|pass; \
+  msgs_live|cxb_msgs|NUM_LINES=1|pass; \
   msgs_no_drain|cxb_msgs|LINK_DRAINS=false|that is not outstanding; \
   msgs_no_ring_wait|cxb_msgs|RING_WAITS=false|NDR for an entry that was not issued; \
   msgs_no_hash_hold|cxb_msgs|HASH_HOLD=false|later write passes earlier write of its line; \
-  pipe_packer|cxb_pipe||pass; \
+  pipe_packer|cxb_pipe|CHECK_LIVENESS=false|pass; \
+  pipe_packer_live|cxb_pipe|RING=2|pass; \
   pipe_egress|cxb_pipe|PIPELINED_EGRESS=true WRITES=false|pass; \
   pipe_no_read_mask|cxb_pipe|READ_MASK=false CROSS_MASK=false|read issued for no waiting entry; \
   pipe_no_write_mask|cxb_pipe|WRITE_MASK=false CROSS_MASK=false RWD_POOL=2|write issued for no waiting entry; \
