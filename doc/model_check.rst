@@ -5,9 +5,10 @@ The ordering and replay rules of the bridge are checked by two Murphi models in 
 run by the Rumur model checker through ``make model``. Each model is written at the smallest
 size at which requests collide. Each design rule that a model holds has a constant, and a run
 with that constant turned off must find the failure that the rule prevents. ``make model``
-builds every run under ``build/model/``, uses two threads per run, stops a run after five
-minutes, and fails when a model does not build, a design run finds an error, or a variant run
-does not find its own error.
+builds every run under ``build/model/``, uses two threads per run and one for a run that must
+fail, so that its trace is a shortest one. It stops a run after five minutes, and fails when a
+model does not build, a design run finds an error or runs out of time, or a variant run does
+not find its own error.
 
 Message model
 -------------
@@ -36,8 +37,10 @@ error.
      - 1 Req, 1 RwD
    * - lines
      - 2 (the address hash is the address)
-   * - states, run time
-     - 10,192,365 states, 173 s with two threads
+   * - states, run time (``msgs``)
+     - 10,192,365 states, 155 s with two threads
+   * - states, run time (``msgs_live``, one line)
+     - 1,734,417 states, 60 s with two threads
 
 The model checks these properties:
 
@@ -63,8 +66,22 @@ next write choice. A channel that issued either is masked from both, as the plan
 tag offer and the credit-available bits are computed from the values after this cycle's use.
 The egress picks from its registered head-ready bits. The tag list pops the line one cycle
 after the pick, and the line-ready bit stays set until the pop, so a picked channel is masked
-for two cycles. The issue takes the oldest entry of the live ring that the candidate names,
-qualified by that entry's valid bit.
+for two cycles. As in the RTL, the issue is not qualified by the live ring. It takes the oldest
+entry of the ring that the candidate names, and the model checks that this entry exists and
+was in the ring when the candidate was registered.
+
+In the reset cut the root domain is stepped cycle by cycle inside each half cycle. A half
+cycle lasts two root cycles, or five or six after a disagreeing ``div_sync`` pulse (six when
+the pulse is captured at a half edge), and any half cycle may be lengthened. The synchronized
+root reset rises and falls at any root edge, so it lasts any number of root cycles. Each root
+edge in reset clears the command rings and the tag lists. A tag that awaits its DRS stays busy
+until the DRS is discarded, and ring 0 stays closed until none of its buffers is outstanding.
+No command arrives and no line leaves west while the reset is asserted. The write combiner
+masks its candidates with ``root_hold`` (the reset and one root cycle after it) in the last
+root cycle of the half cycle, and the tag offer is registered invalid while the reset is
+asserted. The packer blocks its choice when it sees the hold. The constant ``STICKY_HOLD``
+selects the rule: the fix holds from the reset's rise to the next half edge, and release 1.2
+reads ``root_hold`` only in the last root cycle of the half cycle.
 
 .. list-table:: Size
    :header-rows: 1
@@ -83,18 +100,34 @@ qualified by that entry's valid bit.
      - 2 Req, 1 RwD
    * - lines
      - 2
-   * - packer cut, states and run time
-     - 15,674,760 states, 226 s with two threads
-   * - egress cut, states and run time
-     - 1,121,931 states, 14 s with two threads
+   * - packer cut, states and run time (``pipe_packer``)
+     - 15,674,760 states, 184 s with two threads
+   * - packer cut with rings of 2 (``pipe_packer_live``)
+     - 1,484,408 states, 39 s with two threads
+   * - egress cut, states and run time (``pipe_egress``)
+     - 1,121,931 states, 36 s with two threads
+   * - reset cut
+     - channel 0 only, ring of 3, credits and tags as above
+   * - reset cut, states and run time (``pipe_reset``)
+     - 7,850,664 states, 191 s with two threads
 
 The model checks the properties of the message model that apply to one domain, and also that
 no tag is given to two reads, no credit is spent that the counter does not hold, and no line is
 sent twice, neither a MemWr nor a line west.
 
-The full pipeline model ran past five minutes, so it is checked in two cuts. The packer cut
+The full pipeline model ran past five minutes, so it is checked in three cuts. The packer cut
 has writes and an egress that releases a ready head line at once. The egress cut has the
-pipelined egress and reads only.
+pipelined egress and reads only. The reset cut is the packer cut with root cycles, lengthened
+half cycles and root resets, and with channel 1 left idle, because two channels ran past ten
+minutes even with rings of two entries.
+
+The figures are from one ``make model`` run with Rumur 2025.02.02, on a shared machine whose
+load changes run times by about a quarter. With that version the liveness proof took longer
+than the search. The message model ran past six minutes and the packer cut took 570 s, so
+``msgs`` and ``pipe_packer`` check safety only (``CHECK_LIVENESS`` off), and ``msgs_live``
+and ``pipe_packer_live`` prove the liveness properties at the smaller size given above. The
+egress and reset cuts prove them at full size. A copy of ``pipe_packer_live`` in which Req
+credits never return fails both liveness properties when deadlock detection is off.
 
 What the models leave out
 -------------------------
@@ -108,11 +141,17 @@ The message model merges the link's M2S buffer with the device, so a credit can 
 as its counter is zero. The shared tag pool is left out there and checked in the pipeline
 model. Both resets are never asserted together.
 
-The pipeline model leaves out the resets, which the message model covers. It moves the
-command rings and the egress in half-rate steps, takes at most one input event a cycle
-(a command, an NDR, a DRS or one credit), and uses fixed-priority arbiters. With one RwD credit
-the write mask is shown to be needed only by a variant with two RwD credits, and the design
-run with two RwD credits is not checked.
+The pipeline model leaves out the half reset, which the message model covers, and checks the
+root reset only in the reset cut, with one channel and the egress that releases a line at
+once. It moves the command rings and the egress in half-rate steps, apart from the root reset,
+and applies an issue at the half edge, not in the first root cycle after it. It takes at most
+one input event a half cycle (a command, an NDR, a DRS or one credit), and a write command
+arrives with its line complete, so a stale issue of an incomplete line shows as an issue of an
+entry newer than its candidate. It uses fixed-priority arbiters. The second write header of a
+flit (a second channel's write) and the candidate for a write's next line are not modelled.
+Two ``div_sync`` pulses less than six root cycles apart, which lengthen a half cycle further,
+are left out. With one RwD credit the write mask is shown to be needed only by a variant with
+two RwD credits, and the design run with two RwD credits is not checked.
 
 Rules that the models decided
 -----------------------------
@@ -140,15 +179,19 @@ The specification states each of these rules.
    edge. The credit-available bits are computed from the counter's next value.
 #. The egress masks a channel from the cycle after its pick until a head-ready bit computed
    after the pop is in use, two cycles when the pop follows the pick by one cycle.
-#. The read case of the channel mask (R1, W1, R2) needs a ring of three entries and two Req
-   credits. With two entries R2 is not in the ring in the cycle after R1 issues, and with one
-   Req credit the countdown alone stops R2.
+#. A channel that issued is masked from the next choice even when nothing waits behind the
+   issued entry, because its stale candidate would issue the entry again. With one credit of
+   the class the countdown alone stops it, so the variants run with two.
+#. The packer holds its choice from a root reset's rise to the next half edge. A candidate
+   registered before the reset is then never used after the ring was cleared, however long
+   the half cycle and wherever the reset falls in it.
 
 Runs and counterexamples
 ------------------------
 
 The design runs find no error. Each variant run turns one rule off and finds the failure
-below. Each failure is covered by a testbench run.
+below. Each failure is covered by a testbench run. The two runs of the root reset fail on the
+RTL of releases 1.2 and 1.3 (*Runs*, "Root reset in a lengthened half cycle").
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +200,7 @@ below. Each failure is covered by a testbench run.
      - rule turned off
      - failure found
      - testbench run
-   * - ``msgs``
+   * - ``msgs``, ``msgs_live``
      - none
      - none
      -
@@ -165,7 +208,7 @@ below. Each failure is covered by a testbench run.
      - link drains before ready
      - A MemWr or MemRd reaches the device, a half reset retires it, the link raises ready
        without draining, and the late NDR or DRS names a buffer or tag that is not
-       outstanding. The search meets either one first, depending on thread timing.
+       outstanding. The search with one thread meets the NDR first.
      - ``reset_half``, ``ready``
    * - ``msgs_no_ring_wait``
      - ring closed after root reset
@@ -176,7 +219,7 @@ below. Each failure is covered by a testbench run.
      - same-line hold
      - Two writes of one line in channel 0 are in flight together.
      - ``hazard``
-   * - ``pipe_packer``
+   * - ``pipe_packer``, ``pipe_packer_live``
      - none
      - none
      -
@@ -186,12 +229,13 @@ below. Each failure is covered by a testbench run.
      -
    * - ``pipe_no_read_mask``
      - read mask
-     - Channel 0 holds R1, W1, R2. R1 issues, and in the next cycle the stale candidate issues
-       R2 before W1 has its NDR.
+     - A lone read issues with one of two Req credits, and in the next cycle its stale
+       candidate issues again with no read waiting.
      - ``hazard``
    * - ``pipe_no_write_mask``
      - write mask (two RwD credits)
-     - W1 issues, and in the next cycle the stale candidate issues W2 of the same line.
+     - A lone write issues with one of two RwD credits, and in the next cycle its stale
+       candidate issues again with no complete write waiting.
      - ``hazard``
    * - ``pipe_no_tag_countdown``
      - tag countdown
@@ -211,3 +255,43 @@ below. Each failure is covered by a testbench run.
      - second egress mask cycle
      - The stale head-ready bit releases the next line before its data or from an empty list.
      - ``flow``, ``random``
+   * - ``pipe_reset``
+     - none
+     - none
+     -
+   * - ``pipe_reset_last_cycle_read``
+     - hold to the next half edge (reads only)
+     - A read issued for an entry that the root reset dropped, as traced below.
+     - ``reset_slip``
+   * - ``pipe_reset_last_cycle_write``
+     - hold to the next half edge (writes only)
+     - A write issued for an entry that the root reset dropped, as traced below.
+     - ``reset_slip_write``
+
+Stale issue after a root reset
+------------------------------
+
+Both runs with release 1.2's rule find the same shortest trace, one with a read and one with a
+write. Half edges are numbered H0, H1 and H2, and root cycles inside the long half cycle 0 to 4.
+
+#. A one-line read (or write) arrives on channel 0 and is registered as a candidate at H0. Its
+   Req (or RwD) credit returns after H0, so the choice at H1 cannot take it.
+#. At H1 the candidate and the credit are registered. A disagreeing ``div_sync`` pulse was
+   captured in the root cycle before H1, so the half cycle after H1 lasts five root cycles.
+#. The synchronized root reset is high in root cycle 0 and clears the ring at its end.
+   ``root_hold`` is high in root cycles 0 and 1.
+#. In root cycle 4 the hold is low, so at H2 the packer issues from the candidate of H1, and
+   the issue finds no entry in the ring.
+
+This is the case of ``reset_slip`` and ``reset_slip_write`` at offset 2. There the pulse is
+captured one root cycle before the half edge at which line 2 becomes a candidate (H1). In the
+recorded read at offset 2, line 0 is launched at root cycle 61, ``rst_root_n`` is low in root
+cycle 63, and the two-flop synchronizer holds the reset high in root cycle 65. The long half
+cycle runs from the half edge at 65 to the one at 70, so the reset falls in its root cycle 0,
+and line 2 is chosen at 70 as at H2. The runs' offsets 3 and 4 put the reset in root cycles 1
+and 2. The model's read is a lone line rather than line 2 of a burst, and its candidate was
+held back at H1 by the credit rather than by the previous line's issue, which changes nothing
+in the packer's choice at H2. The offsets 3 and 4, resets of two and three root cycles, and
+the six-cycle half cycle are in the reachable states of the runs with release 1.2's rule, but
+each run stops at its first error. With the fix's rule ``pipe_reset`` reaches all of them and
+finds no error.

@@ -1162,7 +1162,9 @@ CI, are used:
   message that a state does not expect is an error.
 * ``formal/cxb_pipe.m`` models the packer and egress pipeline cycle by cycle,
   with its candidate registers, masks and tables, and only the stalls and
-  bypasses stated here.
+  bypasses stated here. One cut of it steps the root domain cycle by cycle
+  inside half cycles that a disagreeing ``div_sync`` pulse lengthens, with a
+  root reset of any length in any root cycle.
 
 They check that no read passes an earlier write, that a later write to a line
 wins, that no entry or tag is reused while a message naming it may still
@@ -1250,7 +1252,9 @@ Model-checking results
 
 Both models were run by ``make model`` as described in *Model checking*,
 which gives their sizes, run times and what they leave out. The design runs
-``msgs``, ``pipe_packer`` and ``pipe_egress`` find no error. Each variant
+``msgs``, ``pipe_packer``, ``pipe_egress`` and ``pipe_reset`` find no error.
+The liveness properties of the message model and the packer cut are proved
+at a smaller size, in ``msgs_live`` and ``pipe_packer_live``. Each variant
 run turns one rule off and finds the failure that the rule prevents, and
 each of those failures is covered by a testbench run.
 
@@ -1267,9 +1271,9 @@ each of those failures is covered by a testbench run.
    * - ``msgs_no_hash_hold``
      - A later write passes an earlier write of its line.
    * - ``pipe_no_read_mask``
-     - A read passes an earlier write of its channel.
+     - A stale read candidate issues again after its read has issued.
    * - ``pipe_no_write_mask``
-     - A later write passes an earlier write of its line.
+     - A stale write candidate issues again after its write has issued.
    * - ``pipe_no_tag_countdown``
      - A tag is given to two reads.
    * - ``pipe_no_credit_countdown``
@@ -1278,6 +1282,11 @@ each of those failures is covered by a testbench run.
      - A line is sent twice.
    * - ``pipe_egress_short_mask``
      - A line is released before its data or from an empty list.
+   * - ``pipe_reset_last_cycle_read``
+     - With the hold read only in the last root cycle of the half cycle (release
+       1.2), a read is issued for an entry that a root reset dropped.
+   * - ``pipe_reset_last_cycle_write``
+     - The same for a write.
 
 The models made the following rules necessary, and the design holds each
 of them:
@@ -1309,10 +1318,17 @@ of them:
 #. Egress masks a channel from the cycle after its pick until a head-ready
    bit computed after the pop is in use, which is two cycles when the pop
    follows the pick by one cycle.
-#. The read case of the channel mask (R1, W1, R2 on one channel) needs a
-   ring of three entries and two Req credits in the model. With two entries
-   R2 is not in the ring in the cycle after R1 issues, and with one Req
-   credit the countdown alone stops R2.
+#. A channel that issued is masked from the next choice even when nothing
+   waits behind the issued entry, because its stale candidate would issue
+   the entry again.
+#. The packer holds its choice from a root reset's rise to the next half
+   edge. Release 1.2 read ``root_hold`` only in the last root cycle of the
+   half cycle, and a one-cycle root reset early in a half cycle that a
+   disagreeing ``div_sync`` pulse lengthens let a candidate registered
+   before the reset issue after the ring was cleared. The shortest trace is
+   the case of ``reset_slip`` and ``reset_slip_write`` at offset 2
+   (*Model checking*, "Stale issue after a root reset"). The RTL of
+   releases 1.2 and 1.3 does not hold this rule, and both runs fail on it.
 
 Rules 1 to 6 are seen at the ports and are stated in *Interface*, sections
 "Resets", "Credits and ready" and "Ordering and shared resources". Rule 9
