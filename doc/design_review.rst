@@ -47,7 +47,7 @@ Plan review
      - A reserved share of tags for each channel (four at 16 channels) and a
        shared pool with a cap of 16 tags for each channel.
      - ``flow`` (other channels finish while one is held), model run
-       ``msgs`` (no deadlock with one channel held)
+       ``msgs_live`` (no deadlock with one channel held)
    * - R4
      - Channel 0 received R1, W1, R2. The stale candidate register let R2
        issue before W1, two channels take one tag, and egress send a line
