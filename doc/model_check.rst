@@ -295,3 +295,37 @@ in the packer's choice at H2. The offsets 3 and 4, resets of two and three root 
 the six-cycle half cycle are in the reachable states of the runs with release 1.2's rule, but
 each run stops at its first error. With the fix's rule ``pipe_reset`` reaches all of them and
 finds no error.
+
+A second form needs a command that arrives after the reset inside the long half cycle. It was
+found once by hand, with release 1.2's rule, writes only, and the issue qualified by a waiting
+entry so that the first form cannot occur. A write arrives, the reset clears it in root cycle 0
+as above, a new write arrives in root cycle 1, and at H2 the stale candidate issues the new
+entry, which was never registered as a candidate. The assertion "write issued for an entry
+newer than its candidate" fails. In the RTL the stale issue takes the new entry's buffer and
+address before its line is known to be complete. ``make model`` does not run this copy.
+
+No testbench run has this form yet. It is ``reset_slip`` at offset 2 with a one-line read
+added on the same channel, which needs no NDR for its ring to reopen. With h the half edge at
+which line 2 becomes a candidate, root cycle by root cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - root cycle
+     - stimulus
+   * - h-2
+     - ``rst_root_n`` low for this cycle only, ``div_sync`` high for this cycle only
+   * - h-1
+     - the edge that starts this cycle captures ``div_sync``, which disagrees
+   * - h
+     - the synchronized root reset is high, the long half cycle begins
+   * - h+2
+     - RX command beat (SOP and EOP) of a one-line read on the same channel, the first beat
+       accepted after the reset (edge 3 after the rise of ``rst_root_n``, *Interface*,
+       "Resets")
+   * - h+5
+     - half edge H2, where release 1.2 issues the stale candidate
+
+The run must see no MemRd chosen at h+5, the new read's MemRd chosen at h+7 or later with its
+own address, its line sent west once, and no line of the dropped burst sent
+west.
