@@ -190,8 +190,9 @@ Runs and counterexamples
 ------------------------
 
 The design runs find no error. Each variant run turns one rule off and finds the failure
-below. Each failure is covered by a testbench run. The two runs of the root reset fail on the
-RTL of releases 1.2 and 1.3 (*Runs*, "Root reset in a lengthened half cycle").
+below. Each failure is covered by a testbench run, apart from the last, whose stimulus is
+given below. The two testbench runs of the root reset fail on the RTL of releases 1.2 and 1.3
+(*Runs*, "Root reset in a lengthened half cycle").
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +268,10 @@ RTL of releases 1.2 and 1.3 (*Runs*, "Root reset in a lengthened half cycle").
      - hold to the next half edge (writes only)
      - A write issued for an entry that the root reset dropped, as traced below.
      - ``reset_slip_write``
+   * - ``pipe_reset_last_cycle_new``
+     - hold to the next half edge (reads only, issue qualified by a waiting entry)
+     - A read that arrived after the reset is issued from the stale candidate, as below.
+     - none yet
 
 Stale issue after a root reset
 ------------------------------
@@ -296,13 +301,12 @@ the six-cycle half cycle are in the reachable states of the runs with release 1.
 each run stops at its first error. With the fix's rule ``pipe_reset`` reaches all of them and
 finds no error.
 
-A second form needs a command that arrives after the reset inside the long half cycle. It was
-found once by hand, with release 1.2's rule, writes only, and the issue qualified by a waiting
-entry so that the first form cannot occur. A write arrives, the reset clears it in root cycle 0
-as above, a new write arrives in root cycle 1, and at H2 the stale candidate issues the new
-entry, which was never registered as a candidate. The assertion "write issued for an entry
-newer than its candidate" fails. In the RTL the stale issue takes the new entry's buffer and
-address before its line is known to be complete. ``make model`` does not run this copy.
+A second form needs a command that arrives after the reset inside the long half cycle. The run
+``pipe_reset_last_cycle_new`` finds it with release 1.2's rule, reads only, and the issue
+qualified by a waiting entry (``ISSUE_NEEDS_ENTRY``) so that the first form cannot occur. A read
+arrives, the reset clears it in root cycle 0 as above, a new read arrives in root cycle 1, and
+at H2 the stale candidate issues the new entry, which was never registered as a candidate.
+In the RTL the stale issue takes the new entry before its address is known to be loaded.
 
 No testbench run has this form yet. It is ``reset_slip`` at offset 2 with a one-line read
 added on the same channel, which needs no NDR for its ring to reopen. With h the half edge at

@@ -1256,7 +1256,9 @@ which gives their sizes, run times and what they leave out. The design runs
 The liveness properties of the message model and the packer cut are proved
 at a smaller size, in ``msgs_live`` and ``pipe_packer_live``. Each variant
 run turns one rule off and finds the failure that the rule prevents, and
-each of those failures is covered by a testbench run.
+each of those failures is covered by a testbench run, apart from that of
+``pipe_reset_last_cycle_new`` (*Model checking*, "Stale issue after a root
+reset").
 
 .. list-table::
    :header-rows: 1
@@ -1287,6 +1289,9 @@ each of those failures is covered by a testbench run.
        1.2), a read is issued for an entry that a root reset dropped.
    * - ``pipe_reset_last_cycle_write``
      - The same for a write.
+   * - ``pipe_reset_last_cycle_new``
+     - The same rule issues a read that arrived after the reset from the
+       stale candidate.
 
 The models made the following rules necessary, and the design holds each
 of them:

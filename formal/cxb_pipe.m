@@ -34,6 +34,10 @@ const
   -- the hold only in the last root cycle of the half cycle.
   STICKY_HOLD: true;
 
+  -- qualify an issue by a waiting entry, as earlier versions of this model did. It hides
+  -- the stale issue of a dropped entry and leaves the issue of a newer one to be found.
+  ISSUE_NEEDS_ENTRY: false;
+
 type
   chan_t: 0..NUM_CHANNELS-1;
   slot_t: 0..RING-1;
@@ -415,6 +419,7 @@ rule "half edge"
     read_any := false;
     for i: chan_t do
       read_go[i] := read_ready_q[i] & tag_ok_q[i] & req_ok_q & !hold
+                    & (!ISSUE_NEEDS_ENTRY | oldest(i, READ_WAIT) < RING)
                     & !(READ_MASK & issued_read_q[i])
                     & !(CROSS_MASK & i = 0 & issued_write_q);
       if read_go[i] & !read_any then
@@ -423,6 +428,7 @@ rule "half edge"
       end;
     end;
     write_go := write_ready_q & rwd_ok_q & !hold
+                & (!ISSUE_NEEDS_ENTRY | oldest(0, WRITE_FULL) < RING)
                 & !(WRITE_MASK & issued_write_q)
                 & !(CROSS_MASK & issued_read_q[0]);
 

@@ -21,7 +21,8 @@ MODEL_RUNS = \
   pipe_egress_short_mask|cxb_pipe|PIPELINED_EGRESS=true WRITES=false EGRESS_MASK_CYCLES=1|line released; \
   pipe_reset|cxb_pipe|ROOT_RESETS=true SECOND_CHANNEL=false|pass; \
   pipe_reset_last_cycle_read|cxb_pipe|ROOT_RESETS=true SECOND_CHANNEL=false STICKY_HOLD=false WRITES=false|read issued for no waiting entry; \
-  pipe_reset_last_cycle_write|cxb_pipe|ROOT_RESETS=true SECOND_CHANNEL=false STICKY_HOLD=false READS=false|write issued for no waiting entry
+  pipe_reset_last_cycle_write|cxb_pipe|ROOT_RESETS=true SECOND_CHANNEL=false STICKY_HOLD=false READS=false|write issued for no waiting entry; \
+  pipe_reset_last_cycle_new|cxb_pipe|ROOT_RESETS=true SECOND_CHANNEL=false STICKY_HOLD=false WRITES=false ISSUE_NEEDS_ENTRY=true|read issued for an entry newer than its candidate
 
 .PHONY: model model-tool
 
