@@ -38,9 +38,9 @@ error.
    * - lines
      - 2 (the address hash is the address)
    * - states, run time (``msgs``)
-     - 10,192,365 states, 155 s with two threads
+     - 10,192,365 states, 170 s with two threads
    * - states, run time (``msgs_live``, one line)
-     - 1,734,417 states, 60 s with two threads
+     - 1,734,417 states, 63 s with two threads
 
 The model checks these properties:
 
@@ -101,15 +101,15 @@ reads ``root_hold`` only in the last root cycle of the half cycle.
    * - lines
      - 2
    * - packer cut, states and run time (``pipe_packer``)
-     - 15,674,760 states, 184 s with two threads
+     - 15,674,760 states, 213 s with two threads
    * - packer cut with rings of 2 (``pipe_packer_live``)
-     - 1,484,408 states, 39 s with two threads
+     - 1,484,408 states, 51 s with two threads
    * - egress cut, states and run time (``pipe_egress``)
-     - 1,121,931 states, 36 s with two threads
+     - 1,121,931 states, 32 s with two threads
    * - reset cut
      - channel 0 only, ring of 3, credits and tags as above
    * - reset cut, states and run time (``pipe_reset``)
-     - 7,850,664 states, 191 s with two threads
+     - 7,850,664 states, 204 s with two threads
 
 The model checks the properties of the message model that apply to one domain, and also that
 no tag is given to two reads, no credit is spent that the counter does not hold, and no line is
@@ -121,8 +121,9 @@ pipelined egress and reads only. The reset cut is the packer cut with root cycle
 half cycles and root resets, and with channel 1 left idle, because two channels ran past ten
 minutes even with rings of two entries.
 
-The figures are from one ``make model`` run with Rumur 2025.02.02, on a shared machine whose
-load changes run times by about a quarter. With that version the liveness proof took longer
+The figures are from one ``make model`` run of commit 7b93134 with Rumur 2025.02.02, in which
+every run passed. The machine was shared, and an earlier run of the same states was up to a
+seventh faster. With that version the liveness proof took longer
 than the search. The message model ran past six minutes and the packer cut took 570 s, so
 ``msgs`` and ``pipe_packer`` check safety only (``CHECK_LIVENESS`` off), and ``msgs_live``
 and ``pipe_packer_live`` prove the liveness properties at the smaller size given above. The

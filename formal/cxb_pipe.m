@@ -7,8 +7,8 @@ const
   REQ_POOL: 2;
   RWD_POOL: 1;
 
-  -- the full model runs past five minutes, so it is checked in two cuts:
-  -- packer cut (writes, atomic egress) and egress cut (reads only, pipelined egress)
+  -- the full model runs past five minutes, so it is checked in cuts: packer cut (writes,
+  -- atomic egress), egress cut (reads only, pipelined egress) and the reset cut below
   PIPELINED_EGRESS: false;
   WRITES: true;
   READS: true;
