@@ -263,6 +263,17 @@ module cxb_tb;
   bit           slip_done /*verilator public_flat_rw*/ = 0;
   bit           slip_sync /*verilator public_flat_rw*/ = 1;
   bit           slip_write /*verilator public_flat_rw*/ = 0;
+  int           slip_sync_at /*verilator public_flat_rw*/ = 2;
+  int           slip_width /*verilator public_flat_rw*/ = 1;
+  int           slip_other /*verilator public_flat_rw*/ = 0;
+  int           slip_other_at /*verilator public_flat_rw*/ = 0;
+  int           slip_other_width /*verilator public_flat_rw*/ = 0;
+  bit           slip_pair /*verilator public_flat_rw*/ = 0;
+  int           slip_pairs /*verilator public_flat_rw*/ = 0;
+  int           slip_stale /*verilator public_flat_rw*/ = 0;
+  logic [45:0]  slip_arrive_addr /*verilator public_flat_rw*/ = '0;
+  int           slip_arrive_lines /*verilator public_flat_rw*/ = 0;
+  int           slip_pick /*verilator public_flat_rw*/ = -1;
 
   // west RX model
   beat_t        rxq [MAXCH][$];
@@ -751,6 +762,10 @@ module cxb_tb;
         end
       end
       if (nrd > 1) fail("more than one MemRd in an M2S flit");
+      if (f[19:16] == 4'h2 && f[83:80] == 4'h2 && slip_armed) begin
+        slip_pairs++;
+        if (slip_pair && slip_line0_slot < 0) slip_line0_slot = slot;
+      end
     end
     for (int s = 0; s < 4; s++) begin
       wline_t w;
@@ -790,12 +805,12 @@ module cxb_tb;
   // between release edges 0 and 1, so a choice at edge 3 or later was made after the reset.
   task automatic slip_probe(string what, logic [45:0] a);
     string kind = slip_write ? "write" : "read";
-    if (!slip_armed || a - slip_addr >= 46'(slip_lines)) return;
+    if (!slip_armed || (a - slip_addr >= 46'(slip_lines) && a - slip_arrive_addr >= 46'(slip_arrive_lines))) return;
     $display("note: %s for line %0d of the probed %s chosen at slot %0d, launched at slot %0d",
              what, a - slip_addr, kind, prior_half_slot, slot);
-    if (slip_rst_slot >= 0 && prior_half_slot >= slip_rst_slot + 4)
+    if (slip_rst_slot >= 0 && prior_half_slot >= slip_rst_slot + slip_width + 3)
       fail($sformatf("%s for line %0d of a %s dropped by the root reset: chosen at slot %0d and launched at slot %0d, after rst_root_n fell at slot %0d and rose at slot %0d",
-                     what, a - slip_addr, kind, prior_half_slot, slot, slip_rst_slot, slip_rst_slot + 1));
+                     what, a - slip_addr, kind, prior_half_slot, slot, slip_rst_slot, slip_rst_slot + slip_width));
     else if (slip_rst_slot >= 0 && prior_half_slot > slip_rst_slot) begin
       slip_pending++;
     end
@@ -803,6 +818,14 @@ module cxb_tb;
       if (slip_seen == 0) slip_line0_slot = slot;
       slip_seen++;
     end
+  endtask
+
+  // any line accepted before the probed root reset and chosen after it ended
+  task automatic slip_drop_check(string what, logic [45:0] a, int c, bit accepted_before);
+    if (!slip_armed || slip_rst_slot < 0 || !accepted_before || prior_half_slot < slip_rst_slot + slip_width + 3) return;
+    slip_stale++;
+    fail($sformatf("%s address %h on channel %0d: work accepted before rst_root_n fell at slot %0d, chosen at slot %0d after it rose at slot %0d",
+                   what, a, c, slip_rst_slot, prior_half_slot, slip_rst_slot + slip_width));
   endtask
 
   task automatic m2s_memwr(logic [63:0] m);
@@ -860,6 +883,7 @@ module cxb_tb;
       e = mw_exp[c].pop_front();
       matched = 1;
       if (e.addr != a) fail($sformatf("MemWr on channel %0d: address %h, expected %h (order within the channel)", c, a, e.addr));
+      slip_drop_check($sformatf("MemWr buffer %0d", b), a, c, e.opt);
     end
     buf_busy[b] = 1;
     buf_addr[b] = a;
@@ -908,11 +932,22 @@ module cxb_tb;
         break;
       end
     end
+    // reads dropped by a root reset may still head the list, ahead of reads accepted after it
+    for (int i = 0; i < MAXCH && c < 0; i++) begin
+      for (int j = 0; j < mr_exp[i].size() && mr_exp[i][j].opt; j++) begin
+        if (j + 1 < mr_exp[i].size() && mr_exp[i][j + 1].addr == a) begin
+          c = i;
+          repeat (j + 1) void'(mr_exp[i].pop_front());
+          break;
+        end
+      end
+    end
     if (c < 0) begin
       fail($sformatf("unexpected MemRd tag %0d address %h (no channel expects it next)", t, a));
       return;
     end
     r = mr_exp[c].pop_front();
+    slip_drop_check($sformatf("MemRd tag %0d", t), a, c, r.opt);
     chan_quiet[c] = slot;
     if (r.need > 32'(wr_prefix[c]))
       fail($sformatf("MemRd %h on channel %0d passed an earlier write: %0d writes must have NDR, %0d have", a, c, r.need, wr_prefix[c]));
@@ -1432,11 +1467,12 @@ module cxb_tb;
     rx_step();
     if (slot == root_assert_slot + 16) close_root_window();
 
-    // probed case: line 0 of the burst leaves at half edge j, line 1 is chosen at j+2 and leaves
-    // at j+4, where line 2 is registered as a candidate. A pulse captured at j+3 disagrees and
-    // holds the next half edge to j+9. rst_root_n is low for the one slot j+offset.
-    if (slip_line0_slot >= 0 && !slip_done) begin
-      if (slot == slip_line0_slot + 2 && slip_sync) begin
+    // probed case: line 0 of the burst (or the first flit with two MemWr) leaves at half edge j.
+    // A pulse driven at j+sync_at is captured at the next root edge s, which has an odd phase, so
+    // it disagrees and the half cycle from s+1 lasts to s+6. rst_root_n is low from j+offset for
+    // slip_width slots, and a half or quarter reset may overlap it.
+    if (slip_line0_slot >= 0) begin
+      if (slot == slip_line0_slot + slip_sync_at && slip_sync) begin
         sync_mode = 0;
         sync_want = 1;
       end
@@ -1444,9 +1480,13 @@ module cxb_tb;
         rst_root_want = 0;
         slip_rst_slot = slot;
       end
-      if (slot == slip_line0_slot + slip_offset + 1) rst_root_want = 1;
-      if (half_edge && slot > slip_line0_slot) begin
-        if (slip_edge_a < 0 && slot >= slip_line0_slot + 4) slip_edge_a = slot;
+      if (slot == slip_line0_slot + slip_offset + slip_width) rst_root_want = 1;
+      if (slip_other == 1 && slot == slip_line0_slot + slip_other_at) rst_half_want = 0;
+      if (slip_other == 1 && slot == slip_line0_slot + slip_other_at + slip_other_width) rst_half_want = 1;
+      if (slip_other == 2 && slot == slip_line0_slot + slip_other_at) rst_qtr_want = 0;
+      if (slip_other == 2 && slot == slip_line0_slot + slip_other_at + slip_other_width) rst_qtr_want = 1;
+      if (half_edge && slot > slip_line0_slot && !slip_done) begin
+        if (slip_edge_a < 0 && slot >= slip_line0_slot + slip_sync_at + 2) slip_edge_a = slot;
         else if (slip_edge_a >= 0 && slip_edge_b < 0) begin
           slip_edge_b = slot;
           slip_done = 1;
@@ -2978,100 +3018,237 @@ module cxb_tb;
       check_counters("after test mode");
     endtask
 
-    // a four-line read issues every second half edge, and its next line is registered as a
+    // A four-line read issues every second half edge, and its next line is registered as a
     // candidate at the edge between. A disagreeing div_sync pulse lengthens the half cycle that
-    // starts at that edge to five root cycles, and a one-slot root reset falls inside it, ending
-    // before its last root cycle. Interface, "Resets": reads that had not issued are dropped and
-    // their lines are never sent west, so no MemRd may name a line chosen after the reset ended.
-    // A later read on the channel must then issue all its lines and return its own data.
-    // With write set, the probed burst is a four-line write whose beats come every second root
-    // cycle, so that its lines also issue every second half edge. No MemWr may then name a line
-    // chosen after the reset, and a later write on the channel must issue and read back.
-    task automatic run_reset_slip(bit write);
-      int first = 2;
-      int last = 4;
-      int c;
-      int n;
-      int slips0;
+    // starts at that edge to five root cycles, and a root reset falls inside it. Interface,
+    // "Resets": reads and writes that had not issued are dropped and the lines of a dropped read
+    // are never sent west, so no MemRd or MemWr may name a line accepted before the reset and
+    // chosen after it ended. Every issued write completes, and a later burst on each channel
+    // that took part must issue all its lines and return its own data.
+    // Kind 0 probes a read, kind 1 a write whose beats come every second root cycle, kind 2
+    // full-rate writes on two channels placed on the first flit that carries two MemWr, and
+    // kind 3 a full-rate write, whose next line is chosen at the half edge after its own.
+    task automatic slip_case(string group, int kind, int idx, int sync_at, int offset, int width, int other, int other_at,
+                             int other_width, int arrive);
+      int c = ch(idx % 12);
+      int c2 = ch(12 + idx % 4);
+      int ca = (kind == 0) ? c : ch(12 + (idx + 2) % 4);
+      int n = 0;
+      int slips0 = slips_expected;
+      int stale0 = slip_stale;
       int sent0;
+      int expect_sent;
       int memwr0;
       int memrd0;
       int tx0;
-      string how;
-      string kind = write ? "write" : "read";
-      string msg = write ? "MemWr" : "MemRd";
-      logic [45:0] a;
+      int chans [$];
+      longint arrived = -1;
+      longint stop;
+      bit write = kind != 0;
+      string kind_name = (kind == 0) ? "read" : ((kind == 1) ? "paced write" : ((kind == 2) ? "paired writes" : "full-rate write"));
+      string others = (other == 1) ? "rst_half_n" : "rst_qtr_n";
+      logic [45:0] a = abase(17 + kind, c) + 46'(8 * (idx % 32));
+      logic [45:0] a2 = abase(17 + kind, c2) + 46'(8 * (idx % 32));
+      logic [45:0] aa = abase(21, ca) + 46'(8 * (idx % 32));
+      string name = $sformatf("%s case %0d (%s on channel %0d, pulse at +%0d, rst_root_n low from +%0d for %0d", group, idx,
+                              kind_name, c, sync_at, offset, width);
+      if (other != 0) name = {name, $sformatf(", %s low from +%0d for %0d", others, other_at, other_width)};
+      if (arrive >= 0) name = {name, $sformatf(", read on channel %0d arriving at +%0d", ca, arrive)};
+      name = {name, ")"};
+      if (slip_pick >= 0 && idx != slip_pick) return;
+
+      slip_write = write;
+      slip_pair = kind == 2;
+      slip_addr = a;
+      slip_lines = (kind == 2) ? 0 : 4;
+      slip_seen = 0;
+      slip_pending = 0;
+      slip_pairs = 0;
+      slip_arrive_lines = 0;
+      slip_sync_at = sync_at;
+      slip_offset = offset;
+      slip_width = width;
+      slip_other = other;
+      slip_other_at = other_at;
+      slip_other_width = other_width;
+      slip_line0_slot = -1;
+      slip_rst_slot = -1;
+      slip_edge_a = -1;
+      slip_edge_b = -1;
+      slip_done = 0;
+      sent0 = write ? memwr_seen : memrd_seen;
+      slip_armed = 1;
+      case (kind)
+        0: rd(c, a, 4);
+        1: wr_paused(c, a, 4, 1);
+        2: begin
+          // lines of both channels wait for RwD credits, so that they leave in pairs once the
+          // link returns credits again
+          m2s_starve = 1;
+          for (int r = 0; r < 3; r++) begin
+            wr(c, a + 46'(4 * r), 4);
+            wr(c2, a2 + 46'(4 * r), 4);
+          end
+          while (held_credits(1) != 0 || slot < rwd_issue_slot + 40) begin
+            wslots(1);
+            n++;
+            if (n > 1000) fatal($sformatf("%s: RwD credits at the bridge not used up", name));
+          end
+          n = 0;
+          m2s_starve = 0;
+        end
+        default: wr(c, a, 4);
+      endcase
+      stop = longint'(offset + width);
+      if (arrive > stop) stop = longint'(arrive);
+      if (other != 0 && other_at + other_width > stop) stop = longint'(other_at + other_width);
+      while (!slip_done || slot < slip_line0_slot + stop + 4) begin
+        if (arrive >= 0 && slip_line0_slot >= 0 && slot + 1 == slip_line0_slot + arrive) begin
+          rd_full(ca, aa, 2, F_NONE, 0, 0, 1'b1, 1'b0);
+          // a read accepted before the reset is probed with the burst
+          if (arrive < offset) begin
+            slip_arrive_addr = aa;
+            slip_arrive_lines = 2;
+          end
+        end
+        wslots(1);
+        if (arrive >= 0 && arrived < 0 && slip_line0_slot >= 0 && slot == slip_line0_slot + arrive && last_sop_slot == slot) arrived = slot;
+        n++;
+        if (n > 800) fatal($sformatf("%s: the probed traffic did not reach the reset (anchor at slot %0d)", name, slip_line0_slot));
+      end
+      $display("%s: anchor at slot %0d, rst_root_n low in slots %0d to %0d, half edges at %0d and %0d (%0d root cycles), %0d flits with two MemWr",
+               name, slip_line0_slot, slip_rst_slot, slip_rst_slot + width - 1, slip_edge_a, slip_edge_b, slip_edge_b - slip_edge_a, slip_pairs);
+      if (arrive >= 0 && arrived != slip_line0_slot + arrive) fail($sformatf("%s: the read command did not leave at slot %0d", name, slip_line0_slot + arrive));
+      if (slip_sync) begin
+        if (slips_expected != slips0 + 1) fail($sformatf("%s: the div_sync pulse did not disagree", name));
+        if (slip_edge_a != slip_line0_slot + sync_at + 2 || slip_edge_b != slip_line0_slot + sync_at + 7)
+          fail($sformatf("%s: half edges at slots %0d and %0d, intended %0d and %0d", name, slip_edge_a, slip_edge_b,
+                         slip_line0_slot + sync_at + 2, slip_line0_slot + sync_at + 7));
+        if (kind < 2 && other == 0 && slip_seen != 2)
+          fail($sformatf("%s: %0d lines of the probed burst chosen before the reset, intended 2", name, slip_seen));
+      end
+      wslots(200);
+      expect_sent = slip_seen + slip_pending + ((kind == 0 && arrive > offset) ? 2 : 0);
+      n = (write ? memwr_seen : memrd_seen) - sent0;
+      if (kind != 2 && n != expect_sent)
+        fail($sformatf("%s: %0d %s after the probed burst started, %0d of its lines chosen before the reset fell and %0d while it was pending",
+                       name, n, write ? "MemWr" : "MemRd", slip_seen, slip_pending));
+      wait_done(3000, $sformatf("work issued around the reset in %s", name));
+      chans.push_back(c);
+      if (kind == 2) chans.push_back(c2);
+      if (arrive >= 0 && ca != c) chans.push_back(ca);
+      if (write && other != 1) begin
+        // every issued write had its NDR, so the rings have reopened and the link holds its whole S2M grant
+        foreach (chans[i]) if (closed_check[chans[i]]) fail($sformatf("%s: channel %0d still closed after its writes completed", name, chans[i]));
+        settle_credits(name);
+        if (req_used > req_granted || rwd_used > rwd_granted)
+          fail($sformatf("%s: %0d Req and %0d RwD credits used, %0d and %0d granted", name, req_used, rwd_used, req_granted, rwd_granted));
+      end
+      reg_chk(R_STATUS, (slip_sync && other != 2) ? 32'h1 : 32'h0, 32'h1);
+      if (slip_sync) reg_wr(R_STATUS, 32'h1);
+
+      // a later burst on every channel that took part issues all its lines
+      memwr0 = memwr_seen;
+      memrd0 = memrd_seen;
+      tx0 = tx_lines;
+      foreach (chans[i]) begin
+        if (write) wr(chans[i], abase(22, chans[i]) + 46'(8 * (idx % 32)), 2);
+        rd(chans[i], abase(22, chans[i]) + 46'(8 * (idx % 32)), 2);
+      end
+      wait_done(2000, $sformatf("bursts after the reset in %s", name));
+      if (write && memwr_seen != memwr0 + 2 * chans.size())
+        fail($sformatf("%s: %0d MemWr for %0d two-line writes after the reset", name, memwr_seen - memwr0, chans.size()));
+      if (memrd_seen != memrd0 + 2 * chans.size())
+        fail($sformatf("%s: %0d MemRd for %0d two-line reads after the reset", name, memrd_seen - memrd0, chans.size()));
+      if (tx_lines != tx0 + 2 * chans.size())
+        fail($sformatf("%s: %0d TX lines for %0d two-line reads after the reset", name, tx_lines - tx0, chans.size()));
+      if (slip_stale != stale0) $display("%s: %0d stale choices", name, slip_stale - stale0);
+      slip_armed = 0;
+      slip_pair = 0;
+      slip_other = 0;
+      slip_write = 0;
+    endtask
+
+    // +slip_case=GROUP runs one group, +slip_index=N one case, +slip_offset=N one offset of the
+    // first group, and +slip_sync=0 every case without the pulse as a control.
+    task automatic run_reset_slip(bit writes_only);
+      int first = 2;
+      int last = 4;
+      int n;
+      int idx = 0;
+      int slip_widths [5] = '{2, 3, 5, 7, 9};
+      string only = "";
       if ($value$plusargs("slip_offset=%d", first)) last = first;
-      // control: the same resets without the pulse, so that every half cycle is two root cycles
       if ($value$plusargs("slip_sync=%d", n)) slip_sync = (n != 0);
+      void'($value$plusargs("slip_case=%s", only));
+      void'($value$plusargs("slip_index=%d", slip_pick));
       lat_min = 40;
       lat_max = 80;
       dev_order = 0;
-      slip_write = write;
-      for (int k = first; k <= last; k++) begin
-        n = 0;
-        c = ch(k);
-        a = abase(write ? 15 : 13, c) + 46'(8 * k);
-        slip_addr = a;
-        slip_lines = 4;
-        slip_seen = 0;
-        slip_pending = 0;
-        slip_offset = k;
-        slip_line0_slot = -1;
-        slip_rst_slot = -1;
-        slip_edge_a = -1;
-        slip_edge_b = -1;
-        slip_done = 0;
-        slips0 = slips_expected;
-        sent0 = write ? memwr_seen : memrd_seen;
-        slip_armed = 1;
-        if (write) wr_paused(c, a, 4, 1);
-        else rd(c, a, 4);
-        while (!slip_done) begin
-          wslots(1);
-          n++;
-          if (n > 400) fatal($sformatf("offset %0d: the probed %s did not reach the reset (line 0 at slot %0d)", k, kind, slip_line0_slot));
-        end
-        how = slip_sync ? "div_sync captured at the slot before the first" : "no div_sync pulse";
-        $display("offset %0d: channel %0d, line 0 launched at slot %0d, rst_root_n low in slot %0d, half edges at slots %0d and %0d (%0d root cycles), %s",
-                 k, c, slip_line0_slot, slip_rst_slot, slip_edge_a, slip_edge_b, slip_edge_b - slip_edge_a, how);
-        if (slip_sync) begin
-          if (slips_expected != slips0 + 1) fail($sformatf("offset %0d: the div_sync pulse did not disagree", k));
-          if (slip_edge_a != slip_line0_slot + 4 || slip_edge_b != slip_line0_slot + 9)
-            fail($sformatf("offset %0d: half edges at slots %0d and %0d, intended %0d and %0d", k, slip_edge_a, slip_edge_b,
-                           slip_line0_slot + 4, slip_line0_slot + 9));
-          if (slip_seen != 2)
-            fail($sformatf("offset %0d: %0d lines of the probed %s chosen before the reset, intended 2", k, slip_seen, kind));
-        end
-        wslots(200);
-        n = (write ? memwr_seen : memrd_seen) - sent0;
-        if (n != slip_seen + slip_pending)
-          fail($sformatf("offset %0d: %0d %s after the probed %s started, %0d chosen before the reset fell and %0d while it was pending",
-                         k, n, msg, kind, slip_seen, slip_pending));
-        wait_done(2000, write ? "writes issued before the reset" : "reads issued before the reset");
-        if (write) begin
-          // every issued write had its NDR, so the ring has reopened and the link holds its whole S2M grant
-          if (closed_check[c]) fail($sformatf("offset %0d: channel %0d still closed after its writes completed", k, c));
-          settle_credits($sformatf("offset %0d", k));
-          if (req_used > req_granted || rwd_used > rwd_granted)
-            fail($sformatf("offset %0d: %0d Req and %0d RwD credits used, %0d and %0d granted", k, req_used, rwd_used, req_granted, rwd_granted));
-        end
-        reg_chk(R_STATUS, slip_sync ? 32'h1 : 32'h0, 32'h1);
-        if (slip_sync) reg_wr(R_STATUS, 32'h1);
 
-        // a later burst on the same channel issues all its lines
-        memwr0 = memwr_seen;
-        memrd0 = memrd_seen;
-        tx0 = tx_lines;
-        if (write) wr(c, abase(16, c) + 46'(8 * k), 2);
-        rd(c, abase(write ? 16 : 14, c) + 46'(8 * k), 2);
-        wait_done(2000, write ? "a write after the reset on the probed channel" : "a read after the reset on the probed channel");
-        if (write && memwr_seen != memwr0 + 2) fail($sformatf("offset %0d: %0d MemWr for a two-line write after the reset", k, memwr_seen - memwr0));
-        if (memrd_seen != memrd0 + 2) fail($sformatf("offset %0d: %0d MemRd for a two-line read after the reset", k, memrd_seen - memrd0));
-        if (tx_lines != tx0 + 2) fail($sformatf("offset %0d: %0d TX lines for a two-line read after the reset", k, tx_lines - tx0));
-        slip_armed = 0;
+      // one-slot resets at each offset
+      if (only == "" || only == "offset") begin
+        for (int k = first; k <= last; k++) begin
+          if (!writes_only) slip_case("offset", 0, idx, 2, k, 1, 0, 0, 0, -1);
+          slip_case("offset", 1, idx + 1, 2, k, 1, 0, 0, 0, -1);
+          idx += 2;
+        end
       end
-      slip_write = 0;
+      idx = 6;
+
+      // longer resets, to past the end of the long half cycle
+      if (only == "" || only == "width") begin
+        foreach (slip_widths[i]) begin
+          if (!writes_only) slip_case("width", 0, idx, 2, 2, slip_widths[i], 0, 0, 0, -1);
+          slip_case("width", 1, idx + 1, 2, 2, slip_widths[i], 0, 0, 0, -1);
+          idx += 2;
+        end
+      end
+      idx = 16;
+
+      // two channels' writes in one flit, and a write's next line
+      if (only == "" || only == "pair") begin
+        for (int k = 2; k <= 4; k++) slip_case("pair", 2, idx + k - 2, 2, k, 1, 0, 0, 0, -1);
+        for (int k = 2; k <= 3; k++) slip_case("pair", 2, idx + k + 1, 0, k, 1, 0, 0, 0, -1);
+      end
+      idx = 21;
+      if (only == "" || only == "next") begin
+        for (int k = 2; k <= 4; k++) begin
+          slip_case("next", 3, idx, 0, k, 1, 0, 0, 0, -1);
+          slip_case("next", 3, idx + 1, 2, k, 1, 0, 0, 0, -1);
+          idx += 2;
+        end
+      end
+      idx = 27;
+
+      // a new read burst whose command arrives inside the long half cycle, after the reset
+      // or before it
+      if (only == "" || only == "arrive") begin
+        for (int k = 5; k <= 8; k++) begin
+          if (!writes_only) slip_case("arrive", 0, idx, 2, 2, 1, 0, 0, 0, k);
+          idx++;
+        end
+        for (int k = 4; k <= 5; k++) begin
+          if (!writes_only) slip_case("arrive", 0, idx, 2, 6, 1, 0, 0, 0, k);
+          idx++;
+        end
+        slip_case("arrive", 1, idx, 2, 2, 1, 0, 0, 0, 5);
+        slip_case("arrive", 1, idx + 1, 2, 2, 1, 0, 0, 0, 7);
+      end
+      idx = 35;
+
+      // half and quarter resets overlapping the root reset
+      for (int other = 1; other <= 2; other++) begin
+        string group = (other == 1) ? "half" : "qtr";
+        if (only == "" || only == group) begin
+          if (!writes_only) slip_case(group, 0, idx, 2, 2, 1, other, (other == 1) ? 1 : 0, (other == 1) ? 24 : 16, -1);
+          slip_case(group, 1, idx + 1, 2, 2, 1, other, (other == 1) ? 1 : 0, (other == 1) ? 24 : 16, -1);
+          if (!writes_only) slip_case(group, 0, idx + 2, 2, 2, 3, other, 3, 8, -1);
+          slip_case(group, 1, idx + 3, 2, 2, 3, other, 3, 8, -1);
+        end
+        idx += 4;
+      end
+      $display("reset_slip: %0d stale choices in all", slip_stale);
     endtask
 
     task automatic run_regs();
@@ -3400,6 +3577,7 @@ module cxb_tb;
 
     task automatic main();
       int limit;
+      string parts [$];
       for (int i = 0; i < MAXCH; i++) begin
         inuse_lb[i] = 0;
         inuse_ub[i] = 0;
@@ -3417,11 +3595,25 @@ module cxb_tb;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       void'($value$plusargs("seed=%d", seed));
       rng_state = mix32(32'(seed) ^ 32'h9e37_79b9) | 32'h1;
-      case (test_name)
-        "workload": limit = 40000;
-        "random": limit = 80000;
-        default: limit = 30000;
-      endcase
+      // runs joined by + share one bring-up and follow each other
+      begin
+        int from = 0;
+        for (int i = 0; i <= test_name.len(); i++) begin
+          if (i == test_name.len() || test_name[i] == "+") begin
+            parts.push_back(test_name.substr(from, i - 1));
+            from = i + 1;
+          end
+        end
+      end
+      limit = 0;
+      foreach (parts[i]) begin
+        case (parts[i])
+          "workload": limit += 40000;
+          "random": limit += 80000;
+          "reset_slip", "reset_slip_write": limit += 80000;
+          default: limit += 30000;
+        endcase
+      end
       fork
         begin
           wslots(limit);
@@ -3431,23 +3623,29 @@ module cxb_tb;
         end
       join_none
       bring_up();
-      case (test_name)
-        "workload": run_workload();
-        "latency": run_latency();
-        "random": run_random();
-        "reset_root": run_reset_root();
-        "reset_half": run_reset_half();
-        "reset_qtr": run_reset_qtr();
-        "malformed": run_malformed();
-        "flow": run_flow();
-        "divsync": run_divsync();
-        "reset_slip": run_reset_slip(0);
-        "reset_slip_write": run_reset_slip(1);
-        "regs": run_regs();
-        "hazard": run_hazard();
-        "ready": run_ready();
-        default: fatal($sformatf("unknown run %s", test_name));
-      endcase
+      foreach (parts[i]) begin
+        if (i > 0) begin
+          wait_done(8000, $sformatf("end of %s", parts[i - 1]));
+          wslots(60);
+        end
+        case (parts[i])
+          "workload": run_workload();
+          "latency": run_latency();
+          "random": run_random();
+          "reset_root": run_reset_root();
+          "reset_half": run_reset_half();
+          "reset_qtr": run_reset_qtr();
+          "malformed": run_malformed();
+          "flow": run_flow();
+          "divsync": run_divsync();
+          "reset_slip": run_reset_slip(0);
+          "reset_slip_write": run_reset_slip(1);
+          "regs": run_regs();
+          "hazard": run_hazard();
+          "ready": run_ready();
+          default: fatal($sformatf("unknown run %s", parts[i]));
+        endcase
+      end
       wait_done(8000, "end of run");
       wslots(60);
       reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
