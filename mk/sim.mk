@@ -21,7 +21,7 @@ run_name = $(subst =,_,$(subst :,_,$(1)))
 .PHONY: sim sim-verilator sim-misses model-test random-cases
 
 # runs that fail on the RTL and are listed as open; the target fails while they do
-MISSED_RUNS := test=reset_slip test=reset_slip_write
+MISSED_RUNS := test=reset_slip_burst
 
 sim-misses:
 	$(MAKE) --no-print-directory sim-verilator BENCH_RUNS="$(MISSED_RUNS)" RANDOM_START_SEEDS=

@@ -411,6 +411,26 @@ module cxb_tb;
   longint       req_issue_slot /*verilator public_flat_rw*/ = -1;
   longint       rwd_issue_slot /*verilator public_flat_rw*/ = -1;
 
+  // M2S credit counters as Interface, "Credits and ready", gives them, one step a half edge
+  bit           crd_valid /*verilator public_flat_rw*/ = 0;
+  int           crd_count [2];
+  int           crd_return [2][8];
+  bit           crd_ready [8];
+  bit           crd_in_reset [8];
+  longint       crd_slot [8];
+  longint       crd_reset_slot /*verilator public_flat_rw*/ = -1000;
+  int           flit_msgs [2];
+  longint       crd_events [$];
+  int           crd_sets /*verilator public_flat_rw*/ = 0;
+  bit           crd_drop_return /*verilator public_flat_rw*/ = 0;
+  typedef struct {
+    longint     cleared_to;
+    longint     kept_from;
+    longint     start;
+    longint     sure;
+  } crd_clear_t;
+  crd_clear_t   crd_clears [$];
+
   // register port model
   rreq_t        reg_q [$];
   bit           reg_active /*verilator public_flat_rw*/ = 0;
@@ -754,8 +774,10 @@ module cxb_tb;
         if (m[63:58] != '0) fail($sformatf("M2S message bits 63:58 not zero: %h", m));
         if (m[3:0] == 4'h1) begin
           nrd++;
+          flit_msgs[0]++;
           m2s_memrd(m);
         end else if (m[3:0] == 4'h2) begin
+          flit_msgs[1]++;
           m2s_memwr(m);
         end else begin
           fail($sformatf("M2S message with opcode %0d", m[3:0]));
@@ -1255,10 +1277,13 @@ module cxb_tb;
         fail("cxl_bridge_ready not launched at 1 at half edge 3 after rst_half_n rose");
       end
     end
+    flit_msgs[0] = 0;
+    flit_msgs[1] = 0;
     if (outputs_live) begin
       m2s_rx();
       s2m_credits_rx();
     end
+    credit_model_step();
     device_complete();
     s2m_build();
     m2s_grant();
@@ -1268,7 +1293,82 @@ module cxb_tb;
     if (!up) link_up_hidx = 1 << 40;
     link_ready_drv = up;
     cxl_link_ready = up;
+    crd_return[0][half_idx % 8] = int'(cxl_m2s_req_crd);
+    crd_return[1][half_idx % 8] = int'(cxl_m2s_rwd_crd);
+    crd_ready[half_idx % 8] = cxl_link_ready;
+    crd_in_reset[half_idx % 8] = !rst_half_n || !rst_half_want;
+    crd_slot[half_idx % 8] = slot;
   endtask
+
+  // Edge u has just launched its flit, so edge h = u-1 is complete: the return launched at
+  // h-2 counts if cxl_link_ready was launched at 1 with it, and the messages of the flit at u
+  // took their credits at h. A sum past 255 sets STATUS bit 4, dated by the return's launch.
+  // The half reset clears the counters, and returns launched while it is asserted are ignored.
+  task automatic credit_model_step();
+    longint t = half_idx - 3;
+    if (test_mode) crd_valid = 0;
+    if (!rst_half_n) begin
+      if (!test_mode) crd_valid = 1;
+      crd_count[0] = 0;
+      crd_count[1] = 0;
+      return;
+    end
+    if (!crd_valid || t < 0 || crd_in_reset[t % 8] || crd_slot[t % 8] <= half_assert_slot + 1) begin
+      crd_count[0] = 0;
+      crd_count[1] = 0;
+      return;
+    end
+    for (int cls = 0; cls < 2; cls++) begin
+      int sum = crd_count[cls] + (crd_ready[t % 8] ? crd_return[cls][t % 8] : 0) - flit_msgs[cls];
+      if (sum > 255) begin
+        crd_events.push_back(crd_slot[t % 8]);
+        crd_sets++;
+        $display("note: %s counter past 255 (%0d) at the half edge after slot %0d, return launched at slot %0d",
+                 (cls == 0) ? "Req" : "RwD", sum, crd_slot[(t + 2) % 8], crd_slot[t % 8]);
+      end
+      if (sum < 0) fail($sformatf("%s message issued with no credit by the counting rule", (cls == 0) ? "MemRd" : "MemWr"));
+      crd_count[cls] = sum % 256;
+    end
+  endtask
+
+  // a clear that takes events dated up to cleared_to for reads captured at sure or later, may
+  // take them for reads from start, and keeps events from kept_from
+  task automatic credit_clear(longint cleared_to, longint kept_from, longint start, longint sure);
+    crd_clear_t k;
+    k.cleared_to = cleared_to;
+    k.kept_from = kept_from;
+    k.start = start;
+    k.sure = sure;
+    crd_clears.push_back(k);
+  endtask
+
+  // STATUS bit 4 read at capture edge q: 1 if an event dated at q-8 or earlier stands, 0 if
+  // every event before q is cleared, either otherwise
+  task automatic credit_model_read(longint q, bit seen);
+    bit must_set = 0;
+    bit must_clear = 1;
+    if (!crd_valid) return;
+    foreach (crd_events[i]) begin
+      longint e = crd_events[i];
+      bit gone = 0;
+      bit maybe = 0;
+      if (e >= q) continue;
+      foreach (crd_clears[j]) begin
+        crd_clear_t k = crd_clears[j];
+        if (k.start > q) continue;
+        if (e <= k.cleared_to && q >= k.sure) gone = 1;
+        else if (e < k.kept_from) maybe = 1;
+      end
+      if (gone) continue;
+      must_clear = 0;
+      if (!maybe && e <= q - 8) must_set = 1;
+    end
+    if (seen && must_clear)
+      fail($sformatf("STATUS read captured at slot %0d has credit_overflow set, and no return that the counting rule takes past 255 stands", q));
+    if (!seen && must_set)
+      fail($sformatf("STATUS read captured at slot %0d has credit_overflow clear after a return that the counting rule takes past 255", q));
+  endtask
+
 
   // register port, one call a quarter edge
   task automatic reg_step();
@@ -1284,6 +1384,9 @@ module cxb_tb;
           fail($sformatf("register %h read %h, expected %h (mask %h)", reg_cur.addr, reg_rdata, reg_cur.exp, reg_cur.mask));
         if (!reg_cur.we && reg_cur.addr == R_STATUS && (reg_rdata & CREDIT_OVERFLOW) != '0 && !over_live)
           fail($sformatf("STATUS %h has credit_overflow set with no M2S credit return past 255", reg_rdata));
+        if (!reg_cur.we && reg_cur.addr == R_STATUS) credit_model_read(slot - 4, (reg_rdata & CREDIT_OVERFLOW) != '0);
+        if (reg_cur.we && reg_cur.addr == R_STATUS && (reg_cur.wdata & CREDIT_OVERFLOW) != '0)
+          credit_clear(slot - 4, slot + 8, slot - 3, slot - 3);
         reg_last = reg_rdata;
         reg_active = 0;
         reg_done++;
@@ -1476,11 +1579,11 @@ module cxb_tb;
         sync_mode = 0;
         sync_want = 1;
       end
-      if (slot == slip_line0_slot + slip_offset) begin
+      if (slot == slip_line0_slot + slip_offset && slip_width > 0) begin
         rst_root_want = 0;
         slip_rst_slot = slot;
       end
-      if (slot == slip_line0_slot + slip_offset + slip_width) rst_root_want = 1;
+      if (slot == slip_line0_slot + slip_offset + slip_width && slip_width > 0) rst_root_want = 1;
       if (slip_other == 1 && slot == slip_line0_slot + slip_other_at) rst_half_want = 0;
       if (slip_other == 1 && slot == slip_line0_slot + slip_other_at + slip_other_width) rst_half_want = 1;
       if (slip_other == 2 && slot == slip_line0_slot + slip_other_at) rst_qtr_want = 0;
@@ -1525,6 +1628,7 @@ module cxb_tb;
       rst_half_n = rst_half_want;
       if (!rst_half_want) begin
         $display("note: rst_half_n driven low at slot %0d", slot);
+        credit_clear(slot, slot + 1, slot, slot + 24);
         half_assert_slot = slot;
         half_assert_hidx = half_idx;
         link_reset();
@@ -1548,6 +1652,7 @@ module cxb_tb;
         exp_drop_len = 0;
         tx_err_lines = 0;
       end else begin
+        credit_clear(slot + 8, slot + 16, qtr_assert_slot, slot);
         qtr_release_slot = slot;
         reg_start_at = last_qtr_slot + 8;
         if (reg_active) reg_wait = -2;
@@ -3050,8 +3155,9 @@ module cxb_tb;
       logic [45:0] a = abase(17 + kind, c) + 46'(8 * (idx % 32));
       logic [45:0] a2 = abase(17 + kind, c2) + 46'(8 * (idx % 32));
       logic [45:0] aa = abase(21, ca) + 46'(8 * (idx % 32));
-      string name = $sformatf("%s case %0d (%s on channel %0d, pulse at +%0d, rst_root_n low from +%0d for %0d", group, idx,
-                              kind_name, c, sync_at, offset, width);
+      string name = (width > 0) ? $sformatf("%s case %0d (%s on channel %0d, pulse at +%0d, rst_root_n low from +%0d for %0d", group, idx,
+                                            kind_name, c, sync_at, offset, width)
+                                : $sformatf("%s case %0d (%s on channel %0d, pulse at +%0d, no reset", group, idx, kind_name, c, sync_at);
       if (other != 0) name = {name, $sformatf(", %s low from +%0d for %0d", others, other_at, other_width)};
       if (arrive >= 0) name = {name, $sformatf(", read on channel %0d arriving at +%0d", ca, arrive)};
       name = {name, ")"};
@@ -3083,13 +3189,13 @@ module cxb_tb;
         1: wr_paused(c, a, 4, 1);
         2: begin
           // lines of both channels wait for RwD credits, so that they leave in pairs once the
-          // link returns credits again
+          // link returns credits again, three a half cycle
           m2s_starve = 1;
           for (int r = 0; r < 3; r++) begin
             wr(c, a + 46'(4 * r), 4);
             wr(c2, a2 + 46'(4 * r), 4);
           end
-          while (held_credits(1) != 0 || slot < rwd_issue_slot + 40) begin
+          while (held_credits(1) != 0 || slot < rwd_issue_slot + 40 || rwd_free < 8) begin
             wslots(1);
             n++;
             if (n > 1000) fatal($sformatf("%s: RwD credits at the bridge not used up", name));
@@ -3124,7 +3230,7 @@ module cxb_tb;
         if (slip_edge_a != slip_line0_slot + sync_at + 2 || slip_edge_b != slip_line0_slot + sync_at + 7)
           fail($sformatf("%s: half edges at slots %0d and %0d, intended %0d and %0d", name, slip_edge_a, slip_edge_b,
                          slip_line0_slot + sync_at + 2, slip_line0_slot + sync_at + 7));
-        if (kind < 2 && other == 0 && slip_seen != 2)
+        if (kind < 2 && other == 0 && width > 0 && slip_seen != 2)
           fail($sformatf("%s: %0d lines of the probed burst chosen before the reset, intended 2", name, slip_seen));
       end
       wslots(200);
@@ -3169,14 +3275,19 @@ module cxb_tb;
       slip_write = 0;
     endtask
 
-    // +slip_case=GROUP runs one group, +slip_index=N one case, +slip_offset=N one offset of the
-    // first group, and +slip_sync=0 every case without the pulse as a control.
-    task automatic run_reset_slip(bit writes_only);
+    // Mode 0 runs the reads and paced writes, mode 1 the paced writes alone, and mode 2 the
+    // full-rate and paired writes, whose headers run ahead of their data. +slip_case=GROUP runs
+    // one group, +slip_index=N one case, +slip_offset=N one offset of the first group, and
+    // +slip_sync=0 every case without the pulse as a control.
+    task automatic run_reset_slip(int mode);
       int first = 2;
       int last = 4;
       int n;
       int idx = 0;
       int slip_widths [5] = '{2, 3, 5, 7, 9};
+      bit reads = mode == 0;
+      bit paced = mode < 2;
+      bit burst = mode == 2;
       string only = "";
       if ($value$plusargs("slip_offset=%d", first)) last = first;
       if ($value$plusargs("slip_sync=%d", n)) slip_sync = (n != 0);
@@ -3187,9 +3298,9 @@ module cxb_tb;
       dev_order = 0;
 
       // one-slot resets at each offset
-      if (only == "" || only == "offset") begin
+      if (paced && (only == "" || only == "offset")) begin
         for (int k = first; k <= last; k++) begin
-          if (!writes_only) slip_case("offset", 0, idx, 2, k, 1, 0, 0, 0, -1);
+          if (reads) slip_case("offset", 0, idx, 2, k, 1, 0, 0, 0, -1);
           slip_case("offset", 1, idx + 1, 2, k, 1, 0, 0, 0, -1);
           idx += 2;
         end
@@ -3197,9 +3308,9 @@ module cxb_tb;
       idx = 6;
 
       // longer resets, to past the end of the long half cycle
-      if (only == "" || only == "width") begin
+      if (paced && (only == "" || only == "width")) begin
         foreach (slip_widths[i]) begin
-          if (!writes_only) slip_case("width", 0, idx, 2, 2, slip_widths[i], 0, 0, 0, -1);
+          if (reads) slip_case("width", 0, idx, 2, 2, slip_widths[i], 0, 0, 0, -1);
           slip_case("width", 1, idx + 1, 2, 2, slip_widths[i], 0, 0, 0, -1);
           idx += 2;
         end
@@ -3207,12 +3318,12 @@ module cxb_tb;
       idx = 16;
 
       // two channels' writes in one flit, and a write's next line
-      if (only == "" || only == "pair") begin
+      if (burst && (only == "" || only == "pair")) begin
         for (int k = 2; k <= 4; k++) slip_case("pair", 2, idx + k - 2, 2, k, 1, 0, 0, 0, -1);
         for (int k = 2; k <= 3; k++) slip_case("pair", 2, idx + k + 1, 0, k, 1, 0, 0, 0, -1);
       end
       idx = 21;
-      if (only == "" || only == "next") begin
+      if (burst && (only == "" || only == "next")) begin
         for (int k = 2; k <= 4; k++) begin
           slip_case("next", 3, idx, 0, k, 1, 0, 0, 0, -1);
           slip_case("next", 3, idx + 1, 2, k, 1, 0, 0, 0, -1);
@@ -3223,13 +3334,13 @@ module cxb_tb;
 
       // a new read burst whose command arrives inside the long half cycle, after the reset
       // or before it
-      if (only == "" || only == "arrive") begin
+      if (paced && (only == "" || only == "arrive")) begin
         for (int k = 5; k <= 8; k++) begin
-          if (!writes_only) slip_case("arrive", 0, idx, 2, 2, 1, 0, 0, 0, k);
+          if (reads) slip_case("arrive", 0, idx, 2, 2, 1, 0, 0, 0, k);
           idx++;
         end
         for (int k = 4; k <= 5; k++) begin
-          if (!writes_only) slip_case("arrive", 0, idx, 2, 6, 1, 0, 0, 0, k);
+          if (reads) slip_case("arrive", 0, idx, 2, 6, 1, 0, 0, 0, k);
           idx++;
         end
         slip_case("arrive", 1, idx, 2, 2, 1, 0, 0, 0, 5);
@@ -3240,13 +3351,26 @@ module cxb_tb;
       // half and quarter resets overlapping the root reset
       for (int other = 1; other <= 2; other++) begin
         string group = (other == 1) ? "half" : "qtr";
-        if (only == "" || only == group) begin
-          if (!writes_only) slip_case(group, 0, idx, 2, 2, 1, other, (other == 1) ? 1 : 0, (other == 1) ? 24 : 16, -1);
+        if (paced && (only == "" || only == group)) begin
+          if (reads) slip_case(group, 0, idx, 2, 2, 1, other, (other == 1) ? 1 : 0, (other == 1) ? 24 : 16, -1);
           slip_case(group, 1, idx + 1, 2, 2, 1, other, (other == 1) ? 1 : 0, (other == 1) ? 24 : 16, -1);
-          if (!writes_only) slip_case(group, 0, idx + 2, 2, 2, 3, other, 3, 8, -1);
+          if (reads) slip_case(group, 0, idx + 2, 2, 2, 3, other, 3, 8, -1);
           slip_case(group, 1, idx + 3, 2, 2, 3, other, 3, 8, -1);
         end
         idx += 4;
+      end
+
+      // the pulse alone, with no reset. The paired writes use the channels of cases 16 and 19,
+      // which are seen to leave in pairs.
+      if (only == "" || only == "pulse") begin
+        if (reads) slip_case("pulse", 0, 43, 2, 3, 0, 0, 0, 0, -1);
+        if (paced) slip_case("pulse", 1, 44, 2, 3, 0, 0, 0, 0, -1);
+        if (burst) begin
+          slip_case("pulse", 3, 45, 2, 3, 0, 0, 0, 0, -1);
+          slip_case("pulse", 3, 46, 0, 3, 0, 0, 0, 0, -1);
+          slip_case("pulse", 2, 52, 2, 3, 0, 0, 0, 0, -1);
+          slip_case("pulse", 2, 55, 0, 3, 0, 0, 0, 0, -1);
+        end
       end
       $display("reset_slip: %0d stale choices in all", slip_stale);
     endtask
@@ -3610,7 +3734,7 @@ module cxb_tb;
         case (parts[i])
           "workload": limit += 40000;
           "random": limit += 80000;
-          "reset_slip", "reset_slip_write": limit += 80000;
+          "reset_slip", "reset_slip_write", "reset_slip_burst": limit += 80000;
           default: limit += 30000;
         endcase
       end
@@ -3640,6 +3764,7 @@ module cxb_tb;
           "divsync": run_divsync();
           "reset_slip": run_reset_slip(0);
           "reset_slip_write": run_reset_slip(1);
+          "reset_slip_burst": run_reset_slip(2);
           "regs": run_regs();
           "hazard": run_hazard();
           "ready": run_ready();
