@@ -1154,6 +1154,14 @@ module cxb_tb;
       cxl_m2s_req_crd = 2'd3;
       cxl_m2s_rwd_crd = 2'd3;
     end
+    // a return of 3 launched with cxl_link_ready falling at the edge at which rst_half_n falls
+    if (crd_drop_return && !rst_half_want && rst_half_n) begin
+      crd_drop_return = 0;
+      cxl_m2s_req_crd = 2'd3;
+      cxl_m2s_rwd_crd = 2'd3;
+      $display("note: returns of 3 launched with cxl_link_ready and rst_half_n falling at slot %0d", slot);
+      return;
+    end
     if (link_blocked() || !bready_h1 || half_idx - link_up_hidx < 1 || m2s_starve) return;
     g = (req_free > 3) ? 3 : req_free;
     h = (rwd_free > 3) ? 3 : rwd_free;
@@ -2971,6 +2979,99 @@ module cxb_tb;
       credit_overflow_phase(1);
       credit_meet_issue(0);
       credit_meet_issue(1);
+      credit_net_issue(0);
+      credit_net_issue(1);
+      credit_ready_drop();
+    endtask
+
+    // A return launched three half cycles ahead of a lone message's flit is counted at the edge
+    // at which the message takes its credit, so with the counter at 253 a return of 3 nets to
+    // 255 and sets nothing. Launched four half cycles ahead, it is counted an edge earlier and
+    // takes the counter to 256. The first message measures the issue latency, and the credit
+    // model judges both reads.
+    task automatic credit_net_issue(int cls);
+      int c = ch(11);
+      longint latency = -1;
+      string kind = (cls == 0) ? "MemRd" : "MemWr";
+      lat_min = 40;
+      lat_max = 40;
+      // counters back to 0 through a half reset, so that the fill can reach 253
+      wait_done(2000, "traffic before the half reset");
+      rst_half_want = 0;
+      wslots(30);
+      rst_half_want = 1;
+      wslots(40);
+      reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
+      credit_fill(cls, 253);
+      for (int k = 0; k < 3; k++) begin
+        int ahead = (k == 1) ? 4 : 3;
+        longint t0;
+        longint start;
+        longint issue;
+        int n = 0;
+        if (k == 2) credit_fill(cls, 253);
+        while (p_exp != 2'd1) wslots(1);
+        t0 = slot;
+        if (cls == 0) rd(c, abase(23, c) + 46'(k), 1);
+        else wr(c, abase(23, c) + 46'(k), 1);
+        if (k > 0) begin
+          over_slot = t0 + 1 + latency - 2 * ahead;
+          over_amount = 3;
+          over_wraps = k == 1;
+        end
+        while (last_sop_slot <= t0) wslots(1);
+        start = last_sop_slot;
+        while (((cls == 0) ? req_issue_slot : rwd_issue_slot) <= start) begin
+          wslots(1);
+          n++;
+          if (n > 300) fatal($sformatf("lone %s not issued with %0d credits at the bridge", kind, held_credits(cls)));
+        end
+        issue = (cls == 0) ? req_issue_slot : rwd_issue_slot;
+        wait_done(1000, "lone message with the counter at 253");
+        wslots(20);
+        if (k == 0) latency = issue - t0 - 1;
+        if (start != t0 + 1) fail($sformatf("lone %s: command beat at slot %0d, planned %0d", kind, start, t0 + 1));
+        if (k == 2 && issue != start + latency)
+          fail($sformatf("lone %s issued %0d root cycles after its command beat, first measured %0d", kind, issue - start, latency));
+        if (k == 0) continue;
+        $display("%s return of 3 launched at slot %0d on 253 credits, %0d half cycles ahead of the lone %s planned at slot %0d (sent at %0d)",
+                 (cls == 0) ? "Req" : "RwD", over_slot, ahead, kind, start + latency, issue);
+        reg_chk(R_STATUS, (ahead == 4) ? CREDIT_OVERFLOW : 32'h0, CREDIT_OVERFLOW);
+        if (ahead == 4) reg_wr(R_STATUS, CREDIT_OVERFLOW);
+        over_wraps = 1;
+        over_live = 0;
+      end
+      fill_class = -1;
+    endtask
+
+    // Returns of 3 on a Req counter at 255, launched with cxl_link_ready low at the edge at
+    // which rst_half_n falls. They are ignored and set nothing, in whichever phase the reset
+    // falls and wherever a STATUS read is captured after it.
+    task automatic credit_ready_drop();
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int r = 0; r < 4; r++) begin
+          longint t;
+          int n = 0;
+          credit_fill(0, 255);
+          fill_class = -1;
+          while (slot + 1 - last_qtr_slot != ((phase == 0) ? 4 : 2)) begin
+            wslots(1);
+            n++;
+            if (n > 8) fatal("no half edge found for the half reset");
+          end
+          t = slot + 1;
+          reg_start_at = slot + 4 * r;
+          reg_push(1'b0, R_STATUS, '0, 32'h0, CREDIT_OVERFLOW);
+          crd_drop_return = 1;
+          rst_half_want = 0;
+          reg_sync();
+          $display("half reset at slot %0d, STATUS read captured at slot %0d", t, reg_ack_slot - 4);
+          while (slot < t + 30) wslots(1);
+          rst_half_want = 1;
+          wait_done(2000, "traffic after the half reset");
+          settle_credits("half reset with returns past 255 ignored");
+        end
+      end
     endtask
 
     // A return launched two half cycles ahead of a message's flit passes the input register
