@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=reset_root+reset_slip",
+      "+test=reset_root+reset_slip+reset_slip_burst",
       "+test=reset_half",
       "+test=reset_qtr",
       "+test=malformed",

@@ -7,24 +7,18 @@ CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/as
 ROOT_PERIOD_NS := 0.888889
 
 # one entry a run; a colon separates further plusargs
-BENCH_RUNS := test=workload test=latency test=random:seed=1 test=reset_root+reset_slip test=reset_half test=reset_qtr \
+BENCH_RUNS := test=workload test=latency test=random:seed=1 test=reset_root+reset_slip+reset_slip_burst test=reset_half test=reset_qtr \
               test=malformed test=flow test=divsync test=regs test=hazard test=ready
 # runs that start again from a random state of every register and memory, as after power-up: the
 # bench and the RTL's assertions must judge nothing before each domain's reset has acted
-RANDOM_START_RUNS := test=workload test=random:seed=1 test=reset_root+reset_slip test=reset_half test=reset_qtr test=regs \
+RANDOM_START_RUNS := test=workload test=random:seed=1 test=reset_root+reset_slip+reset_slip_burst test=reset_half test=reset_qtr test=regs \
               test=divsync test=latency
 RANDOM_START_SEEDS ?= 1 2
 
 run_args = +$(subst :, +,$(1)) +period_ns=$(ROOT_PERIOD_NS)
 run_name = $(subst =,_,$(subst :,_,$(1)))
 
-.PHONY: sim sim-verilator sim-misses model-test random-cases
-
-# runs that fail on the RTL and are listed as open; the target fails while they do
-MISSED_RUNS := test=reset_slip_burst
-
-sim-misses:
-	$(MAKE) --no-print-directory sim-verilator BENCH_RUNS="$(MISSED_RUNS)" RANDOM_START_SEEDS=
+.PHONY: sim sim-verilator model-test random-cases
 
 $(SIM_DIR)/bench.f: $(RTL_SOURCES) $(SRAM_MODELS) $(BENCH_SOURCES) mk/sim.mk
 	@mkdir -p $(SIM_DIR)

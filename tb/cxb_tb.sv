@@ -866,8 +866,11 @@ module cxb_tb;
     if (!(half_assert_slot > half_release_slot)) begin
       if (rwd_used + 1 > rwd_granted) fail("MemWr sent without an RwD credit");
     end
-    rwd_used++;
-    rwd_free++;
+    // a flit in the first half cycles of a half reset belongs to the link's epoch before it
+    if (!(half_assert_slot > half_release_slot)) begin
+      rwd_used++;
+      rwd_free++;
+    end
     rwd_issue_slot = slot;
     if (buf_busy[b]) fail($sformatf("MemWr names buffer %0d while it is outstanding", b));
     for (int i = c * ring; i < (c + 1) * ring; i++) begin
@@ -943,8 +946,11 @@ module cxb_tb;
     if (!(half_assert_slot > half_release_slot)) begin
       if (req_used + 1 > req_granted) fail("MemRd sent without a Req credit");
     end
-    req_used++;
-    req_free++;
+    // a flit in the first half cycles of a half reset belongs to the link's epoch before it
+    if (!(half_assert_slot > half_release_slot)) begin
+      req_used++;
+      req_free++;
+    end
     req_issue_slot = slot;
     if (tag_busy[t]) fail($sformatf("MemRd names read tag %0d while it is outstanding", t));
     c = -1;
@@ -3384,7 +3390,6 @@ module cxb_tb;
       int first = 2;
       int last = 4;
       int n;
-      int idx = 0;
       int slip_widths [5] = '{2, 3, 5, 7, 9};
       bit reads = mode == 0;
       bit paced = mode < 2;
@@ -3401,64 +3406,50 @@ module cxb_tb;
       // one-slot resets at each offset
       if (paced && (only == "" || only == "offset")) begin
         for (int k = first; k <= last; k++) begin
-          if (reads) slip_case("offset", 0, idx, 2, k, 1, 0, 0, 0, -1);
-          slip_case("offset", 1, idx + 1, 2, k, 1, 0, 0, 0, -1);
-          idx += 2;
+          if (reads) slip_case("offset", 0, 2 * k - 4, 2, k, 1, 0, 0, 0, -1);
+          slip_case("offset", 1, 2 * k - 3, 2, k, 1, 0, 0, 0, -1);
         end
       end
-      idx = 6;
 
       // longer resets, to past the end of the long half cycle
       if (paced && (only == "" || only == "width")) begin
-        foreach (slip_widths[i]) begin
-          if (reads) slip_case("width", 0, idx, 2, 2, slip_widths[i], 0, 0, 0, -1);
-          slip_case("width", 1, idx + 1, 2, 2, slip_widths[i], 0, 0, 0, -1);
-          idx += 2;
+        for (int i = 0; i < 5; i++) begin
+          if (reads) slip_case("width", 0, 6 + 2 * i, 2, 2, slip_widths[i], 0, 0, 0, -1);
+          slip_case("width", 1, 7 + 2 * i, 2, 2, slip_widths[i], 0, 0, 0, -1);
         end
       end
-      idx = 16;
 
       // two channels' writes in one flit, and a write's next line
       if (burst && (only == "" || only == "pair")) begin
-        for (int k = 2; k <= 4; k++) slip_case("pair", 2, idx + k - 2, 2, k, 1, 0, 0, 0, -1);
-        for (int k = 2; k <= 3; k++) slip_case("pair", 2, idx + k + 1, 0, k, 1, 0, 0, 0, -1);
+        for (int k = 2; k <= 4; k++) slip_case("pair", 2, 14 + k, 2, k, 1, 0, 0, 0, -1);
+        for (int k = 2; k <= 3; k++) slip_case("pair", 2, 17 + k, 0, k, 1, 0, 0, 0, -1);
       end
-      idx = 21;
       if (burst && (only == "" || only == "next")) begin
         for (int k = 2; k <= 4; k++) begin
-          slip_case("next", 3, idx, 0, k, 1, 0, 0, 0, -1);
-          slip_case("next", 3, idx + 1, 2, k, 1, 0, 0, 0, -1);
-          idx += 2;
+          slip_case("next", 3, 2 * k + 17, 0, k, 1, 0, 0, 0, -1);
+          slip_case("next", 3, 2 * k + 18, 2, k, 1, 0, 0, 0, -1);
         end
       end
-      idx = 27;
 
       // a new read burst whose command arrives inside the long half cycle, after the reset
       // or before it
       if (paced && (only == "" || only == "arrive")) begin
-        for (int k = 5; k <= 8; k++) begin
-          if (reads) slip_case("arrive", 0, idx, 2, 2, 1, 0, 0, 0, k);
-          idx++;
-        end
-        for (int k = 4; k <= 5; k++) begin
-          if (reads) slip_case("arrive", 0, idx, 2, 6, 1, 0, 0, 0, k);
-          idx++;
-        end
-        slip_case("arrive", 1, idx, 2, 2, 1, 0, 0, 0, 5);
-        slip_case("arrive", 1, idx + 1, 2, 2, 1, 0, 0, 0, 7);
+        for (int k = 5; k <= 8; k++) if (reads) slip_case("arrive", 0, 22 + k, 2, 2, 1, 0, 0, 0, k);
+        for (int k = 4; k <= 5; k++) if (reads) slip_case("arrive", 0, 27 + k, 2, 6, 1, 0, 0, 0, k);
+        slip_case("arrive", 1, 33, 2, 2, 1, 0, 0, 0, 5);
+        slip_case("arrive", 1, 34, 2, 2, 1, 0, 0, 0, 7);
       end
-      idx = 35;
 
       // half and quarter resets overlapping the root reset
       for (int other = 1; other <= 2; other++) begin
         string group = (other == 1) ? "half" : "qtr";
+        int base = 31 + 4 * other;
         if (paced && (only == "" || only == group)) begin
-          if (reads) slip_case(group, 0, idx, 2, 2, 1, other, (other == 1) ? 1 : 0, (other == 1) ? 24 : 16, -1);
-          slip_case(group, 1, idx + 1, 2, 2, 1, other, (other == 1) ? 1 : 0, (other == 1) ? 24 : 16, -1);
-          if (reads) slip_case(group, 0, idx + 2, 2, 2, 3, other, 3, 8, -1);
-          slip_case(group, 1, idx + 3, 2, 2, 3, other, 3, 8, -1);
+          if (reads) slip_case(group, 0, base, 2, 2, 1, other, (other == 1) ? 1 : 0, (other == 1) ? 24 : 16, -1);
+          slip_case(group, 1, base + 1, 2, 2, 1, other, (other == 1) ? 1 : 0, (other == 1) ? 24 : 16, -1);
+          if (reads) slip_case(group, 0, base + 2, 2, 2, 3, other, 3, 8, -1);
+          slip_case(group, 1, base + 3, 2, 2, 3, other, 3, 8, -1);
         end
-        idx += 4;
       end
 
       // the pulse alone, with no reset. The paired writes use the channels of cases 16 and 19,
