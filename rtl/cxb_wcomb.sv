@@ -78,7 +78,7 @@ module cxb_wcomb #(
   logic [NUM_CHANNELS-1:0][45:0] rd_line_addr;
   logic [NUM_CHANNELS-1:0]       rd_addr_ok;
 
-  logic rst_root_q;
+  logic hold_seen;
 
   // decoded events
   logic [CHAN_W-1:0] alloc_chan;
@@ -179,11 +179,16 @@ module cxb_wcomb #(
   assign wr_take = wr_issue & {2{half_first}};
   assign rd_take = rd_issue & half_first;
 
+  // root reset seen in this half cycle
+  // The packer reads the hold only at the half edge, and a disagreeing div_sync pulse
+  // stretches a half cycle to five root cycles or more. The hold therefore stays up from
+  // the reset to the next half edge, so that no candidate registered before a root reset
+  // is chosen after it.
   always_ff @(posedge clk_root) begin
-    rst_root_q <= rst_root;
+    hold_seen <= rst_root | (hold_seen & ~half_first);
   end
 
-  assign root_hold = rst_root | rst_root_q;
+  assign root_hold = rst_root | hold_seen;
 
   // per-channel view
   always_comb begin
@@ -248,11 +253,11 @@ module cxb_wcomb #(
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       read_all[c] = (lines_issued[c] == {1'b0, tail_lines[c]} + 3'd1);
-      cand_wr[c] = ~root_hold & has_wr[c] & ~wr_is_read[c] & wr_is_done[c] & wr_addr_ok[c] & ~hash_hold[c];
+      cand_wr[c] = ~rst_root & has_wr[c] & ~wr_is_read[c] & wr_is_done[c] & wr_addr_ok[c] & ~hash_hold[c];
       // the line after the candidate, for the cycle in which the candidate has just issued
-      cand_wr_next[c] = ~root_hold & (pending_wr[c] > (SLOT_W+1)'(1)) & wr_next_cont[c] & ~after_read[c]
+      cand_wr_next[c] = ~rst_root & (pending_wr[c] > (SLOT_W+1)'(1)) & wr_next_cont[c] & ~after_read[c]
                       & after_done[c] & wr_addr_ok[c] & ~after_hold[c];
-      cand_rd[c] = ~root_hold & tail_valid[c] & tail_read[c] & ~read_all[c] & rd_addr_ok[c];
+      cand_rd[c] = ~rst_root & tail_valid[c] & tail_read[c] & ~read_all[c] & rd_addr_ok[c];
       wr_buf[c] = 8'({CHAN_W'(c), next_wr[c]});
       wr_addr[c] = wr_line_addr[c];
       rd_addr[c] = rd_line_addr[c];
@@ -622,6 +627,8 @@ module cxb_wcomb #(
           else $error("write issued on channel %0d without a complete line", c);
         assert (~(read_issued[c] & ~(tail_valid[c] & tail_read[c])))
           else $error("read issued on channel %0d without a read at the ring tail", c);
+        assert (~(read_issued[c] & read_all[c]))
+          else $error("read issued on channel %0d after every line of its entry had issued", c);
       end
     end
     // every load behind a register gate opens the gate in the same cycle
