@@ -13,6 +13,7 @@
     "rtl/cxb_regs.sv",
     "rtl/cxb_ingress.sv",
     "rtl/cxb_wcomb.sv",
+    "rtl/cxb_m2s_credits.sv",
     "rtl/cxb_packer.sv",
     "rtl/cxb_unpacker.sv",
     "rtl/cxb_rob.sv",

@@ -59,11 +59,12 @@ module cxb #(
   logic        phase_slip;
   logic        status_malformed;
   logic        status_overflow;
+  logic        credit_overflow;
   logic        poison_seen;
   logic [15:0] cnt_drop_cmd;
   logic [15:0] cnt_drop_len;
   logic [15:0] tx_err_count;
-  logic [3:0]  clr_status_tgl;
+  logic [4:0]  clr_status_tgl;
   logic        clr_drop_cmd_tgl;
   logic        clr_drop_len_tgl;
   logic        clr_tx_err_tgl;
@@ -274,7 +275,9 @@ module cxb #(
     .tag_ok          (tag_ok),
     .tag_next        (tag_next),
     .ndr_valid       (ndr_valid),
-    .ndr_buf         (ndr_buf)
+    .ndr_buf         (ndr_buf),
+    .clr_credit_tgl  (clr_status_tgl[4]),
+    .credit_overflow (credit_overflow)
   );
 
   cxb_unpacker u_unpacker (
@@ -376,6 +379,7 @@ module cxb #(
     .status_malformed  (status_malformed),
     .status_overflow   (status_overflow),
     .status_poison     (poison_seen),
+    .status_credit     (credit_overflow),
     .cnt_drop_cmd      (cnt_drop_cmd),
     .cnt_drop_len      (cnt_drop_len),
     .cnt_tx_err        (tx_err_count),

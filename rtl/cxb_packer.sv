@@ -37,7 +37,10 @@ module cxb_packer #(
   input  logic [NUM_CHANNELS-1:0][6:0]  tag_next,
 
   input  logic [1:0]                    ndr_valid,
-  input  logic [1:0][7:0]               ndr_buf
+  input  logic [1:0][7:0]               ndr_buf,
+
+  input  logic                          clr_credit_tgl,
+  output logic                          credit_overflow
 );
 
   localparam int N = NUM_CHANNELS;
@@ -57,10 +60,6 @@ module cxb_packer #(
   // link state and credits
   logic       active;
   logic       go;
-  logic [1:0] req_return;
-  logic [1:0] rwd_return;
-  logic [7:0] req_credit;
-  logic [7:0] rwd_credit;
   logic       req_ok;
   logic       rwd_one;
   logic       rwd_two;
@@ -244,13 +243,9 @@ module cxb_packer #(
   always_ff @(posedge clk_half) begin
     if (rst_half) begin
       active <= 1'b0;
-      req_return <= '0;
-      rwd_return <= '0;
     end
     else begin
       active <= 1'b1;
-      req_return <= cxl_m2s_req_crd;
-      rwd_return <= cxl_m2s_rwd_crd;
     end
   end
 
@@ -490,20 +485,20 @@ module cxb_packer #(
   end
 
   // credits
-  assign req_ok = (req_credit != 8'd0);
-  assign rwd_one = (rwd_credit != 8'd0);
-  assign rwd_two = (rwd_credit > 8'd1);
-
-  always_ff @(posedge clk_half) begin
-    if (rst_half) begin
-      req_credit <= '0;
-      rwd_credit <= '0;
-    end
-    else begin
-      req_credit <= req_credit + (link_ready ? 8'(req_return) : 8'd0) - 8'(take_rd);
-      rwd_credit <= rwd_credit + (link_ready ? 8'(rwd_return) : 8'd0) - 8'(line_count);
-    end
-  end
+  cxb_m2s_credits u_credits (
+    .clk_half        (clk_half),
+    .rst_half        (rst_half),
+    .cxl_m2s_req_crd (cxl_m2s_req_crd),
+    .cxl_m2s_rwd_crd (cxl_m2s_rwd_crd),
+    .link_ready      (link_ready),
+    .take_rd         (take_rd),
+    .line_count      (line_count),
+    .req_ok          (req_ok),
+    .rwd_one         (rwd_one),
+    .rwd_two         (rwd_two),
+    .clr_credit_tgl  (clr_credit_tgl),
+    .credit_overflow (credit_overflow)
+  );
 
   // slot choice
   // the candidate registers are one cycle old, so a channel that issued at the last

@@ -15,10 +15,11 @@ module cxb_regs #(
   input  logic        status_malformed,
   input  logic        status_overflow,
   input  logic        status_poison,
+  input  logic        status_credit,
   input  logic [15:0] cnt_drop_cmd,
   input  logic [15:0] cnt_drop_len,
   input  logic [15:0] cnt_tx_err,
-  output logic [3:0]  clr_status_tgl,
+  output logic [4:0]  clr_status_tgl,
   output logic        clr_drop_cmd_tgl,
   output logic        clr_drop_len_tgl,
   output logic        clr_tx_err_tgl
@@ -32,7 +33,7 @@ module cxb_regs #(
   localparam logic [11:0] ADDR_DROP_LEN = 12'h014;
   localparam logic [11:0] ADDR_TX_ERR = 12'h018;
 
-  localparam logic [31:0] ID_VALUE = 32'hCB01_0000 | 32'(NUM_CHANNELS);
+  localparam logic [31:0] ID_VALUE = 32'hCB03_0000 | 32'(NUM_CHANNELS);
   localparam logic [31:0] CHAN_MASK = (NUM_CHANNELS >= 32) ? 32'hFFFF_FFFF : ((32'd1 << NUM_CHANNELS) - 32'd1);
   localparam logic [4:0] XOFF_THRESH_DEFAULT = 5'd7;
 
@@ -45,7 +46,7 @@ module cxb_regs #(
   logic        write;
   logic        started;
   logic [31:0] read_value;
-  logic [3:0]  status_q;
+  logic [4:0]  status_q;
   logic [15:0] drop_cmd_q;
   logic [15:0] drop_len_q;
   logic [15:0] tx_err_q;
@@ -96,7 +97,7 @@ module cxb_regs #(
   always_ff @(posedge clk_qtr) begin
     if (rst_qtr) begin
       started <= 1'b0;
-      clr_status_tgl <= 4'b0;
+      clr_status_tgl <= 5'b0;
       clr_drop_cmd_tgl <= 1'b0;
       clr_drop_len_tgl <= 1'b0;
       clr_tx_err_tgl <= 1'b0;
@@ -110,7 +111,7 @@ module cxb_regs #(
     end
     else if (write) begin
       if (addr_q == ADDR_STATUS) begin
-        clr_status_tgl <= clr_status_tgl ^ wdata_q[3:0];
+        clr_status_tgl <= clr_status_tgl ^ wdata_q[4:0];
       end
       if (addr_q == ADDR_DROP_CMD) begin
         clr_drop_cmd_tgl <= ~clr_drop_cmd_tgl;
@@ -129,13 +130,13 @@ module cxb_regs #(
   // counting domains, so a read in the first cycle after the reset gives the defaults.
   always_ff @(posedge clk_qtr) begin
     if (rst_qtr | ~started) begin
-      status_q <= 4'b0;
+      status_q <= 5'b0;
       drop_cmd_q <= 16'b0;
       drop_len_q <= 16'b0;
       tx_err_q <= 16'b0;
     end
     else begin
-      status_q <= {status_poison, status_overflow, status_malformed, status_phase_slip};
+      status_q <= {status_credit, status_poison, status_overflow, status_malformed, status_phase_slip};
       drop_cmd_q <= cnt_drop_cmd;
       drop_len_q <= cnt_drop_len;
       tx_err_q <= cnt_tx_err;
@@ -148,7 +149,7 @@ module cxb_regs #(
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CHAN_EN: read_value = cfg_chan_en;
       ADDR_XOFF_THRESH: read_value = {27'b0, cfg_xoff_thresh};
-      ADDR_STATUS: read_value = {28'b0, status_q};
+      ADDR_STATUS: read_value = {27'b0, status_q};
       ADDR_DROP_CMD: read_value = {16'b0, drop_cmd_q};
       ADDR_DROP_LEN: read_value = {16'b0, drop_len_q};
       ADDR_TX_ERR: read_value = {16'b0, tx_err_q};
