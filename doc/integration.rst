@@ -352,22 +352,31 @@ Each reset may later be asserted alone, and *Interface*, section "Resets"
 states what each does. A further ``div_sync`` pulse that agrees with the
 phase changes nothing.
 
+From release 2.0 the bridge tolerates every ``div_sync`` pulse that
+*Interface* allows, including a disagreeing pulse while traffic runs with a
+root reset of any length inside the half cycle that it lengthens. The reset
+sequence above stays as it is, and the chiplet still pulses ``div_sync``
+while the divided domains are in reset.
+
 Releases 1.2 and 1.3 have a fault that this sequence avoids. When a
 disagreeing ``div_sync`` pulse lengthens a half cycle while traffic runs and
 ``rst_root_n`` is asserted and released inside that half cycle, the packer
 can still issue a read or a write that the root reset should have dropped. A
 dropped read then sends a line west and leaves its channel unable to finish
 its next read, and a dropped write can carry another line's data to its
-address. The chiplet must therefore pulse ``div_sync`` only while the divided
-domains are in reset (*Runs*, "Root reset in a lengthened half cycle").
+address. With those releases the chiplet must therefore pulse ``div_sync``
+only while the divided domains are in reset (*Runs*, "Root reset in a
+lengthened half cycle").
 
 Revisions and the credit overflow bit
 -------------------------------------
 
 Release 1.3 is a metal-only change of release 1.2: cells, fill, pins, pin
 order and outline are those of release 1.2, and only wires and vias on M1
-to M7 differ. Software tells the two apart by the ID register, which reads
-0xCB01_0010 on release 1.2 and 0xCB02_0010 on release 1.3.
+to M7 differ. Release 2.0 is a new base from its RTL, with the change of
+release 1.3 built in and the root-reset fault of "Reset sequence" fixed.
+Software tells the releases apart by the ID register (*Interface*, section
+"Register port").
 
 Release 1.3 adds STATUS bit 4, ``credit_overflow``. It is set when the link
 layer returns more Req or RwD credits than the bridge's 8-bit counters can
@@ -375,8 +384,9 @@ hold (more than 255 of a class at the bridge), and is cleared by writing 1
 to it and by ``rst_half_n``. The counters still wrap, so a set bit means
 that the link layer broke the rule in *Interface*, section "Credits and
 ready", and that the bridge's credit count is wrong until the next half
-reset. The link layer must keep the rule on both releases, since release
-1.2 reads bit 4 as 0.
+reset. The link layer must keep the rule on every release, since release
+1.2 reads bit 4 as 0. The half edge at which each return and each message
+is counted is given in *Interface*, section "Credits and ready".
 
 Ready levels and the link layer's drain rule
 --------------------------------------------
@@ -460,7 +470,9 @@ passes its inverted output to the next, so the chain inverts at every
 stage, and the pattern tool takes the order from the netlist. In run R11 the
 own scan check shifted every chain through, with 801 or 802 flops each.
 The 70 spare flops are in no chain, the five that release 1.3 uses
-included, so scan patterns do not cover the credit overflow logic.
+included, so on release 1.3 scan patterns do not cover the credit overflow
+logic. In release 2.0 that logic is ordinary RTL, and its flops are
+stitched into the chains with the others.
 
 Power and IR drop
 -----------------
@@ -621,4 +633,5 @@ layout in the kit and typical Liberty only.
 The fault of "Reset sequence" (a root reset inside a half cycle that a
 disagreeing ``div_sync`` pulse lengthens) is open in releases 1.2 and 1.3.
 The testbench runs ``reset_slip`` and ``reset_slip_write`` (``make
-sim-misses``) fail on both, and their controls without the pulse pass.
+sim-misses``) fail on both, and their controls without the pulse pass. Both
+runs pass on the RTL of release 2.0.

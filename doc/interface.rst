@@ -217,6 +217,11 @@ that the half and quarter edges of the block are theirs. After a
 disagreeing pulse ``div_phase`` follows the counter, so it reads 0 after
 edge s+2 although the gates hold both divided clocks low at that edge.
 
+A disagreeing pulse may come while traffic runs, and traffic goes on across
+the half cycle that it lengthens. A root reset asserted inside that half
+cycle, or across it, drops the reads and writes that had not issued like any
+other root reset (section "Resets").
+
 Resets
 ------
 
@@ -226,7 +231,8 @@ its domain's clock, inputs captured at edge 2 or earlier are ignored and an
 input captured at edge 3 is accepted. The edges are root, half or quarter
 edges according to the domain. No port accepts a transfer while the logic
 behind it is in reset. Each reset may be asserted alone, in the middle of
-traffic.
+traffic, for any number of cycles, and also inside a half cycle that a
+disagreeing ``div_sync`` pulse lengthens.
 
 At power-up ``rst_root_n`` and ``rst_half_n`` must be asserted together,
 because the read-tag state is cleared only while both domains are in reset
@@ -245,7 +251,8 @@ section "Reset sequence".
        beat 0 had left gets no beat 1, so its channel's next TX beat is a new
        SOP. East traffic goes on. Writes whose MemWr header had been sent get
        all their data and complete with their NDR. Writes and reads that had
-       not issued are dropped. Read lines that had not been sent west are
+       not issued are dropped, whatever the length of the half cycle in which
+       the reset falls. Read lines that had not been sent west are
        never sent, and their DRS are accepted and discarded. After the reset
        a channel's ring stays closed, with its XOFF bit at 1, until none of
        its buffers is outstanding, and then restarts empty. An NDR for a
@@ -593,11 +600,40 @@ and RwD for MemWr. Each message takes one credit. Both counters are 0 after
 ``rst_half_n``, and the link layer grants every credit as a return of 0 to 3
 a half cycle on ``cxl_m2s_req_crd`` and ``cxl_m2s_rwd_crd``. The counters are
 8 bits wide, so the link layer must never hold more than 255 credits of a
-class at the bridge. A return that breaks this rule wraps its counter. From
-release 1.3 it also sets STATUS bit 4 (``credit_overflow``) at the half edge
-at which the counter takes it, when the count before that edge plus the
-return is more than 255 plus the messages issued at that edge. Returns
-ignored while the registered ``cxl_link_ready`` is 0 set nothing.
+class at the bridge. A return that breaks this rule wraps its counter and
+sets STATUS bit 4 (``credit_overflow``).
+
+The counters follow the rule below, which fixes the half edge of every
+return and every message. In it h, h-1 and h+1 are half edges, counted in
+half cycles. For each class, C(h) is the counter after half edge h, R(t) is
+the return launched on the class's credit input at half edge t, and I(u) is
+the number of messages of the class in the M2S flit launched at half edge u
+with ``cxl_m2s_valid`` at 1 (MemRd for Req, MemWr for RwD, 0 to 2).
+
+* A return launched at half edge t is counted at half edge t+2 if
+  ``cxl_link_ready`` launched at the same edge t was 1. Otherwise it is
+  ignored and sets nothing. Let R'(t) be R(t) when it is counted and 0 when
+  it is ignored.
+* A message in the flit launched at half edge u took its credit at half
+  edge u-1, at which its header was chosen.
+* C(h) = C(h-1) + R'(h-2) - I(h+1), modulo 256.
+* STATUS bit 4 is set at half edge h when C(h-1) + R'(h-2) - I(h+1),
+  taken without the modulo, is more than 255. It then stays set until it
+  is cleared by a write of 1 or by ``rst_half_n``.
+
+A return and a message counted at the same half edge therefore both count,
+so a return that would take a counter to 256 does not set the bit when a
+message takes a credit at that edge. After ``rst_half_n`` the first return that counts is the first
+one captured after the reset (section "Resets"), and the handshake below
+governs when the link layer may send it.
+
+For example, let the Req counter hold 253 after half edge 10. The link
+layer launches a return of 3 at half edge 9 with ``cxl_link_ready`` at 1,
+and the bridge launches a MemRd in its flit at half edge 12. At half edge 11
+the sum is 253 + 3 - 1 = 255, so the bit stays clear and C(11) is 255. With
+no MemRd in the flit at half edge 12 the sum is 256, so the bit is set at
+half edge 11 and C(11) wraps to 0. With ``cxl_link_ready`` at 0 at half edge
+9 the return is ignored, and C(11) is 252.
 
 For S2M the bridge grants 8 NDR credits and 8 DRS credits after the
 handshake below, at most 3 of each class a half cycle. It then returns one
@@ -664,10 +700,10 @@ not a multiple of 4, reads 0, ignores a write and is still acknowledged.
    * - 0x000
      - ID
      - read only
-     - 0xCB02_00NN
-     - NN is ``NUM_CHANNELS``, 0x10 as built (0xCB02_0010). Release 1.2
-       reads 0xCB01_00NN, and the metal revision of release 1.3 reads
-       0xCB02_00NN.
+     - by release
+     - 0xCB03_00NN in release 2.0, 0xCB02_00NN in release 1.3 (a metal
+       revision of 1.2) and 0xCB01_00NN in release 1.2. NN is
+       ``NUM_CHANNELS``, 0x10 as built.
    * - 0x004
      - CHAN_EN
      - read, write
@@ -688,8 +724,8 @@ not a multiple of 4, reads 0, ignores a write and is still acknowledged.
        a malformed burst or command. Bit 2, a burst dropped for lack of ring
        entries. Bit 3, a line whose DRS had poison at 1 sent west. Bit 4
        ``credit_overflow``, a credit return that took the Req or RwD counter
-       past 255 (release 1.3; in release 1.2 bit 4 reads 0). Bits 31:5 read
-       0.
+       past 255, as given in "Credits and ready" (from release 1.3, and 0 in
+       release 1.2). Bits 31:5 read 0.
    * - 0x010
      - DROP_CMD
      - read, any write clears

@@ -165,8 +165,12 @@ Units
        reset.
    * - ``cxb_packer``
      - half
-     - Write and read candidates, ordering check and address hash hold, Req
-       and RwD credits, slot choice, data staging, M2S flit register
+     - Write and read candidates, ordering check and address hash hold, slot
+       choice, data staging, M2S flit register
+   * - ``cxb_m2s_credits``
+     - half
+     - Inside the packer: Req and RwD credit returns and counters, STATUS
+       bit 4 (``credit_overflow``) and its clear
    * - ``cxb_unpacker``
      - half
      - S2M flit register, slot decode, NDR retirement, DRS line assembly in
@@ -209,6 +213,24 @@ does the write combiner move past the entry and the reorder tracker put the
 tag on its list. The link layer lowers ``cxl_link_ready`` only while
 ``rst_half_n`` is asserted, so a chosen header is lost only in a half reset,
 which also clears the credit and outstanding state of its choice.
+
+A root reset clears the rings, so a candidate registered before it must not
+be chosen after it. A candidate registered at half edge h' shows the rings
+after root edge h'-1, and the choice at the next half edge h reads it. The
+write combiner masks its candidates while the synchronized root reset is
+high, which covers a reset in the root cycle before h'. It also gives the
+packer ``root_hold``, which rises with the synchronized reset and stays high
+until the next half edge, and the packer chooses nothing at a half edge at
+which it is high. A reset in any root cycle from h' to h therefore stops the
+choice, however long the half cycle is (section "Divider phase"), and a reset
+longer than the half cycle is still high at h and masks the candidates
+registered there. Every choice passes this one gate: reads, both writes of a
+header slot, the next line of a channel that has just issued, and the buffer
+indices and addresses that are read at the choice, so a burst that arrives
+after the reset inside the same half cycle is not issued from a stale
+candidate either. In releases 1.2 and 1.3 the packer read the reset only in
+the last root cycle of the half cycle (*Runs*, "Root reset in a lengthened
+half cycle").
 
 Every path between the three rates is one flop-to-flop hop timed at one root
 period. Configuration crosses from ``clk_qtr`` through a register stage
@@ -335,7 +357,10 @@ touches the counter, because a reset must never shorten a divided period.
 
 ``div_sync`` is registered at the pin. The chiplet pulses it while the
 divided domains are in reset, and the bridge and both neighbours align to the
-same pulse.
+same pulse. A disagreeing pulse in mid-traffic is also allowed. The half and
+quarter domains then see one long cycle, the root units that take events
+from the half domain act once in it, and a root reset inside it stops the
+packer as in any other half cycle (section "Units").
 
 .. list-table:: Divider response to ``div_sync`` captured high at root edge s
    :header-rows: 1
@@ -396,7 +421,9 @@ judge nothing until the synchronized reset of each domain that they read
 has been asserted once, because the registers before that edge hold
 whatever state they powered up in. The first transfer
 accepted after a reset, and what each reset alone does at the ports, are
-specified in *Interface*, section "Resets".
+specified in *Interface*, section "Resets". A root reset of any length stops
+the packer's choice from its first root cycle to the next half edge
+(section "Units").
 
 Which unit belongs to which reset decides what survives a reset of one
 domain. Two choices are not obvious from the unit list:
@@ -412,7 +439,8 @@ domain. Two choices are not obvious from the unit list:
 The read-tag state has no reset of its own. A root reset loads it from the
 outstanding bits, which only a half reset clears, so ``rst_root_n`` and
 ``rst_half_n`` must be asserted together at power-up. The counters and the
-STATUS bits are kept in the root domain beside their events. The quarter
+STATUS bits 0 to 3 are kept in the root domain beside their events, and
+STATUS bit 4 in the half domain beside the credit counters. The quarter
 reset clears them through the clear toggles, which all change once in the
 first quarter cycle after the reset, and ``phase_slip`` is held at 0 while
 the quarter reset is asserted. The alignment pulse at power-up is therefore
@@ -877,6 +905,12 @@ alone. The RTL of the change is the patch ``eco/rtl.patch``, and the plan
 below was taken from release 1.2's routed netlist. Net names such as
 ``_019538_`` are those of that netlist, which rebuilds unchanged.
 
+Release 2.0 carries the change in its RTL, in the unit ``cxb_m2s_credits``.
+There the bit is set by the carry out of each counter's next-value sum,
+which is the same function as the detection below over every count that
+the counters can reach, and its flops are ordinary flops in the scan
+chains.
+
 A counter passes 255 exactly when its top bit falls while its next value
 is below 64. With a change of -3 to +3 a half cycle, a counter at 128 or
 more cannot fall below 125 without wrapping, and a wrap from 253 to 255
@@ -1234,10 +1268,10 @@ testbench").
 
 Two further runs, ``reset_slip`` and ``reset_slip_write``, assert
 ``rst_root_n`` for one root cycle inside a half cycle that a disagreeing
-``div_sync`` pulse lengthens, during a read and during a write. Both fail
-on the RTL of releases 1.2 and 1.3, so they are kept out of the default
-lists and run by ``make sim-misses`` (*Runs*, "Root reset in a lengthened
-half cycle").
+``div_sync`` pulse lengthens, during a read and during a write, and are run
+by ``make sim-misses``. Both fail on the RTL of releases 1.2 and 1.3
+(*Runs*, "Root reset in a lengthened half cycle") and pass on that of
+release 2.0.
 
 The project's own scripts cover what sign-off does not measure: insertion
 delay for each clock, skew within each domain, skew between launch and
@@ -1302,7 +1336,10 @@ of them:
    channel that awaits its NDR.
 #. The packer issues the oldest waiting read or the oldest complete write
    of a channel's ring when the registered candidate allows it, and only
-   when that entry is still valid.
+   when that entry is still valid. The pipeline model has two root cycles
+   in every half cycle, so the root hold that keeps this rule in a
+   lengthened half cycle (section "Units") is checked by the testbench
+   runs ``reset_slip`` and ``reset_slip_write`` and not by the model.
 #. The tag offer registered at a half edge excludes the tag issued in the
    cycle that ends at that edge. The credit-available bits are computed
    from the counters' next values.
