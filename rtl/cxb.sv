@@ -47,6 +47,7 @@ module cxb #(
   logic clk_root_int;
   logic clk_half;
   logic clk_qtr;
+  logic half_ahead;
   logic half_en;
   logic half_first;
   logic rst_root;
@@ -149,6 +150,7 @@ module cxb #(
     .clk_half          (clk_half),
     .clk_qtr           (clk_qtr),
     .div_phase         (div_phase),
+    .half_ahead        (half_ahead),
     .half_en           (half_en),
     .half_first        (half_first),
     .rst_root          (rst_root),
@@ -204,6 +206,8 @@ module cxb #(
     .clk_root      (clk_root_int),
     .rst_root      (rst_root),
     .rst_half      (rst_half),
+    .half_ahead    (half_ahead),
+    .half_en       (half_en),
     .half_first    (half_first),
     .scan_en       (scan_en),
     .alloc_valid   (alloc_valid),

@@ -11,6 +11,7 @@ module cxb_clkgen (
   output logic       clk_half,
   output logic       clk_qtr,
   output logic [1:0] div_phase,
+  output logic       half_ahead,
   output logic       half_en,
   output logic       half_first,
   output logic       rst_root,
@@ -67,8 +68,12 @@ module cxb_clkgen (
   end
 
   // half edge strobes for the root units
+  // half_ahead marks the root cycle two edges before a half edge, half_en the cycle just
+  // before it and half_first the cycle after it. They differ only in a lengthened half cycle.
+  assign half_ahead = phase_next[0] & ~block;
+
   always_ff @(posedge clk_root_int) begin
-    half_en <= phase_next[0] & ~block;
+    half_en <= half_ahead;
     half_first <= half_en;
   end
 

@@ -4,6 +4,8 @@ module cxb_wcomb #(
   input  logic                          clk_root,
   input  logic                          rst_root,
   input  logic                          rst_half,
+  input  logic                          half_ahead,
+  input  logic                          half_en,
   input  logic                          half_first,
   input  logic                          scan_en,
 
@@ -533,11 +535,14 @@ module cxb_wcomb #(
 
   // bank scheduler
   // writes from the west take a bank first. Consecutive west beats alternate banks, so
-  // a packer read finds its bank free in one of the two root cycles of its half cycle.
+  // a packer read finds its bank free in one of the last two root cycles of its half cycle.
+  // Reads wait for those two cycles, because the packer takes the data that lands from
+  // them at the following half edge, and in a half cycle that a disagreeing div_sync
+  // pulse lengthens an earlier read would overwrite data that the packer still holds.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_write[b] = beat_wr_valid & (beat_wr_bank == 1'(b));
-      bank_read[b] = bank_rd_valid[b] & ~bank_write[b] & (half_first | ~bank_served[b]);
+      bank_read[b] = bank_rd_valid[b] & ~bank_write[b] & (half_ahead | (half_en & ~bank_served[b]));
       bank_addr[b] = bank_write[b] ? beat_wr_buf : bank_rd_buf[b];
     end
   end
@@ -548,7 +553,7 @@ module cxb_wcomb #(
       bank_taken <= '0;
     end
     else begin
-      bank_served <= bank_read & {2{half_first}};
+      bank_served <= bank_read & {2{half_ahead}};
       bank_taken <= bank_read;
     end
   end
@@ -617,7 +622,7 @@ module cxb_wcomb #(
     end
     if (~rst_half & half_reset_seen) begin
       for (int b = 0; b < 2; b++) begin
-        assert (~(bank_rd_valid[b] & ~half_first & ~bank_served[b] & bank_write[b]))
+        assert (~(bank_rd_valid[b] & half_en & ~bank_served[b] & bank_write[b]))
           else $error("bank %0d read missed its half cycle", b);
       end
     end
