@@ -292,7 +292,13 @@ stated rate:
 
 * Each write-data bank takes one beat of each line written by RX and gives
   one beat of each line read by the packer, so it carries 8 accesses in 10
-  cycles. RX writes take priority, so RX never stalls.
+  cycles. RX writes take priority, so RX never stalls. A packer read is made
+  in the last two root cycles of its half cycle, in the first of them unless
+  RX writes the bank there. Its data then lands at the next half edge or one
+  root cycle later and stays until the packer has taken it at the half edge
+  after. In a lengthened half cycle (section "Divider phase") the earlier
+  root cycles make no packer read, because the data would land while the
+  packer still holds that of the previous read.
 * The address macro carries one write and one read for each entry, which is
   8 accesses in 10 cycles at the write rate. The packer keeps the tail
   address of each channel in registers, so the macro read is off the latency
@@ -358,9 +364,13 @@ touches the counter, because a reset must never shorten a divided period.
 ``div_sync`` is registered at the pin. The chiplet pulses it while the
 divided domains are in reset, and the bridge and both neighbours align to the
 same pulse. A disagreeing pulse in mid-traffic is also allowed. The half and
-quarter domains then see one long cycle, the root units that take events
-from the half domain act once in it, and a root reset inside it stops the
-packer as in any other half cycle (section "Units").
+quarter domains then see one long cycle. The divider gives the root units
+strobes that mark the root cycle after a half edge and each of the last two
+root cycles before one. While half cycles are two root cycles long, the
+cycle after a half edge is also the second-last before the next. The root units that take events from the half domain act once
+in the long cycle, the packer's bank reads keep to its last two root cycles
+(section "Memories"), and a root reset inside it stops the packer as in any
+other half cycle (section "Units").
 
 .. list-table:: Divider response to ``div_sync`` captured high at root edge s
    :header-rows: 1
