@@ -618,8 +618,9 @@ with ``cxl_m2s_valid`` at 1 (MemRd for Req, MemWr for RwD, 0 to 2).
   edge u-1, at which its header was chosen.
 * C(h) = C(h-1) + R'(h-2) - I(h+1), modulo 256.
 * STATUS bit 4 is set at half edge h when C(h-1) + R'(h-2) - I(h+1),
-  taken without the modulo, is more than 255. It then stays set until it
-  is cleared by a write of 1 or by ``rst_half_n``.
+  taken without the modulo, is more than 255. It then stays set until a
+  write of 1, ``rst_half_n`` or ``rst_qtr_n`` clears it (section
+  "Resets").
 
 A return and a message counted at the same half edge therefore both count,
 so a return that would take a counter to 256 does not set the bit when a
