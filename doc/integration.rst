@@ -364,9 +364,12 @@ disagreeing ``div_sync`` pulse lengthens a half cycle while traffic runs and
 can still issue a read or a write that the root reset should have dropped. A
 dropped read then sends a line west and leaves its channel unable to finish
 its next read, and a dropped write can carry another line's data to its
-address. With those releases the chiplet must therefore pulse ``div_sync``
-only while the divided domains are in reset (*Runs*, "Root reset in a
-lengthened half cycle").
+address. A disagreeing pulse during write traffic can also give a MemWr
+line wrong data on those releases without any reset, because the packer's
+bank reads for the next half cycle land early in the lengthened half cycle
+and overwrite data that the packer still holds. With those releases the
+chiplet must therefore pulse ``div_sync`` only while the divided domains
+are in reset (*Runs*, "Root reset in a lengthened half cycle").
 
 Revisions and the credit overflow bit
 -------------------------------------
@@ -374,7 +377,7 @@ Revisions and the credit overflow bit
 Release 1.3 is a metal-only change of release 1.2: cells, fill, pins, pin
 order and outline are those of release 1.2, and only wires and vias on M1
 to M7 differ. Release 2.0 is a new base from its RTL, with the change of
-release 1.3 built in and the root-reset fault of "Reset sequence" fixed.
+release 1.3 built in and both faults of "Reset sequence" fixed.
 Software tells the releases apart by the ID register (*Interface*, section
 "Register port").
 
@@ -634,4 +637,6 @@ The fault of "Reset sequence" (a root reset inside a half cycle that a
 disagreeing ``div_sync`` pulse lengthens) is open in releases 1.2 and 1.3.
 The testbench runs ``reset_slip`` and ``reset_slip_write`` (``make
 sim-misses``) fail on both, and their controls without the pulse pass. Both
-runs pass on the RTL of release 2.0.
+runs pass on the RTL of release 2.0. The write-data fault of a disagreeing
+pulse in mid-traffic, also in "Reset sequence", has no run in the
+testbench yet.
