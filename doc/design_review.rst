@@ -379,6 +379,84 @@ are below. The plan text was corrected for all of them.
        group has a reset.
      - ``reset_half``, ``reset_root``
 
+Release 2.0 change review
+-------------------------
+
+Release 2.0 changes the RTL in three places. The root hold stays up from a
+root reset to the next half edge, the packer's bank reads keep to the last
+two root cycles of a half cycle, and STATUS bit 4 (``credit_overflow``)
+moves into the RTL in the unit ``cxb_m2s_credits``, with ID 0xCB03_00NN. The
+change was reviewed from the requirements, the specification, the interface
+and the change alone, by reviewers who had no part in it. Cases were worked
+root cycle by root cycle through the changed logic, and each finding below
+was confirmed in a simulation of the RTL or stepped from it edge by edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G6
+     - Sixteen four-line reads are in flight when a disagreeing ``div_sync``
+       pulse lengthens a half cycle. The egress picks a line in the first
+       root cycle of the long half cycle, so ``pick_valid`` is high in the
+       second, where ``half_en`` is 0, and the line-pacing assertion of
+       ``cxb_egress`` stops the run. With that assertion removed the same
+       run sends all 256 lines with their data, so the lines are right and
+       the check is wrong. Every testbench run with a TX pick in a long half
+       cycle still fails, although release 2.0 is said to tolerate every
+       pulse.
+     - minor
+     - The assertion compares ``pick_valid`` with ``half_first`` delayed by
+       one root cycle, which marks the cycle after the pick in a half cycle
+       of any length.
+     - not covered. ``divsync``, ``reset_slip`` and ``reset_slip_write``
+       make no TX pick in a long half cycle.
+   * - G7
+     - STATUS bit 4 is set, and has been cleared once by a write since the
+       last quarter reset, so its clear toggle is 0. ``rst_qtr_n`` alone
+       then leaves the toggle at 0, it flips at quarter edge 3, and the half
+       domain clears the bit at quarter edge 4. The quarter-domain copy is
+       live from quarter edge 4 and takes the old 1 there, so a STATUS read
+       captured at quarter edge 4 returns 0x10, although the reset clears
+       every event dated at or before quarter edge 3. Bits 0 to 3 clear two
+       root edges after the flip and read 0.
+     - moderate
+     - The copies stay at 0 for one more quarter cycle after the reset, so
+       the first live copy is taken after the half-domain clear.
+     - not covered by a testbench run
+   * - G8
+     - Two disagreeing ``div_sync`` pulses are captured at root edges s and
+       s+3, with a half edge at s+1. The next half and quarter edge is s+9.
+       A Req return launched at s+1 that takes the counter past 255 is
+       captured at s+9 and counted at s+11. A STATUS read captured at
+       quarter edge q = s+9 returns bit 4 at 0, although the event is dated
+       q-8 and *Interface*, "Register port" says that a read includes it.
+       With one pulse a half cycle is at most six root cycles long and the
+       window holds.
+     - minor
+     - *Interface*, "Register port" states that its windows are counted in
+       root edges while no disagreeing pulse falls between the event and q,
+       and that such a pulse widens them by the root cycles that it adds.
+     - not covered by a testbench run
+
+The review also checked, and found consistent, the root hold against root
+resets of 1 to 12 and more root cycles at every position in half cycles of
+2 to 33 root cycles made by single, two-cycle and back-to-back pulses, the
+three half-edge strobes in every such half cycle, the bank reads against the
+data that the packer still holds, the credit counters and bit 4 against the
+counting rule of *Interface*, "Credits and ready" with returns at the
+counters' edges (254, 255 and 0), with and without ``cxl_link_ready``, and
+with a set at the edge of a clear, the clear and read windows of bit 4 with
+divided cycles of normal length, bit 4 after ``rst_half_n``, and the ID and
+STATUS reads at quarter edge 3 after each reset. Changes of ``test_mode``
+and ``scan_en`` outside a reset of every domain, overlapping resets in the
+testbench, the routed netlists and a build at 32 channels were not checked.
+
 Status as built
 ---------------
 
