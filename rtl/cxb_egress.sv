@@ -239,10 +239,17 @@ module cxb_egress #(
     if (rst_root) root_reset_seen <= 1'b1;
   end
 
+  // pick_valid follows a half_first cycle, which in a lengthened half cycle is not the
+  // last root cycle before the half edge
+  logic after_first;
+  always_ff @(posedge clk_root) begin
+    after_first <= half_first;
+  end
+
   // line pacing
   always_ff @(posedge clk_root) begin
     if (!rst_root && root_reset_seen) begin
-      assert (!(pick_valid && !half_en));
+      assert (!(pick_valid && !after_first));
       assert (!(pick_valid && first_valid));
       assert (!(first_valid && second_valid));
       assert (!(pick_valid && ((pick & (pick - 1)) != 0 || pick == 0)));

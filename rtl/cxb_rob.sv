@@ -398,6 +398,9 @@ module cxb_rob #(
       assert (!(write_second && !half_in_reset && !outstanding[drs_tag]));
       assert ((first_write & first_read) == 2'b00);
       assert ((second_write & second_read) == 2'b00);
+      // a beat read never falls in a cycle that gives its macros the DRS address
+      assert (!(line_rd_valid && !line_rd_beat && half_first));
+      assert (!(line_rd_valid && line_rd_beat && half_en));
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         assert (shared_count[c] <= SHARED_CAP);
         assert (!(pop_valid && pop_chan == 5'(c) && (!head_ready[c] || head_tag[c] != pop_tag)));
