@@ -61,6 +61,7 @@ module cxb #(
   logic        status_malformed;
   logic        status_overflow;
   logic        credit_overflow;
+  logic        clr_credit_done;
   logic        poison_seen;
   logic [15:0] cnt_drop_cmd;
   logic [15:0] cnt_drop_len;
@@ -281,6 +282,7 @@ module cxb #(
     .ndr_valid       (ndr_valid),
     .ndr_buf         (ndr_buf),
     .clr_credit_tgl  (clr_status_tgl[4]),
+    .clr_credit_done (clr_credit_done),
     .credit_overflow (credit_overflow)
   );
 
@@ -384,6 +386,7 @@ module cxb #(
     .status_overflow   (status_overflow),
     .status_poison     (poison_seen),
     .status_credit     (credit_overflow),
+    .clr_credit_done   (clr_credit_done),
     .cnt_drop_cmd      (cnt_drop_cmd),
     .cnt_drop_len      (cnt_drop_len),
     .cnt_tx_err        (tx_err_count),

@@ -14,6 +14,7 @@ module cxb_m2s_credits (
   output logic       rwd_two,
 
   input  logic       clr_credit_tgl,
+  output logic       clr_credit_done,
   output logic       credit_overflow
 );
 
@@ -73,6 +74,8 @@ module cxb_m2s_credits (
       credit_overflow <= 1'b1;
     end
   end
+
+  assign clr_credit_done = clr_credit_prev;
 
   // The assertions judge nothing until the half reset has acted once, so a start from
   // random register state is not judged before reset.

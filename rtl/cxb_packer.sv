@@ -40,6 +40,7 @@ module cxb_packer #(
   input  logic [1:0][7:0]               ndr_buf,
 
   input  logic                          clr_credit_tgl,
+  output logic                          clr_credit_done,
   output logic                          credit_overflow
 );
 
@@ -497,6 +498,7 @@ module cxb_packer #(
     .rwd_one         (rwd_one),
     .rwd_two         (rwd_two),
     .clr_credit_tgl  (clr_credit_tgl),
+    .clr_credit_done (clr_credit_done),
     .credit_overflow (credit_overflow)
   );
 

@@ -16,6 +16,7 @@ module cxb_regs #(
   input  logic        status_overflow,
   input  logic        status_poison,
   input  logic        status_credit,
+  input  logic        clr_credit_done,
   input  logic [15:0] cnt_drop_cmd,
   input  logic [15:0] cnt_drop_len,
   input  logic [15:0] cnt_tx_err,
@@ -47,6 +48,7 @@ module cxb_regs #(
   logic        started;
   logic [31:0] read_value;
   logic [4:0]  status_q;
+  logic        credit_live;
   logic [15:0] drop_cmd_q;
   logic [15:0] drop_len_q;
   logic [15:0] tx_err_q;
@@ -128,6 +130,11 @@ module cxb_regs #(
   // status and counter copies
   // The copies read as zero until the clears that follow the quarter reset have reached the
   // counting domains, so a read in the first cycle after the reset gives the defaults.
+  // The half domain takes a clear of bit 4 at its second half edge after the toggle moves,
+  // which is the next quarter edge or later, so bit 4 is copied as 0 until the credit unit
+  // shows that toggle value back.
+  assign credit_live = (clr_credit_done == clr_status_tgl[4]);
+
   always_ff @(posedge clk_qtr) begin
     if (rst_qtr | ~started) begin
       status_q <= 5'b0;
@@ -136,7 +143,7 @@ module cxb_regs #(
       tx_err_q <= 16'b0;
     end
     else begin
-      status_q <= {status_credit, status_poison, status_overflow, status_malformed, status_phase_slip};
+      status_q <= {status_credit & credit_live, status_poison, status_overflow, status_malformed, status_phase_slip};
       drop_cmd_q <= cnt_drop_cmd;
       drop_len_q <= cnt_drop_len;
       tx_err_q <= cnt_tx_err;
