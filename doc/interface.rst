@@ -762,9 +762,23 @@ Then the following holds:
   q.
 
 Events, command beats and XOFF bits dated between these edges may fall on
-either side (the order is free). STATUS and the counters are copied into
-the quarter domain, and the copies read 0 in the first quarter cycle after
-``rst_qtr_n``, until the clears that follow the reset have taken effect.
+either side (the order is free).
+
+The windows are counted in root edges while no disagreeing ``div_sync``
+pulse is captured between the event, command beat or XOFF bit and the edge
+that bounds it. A disagreeing pulse captured there lengthens a half cycle,
+and the windows then widen by the root cycles by which the lengthened half
+cycles exceed two. For example, two pulses captured at root edges s and s+3
+make a half cycle of eight root cycles from s+1 to s+9, so a read captured
+at s+9 need not include an event dated at s+1.
+
+STATUS and the counters are copied into the quarter domain, and the copies
+read 0 in the first quarter cycle after ``rst_qtr_n``, until the clears
+that follow the reset have taken effect. The half domain takes the clear
+of STATUS bit 4 at the second half edge after quarter edge 3, and the bit
+reads 0 until then. That edge is quarter edge 4, so a read captured there
+returns bit 4 at 0, and disagreeing pulses between quarter edges 3 and 5
+may move it to quarter edge 5.
 ``phase_slip`` is held at 0 while the quarter domain is in reset, so a pulse
 that aligns the divider during that reset, such as the one at power-up, is
 not reported. Disabling a channel drops its later commands and sets its

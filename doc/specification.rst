@@ -305,6 +305,12 @@ stated rate:
   path.
 * A DRS line is written beat 0 first and beat 1 in a later cycle, in the
   order in which TX reads them, and is marked ready after the second write.
+  Beat 0 is written in the first root cycle of a half cycle and beat 1 in
+  the last. Egress picks a line in the first root cycle and reads its beats
+  in the next two, so in a half cycle of two root cycles beat 0 is read in
+  the last cycle and beat 1 in the first of the next. In a lengthened half
+  cycle both reads fall in its second and third root cycles, which no DRS
+  write uses.
   Each read-line macro then carries at most four writes and four reads in 10
   cycles whatever the tags. Writing both beats in one cycle would need 12
   cycles of one pair, which limits reads to 24.0 GB/s.
@@ -454,7 +460,15 @@ STATUS bit 4 in the half domain beside the credit counters. The quarter
 reset clears them through the clear toggles, which all change once in the
 first quarter cycle after the reset, and ``phase_slip`` is held at 0 while
 the quarter reset is asserted. The alignment pulse at power-up is therefore
-not reported.
+not reported. The root domain takes a toggle change two root edges after
+it, before the next quarter edge. The half domain takes it at its second
+half edge after it, which is the next quarter edge or, after disagreeing
+pulses, the one after. ``cxb_m2s_credits`` therefore returns the toggle
+value that it has acted on (``clr_credit_done``), and the quarter-domain
+copy of bit 4 is 0 while that value differs from the toggle. Only a read
+after a quarter reset can see the difference, because the handshake of the
+register port puts four quarter edges between a clearing write and the
+next capture.
 
 A write buffer or read tag is never reused while a message that names it may
 still arrive.
