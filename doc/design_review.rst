@@ -413,9 +413,14 @@ was confirmed in a simulation of the RTL or stepped from it edge by edge.
      - minor
      - The assertion compares ``pick_valid`` with ``half_first`` delayed by
        one root cycle, which marks the cycle after the pick in a half cycle
-       of any length.
-     - not covered. ``divsync``, ``reset_slip`` and ``reset_slip_write``
-       make no TX pick in a long half cycle.
+       of any length. Two assertions in ``cxb_rob`` check that a beat 0 read
+       never falls in a ``half_first`` cycle and a beat 1 read never in a
+       ``half_en`` cycle, because the DRS write takes the macros' address
+       in those cycles.
+     - not yet a testbench run, to be added to run ``divsync``. A scratch
+       case of twelve rounds, each with sixteen four-line reads and a
+       disagreeing pulse 90 to 123 root cycles later, fails before the fix
+       and passes after it.
    * - G7
      - STATUS bit 4 is set, and has been cleared once by a write since the
        last quarter reset, so its clear toggle is 0. ``rst_qtr_n`` alone
@@ -426,9 +431,16 @@ was confirmed in a simulation of the RTL or stepped from it edge by edge.
        every event dated at or before quarter edge 3. Bits 0 to 3 clear two
        root edges after the flip and read 0.
      - moderate
-     - The copies stay at 0 for one more quarter cycle after the reset, so
-       the first live copy is taken after the half-domain clear.
-     - not covered by a testbench run
+     - The copy of bit 4 is 0 while the toggle value that
+       ``cxb_m2s_credits`` has acted on (``clr_credit_done``) differs from
+       the clear toggle. Disagreeing pulses captured at quarter edges 3 and
+       4 leave no half edge between quarter edges 3, 4 and 5, so the clear
+       comes at quarter edge 5, where a copy held for one more quarter
+       cycle would still take the 1.
+     - not yet a testbench run, to be added to run ``reset_qtr``. Two
+       scratch cases, a read captured at quarter edge 4 and, with those two
+       pulses, one captured at quarter edge 5, fail before the fix and pass
+       after it.
    * - G8
      - Two disagreeing ``div_sync`` pulses are captured at root edges s and
        s+3, with a half edge at s+1. The next half and quarter edge is s+9.
@@ -440,9 +452,11 @@ was confirmed in a simulation of the RTL or stepped from it edge by edge.
        window holds.
      - minor
      - *Interface*, "Register port" states that its windows are counted in
-       root edges while no disagreeing pulse falls between the event and q,
-       and that such a pulse widens them by the root cycles that it adds.
-     - not covered by a testbench run
+       root edges while no disagreeing pulse is captured between the event
+       and the edge that bounds the window, and that such pulses widen them
+       by the root cycles by which the half cycles that they lengthen exceed
+       two, with this case as its example.
+     - not covered by a testbench run, a change of the document only
 
 The review also checked, and found consistent, the root hold against root
 resets of 1 to 12 and more root cycles at every position in half cycles of
