@@ -47,6 +47,7 @@ module cxb #(
   logic clk_root_int;
   logic clk_half;
   logic clk_qtr;
+  logic half_ahead;
   logic half_en;
   logic half_first;
   logic rst_root;
@@ -59,11 +60,13 @@ module cxb #(
   logic        phase_slip;
   logic        status_malformed;
   logic        status_overflow;
+  logic        credit_overflow;
+  logic        clr_credit_done;
   logic        poison_seen;
   logic [15:0] cnt_drop_cmd;
   logic [15:0] cnt_drop_len;
   logic [15:0] tx_err_count;
-  logic [3:0]  clr_status_tgl;
+  logic [4:0]  clr_status_tgl;
   logic        clr_drop_cmd_tgl;
   logic        clr_drop_len_tgl;
   logic        clr_tx_err_tgl;
@@ -148,6 +151,7 @@ module cxb #(
     .clk_half          (clk_half),
     .clk_qtr           (clk_qtr),
     .div_phase         (div_phase),
+    .half_ahead        (half_ahead),
     .half_en           (half_en),
     .half_first        (half_first),
     .rst_root          (rst_root),
@@ -203,6 +207,8 @@ module cxb #(
     .clk_root      (clk_root_int),
     .rst_root      (rst_root),
     .rst_half      (rst_half),
+    .half_ahead    (half_ahead),
+    .half_en       (half_en),
     .half_first    (half_first),
     .scan_en       (scan_en),
     .alloc_valid   (alloc_valid),
@@ -274,7 +280,10 @@ module cxb #(
     .tag_ok          (tag_ok),
     .tag_next        (tag_next),
     .ndr_valid       (ndr_valid),
-    .ndr_buf         (ndr_buf)
+    .ndr_buf         (ndr_buf),
+    .clr_credit_tgl  (clr_status_tgl[4]),
+    .clr_credit_done (clr_credit_done),
+    .credit_overflow (credit_overflow)
   );
 
   cxb_unpacker u_unpacker (
@@ -376,6 +385,8 @@ module cxb #(
     .status_malformed  (status_malformed),
     .status_overflow   (status_overflow),
     .status_poison     (poison_seen),
+    .status_credit     (credit_overflow),
+    .clr_credit_done   (clr_credit_done),
     .cnt_drop_cmd      (cnt_drop_cmd),
     .cnt_drop_len      (cnt_drop_len),
     .cnt_tx_err        (tx_err_count),
