@@ -635,8 +635,9 @@ layout in the kit and typical Liberty only.
 
 The fault of "Reset sequence" (a root reset inside a half cycle that a
 disagreeing ``div_sync`` pulse lengthens) is open in releases 1.2 and 1.3.
-The testbench runs ``reset_slip`` and ``reset_slip_write`` (``make
-sim-misses``) fail on both, and their controls without the pulse pass. Both
-runs pass on the RTL of release 2.0. The write-data fault of a disagreeing
-pulse in mid-traffic, also in "Reset sequence", has no run in the
-testbench yet.
+The testbench runs ``reset_slip`` and ``reset_slip_write`` fail on both,
+and their controls without the pulse pass. The write-data fault of a
+disagreeing pulse in mid-traffic, also in "Reset sequence", fails the
+full-rate and paired writes of ``reset_slip_burst``. All three runs pass on
+the RTL of release 2.0 and are in the default and sign-off lists (*Runs*,
+"Root reset in a lengthened half cycle").

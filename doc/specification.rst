@@ -1258,6 +1258,18 @@ below. Each ends with ``BENCH PASS`` when every check held.
    * - ``reset_root``
      - Root reset alone in mid-traffic, then an access in the first cycle
        after it ends.
+   * - ``reset_slip``
+     - Root resets inside a half cycle that a disagreeing ``div_sync``
+       pulse lengthens, during a read and during a write whose lines issue
+       every second half edge: one root cycle at each offset, 2 to 9 root
+       cycles long, with a read arriving inside the long half cycle, and
+       with a half or quarter reset overlapping. ``reset_slip_write`` runs
+       its write cases alone.
+   * - ``reset_slip_burst``
+     - The same for full-rate writes, whose next line is chosen at the half
+       edge after its own and whose headers run ahead of their data, and
+       for writes of two channels in one flit, with and without the root
+       reset.
    * - ``reset_half``
      - Half reset alone in mid-traffic, with the link model draining, then an
        access in the first cycle allowed after it.
@@ -1280,22 +1292,32 @@ below. Each ends with ``BENCH PASS`` when every check held.
      - The two sides leaving reset in different cycles, and the initial
        credit grants.
 
-With release 1.3's testbench patch the runs also check STATUS bit 4. The
-``flow`` run takes the Req and then the RwD counter past 255 in mid-traffic
-and reads and clears the bit at the edges of the windows of *Interface*,
-section "Register port". The three reset runs set the bit before their
-reset and read STATUS in the first quarter cycle after it. The ``ready`` run
-returns credits while ``cxl_link_ready`` is low, which set nothing. Every run
-fails on a set bit that no return could have set, and checks that it ends
-clear, and the ID checks expect 0xCB02_00NN (*Runs*, "Release 1.3
-testbench").
+The sign-off list and ``make sim-verilator`` run ``reset_root``,
+``reset_slip`` and ``reset_slip_burst`` as one entry
+(``+test=reset_root+reset_slip+reset_slip_burst``), which keeps the list at
+twelve runs. Runs joined by ``+`` share one bring-up and follow each other.
 
-Two further runs, ``reset_slip`` and ``reset_slip_write``, assert
-``rst_root_n`` for one root cycle inside a half cycle that a disagreeing
-``div_sync`` pulse lengthens, during a read and during a write, and are run
-by ``make sim-misses``. Both fail on the RTL of releases 1.2 and 1.3
-(*Runs*, "Root reset in a lengthened half cycle") and pass on that of
-release 2.0.
+In the reset-slip cases no MemRd or MemWr may name a line accepted before
+the root reset and chosen at the third root edge after its release or
+later, no line of a dropped read may leave west, every issued write must
+get its data and NDR, and a later two-line write and read on each channel
+that took part must complete with their own data. ``+slip_case``,
+``+slip_index`` and ``+slip_offset`` select cases, and ``+slip_sync=0``
+runs them without the pulse as a control (*Runs*, "Root reset in a
+lengthened half cycle").
+
+The testbench models both M2S credit counters from the rule in
+*Interface*, section "Credits and ready", one half edge at a time, from the
+returns, the ready level and the messages seen at the ports. It fails a
+message issued with no credit by that rule, and judges STATUS bit 4 at
+every STATUS read against the read and clear windows of section "Register
+port" and the half and quarter resets. The ``flow`` run takes each counter
+past 255 in mid-traffic, launches a return of 3 on a counter at 253 three
+and four half cycles ahead of a lone message's flit, and launches returns
+on a full Req counter with ``cxl_link_ready`` and ``rst_half_n`` falling.
+The three reset runs set the bit before their reset, the ``ready`` run
+returns credits while ``cxl_link_ready`` is low, and every run ends with
+the bit clear. The ID checks expect 0xCB03_00NN.
 
 The project's own scripts cover what sign-off does not measure: insertion
 delay for each clock, skew within each domain, skew between launch and

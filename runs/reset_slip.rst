@@ -99,12 +99,150 @@ A later release should make ``root_hold`` sticky from its rise to the
 next half edge, so that the packer sees a root reset in any root cycle of the
 half cycle, and add both runs to the default lists.
 
+Release 2.0
+-----------
+
+The runs now cover every case listed as unchecked above, in 49 cases. The
+pulse is captured in an odd divider phase, so it always disagrees, and the
+root reset is placed relative to the launch of a probed flit. Cases 0 to 15
+and 27 to 44 form ``reset_slip`` (reads, and writes whose lines issue every
+second half edge), and the other 15 form ``reset_slip_burst``.
+``reset_slip_write`` runs the write cases of ``reset_slip`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Stimulus
+   * - 0 to 5
+     - One-cycle root reset at offsets 2, 3 and 4, read and write, as before.
+   * - 6 to 15
+     - Root reset of 2, 3, 5, 7 and 9 root cycles from offset 2. The long
+       half cycle ends at offset 9, so the longest reset outlasts it.
+   * - 16 to 20
+     - Full-rate writes on two channels, held by RwD credits and then
+       released so that they leave two MemWr to a flit. The first such flit
+       is the probe.
+   * - 21 to 26
+     - A four-line full-rate write, whose lines issue at consecutive half
+       edges, with the pulse captured one or three root cycles after line 0
+       leaves.
+   * - 27 to 34
+     - A two-line read whose command is captured inside the long half cycle,
+       after the reset (offsets 5 to 8) or before it (reset at offset 6),
+       on the probed channel for a read and on another channel for a write.
+   * - 35 to 42
+     - ``rst_half_n`` or ``rst_qtr_n`` overlapping the root reset, from
+       before it to well after it, or starting inside it.
+   * - 43 to 46, 52, 55
+     - The pulse alone with no reset, for each kind of traffic.
+
+A line accepted before the reset and chosen at the third root edge after
+its release or later now fails any case, whichever channel it belongs to.
+Every case runs whole, so a run reports every failing offset, and
+``+slip_index=N`` runs one case.
+
+With the testbench built by ``make sim-verilator`` with ``RTL_SOURCES`` set to
+each RTL, one case
+at a time (``+test=reset_slip+reset_slip_burst +slip_index=N``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Failing cases
+   * - Release 1.2 with release 1.3's patch and ID 0xCB03_00NN
+     - 35 of 49: 0 to 9, 16 to 26, 28 to 30, 33, 34, 38 to 42, 45, 46, 52
+       and 55
+   * - Root-hold fix and credit unit (7ed315d)
+     - 15 of 49: 16 to 26, 45, 46, 52 and 55
+   * - Write-data fix (003290d)
+     - none
+
+On the RTL of release 1.2, resets of 5 root cycles or more pass, because
+they reach the last root cycle of the long half cycle in which the packer
+reads ``root_hold``. Case 38 fails there only through an assertion of the
+RTL (``buffer 32 issued while outstanding``), since the overlapping half
+reset retires the writes without their NDR. The root-hold fix passes every
+root-reset case but fails all the full-rate and paired writes, with the
+pulse alone as well::
+
+    ERROR slot 74 (65712): MemWr data for buffer 162 address 099479ca6a72: ef228d439921157f8b055ae73dbf2a76..., expected 85c7...
+
+The same 128-bit data slot left in the flits at the end of the long half
+cycle and at the half edge after it. The write-data fix, which keeps the
+packer's bank reads to the last two root cycles of a half cycle, passes all
+49 cases, and ``reset_slip_burst`` then joined the lists.
+
+The sign-off list runs the three as one entry,
+``+test=reset_root+reset_slip+reset_slip_burst``, so that it stays at
+twelve runs, and the same entry is in ``BENCH_RUNS`` and
+``RANDOM_START_RUNS``. ``make sim-misses`` is gone. On the merged branch
+(003290d and the testbench), ``make sim-verilator`` passes all 12 runs and
+the 16 random-start runs, and ``make sim`` passes all 12 runs in the
+four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time (ms)
+   * - ``reset_root+reset_slip+reset_slip_burst``
+     - 3361
+   * - the other eleven
+     - 6827
+   * - all twelve
+     - 10188
+
+Credit overflow detection
+-------------------------
+
+*Interface*, section "Credits and ready", now gives the half edge at which
+a return and a message meet the counter, and the testbench models both
+counters from it (*Specification*, "Verification"). The ``flow`` run adds
+two stimuli. A return of 3 on a counter at 253 is launched three half
+cycles ahead of a lone message's flit, where it nets with the message's
+credit to 255, and four half cycles ahead, where it takes the counter to
+256. Returns of 3 on a Req counter at 255 are launched with
+``cxl_link_ready`` and ``rst_half_n`` falling at the same half edge, in
+both divider phases, with a STATUS read captured 4 to 20 root cycles
+later.
+
+Each wrong detection was applied to ``cxb_m2s_credits.sv`` in a copy of
+the RTL of 003290d, and the twelve runs were run on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detection
+     - Failing runs
+     - First error
+   * - Without the ready term
+     - ``flow``
+     - ``register 00c read 00000010, expected 00000000``, from the read
+       captured 6 root cycles after a half reset that fell at a half edge
+       that is not a quarter edge (1 of the 8 trials)
+   * - Without the issue term
+     - ``flow``
+     - the same message, from the read after the return launched three
+       half cycles ahead of the lone MemRd
+   * - As in the RTL
+     - none
+     -
+
+The wrong version without the ready term is seen only in the half cycle
+before the half reset clears the bit, so the check depends on where the
+reset synchronizer and the STATUS copy place that half cycle. No formal
+proof of the credit unit was written, because both wrong versions fail a
+port-level run.
+
 Not checked
 -----------
 
-- Pairing with a second channel's write (``take_w1``) and the path of a
-  write's next line (``wr_next_q``).
-- A new burst arriving inside the long half cycle, whose stale issue would
-  carry that burst's own address.
-- Longer root resets, random starts of the two runs, the routed netlists and
-  a build at 32 channels.
+- The routed netlists (``make gatesim-final`` and sign-off's gate-level
+  runs) and a build at 32 channels.
+- A half reset shorter than two half edges inside the long half cycle.
+  *Interface* does not say when ``cxl_bridge_ready`` falls for it, and the
+  testbench expects it low from the release.
+- Paired writes on every channel pair. Channels 11 and 15 were not seen to
+  leave in pairs under the same stimulus, so the cases use pairs that do.
