@@ -156,7 +156,7 @@ at a time (``+test=reset_slip+reset_slip_burst +slip_index=N``):
        and 55
    * - Root-hold fix and credit unit (7ed315d)
      - 15 of 49: 16 to 26, 45, 46, 52 and 55
-   * - Write-data fix (003290d)
+   * - Write-data fix (003290d), and the merged branch (cf6c200)
      - none
 
 On the RTL of release 1.2, resets of 5 root cycles or more pass, because
@@ -177,10 +177,12 @@ packer's bank reads to the last two root cycles of a half cycle, passes all
 The sign-off list runs the three as one entry,
 ``+test=reset_root+reset_slip+reset_slip_burst``, so that it stays at
 twelve runs, and the same entry is in ``BENCH_RUNS`` and
-``RANDOM_START_RUNS``. ``make sim-misses`` is gone. On the merged branch
-(003290d and the testbench), ``make sim-verilator`` passes all 12 runs and
-the 16 random-start runs, and ``make sim`` passes all 12 runs in the
-four-state simulator:
+``RANDOM_START_RUNS``. ``make sim-misses`` is gone. On the branch merged with the RTL of
+cf6c200, ``make sim-verilator`` passes all 12 runs and the 16 random-start
+runs, ``make sim`` passes all 12 runs in the four-state simulator, and
+``signoff run signoff/cxb.toml --only design,bench`` passes both groups (14
+of 14 and 16 of 16 items, ``rtl_simulation_s`` 5.66). Times from ``make
+sim-verilator``:
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +210,9 @@ credit to 255, and four half cycles ahead, where it takes the counter to
 both divider phases, with a STATUS read captured 4 to 20 root cycles
 later.
 
-Each wrong detection was applied to ``cxb_m2s_credits.sv`` in a copy of
-the RTL of 003290d, and the twelve runs were run on it:
+Each wrong detection was applied to ``cxb_m2s_credits.sv`` in copies of
+the RTL of 003290d and of cf6c200, and the twelve runs were run on each,
+with the same result:
 
 .. list-table::
    :header-rows: 1
