@@ -13,6 +13,7 @@
     "rtl/cxb_regs.sv",
     "rtl/cxb_ingress.sv",
     "rtl/cxb_wcomb.sv",
+    "rtl/cxb_m2s_credits.sv",
     "rtl/cxb_packer.sv",
     "rtl/cxb_unpacker.sv",
     "rtl/cxb_rob.sv",
@@ -65,7 +66,7 @@
       "+test=workload",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=reset_root",
+      "+test=reset_root+reset_slip+reset_slip_burst",
       "+test=reset_half",
       "+test=reset_qtr",
       "+test=malformed",

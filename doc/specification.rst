@@ -165,8 +165,12 @@ Units
        reset.
    * - ``cxb_packer``
      - half
-     - Write and read candidates, ordering check and address hash hold, Req
-       and RwD credits, slot choice, data staging, M2S flit register
+     - Write and read candidates, ordering check and address hash hold, slot
+       choice, data staging, M2S flit register
+   * - ``cxb_m2s_credits``
+     - half
+     - Inside the packer: Req and RwD credit returns and counters, STATUS
+       bit 4 (``credit_overflow``) and its clear
    * - ``cxb_unpacker``
      - half
      - S2M flit register, slot decode, NDR retirement, DRS line assembly in
@@ -209,6 +213,24 @@ does the write combiner move past the entry and the reorder tracker put the
 tag on its list. The link layer lowers ``cxl_link_ready`` only while
 ``rst_half_n`` is asserted, so a chosen header is lost only in a half reset,
 which also clears the credit and outstanding state of its choice.
+
+A root reset clears the rings, so a candidate registered before it must not
+be chosen after it. A candidate registered at half edge h' shows the rings
+after root edge h'-1, and the choice at the next half edge h reads it. The
+write combiner masks its candidates while the synchronized root reset is
+high, which covers a reset in the root cycle before h'. It also gives the
+packer ``root_hold``, which rises with the synchronized reset and stays high
+until the next half edge, and the packer chooses nothing at a half edge at
+which it is high. A reset in any root cycle from h' to h therefore stops the
+choice, however long the half cycle is (section "Divider phase"), and a reset
+longer than the half cycle is still high at h and masks the candidates
+registered there. Every choice passes this one gate: reads, both writes of a
+header slot, the next line of a channel that has just issued, and the buffer
+indices and addresses that are read at the choice, so a burst that arrives
+after the reset inside the same half cycle is not issued from a stale
+candidate either. In releases 1.2 and 1.3 the packer read the reset only in
+the last root cycle of the half cycle (*Runs*, "Root reset in a lengthened
+half cycle").
 
 Every path between the three rates is one flop-to-flop hop timed at one root
 period. Configuration crosses from ``clk_qtr`` through a register stage
@@ -270,13 +292,25 @@ stated rate:
 
 * Each write-data bank takes one beat of each line written by RX and gives
   one beat of each line read by the packer, so it carries 8 accesses in 10
-  cycles. RX writes take priority, so RX never stalls.
+  cycles. RX writes take priority, so RX never stalls. A packer read is made
+  in the last two root cycles of its half cycle, in the first of them unless
+  RX writes the bank there. Its data then lands at the next half edge or one
+  root cycle later and stays until the packer has taken it at the half edge
+  after. In a lengthened half cycle (section "Divider phase") the earlier
+  root cycles make no packer read, because the data would land while the
+  packer still holds that of the previous read.
 * The address macro carries one write and one read for each entry, which is
   8 accesses in 10 cycles at the write rate. The packer keeps the tail
   address of each channel in registers, so the macro read is off the latency
   path.
 * A DRS line is written beat 0 first and beat 1 in a later cycle, in the
   order in which TX reads them, and is marked ready after the second write.
+  Beat 0 is written in the first root cycle of a half cycle and beat 1 in
+  the last. Egress picks a line in the first root cycle and reads its beats
+  in the next two, so in a half cycle of two root cycles beat 0 is read in
+  the last cycle and beat 1 in the first of the next. In a lengthened half
+  cycle both reads fall in its second and third root cycles, which no DRS
+  write uses.
   Each read-line macro then carries at most four writes and four reads in 10
   cycles whatever the tags. Writing both beats in one cycle would need 12
   cycles of one pair, which limits reads to 24.0 GB/s.
@@ -335,7 +369,14 @@ touches the counter, because a reset must never shorten a divided period.
 
 ``div_sync`` is registered at the pin. The chiplet pulses it while the
 divided domains are in reset, and the bridge and both neighbours align to the
-same pulse.
+same pulse. A disagreeing pulse in mid-traffic is also allowed. The half and
+quarter domains then see one long cycle. The divider gives the root units
+strobes that mark the root cycle after a half edge and each of the last two
+root cycles before one. While half cycles are two root cycles long, the
+cycle after a half edge is also the second-last before the next. The root units that take events from the half domain act once
+in the long cycle, the packer's bank reads keep to its last two root cycles
+(section "Memories"), and a root reset inside it stops the packer as in any
+other half cycle (section "Units").
 
 .. list-table:: Divider response to ``div_sync`` captured high at root edge s
    :header-rows: 1
@@ -396,7 +437,9 @@ judge nothing until the synchronized reset of each domain that they read
 has been asserted once, because the registers before that edge hold
 whatever state they powered up in. The first transfer
 accepted after a reset, and what each reset alone does at the ports, are
-specified in *Interface*, section "Resets".
+specified in *Interface*, section "Resets". A root reset of any length stops
+the packer's choice from its first root cycle to the next half edge
+(section "Units").
 
 Which unit belongs to which reset decides what survives a reset of one
 domain. Two choices are not obvious from the unit list:
@@ -412,11 +455,20 @@ domain. Two choices are not obvious from the unit list:
 The read-tag state has no reset of its own. A root reset loads it from the
 outstanding bits, which only a half reset clears, so ``rst_root_n`` and
 ``rst_half_n`` must be asserted together at power-up. The counters and the
-STATUS bits are kept in the root domain beside their events. The quarter
+STATUS bits 0 to 3 are kept in the root domain beside their events, and
+STATUS bit 4 in the half domain beside the credit counters. The quarter
 reset clears them through the clear toggles, which all change once in the
 first quarter cycle after the reset, and ``phase_slip`` is held at 0 while
 the quarter reset is asserted. The alignment pulse at power-up is therefore
-not reported.
+not reported. The root domain takes a toggle change two root edges after
+it, before the next quarter edge. The half domain takes it at its second
+half edge after it, which is the next quarter edge or, after disagreeing
+pulses, the one after. ``cxb_m2s_credits`` therefore returns the toggle
+value that it has acted on (``clr_credit_done``), and the quarter-domain
+copy of bit 4 is 0 while that value differs from the toggle. Only a read
+after a quarter reset can see the difference, because the handshake of the
+register port puts four quarter edges between a clearing write and the
+next capture.
 
 A write buffer or read tag is never reused while a message that names it may
 still arrive.
@@ -948,6 +1000,12 @@ alone. The RTL of the change is the patch ``eco/rtl.patch``, and the plan
 below was taken from release 1.2's routed netlist. Net names such as
 ``_019538_`` are those of that netlist, which rebuilds unchanged.
 
+Release 2.0 carries the change in its RTL, in the unit ``cxb_m2s_credits``.
+There the bit is set by the carry out of each counter's next-value sum,
+which is the same function as the detection below over every count that
+the counters can reach, and its flops are ordinary flops in the scan
+chains.
+
 A counter passes 255 exactly when its top bit falls while its next value
 is below 64. With a change of -3 to +3 a half cycle, a counter at 128 or
 more cannot fall below 125 without wrapping, and a wrap from 253 to 255
@@ -1273,6 +1331,18 @@ below. Each ends with ``BENCH PASS`` when every check held.
    * - ``reset_root``
      - Root reset alone in mid-traffic, then an access in the first cycle
        after it ends.
+   * - ``reset_slip``
+     - Root resets inside a half cycle that a disagreeing ``div_sync``
+       pulse lengthens, during a read and during a write whose lines issue
+       every second half edge: one root cycle at each offset, 2 to 9 root
+       cycles long, with a read arriving inside the long half cycle, and
+       with a half or quarter reset overlapping. ``reset_slip_write`` runs
+       its write cases alone.
+   * - ``reset_slip_burst``
+     - The same for full-rate writes, whose next line is chosen at the half
+       edge after its own and whose headers run ahead of their data, and
+       for writes of two channels in one flit, with and without the root
+       reset.
    * - ``reset_half``
      - Half reset alone in mid-traffic, with the link model draining, then an
        access in the first cycle allowed after it.
@@ -1295,22 +1365,32 @@ below. Each ends with ``BENCH PASS`` when every check held.
      - The two sides leaving reset in different cycles, and the initial
        credit grants.
 
-With release 1.3's testbench patch the runs also check STATUS bit 4. The
-``flow`` run takes the Req and then the RwD counter past 255 in mid-traffic
-and reads and clears the bit at the edges of the windows of *Interface*,
-section "Register port". The three reset runs set the bit before their
-reset and read STATUS in the first quarter cycle after it. The ``ready`` run
-returns credits while ``cxl_link_ready`` is low, which set nothing. Every run
-fails on a set bit that no return could have set, and checks that it ends
-clear, and the ID checks expect 0xCB02_00NN (*Runs*, "Release 1.3
-testbench").
+The sign-off list and ``make sim-verilator`` run ``reset_root``,
+``reset_slip`` and ``reset_slip_burst`` as one entry
+(``+test=reset_root+reset_slip+reset_slip_burst``), which keeps the list at
+twelve runs. Runs joined by ``+`` share one bring-up and follow each other.
 
-Two further runs, ``reset_slip`` and ``reset_slip_write``, assert
-``rst_root_n`` for one root cycle inside a half cycle that a disagreeing
-``div_sync`` pulse lengthens, during a read and during a write. Both fail
-on the RTL of releases 1.2 and 1.3, so they are kept out of the default
-lists and run by ``make sim-misses`` (*Runs*, "Root reset in a lengthened
-half cycle").
+In the reset-slip cases no MemRd or MemWr may name a line accepted before
+the root reset and chosen at the third root edge after its release or
+later, no line of a dropped read may leave west, every issued write must
+get its data and NDR, and a later two-line write and read on each channel
+that took part must complete with their own data. ``+slip_case``,
+``+slip_index`` and ``+slip_offset`` select cases, and ``+slip_sync=0``
+runs them without the pulse as a control (*Runs*, "Root reset in a
+lengthened half cycle").
+
+The testbench models both M2S credit counters from the rule in
+*Interface*, section "Credits and ready", one half edge at a time, from the
+returns, the ready level and the messages seen at the ports. It fails a
+message issued with no credit by that rule, and judges STATUS bit 4 at
+every STATUS read against the read and clear windows of section "Register
+port" and the half and quarter resets. The ``flow`` run takes each counter
+past 255 in mid-traffic, launches a return of 3 on a counter at 253 three
+and four half cycles ahead of a lone message's flit, and launches returns
+on a full Req counter with ``cxl_link_ready`` and ``rst_half_n`` falling.
+The three reset runs set the bit before their reset, the ``ready`` run
+returns credits while ``cxl_link_ready`` is low, and every run ends with
+the bit clear. The ID checks expect 0xCB03_00NN.
 
 The project's own scripts cover what sign-off does not measure: insertion
 delay for each clock, skew within each domain, skew between launch and
@@ -1389,7 +1469,10 @@ of them:
    channel that awaits its NDR.
 #. The packer issues the oldest waiting read or the oldest complete write
    of a channel's ring when the registered candidate allows it, and only
-   when that entry is still valid.
+   when that entry is still valid. The pipeline model has two root cycles
+   in every half cycle, so the root hold that keeps this rule in a
+   lengthened half cycle (section "Units") is checked by the testbench
+   runs ``reset_slip`` and ``reset_slip_write`` and not by the model.
 #. The tag offer registered at a half edge excludes the tag issued in the
    cycle that ends at that edge. The credit-available bits are computed
    from the counters' next values.

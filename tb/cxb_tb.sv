@@ -28,6 +28,8 @@ module cxb_tb;
   localparam logic [11:0] R_DROP_CMD = 12'h010;
   localparam logic [11:0] R_DROP_LEN = 12'h014;
   localparam logic [11:0] R_TX_ERR = 12'h018;
+  localparam logic [31:0] ID_BASE = 32'hCB03_0000;
+  localparam logic [31:0] CREDIT_OVERFLOW = 32'h10;
 
   // dut ports
   logic         clk_root = 1'b0;
@@ -261,6 +263,17 @@ module cxb_tb;
   bit           slip_done /*verilator public_flat_rw*/ = 0;
   bit           slip_sync /*verilator public_flat_rw*/ = 1;
   bit           slip_write /*verilator public_flat_rw*/ = 0;
+  int           slip_sync_at /*verilator public_flat_rw*/ = 2;
+  int           slip_width /*verilator public_flat_rw*/ = 1;
+  int           slip_other /*verilator public_flat_rw*/ = 0;
+  int           slip_other_at /*verilator public_flat_rw*/ = 0;
+  int           slip_other_width /*verilator public_flat_rw*/ = 0;
+  bit           slip_pair /*verilator public_flat_rw*/ = 0;
+  int           slip_pairs /*verilator public_flat_rw*/ = 0;
+  int           slip_stale /*verilator public_flat_rw*/ = 0;
+  logic [45:0]  slip_arrive_addr /*verilator public_flat_rw*/ = '0;
+  int           slip_arrive_lines /*verilator public_flat_rw*/ = 0;
+  int           slip_pick /*verilator public_flat_rw*/ = -1;
 
   // west RX model
   beat_t        rxq [MAXCH][$];
@@ -384,6 +397,39 @@ module cxb_tb;
   int           wlat_n /*verilator public_flat_rw*/ = 0;
   int           rlat_n /*verilator public_flat_rw*/ = 0;
   bit           read_meas_armed /*verilator public_flat_rw*/ = 0;
+
+  // M2S credits past 255, returned on purpose
+  int           fill_class /*verilator public_flat_rw*/ = -1;
+  int           fill_target /*verilator public_flat_rw*/ = 255;
+  longint       over_slot /*verilator public_flat_rw*/ = -1;
+  int           over_amount /*verilator public_flat_rw*/ = 1;
+  longint       over_date /*verilator public_flat_rw*/ = -1;
+  bit           over_live /*verilator public_flat_rw*/ = 0;
+  bit           over_wraps /*verilator public_flat_rw*/ = 1;
+  longint       last_sop_slot /*verilator public_flat_rw*/ = 0;
+  bit           spurious_returns /*verilator public_flat_rw*/ = 0;
+  longint       req_issue_slot /*verilator public_flat_rw*/ = -1;
+  longint       rwd_issue_slot /*verilator public_flat_rw*/ = -1;
+
+  // M2S credit counters as Interface, "Credits and ready", gives them, one step a half edge
+  bit           crd_valid /*verilator public_flat_rw*/ = 0;
+  int           crd_count [2];
+  int           crd_return [2][8];
+  bit           crd_ready [8];
+  bit           crd_in_reset [8];
+  longint       crd_slot [8];
+  longint       crd_reset_slot /*verilator public_flat_rw*/ = -1000;
+  int           flit_msgs [2];
+  longint       crd_events [$];
+  int           crd_sets /*verilator public_flat_rw*/ = 0;
+  bit           crd_drop_return /*verilator public_flat_rw*/ = 0;
+  typedef struct {
+    longint     cleared_to;
+    longint     kept_from;
+    longint     start;
+    longint     sure;
+  } crd_clear_t;
+  crd_clear_t   crd_clears [$];
 
   // register port model
   rreq_t        reg_q [$];
@@ -728,14 +774,20 @@ module cxb_tb;
         if (m[63:58] != '0) fail($sformatf("M2S message bits 63:58 not zero: %h", m));
         if (m[3:0] == 4'h1) begin
           nrd++;
+          flit_msgs[0]++;
           m2s_memrd(m);
         end else if (m[3:0] == 4'h2) begin
+          flit_msgs[1]++;
           m2s_memwr(m);
         end else begin
           fail($sformatf("M2S message with opcode %0d", m[3:0]));
         end
       end
       if (nrd > 1) fail("more than one MemRd in an M2S flit");
+      if (f[19:16] == 4'h2 && f[83:80] == 4'h2 && slip_armed) begin
+        slip_pairs++;
+        if (slip_pair && slip_line0_slot < 0) slip_line0_slot = slot;
+      end
     end
     for (int s = 0; s < 4; s++) begin
       wline_t w;
@@ -775,12 +827,12 @@ module cxb_tb;
   // between release edges 0 and 1, so a choice at edge 3 or later was made after the reset.
   task automatic slip_probe(string what, logic [45:0] a);
     string kind = slip_write ? "write" : "read";
-    if (!slip_armed || a - slip_addr >= 46'(slip_lines)) return;
+    if (!slip_armed || (a - slip_addr >= 46'(slip_lines) && a - slip_arrive_addr >= 46'(slip_arrive_lines))) return;
     $display("note: %s for line %0d of the probed %s chosen at slot %0d, launched at slot %0d",
              what, a - slip_addr, kind, prior_half_slot, slot);
-    if (slip_rst_slot >= 0 && prior_half_slot >= slip_rst_slot + 4)
+    if (slip_rst_slot >= 0 && prior_half_slot >= slip_rst_slot + slip_width + 3)
       fail($sformatf("%s for line %0d of a %s dropped by the root reset: chosen at slot %0d and launched at slot %0d, after rst_root_n fell at slot %0d and rose at slot %0d",
-                     what, a - slip_addr, kind, prior_half_slot, slot, slip_rst_slot, slip_rst_slot + 1));
+                     what, a - slip_addr, kind, prior_half_slot, slot, slip_rst_slot, slip_rst_slot + slip_width));
     else if (slip_rst_slot >= 0 && prior_half_slot > slip_rst_slot) begin
       slip_pending++;
     end
@@ -788,6 +840,14 @@ module cxb_tb;
       if (slip_seen == 0) slip_line0_slot = slot;
       slip_seen++;
     end
+  endtask
+
+  // any line accepted before the probed root reset and chosen after it ended
+  task automatic slip_drop_check(string what, logic [45:0] a, int c, bit accepted_before);
+    if (!slip_armed || slip_rst_slot < 0 || !accepted_before || prior_half_slot < slip_rst_slot + slip_width + 3) return;
+    slip_stale++;
+    fail($sformatf("%s address %h on channel %0d: work accepted before rst_root_n fell at slot %0d, chosen at slot %0d after it rose at slot %0d",
+                   what, a, c, slip_rst_slot, prior_half_slot, slip_rst_slot + slip_width));
   endtask
 
   task automatic m2s_memwr(logic [63:0] m);
@@ -806,8 +866,12 @@ module cxb_tb;
     if (!(half_assert_slot > half_release_slot)) begin
       if (rwd_used + 1 > rwd_granted) fail("MemWr sent without an RwD credit");
     end
-    rwd_used++;
-    rwd_free++;
+    // a flit in the first half cycles of a half reset belongs to the link's epoch before it
+    if (!(half_assert_slot > half_release_slot)) begin
+      rwd_used++;
+      rwd_free++;
+    end
+    rwd_issue_slot = slot;
     if (buf_busy[b]) fail($sformatf("MemWr names buffer %0d while it is outstanding", b));
     for (int i = c * ring; i < (c + 1) * ring; i++) begin
       if (buf_busy[i] && addr_hash(buf_addr[i]) == addr_hash(a))
@@ -844,6 +908,7 @@ module cxb_tb;
       e = mw_exp[c].pop_front();
       matched = 1;
       if (e.addr != a) fail($sformatf("MemWr on channel %0d: address %h, expected %h (order within the channel)", c, a, e.addr));
+      slip_drop_check($sformatf("MemWr buffer %0d", b), a, c, e.opt);
     end
     buf_busy[b] = 1;
     buf_addr[b] = a;
@@ -881,8 +946,12 @@ module cxb_tb;
     if (!(half_assert_slot > half_release_slot)) begin
       if (req_used + 1 > req_granted) fail("MemRd sent without a Req credit");
     end
-    req_used++;
-    req_free++;
+    // a flit in the first half cycles of a half reset belongs to the link's epoch before it
+    if (!(half_assert_slot > half_release_slot)) begin
+      req_used++;
+      req_free++;
+    end
+    req_issue_slot = slot;
     if (tag_busy[t]) fail($sformatf("MemRd names read tag %0d while it is outstanding", t));
     c = -1;
     for (int i = 0; i < MAXCH; i++) begin
@@ -891,11 +960,22 @@ module cxb_tb;
         break;
       end
     end
+    // reads dropped by a root reset may still head the list, ahead of reads accepted after it
+    for (int i = 0; i < MAXCH && c < 0; i++) begin
+      for (int j = 0; j < mr_exp[i].size() && mr_exp[i][j].opt; j++) begin
+        if (j + 1 < mr_exp[i].size() && mr_exp[i][j + 1].addr == a) begin
+          c = i;
+          repeat (j + 1) void'(mr_exp[i].pop_front());
+          break;
+        end
+      end
+    end
     if (c < 0) begin
       fail($sformatf("unexpected MemRd tag %0d address %h (no channel expects it next)", t, a));
       return;
     end
     r = mr_exp[c].pop_front();
+    slip_drop_check($sformatf("MemRd tag %0d", t), a, c, r.opt);
     chan_quiet[c] = slot;
     if (r.need > 32'(wr_prefix[c]))
       fail($sformatf("MemRd %h on channel %0d passed an earlier write: %0d writes must have NDR, %0d have", a, c, r.need, wr_prefix[c]));
@@ -1075,6 +1155,19 @@ module cxb_tb;
     int h;
     cxl_m2s_req_crd = '0;
     cxl_m2s_rwd_crd = '0;
+    // returns while cxl_link_ready is low, which the bridge must ignore
+    if (spurious_returns && !link_ready_drv && rst_half_n) begin
+      cxl_m2s_req_crd = 2'd3;
+      cxl_m2s_rwd_crd = 2'd3;
+    end
+    // a return of 3 launched with cxl_link_ready falling at the edge at which rst_half_n falls
+    if (crd_drop_return && !rst_half_want && rst_half_n) begin
+      crd_drop_return = 0;
+      cxl_m2s_req_crd = 2'd3;
+      cxl_m2s_rwd_crd = 2'd3;
+      $display("note: returns of 3 launched with cxl_link_ready and rst_half_n falling at slot %0d", slot);
+      return;
+    end
     if (link_blocked() || !bready_h1 || half_idx - link_up_hidx < 1 || m2s_starve) return;
     g = (req_free > 3) ? 3 : req_free;
     h = (rwd_free > 3) ? 3 : rwd_free;
@@ -1088,12 +1181,48 @@ module cxb_tb;
       if (g < 0) g = 0;
       if (h < 0) h = 0;
     end
+    // one class filled to its target past the pool, and at over_slot taken past 255. After a
+    // fill the pool is overdrawn and returns nothing until the bridge has used the excess.
+    if (g < 0) g = 0;
+    if (h < 0) h = 0;
+    if (fill_class >= 0) begin
+      longint held = (fill_class == 0) ? req_granted - req_used : rwd_granted - rwd_used;
+      longint want = (slot == over_slot) ? held + over_amount : longint'(fill_target);
+      int f = (want - held > 3) ? 3 : ((want < held) ? 0 : int'(want - held));
+      if (fill_class == 0) g = f;
+      else h = f;
+      if (slot == over_slot) begin
+        if (held + f <= 255) fail($sformatf("link model: return of %0d on %0d held credits does not pass 255", f, held));
+        over_date = slot;
+        over_live = 1;
+      end
+    end
     cxl_m2s_req_crd = 2'(g);
     cxl_m2s_rwd_crd = 2'(h);
     req_free -= g;
     rwd_free -= h;
     req_granted += g;
     rwd_granted += h;
+    // the bridge's counter wraps, so the link forgets 256 credits. A return that is meant to
+    // meet an issue at the counter stays counted until the issue.
+    if (req_granted - req_used > 255) begin
+      if (fill_class != 0) fail($sformatf("link model: %0d Req credits held by the bridge", req_granted - req_used));
+      else if (slot == over_slot && over_wraps) credit_wrap(0);
+    end
+    if (rwd_granted - rwd_used > 255) begin
+      if (fill_class != 1) fail($sformatf("link model: %0d RwD credits held by the bridge", rwd_granted - rwd_used));
+      else if (slot == over_slot && over_wraps) credit_wrap(1);
+    end
+  endtask
+
+  task automatic credit_wrap(int cls);
+    if (cls == 0) begin
+      req_granted -= 256;
+      req_free += 256;
+    end else begin
+      rwd_granted -= 256;
+      rwd_free += 256;
+    end
   endtask
 
   task automatic link_reset();
@@ -1162,10 +1291,13 @@ module cxb_tb;
         fail("cxl_bridge_ready not launched at 1 at half edge 3 after rst_half_n rose");
       end
     end
+    flit_msgs[0] = 0;
+    flit_msgs[1] = 0;
     if (outputs_live) begin
       m2s_rx();
       s2m_credits_rx();
     end
+    credit_model_step();
     device_complete();
     s2m_build();
     m2s_grant();
@@ -1175,7 +1307,82 @@ module cxb_tb;
     if (!up) link_up_hidx = 1 << 40;
     link_ready_drv = up;
     cxl_link_ready = up;
+    crd_return[0][half_idx % 8] = int'(cxl_m2s_req_crd);
+    crd_return[1][half_idx % 8] = int'(cxl_m2s_rwd_crd);
+    crd_ready[half_idx % 8] = cxl_link_ready;
+    crd_in_reset[half_idx % 8] = !rst_half_n || !rst_half_want;
+    crd_slot[half_idx % 8] = slot;
   endtask
+
+  // Edge u has just launched its flit, so edge h = u-1 is complete: the return launched at
+  // h-2 counts if cxl_link_ready was launched at 1 with it, and the messages of the flit at u
+  // took their credits at h. A sum past 255 sets STATUS bit 4, dated by the return's launch.
+  // The half reset clears the counters, and returns launched while it is asserted are ignored.
+  task automatic credit_model_step();
+    longint t = half_idx - 3;
+    if (test_mode) crd_valid = 0;
+    if (!rst_half_n) begin
+      if (!test_mode) crd_valid = 1;
+      crd_count[0] = 0;
+      crd_count[1] = 0;
+      return;
+    end
+    if (!crd_valid || t < 0 || crd_in_reset[t % 8] || crd_slot[t % 8] <= half_assert_slot + 1) begin
+      crd_count[0] = 0;
+      crd_count[1] = 0;
+      return;
+    end
+    for (int cls = 0; cls < 2; cls++) begin
+      int sum = crd_count[cls] + (crd_ready[t % 8] ? crd_return[cls][t % 8] : 0) - flit_msgs[cls];
+      if (sum > 255) begin
+        crd_events.push_back(crd_slot[t % 8]);
+        crd_sets++;
+        $display("note: %s counter past 255 (%0d) at the half edge after slot %0d, return launched at slot %0d",
+                 (cls == 0) ? "Req" : "RwD", sum, crd_slot[(t + 2) % 8], crd_slot[t % 8]);
+      end
+      if (sum < 0) fail($sformatf("%s message issued with no credit by the counting rule", (cls == 0) ? "MemRd" : "MemWr"));
+      crd_count[cls] = sum % 256;
+    end
+  endtask
+
+  // a clear that takes events dated up to cleared_to for reads captured at sure or later, may
+  // take them for reads from start, and keeps events from kept_from
+  task automatic credit_clear(longint cleared_to, longint kept_from, longint start, longint sure);
+    crd_clear_t k;
+    k.cleared_to = cleared_to;
+    k.kept_from = kept_from;
+    k.start = start;
+    k.sure = sure;
+    crd_clears.push_back(k);
+  endtask
+
+  // STATUS bit 4 read at capture edge q: 1 if an event dated at q-8 or earlier stands, 0 if
+  // every event before q is cleared, either otherwise
+  task automatic credit_model_read(longint q, bit seen);
+    bit must_set = 0;
+    bit must_clear = 1;
+    if (!crd_valid) return;
+    foreach (crd_events[i]) begin
+      longint e = crd_events[i];
+      bit gone = 0;
+      bit maybe = 0;
+      if (e >= q) continue;
+      foreach (crd_clears[j]) begin
+        crd_clear_t k = crd_clears[j];
+        if (k.start > q) continue;
+        if (e <= k.cleared_to && q >= k.sure) gone = 1;
+        else if (e < k.kept_from) maybe = 1;
+      end
+      if (gone) continue;
+      must_clear = 0;
+      if (!maybe && e <= q - 8) must_set = 1;
+    end
+    if (seen && must_clear)
+      fail($sformatf("STATUS read captured at slot %0d has credit_overflow set, and no return that the counting rule takes past 255 stands", q));
+    if (!seen && must_set)
+      fail($sformatf("STATUS read captured at slot %0d has credit_overflow clear after a return that the counting rule takes past 255", q));
+  endtask
+
 
   // register port, one call a quarter edge
   task automatic reg_step();
@@ -1189,6 +1396,11 @@ module cxb_tb;
         if (reg_cur.we && reg_rdata != '0) fail($sformatf("reg_rdata %h not zero in a write ack", reg_rdata));
         if (!reg_cur.we && ((reg_rdata ^ reg_cur.exp) & reg_cur.mask) != '0)
           fail($sformatf("register %h read %h, expected %h (mask %h)", reg_cur.addr, reg_rdata, reg_cur.exp, reg_cur.mask));
+        if (!reg_cur.we && reg_cur.addr == R_STATUS && (reg_rdata & CREDIT_OVERFLOW) != '0 && !over_live)
+          fail($sformatf("STATUS %h has credit_overflow set with no M2S credit return past 255", reg_rdata));
+        if (!reg_cur.we && reg_cur.addr == R_STATUS) credit_model_read(slot - 4, (reg_rdata & CREDIT_OVERFLOW) != '0);
+        if (reg_cur.we && reg_cur.addr == R_STATUS && (reg_cur.wdata & CREDIT_OVERFLOW) != '0)
+          credit_clear(slot - 4, slot + 8, slot - 3, slot - 3);
         reg_last = reg_rdata;
         reg_active = 0;
         reg_done++;
@@ -1300,6 +1512,7 @@ module cxb_tb;
       cmd_e0 = int'(b.entries);
     end
     if (b.last_data) last_wdata_slot = slot;
+    if (b.sop) last_sop_slot = slot;
     if (b.line_end && meas_line_latency) line_end_slots[rx_cur].push_back(slot);
     if (b.last || rxq[rx_cur].size() == 0) rx_cur = -1;
   endtask
@@ -1371,21 +1584,26 @@ module cxb_tb;
     rx_step();
     if (slot == root_assert_slot + 16) close_root_window();
 
-    // probed case: line 0 of the burst leaves at half edge j, line 1 is chosen at j+2 and leaves
-    // at j+4, where line 2 is registered as a candidate. A pulse captured at j+3 disagrees and
-    // holds the next half edge to j+9. rst_root_n is low for the one slot j+offset.
-    if (slip_line0_slot >= 0 && !slip_done) begin
-      if (slot == slip_line0_slot + 2 && slip_sync) begin
+    // probed case: line 0 of the burst (or the first flit with two MemWr) leaves at half edge j.
+    // A pulse driven at j+sync_at is captured at the next root edge s, which has an odd phase, so
+    // it disagrees and the half cycle from s+1 lasts to s+6. rst_root_n is low from j+offset for
+    // slip_width slots, and a half or quarter reset may overlap it.
+    if (slip_line0_slot >= 0) begin
+      if (slot == slip_line0_slot + slip_sync_at && slip_sync) begin
         sync_mode = 0;
         sync_want = 1;
       end
-      if (slot == slip_line0_slot + slip_offset) begin
+      if (slot == slip_line0_slot + slip_offset && slip_width > 0) begin
         rst_root_want = 0;
         slip_rst_slot = slot;
       end
-      if (slot == slip_line0_slot + slip_offset + 1) rst_root_want = 1;
-      if (half_edge && slot > slip_line0_slot) begin
-        if (slip_edge_a < 0 && slot >= slip_line0_slot + 4) slip_edge_a = slot;
+      if (slot == slip_line0_slot + slip_offset + slip_width && slip_width > 0) rst_root_want = 1;
+      if (slip_other == 1 && slot == slip_line0_slot + slip_other_at) rst_half_want = 0;
+      if (slip_other == 1 && slot == slip_line0_slot + slip_other_at + slip_other_width) rst_half_want = 1;
+      if (slip_other == 2 && slot == slip_line0_slot + slip_other_at) rst_qtr_want = 0;
+      if (slip_other == 2 && slot == slip_line0_slot + slip_other_at + slip_other_width) rst_qtr_want = 1;
+      if (half_edge && slot > slip_line0_slot && !slip_done) begin
+        if (slip_edge_a < 0 && slot >= slip_line0_slot + slip_sync_at + 2) slip_edge_a = slot;
         else if (slip_edge_a >= 0 && slip_edge_b < 0) begin
           slip_edge_b = slot;
           slip_done = 1;
@@ -1424,6 +1642,7 @@ module cxb_tb;
       rst_half_n = rst_half_want;
       if (!rst_half_want) begin
         $display("note: rst_half_n driven low at slot %0d", slot);
+        credit_clear(slot, slot + 1, slot, slot + 24);
         half_assert_slot = slot;
         half_assert_hidx = half_idx;
         link_reset();
@@ -1447,6 +1666,7 @@ module cxb_tb;
         exp_drop_len = 0;
         tx_err_lines = 0;
       end else begin
+        credit_clear(slot + 8, slot + 16, qtr_assert_slot, slot);
         qtr_release_slot = slot;
         reg_start_at = last_qtr_slot + 8;
         if (reg_active) reg_wait = -2;
@@ -1535,7 +1755,7 @@ module cxb_tb;
     if (reg_ack) fail("test mode: reg_ack at the scan edge that captured the request");
     scan_cycle();
     shift_idle_check(5);
-    if (reg_ack !== 1'b1 || reg_rdata !== (32'hCB01_0000 | 32'(nch)))
+    if (reg_ack !== 1'b1 || reg_rdata !== (ID_BASE | 32'(nch)))
       fail($sformatf("test mode: reg_ack %b reg_rdata %h at scan edge 5, expected the ID read acknowledged", reg_ack, reg_rdata));
     reg_req = 1'b0;
     reg_addr = '0;
@@ -1847,6 +2067,81 @@ module cxb_tb;
       end
     endtask
 
+    function automatic longint held_credits(int cls);
+      return (cls == 0) ? req_granted - req_used : rwd_granted - rwd_used;
+    endfunction
+
+    // the link tops one class's counter up to target, past its pool
+    task automatic credit_fill(int cls, int target);
+      int n = 0;
+      fill_class = cls;
+      fill_target = target;
+      while (held_credits(cls) != target) begin
+        wslots(1);
+        n++;
+        if (n > 800) fatal($sformatf("link model: %s credits at the bridge not filled to %0d", (cls == 0) ? "Req" : "RwD", target));
+      end
+      wslots(12);
+    endtask
+
+    // A STATUS access captured at quarter edge q, and a return launched at q + offset that takes
+    // the filled counter past 255. The class must have no work then, so that this return is the
+    // event and its launch the date.
+    task automatic credit_over_at(int cls, int amount, bit we, logic [31:0] wdata, logic [31:0] exp, int offset);
+      longint q;
+      longint start_saved = reg_start_at;
+      longint issue;
+      int busy;
+      reg_sync();
+      q = last_qtr_slot + 24;
+      reg_start_at = q - 4;
+      over_slot = q + longint'(offset);
+      over_amount = amount;
+      reg_push(we, R_STATUS, wdata, exp, we ? '0 : CREDIT_OVERFLOW);
+      reg_sync();
+      while (slot <= over_slot + 8) wslots(1);
+      reg_start_at = start_saved;
+      issue = (cls == 0) ? req_issue_slot : rwd_issue_slot;
+      if (reg_ack_slot != q + 4) fail($sformatf("STATUS access acknowledged at root edge %0d, planned capture at %0d", reg_ack_slot, q));
+      if (over_date != over_slot) fail($sformatf("link model: no return past 255 launched at root edge %0d", over_slot));
+      if (issue > over_slot) fail($sformatf("%s message issued at root edge %0d, after the return past 255 at %0d", (cls == 0) ? "Req" : "RwD", issue, over_slot));
+      busy = 0;
+      for (int i = 0; i < 256; i++) busy += int'(buf_busy[i]);
+      for (int i = 0; i < 128; i++) busy += int'(tag_busy[i]);
+      if (we) $display("%s counter taken past 255 by a return of %0d at root edge %0d, STATUS clear captured at %0d, %0d messages outstanding",
+                       (cls == 0) ? "Req" : "RwD", amount, over_slot, q, busy);
+      else $display("%s counter taken past 255 by a return of %0d at root edge %0d, STATUS read captured at %0d, %0d messages outstanding",
+                    (cls == 0) ? "Req" : "RwD", amount, over_slot, q, busy);
+    endtask
+
+    // STATUS bit 4 set while the class is idle
+    task automatic credit_over_set(int cls);
+      credit_fill(cls, 255);
+      credit_over_at(cls, 1, 1'b0, '0, CREDIT_OVERFLOW, -8);
+      fill_class = -1;
+    endtask
+
+    // traffic of the other class only
+    task automatic credit_traffic(int cls, int k);
+      for (int c = 0; c < 8; c++) begin
+        if (cls == 0) wr(ch(c), abase(14, ch(c)) + 46'(16 * k), 4);
+        else rd(ch(8 + c), abase(14, ch(8 + c)) + 46'(16 * k), 4);
+      end
+    endtask
+
+    // a register access captured at the first quarter edge after a reset input rises in the
+    // same root cycle
+    task automatic reg_on_release(logic [11:0] a, logic [31:0] exp, logic [31:0] mask);
+      int n = 0;
+      while (slot + 1 != last_qtr_slot + 4) begin
+        wslots(1);
+        n++;
+        if (n > 8) fatal("no quarter edge found for the access after the reset");
+      end
+      reg_start_at = slot + 1;
+      reg_push(1'b0, a, '0, exp, mask);
+    endtask
+
     task automatic check_memory();
       logic [45:0] a;
       int n = 0;
@@ -1891,7 +2186,7 @@ module cxb_tb;
         end
       end
       reg_rd(R_ID, v);
-      if (v[31:8] != 24'hCB0100 || (v[7:0] != 8'd16 && v[7:0] != 8'd32)) fatal($sformatf("ID register reads %h", v));
+      if (v[31:8] != ID_BASE[31:8] || (v[7:0] != 8'd16 && v[7:0] != 8'd32)) fatal($sformatf("ID register reads %h", v));
       nch = int'(v[7:0]);
       ring = 256 / nch;
       $display("bridge with %0d channels, ring of %0d entries", nch, ring);
@@ -1946,7 +2241,7 @@ module cxb_tb;
       $display("FIGURE read_gbps %0.2f", gbps);
       if (gbps < 28.8 - 1e-6) fail($sformatf("read throughput %0.3f GB/s, below the stated 28.8 GB/s", gbps));
       check_counters("workload");
-      reg_chk(R_STATUS, 32'h0, 32'hE);
+      reg_chk(R_STATUS, 32'h0, 32'h1E);
     endtask
 
     task automatic run_latency();
@@ -2118,7 +2413,7 @@ module cxb_tb;
       wait_done(60000, "random traffic");
       if (tx_err_lines != file_tx_err) fail($sformatf("random: %0d TX lines with err, reference model gives %0d", tx_err_lines, file_tx_err));
       check_counters("random");
-      reg_chk(R_STATUS, 32'h0, 32'h4);
+      reg_chk(R_STATUS, 32'h0, 32'h14);
     endtask
 
     task automatic run_reset_root();
@@ -2127,6 +2422,8 @@ module cxb_tb;
       lat_max = 220;
       dev_order = 0;
       drs_gaps = 1;
+      // credit_overflow set ahead of the traffic, and kept by the root reset
+      credit_over_set(0);
       for (int r = 0; r < 6; r++) begin
         for (int c = 0; c < 12; c++) begin
           if (c % 3 == 2) rd(c, abase(3, c) + 46'(4 * r), 4);
@@ -2146,6 +2443,7 @@ module cxb_tb;
       // access in the first cycle after the reset: launched at release + 2, captured at edge 3
       rd_full(idle, abase(6, idle), 2, F_NONE, 0, 0, 1'b1, 1'b0);
       rx_resume_on_root = 1;
+      reg_on_release(R_STATUS, CREDIT_OVERFLOW, CREDIT_OVERFLOW);
       rst_root_want = 1;
       wslots(40);
       for (int c = 0; c < 12; c++) begin
@@ -2157,6 +2455,10 @@ module cxb_tb;
       end
       wait_done(20000, "traffic after the root reset");
       for (int c = 0; c < nch; c++) if (closed_check[c]) fail($sformatf("channel %0d still closed at the end", c));
+      reg_chk(R_STATUS, CREDIT_OVERFLOW, CREDIT_OVERFLOW);
+      reg_wr(R_STATUS, CREDIT_OVERFLOW);
+      reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
+      over_live = 0;
 
       // one-cycle pulses of rst_root_n in each divider phase, while reads and writes wait
       // to issue. Work that had not issued is dropped, and no line of a dropped read is
@@ -2223,6 +2525,8 @@ module cxb_tb;
       lat_max = 200;
       dev_order = 0;
       drs_gaps = 1;
+      // credit_overflow set ahead of the traffic, and cleared by the half reset
+      credit_over_set(1);
       for (int r = 0; r < 6; r++) begin
         for (int c = 0; c < 12; c++) begin
           if (c % 3 == 2) rd(c, abase(3, c) + 46'(4 * r), 4);
@@ -2233,13 +2537,16 @@ module cxb_tb;
       rst_half_want = 0;
       wslots(3);
       for (int c = 12; c < 16; c++) rd(c, abase(9, c), 2);
-      wslots(300);
+      wslots(60);
+      reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
+      wslots(220);
       for (int c = 0; c < MAXCH; c++) begin
         for (int i = 0; i < tx_exp[c].size(); i++) begin
           if (tx_exp[c][i].mode == 3'(M_ERR) && !ilk_tx_xoff[c])
             fail($sformatf("channel %0d: a read cut by the half reset not yet sent west with ilk_tx_err at the end of the reset", c));
         end
       end
+      reg_on_release(R_STATUS, 32'h0, CREDIT_OVERFLOW);
       rst_half_want = 1;
       for (int c = 0; c < 12; c++) begin
         if (c % 3 == 2) rd(c, abase(7, c), 2);
@@ -2249,6 +2556,7 @@ module cxb_tb;
         end
       end
       wait_done(20000, "traffic after the half reset");
+      over_live = 0;
       $display("TX lines with err after the half reset: %0d", tx_err_lines);
       check_counters("reset_half");
 
@@ -2288,6 +2596,7 @@ module cxb_tb;
 
       // one event of each kind for the reset to clear
       qtr_events(0);
+      credit_over_set(0);
       for (int r = 0; r < 4; r++) begin
         for (int c = 0; c < 10; c++) begin
           if (c == off) continue;
@@ -2318,6 +2627,7 @@ module cxb_tb;
       end
       reg_start_in_reset = 0;
       reg_chk(R_STATUS, 32'h0, '1);
+      over_live = 0;
       reg_chk(R_DROP_CMD, 32'h0, '1);
       reg_chk(R_DROP_LEN, 32'h0, '1);
       reg_chk(R_TX_ERR, 32'h0, '1);
@@ -2327,7 +2637,7 @@ module cxb_tb;
 
       // a clear moves its toggle, so the reset is repeated with every toggle written
       // once, and counters and STATUS must read 0 after it either way
-      reg_wr(R_STATUS, 32'hF);
+      reg_wr(R_STATUS, 32'h1F);
       reg_wr(R_DROP_CMD, 32'h0);
       reg_wr(R_DROP_LEN, 32'h0);
       reg_wr(R_TX_ERR, 32'h0);
@@ -2335,9 +2645,29 @@ module cxb_tb;
       exp_drop_len = 0;
       tx_err_lines = 0;
       qtr_events(1);
+      credit_over_set(1);
+      for (int c = 0; c < 8; c++) begin
+        wr(ch(c + 1), abase(8, ch(c + 1)), 2);
+        rd(ch(c + 1), abase(8, ch(c + 1)) + 46'h40, 2);
+      end
+      wslots(80);
       rst_qtr_want = 0;
       wslots(40);
+      // a STATUS read held through the reset is taken at quarter edge 3 and reads 0
+      reg_start_in_reset = 1;
+      reg_push(1'b0, R_STATUS, '0, 32'h0, '1);
       rst_qtr_want = 1;
+      wslots(1);
+      begin
+        int n = 0;
+        while (reg_done < reg_issued) begin
+          wslots(1);
+          n++;
+          if (n > 200) fatal("STATUS read after the quarter reset not acknowledged");
+        end
+      end
+      reg_start_in_reset = 0;
+      over_live = 0;
       wslots(40);
       reg_chk(R_STATUS, 32'h0, '1);
       reg_chk(R_DROP_CMD, 32'h0, '1);
@@ -2650,7 +2980,202 @@ module cxb_tb;
       wait_done(20000, "ring at the XOFF limit");
       xoff_check_on = 0;
       check_counters("flow");
-      reg_chk(R_STATUS, 32'h0, 32'h4);
+      reg_chk(R_STATUS, 32'h0, 32'h14);
+      credit_overflow_phase(0);
+      credit_overflow_phase(1);
+      credit_meet_issue(0);
+      credit_meet_issue(1);
+      credit_net_issue(0);
+      credit_net_issue(1);
+      credit_ready_drop();
+    endtask
+
+    // A return launched three half cycles ahead of a lone message's flit is counted at the edge
+    // at which the message takes its credit, so with the counter at 253 a return of 3 nets to
+    // 255 and sets nothing. Launched four half cycles ahead, it is counted an edge earlier and
+    // takes the counter to 256. The first message measures the issue latency, and the credit
+    // model judges both reads.
+    task automatic credit_net_issue(int cls);
+      int c = ch(11);
+      longint latency = -1;
+      string kind = (cls == 0) ? "MemRd" : "MemWr";
+      lat_min = 40;
+      lat_max = 40;
+      // counters back to 0 through a half reset, so that the fill can reach 253
+      wait_done(2000, "traffic before the half reset");
+      rst_half_want = 0;
+      wslots(30);
+      rst_half_want = 1;
+      wslots(40);
+      reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
+      credit_fill(cls, 253);
+      for (int k = 0; k < 3; k++) begin
+        int ahead = (k == 1) ? 4 : 3;
+        longint t0;
+        longint start;
+        longint issue;
+        int n = 0;
+        if (k == 2) credit_fill(cls, 253);
+        while (p_exp != 2'd1) wslots(1);
+        t0 = slot;
+        if (cls == 0) rd(c, abase(23, c) + 46'(k), 1);
+        else wr(c, abase(23, c) + 46'(k), 1);
+        if (k > 0) begin
+          over_slot = t0 + 1 + latency - 2 * ahead;
+          over_amount = 3;
+          over_wraps = k == 1;
+        end
+        while (last_sop_slot <= t0) wslots(1);
+        start = last_sop_slot;
+        while (((cls == 0) ? req_issue_slot : rwd_issue_slot) <= start) begin
+          wslots(1);
+          n++;
+          if (n > 300) fatal($sformatf("lone %s not issued with %0d credits at the bridge", kind, held_credits(cls)));
+        end
+        issue = (cls == 0) ? req_issue_slot : rwd_issue_slot;
+        wait_done(1000, "lone message with the counter at 253");
+        wslots(20);
+        if (k == 0) latency = issue - t0 - 1;
+        if (start != t0 + 1) fail($sformatf("lone %s: command beat at slot %0d, planned %0d", kind, start, t0 + 1));
+        if (k == 2 && issue != start + latency)
+          fail($sformatf("lone %s issued %0d root cycles after its command beat, first measured %0d", kind, issue - start, latency));
+        if (k == 0) continue;
+        $display("%s return of 3 launched at slot %0d on 253 credits, %0d half cycles ahead of the lone %s planned at slot %0d (sent at %0d)",
+                 (cls == 0) ? "Req" : "RwD", over_slot, ahead, kind, start + latency, issue);
+        reg_chk(R_STATUS, (ahead == 4) ? CREDIT_OVERFLOW : 32'h0, CREDIT_OVERFLOW);
+        if (ahead == 4) reg_wr(R_STATUS, CREDIT_OVERFLOW);
+        over_wraps = 1;
+        over_live = 0;
+      end
+      fill_class = -1;
+    endtask
+
+    // Returns of 3 on a Req counter at 255, launched with cxl_link_ready low at the edge at
+    // which rst_half_n falls. They are ignored and set nothing, in whichever phase the reset
+    // falls and wherever a STATUS read is captured after it.
+    task automatic credit_ready_drop();
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int r = 0; r < 4; r++) begin
+          longint t;
+          int n = 0;
+          credit_fill(0, 255);
+          fill_class = -1;
+          while (slot + 1 - last_qtr_slot != ((phase == 0) ? 4 : 2)) begin
+            wslots(1);
+            n++;
+            if (n > 8) fatal("no half edge found for the half reset");
+          end
+          t = slot + 1;
+          reg_start_at = slot + 4 * r;
+          reg_push(1'b0, R_STATUS, '0, 32'h0, CREDIT_OVERFLOW);
+          crd_drop_return = 1;
+          rst_half_want = 0;
+          reg_sync();
+          $display("half reset at slot %0d, STATUS read captured at slot %0d", t, reg_ack_slot - 4);
+          while (slot < t + 30) wslots(1);
+          rst_half_want = 1;
+          wait_done(2000, "traffic after the half reset");
+          settle_credits("half reset with returns past 255 ignored");
+        end
+      end
+    endtask
+
+    // A return launched two half cycles ahead of a message's flit passes the input register
+    // and reaches the counter no earlier than that flit's edge, so with the counter at 256
+    // less the return the message's credit keeps the count at 255 and nothing is set. Lone
+    // messages without such a return come between them, the first measures the edge at
+    // which the message issues after its last beat, and each brings the counter back to the
+    // fill.
+    task automatic credit_meet_issue(int cls);
+      int c = ch(11);
+      int amount = (cls == 0) ? 1 : 2;
+      longint latency = -1;
+      lat_min = 40;
+      lat_max = 40;
+      credit_fill(cls, 256 - amount);
+      for (int k = 0; k < 4; k++) begin
+        longint t0;
+        longint start;
+        longint issue;
+        int n = 0;
+        while (p_exp != 2'd1) wslots(1);
+        t0 = slot;
+        if (cls == 0) rd(c, abase(15, c) + 46'(k), 1);
+        else wr(c, abase(15, c) + 46'(k), 1);
+        while (((cls == 0) ? last_sop_slot : last_wdata_slot) <= t0) wslots(1);
+        start = (cls == 0) ? last_sop_slot : last_wdata_slot;
+        if (k % 2 == 1) begin
+          over_slot = start + latency - 4;
+          over_amount = amount;
+          over_wraps = 0;
+        end
+        while (((cls == 0) ? req_issue_slot : rwd_issue_slot) <= start) begin
+          wslots(1);
+          n++;
+          if (n > 200) fatal($sformatf("lone %s not issued with %0d credits at the bridge", (cls == 0) ? "MemRd" : "MemWr", held_credits(cls)));
+        end
+        issue = (cls == 0) ? req_issue_slot : rwd_issue_slot;
+        wait_done(1000, "lone message with the counter near 255");
+        wslots(20);
+        if (k == 0) begin
+          latency = issue - start;
+          $display("lone %s issued %0d root cycles after its last beat", (cls == 0) ? "MemRd" : "MemWr", latency);
+        end
+        if (issue != start + latency)
+          fail($sformatf("lone %s issued %0d root cycles after its last beat, first measured %0d", (cls == 0) ? "MemRd" : "MemWr", issue - start, latency));
+        if (k % 2 == 0) continue;
+        $display("%s return of %0d at root edge %0d, two half cycles ahead of the message at %0d, on %0d credits",
+                 (cls == 0) ? "Req" : "RwD", amount, over_slot, issue, 256 - amount);
+        reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
+        over_wraps = 1;
+      end
+      fill_class = -1;
+      over_live = 0;
+    endtask
+
+    // Returns past 255 on one class while the other class's traffic runs, with STATUS reads and
+    // clears at the edges of their windows
+    task automatic credit_overflow_phase(int cls);
+      lat_min = 40;
+      lat_max = 120;
+      dev_order = 0;
+      credit_fill(cls, 255);
+      reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
+
+      // read window: a return dated q-8 is read, one dated q is not
+      credit_traffic(cls, 0);
+      wslots(40);
+      credit_over_at(cls, 1, 1'b0, '0, CREDIT_OVERFLOW, -8);
+      reg_wr(R_STATUS, CREDIT_OVERFLOW);
+      reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
+      over_live = 0;
+      credit_fill(cls, 253);
+      credit_traffic(cls, 1);
+      wslots(40);
+      credit_over_at(cls, 3, 1'b0, '0, 32'h0, 0);
+      reg_chk(R_STATUS, CREDIT_OVERFLOW, CREDIT_OVERFLOW);
+
+      // clear window: a return dated qc is cleared with the earlier one, one dated qc+12 is kept
+      credit_fill(cls, 254);
+      credit_traffic(cls, 2);
+      wslots(40);
+      credit_over_at(cls, 2, 1'b1, CREDIT_OVERFLOW, '0, 0);
+      reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
+      over_live = 0;
+      credit_fill(cls, 255);
+      credit_traffic(cls, 3);
+      wslots(40);
+      credit_over_at(cls, 3, 1'b1, CREDIT_OVERFLOW, '0, 12);
+      reg_chk(R_STATUS, CREDIT_OVERFLOW, '1);
+
+      // clears of the other bits keep it, its own clear takes it
+      reg_wr(R_STATUS, 32'hF);
+      reg_chk(R_STATUS, CREDIT_OVERFLOW, '1);
+      reg_wr(R_STATUS, CREDIT_OVERFLOW);
+      reg_chk(R_STATUS, 32'h0, '1);
+      fill_class = -1;
+      over_live = 0;
+      wait_done(4000, "traffic around the returns past 255");
     endtask
 
     task automatic sync_pulse(int target);
@@ -2674,7 +3199,7 @@ module cxb_tb;
           wr(c, abase(round + 1, c), 2);
           rd(c, abase(round + 1, c), 2);
         end
-        for (int k = 0; k < 4; k++) reg_push(1'b0, R_ID, '0, 32'hCB01_0000 | 32'(nch), '1);
+        for (int k = 0; k < 4; k++) reg_push(1'b0, R_ID, '0, ID_BASE | 32'(nch), '1);
         wslots(60 + 13 * round);
         slips0 = slips_expected;
         sync_pulse(tgt[round]);
@@ -2705,107 +3230,248 @@ module cxb_tb;
       check_counters("after test mode");
     endtask
 
-    // a four-line read issues every second half edge, and its next line is registered as a
+    // A four-line read issues every second half edge, and its next line is registered as a
     // candidate at the edge between. A disagreeing div_sync pulse lengthens the half cycle that
-    // starts at that edge to five root cycles, and a one-slot root reset falls inside it, ending
-    // before its last root cycle. Interface, "Resets": reads that had not issued are dropped and
-    // their lines are never sent west, so no MemRd may name a line chosen after the reset ended.
-    // A later read on the channel must then issue all its lines and return its own data.
-    // With write set, the probed burst is a four-line write whose beats come every second root
-    // cycle, so that its lines also issue every second half edge. No MemWr may then name a line
-    // chosen after the reset, and a later write on the channel must issue and read back.
-    task automatic run_reset_slip(bit write);
-      int first = 2;
-      int last = 4;
-      int c;
-      int n;
-      int slips0;
+    // starts at that edge to five root cycles, and a root reset falls inside it. Interface,
+    // "Resets": reads and writes that had not issued are dropped and the lines of a dropped read
+    // are never sent west, so no MemRd or MemWr may name a line accepted before the reset and
+    // chosen after it ended. Every issued write completes, and a later burst on each channel
+    // that took part must issue all its lines and return its own data.
+    // Kind 0 probes a read, kind 1 a write whose beats come every second root cycle, kind 2
+    // full-rate writes on two channels placed on the first flit that carries two MemWr, and
+    // kind 3 a full-rate write, whose next line is chosen at the half edge after its own.
+    task automatic slip_case(string group, int kind, int idx, int sync_at, int offset, int width, int other, int other_at,
+                             int other_width, int arrive);
+      int c = ch(idx % 12);
+      int c2 = ch(12 + idx % 4);
+      int ca = (kind == 0) ? c : ch(12 + (idx + 2) % 4);
+      int n = 0;
+      int slips0 = slips_expected;
+      int stale0 = slip_stale;
       int sent0;
+      int expect_sent;
       int memwr0;
       int memrd0;
       int tx0;
-      string how;
-      string kind = write ? "write" : "read";
-      string msg = write ? "MemWr" : "MemRd";
-      logic [45:0] a;
+      int chans [$];
+      longint arrived = -1;
+      longint stop;
+      bit write = kind != 0;
+      string kind_name = (kind == 0) ? "read" : ((kind == 1) ? "paced write" : ((kind == 2) ? "paired writes" : "full-rate write"));
+      string others = (other == 1) ? "rst_half_n" : "rst_qtr_n";
+      logic [45:0] a = abase(17 + kind, c) + 46'(8 * (idx % 32));
+      logic [45:0] a2 = abase(17 + kind, c2) + 46'(8 * (idx % 32));
+      logic [45:0] aa = abase(21, ca) + 46'(8 * (idx % 32));
+      string name = (width > 0) ? $sformatf("%s case %0d (%s on channel %0d, pulse at +%0d, rst_root_n low from +%0d for %0d", group, idx,
+                                            kind_name, c, sync_at, offset, width)
+                                : $sformatf("%s case %0d (%s on channel %0d, pulse at +%0d, no reset", group, idx, kind_name, c, sync_at);
+      if (other != 0) name = {name, $sformatf(", %s low from +%0d for %0d", others, other_at, other_width)};
+      if (arrive >= 0) name = {name, $sformatf(", read on channel %0d arriving at +%0d", ca, arrive)};
+      name = {name, ")"};
+      if (slip_pick >= 0 && idx != slip_pick) return;
+
+      slip_write = write;
+      slip_pair = kind == 2;
+      slip_addr = a;
+      slip_lines = (kind == 2) ? 0 : 4;
+      slip_seen = 0;
+      slip_pending = 0;
+      slip_pairs = 0;
+      slip_arrive_lines = 0;
+      slip_sync_at = sync_at;
+      slip_offset = offset;
+      slip_width = width;
+      slip_other = other;
+      slip_other_at = other_at;
+      slip_other_width = other_width;
+      slip_line0_slot = -1;
+      slip_rst_slot = -1;
+      slip_edge_a = -1;
+      slip_edge_b = -1;
+      slip_done = 0;
+      sent0 = write ? memwr_seen : memrd_seen;
+      slip_armed = 1;
+      case (kind)
+        0: rd(c, a, 4);
+        1: wr_paused(c, a, 4, 1);
+        2: begin
+          // lines of both channels wait for RwD credits, so that they leave in pairs once the
+          // link returns credits again, three a half cycle
+          m2s_starve = 1;
+          for (int r = 0; r < 3; r++) begin
+            wr(c, a + 46'(4 * r), 4);
+            wr(c2, a2 + 46'(4 * r), 4);
+          end
+          while (held_credits(1) != 0 || slot < rwd_issue_slot + 40 || rwd_free < 8) begin
+            wslots(1);
+            n++;
+            if (n > 1000) fatal($sformatf("%s: RwD credits at the bridge not used up", name));
+          end
+          n = 0;
+          m2s_starve = 0;
+        end
+        default: wr(c, a, 4);
+      endcase
+      stop = longint'(offset + width);
+      if (arrive > stop) stop = longint'(arrive);
+      if (other != 0 && other_at + other_width > stop) stop = longint'(other_at + other_width);
+      while (!slip_done || slot < slip_line0_slot + stop + 4) begin
+        if (arrive >= 0 && slip_line0_slot >= 0 && slot + 1 == slip_line0_slot + arrive) begin
+          rd_full(ca, aa, 2, F_NONE, 0, 0, 1'b1, 1'b0);
+          // a read accepted before the reset is probed with the burst
+          if (arrive < offset) begin
+            slip_arrive_addr = aa;
+            slip_arrive_lines = 2;
+          end
+        end
+        wslots(1);
+        if (arrive >= 0 && arrived < 0 && slip_line0_slot >= 0 && slot == slip_line0_slot + arrive && last_sop_slot == slot) arrived = slot;
+        n++;
+        if (n > 800) fatal($sformatf("%s: the probed traffic did not reach the reset (anchor at slot %0d)", name, slip_line0_slot));
+      end
+      $display("%s: anchor at slot %0d, rst_root_n low in slots %0d to %0d, half edges at %0d and %0d (%0d root cycles), %0d flits with two MemWr",
+               name, slip_line0_slot, slip_rst_slot, slip_rst_slot + width - 1, slip_edge_a, slip_edge_b, slip_edge_b - slip_edge_a, slip_pairs);
+      if (arrive >= 0 && arrived != slip_line0_slot + arrive) fail($sformatf("%s: the read command did not leave at slot %0d", name, slip_line0_slot + arrive));
+      if (slip_sync) begin
+        if (slips_expected != slips0 + 1) fail($sformatf("%s: the div_sync pulse did not disagree", name));
+        if (slip_edge_a != slip_line0_slot + sync_at + 2 || slip_edge_b != slip_line0_slot + sync_at + 7)
+          fail($sformatf("%s: half edges at slots %0d and %0d, intended %0d and %0d", name, slip_edge_a, slip_edge_b,
+                         slip_line0_slot + sync_at + 2, slip_line0_slot + sync_at + 7));
+        if (kind < 2 && other == 0 && width > 0 && slip_seen != 2)
+          fail($sformatf("%s: %0d lines of the probed burst chosen before the reset, intended 2", name, slip_seen));
+      end
+      wslots(200);
+      expect_sent = slip_seen + slip_pending + ((kind == 0 && arrive > offset) ? 2 : 0);
+      n = (write ? memwr_seen : memrd_seen) - sent0;
+      if (kind != 2 && n != expect_sent)
+        fail($sformatf("%s: %0d %s after the probed burst started, %0d of its lines chosen before the reset fell and %0d while it was pending",
+                       name, n, write ? "MemWr" : "MemRd", slip_seen, slip_pending));
+      wait_done(3000, $sformatf("work issued around the reset in %s", name));
+      chans.push_back(c);
+      if (kind == 2) chans.push_back(c2);
+      if (arrive >= 0 && ca != c) chans.push_back(ca);
+      if (write && other != 1) begin
+        // every issued write had its NDR, so the rings have reopened and the link holds its whole S2M grant
+        foreach (chans[i]) if (closed_check[chans[i]]) fail($sformatf("%s: channel %0d still closed after its writes completed", name, chans[i]));
+        settle_credits(name);
+        if (req_used > req_granted || rwd_used > rwd_granted)
+          fail($sformatf("%s: %0d Req and %0d RwD credits used, %0d and %0d granted", name, req_used, rwd_used, req_granted, rwd_granted));
+      end
+      reg_chk(R_STATUS, (slip_sync && other != 2) ? 32'h1 : 32'h0, 32'h1);
+      if (slip_sync) reg_wr(R_STATUS, 32'h1);
+
+      // a later burst on every channel that took part issues all its lines
+      memwr0 = memwr_seen;
+      memrd0 = memrd_seen;
+      tx0 = tx_lines;
+      foreach (chans[i]) begin
+        if (write) wr(chans[i], abase(22, chans[i]) + 46'(8 * (idx % 32)), 2);
+        rd(chans[i], abase(22, chans[i]) + 46'(8 * (idx % 32)), 2);
+      end
+      wait_done(2000, $sformatf("bursts after the reset in %s", name));
+      if (write && memwr_seen != memwr0 + 2 * chans.size())
+        fail($sformatf("%s: %0d MemWr for %0d two-line writes after the reset", name, memwr_seen - memwr0, chans.size()));
+      if (memrd_seen != memrd0 + 2 * chans.size())
+        fail($sformatf("%s: %0d MemRd for %0d two-line reads after the reset", name, memrd_seen - memrd0, chans.size()));
+      if (tx_lines != tx0 + 2 * chans.size())
+        fail($sformatf("%s: %0d TX lines for %0d two-line reads after the reset", name, tx_lines - tx0, chans.size()));
+      if (slip_stale != stale0) $display("%s: %0d stale choices", name, slip_stale - stale0);
+      slip_armed = 0;
+      slip_pair = 0;
+      slip_other = 0;
+      slip_write = 0;
+    endtask
+
+    // Mode 0 runs the reads and paced writes, mode 1 the paced writes alone, and mode 2 the
+    // full-rate and paired writes, whose headers run ahead of their data. +slip_case=GROUP runs
+    // one group, +slip_index=N one case, +slip_offset=N one offset of the first group, and
+    // +slip_sync=0 every case without the pulse as a control.
+    task automatic run_reset_slip(int mode);
+      int first = 2;
+      int last = 4;
+      int n;
+      int slip_widths [5] = '{2, 3, 5, 7, 9};
+      bit reads = mode == 0;
+      bit paced = mode < 2;
+      bit burst = mode == 2;
+      string only = "";
       if ($value$plusargs("slip_offset=%d", first)) last = first;
-      // control: the same resets without the pulse, so that every half cycle is two root cycles
       if ($value$plusargs("slip_sync=%d", n)) slip_sync = (n != 0);
+      void'($value$plusargs("slip_case=%s", only));
+      void'($value$plusargs("slip_index=%d", slip_pick));
       lat_min = 40;
       lat_max = 80;
       dev_order = 0;
-      slip_write = write;
-      for (int k = first; k <= last; k++) begin
-        n = 0;
-        c = ch(k);
-        a = abase(write ? 15 : 13, c) + 46'(8 * k);
-        slip_addr = a;
-        slip_lines = 4;
-        slip_seen = 0;
-        slip_pending = 0;
-        slip_offset = k;
-        slip_line0_slot = -1;
-        slip_rst_slot = -1;
-        slip_edge_a = -1;
-        slip_edge_b = -1;
-        slip_done = 0;
-        slips0 = slips_expected;
-        sent0 = write ? memwr_seen : memrd_seen;
-        slip_armed = 1;
-        if (write) wr_paused(c, a, 4, 1);
-        else rd(c, a, 4);
-        while (!slip_done) begin
-          wslots(1);
-          n++;
-          if (n > 400) fatal($sformatf("offset %0d: the probed %s did not reach the reset (line 0 at slot %0d)", k, kind, slip_line0_slot));
-        end
-        how = slip_sync ? "div_sync captured at the slot before the first" : "no div_sync pulse";
-        $display("offset %0d: channel %0d, line 0 launched at slot %0d, rst_root_n low in slot %0d, half edges at slots %0d and %0d (%0d root cycles), %s",
-                 k, c, slip_line0_slot, slip_rst_slot, slip_edge_a, slip_edge_b, slip_edge_b - slip_edge_a, how);
-        if (slip_sync) begin
-          if (slips_expected != slips0 + 1) fail($sformatf("offset %0d: the div_sync pulse did not disagree", k));
-          if (slip_edge_a != slip_line0_slot + 4 || slip_edge_b != slip_line0_slot + 9)
-            fail($sformatf("offset %0d: half edges at slots %0d and %0d, intended %0d and %0d", k, slip_edge_a, slip_edge_b,
-                           slip_line0_slot + 4, slip_line0_slot + 9));
-          if (slip_seen != 2)
-            fail($sformatf("offset %0d: %0d lines of the probed %s chosen before the reset, intended 2", k, slip_seen, kind));
-        end
-        wslots(200);
-        n = (write ? memwr_seen : memrd_seen) - sent0;
-        if (n != slip_seen + slip_pending)
-          fail($sformatf("offset %0d: %0d %s after the probed %s started, %0d chosen before the reset fell and %0d while it was pending",
-                         k, n, msg, kind, slip_seen, slip_pending));
-        wait_done(2000, write ? "writes issued before the reset" : "reads issued before the reset");
-        if (write) begin
-          // every issued write had its NDR, so the ring has reopened and the link holds its whole S2M grant
-          if (closed_check[c]) fail($sformatf("offset %0d: channel %0d still closed after its writes completed", k, c));
-          settle_credits($sformatf("offset %0d", k));
-          if (req_used > req_granted || rwd_used > rwd_granted)
-            fail($sformatf("offset %0d: %0d Req and %0d RwD credits used, %0d and %0d granted", k, req_used, rwd_used, req_granted, rwd_granted));
-        end
-        reg_chk(R_STATUS, slip_sync ? 32'h1 : 32'h0, 32'h1);
-        if (slip_sync) reg_wr(R_STATUS, 32'h1);
 
-        // a later burst on the same channel issues all its lines
-        memwr0 = memwr_seen;
-        memrd0 = memrd_seen;
-        tx0 = tx_lines;
-        if (write) wr(c, abase(16, c) + 46'(8 * k), 2);
-        rd(c, abase(write ? 16 : 14, c) + 46'(8 * k), 2);
-        wait_done(2000, write ? "a write after the reset on the probed channel" : "a read after the reset on the probed channel");
-        if (write && memwr_seen != memwr0 + 2) fail($sformatf("offset %0d: %0d MemWr for a two-line write after the reset", k, memwr_seen - memwr0));
-        if (memrd_seen != memrd0 + 2) fail($sformatf("offset %0d: %0d MemRd for a two-line read after the reset", k, memrd_seen - memrd0));
-        if (tx_lines != tx0 + 2) fail($sformatf("offset %0d: %0d TX lines for a two-line read after the reset", k, tx_lines - tx0));
-        slip_armed = 0;
+      // one-slot resets at each offset
+      if (paced && (only == "" || only == "offset")) begin
+        for (int k = first; k <= last; k++) begin
+          if (reads) slip_case("offset", 0, 2 * k - 4, 2, k, 1, 0, 0, 0, -1);
+          slip_case("offset", 1, 2 * k - 3, 2, k, 1, 0, 0, 0, -1);
+        end
       end
-      slip_write = 0;
+
+      // longer resets, to past the end of the long half cycle
+      if (paced && (only == "" || only == "width")) begin
+        for (int i = 0; i < 5; i++) begin
+          if (reads) slip_case("width", 0, 6 + 2 * i, 2, 2, slip_widths[i], 0, 0, 0, -1);
+          slip_case("width", 1, 7 + 2 * i, 2, 2, slip_widths[i], 0, 0, 0, -1);
+        end
+      end
+
+      // two channels' writes in one flit, and a write's next line
+      if (burst && (only == "" || only == "pair")) begin
+        for (int k = 2; k <= 4; k++) slip_case("pair", 2, 14 + k, 2, k, 1, 0, 0, 0, -1);
+        for (int k = 2; k <= 3; k++) slip_case("pair", 2, 17 + k, 0, k, 1, 0, 0, 0, -1);
+      end
+      if (burst && (only == "" || only == "next")) begin
+        for (int k = 2; k <= 4; k++) begin
+          slip_case("next", 3, 2 * k + 17, 0, k, 1, 0, 0, 0, -1);
+          slip_case("next", 3, 2 * k + 18, 2, k, 1, 0, 0, 0, -1);
+        end
+      end
+
+      // a new read burst whose command arrives inside the long half cycle, after the reset
+      // or before it
+      if (paced && (only == "" || only == "arrive")) begin
+        for (int k = 5; k <= 8; k++) if (reads) slip_case("arrive", 0, 22 + k, 2, 2, 1, 0, 0, 0, k);
+        for (int k = 4; k <= 5; k++) if (reads) slip_case("arrive", 0, 27 + k, 2, 6, 1, 0, 0, 0, k);
+        slip_case("arrive", 1, 33, 2, 2, 1, 0, 0, 0, 5);
+        slip_case("arrive", 1, 34, 2, 2, 1, 0, 0, 0, 7);
+      end
+
+      // half and quarter resets overlapping the root reset
+      for (int other = 1; other <= 2; other++) begin
+        string group = (other == 1) ? "half" : "qtr";
+        int base = 31 + 4 * other;
+        if (paced && (only == "" || only == group)) begin
+          if (reads) slip_case(group, 0, base, 2, 2, 1, other, (other == 1) ? 1 : 0, (other == 1) ? 24 : 16, -1);
+          slip_case(group, 1, base + 1, 2, 2, 1, other, (other == 1) ? 1 : 0, (other == 1) ? 24 : 16, -1);
+          if (reads) slip_case(group, 0, base + 2, 2, 2, 3, other, 3, 8, -1);
+          slip_case(group, 1, base + 3, 2, 2, 3, other, 3, 8, -1);
+        end
+      end
+
+      // the pulse alone, with no reset. The paired writes use the channels of cases 16 and 19,
+      // which are seen to leave in pairs.
+      if (only == "" || only == "pulse") begin
+        if (reads) slip_case("pulse", 0, 43, 2, 3, 0, 0, 0, 0, -1);
+        if (paced) slip_case("pulse", 1, 44, 2, 3, 0, 0, 0, 0, -1);
+        if (burst) begin
+          slip_case("pulse", 3, 45, 2, 3, 0, 0, 0, 0, -1);
+          slip_case("pulse", 3, 46, 0, 3, 0, 0, 0, 0, -1);
+          slip_case("pulse", 2, 52, 2, 3, 0, 0, 0, 0, -1);
+          slip_case("pulse", 2, 55, 0, 3, 0, 0, 0, 0, -1);
+        end
+      end
+      $display("reset_slip: %0d stale choices in all", slip_stale);
     endtask
 
     task automatic run_regs();
       logic [31:0] all;
       logic [31:0] v;
       all = (nch >= 32) ? 32'hFFFF_FFFF : ((32'h1 << nch) - 1);
-      reg_chk(R_ID, 32'hCB01_0000 | 32'(nch), '1);
+      reg_chk(R_ID, ID_BASE | 32'(nch), '1);
       reg_chk(R_CHAN_EN, all, '1);
       reg_chk(R_XOFF_THRESH, 32'd7, '1);
       reg_chk(R_STATUS, 32'h0, 32'hFFFF_FFFF);
@@ -2817,7 +3483,7 @@ module cxb_tb;
       reg_chk(12'hFFC, 32'h0, '1);
       // read-only and unmapped writes are ignored
       reg_wr(R_ID, 32'h0);
-      reg_chk(R_ID, 32'hCB01_0000 | 32'(nch), '1);
+      reg_chk(R_ID, ID_BASE | 32'(nch), '1);
       reg_wr(12'h020, 32'hFFFF_FFFF);
       reg_chk(12'h020, 32'h0, '1);
       reg_chk(R_CHAN_EN, all, '1);
@@ -3091,11 +3757,17 @@ module cxb_tb;
         wr(c, abase(1, c), 2);
         rd(c, abase(1, c), 2);
       end
-      wslots(120);
+      // returns of 3 in every half cycle while cxl_link_ready is low would take both counters
+      // past 255, and must be ignored
+      spurious_returns = 1;
+      wslots(200);
+      spurious_returns = 0;
+      wslots(10);
       if (memwr_seen != 8 || memrd_seen != 8) fail($sformatf("messages sent while cxl_link_ready was low: %0d MemWr %0d MemRd", memwr_seen - 8, memrd_seen - 8));
       link_want = 1;
       wait_done(3000, "traffic after a late link ready");
       settle_credits("late link ready");
+      reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
       // every granted credit is used: grant a fixed number and queue more work
       link_want = 0;
       rst_half_want = 0;
@@ -3121,6 +3793,7 @@ module cxb_tb;
 
     task automatic main();
       int limit;
+      string parts [$];
       for (int i = 0; i < MAXCH; i++) begin
         inuse_lb[i] = 0;
         inuse_ub[i] = 0;
@@ -3138,11 +3811,25 @@ module cxb_tb;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       void'($value$plusargs("seed=%d", seed));
       rng_state = mix32(32'(seed) ^ 32'h9e37_79b9) | 32'h1;
-      case (test_name)
-        "workload": limit = 40000;
-        "random": limit = 80000;
-        default: limit = 30000;
-      endcase
+      // runs joined by + share one bring-up and follow each other
+      begin
+        int from = 0;
+        for (int i = 0; i <= test_name.len(); i++) begin
+          if (i == test_name.len() || test_name[i] == "+") begin
+            parts.push_back(test_name.substr(from, i - 1));
+            from = i + 1;
+          end
+        end
+      end
+      limit = 0;
+      foreach (parts[i]) begin
+        case (parts[i])
+          "workload": limit += 40000;
+          "random": limit += 80000;
+          "reset_slip", "reset_slip_write", "reset_slip_burst": limit += 80000;
+          default: limit += 30000;
+        endcase
+      end
       fork
         begin
           wslots(limit);
@@ -3152,25 +3839,33 @@ module cxb_tb;
         end
       join_none
       bring_up();
-      case (test_name)
-        "workload": run_workload();
-        "latency": run_latency();
-        "random": run_random();
-        "reset_root": run_reset_root();
-        "reset_half": run_reset_half();
-        "reset_qtr": run_reset_qtr();
-        "malformed": run_malformed();
-        "flow": run_flow();
-        "divsync": run_divsync();
-        "reset_slip": run_reset_slip(0);
-        "reset_slip_write": run_reset_slip(1);
-        "regs": run_regs();
-        "hazard": run_hazard();
-        "ready": run_ready();
-        default: fatal($sformatf("unknown run %s", test_name));
-      endcase
+      foreach (parts[i]) begin
+        if (i > 0) begin
+          wait_done(8000, $sformatf("end of %s", parts[i - 1]));
+          wslots(60);
+        end
+        case (parts[i])
+          "workload": run_workload();
+          "latency": run_latency();
+          "random": run_random();
+          "reset_root": run_reset_root();
+          "reset_half": run_reset_half();
+          "reset_qtr": run_reset_qtr();
+          "malformed": run_malformed();
+          "flow": run_flow();
+          "divsync": run_divsync();
+          "reset_slip": run_reset_slip(0);
+          "reset_slip_write": run_reset_slip(1);
+          "reset_slip_burst": run_reset_slip(2);
+          "regs": run_regs();
+          "hazard": run_hazard();
+          "ready": run_ready();
+          default: fatal($sformatf("unknown run %s", parts[i]));
+        endcase
+      end
       wait_done(8000, "end of run");
       wslots(60);
+      reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
       settle_credits("end of run");
       check_memory();
       $display("run %s: %0d MemWr, %0d MemRd, %0d TX lines (%0d with err)", test_name, memwr_seen, memrd_seen, tx_lines, tx_err_lines);
