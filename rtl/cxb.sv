@@ -343,7 +343,6 @@ module cxb #(
     .clk_root       (clk_root_int),
     .rst_root       (rst_root),
     .half_first     (half_first),
-    .half_en        (half_en),
     .ilk_tx_valid   (ilk_tx_valid),
     .ilk_tx_data    (ilk_tx_data),
     .ilk_tx_chan    (ilk_tx_chan),

@@ -4,7 +4,6 @@ module cxb_egress #(
   input  logic                                clk_root,
   input  logic                                rst_root,
   input  logic                                half_first,
-  input  logic                                half_en,
 
   output logic                                ilk_tx_valid,
   output logic [255:0]                        ilk_tx_data,
