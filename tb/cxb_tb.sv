@@ -290,6 +290,7 @@ module cxb_tb;
   int           cmd_c1 /*verilator public_flat_rw*/ = -1;
   int           cmd_e1 /*verilator public_flat_rw*/ = 0;
   bit           xoff_check_on /*verilator public_flat_rw*/ = 0;
+  bit           xoff_exact_on /*verilator public_flat_rw*/ = 0;
 
   // expectations
   wexp_t        mw_exp [MAXCH][$];
@@ -610,6 +611,14 @@ module cxb_tb;
           slot > root_release_slot + 24 && slot > half_release_slot + 24 && slot > qtr_release_slot + 40 &&
           slot > cfg_slot + 16 && !(root_win_open && closed_check[c]))
         fail($sformatf("ilk_rx_xoff[%0d] high with at most %0d of %0d ring entries in use (threshold %0d)", c, inuse_ub[c], ring, thresh));
+    end
+    // with every entry held and counted, XOFF must show the count, except shortly after an NDR
+    if (xoff_exact_on) begin
+      for (int c = 0; c < nch; c++) begin
+        if (ilk_rx_xoff[c] && inuse_lb[c] <= ring - thresh && chan_en[c] && slot > ndr_slot_chan[c] + 12 &&
+            slot > cfg_slot + 16 && slot > root_release_slot + 24 && rst_qtr_n)
+          fail($sformatf("ilk_rx_xoff[%0d] high with %0d of %0d ring entries in use (threshold %0d)", c, inuse_lb[c], ring, thresh));
+      end
     end
     if (xoff_check_on) begin
       for (int c = 0; c < nch; c++) begin
@@ -1947,6 +1956,16 @@ module cxb_tb;
       if (gbps < 28.8 - 1e-6) fail($sformatf("read throughput %0.3f GB/s, below the stated 28.8 GB/s", gbps));
       check_counters("workload");
       reg_chk(R_STATUS, 32'h0, 32'hE);
+
+      // reads and writes together on every channel, so that MemRd headers take slot 0 of
+      // flit after flit while write data waits in the packer's slot store
+      for (int r = 0; r < 4; r++) begin
+        for (int c = 0; c < nch; c++) begin
+          wr(c, abase(17, c) + 46'(4 * r), 4);
+          rd(c, abase(1, c) + 46'(4 * r), 4);
+        end
+      end
+      wait_done(40 * total, "mixed phase");
     endtask
 
     task automatic run_latency();
@@ -2905,6 +2924,27 @@ module cxb_tb;
       wslots(40);
       if (reg_done != reg_issued) fail("register request count mismatch");
       v = 0;
+      xoff_steps();
+    endtask
+
+    // every channel steps its ring to eight and then nine entries in use with writes that a
+    // slow device holds, the last command of each step a three-line write, so that the XOFF
+    // bit after it comes from the count before the command and the command's size
+    task automatic xoff_steps();
+      int second [2] = '{1, 2};
+      lat_min = 300;
+      lat_max = 300;
+      dev_order = 1;
+      xoff_exact_on = 1;
+      for (int r = 0; r < 2; r++) begin
+        for (int c = 0; c < nch; c++) begin
+          wr(c, abase(14, c) + 46'(16 * r), 4);
+          wr(c, abase(14, c) + 46'(16 * r + 4), second[r]);
+          wr(c, abase(14, c) + 46'(16 * r + 8), 3);
+        end
+        wait_done(3000, "writes stepping each ring up to the XOFF threshold");
+      end
+      xoff_exact_on = 0;
     endtask
 
     task automatic run_hazard();
@@ -3058,6 +3098,26 @@ module cxb_tb;
       for (int k = 0; k < 6; k++) rd(ch(10 + k), abase(3, ch(10 + k)), 2);
       wait_done(4000, "reads after the half reset");
       if (tx_err_lines == 0) fail("no TX line carried ilk_tx_err for the reads cut by the half reset");
+      command_meets_issue();
+    endtask
+
+    // on every channel, a lone one-line write and then a second one whose command follows
+    // its last beat after 1 to 8 idle root cycles, so that in some pair the second command
+    // takes its entry in the cycle in which the first write issues. The second MemWr must
+    // carry its own command's address.
+    task automatic command_meets_issue();
+      lat_min = 8;
+      lat_max = 8;
+      dev_order = 1;
+      for (int c = 0; c < nch; c++) begin
+        for (int g = 1; g <= 8; g++) begin
+          logic [45:0] a = abase(15, c) + 46'(g << 8);
+          wr(c, a, 1);
+          wr_full(c, a ^ 46'h2_0011, 1, 32'(serial), F_NONE, 0, g, 1'b0, 1'b0);
+          serial++;
+          wait_done(400, "a write command meeting the issue of the write before it");
+        end
+      end
     endtask
 
     task automatic run_ready();
@@ -3117,6 +3177,35 @@ module cxb_tb;
       wait_done(4000, "traffic after the credits resumed");
       settle_credits("fixed grant");
       link_auto = 1;
+      tag_cap_rounds();
+    endtask
+
+    // three channels at a time held by ilk_tx_xoff, each asking for 24 lines while no other
+    // channel reads. Each must take its reserved tags and the shared cap of 16, and no more.
+    task automatic tag_cap_rounds();
+      lat_min = 30;
+      lat_max = 60;
+      tag_count_on = 1;
+      for (int g = 0; g < nch; g += 3) begin
+        int last = (g + 3 < nch) ? g + 3 : nch;
+        for (int c = g; c < last; c++) begin
+          rd_inflight_max[c] = 0;
+          tx_xoff_want[c] = 1'b1;
+        end
+        wslots(2);
+        for (int c = g; c < last; c++) begin
+          for (int r = 0; r < 6; r++) rd(c, abase(16, c) + 46'(4 * r), 4);
+        end
+        wslots(400);
+        for (int c = g; c < last; c++) begin
+          if (rd_inflight_max[c] != 64 / nch + 16)
+            fail($sformatf("channel %0d held by ilk_tx_xoff took %0d read tags, expected its %0d reserved and 16 shared",
+                           c, rd_inflight_max[c], 64 / nch));
+          tx_xoff_want[c] = 1'b0;
+        end
+        wait_done(3000, "reads held at the tag cap");
+      end
+      tag_count_on = 0;
     endtask
 
     task automatic main();
