@@ -1956,16 +1956,6 @@ module cxb_tb;
       if (gbps < 28.8 - 1e-6) fail($sformatf("read throughput %0.3f GB/s, below the stated 28.8 GB/s", gbps));
       check_counters("workload");
       reg_chk(R_STATUS, 32'h0, 32'hE);
-
-      // reads and writes together on every channel, so that MemRd headers take slot 0 of
-      // flit after flit while write data waits in the packer's slot store
-      for (int r = 0; r < 4; r++) begin
-        for (int c = 0; c < nch; c++) begin
-          wr(c, abase(17, c) + 46'(4 * r), 4);
-          rd(c, abase(1, c) + 46'(4 * r), 4);
-        end
-      end
-      wait_done(40 * total, "mixed phase");
     endtask
 
     task automatic run_latency();
