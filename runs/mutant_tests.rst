@@ -122,3 +122,155 @@ survivors 20, 103 and 106. The twelve runs passed in the two-state simulator
 from zero and from two random starts, on the RTL and on release 1.3's
 patched sources, whose testbench patch still applies. No layout or
 gate-level run was made.
+
+Release 2.0: survivors of the seed-2 and seed-4 draws
+-----------------------------------------------------
+
+The draws were run on the RTL of release 1.2 (commit f798db5) before the
+bench changed. The seed-2 draw passed with 29 of 30 and 18 of 20, with
+survivors 20, 103 and 106. The seed-4 draw failed with 24 of 30::
+
+    FAIL  mutants      1 of 2 items passed, 474 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 2 set aside)
+
+Its survivors were 1, 4, 10, 13, 23 and 27 over all modules and 96 in
+control logic. Mutant 96 is the change that the configured draw numbers
+102, which *Mutant 102 proof* covers. Three checks were added inside
+existing runs, since the bench has its twelve runs. Each was first run on
+the mutant that it targets, which it fails, and then on the unchanged RTL,
+which it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Mutant
+     - Change and the input that shows it
+     - Check
+   * - 1 (seed 4)
+     - ``~wr_fill_cmd[c]`` stuck at 1 in the write-address register of
+       channel 8. A write command that takes its entry in the cycle in
+       which the only pending write of its channel issues gets the next
+       address of the issued burst instead of its own.
+     - ``hazard`` ends with two one-line writes on every channel, the
+       second command after 1 to 8 idle root cycles, so that one pair meets
+       the issue. The mutant fails with ``MemWr on channel 8: address
+       06af1508f901, expected 06af150af911``.
+   * - 4 (seed 4)
+     - The shared-tag count of channel 3 never counts up. The channel can
+       take every shared tag, or none once a pop has wrapped its count.
+     - ``ready`` ends with three channels at a time held by
+       ``ilk_tx_xoff`` and asking for 24 lines each, and each must hold
+       exactly its 4 reserved and 16 shared tags. The mutant fails with
+       ``channel 3 holds 21 read tags``.
+   * - 23 (seed 4)
+     - Bit 1 of channel 13's free count read as 0 in the XOFF compare for
+       a three-line command. After a three-line write taken with 10 or 11
+       entries free, XOFF shows 1 for one cycle.
+     - ``regs`` ends with every ring stepped to 8 and then 9 entries in use
+       by writes that a slow device holds (4, 1 and 3 lines, then 4, 2 and
+       3), and XOFF must be 0 while at least the threshold's number of
+       entries is free. The mutant fails with ``ilk_rx_xoff[13]
+       high with 8 of 16 ring entries in use``.
+
+The new XOFF check applies only while the run sets it, because the
+device completes writes in order there and every entry is counted. It is
+silent for 12 root cycles after an NDR of the channel, the time the
+interface allows for a freed entry to show.
+
+The other survivors are not caught, and none is proved. The reasons below
+come from reading the RTL and from probes of internal signals in a
+scratch copy of the bench, which are not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Mutant
+     - Reason it survives
+   * - 20 (seed 2)
+     - The reorder tracker may offer one reserved tag of one channel at two
+       half edges in a row. The packer masks a channel that issued from the
+       next choice, so the tag is never issued twice. What changes at the
+       ports is which tag a MemRd carries and, at the shared cap, a read
+       that leaves a half cycle earlier. *Interface* leaves both free, so
+       no check written from it can see the mutant, and no proof that
+       nothing changes is possible.
+   * - 103 (seed 2)
+     - A read that takes its entry while no write is pending sets the write
+       address flag and loads its own address for one root cycle. The skip
+       of the next cycle clears the flag, and every path that sets it again
+       reloads the address. The proof of *Mutant 102 proof* was run with
+       this change (``--old "wr_fill_cmd[c] = alloc_hit[c] & ~alloc_read
+       &" --new "wr_fill_cmd[c] = alloc_hit[c] & 1'b1 &"``). The lemmas and
+       the reach task passed, and the equivalence failed at induction after
+       32 s, as it must, because its claim is that every register and
+       output of the two copies is equal in every cycle, and the flag and
+       ``wr_addr`` differ for that one cycle. A proof with a weaker claim
+       (equal wherever the packer can take the write address) was not
+       written.
+   * - 106 (seed 2)
+     - Acts only when four lines wait for their bank reads. The probe saw
+       at most three in every run, including the new ones.
+   * - 10 (seed 4)
+     - The clock gate of the successor registers of tags 40 to 47 gets the
+       inverted root clock, so a successor is written half a cycle early.
+       That is seen only if the same successor is read at the edge that
+       ends the cycle. A successor is written for the tail of a list that
+       stays non-empty, and read for the tag that was popped, and the two
+       are never the same tag in one cycle.
+   * - 13 (seed 4)
+     - The macro that holds beat 0 of even tags writes whenever it is
+       enabled, so a beat-0 read also writes the DRS bus into the slot it
+       reads. The macro returns the old word, and the slot is read once and
+       written by the tag's next DRS before it is read again.
+   * - 27 (seed 4)
+     - Bit 45 of a data slot is inverted when it is stored in entry 0 of the
+       packer's slot store as the first slot of its arrival. A first slot is
+       sent in the flit of its arrival and never read back from the store,
+       except while ``go`` is 0 in the half cycles before the half reset
+       takes effect, and that reset empties the store. The probe saw a first
+       slot held back only in ``reset_half``. A workload phase of reads and
+       writes together, tried for this mutant, held none back and was not
+       kept.
+
+Results
+~~~~~~~
+
+``signoff run signoff/cxb.toml --only mutants -j 4``, with ``--seed 2``,
+``--seed 4`` and without a seed, one after the other. Before is the bench of
+commit f798db5, after the bench of commit 8e37eeb (the seed-2 draw ran on
+commit 8645bde, whose extra workload phase caught nothing and was taken
+out again). The RTL is that of release 1.2 in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before, all
+     - Before, control
+     - After, all
+     - After, control
+     - Time after
+   * - Configured
+     - 30 of 30
+     - 19 of 20
+     - 30 of 30
+     - 19 of 20
+     - 383 s
+   * - Seed 2
+     - 29 of 30
+     - 18 of 20
+     - 29 of 30
+     - 18 of 20
+     - 476 s
+   * - Seed 4
+     - 24 of 30 (fail)
+     - 19 of 20
+     - 27 of 30
+     - 19 of 20
+     - 485 s
+
+The twelve runs passed in the two-state simulator from zero and from two
+random starts. They take 7.1 s together, against 6.3 s before, of which
+``hazard`` takes 2.2 s and ``ready`` 0.5 s.
