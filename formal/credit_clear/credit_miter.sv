@@ -54,7 +54,8 @@ module credit_miter (
     first <= 1'b0;
   end
 
-  // start: one power-up state for both copies, in the half reset
+  // start: the first cycle of a half reset, with the copies' registers alike apart from the
+  // toggle's previous value and the status bit, which the change may already have moved
   always_comb begin
     if (first) begin
       assume (rst_half);
@@ -63,8 +64,6 @@ module credit_miter (
       assume (changed.req_credit == gold.req_credit);
       assume (changed.rwd_credit == gold.rwd_credit);
       assume (changed.clr_credit_copy == gold.clr_credit_copy);
-      assume (changed.clr_credit_prev == gold.clr_credit_prev);
-      assume (changed.credit_overflow == gold.credit_overflow);
     end
   end
 

@@ -3,7 +3,8 @@
 
 The changed copy reads clr_credit_copy inverted wherever it is used, which is the mutant of the
 seed-4 draw on the release 2.0 RTL. The proof task shows by induction that both copies, started
-in one state with the half reset asserted, give the same outputs in every later cycle. The cover
+in a half reset with the same counters and toggle copy, give the same outputs in every later
+cycle. The cover
 task shows that an overflow bit can be set and then cleared by a toggle under the same start.
 """
 
