@@ -10,6 +10,7 @@ task shows that an overflow bit can be set and then cleared by a toggle under th
 
 import argparse
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -18,6 +19,10 @@ import time
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 SOURCE = ROOT / "rtl/cxb_m2s_credits.sv"
+
+# the ports that the miter compares or drives; a unit with others is not covered
+PORTS = {"clk_half", "rst_half", "cxl_m2s_req_crd", "cxl_m2s_rwd_crd", "link_ready", "take_rd", "line_count",
+         "req_ok", "rwd_one", "rwd_two", "clr_credit_tgl", "credit_overflow"}
 
 CHANGES = [
     ("clr_credit_prev <= clr_credit_copy;", "clr_credit_prev <= ~clr_credit_copy;"),
@@ -77,6 +82,12 @@ def main():
         return 1
 
     gold = SOURCE.read_text()
+    header = gold.split(");", 1)[0]
+    ports = set(re.findall(r"(?:input|output)\s+logic\s+(?:\[[^\]]*\]\s*)?(\w+)", header))
+    if ports != PORTS:
+        print(f"FAIL ports: the credit unit's ports differ from the miter's: "
+              f"{' '.join(sorted(ports ^ PORTS))}")
+        return 1
     changes = CHANGES if args.old is None else [(args.old, args.new)]
     changed = gold
     for old, new in changes:
