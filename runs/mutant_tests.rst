@@ -178,7 +178,8 @@ device completes writes in order there and every entry is counted. It is
 silent for 12 root cycles after an NDR of the channel, the time the
 interface allows for a freed entry to show.
 
-The other survivors are not caught, and none is proved. The reasons below
+The other survivors of these draws are not caught, and none of them is
+proved. The reasons below
 come from reading the RTL and from probes of internal signals in a
 scratch copy of the bench, which are not part of the project.
 
@@ -273,4 +274,69 @@ out again). The RTL is that of release 1.2 in both.
 
 The twelve runs passed in the two-state simulator from zero and from two
 random starts. They take 7.1 s together, against 6.3 s before, of which
-``hazard`` takes 2.2 s and ``ready`` 0.5 s.
+``hazard`` takes 2.2 s and ``ready`` 0.5 s. The four-state simulator was
+not run on the new checks.
+
+Release 2.0 RTL
+~~~~~~~~~~~~~~~
+
+The same three draws were run on the release 2.0 RTL at commit 003290d
+(the root hold and the credit unit with STATUS bit 4), in a scratch
+checkout of this bench merged with the release 2.0 testbench at commit
+eb8281b (ID 0xCB03_00NN, the STATUS bit 4 checks, ``reset_root+reset_slip``
+in place of ``reset_root``). The merge had no conflict, and the twelve runs
+passed from zero and from two random starts, 9.1 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+     - Time
+   * - Configured
+     - 30 of 30
+     - 19 of 20
+     - 102
+     - 378 s
+   * - Seed 2
+     - 29 of 30
+     - 18 of 20
+     - 21, 103, 106
+     - 524 s
+   * - Seed 4
+     - 26 of 30
+     - 19 of 20
+     - 10, 11, 14, 28, 96
+     - 464 s
+
+Survivors 21, 14 and 28 are the changes numbered 20, 13 and 27 above. The
+new checks catch the changes numbered 1, 4 and 23 above in this draw too
+(1, 4 and 24). Survivor 11 is new. It inverts ``clr_credit_copy`` of the
+credit unit wherever it is read, so the previous value of the clear toggle
+is held inverted as well, and a toggle is still seen as a change. Only the
+first cycle after power-up differs, where one of the two copies may clear
+STATUS bit 4. ``make formal-credit-clear`` proves that the unit with this
+change gives the outputs of the unchanged unit in every cycle after the
+first half reset cycle. Both copies start in that cycle with the same
+counters and toggle copy, and with any previous toggle value and status
+bit. The induction carries the inverted previous value as an invariant.
+The proof fails on a clear taken without a toggle
+(``--old "(clr_credit_copy != clr_credit_prev)" --new "(clr_credit_copy ==
+clr_credit_prev)"``, with ``--defines "-D NO_RELATION"``), on the status bit
+output, and fails when the unit has ports other than those it compares.
+On the RTL of release 1.2, which has no credit unit, the target fails::
+
+    PASS equivalence: proved by induction, 2 s
+    PASS reach: every cover reached, 1 s
+
+The seed-4 draw on this RTL meets the bar of 26 of 30 with no margin.
+
+Not checked
+~~~~~~~~~~~
+
+No survivor other than 11 is proved. Mutants 10, 13, 20, 27, 103 and 106
+rest on the reasons above, 20 changes outputs that *Interface* leaves free,
+and 103 failed the one proof that was tried. The probes that back 27 and
+106 are not kept. No layout, gate-level run or whole sign-off run was made.
