@@ -273,8 +273,8 @@ out again). The RTL is that of release 1.2 in both.
      - 485 s
 
 The twelve runs passed in the two-state simulator from zero and from two
-random starts. They take 7.1 s together, against 6.3 s before, of which
-``hazard`` takes 2.2 s and ``ready`` 0.5 s. The four-state simulator was
+random starts. On commit 3f4a8eb they take 7.5 s together, against 6.3 s
+before, of which ``hazard`` takes 2.2 s and ``ready`` 0.4 s. The four-state simulator was
 not run on the new checks.
 
 Release 2.0 RTL
@@ -332,6 +332,40 @@ On the RTL of release 1.2, which has no credit unit, the target fails::
     PASS reach: every cover reached, 1 s
 
 The seed-4 draw on this RTL meets the bar of 26 of 30 with no margin.
+
+The draws were run again on the later release 2.0 RTL at commit cf6c200,
+whose credit unit returns the toggle value it has acted on so that STATUS
+bit 4 is copied as 0 until its clear is taken, with the release 2.0
+testbench at commit db83d87 (``reset_root+reset_slip+reset_slip_burst``)
+merged with this bench at commit 3f4a8eb. The merge had no conflict and the
+twelve runs passed from zero and from two random starts. The changed
+toggle copy now reaches STATUS bit 4 and is caught by ``reset_qtr``, and
+``make formal-credit-clear`` fails on this RTL, as it must, because the
+unit has the new output ``clr_credit_done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+     - Time
+   * - Configured
+     - 30 of 30
+     - 19 of 20
+     - 102
+     - 358 s
+   * - Seed 2
+     - 29 of 30
+     - 18 of 20
+     - 21, 103, 106
+     - 413 s
+   * - Seed 4
+     - 27 of 30
+     - 19 of 20
+     - 10, 14, 28, 96
+     - 370 s
 
 Not checked
 ~~~~~~~~~~~
