@@ -282,8 +282,8 @@ Release 2.0 RTL
 
 The same three draws were run on the release 2.0 RTL at commit 003290d
 (the root hold and the credit unit with STATUS bit 4), in a scratch
-checkout of this bench merged with the release 2.0 testbench at commit
-eb8281b (ID 0xCB03_00NN, the STATUS bit 4 checks, ``reset_root+reset_slip``
+checkout of this bench at commit 8e37eeb merged with the release 2.0
+testbench at commit eb8281b (ID 0xCB03_00NN, the STATUS bit 4 checks, ``reset_root+reset_slip``
 in place of ``reset_root``). The merge had no conflict, and the twelve runs
 passed from zero and from two random starts, 9.1 s together.
 
