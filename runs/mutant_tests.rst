@@ -339,9 +339,10 @@ bit 4 is copied as 0 until its clear is taken, with the release 2.0
 testbench at commit db83d87 (``reset_root+reset_slip+reset_slip_burst``)
 merged with this bench at commit 3f4a8eb. The merge had no conflict and the
 twelve runs passed from zero and from two random starts. The changed
-toggle copy now reaches STATUS bit 4 and is caught by ``reset_qtr``, and
-``make formal-credit-clear`` fails on this RTL, as it must, because the
-unit has the new output ``clr_credit_done``.
+toggle copy now reaches STATUS bit 4 and is caught by ``reset_qtr``. The
+proof of ``make formal-credit-clear`` held only for the unit of commit
+003290d, whose outputs the change left alone, so it was taken out of the
+project with that RTL (it is kept in the history at commit 5a25b33).
 
 .. list-table::
    :header-rows: 1
