@@ -3190,6 +3190,7 @@ module cxb_tb;
       int slips0;
       // a pulse driven at slot j agrees when p_exp(j) is 1, so p is 2 at its capture edge
       int tgt [5] = '{1, 3, 0, 1, 2};
+      int slip_targets [3] = '{3, 0, 2};
       lat_min = 20;
       lat_max = 80;
       reg_wr(R_STATUS, 32'h1);
@@ -3214,6 +3215,24 @@ module cxb_tb;
         wait_done(4000, "traffic across a div_sync pulse");
       end
       if (slips_expected != 3) fail($sformatf("divsync run made %0d disagreeing pulses, intended 3", slips_expected));
+
+      // A four-line read on each of sixteen channels, then a disagreeing pulse at a later offset
+      // each round. Egress keeps picking lines across the long half cycle, and some round puts a
+      // pick in its first root cycle.
+      for (int round = 0; round < 12; round++) begin
+        for (int c = 0; c < 16; c++) rd(ch(c), abase(24, ch(c)) + 46'(4 * round), 4);
+        wslots(90 + 3 * round);
+        $display("read round %0d: pulse requested at root edge %0d", round, slot);
+        slips0 = slips_expected;
+        sync_pulse(slip_targets[round % 3]);
+        if (slips_expected != slips0 + 1) fail($sformatf("div_sync pulse of read round %0d did not disagree", round));
+        wslots(20);
+        reg_chk(R_STATUS, 32'h1, 32'h1);
+        reg_wr(R_STATUS, 32'h1);
+        reg_chk(R_STATUS, 32'h0, 32'h1);
+        wait_done(4000, "sixteen four-line reads across a lengthened half cycle");
+      end
+      if (slips_expected != 15) fail($sformatf("divsync run made %0d disagreeing pulses, intended 15", slips_expected));
 
       // test mode between two resets of every domain, then traffic again
       rst_root_want = 0;
