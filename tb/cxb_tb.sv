@@ -2674,6 +2674,11 @@ module cxb_tb;
       reg_chk(R_DROP_LEN, 32'h0, '1);
       reg_chk(R_TX_ERR, 32'h0, '1);
       check_counters("second quarter reset");
+
+      // bit 4 cleared once since the last quarter reset and set again, then read at quarter
+      // edges 3, 4 and 5 after a further reset, and at 5 with two pulses moving its clear there
+      for (int k = 3; k <= 5; k++) qtr_overflow_read(k, 1'b0);
+      qtr_overflow_read(5, 1'b1);
     endtask
 
     task automatic qtr_events(int k);
@@ -2683,6 +2688,56 @@ module cxb_tb;
       wait_done(2000, "events ahead of the quarter reset");
       check_counters("ahead of the quarter reset");
       reg_chk(R_STATUS, 32'hA, 32'hE);
+    endtask
+
+    // With pulses, disagreeing div_sync pulses are captured at quarter edges 3 and 4 after the
+    // release, which leaves no half edge between quarter edges 3, 4 and 5. Only bit 4 is
+    // checked then, because the pulses set phase_slip.
+    task automatic qtr_overflow_read(int k, bit pulses);
+      longint edge0;
+      longint edge3;
+      longint capture;
+      int slips0 = slips_expected;
+      credit_over_set(0);
+      reg_wr(R_STATUS, CREDIT_OVERFLOW);
+      reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
+      over_live = 0;
+      credit_over_set(0);
+      reg_sync();
+      rst_qtr_want = 0;
+      wslots(24);
+      rst_qtr_want = 1;
+      wslots(1);
+      edge0 = reg_start_at - 8;
+      edge3 = edge0 + 12;
+      capture = edge0 + 4 * k;
+      if (pulses) begin
+        capture = edge3 + 12;
+        reg_start_at = edge3 + 6;
+        reg_push(1'b0, R_STATUS, '0, 32'h0, CREDIT_OVERFLOW);
+        while (slot < edge3 - 2) wslots(1);
+        sync_mode = 0;
+        sync_want = 1;
+        while (slot < edge3 + 4) wslots(1);
+        sync_want = 1;
+      end else begin
+        reg_start_at = capture - 4;
+        reg_push(1'b0, R_STATUS, '0, 32'h0, '1);
+      end
+      reg_sync();
+      over_live = 0;
+      if (reg_ack_slot != capture + 4)
+        fail($sformatf("STATUS read after the quarter reset acknowledged at root edge %0d, planned capture at quarter edge %0d (%0d)",
+                       reg_ack_slot, pulses ? 5 : k, capture));
+      if (pulses) $display("STATUS read captured at quarter edge 5 after the quarter reset (root edge %0d), pulses captured at quarter edges 3 and 4", capture);
+      else $display("STATUS read captured at quarter edge %0d after the quarter reset (root edge %0d)", k, capture);
+      if (pulses) begin
+        if (slips_expected != slips0 + 2) fail($sformatf("%0d of the two div_sync pulses after the quarter reset disagreed", slips_expected - slips0));
+        wslots(20);
+        reg_chk(R_STATUS, 32'h1, 32'h1);
+        reg_wr(R_STATUS, 32'h1);
+      end
+      reg_chk(R_STATUS, 32'h0, '1);
     endtask
 
     task automatic run_malformed();
