@@ -3315,7 +3315,7 @@ module cxb_tb;
     // full-rate writes on two channels placed on the first flit that carries two MemWr, and
     // kind 3 a full-rate write, whose next line is chosen at the half edge after its own.
     task automatic slip_case(string group, int kind, int idx, int sync_at, int offset, int width, int other, int other_at,
-                             int other_width, int arrive);
+                             int other_width, int arrive, int arrive_lines = 2);
       int c = ch(idx % 12);
       int c2 = ch(12 + idx % 4);
       int ca = (kind == 0) ? c : ch(12 + (idx + 2) % 4);
@@ -3340,7 +3340,7 @@ module cxb_tb;
                                             kind_name, c, sync_at, offset, width)
                                 : $sformatf("%s case %0d (%s on channel %0d, pulse at +%0d, no reset", group, idx, kind_name, c, sync_at);
       if (other != 0) name = {name, $sformatf(", %s low from +%0d for %0d", others, other_at, other_width)};
-      if (arrive >= 0) name = {name, $sformatf(", read on channel %0d arriving at +%0d", ca, arrive)};
+      if (arrive >= 0) name = {name, $sformatf(", %0d-line read on channel %0d arriving at +%0d", arrive_lines, ca, arrive)};
       name = {name, ")"};
       if (slip_pick >= 0 && idx != slip_pick) return;
 
@@ -3391,11 +3391,11 @@ module cxb_tb;
       if (other != 0 && other_at + other_width > stop) stop = longint'(other_at + other_width);
       while (!slip_done || slot < slip_line0_slot + stop + 4) begin
         if (arrive >= 0 && slip_line0_slot >= 0 && slot + 1 == slip_line0_slot + arrive) begin
-          rd_full(ca, aa, 2, F_NONE, 0, 0, 1'b1, 1'b0);
+          rd_full(ca, aa, arrive_lines, F_NONE, 0, 0, 1'b1, 1'b0);
           // a read accepted before the reset is probed with the burst
           if (arrive < offset) begin
             slip_arrive_addr = aa;
-            slip_arrive_lines = 2;
+            slip_arrive_lines = arrive_lines;
           end
         end
         wslots(1);
@@ -3415,7 +3415,7 @@ module cxb_tb;
           fail($sformatf("%s: %0d lines of the probed burst chosen before the reset, intended 2", name, slip_seen));
       end
       wslots(200);
-      expect_sent = slip_seen + slip_pending + ((kind == 0 && arrive > offset) ? 2 : 0);
+      expect_sent = slip_seen + slip_pending + ((kind == 0 && arrive > offset) ? arrive_lines : 0);
       n = (write ? memwr_seen : memrd_seen) - sent0;
       if (kind != 2 && n != expect_sent)
         fail($sformatf("%s: %0d %s after the probed burst started, %0d of its lines chosen before the reset fell and %0d while it was pending",
@@ -3510,6 +3510,8 @@ module cxb_tb;
       if (paced && (only == "" || only == "arrive")) begin
         for (int k = 5; k <= 8; k++) if (reads) slip_case("arrive", 0, 22 + k, 2, 2, 1, 0, 0, 0, k);
         for (int k = 4; k <= 5; k++) if (reads) slip_case("arrive", 0, 27 + k, 2, 6, 1, 0, 0, 0, k);
+        // a one-line read on the probed channel, after the reset
+        if (reads) slip_case("arrive", 0, 47, 2, 2, 1, 0, 0, 0, 6, 1);
         slip_case("arrive", 1, 33, 2, 2, 1, 0, 0, 0, 5);
         slip_case("arrive", 1, 34, 2, 2, 1, 0, 0, 0, 7);
       end
