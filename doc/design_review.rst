@@ -417,10 +417,9 @@ was confirmed in a simulation of the RTL or stepped from it edge by edge.
        never falls in a ``half_first`` cycle and a beat 1 read never in a
        ``half_en`` cycle, because the DRS write takes the macros' address
        in those cycles.
-     - not yet a testbench run, to be added to run ``divsync``. A scratch
-       case of twelve rounds, each with sixteen four-line reads and a
-       disagreeing pulse 90 to 123 root cycles later, fails before the fix
-       and passes after it.
+     - ``divsync``: twelve rounds, each with a four-line read on every
+       channel and a disagreeing pulse 90 to 123 root cycles later. The run
+       stops on the assertion before the fix and passes after it.
    * - G7
      - STATUS bit 4 is set, and has been cleared once by a write since the
        last quarter reset, so its clear toggle is 0. ``rst_qtr_n`` alone
@@ -437,10 +436,10 @@ was confirmed in a simulation of the RTL or stepped from it edge by edge.
        4 leave no half edge between quarter edges 3, 4 and 5, so the clear
        comes at quarter edge 5, where a copy held for one more quarter
        cycle would still take the 1.
-     - not yet a testbench run, to be added to run ``reset_qtr``. Two
-       scratch cases, a read captured at quarter edge 4 and, with those two
-       pulses, one captured at quarter edge 5, fail before the fix and pass
-       after it.
+     - ``reset_qtr``: STATUS reads captured at quarter edges 3, 4 and 5
+       after the reset, and at quarter edge 5 with those two pulses. The
+       read at quarter edge 4 and the one after the pulses return bit 4 at
+       1 before the fix and 0 after it.
    * - G8
      - Two disagreeing ``div_sync`` pulses are captured at root edges s and
        s+3, with a half edge at s+1. The next half and quarter edge is s+9.

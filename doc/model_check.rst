@@ -191,9 +191,8 @@ Runs and counterexamples
 ------------------------
 
 The design runs find no error. Each variant run turns one rule off and finds the failure
-below. Each failure is covered by a testbench run, apart from the last, whose stimulus is
-given below. The two testbench runs of the root reset fail on the RTL of releases 1.2 and 1.3
-(*Runs*, "Root reset in a lengthened half cycle").
+below. Each failure is covered by a testbench run. The two testbench runs of the root reset
+fail on the RTL of releases 1.2 and 1.3 (*Runs*, "Root reset in a lengthened half cycle").
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +271,7 @@ given below. The two testbench runs of the root reset fail on the RTL of release
    * - ``pipe_reset_last_cycle_new``
      - hold to the next half edge (reads only, issue qualified by a waiting entry)
      - A read that arrived after the reset is issued from the stale candidate, as below.
-     - none yet
+     - ``reset_slip``
 
 Stale issue after a root reset
 ------------------------------
@@ -309,7 +308,7 @@ arrives, the reset clears it in root cycle 0 as above, a new read arrives in roo
 at H2 the stale candidate issues the new entry, which was never registered as a candidate.
 In the RTL the stale issue takes the new entry before its address is known to be loaded.
 
-No testbench run has this form yet. It is ``reset_slip`` at offset 2 with a one-line read
+Case 47 of ``reset_slip`` has this form. It is the case at offset 2 with a one-line read
 added on the same channel, which needs no NDR for its ring to reopen. With h the half edge at
 which line 2 becomes a candidate, root cycle by root cycle:
 
@@ -333,4 +332,6 @@ which line 2 becomes a candidate, root cycle by root cycle:
 
 The run must see no MemRd chosen at h+5, the new read's MemRd chosen at h+7 or later with its
 own address, its line sent west once, and no line of the dropped burst sent
-west.
+west. On the RTL of release 1.2, line 2 of the dropped read is chosen at h+5 (root edge 70),
+the new read's TX line carries another line's data, and the run stops when its traffic does
+not complete. Case 28 has the same timing with a two-line read and fails in the same way.

@@ -1335,9 +1335,9 @@ below. Each ends with ``BENCH PASS`` when every check held.
      - Root resets inside a half cycle that a disagreeing ``div_sync``
        pulse lengthens, during a read and during a write whose lines issue
        every second half edge: one root cycle at each offset, 2 to 9 root
-       cycles long, with a read arriving inside the long half cycle, and
-       with a half or quarter reset overlapping. ``reset_slip_write`` runs
-       its write cases alone.
+       cycles long, with a one-line or two-line read arriving inside the
+       long half cycle, and with a half or quarter reset overlapping.
+       ``reset_slip_write`` runs its write cases alone.
    * - ``reset_slip_burst``
      - The same for full-rate writes, whose next line is chosen at the half
        edge after its own and whose headers run ahead of their data, and
@@ -1348,7 +1348,9 @@ below. Each ends with ``BENCH PASS`` when every check held.
        access in the first cycle allowed after it.
    * - ``reset_qtr``
      - Quarter reset alone in mid-traffic, then a register access in the
-       first cycle after it ends.
+       first cycle after it ends. STATUS bit 4, set after one clear, read at
+       quarter edges 3, 4 and 5 after the reset, also with two disagreeing
+       ``div_sync`` pulses captured at quarter edges 3 and 4.
    * - ``malformed``
      - Every drop and wrong beat count, and the counters.
    * - ``flow``
@@ -1356,7 +1358,8 @@ below. Each ends with ``BENCH PASS`` when every check held.
        run.
    * - ``divsync``
      - Agreeing and disagreeing ``div_sync`` pulses, ``div_phase`` and
-       ``phase_slip``.
+       ``phase_slip``, and disagreeing pulses while a four-line read on
+       each of sixteen channels leaves west.
    * - ``regs``
      - Every register, the handshake and the idle values.
    * - ``hazard``
@@ -1409,9 +1412,7 @@ which gives their sizes, run times and what they leave out. The design runs
 The liveness properties of the message model and the packer cut are proved
 at a smaller size, in ``msgs_live`` and ``pipe_packer_live``. Each variant
 run turns one rule off and finds the failure that the rule prevents, and
-each of those failures is covered by a testbench run, apart from that of
-``pipe_reset_last_cycle_new`` (*Model checking*, "Stale issue after a root
-reset").
+each of those failures is covered by a testbench run.
 
 .. list-table::
    :header-rows: 1
