@@ -102,11 +102,11 @@ half cycle, and add both runs to the default lists.
 Release 2.0
 -----------
 
-The runs now cover every case listed as unchecked above, in 49 cases. The
+The runs now cover every case listed as unchecked above, in 50 cases. The
 pulse is captured in an odd divider phase, so it always disagrees, and the
 root reset is placed relative to the launch of a probed flit. Cases 0 to 15
-and 27 to 44 form ``reset_slip`` (reads, and writes whose lines issue every
-second half edge), and the other 15 form ``reset_slip_burst``.
+and 27 to 44 and 47 form ``reset_slip`` (reads, and writes whose lines issue
+every second half edge), and the other 15 form ``reset_slip_burst``.
 ``reset_slip_write`` runs the write cases of ``reset_slip`` alone.
 
 .. list-table::
@@ -136,6 +136,10 @@ second half edge), and the other 15 form ``reset_slip_burst``.
        before it to well after it, or starting inside it.
    * - 43 to 46, 52, 55
      - The pulse alone with no reset, for each kind of traffic.
+   * - 47
+     - A one-line read on the probed channel whose command is launched at
+       offset 6, two root cycles into the long half cycle and after the
+       one-cycle reset at offset 2.
 
 A line accepted before the reset and chosen at the third root edge after
 its release or later now fails any case, whichever channel it belongs to.
@@ -195,6 +199,36 @@ sim-verilator``:
      - 6827
    * - all twelve
      - 10188
+
+Case 47 was added later as the exact trace of ``pipe_reset_last_cycle_new``
+(*Model checking*, "Stale issue after a root reset"). Case 28 has the same
+timing with a two-line read. Both were run alone on the RTL of f798db5
+(release 1.2) with its ID value set to 0xCB03_00NN, and on this branch's
+RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Case 28
+     - Case 47
+   * - Release 1.2, ID 0xCB03_00NN
+     - FAIL
+     - FAIL
+   * - Release 2.0
+     - PASS
+     - PASS
+
+On release 1.2 line 2 of the dropped read is chosen at the half edge that
+ends the long half cycle, and the read that arrived after the reset returns
+another line's data::
+
+    ERROR slot 72 (63936): MemRd tag 47 for line 2 of a read dropped by the root reset: chosen at slot 70 and launched at slot 72, after rst_root_n fell at slot 63 and rose at slot 64
+    ERROR slot 148 (131424): TX line on channel 11 for address 0b557e0b3278: err 0 data 58fe4c3c..., expected err 0 data c1de1c49... (mode 0)
+
+The run then stops when the case's traffic does not complete. With case 47
+the entry ``reset_root+reset_slip+reset_slip_burst`` took 2588 ms in ``make
+sim-verilator``, and all twelve runs 9936 ms.
 
 Credit overflow detection
 -------------------------
