@@ -2683,6 +2683,11 @@ module cxb_tb;
       reg_chk(R_DROP_LEN, 32'h0, '1);
       reg_chk(R_TX_ERR, 32'h0, '1);
       check_counters("second quarter reset");
+
+      // bit 4 cleared once since the last quarter reset and set again, then read at quarter
+      // edges 3, 4 and 5 after a further reset, and at 5 with two pulses moving its clear there
+      for (int k = 3; k <= 5; k++) qtr_overflow_read(k, 1'b0);
+      qtr_overflow_read(5, 1'b1);
     endtask
 
     task automatic qtr_events(int k);
@@ -2692,6 +2697,56 @@ module cxb_tb;
       wait_done(2000, "events ahead of the quarter reset");
       check_counters("ahead of the quarter reset");
       reg_chk(R_STATUS, 32'hA, 32'hE);
+    endtask
+
+    // With pulses, disagreeing div_sync pulses are captured at quarter edges 3 and 4 after the
+    // release, which leaves no half edge between quarter edges 3, 4 and 5. Only bit 4 is
+    // checked then, because the pulses set phase_slip.
+    task automatic qtr_overflow_read(int k, bit pulses);
+      longint edge0;
+      longint edge3;
+      longint capture;
+      int slips0 = slips_expected;
+      credit_over_set(0);
+      reg_wr(R_STATUS, CREDIT_OVERFLOW);
+      reg_chk(R_STATUS, 32'h0, CREDIT_OVERFLOW);
+      over_live = 0;
+      credit_over_set(0);
+      reg_sync();
+      rst_qtr_want = 0;
+      wslots(24);
+      rst_qtr_want = 1;
+      wslots(1);
+      edge0 = reg_start_at - 8;
+      edge3 = edge0 + 12;
+      capture = edge0 + 4 * k;
+      if (pulses) begin
+        capture = edge3 + 12;
+        reg_start_at = edge3 + 6;
+        reg_push(1'b0, R_STATUS, '0, 32'h0, CREDIT_OVERFLOW);
+        while (slot < edge3 - 2) wslots(1);
+        sync_mode = 0;
+        sync_want = 1;
+        while (slot < edge3 + 4) wslots(1);
+        sync_want = 1;
+      end else begin
+        reg_start_at = capture - 4;
+        reg_push(1'b0, R_STATUS, '0, 32'h0, '1);
+      end
+      reg_sync();
+      over_live = 0;
+      if (reg_ack_slot != capture + 4)
+        fail($sformatf("STATUS read after the quarter reset acknowledged at root edge %0d, planned capture at quarter edge %0d (%0d)",
+                       reg_ack_slot, pulses ? 5 : k, capture));
+      if (pulses) $display("STATUS read captured at quarter edge 5 after the quarter reset (root edge %0d), pulses captured at quarter edges 3 and 4", capture);
+      else $display("STATUS read captured at quarter edge %0d after the quarter reset (root edge %0d)", k, capture);
+      if (pulses) begin
+        if (slips_expected != slips0 + 2) fail($sformatf("%0d of the two div_sync pulses after the quarter reset disagreed", slips_expected - slips0));
+        wslots(20);
+        reg_chk(R_STATUS, 32'h1, 32'h1);
+        reg_wr(R_STATUS, 32'h1);
+      end
+      reg_chk(R_STATUS, 32'h0, '1);
     endtask
 
     task automatic run_malformed();
@@ -3199,6 +3254,7 @@ module cxb_tb;
       int slips0;
       // a pulse driven at slot j agrees when p_exp(j) is 1, so p is 2 at its capture edge
       int tgt [5] = '{1, 3, 0, 1, 2};
+      int slip_targets [3] = '{3, 0, 2};
       lat_min = 20;
       lat_max = 80;
       reg_wr(R_STATUS, 32'h1);
@@ -3223,6 +3279,24 @@ module cxb_tb;
         wait_done(4000, "traffic across a div_sync pulse");
       end
       if (slips_expected != 3) fail($sformatf("divsync run made %0d disagreeing pulses, intended 3", slips_expected));
+
+      // A four-line read on each of sixteen channels, then a disagreeing pulse at a later offset
+      // each round. Egress keeps picking lines across the long half cycle, and some round puts a
+      // pick in its first root cycle.
+      for (int round = 0; round < 12; round++) begin
+        for (int c = 0; c < 16; c++) rd(ch(c), abase(24, ch(c)) + 46'(4 * round), 4);
+        wslots(90 + 3 * round);
+        $display("read round %0d: pulse requested at root edge %0d", round, slot);
+        slips0 = slips_expected;
+        sync_pulse(slip_targets[round % 3]);
+        if (slips_expected != slips0 + 1) fail($sformatf("div_sync pulse of read round %0d did not disagree", round));
+        wslots(20);
+        reg_chk(R_STATUS, 32'h1, 32'h1);
+        reg_wr(R_STATUS, 32'h1);
+        reg_chk(R_STATUS, 32'h0, 32'h1);
+        wait_done(4000, "sixteen four-line reads across a lengthened half cycle");
+      end
+      if (slips_expected != 15) fail($sformatf("divsync run made %0d disagreeing pulses, intended 15", slips_expected));
 
       // test mode between two resets of every domain, then traffic again
       rst_root_want = 0;
@@ -3250,7 +3324,7 @@ module cxb_tb;
     // full-rate writes on two channels placed on the first flit that carries two MemWr, and
     // kind 3 a full-rate write, whose next line is chosen at the half edge after its own.
     task automatic slip_case(string group, int kind, int idx, int sync_at, int offset, int width, int other, int other_at,
-                             int other_width, int arrive);
+                             int other_width, int arrive, int arrive_lines = 2);
       int c = ch(idx % 12);
       int c2 = ch(12 + idx % 4);
       int ca = (kind == 0) ? c : ch(12 + (idx + 2) % 4);
@@ -3275,7 +3349,7 @@ module cxb_tb;
                                             kind_name, c, sync_at, offset, width)
                                 : $sformatf("%s case %0d (%s on channel %0d, pulse at +%0d, no reset", group, idx, kind_name, c, sync_at);
       if (other != 0) name = {name, $sformatf(", %s low from +%0d for %0d", others, other_at, other_width)};
-      if (arrive >= 0) name = {name, $sformatf(", read on channel %0d arriving at +%0d", ca, arrive)};
+      if (arrive >= 0) name = {name, $sformatf(", %0d-line read on channel %0d arriving at +%0d", arrive_lines, ca, arrive)};
       name = {name, ")"};
       if (slip_pick >= 0 && idx != slip_pick) return;
 
@@ -3326,11 +3400,11 @@ module cxb_tb;
       if (other != 0 && other_at + other_width > stop) stop = longint'(other_at + other_width);
       while (!slip_done || slot < slip_line0_slot + stop + 4) begin
         if (arrive >= 0 && slip_line0_slot >= 0 && slot + 1 == slip_line0_slot + arrive) begin
-          rd_full(ca, aa, 2, F_NONE, 0, 0, 1'b1, 1'b0);
+          rd_full(ca, aa, arrive_lines, F_NONE, 0, 0, 1'b1, 1'b0);
           // a read accepted before the reset is probed with the burst
           if (arrive < offset) begin
             slip_arrive_addr = aa;
-            slip_arrive_lines = 2;
+            slip_arrive_lines = arrive_lines;
           end
         end
         wslots(1);
@@ -3350,7 +3424,7 @@ module cxb_tb;
           fail($sformatf("%s: %0d lines of the probed burst chosen before the reset, intended 2", name, slip_seen));
       end
       wslots(200);
-      expect_sent = slip_seen + slip_pending + ((kind == 0 && arrive > offset) ? 2 : 0);
+      expect_sent = slip_seen + slip_pending + ((kind == 0 && arrive > offset) ? arrive_lines : 0);
       n = (write ? memwr_seen : memrd_seen) - sent0;
       if (kind != 2 && n != expect_sent)
         fail($sformatf("%s: %0d %s after the probed burst started, %0d of its lines chosen before the reset fell and %0d while it was pending",
@@ -3445,6 +3519,8 @@ module cxb_tb;
       if (paced && (only == "" || only == "arrive")) begin
         for (int k = 5; k <= 8; k++) if (reads) slip_case("arrive", 0, 22 + k, 2, 2, 1, 0, 0, 0, k);
         for (int k = 4; k <= 5; k++) if (reads) slip_case("arrive", 0, 27 + k, 2, 6, 1, 0, 0, 0, k);
+        // a one-line read on the probed channel, after the reset
+        if (reads) slip_case("arrive", 0, 47, 2, 2, 1, 0, 0, 0, 6, 1);
         slip_case("arrive", 1, 33, 2, 2, 1, 0, 0, 0, 5);
         slip_case("arrive", 1, 34, 2, 2, 1, 0, 0, 0, 7);
       end
