@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Prove that mutant 102 of the write combiner has the outputs of the unchanged design.
 
-The lemmas task proves the invariants of the unchanged write combiner by induction, and the
-equivalence task proves by induction, with those invariants taken as proved, that the changed
-copy keeps the state and outputs of the unchanged one. The reach task shows that the
-assumptions leave address loads and read issues possible. The run passes only when the two
+The lemmas task proves the invariants of the unchanged write combiner by induction, on a model
+in which the divider and the packer drive the half edges and the read issues, and with them the
+read-issue rule. The equivalence task proves by induction, with those invariants and the rule
+taken as proved, that the changed copy keeps the state and outputs of the unchanged one. The
+reach task shows that the model leaves address loads, read issues and a root reset late in a
+lengthened half cycle possible. The run passes only when the two
 proofs are complete and every cover is reached. A counterexample, an undecided induction, an
 unreached cover, a time-out, a change that does not apply or a tool error fails it.
 """
@@ -18,8 +20,10 @@ import time
 
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
-WRAPPERS = ["rtl/cxb_register_gate.sv", "rtl/cxb_sram_256x128.sv", "rtl/cxb_sram_256x64.sv"]
-SOURCES = ["wcomb_gold.sv", "wcomb_changed.sv", "wcomb_miter.sv"] + [pathlib.Path(w).name for w in WRAPPERS]
+WRAPPERS = ["rtl/cxb_register_gate.sv", "rtl/cxb_sram_256x128.sv", "rtl/cxb_sram_256x64.sv", "rtl/cxb_clkgen.sv",
+            "rtl/cxb_clock_mux.sv", "rtl/cxb_clock_gate.sv", "rtl/cxb_reset_sync.sv", "rtl/cxb_sync.sv"]
+COPIES = ["wcomb_gold.sv", "wcomb_changed.sv", "packer_model.sv", "credits_model.sv"]
+SOURCES = COPIES + ["wcomb_miter.sv"] + [pathlib.Path(w).name for w in WRAPPERS]
 INCLUDES = ["wcomb_lemmas.svh"]
 
 SBY = """[options]
@@ -33,6 +37,8 @@ smtbmc yices
 read_slang {defines}-G NUM_CHANNELS={channels} --top wcomb_miter {sources}
 chformal -remove t:$check a:src=wcomb_gold.sv* %i
 chformal -remove t:$check a:src=wcomb_changed.sv* %i
+chformal -remove t:$check a:src=packer_model.sv* %i
+chformal -remove t:$check a:src=credits_model.sv* %i
 {formal}
 prep -top wcomb_miter
 cutpoint -blackbox
@@ -44,11 +50,11 @@ opt_clean
 
 # name, mode, depth, defines, formal cells changed, result line that passes
 TASKS = [
-    ("lemmas", "prove", 1, "", "chformal -remove -cover", "successful proof by k-induction"),
+    ("lemmas", "prove", 1, "-D PACKER ", "chformal -remove -cover", "successful proof by k-induction"),
     ("equivalence", "prove", 1, "-D EQUIVALENCE ",
      "chformal -remove -cover\nchformal -assert2assume t:$check a:src=wcomb_lemmas.svh* %i",
      "successful proof by k-induction"),
-    ("reach", "cover", 8, "", "chformal -remove -assert", "DONE (PASS, rc=0)"),
+    ("reach", "cover", 16, "-D PACKER ", "chformal -remove -assert", "DONE (PASS, rc=0)"),
 ]
 
 
@@ -92,7 +98,7 @@ def main():
     src = work / "src"
     src.mkdir(parents=True)
 
-    copies = [sys.executable, str(HERE / "copies.py"), "--rtl", str(ROOT / "rtl/cxb_wcomb.sv"), "--out", str(src)]
+    copies = [sys.executable, str(HERE / "copies.py"), "--rtl", str(ROOT / "rtl"), "--out", str(src)]
     if args.old is not None or args.new is not None:
         if args.old is None or args.new is None:
             sys.exit("prove: --old and --new go together")

@@ -4,7 +4,13 @@ module wcomb_miter #(
   input  logic                 clk_root,
   input  logic                 rst_root,
   input  logic                 rst_half,
+`ifdef PACKER
+  input  logic                 div_sync,
+`else
+  input  logic                 half_ahead,
+  input  logic                 half_en,
   input  logic                 half_first,
+`endif
   input  logic                 scan_en,
   input  logic                 alloc_valid,
   input  logic [7:0]           alloc_buf,
@@ -25,9 +31,19 @@ module wcomb_miter #(
   input  logic [1:0]           wr_issue,
   input  logic [1:0][4:0]      wr_issue_chan,
   input  logic [1:0][45:0]     wr_issue_next,
+`ifdef PACKER
+  input  logic [1:0]           cxl_m2s_req_crd,
+  input  logic [1:0]           cxl_m2s_rwd_crd,
+  input  logic                 link_ready,
+  input  logic [NUM_CHANNELS-1:0] tag_ok,
+  input  logic [1:0]           ndr_valid,
+  input  logic [1:0][7:0]      ndr_buf,
+  input  logic                 clr_credit_tgl,
+`else
   input  logic                 rd_issue,
   input  logic [4:0]           rd_issue_chan,
   input  logic [45:0]          rd_issue_next,
+`endif
   input  logic [255:0]         buf_out,
   input  logic [1:0]           bank_rd_valid,
   input  logic [1:0][7:0]      bank_rd_buf
@@ -38,6 +54,18 @@ module wcomb_miter #(
   localparam int SLOT_W = $clog2(RING);
   localparam int CHAN_W = $clog2(N);
   localparam int LOAD_W = CHAN_W + 1;
+
+`ifdef PACKER
+  // divider and packer
+  // The divider is the RTL with its own phase counter and div_sync pulses, so half cycles
+  // may be lengthened. Its resets are not used, and the two resets of the model stay free.
+  logic         half_ahead;
+  logic         half_en;
+  logic         half_first;
+  logic         rd_issue;
+  logic [4:0]   rd_issue_chan;
+  logic [45:0]  rd_issue_next;
+`endif
 
   logic [N-1:0]        gold_ring_free;
   logic                gold_root_hold;
@@ -69,6 +97,68 @@ module wcomb_miter #(
     .rd_addr      (gold_rd_addr),
     .bank_rd_data (gold_bank_rd_data)
   );
+
+`ifdef PACKER
+  cxb_clkgen u_clkgen (
+    .clk_root          (clk_root),
+    .scan_clk          (1'b0),
+    .test_mode         (1'b0),
+    .rst_root_n        (1'b1),
+    .rst_half_n        (1'b1),
+    .rst_qtr_n         (1'b1),
+    .div_sync          (div_sync),
+    .slip_clear_toggle (1'b0),
+    .clk_root_int      (),
+    .clk_half          (),
+    .clk_qtr           (),
+    .div_phase         (),
+    .half_ahead        (half_ahead),
+    .half_en           (half_en),
+    .half_first        (half_first),
+    .rst_root          (),
+    .rst_half          (),
+    .rst_qtr           (),
+    .phase_slip        ()
+  );
+
+  // the half clock's gate enable is half_en, so the packer's registers load in that cycle
+  packer_model #(.NUM_CHANNELS(NUM_CHANNELS)) packer (
+    .clk_half        (clk_root),
+    .half_edge       (half_en),
+    .rst_half        (rst_half),
+    .scan_en         (scan_en),
+    .cxl_m2s_valid   (),
+    .cxl_m2s_flit    (),
+    .cxl_m2s_req_crd (cxl_m2s_req_crd),
+    .cxl_m2s_rwd_crd (cxl_m2s_rwd_crd),
+    .link_ready      (link_ready),
+    .root_hold       (gold_root_hold),
+    .cand_wr         (gold_cand_wr),
+    .cand_wr_next    (gold_cand_wr_next),
+    .cand_rd         (gold_cand_rd),
+    .wr_buf          (gold_wr_buf),
+    .wr_addr         (gold_wr_addr),
+    .rd_addr         (gold_rd_addr),
+    .wr_issue        (),
+    .wr_issue_chan   (),
+    .wr_issue_next   (),
+    .rd_issue        (rd_issue),
+    .rd_issue_chan   (rd_issue_chan),
+    .rd_issue_tag    (),
+    .rd_issue_next   (rd_issue_next),
+    .buf_out         (),
+    .chan_busy       (),
+    .bank_rd_valid   (),
+    .bank_rd_buf     (),
+    .bank_rd_data    (gold_bank_rd_data),
+    .tag_ok          (tag_ok),
+    .tag_next        ('0),
+    .ndr_valid       (ndr_valid),
+    .ndr_buf         (ndr_buf),
+    .clr_credit_tgl  (clr_credit_tgl),
+    .credit_overflow ()
+  );
+`endif
 
 `ifdef EQUIVALENCE
   wcomb_changed #(.NUM_CHANNELS(N)) changed (.*,
@@ -107,7 +197,7 @@ module wcomb_miter #(
   // state of the two copies
   logic state_same;
 
-  assign state_same = (changed.rst_root_q == gold.rst_root_q)
+  assign state_same = (changed.hold_seen == gold.hold_seen)
                     & (changed.ring_free == gold.ring_free)
                     & (changed.tail == gold.tail)
                     & (changed.tail_hot == gold.tail_hot)
@@ -176,11 +266,30 @@ module wcomb_miter #(
     half_first_q <= half_first;
   end
 
+`ifdef PACKER
+  // The divider runs from power-up with every reset asserted, so its strobes have settled
+  // before the first root reset ends. Its start state is therefore one it reaches after two
+  // root cycles, and the rule below is proved from the divider's own registers.
+  always_comb begin
+    if (first) begin
+      assume (u_clkgen.gate_half == half_en);
+      assume (~half_en | u_clkgen.phase[0]);
+      assume (~(half_en & half_first));
+    end
+    assert (u_clkgen.gate_half == half_en);
+    assert (~half_en | u_clkgen.phase[0]);
+    assert (~(half_en & half_first));
+    if (~first) begin
+      assert (~(half_first & half_first_q));
+    end
+  end
+`else
   always_comb begin
     if (~first) begin
       assume (~(half_first & half_first_q));
     end
   end
+`endif
 
   // packer read issue
   // The packer registers cand_rd at each half edge and chooses from that register in the half
@@ -199,11 +308,57 @@ module wcomb_miter #(
     end
   end
 
+`ifdef PACKER
+  // power-up
+  // Both resets are held until the packer has taken the half reset at a half edge, as in
+  // the reset sequence. After that each reset is free in every root cycle.
+  logic powered_up = 1'b0;
+
+  always_ff @(posedge clk_root) begin
+    if (half_en & rst_half & rst_root) begin
+      powered_up <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (~powered_up) begin
+      assume (rst_root & rst_half);
+    end
+  end
+
+  // the read-issue rule, proved on the packer's own choice
+  always_comb begin
+    if (rd_issue & half_first & ~rst_root) begin
+      assert (6'(rd_issue_chan) < 6'(N));
+      assert (rd_allowed[rd_issue_chan[CHAN_W-1:0]]);
+    end
+  end
+
+  // packer choice against the rule's registers
+  // Between a half edge and the next, the packer's registered candidates, less the masked
+  // channel, are allowed unless a root reset has fallen since the first root cycle.
+  always_comb begin
+    if (powered_up) begin
+      assert (packer.rd_chosen ? (packer.rd_mask == N'(1) << rd_issue_chan[CHAN_W-1:0]) & (6'(rd_issue_chan) < 6'(N))
+                               : (packer.rd_mask == '0));
+      if (half_first) begin
+        assert ((packer.rd_cand_q & ~cand_rd_q) == '0);
+        if (packer.rd_chosen) begin
+          assert (rd_allowed[rd_issue_chan[CHAN_W-1:0]]);
+        end
+      end
+      else if (~gold_root_hold) begin
+        assert ((packer.rd_cand_q & ~packer.rd_mask & ~rd_allowed) == '0);
+      end
+    end
+  end
+`else
   always_comb begin
     if (rd_issue & half_first & ~rst_root & (6'(rd_issue_chan) < 6'(N))) begin
       assume (rd_allowed[rd_issue_chan[CHAN_W-1:0]]);
     end
   end
+`endif
 
   // equivalence
 `ifdef EQUIVALENCE
@@ -240,6 +395,34 @@ module wcomb_miter #(
     end
   end
 
+`ifdef PACKER
+  // the packer's choice in a lengthened half cycle, with a root reset in it two or more root
+  // cycles before the choice and a read candidate registered before the reset
+  logic [2:0] half_age;
+  logic [2:0] reset_age;
+
+  always_ff @(posedge clk_root) begin
+    if (half_first) begin
+      half_age <= 3'd1;
+    end
+    else if (half_age != 3'd7) begin
+      half_age <= half_age + 3'd1;
+    end
+    if (rst_root) begin
+      reset_age <= 3'd0;
+    end
+    else if (reset_age != 3'd7) begin
+      reset_age <= reset_age + 3'd1;
+    end
+  end
+
+  always_comb begin
+    if (powered_up & half_en & ~rst_root) begin
+      cover ((reset_age >= 3'd1) & (reset_age < half_age) & |(packer.rd_cand_q & ~packer.rd_mask));
+    end
+  end
+`endif
+
 endmodule
 
 // every macro is cut, and its read data is a free input
@@ -272,4 +455,31 @@ module ICGx1_ASAP7_75t_R (
   input  logic SE,
   output logic GCLK
 );
+endmodule
+
+(* blackbox *)
+module ICGx4_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+endmodule
+
+// the cells of the test clock mux are modelled, so that the divider runs on the root clock
+module INVx2_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+  assign Y = ~A;
+endmodule
+
+module AO22x2_ASAP7_75t_R (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+  assign Y = (A1 & A2) | (B1 & B2);
 endmodule
