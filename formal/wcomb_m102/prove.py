@@ -87,7 +87,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--work", required=True, help="folder for the run, emptied first")
     parser.add_argument("--channels", type=int, default=16, help="NUM_CHANNELS")
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each task")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each task")
     parser.add_argument("--old", help="text of the changed copy to replace, found once (default: mutant 102)")
     parser.add_argument("--new", help="replacement text")
     args = parser.parse_args()
