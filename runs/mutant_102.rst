@@ -2,12 +2,18 @@ Mutant 102 proof
 ================
 
 Mutant 102 of the sign-off mutant check sets the term ``~load_rd[0]`` of
-``wr_load_hit`` in ``rtl/cxb_wcomb.sv`` (line 283) to 1, so that an address
-word loaded for a channel's tail read also counts as the word for its next
-write. The bench does not kill it. ``make formal-m102`` proves that the
-mutated write combiner keeps the register state and outputs of the design in
-every state reached after the first root reset, under the rules of its
-neighbours listed below. The RTL and the testbench are unchanged.
+``wr_load_hit`` in ``rtl/cxb_wcomb.sv`` (line 283 in release 1.3, line 290
+in release 2.0) to 1, so that an address word loaded for a channel's tail
+read also counts as the word for its next write. The bench does not kill it.
+``make formal-m102`` proves that the mutated write combiner keeps the
+register state and outputs of the design in every state reached after the
+first root reset, under the rules of its neighbours listed below. The RTL and
+the testbench are unchanged.
+
+The sections from "Why the mutant changes nothing" to "Not checked" record
+the proof on the RTL of releases 1.2 and 1.3, in which the read-issue rule
+is assumed. Section "Release 2.0" records it on the new RTL, in which the
+rule is proved.
 
 Why the mutant changes nothing
 ------------------------------
@@ -203,3 +209,182 @@ against the rule of *Interface*, "Resets" that the proof assumes. The runs of
 *Root reset in a lengthened half cycle* show it for reads and for writes, so
 the proof covers only runs in which no root reset falls inside a lengthened
 half cycle.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps the root hold up from a root reset to the next half edge
+(``hold_seen`` replaces ``rst_root_q``), gates the candidates with the root
+reset alone, and gives the bank scheduler two new divider strobes
+(``half_ahead`` and ``half_en``). The mutant is unchanged. The proof follows
+the RTL as below, and the read-issue rule, which releases 1.2 and 1.3 broke
+in a lengthened half cycle, is now proved instead of assumed.
+
+Model
+~~~~~
+
+The lemmas and reach tasks no longer take the half edges and the read
+issues as free inputs. They run the unchanged write combiner with the RTL of
+the divider (``cxb_clkgen``, with ``test_mode`` at 0 and ``div_sync`` free
+in every root cycle) and of the packer and its credit unit.
+``formal/wcomb_m102/copies.py`` writes the packer copy from the RTL at each
+run, with every half-rate register enabled in the root cycle in which
+``half_en`` is high, which is the root cycle that the half clock gate ends
+with a half edge. The packer's candidate registers, mask, pointer, credit
+counter and choice are therefore those of the RTL, and its ``rd_issue``,
+``rd_issue_chan`` and ``rd_issue_next`` drive the write combiner. The
+packer's write issues, the outstanding bits, the bank read requests, the
+link's ready, credit returns, NDRs and tag offers stay free, which allows
+more than the packer and its neighbours do.
+
+The equivalence task is unchanged apart from the renamed register. Its half
+edges and read issues are free inputs under the two rules that the lemmas
+task now proves, and ``half_ahead`` and ``half_en`` are free.
+
+.. list-table:: Lemmas added in release 2.0 (``formal/wcomb_m102/wcomb_miter.sv``)
+   :header-rows: 1
+   :widths: 100
+
+   * - The read-issue rule. A read issue taken in the first root cycle of a
+       half cycle names a channel below the channel count whose ``cand_rd``
+       was registered at the half edge before, that did not issue at that
+       edge, with no root reset in between. With the invariants of release
+       1.3, the channel's tail is then a read with ``rd_addr_ok`` set and
+       lines left.
+   * - Two half edges are never one root cycle apart, and the half clock's
+       gate enable equals ``half_en``, which is high only at an odd phase.
+   * - The packer's read mask is the one-hot copy of the issued channel
+       while a read is chosen, and is clear otherwise.
+   * - In the first root cycle of a half cycle, the packer's registered read
+       candidates are among those that the rule registers.
+   * - In every later root cycle of the half cycle that has no root hold,
+       the packer's registered candidates less its mask are allowed by the
+       rule.
+
+Assumptions
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Assumption
+     - Where it is stated
+   * - The root reset and the half reset are asserted together from the
+       first cycle until the packer has taken the half reset at a half
+       edge. After that each reset is free in every root cycle.
+     - *Integration notes*, "Reset sequence"; *Interface*, "Resets" (each
+       reset alone, for any number of cycles, also inside a lengthened half
+       cycle).
+   * - The divider starts in a state that it reaches after two root cycles
+       of running (the gate enable equals ``half_en``, ``half_en`` only at
+       an odd phase, ``half_en`` and ``half_first`` not both high).
+     - *Integration notes*, "Reset sequence" (``clk_root`` runs and
+       ``div_sync`` is pulsed while every reset is asserted).
+   * - The allocation rule of the ingress, as in release 1.3.
+     - As in section "Assumptions".
+   * - Equivalence task only: both copies start in the same state, with the
+       root reset in the first cycle.
+     - As in section "Assumptions".
+
+The equivalence task also takes the invariants and the two rules proved by
+the lemmas task. This is sound because every trace of the design meets them,
+and so is one of the traces that the equivalence task covers.
+
+Results
+~~~~~~~
+
+From ``make formal-m102`` on commit e19418f, each task on one thread, with
+one or two other proof runs beside it on a machine whose load average was
+about 14 on 15 cores::
+
+    PASS lemmas: proved by induction, 22 s
+    PASS equivalence: proved by induction, 1793 s
+    PASS reach: every cover reached, 24 s
+
+The equivalence task ended 7 s inside the limit of 1800 s for each task,
+against 1070 s in release 1.3's run. To avoid a failure on a loaded machine
+for a proof that completes, the default limit is now 3600 s (``--timeout``
+of ``prove.py``, which ``M102_ARGS`` can set).
+
+The reach task also reaches the case of release 1.3's fault: a packer
+choice in a five-root-cycle half cycle, two or more root cycles after a root
+reset in it, with a read candidate registered before the reset. On this
+RTL the root hold is still high there.
+
+At 32 channels (``NUM_CHANNELS=32``), run once beside it on the same commit
+with 1800 s for each task::
+
+    PASS lemmas: proved by induction, 53 s
+    FAIL equivalence: no result after 1800 s
+    PASS reach: every cover reached, 27 s
+
+At 32 channels the read-issue rule and every invariant are therefore proved,
+and the equivalence is not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lemmas and rule
+     - Equivalence
+     - Reach
+   * - Release 1.3, 16 channels
+     - lemmas proved, rule assumed
+     - proved, 1070 s
+     - 3 of 3 covers
+   * - Release 2.0, 16 channels
+     - proved, 22 s
+     - proved, 1793 s
+     - 4 of 4 covers
+   * - Release 2.0, 32 channels
+     - proved, 53 s
+     - no result in 1800 s (fail)
+     - 4 of 4 covers
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Result
+   * - The observable change of section "Results"
+       (``wr_fill_cmd`` without its pending-write check)
+     - ``FAIL equivalence``, induction fails on ``state_same`` and
+       ``wr_addr`` after 48 s, ``make`` exits with 2
+   * - The root hold and read candidate of release 1.3 in the unchanged
+       copy (``hold_seen <= rst_root``, ``cand_rd`` gated by
+       ``root_hold``), a copy of the files
+     - ``FAIL lemmas`` after 26 s. A bounded search of 20 steps on the rule
+       alone fails at step 10 in 96 s (below)
+   * - The same, with ``div_sync`` held at 0
+     - The bounded search of 20 steps on every lemma passes, 636 s
+
+The counterexample on release 1.3's hold is the fault of *Root reset in a
+lengthened half cycle*. A read candidate of channel 9 is registered at a half
+edge, and a one-cycle root reset falls in the first root cycle after it. A
+disagreeing ``div_sync`` pulse stretches that half cycle to five root
+cycles, so ``root_hold`` is low again when the packer chooses in its last
+root cycle::
+
+    step  rst_root  div_sync  half_en  half_first  root_hold  take_rd  rd_issue
+       5         1         0        0           1          1        0         0
+       6         0         0        0           0          1        0         0
+       7         0         1        0           0          0        0         0
+       8         0         0        0           0          0        0         0
+       9         0         0        1           0          0        1         0
+      10         0         0        0           1          0        0         1
+
+At step 10 the issue names channel 9, whose candidate the reset cleared.
+
+Not checked
+~~~~~~~~~~~
+
+- The ingress is not modelled, and the allocation rule stays an assumption.
+- Scan mode is not modelled (``test_mode`` at 0, ``scan_en`` free). The
+  reset synchronizers are not modelled either, and each reset is free in
+  every root cycle after power-up, which allows more than they give.
+- Writes are not part of the rule. The packer's write issues stay free
+  inputs, which the proof does not need.
+- The reach task still does not show the extra term of the mutant firing.
+- The equivalence at 32 channels, as in release 1.3.
