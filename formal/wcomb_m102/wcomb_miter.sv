@@ -382,8 +382,9 @@ module wcomb_miter #(
 `endif
 
   // invariants of the unchanged copy
-  // The lemmas task proves them for that copy alone. The equivalence task takes them as
-  // assumptions, which holds because every state of its traces is a reachable one.
+  // The lemmas task proves them for that copy driven by the divider and the packer. The
+  // equivalence task takes them as assumptions, which is sound because every trace of the
+  // design meets them.
   `include "wcomb_lemmas.svh"
 
   // reached behaviour, so that the assumptions are seen to leave the loads and issues possible
