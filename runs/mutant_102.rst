@@ -305,7 +305,15 @@ about 14 on 15 cores::
 The equivalence task ended 7 s inside the limit of 1800 s for each task,
 against 1070 s in release 1.3's run. To avoid a failure on a loaded machine
 for a proof that completes, the default limit is now 3600 s (``--timeout``
-of ``prove.py``, which ``M102_ARGS`` can set).
+of ``prove.py``, which ``M102_ARGS`` can set). A second run on commit 7d80176,
+whose proof files differ from the last commit only in a comment, gave::
+
+    PASS lemmas: proved by induction, 21 s
+    PASS equivalence: proved by induction, 1667 s
+    PASS reach: every cover reached, 22 s
+
+The equivalence task without the first satisfiability check of the
+assumptions took 1673 s beside it, so that setting was not taken.
 
 The reach task also reaches the case of release 1.3's fault: a packer
 choice in a five-root-cycle half cycle, two or more root cycles after a root
