@@ -1470,10 +1470,12 @@ of them:
    channel that awaits its NDR.
 #. The packer issues the oldest waiting read or the oldest complete write
    of a channel's ring when the registered candidate allows it, and only
-   when that entry is still valid. The pipeline model has two root cycles
-   in every half cycle, so the root hold that keeps this rule in a
-   lengthened half cycle (section "Units") is checked by the testbench
-   runs ``reset_slip`` and ``reset_slip_write`` and not by the model.
+   when that entry is still valid. In a lengthened half cycle the root
+   hold (section "Units") keeps this rule. The model run ``pipe_reset``
+   checks it with a root reset in any root cycle of a lengthened half
+   cycle, the testbench runs ``reset_slip`` and ``reset_slip_burst`` check
+   it at the ports, and the mutant 102 proof proves it as a lemma at 16
+   channels (*Mutant 102 proof*, "Release 2.0").
 #. The tag offer registered at a half edge excludes the tag issued in the
    cycle that ends at that edge. The credit-available bits are computed
    from the counters' next values.

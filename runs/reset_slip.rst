@@ -14,8 +14,10 @@ before the reset is chosen after the ring was cleared. This breaks the
 ``rst_root_n`` row of *Interface*, "Resets" (reads and writes that had not
 issued are dropped) and rule 7 of *Specification*, "Model-checking results"
 (the packer issues an entry only while it is still valid). The pipeline model
-has no lengthened half cycle, so it could not find the case, and the proof of
-*Mutant 102 proof* assumes the rule.
+of releases 1.2 and 1.3 had no lengthened half cycle, so it could not find the
+case, and the proof of *Mutant 102 proof* assumed the rule. Release 2.0's
+model and proof take both in (*Model checking* and *Mutant 102 proof*,
+"Release 2.0").
 
 The stimulus is within the interface. Each reset may be asserted alone in
 mid-traffic, with no minimum width (*Interface*, "Resets"), and the response
