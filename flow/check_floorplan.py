@@ -14,11 +14,15 @@ from collections import defaultdict
 # the core to the centre of the nearest group
 SPARE_SHARE = (0.8, 1.2)
 SPARE_REACH = 25.0
+# largest extent in um of one group, and the least clearance in um along a row from a clock cell
+SPARE_SPAN = 8.0
+SPARE_CLEARANCE = 1.0
+ROW_HEIGHT = 0.27
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
 
 def read_lef_sizes(paths):
-    sizes, pin_sides, inputs = {}, {}, {}
+    sizes, pin_sides, inputs, outputs = {}, {}, {}, {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as lef:
@@ -30,6 +34,7 @@ def read_lef_sizes(paths):
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
             inputs[name] = {pin.group(1) for pin in re.finditer(r"PIN (\S+)\s+DIRECTION INPUT ;(.*?)END \1", body, re.S)
                             if "USE POWER" not in pin.group(2) and "USE GROUND" not in pin.group(2)}
+            outputs[name] = {pin.group(1) for pin in re.finditer(r"PIN (\S+)\s+DIRECTION OUTPUT ;", body)}
             if "CLASS BLOCK" in body:
                 xs = []
                 for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
@@ -38,7 +43,7 @@ def read_lef_sizes(paths):
                             xs.append((float(rect.group(1)) + float(rect.group(2))) / 2)
                 width = sizes[name][0]
                 pin_sides[name] = "west" if xs and max(xs) < width / 2 else "east"
-    return sizes, pin_sides, inputs
+    return sizes, pin_sides, inputs, outputs
 
 
 def read_def(path):
@@ -53,7 +58,7 @@ def read_def(path):
         rows.append((x / scale, y / scale, (x + count * step) / scale))
     components = {}
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
-    for comp in re.finditer(r"- (\S+) (\S+)(?: \+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+))?", section):
+    for comp in re.finditer(r"- (\S+) (\S+)(?: \+ SOURCE \S+)?(?: \+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+))?", section):
         name, master, x, y, orient = comp.groups()
         placed = None if x is None else (int(x) / scale, int(y) / scale, orient)
         components[name.replace("\\", "")] = (master, placed)
@@ -70,7 +75,7 @@ def read_def(path):
     if section:
         for rect in re.finditer(r"PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1)):
             blockages.append([int(v) / scale for v in rect.groups()])
-    nets = defaultdict(list)
+    nets, clock_nets = defaultdict(list), set()
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     for entry in re.split(r"\n\s*- ", section.group(1) if section else ""):
         head = re.match(r"\s*-?\s*(\S+)", entry)
@@ -78,16 +83,22 @@ def read_def(path):
             continue
         for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split("+ ROUTED")[0]):
             nets[head.group(1)].append((inst.replace("\\", ""), pin.replace("\\", "")))
-    return die, rows, components, pins, blockages, nets
+        if re.search(r"\+ USE CLOCK", entry):
+            clock_nets.add(head.group(1))
+    return die, rows, components, pins, blockages, nets, clock_nets
 
 
 def read_settings(path):
+    """Exported settings of the flow's configuration and of the stage files that it includes."""
     settings = {}
     with open(path) as handle:
         for line in handle:
             match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
+            included = re.match(r"\s*include\s+\$\(flow_dir\)/(\S+)", line)
+            if included:
+                settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
     return settings
 
 
@@ -120,6 +131,105 @@ def covered(strip, blockages, tolerance=0.01):
     return inside >= area * (1 - tolerance)
 
 
+def check_spares(path, core, settings, sizes, pin_sides, lef_inputs, lef_outputs):
+    """Spare groups after the clock tree: the whole mix in each, every input on the group's tie
+    cell, outputs open, each group compact, no point of the core farther from a group than the
+    specification allows, and every spare cell clear of the clock cells."""
+    faults = []
+    _, _, components, _, _, nets, clock_nets = read_def(path)
+    by_pin = {member: net for net, members in nets.items() for member in members}
+    spare_text = open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "spare_cells.tcl")).read()
+    spare_list = re.search(r"set ::spare_mix \{([^}]*)\}", spare_text)
+    if not spare_list:
+        faults.append("spares: no cell mix in spare_cells.tcl")
+    words = spare_list.group(1).split() if spare_list else []
+    mix = {role: f"{cell}_ASAP7_75t_R" for role, cell in zip(words[0::2], words[1::2])}
+    groups = defaultdict(dict)
+    for name, (master, placed) in components.items():
+        match = re.match(r"spare_(\d+)_(\w+)$", name)
+        if match:
+            groups[match.group(1)][match.group(2)] = (master, placed)
+        elif name.startswith("spare_"):
+            faults.append(f"spares: {name} belongs to no group")
+    spare_pins = {(inst, pin): net for (inst, pin), net in by_pin.items() if inst.startswith("spare_")}
+    centres, spare_area, largest = [], 0.0, 0.0
+    for group, cells in sorted(groups.items()):
+        if {role: master for role, (master, _) in cells.items()} != mix:
+            faults.append(f"spares: group {group} holds {len(cells)} cells, not the mix of {len(mix)}")
+            continue
+        if any(placed is None for _, placed in cells.values()):
+            faults.append(f"spares: group {group} is not placed")
+            continue
+        tie = f"spare_{group}_zero"
+        wanted = {(f"spare_{group}_{role}", pin) for role, master in mix.items() for pin in lef_inputs.get(master, ())}
+        wanted.add((f"spare_{group}_tie_low", "L"))
+        found = {key for key, net in spare_pins.items() if key[0].startswith(f"spare_{group}_")}
+        if any(spare_pins[key] != tie for key in found) or found != wanted:
+            faults.append(f"spares: group {group} has pins off its tie net or inputs not tied")
+        xs = [placed[0] for _, placed in cells.values()] + [placed[0] + sizes[master][0] for master, placed in cells.values()]
+        ys = [placed[1] for _, placed in cells.values()]
+        span = max(max(xs) - min(xs), max(ys) - min(ys) + ROW_HEIGHT)
+        largest = max(largest, span)
+        if span > SPARE_SPAN:
+            faults.append(f"spares: group {group} spreads over {span:.1f} um, over {SPARE_SPAN} um")
+        centres.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys) + ROW_HEIGHT) / 2))
+        spare_area += sum(sizes[master][0] * sizes[master][1] for master, _ in cells.values())
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master, placed in components.values()
+                    if master in sizes and master not in pin_sides and not master.startswith("FILLER"))
+    spare_share = 100 * spare_area / cell_area if cell_area else 0.0
+    if not SPARE_SHARE[0] <= spare_share <= SPARE_SHARE[1]:
+        faults.append(f"spares: {spare_share:.2f}% of the cell area, not {SPARE_SHARE[0]}% to {SPARE_SHARE[1]}%")
+
+    # the core sampled every micron; half the sample's diagonal is added, so the figure is a bound
+    reach, farthest = 0.0, None
+    width, height = core[2] - core[0], core[3] - core[1]
+    if centres:
+        for step_y in range(math.ceil(height)):
+            y = min(core[1] + step_y + 0.5, core[3])
+            for step_x in range(math.ceil(width)):
+                x = min(core[0] + step_x + 0.5, core[2])
+                distance = min((cx - x) ** 2 + (cy - y) ** 2 for cx, cy in centres) ** 0.5
+                if distance > reach:
+                    reach, farthest = distance, (x, y)
+        reach += 0.5 * 2 ** 0.5
+    if not centres or reach > SPARE_REACH:
+        where = f" at ({farthest[0]:.1f}, {farthest[1]:.1f})" if farthest else ""
+        faults.append(f"spares: a point of the core{where} lies {reach:.1f} um from the nearest group, over {SPARE_REACH} um")
+
+    # clock cells are the drivers of the clock nets; no spare cell on their row or the rows next
+    # to them may come nearer along the row than the flow's clearance
+    clearance = float(settings.get("CXB_SPARE_CLEARANCE", "0"))
+    if clearance < SPARE_CLEARANCE:
+        faults.append(f"settings: spare clearance {clearance} um, under {SPARE_CLEARANCE} um")
+    clock_rows = defaultdict(list)
+    for net in clock_nets:
+        for inst, pin in nets[net]:
+            master, placed = components.get(inst, ("", None))
+            if placed and pin in lef_outputs.get(master, ()):
+                clock_rows[round((placed[1] - core[1]) / ROW_HEIGHT)].append((placed[0], placed[0] + sizes[master][0], inst))
+    if not clock_rows:
+        faults.append("spares: no clock net in the layout")
+    nearest, crowded = math.inf, []
+    for group, cells in sorted(groups.items()):
+        for role, (master, placed) in cells.items():
+            if placed is None or master not in sizes:
+                continue
+            row = round((placed[1] - core[1]) / ROW_HEIGHT)
+            for other in (row - 1, row, row + 1):
+                for x0, x1, inst in clock_rows.get(other, ()):
+                    gap = max(x0 - placed[0] - sizes[master][0], placed[0] - x1)
+                    nearest = min(nearest, gap)
+                    if gap < clearance - 0.001:
+                        crowded.append(f"spare_{group}_{role} {gap:.2f} um from {inst}")
+    if crowded:
+        faults.append(f"spares: {len(crowded)} spare cells within {clearance} um of a clock cell, first {crowded[0]}")
+
+    summary = (f"{len(centres)} complete spare groups of {len(mix)} cells, {len(centres) * len(mix)} cells, {spare_area:.1f} um2, "
+               f"{spare_share:.2f}% of {cell_area:.1f} um2 of cells; every point of the core within {reach:.1f} um of a group; "
+               f"groups at most {largest:.1f} um across; nearest clock cell {nearest:.2f} um along a row")
+    return faults, summary
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
@@ -128,6 +238,7 @@ def main():
     parser.add_argument("--west", required=True)
     parser.add_argument("--east", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--spares", help="DEF with the spare groups, from global routing")
     args = parser.parse_args()
 
     faults = []
@@ -138,8 +249,8 @@ def main():
     keepout = float(settings.get("CXB_KEEPOUT", "0"))
     chain_target = int(settings.get("CXB_SCAN_CHAINS", "0"))
     lefs = [path for pattern in args.lef for path in glob.glob(pattern)]
-    sizes, pin_sides, lef_inputs = read_lef_sizes(lefs)
-    die, rows, components, pins, blockages, nets = read_def(args.placed)
+    sizes, pin_sides, lef_inputs, lef_outputs = read_lef_sizes(lefs)
+    die, rows, components, pins, blockages, nets, _ = read_def(args.placed)
 
     # outline and utilization
     if utilization != 54 or aspect != 1.5:
@@ -239,7 +350,7 @@ def main():
             by_pin[member] = net
     lengths = []
     seen = set()
-    flops = {name for name, (master, _) in components.items() if master.startswith("SDF") and not name.startswith("spare_")}
+    flops = {name for name, (master, _) in components.items() if master.startswith("SDF")}
     def loads(net):
         """Pins on a net, seen through the buffers, inverters and port gates that the flow adds."""
         found, queue, visited = [], [net], set()
@@ -284,59 +395,17 @@ def main():
     if seen != flops:
         faults.append(f"{len(flops - seen)} scan flops on no chain")
 
-    # spare cell groups: the whole mix in each, every input on the group's tie cell, outputs open,
-    # and no point of the core farther from a group than the specification allows
-    spare_text = open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "spare_cells.tcl")).read()
-    spare_list = re.search(r"set ::spare_mix \{([^}]*)\}", spare_text)
-    if not spare_list:
-        faults.append("spares: no cell mix in spare_cells.tcl")
-    words = spare_list.group(1).split() if spare_list else []
-    mix = {role: f"{cell}_ASAP7_75t_R" for role, cell in zip(words[0::2], words[1::2])}
-    groups = defaultdict(dict)
-    for name, (master, placed) in components.items():
-        match = re.match(r"spare_(\d+)_(\w+)$", name)
-        if match:
-            groups[match.group(1)][match.group(2)] = (master, placed)
-        elif name.startswith("spare_"):
-            faults.append(f"spares: {name} belongs to no group")
-    spare_pins = {(inst, pin): net for (inst, pin), net in by_pin.items() if inst.startswith("spare_")}
-    centres, spare_area = [], 0.0
-    for group, cells in sorted(groups.items()):
-        if {role: master for role, (master, _) in cells.items()} != mix:
-            faults.append(f"spares: group {group} holds {len(cells)} cells, not the mix of {len(mix)}")
-            continue
-        if any(placed is None for _, placed in cells.values()):
-            faults.append(f"spares: group {group} is not placed")
-            continue
-        tie = f"spare_{group}_zero"
-        wanted = {(f"spare_{group}_{role}", pin) for role, master in mix.items() for pin in lef_inputs.get(master, ())}
-        wanted.add((f"spare_{group}_tie_low", "L"))
-        found = {key for key, net in spare_pins.items() if key[0].startswith(f"spare_{group}_")}
-        if any(spare_pins[key] != tie for key in found) or found != wanted:
-            faults.append(f"spares: group {group} has pins off its tie net or inputs not tied")
-        xs = [placed[0] for _, placed in cells.values()] + [placed[0] + sizes[master][0] for master, placed in cells.values()]
-        ys = [placed[1] for _, placed in cells.values()]
-        centres.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2 + 0.135))
-        spare_area += sum(sizes[master][0] * sizes[master][1] for master, _ in cells.values())
-    cell_area = sum(sizes[master][0] * sizes[master][1] for master, placed in components.values()
-                    if master in sizes and master not in pin_sides)
-    spare_share = 100 * spare_area / cell_area if cell_area else 0.0
-    if not SPARE_SHARE[0] <= spare_share <= SPARE_SHARE[1]:
-        faults.append(f"spares: {spare_share:.2f}% of the cell area, not {SPARE_SHARE[0]}% to {SPARE_SHARE[1]}%")
-    # the core sampled every micron; half the sample's diagonal is added, so the figure is a bound
-    reach, farthest = 0.0, None
-    if centres:
-        for step_y in range(math.ceil(height)):
-            y = min(core[1] + step_y + 0.5, core[3])
-            for step_x in range(math.ceil(width)):
-                x = min(core[0] + step_x + 0.5, core[2])
-                distance = min((cx - x) ** 2 + (cy - y) ** 2 for cx, cy in centres) ** 0.5
-                if distance > reach:
-                    reach, farthest = distance, (x, y)
-        reach += 0.5 * 2 ** 0.5
-    if not centres or reach > SPARE_REACH:
-        where = f" at ({farthest[0]:.1f}, {farthest[1]:.1f})" if farthest else ""
-        faults.append(f"spares: a point of the core{where} lies {reach:.1f} um from the nearest group, over {SPARE_REACH} um")
+    # spare cell groups come after the clock tree, so the placed layout has none yet
+    share_setting = float(settings.get("CXB_SPARE_SHARE", "0"))
+    if not SPARE_SHARE[0] <= share_setting <= SPARE_SHARE[1]:
+        faults.append(f"settings: spare share {share_setting}%, not {SPARE_SHARE[0]}% to {SPARE_SHARE[1]}%")
+    early = [name for name in components if name.startswith("spare_")]
+    if early:
+        faults.append(f"spares: {len(early)} spare cells in the placed layout, before the clock tree")
+    spare_summary = "no spare groups in the placed layout; they are added after the clock tree"
+    if args.spares:
+        spare_faults, spare_summary = check_spares(args.spares, core, settings, sizes, pin_sides, lef_inputs, lef_outputs)
+        faults += spare_faults
 
     # routing layers
     if settings.get("MAX_ROUTING_LAYER") != "M7" or settings.get("MIN_ROUTING_LAYER") not in ("M1", "M2"):
@@ -346,8 +415,7 @@ def main():
           f"utilization at the start {start_utilization:.1f}%")
     print(f"{len(macros)} macros, {len(pins)} pins, {len(lengths)} scan chains of "
           f"{min(lengths, default=0)} to {max(lengths, default=0)} flops")
-    print(f"{len(centres)} complete spare groups of {len(mix)} cells, {len(centres) * len(mix)} cells, {spare_area:.1f} um2, "
-          f"{spare_share:.2f}% of {cell_area:.1f} um2 of cells; every point of the core within {reach:.1f} um of a group")
+    print(spare_summary)
     for fault in faults:
         print(f"FAIL {fault}")
     print("floorplan check " + ("failed" if faults else "passed"))

@@ -55,8 +55,6 @@ export CXB_SCAN_CHAINS = 16
 # height in um of the windows in which a chain takes one clock source after the other
 export CXB_SCAN_WINDOW = 10
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/place_check.tcl
-# spare cell groups, in percent of the cell area after global placement
-export CXB_SPARE_SHARE = 1.0
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] scan_port_buffers.tcl]
-source [file join [file dirname [info script]] spare_cells.tcl]
 
 # placement gate: every endpoint constrained, every constraint matched, macros legal, supplies connected
 set block [ord::get_db_block]
@@ -25,13 +24,7 @@ foreach line [split $text "\n"] {
         lset warnings end [concat [lindex $warnings end] [list [string trim $line]]]
     }
 }
-# The spare flops have their clock tied low on purpose, so they are the only unclocked
-# registers allowed. The warning stands whenever it lists anything else or lists nothing.
 foreach {line items} $warnings {
-    if {[string match {*unclocked register*} $line]} {
-        set others [lsearch -all -inline -not -regexp $items {^spare_\d+_flop/}]
-        if {[llength $items] && ![llength $others]} continue
-    }
     lappend faults "check_setup: $line"
 }
 

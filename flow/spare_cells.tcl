@@ -1,4 +1,4 @@
-# spare cell groups for metal-only changes, on a grid over the core
+# spare cell groups for metal-only changes, put into free row space once the clock tree is built
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,17 +24,15 @@ set ::spare_mix {
     aoi22    AOI22x1
     oai22    OAI22x1
 }
-set group_width 0
 set group_area 0.0
 foreach {role cell} $::spare_mix {
     set master [$db findMaster ${cell}_ASAP7_75t_R]
     if {$master eq "NULL"} { error "spare cells: no master ${cell}_ASAP7_75t_R" }
     dict set ::spare_masters $role $master
-    incr group_width [$master getWidth]
     set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# group count from the share of the placed cell area
+# group count from the share of the cell area
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -47,54 +45,88 @@ set core_height [expr {[$core dy] / double($dbu)}]
 set columns [expr {max(1, round(sqrt($wanted * $core_width / $core_height)))}]
 set lines [expr {int(ceil($wanted / double($columns)))}]
 
-# free stretches of every row: the row less the fixed cells on it (taps, end caps), the macros
-# and the placement blockages
-set obstacles {}
-set fixed_on_row [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock]} {
-        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-        dict lappend fixed_on_row [$box yMin] [list [$box xMin] [$box xMax]]
+# clock cells: the drivers of the clock nets, which are the test clock mux, the root buffer, the
+# divider and register clock gates and every tree buffer
+set clock_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend clock_cells [$iterm getInst] }
     }
+}
+if {![llength $clock_cells]} { error "spare cells: no clock tree in the design" }
+
+# Space taken on each row: every placed cell, the macros, the placement blockages, and a margin
+# around each clock cell. The margin keeps the groups out of the sites that the later repairs and
+# legalizations move tree buffers and clock gates into, so the tree stays as it was built.
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set core_y0 [$core yMin]
+set clearance [expr {round($::env(CXB_SPARE_CLEARANCE) * $dbu)}]
+set taken_on_row [dict create]
+proc take {x0 y0 x1 y1} {
+    upvar 1 taken_on_row taken_on_row row_height row_height core_y0 core_y0
+    set first [expr {int(floor(double($y0 - $core_y0) / $row_height))}]
+    set last [expr {int(ceil(double($y1 - $core_y0) / $row_height)) - 1}]
+    for {set row $first} {$row <= $last} {incr row} {
+        dict lappend taken_on_row [expr {$core_y0 + $row * $row_height}] [list $x0 $x1]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
+foreach inst $clock_cells {
+    set box [$inst getBBox]
+    take [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $row_height}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $row_height}]
+}
+
+# free stretches of every row that can hold the narrowest cell of a group
+set ::spare_narrowest [tcl::mathfunc::min {*}[lmap master [dict values $::spare_masters] { $master getWidth }]]
 set ::spare_rows {}
 set ::spare_free {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set taken [expr {[dict exists $fixed_on_row [$box yMin]] ? [dict get $fixed_on_row [$box yMin]] : {}}]
-    foreach obstacle $obstacles {
-        lassign $obstacle x0 y0 x1 y1
-        if {$y0 < [$box yMax] && $y1 > [$box yMin]} { lappend taken [list $x0 $x1] }
-    }
+    set taken [expr {[dict exists $taken_on_row [$box yMin]] ? [dict get $taken_on_row [$box yMin]] : {}}]
     set free {}
     set start [$box xMin]
     foreach span [lsort -integer -index 0 $taken] {
         lassign $span x0 x1
-        if {$x0 > $start} { lappend free [list $start [expr {min($x0, [$box xMax])}]] }
+        set x0 [expr {min($x0, [$box xMax])}]
+        if {$x0 - $start >= $::spare_narrowest} { lappend free [list $start $x0] }
         set start [expr {max($start, $x1)}]
     }
-    if {$start < [$box xMax]} { lappend free [list $start [$box xMax]] }
+    if {[$box xMax] - $start >= $::spare_narrowest} { lappend free [list $start [$box xMax]] }
     lappend ::spare_rows [list [$box xMin] [$box yMin] [$box dy] [[$row getSite] getWidth] [$row getOrient]]
     lappend ::spare_free $free
 }
+set ::spare_order [lsort -integer -index 1 [lmap row $::spare_rows index [lsearch -all $::spare_rows *] {
+    list $index [expr {[lindex $row 1] + [lindex $row 2] / 2}]
+}]]
 
-# the free place for a group whose centre comes nearest the target, left edge on a site
-proc nearest_place {target_x target_y width} {
+# the free place for a cell whose centre comes nearest the target, left edge on a site; the rows
+# are searched outwards from the target's height, and a row's distance can be weighted
+proc nearest_place {target_x target_y width {row_weight 1.0}} {
     set best {}
     set best_distance Inf
-    set index 0
-    foreach row $::spare_rows free $::spare_free {
-        lassign $row origin y height site
-        set dy [expr {$y + $height / 2.0 - $target_y}]
-        if {abs($dy) < $best_distance} {
-            foreach span $free {
+    set middle 0
+    foreach entry $::spare_order {
+        if {[lindex $entry 1] >= $target_y} break
+        incr middle
+    }
+    foreach step {-1 1} {
+        for {set position [expr {$step < 0 ? $middle - 1 : $middle}]} {$position >= 0 && $position < [llength $::spare_order]} \
+            {incr position $step} {
+            lassign [lindex $::spare_order $position] index centre_y
+            set dy [expr {$row_weight * ($centre_y - $target_y)}]
+            if {abs($dy) >= $best_distance} break
+            lassign [lindex $::spare_rows $index] origin y height site
+            foreach span [lindex $::spare_free $index] {
                 lassign $span x0 x1
                 set first [expr {$origin + int(ceil(($x0 - $origin) / double($site))) * $site}]
                 set last [expr {$origin + int(floor(($x1 - $width - $origin) / double($site))) * $site}]
@@ -108,20 +140,33 @@ proc nearest_place {target_x target_y width} {
                 }
             }
         }
-        incr index
     }
     if {![llength $best]} { error "spare cells: no free place of [expr {$width / 1000.0}] um near $target_x $target_y" }
     return $best
 }
 
-# a group at a place: cells abutted west to east, fixed, inputs on the group's own tie cell
-proc place_group {index x} {
+# A group at the free place nearest its target: each cell, widest first, takes the free place
+# nearest the first cell, with a row counted as four times its height, so that the group packs
+# into one row where the row is empty and into the gaps of the rows around it where it is not.
+# Cells are fixed and their inputs are on the group's own tie cell.
+set ::spare_placing_order [lsort -decreasing -integer -index 1 [lmap {role cell} $::spare_mix {
+    list $role [[dict get $::spare_masters $role] getWidth]
+}]]
+proc place_group {target_x target_y} {
     set block [ord::get_db_block]
-    lassign [lindex $::spare_rows $index] origin y height site orient
-    set left $x
     set prefix [format "spare_%02d" [llength $::spare_groups]]
     set low [odb::dbNet_create $block ${prefix}_zero]
-    foreach {role cell} $::spare_mix {
+    set xs {}
+    set ys {}
+    set anchor {}
+    foreach entry $::spare_placing_order {
+        lassign $entry role width
+        if {![llength $anchor]} {
+            lassign [nearest_place $target_x $target_y $width] index x
+        } else {
+            lassign [nearest_place {*}$anchor $width 4.0] index x
+        }
+        lassign [lindex $::spare_rows $index] origin y height site orient
         set master [dict get $::spare_masters $role]
         set inst [odb::dbInst_create $block $master ${prefix}_$role]
         $inst setOrient $orient
@@ -132,28 +177,40 @@ proc place_group {index x} {
             if {$role eq "tie_low" && [$iterm isOutputSignal]} { $iterm connect $low }
             if {[$iterm isInputSignal]} { $iterm connect $low }
         }
-        # The tree builder stops at a flop that is dont_touch, so the flop is left free. Its
-        # clock is tied low, which keeps it off the tree and out of the chains.
-        if {$role ne "flop"} { $inst setDoNotTouch 1 }
-        set x [expr {$x + [$master getWidth]}]
+        $inst setDoNotTouch 1
+        if {![llength $anchor]} { set anchor [list [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}]] }
+        lappend xs $x [expr {$x + $width}]
+        lappend ys $y [expr {$y + $height}]
+
+        set split {}
+        foreach span [lindex $::spare_free $index] {
+            lassign $span x0 x1
+            if {$x + $width <= $x0 || $x >= $x1} {
+                lappend split $span
+                continue
+            }
+            if {$x - $x0 >= $::spare_narrowest} { lappend split [list $x0 $x] }
+            if {$x1 - $x - $width >= $::spare_narrowest} { lappend split [list [expr {$x + $width}] $x1] }
+        }
+        lset ::spare_free $index $split
     }
     $low setDoNotTouch 1
-
-    set split {}
-    foreach span [lindex $::spare_free $index] {
-        lassign $span x0 x1
-        if {$x <= $x0 || $left >= $x1} {
-            lappend split $span
-            continue
-        }
-        if {$left > $x0} { lappend split [list $x0 $left] }
-        if {$x < $x1} { lappend split [list $x $x1] }
-    }
-    lset ::spare_free $index $split
-    lappend ::spare_groups [list [expr {($left + $x) / 2.0}] [expr {$y + $height / 2.0}]]
+    lappend ::spare_groups [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
 }
 
 # grid points off the macros and blockages take a group each
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set ::spare_groups {}
 set covered_later 0
 for {set line 0} {$line < $lines} {incr line} {
@@ -169,7 +226,7 @@ for {set line 0} {$line < $lines} {incr line} {
             incr covered_later
             continue
         }
-        place_group {*}[nearest_place $target_x $target_y $group_width]
+        place_group $target_x $target_y
     }
 }
 
@@ -195,7 +252,7 @@ foreach point $points {
 }
 for {set added 0} {$added < $covered_later} {incr added} {
     set farthest [lindex $points [lsearch -exact -real $reach [tcl::mathfunc::max {*}$reach]]]
-    place_group {*}[nearest_place {*}$farthest $group_width]
+    place_group {*}$farthest
     lassign [lindex $::spare_groups end] gx gy
     set reach [lmap point $points distance $reach {
         lassign $point x y
@@ -204,10 +261,25 @@ for {set added 0} {$added < $covered_later} {incr added} {
 }
 set farthest_distance [expr {[tcl::mathfunc::max {*}$reach] / $dbu}]
 global_connect
+check_placement
+
+# nearest clock cell to a spare cell on the same or a neighbouring row, edge to edge
+set nearest Inf
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach clock $clock_cells {
+        set other [$clock getBBox]
+        if {[$other yMin] >= [$box yMax] + $row_height || [$other yMax] <= [$box yMin] - $row_height} continue
+        set nearest [expr {min($nearest, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax]))}]
+    }
+}
 
 set groups [llength $::spare_groups]
 set cells [expr {$groups * [dict size $::spare_masters]}]
 puts [format "spare cells: %d groups (%d on a %d x %d grid, %d along the macros), %d cells, %.1f um2,\
-    %.2f%% of %.1f um2 of cells; every sampled point of the core within %.1f um of a group" \
+    %.2f%% of %.1f um2 of cells; every sampled point of the core within %.1f um of a group;\
+    no clock cell within %.2f um on the same or a neighbouring row" \
     $groups [expr {$groups - $covered_later}] $columns $lines $covered_later $cells [expr {$groups * $group_area}] \
-    [expr {100.0 * $groups * $group_area / $cell_area}] $cell_area $farthest_distance]
+    [expr {100.0 * $groups * $group_area / $cell_area}] $cell_area $farthest_distance \
+    [expr {$nearest / double($dbu)}]]

@@ -72,3 +72,25 @@ risk-paths:
 	    && grep -q '^done$$' $(CHECK_DIR)/risk_paths.log \
 	    || { tail -3 $(CHECK_DIR)/risk_paths.log; echo "risk-paths: timing session failed"; exit 1; }
 	@grep '^risk ' $(CHECK_DIR)/risk_paths.log | tee $(CHECK_DIR)/risk_paths.txt
+
+# The spare groups' cost to the clock tree and the grid: clock figures and static drop of the layout
+# against the same layout built without spares from its clock tree database (make bare-layout). The
+# drop of each comes from sign-off's drop group, one run after the other.
+SPARE_COST_DIR = $(CHECK_DIR)/spare_cost
+SPARE_BARE = $(BUILD)/bare
+.PHONY: spare-cost
+$(SPARE_COST_DIR)/drop_with/report.json: $(CHECK_FLOW)/final/cxb.def
+	@mkdir -p $(SPARE_COST_DIR)
+	signoff run signoff/cxb.toml -D build=$(BUILD) --only ir --out $(@D) > $(@D).log 2>&1 || (tail -3 $(@D).log; exit 1)
+
+$(SPARE_COST_DIR)/drop_without/report.json: $(SPARE_BARE)/flow/final/cxb.def | $(SPARE_COST_DIR)/drop_with/report.json
+	@mkdir -p $(SPARE_COST_DIR)
+	signoff run signoff/cxb.toml -D build=$(SPARE_BARE) --only ir --out $(@D) > $(@D).log 2>&1 || (tail -3 $(@D).log; exit 1)
+
+spare-cost: $(SPARE_COST_DIR)/drop_with/report.json $(SPARE_COST_DIR)/drop_without/report.json
+	-@$(MAKE) --no-print-directory -s check-clocks CHECK_DEF=$(CHECK_FLOW)/final/cxb.def \
+	    CHECK_SPEF=$(CHECK_FLOW)/final/cxb.spef CHECK_DIR=$(SPARE_COST_DIR)/with > /dev/null
+	-@$(MAKE) --no-print-directory -s check-clocks CHECK_DEF=$(SPARE_BARE)/flow/final/cxb.def \
+	    CHECK_SPEF=$(SPARE_BARE)/flow/final/cxb.spef CHECK_DIR=$(SPARE_COST_DIR)/without > /dev/null
+	@python3 flow/spare_cost.py --clocks $(SPARE_COST_DIR)/with/clocks/sta.log $(SPARE_COST_DIR)/without/clocks/sta.log \
+	    --drop $(SPARE_COST_DIR)/drop_with/report.json $(SPARE_COST_DIR)/drop_without/report.json

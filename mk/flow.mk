@@ -27,7 +27,7 @@ define write_key
 	@rm -f $(FLOW_KEYS)/$(1).key.new
 endef
 
-.PHONY: synth place cts grt route layout image equiv equiv-final early check-floorplan flow-keys
+.PHONY: synth place cts grt route layout image equiv equiv-final early check-floorplan check-spares flow-keys
 .PHONY: FORCE
 FORCE:
 
@@ -56,12 +56,12 @@ inputs_2_3_floorplan_tapcell =
 inputs_2_4_floorplan_pdn = flow/pdn.tcl
 inputs_3_1_place_gp_skip_io = flow/scan_stitch.tcl
 inputs_3_2_place_iop =
-inputs_3_3_place_gp = flow/scan_port_buffers.tcl flow/spare_cells.tcl flow/place_check.tcl constraints/cxb_shift.sdc \
+inputs_3_3_place_gp = flow/scan_port_buffers.tcl flow/place_check.tcl constraints/cxb_shift.sdc \
     constraints/cxb_capture.sdc
 inputs_3_4_place_resized =
 inputs_3_5_place_dp =
 inputs_4_1_cts = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC) tools/tools.mk
-inputs_5_1_grt = flow/routing.mk flow/grt_pre.tcl tools/tools.mk
+inputs_5_1_grt = flow/routing.mk flow/grt_pre.tcl flow/spare_cells.tcl tools/tools.mk
 inputs_5_2_route =
 inputs_5_3_eco = flow/eco.tcl constraints/cxb_shift.sdc constraints/cxb_capture.sdc tools/tools.mk
 inputs_5_4_fill = flow/finishing.mk flow/fill.tcl
@@ -99,6 +99,7 @@ $(FLOW_DEF)/$(1).def: $(FLOW_KEYS)/$(1).key $(if $(previous_$(1)),$(FLOW_DEF)/$(
 	$$(after_$(1))
 	CXB_ODB=$(FLOW_RESULTS)/$$(call odb_stage,$(1)).odb CXB_DEF=$$@.new $$(def_extra_$(1)) $(LAYOUT_SCRIPT) flow/write_def.tcl \
 	    > $(FLOW_DEF)/$(1).log 2>&1 || (tail $(FLOW_DEF)/$(1).log; exit 1)
+	$$(check_$(1))
 	mv $$@.new $$@
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
@@ -108,6 +109,8 @@ after_2_4_floorplan_pdn = $(ORFS) do-2_floorplan do-2_floorplan.sdc
 def_extra_3_3_place_gp = CXB_NETLIST_OUT=$(FLOW_BUILD)/cxb_placed.v
 after_3_5_place_dp = $(ORFS) do-3_place do-3_place.sdc
 after_4_1_cts = $(ORFS) do-4_cts
+# the spare groups that global routing starts with are checked before its database counts as built
+check_5_1_grt = $(if $(filter 0,$(CXB_SPARE_SHARE)),,$(CHECK_FLOORPLAN) --spares $(FLOW_DEF)/5_1_grt.def.new)
 run_5_3_eco = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_shift CXB_ECO_MODE=shift \
         CXB_ECO_FROM=5_2_route CXB_ECO_TO=5_3_shift CXB_ECO_DRC_IN=5_route_drc.rpt \
     && $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco CXB_ECO_MODE=func \
@@ -137,6 +140,23 @@ $(FINAL_DIR)/cxb.gds: $(FINAL_DIR)/cxb.def
 	cp $(FLOW_RESULTS)/6_final.gds $@.new && mv $@.new $@
 
 layout: $(FINAL_DIR)/cxb.def $(FINAL_DIR)/cxb.gds
+
+# The same layout without spare cells, from this build's database after the clock tree: the stages
+# up to the tree are taken over as they are, and the later ones run again with no spare share.
+BARE_BUILD = $(BUILD)/bare
+BARE_FLOW = $(BARE_BUILD)/flow
+BARE_RESULTS = $(BARE_FLOW)/orfs/results/asap7/cxb/base
+BARE_STAGES = $(wordlist 1,11,$(STAGES))
+$(BARE_FLOW)/final/cxb.def: $(FLOW_DEF)/4_1_cts.def FORCE
+	@mkdir -p $(BARE_FLOW)/keys $(BARE_FLOW)/def $(BARE_RESULTS)
+	@mkdir -p $(BARE_FLOW)/synth && cp -pr $(SYNTH_DIR)/. $(BARE_FLOW)/synth/
+	cp -p $(FLOW_KEYS)/synth.key $(FLOW_KEYS)/synth.params $(foreach stage,$(BARE_STAGES),$(FLOW_KEYS)/$(stage).key) $(BARE_FLOW)/keys/
+	cp -p $(foreach stage,$(BARE_STAGES),$(FLOW_DEF)/$(stage).def) $(BARE_FLOW)/def/
+	cp -p $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(BARE_RESULTS)/
+	$(MAKE) --no-print-directory layout BUILD=$(BARE_BUILD) CXB_SPARE_SHARE=0
+
+bare-layout: $(BARE_FLOW)/final/cxb.def
+.PHONY: bare-layout
 
 # picture of the final layout for the README
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -209,8 +229,13 @@ equiv-final: $(FINAL_DIR)/cxb.def
 early: $(FLOW_DEF)/3_3_place_gp.def
 	signoff run signoff/cxb.toml --early $(FLOW_DEF)/3_3_place_gp.def
 
-# floorplan and scan targets on the placed layout and the flow settings
+# floorplan and scan targets on the placed layout and the flow settings; with --spares, the spare
+# groups as well, which come after the tree
+CHECK_FLOORPLAN = python3 flow/check_floorplan.py --def $(FLOW_DEF)/3_3_place_gp.def --start $(FLOW_DEF)/1_synth.def \
+    --config $(FLOW_CONFIG) --west flow/pins_west.txt --east flow/pins_east.txt \
+    --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" --lef "$(PLATFORM_DIR)/lef/fakeram*.lef"
 check-floorplan: $(FLOW_DEF)/3_3_place_gp.def
-	python3 flow/check_floorplan.py --def $(FLOW_DEF)/3_3_place_gp.def --start $(FLOW_DEF)/1_synth.def \
-	    --config $(FLOW_CONFIG) --west flow/pins_west.txt --east flow/pins_east.txt \
-	    --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" --lef "$(PLATFORM_DIR)/lef/fakeram*.lef"
+	$(CHECK_FLOORPLAN)
+
+check-spares: $(FLOW_DEF)/5_1_grt.def
+	$(CHECK_FLOORPLAN) --spares $(FLOW_DEF)/5_1_grt.def
