@@ -16,6 +16,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+# Each M8 pair starts with VSS, so the last VSS strap lies 10 um below the north edge, where the
+# channels between the write-data macros open. Their top rows were fed through that length of M7
+# and gave the block's worst VSS drop (1.30% on release 1.2). One more VSS strap runs along the
+# edge, 0.7 um inside the core.
+set core [[ord::get_db_block] getCoreArea]
+set core_height [expr {[$core dy] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset [expr {$core_height - 2.3}] -nets VSS -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -171,6 +171,15 @@ $(FLOW_BUILD)/layout.png $(FLOW_BUILD)/clock_tree.png: $(FLOW_BUILD)/%.png: $(FI
 
 image: $(FLOW_BUILD)/layout.png $(FLOW_BUILD)/clock_tree.png
 
+# drop map of a sign-off drop report: DROP_IR is the report's ir folder, DROP_DEF the layout's DEF
+DROP_IR ?= $(BUILD)/checks/spare_cost/drop_with/ir
+DROP_DEF ?= $(FINAL_DIR)/cxb.def
+DROP_MAP ?= $(FLOW_BUILD)/drop_map.png
+drop-map:
+	python3 flow/drop_map.py --ir $(DROP_IR) --def $(DROP_DEF) --out $(DROP_MAP) \
+	    --lef $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+.PHONY: drop-map
+
 # whole sign-off of release 1.2's layout and of release 1.3's change on it: the two configurations
 # side by side, then the own checks of each
 SIGNOFF_OUT = $(BUILD)/signoff/full
