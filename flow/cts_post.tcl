@@ -9,10 +9,11 @@ proc output_net {inst} {
     return NULL
 }
 
-# register leaves of the root tree: nets reached from the root buffer through buffers and
-# inverters alone that clock plain registers, with the driver of each
+# nets of the root tree: every net reached from the root buffer through buffers and inverters
+# alone, with its driver, and the plain registers that the tree clocks
 set root_buffer [$block findInst $::cxb_root_buffer]
-set leaves [dict create]
+set tree [dict create [output_net $root_buffer] $root_buffer]
+set registers 0
 set queue [list [output_net $root_buffer]]
 while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -23,45 +24,96 @@ while {[llength $queue]} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|CKINV|INV)} $master]} {
             set next [output_net $inst]
-            if {$next ne "NULL"} { lappend queue $next }
-        } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
-            foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal]} { dict set leaves $net [$driver getInst] }
+            if {$next ne "NULL"} {
+                dict set tree $next $inst
+                lappend queue $next
             }
+        } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+            incr registers
         }
     }
 }
-if {![dict size $leaves]} { error "clock: the root tree has no register leaves" }
+if {!$registers} { error "clock: the root tree clocks no register" }
 
-# Each SRAM clock pin gets a copy of the nearest leaf buffer, fed from the same net and placed
-# beside it, so the macro is clocked with the registers around it.
+# arrivals on the built tree, with the clocks propagated over placement parasitics
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    if {[lmap clock [get_property $pin clocks] { get_name $clock }] ne "clk_root"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} { lappend arrivals $arrival }
+}
+set arrivals [lsort -real $arrivals]
+set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+# Each SRAM clock pin is driven along a line of buffers, one every 40 um at most, from the root
+# tree net whose estimated arrival at the pin comes nearest the middle of the root registers'
+# arrivals. A stage is estimated at 15 ps for the buffer and 0.0055 ps per square micron of its
+# wire, which fits the single copies of layouts S1 and G1 (26 ps over 72 um, 20 ps over 60 um).
+# The write-data and address macros have their clock pins on the north edge of the core, and the
+# address macro is about 80 um from the nearest register leaf: a copy of that leaf beside it
+# clocked the three macros east of the bank gap 8 to 17 ps after the latest register.
+set buffer_master [$root_buffer getMaster]
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
+proc stage_estimate {distance} {
+    set stages [expr {max(1, int(ceil($distance / 40.0)))}]
+    list $stages [expr {$stages * (15.0 + 0.0055 * pow($distance / $stages, 2))}]
+}
+proc off_macros {x y macros margin} {
+    foreach box $macros {
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set moves [list [list [expr {[$box xMin] - $margin}] $y [expr {$x - [$box xMin]}]] \
+            [list [expr {[$box xMax] + $margin}] $y [expr {[$box xMax] - $x}]] \
+            [list $x [expr {[$box yMin] - $margin}] [expr {$y - [$box yMin]}]] \
+            [list $x [expr {[$box yMax] + $margin}] [expr {[$box yMax] - $y}]]]
+        lassign [lindex [lsort -real -index 2 $moves] 0] x y
+    }
+    list $x $y
+}
 foreach entry $::cxb_sram_clocks {
     lassign $entry inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     lassign [lrange [$iterm getAvgXY] 1 2] x y
     set best NULL
-    dict for {net driver} $leaves {
+    dict for {net driver} $tree {
+        set arrival [get_property [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] \
+            arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
         lassign [$driver getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $driver
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+        lassign [stage_estimate $distance] stages delay
+        set estimate [expr {$arrival + $delay}]
+        if {$best eq "NULL" || abs($estimate - $target) < abs($best_estimate - $target)} {
+            set best $net
+            set best_estimate $estimate
             set best_distance $distance
+            set best_stages $stages
+            set best_start [list $dx $dy]
         }
     }
-    set feed [[lindex [lmap i [$best getITerms] { if {[$i isInputSignal]} { set i } else continue }] 0] getNet]
+    if {$best eq "NULL"} { error "clock: no root tree net for $inst_name" }
     set name "[string map {. _} $inst_name]_clock"
-    set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]} { $pin connect $feed }
-        if {[$pin isOutputSignal]} { $pin connect $net }
+    set feed $best
+    lassign $best_start sx sy
+    for {set stage 1} {$stage <= $best_stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer_$stage]
+        set net [odb::dbNet_create $block ${name}_$stage]
+        $net setSigType CLOCK
+        foreach pin [$buffer getITerms] {
+            if {[$pin isInputSignal]} { $pin connect $feed }
+            if {[$pin isOutputSignal]} { $pin connect $net }
+        }
+        set fraction [expr {double($stage) / $best_stages}]
+        lassign [off_macros [expr {round($sx + ($x - $sx) * $fraction)}] [expr {round($sy + ($y - $sy) * $fraction)}] \
+            $macros [expr {$dbu}]] bx by
+        $buffer setLocation $bx $by
+        $buffer setPlacementStatus PLACED
+        set feed $net
     }
-    $iterm connect $net
-    $buffer setLocation {*}[$best getLocation]
-    $buffer setPlacementStatus PLACED
-    puts [format "clock: %s/%s on %s beside it, fed as %s %.1f um away" $inst_name $pin_name \
-        [[$best getMaster] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    $iterm connect $feed
+    puts [format "clock: %s/%s on %d %s, fed from %s %.1f um away, estimated %.1f ps against %.1f ps" \
+        $inst_name $pin_name $best_stages [$buffer_master getName] [$best getName] $best_distance $best_estimate $target]
 }
 global_connect
 detailed_placement
