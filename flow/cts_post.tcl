@@ -55,6 +55,11 @@ set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 # address macro is about 80 um from the nearest register leaf: a copy of that leaf beside it
 # clocked the three macros east of the bank gap 8 to 17 ps after the latest register.
 set buffer_master [$root_buffer getMaster]
+# The lines are drawn at double spacing, as the tree's upper levels are. At plain spacing their
+# arrivals moved by up to 3.5 ps between layouts G5 and its bare twin, which differ only in the
+# spare cells that global routing starts with.
+create_ndr -name cxb_sram_clock -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
+    -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
 proc stage_estimate {distance} {
     set stages [expr {max(1, int(ceil($distance / 40.0)))}]
@@ -100,6 +105,7 @@ foreach entry $::cxb_sram_clocks {
         set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer_$stage]
         set net [odb::dbNet_create $block ${name}_$stage]
         $net setSigType CLOCK
+        assign_ndr -ndr cxb_sram_clock -net [$net getName]
         foreach pin [$buffer getITerms] {
             if {[$pin isInputSignal]} { $pin connect $feed }
             if {[$pin isOutputSignal]} { $pin connect $net }
