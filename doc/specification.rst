@@ -827,33 +827,70 @@ multiplexer, or a few gates of detection logic beside the packer.
 Every input of a group is tied to the group's own ``TIELOx1``, the flop's
 ``D``, ``SI``, ``SE`` and ``CLK`` included, and every output is open. The
 tied clock keeps the spare flop off the clock tree and out of the scan
-chains. The spare flops are the only unclocked registers that the
-placement gate accepts. Instances are named ``spare_NN_ROLE`` (such as
+chains. Instances are named ``spare_NN_ROLE`` (such as
 ``spare_07_aoi21``) and each group's tie net ``spare_NN_zero``.
 
-The groups are created after global placement, before the cells are
-legalized, so the other cells are moved around them. A group's cells
-abut in one row, are fixed in place and are dont_touch, so that repair
-neither resizes nor removes them. The flop is the exception, because the
-clock tree builder stops at a dont_touch flop. 1.0% of the cell area at
-that point (10,853 um2) divided by a group's 1.662 um2 gives 65 groups,
-which a grid of 7 columns by 10 rows over the core rounds up to 70, with
-a pitch of 23.9 by 25.1 um. Each grid point off the macros takes a group at the free
-place nearest it (54 groups). Each of the 16 grid points on a macro is
-replaced by a group at the free place nearest the point of the core that
-is farthest from every group placed so far, which puts these groups along
-the macro edges and in the macro channels. On layout I4 of release 1.2,
-group 03 lies 7.7 um from the middle of the register block's cells
-(``u_regs``), and groups 31 and 29 lie 8.7 um and 11.8 um from the top bits
-of the packer's Req and RwD credit counters.
+The groups are added once the clock tree is built and its hold repair is
+done, at the start of global routing, so that neither the placement that
+the tree is built on nor the tree itself sees them. They take only free
+row space, which is each row less every placed cell, the macros, the
+placement blockages and a margin around every clock cell. The clock cells
+are the drivers of the clock nets: the test clock multiplexer, the root
+buffer, the divider and register clock gates and the tree buffers. The
+margin is 2 um along the row, on the cell's own row and on the rows above
+and below it, so that the later repairs and legalizations can still move
+a tree buffer or a clock gate without meeting a spare cell. The box
+between the two pins of every clock net with a single sink, such as a
+stage of an SRAM clock line (section "Constraints and flow"), is kept free
+too, so that the groups do not change how those long wires are routed.
+Every spare cell is fixed and dont_touch.
+
+1.0% of the cell area at that point (11,259 um2 on layout G7) divided by a
+group's 1.662 um2 gives 68 groups, which a grid of 7 columns by 10 rows
+rounds up to 70, with a pitch of 23.9 by 25.1 um. Each grid point off the
+macros is the target of one group (54 groups). Each of the 16 grid points
+on a macro is replaced by a target at the point of the core that is
+farthest from every group placed so far, which puts these groups along
+the macro edges and in the macro channels. A group is built around its
+target: its widest cell takes the free place nearest the target, and
+every further cell the free place nearest that first cell, with a row
+counted as four times its height. In an empty row the group abuts in one
+row, and among placed cells it fills the gaps of a few neighbouring rows.
 
 No point of the core may be more than 25 um from the centre of a spare
-group. The grid alone would give 17.3 um, half the diagonal of a grid
-cell. The macros are reached only from their edges, and the points inside
-the read-line macros raise the figure to 24.5 um. The floorplan check
-fails when a point of the core is farther than 25 um from a group, when a
-group lacks a cell of its mix or has an input off its tie, or when the
-spare cells are outside 0.8% to 1.2% of the cell area.
+group, and no group may spread over more than 8 um. The grid alone would
+give 17.3 um, half the diagonal of a grid cell. The macros are reached
+only from their edges, and the points inside the read-line macros raise
+the figure to 24.0 um on layout G7, where the widest group spreads over
+7.2 um.
+
+The floorplan check holds the placed layout and the settings. The placed
+layout must hold no spare cell, and the spare share must lie within 0.8%
+to 1.2%. With the layout after global routing (``make check-spares``,
+also run by the global routing stage before its database counts as
+built) it checks the groups as well. It fails when a point of the core is
+farther than 25 um from a group, when a group spreads over more than
+8 um, lacks a cell of its mix or has an input off its tie, when the spare
+cells are outside 0.8% to 1.2% of the cell area, and when a spare cell
+lies nearer than the flow's margin (at least 1 um) to a clock cell on its
+own or a neighbouring row.
+
+Release 1.2 created the groups after global placement, before the cells
+were legalized, and fixed them there. The cells around them were moved,
+the register clock gates and leaf buffers among them, and the tree was
+then built on that placement. On its layout I4, 8 groups abut a clock
+cell on their own or a neighbouring row, and the tree lost 2 to 19 ps of
+insertion, skew and cross-ratio skew against the same flow without spares
+(runs *Release 1.2* and *Spare placement*).
+
+``make bare-layout`` builds the same layout without spare cells in
+``build/bare``, from the database of the clock tree stage: it takes over
+the stages up to the tree as they are and runs the later ones with a spare
+share of 0. ``make spare-cost`` then compares the two layouts. The spare
+groups may add at most 3 ps to the insertion, the skew and the
+cross-ratio skew of each clock (the project's clock check at the slow
+corner with each layout's parasitics) and at most 0.05 points to the
+static drop of each rail (sign-off's drop group).
 
 A metal-only change keeps every cell in place, the spares included, and
 leaves the base layers unchanged. It rewires M1 to M7 and the vias between
@@ -866,6 +903,20 @@ sink, and ``SE`` and ``SI`` can be joined to ``scan_en`` and a chain in
 the same way. A constant bit that must change from 0 to 1, such as a bit
 of the ID register's read value, is taken from the ``TIEHIx1`` of the
 nearest group.
+
+The change is made on the final database in four sessions. An edit script
+reconnects the pins, fails when a spare input that it takes is no longer
+on its group's tie or when a touched net does not end with one driver and
+a load, removes the wires of every touched net, and writes the design as
+DEF with the list of touched nets. ``flow/eco_hold.py hold`` marks the
+wiring of every other net fixed, and ``flow/eco_route.tcl`` routes the
+touched nets around it and fails on a router violation on a signal net.
+``flow/eco_hold.py release`` compares the components, pins and supply
+wires of the result with the base's final DEF, fails on any difference,
+and marks the wiring routed again. ``flow/eco_finish.tcl`` writes the
+result as the database that the stock final report and GDS steps read.
+Only the edit list belongs to one change. These steps do not depend on
+where the groups stand.
 
 Metal-only change of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -955,7 +1006,20 @@ Power grid and IR drop
 Signals are routed on M1 to M7, and M8 and M9 carry the power mesh, with the
 block's supply pins on M9. The M1 and M2 rails are joined to the mesh by
 stacked straps on M5 and M6, which also cross every macro to reach its M4
-supply pins.
+supply pins, and by M7 straps every 21.6 um.
+
+The M8 straps come in pairs every 21.6 um, VSS below VDD, so the last VSS
+strap of the mesh lies 10 um below the north edge of the core and the last
+VDD strap 7 um below it. The write-data macros stand against that edge,
+and the channels between them open onto it. The top rows of those
+channels were fed only along their rails and M5 straps from the channel's
+M7 straps down to that last pair, and on release 1.2 the block's worst
+VSS point lay there, on the top row of the bank gap (9.07 mV, 1.30%).
+One more VSS strap on M8 therefore runs along the north edge, 0.7 um
+inside the core, joined to every M7 strap under it and to every M9 strap
+over it. VDD's last strap lies 3 um nearer the edge, and its drop at the
+same point was lower (7.63 mV). The drop maps before and after are shown
+in the run record *Spare placement*.
 
 The stated SRAM figures are added by sign-off to each macro's own Liberty
 power. The Liberty views give 1.345 pJ at each clock edge, rising and
@@ -1102,12 +1166,18 @@ the clock tree is SLVT for the insertion target, and SLVT stays at or below
 28% of cells. Synthesis keeps every register and the instantiated
 clock gates, and infers clock gates on wide data registers. The layout uses
 the stock flow with the project's own floorplan, pin, macro, power grid,
-scan, clock tree and repair steps as hooks. Scan flops are swapped in after
+scan, clock tree, spare cell and repair steps as hooks. Scan flops are swapped in after
 the floorplan, and 16 balanced chains are stitched by location after the
 first global placement; along each chain, windows of 10 um take the flops
 of one clock source (a clock gate, a divider gate or the root) after the
 other, so that few shift paths cross between gated branches. The clock tree
-is built from the centre with a skew bound. Setup is repaired to a margin
+is built from the centre with a skew bound. The SRAM clock pins are kept
+off the tree builder, which would give the macros a tree of their own, and
+are then driven each along a line of buffers, one every 40 um at most,
+from the root tree net whose estimated arrival at the pin comes nearest
+the median arrival of the root registers. The lines are drawn at double
+spacing. The spare cells are added after the tree, before global routing
+(section "Spare cells"). Setup is repaired to a margin
 of 55 ps. Sign-off reads the routed setup 8 to 15 ps better than the flow,
 and the flow ends 5 to 20 ps over its margin, so this keeps about 70 ps at
 sign-off, where a repair to a few picoseconds leaves paths on slow cells

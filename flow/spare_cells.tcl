@@ -85,6 +85,16 @@ foreach inst $clock_cells {
     take [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $row_height}] \
         [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $row_height}]
 }
+# The SRAM clock lines are clock nets from one buffer to one pin over up to 40 um. The box between
+# their two pins is kept free as well: with groups in it, the lines were routed differently and
+# moved the arrivals of the tree nets that feed them by up to 4.3 ps (layout G6).
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 2} continue
+    set points [lmap iterm [$net getITerms] { lrange [$iterm getAvgXY] 1 2 }]
+    lassign [lindex $points 0] x0 y0
+    lassign [lindex $points 1] x1 y1
+    take [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]
+}
 
 # free stretches of every row that can hold the narrowest cell of a group
 set ::spare_narrowest [tcl::mathfunc::min {*}[lmap master [dict values $::spare_masters] { $master getWidth }]]
