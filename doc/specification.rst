@@ -879,7 +879,7 @@ Release 1.2 created the groups after global placement, before the cells
 were legalized, and fixed them there. The cells around them were moved,
 the register clock gates and leaf buffers among them, and the tree was
 then built on that placement. On its layout I4, 8 groups abut a clock
-cell on their own or a neighbouring row, and the tree lost 2 to 19 ps of
+cell on their own or a neighbouring row, and the tree lost 4 to 18 ps of
 insertion, skew and cross-ratio skew against the same flow without spares
 (runs *Release 1.2* and *Spare placement*).
 
