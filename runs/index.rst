@@ -401,6 +401,56 @@ table.
      - none on signal nets
      - 77,553 (32 spares in use)
      - 167.346 x 251.100
+   * - B0 (main's flow rebuilt, release 1.2's clock and drop figures)
+     - f798db5
+     - GDS, drop group
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+     - 167.346 x 251.100
+   * - S1 (spare groups after the tree)
+     - f798db5
+     - GDS, own clock check, twin
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+     - 167.346 x 251.100
+   * - G1 (S1 with the north VSS strap)
+     - f798db5
+     - GDS, partial sign-off, twin
+     - +87.9
+     - 0
+     - +18.5
+     - not recorded
+     - not run
+     - not recorded
+     - 167.346 x 251.100
+   * - G5 (G1 with SRAM clock lines)
+     - f798db5
+     - GDS, partial sign-off, twin
+     - +97.5
+     - 0
+     - +17.3
+     - not recorded
+     - not run
+     - not recorded
+     - 167.346 x 251.100
+   * - G7 (G5 with the lines at double spacing and kept free of spares)
+     - f798db5
+     - GDS, partial sign-off, twin
+     - +94.9
+     - 0
+     - +15.9 (shift and capture)
+     - 675 tracks, no edge short
+     - not run
+     - not recorded
+     - 167.346 x 251.100
 
 Records
 -------
@@ -425,3 +475,4 @@ Records
 * `Metal-only change of release 1.3 <eco_metal.rst>`_
 * `Release 1.3 <release-1.3.rst>`_
 * `Root reset in a lengthened half cycle <reset_slip.rst>`_
+* `Spare placement <spare_placement.rst>`_
