@@ -161,8 +161,13 @@ the drop reports of G1 and its twin:
 
 The drop lines are G1's (1.7171% and 1.0481%) against its twin's (1.7066%
 and 1.0509%). The twins of G1 and G7 were built from different clock tree
-databases, since the SRAM clock step changed in between, and G7 itself has
-no drop run.
+databases, since the SRAM clock step changed in between, and G7's twin has
+no drop run. G7 itself read:
+
+.. code-block:: text
+
+   drop/VDD 1.8864 % (at most 3), 13.2 mV at clkbuf_4_4__f__014423_ (127.656, 109.89)
+   drop/VSS 1.1017 % (at most 3), 7.71 mV at clkbuf_4_4__f__014423_ (127.656, 109.62)
 
 Results
 -------
@@ -189,7 +194,7 @@ Results
    * - Drop VDD, VSS
      - 1.09%, 1.30% or less
      - 1.09%, 1.30%
-     - G1: 1.72%, 1.05%
+     - 1.89%, 1.10%
    * - Spare groups within 2 um of a clock cell
      -
      - 10 of 70
@@ -233,9 +238,10 @@ Open
 - Root skew is 36 ps on G7 against 32 ps on release 1.2. The latest root
   sink is the clock pin of write-data macro 3 (290 ps on G5), at the end
   of a three-stage line, and the earliest is a register at about 254 ps.
-- VDD drop on G1 is 1.72% against 1.09%, at one tree buffer on the first
-  site of a row beside the east keep-out of ``u_line0b``, 5 um from the
-  nearest VDD strap on M5 that crosses its row. The grid's rows beside the
+- VDD drop on G7 is 1.89% against 1.09% (G1: 1.72%), and both rails peak
+  at one tree buffer, ``clkbuf_4_4__f__014423_``, on the first site of a
+  row beside the east keep-out of ``u_line0b``, 5 um from the nearest M5
+  strap that crosses its row. On G7 it also feeds two SRAM clock lines. The grid's rows beside the
   macro keep-outs need a strap at their ends, or the clock cells a keep-out
   from those row ends. Neither was tried.
 - Setup is +94.9 ps on G7, above the +67.1 ps floor and short of release
@@ -249,7 +255,7 @@ Open
 Not run
 -------
 
-G7 has no drop run, and no sign-off run beyond those above; routing DRC,
+G7 has no sign-off run beyond the slack, electrical and drop groups; routing DRC,
 LVS, antennas, power and the bench on the netlists were not run on any of
 these layouts. ``make spare-cost`` was not run as one target: its steps
 (the clock check on both layouts, the drop group on both, and
