@@ -1038,7 +1038,9 @@ touched nets around it and fails on a router violation on a signal net.
 wires of the result with the base's final DEF, fails on any difference,
 and marks the wiring routed again. ``flow/eco_finish.tcl`` writes the
 result as the database that the stock final report and GDS steps read.
-Only the edit list belongs to one change. These steps do not depend on
+Only the edit list belongs to one change. ``make eco-layout
+METAL_ECO_EDIT=SCRIPT`` runs the four sessions on the build's final
+database and writes the result to ``build/eco/final``. These steps do not depend on
 where the groups stand.
 
 Metal-only change of release 1.3
@@ -1047,7 +1049,8 @@ Metal-only change of release 1.3
 Release 1.3 adds STATUS bit 4 (``credit_overflow``) and reads the ID as
 0xCB02_00NN (*Interface*, sections "Credits and ready" and "Register
 port"). It is made on release 1.2's routed database in the metal layers
-alone. The RTL of the change is the patch ``eco/rtl.patch``, and the plan
+alone. The RTL of the change was a patch in ``eco/``, and its edit script
+``flow/eco_metal.tcl``, both kept at tag ``v1.3``, and the plan
 below was taken from release 1.2's routed netlist. Net names such as
 ``_019538_`` are those of that netlist, which rebuilds unchanged.
 
