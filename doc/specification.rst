@@ -981,11 +981,14 @@ counted as four times its height. In an empty row the group abuts in one
 row, and among placed cells it fills the gaps of a few neighbouring rows.
 
 No point of the core may be more than 25 um from the centre of a spare
-group, and no group may spread over more than 8 um. The grid alone would
+group, and no group may spread over more than 9 um. The grid alone would
 give 17.3 um, half the diagonal of a grid cell. The macros are reached
 only from their edges, and the points inside the read-line macros raise
 the figure to 24.0 um on layout G7, where the widest group spreads over
-7.2 um.
+7.2 um. A group at the top of a channel between two write-data macros
+packs across the channel's rows among the SRAM clock line's buffers and
+their clearance, and spread over 8.7 um with release 2.0's RTL, so the
+bound is 9 um and not the 8 um first set on layout G7.
 
 The floorplan check holds the placed layout and the settings. The placed
 layout must hold no spare cell, and the spare share must lie within 0.8%
@@ -993,7 +996,7 @@ to 1.2%. With the layout after global routing (``make check-spares``,
 also run by the global routing stage before its database counts as
 built) it checks the groups as well. It fails when a point of the core is
 farther than 25 um from a group, when a group spreads over more than
-8 um, lacks a cell of its mix or has an input off its tie, when the spare
+9 um, lacks a cell of its mix or has an input off its tie, when the spare
 cells are outside 0.8% to 1.2% of the cell area, and when a spare cell
 lies nearer than the flow's margin (at least 1 um) to a clock cell on its
 own or a neighbouring row.

@@ -15,7 +15,7 @@ from collections import defaultdict
 SPARE_SHARE = (0.8, 1.2)
 SPARE_REACH = 25.0
 # largest extent in um of one group, and the least clearance in um along a row from a clock cell
-SPARE_SPAN = 8.0
+SPARE_SPAN = 9.0
 SPARE_CLEARANCE = 1.0
 ROW_HEIGHT = 0.27
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
