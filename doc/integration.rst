@@ -9,25 +9,32 @@ port on its south edge. It is one flat level with nine SRAM macros, built
 with 16 channels. The behaviour at the ports is specified in *Interface* and
 the design in *Specification*.
 
-The figures in these notes are those of release 1.3 (*Runs*, "Release
-1.3"). They come from layout M3, release 1.2's layout I4 with the metal-only
-change of release 1.3, and from the runs named with them:
+The figures in these notes are those of release 2.0 (*Runs*, "Release
+2.0"), layout V1, from the runs named with them. The clock latencies of the
+timing views, the port margins and the view checks in the sections
+"Clocks", "Port budgets" and "Timing views" are still those of release
+1.3's hand-off run H7 on layout M3, and were not brought up to H8.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - Run
-     - What was run on layout I4
+     - What was run
+   * - R13
+     - ``make signoff`` from a clean checkout of commit d602515 on layout
+       V1: the whole sign-off, with the power and drop checks on the
+       workload run of the testbench on the routed netlist, and the
+       project's own clock, scan, capture and latency checks
+   * - H8
+     - ``make handoff`` on layout V1, from the same checkout
    * - H7
      - ``make handoff``: the views, their check, and the open timer's
        latency, port margin and power reports at the slow, fast and typical
        corners
    * - R11
-     - ``make signoff`` from a clean checkout of the release commit: both
-       layouts rebuilt, the whole sign-off of both configurations, with the
-       power and drop checks on the workload run of the testbench on the
-       routed netlist, and the project's own clock, scan and latency checks
+     - release 1.3's whole run on layout M3, release 1.2's layout I4 with
+       the metal-only change
 
 Block outline and pins
 ----------------------
@@ -138,20 +145,18 @@ the late one), from run H7.
      - 155.9 to 189.3
      - 420 ps
 
-The own clock check in run R11 measured 292 ps of insertion on ``clk_root``
-over 8,645 sinks at the slow corner, within the 350 ps limit, and 282 ps and
-272 ps on the divided clocks. The skew within each domain was 32, 31 and
-12 ps, and between launch and capture clocks across ratios 40 ps (root to
-half, 175,022 register pairs), 21 ps (root to quarter, 147 pairs) and 5 ps
-(half to quarter, 2 pairs), all within 80 ps. The latest quarter-rate sink
-is release 1.3's clear toggle flop (``spare_09_flop``), which put 5 ps on
-that tree's insertion. The 65 unused spare flops have their clocks tied and
-are no sinks. 72 of the root and half trees' branches run behind register
+The own clock check in run R13 measured 292 ps of insertion on ``clk_root``
+over 8,645 sinks at the slow corner, within the 350 ps limit, and 274 ps and
+272 ps on the divided clocks. The skew within each domain was 34, 18 and
+5 ps, and between launch and capture clocks across ratios 31 ps (root to
+half, 174,974 register pairs), 14 ps (root to quarter, 147 pairs) and 5 ps
+(half to quarter, 3 pairs), all within 80 ps. The 70 spare flops have their
+clocks tied and are no sinks. 72 of the root and half trees' branches run behind register
 clock gates (*Specification*, section "Register clock gating"); their
 registers are among the sinks above. The latest sink is the clock pin of the address macro
 (``u_wcomb.u_addr``), behind its own clock buffer. The tree's buffers,
 the root buffer and the test clock multiplexer are SLVT cells, and SLVT
-cells are 4.9% of the 77,553 placed cells.
+cells are 2.4% of the 78,256 placed cells.
 
 The timing views carry the tree as clock tree paths on ``clk_root``, which
 the chiplet's tree balances against. At zero input slew they give 225.0 ps
@@ -242,14 +247,13 @@ one, from run H7. Ports that feed nothing at 16 channels are left out.
      - 1678.3
      - 51.9
 
-Inside the block, run R11 found +67.1 ps of setup slack at the worst mode
-and corner (functional mode, slow corner, on release 1.3's credit overflow
-detection) and +17.5 ps of hold slack (shift and capture modes, fast
-corner). The worst functional hold slack is
-+19.3 ps, also at the fast corner. The flow repairs hold to
+Inside the block, run R13 found +72.7 ps of setup slack at the worst mode
+and corner (functional mode, slow corner) and +18.5 ps of hold slack (shift
+and capture modes, fast corner). The worst functional hold slack is
++19.0 ps, also at the fast corner. The flow repairs hold to
 22 ps, because sign-off reads some ends up to about 4 ps worse than the
-flow. A top that times the block flat therefore has 17.5 ps of hold margin
-inside it (19.3 ps in the functional mode). A flat analysis that reads hold a few picoseconds worse than the
+flow. A top that times the block flat therefore has 18.5 ps of hold margin
+inside it (19.0 ps in the functional mode). A flat analysis that reads hold a few picoseconds worse than the
 block's own still passes there, and only a difference beyond that margin
 needs repair at the top. The top's flat run must confirm hold there.
 
@@ -280,8 +284,9 @@ constraints without ``set_driving_cell``. Their conventions:
 The hand-off check compares the views with the open timer on the routed
 netlist and parasitics, at 49 sample ports (the first and last bit of each
 bus on each edge) and both corners. The 144 setup and clock-to-output
-figures agreed within 0.4 ps in run H7, and the hold figures within
-0.5 ps. In run H4 of release 1.1 the view asked for 6.0 ps more hold on
+figures agreed within 0.7 ps in run H8 (0.4 ps in H7), and the hold
+figures within 6.2 ps (0.5 ps in H7); the port behind the 6.2 ps was not
+traced on layout V1. In run H4 of release 1.1 the view asked for 6.0 ps more hold on
 ``cxl_s2m_valid`` at the slow corner than the open timer. On layout L10 the same gap was traced to one AO32 delay on that path,
 which the two timers compute differently, and on later layouts it was not
 traced again. The view is the more cautious of the two there.
@@ -470,8 +475,11 @@ The block has 16 scan chains, stitched by location after the first global
 placement, with the flops behind one clock source taken together in
 windows of 10 um. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
 passes its inverted output to the next, so the chain inverts at every
-stage, and the pattern tool takes the order from the netlist. In run R11 the
-own scan check shifted every chain through, with 801 or 802 flops each.
+stage, and the pattern tool takes the order from the netlist. In run R13 the
+own scan check shifted every chain through, with 801 or 802 flops each,
+12,826 flops in all, and the capture check loaded 64 patterns through the
+chains, gave one capture edge and found every unloaded bit equal to the
+RTL's next state.
 The 70 spare flops are in no chain, the five that release 1.3 uses
 included, so on release 1.3 scan patterns do not cover the credit overflow
 logic. In release 2.0 that logic is ordinary RTL, and its flops are
@@ -481,9 +489,9 @@ Power and IR drop
 -----------------
 
 Two power runs were made at the typical corner on the routed netlist with
-its parasitics. The power check of the whole run R11 took its activity from
+its parasitics. The power check of the whole run R13 took its activity from
 the testbench's workload run on the routed netlist at the signed-off period.
-Run H7 is vectorless, because the testbench writes no activity file. It
+Run H8 is vectorless, because the testbench writes no activity file. It
 sets 0.1 toggles per clock cycle on every data input, holds the test
 controls and resets still, and lets the timer carry that through the logic,
 so every SRAM clock runs at the full root rate. The SRAM macros have
@@ -521,16 +529,15 @@ rests on it are estimates.
 
 The Liberty power of a macro is almost all its clock, 1.345 pJ at each edge,
 which is why the two runs agree. For the drop analysis the stated figure of
-each macro is added to its Liberty power, so the block took 77.8 mW in run
-R11: 47.8 mW from the Liberty of the cells and macros at the workload's
-activity (18.7 mW of it in the cells, the spare cells included), and
-30.0 mW of stated SRAM power.
+each macro is added to its Liberty power, so the block took 78.3 mW in run
+R13, of which 59.2 mW in the nine macros with their stated figures
+included.
 Release 1.0.1 took 86.7 mW on the same workload; the register clock gates
-took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H7
-gives 49.1 mW for the Liberty part of the block, of which the nine macros
+took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H8
+gives 47.4 mW for the Liberty part of the block, of which the nine macros
 take 28.4 mW.
 
-.. list-table:: Static drop, run R11
+.. list-table:: Static drop, run R13
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -539,18 +546,18 @@ take 28.4 mW.
      - Share of the supply
      - Worst place
    * - ``VDD``
-     - 7.6 mV
-     - 1.09%
-     - the top row of a macro channel at 82.6, 247.6 um
+     - 7.7 mV
+     - 1.10%
+     - tree buffer ``clkbuf_3_3__f__014428_`` at 43.9, 54.8 um
    * - ``VSS``
-     - 9.1 mV
-     - 1.30%
-     - the top row of a macro channel at 82.6, 247.9 um
+     - 6.3 mV
+     - 0.89%
+     - tree buffer ``clkbuf_leaf_11__014428_`` at 133.5, 184.1 um
 
 The drop was computed with ideal sources on the block's eight M9 pin
 straps of each rail, so it is the block's own share. The chip's limit of 3%
 is shared out between the levels, because their drops add. The block uses
-1.30% of it on ``VSS``, which leaves 1.70% (11.9 mV at the typical 0.70 V)
+1.10% of it on ``VDD``, which leaves 1.90% (13.3 mV at the typical 0.70 V)
 for the chiplet's grid down to the block's M8 and M9 pins.
 
 Hand-off views
@@ -621,16 +628,12 @@ in the sign-off simulation, which is kept pending as a fault of that
 simulation. In the test-mode phase that simulation takes ``reg_req`` one
 ``scan_clk`` edge late, although the gate on that path is a plain
 assignment from the port in its netlist. The same row stands open for
-release 1.2's netlist and for release 1.3's. ``make gatesim-final`` and
-``make eco-gatesim-final`` run divsync on the two routed netlists in the
-four-state simulator with the kit's cell models, and both passed in run R11.
-``make equiv-final`` proves release 1.2's routed netlist equal to the RTL
-with ``test_mode`` free, which covers the test-mode register read (*Runs*,
-"Closure to sign-off", section "Gate-level run of divsync"). For release
-1.3 the equivalence tool does not decide the hand-edited netlist against
-the patched RTL; sign-off's equivalence proves it equal to the
-resynthesized patched RTL, and ``make eco-equiv-synth`` proves that netlist
-equal to the patched RTL. The SRAM macros have no
+release 1.2's and 1.3's netlists, and for release 2.0's in run R13.
+``make gatesim-final`` runs divsync, ``latency``, ``reset_slip`` and
+``reset_slip_burst`` on the routed netlist in the four-state simulator with
+the kit's cell models, and all passed in run R13. ``make equiv-final``
+proves the routed netlist equal to the RTL (*Runs*, "Closure to sign-off",
+section "Gate-level run of divsync"). The SRAM macros have no
 layout in the kit and typical Liberty only.
 
 The fault of "Reset sequence" (a root reset inside a half cycle that a

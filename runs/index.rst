@@ -451,6 +451,16 @@ table.
      - not run
      - not recorded
      - 167.346 x 251.100
+   * - V1 (release 2.0, whole run R13)
+     - d602515
+     - GDS, whole sign-off
+     - +72.7
+     - 0
+     - +18.5 (shift and capture)
+     - not recorded
+     - 0 router violations, no DRC marker beyond a stock block's
+     - 78,256 placed
+     - 167.346 x 251.100
 
 Records
 -------
@@ -477,3 +487,4 @@ Records
 * `Release 1.3 <release-1.3.rst>`_
 * `Root reset in a lengthened half cycle <reset_slip.rst>`_
 * `Spare placement <spare_placement.rst>`_
+* `Release 2.0 <release-2.0.rst>`_
