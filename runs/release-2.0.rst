@@ -36,11 +36,12 @@ Changes from release 1.3
 Whole run R13
 -------------
 
-``make signoff SIGNOFF_ARGS=--record``, 100 minutes: synthesis, layout V1
+``make signoff SIGNOFF_ARGS=--record``, 105 minutes: synthesis, layout V1
 and its twin without spares in 8 minutes, the sign-off run 83 minutes (its
 clock audit alone 81), with the seed-2 and seed-4 mutant draws and the two
 drop runs of the spare cost one after the other beside it, then the own
-checks. It ended open on the 'tool:' divsync row alone, as releases 1.2
+checks in 14 minutes. make ended with exit 2, because of the spare cost
+below. It ended open on the 'tool:' divsync row alone, as releases 1.2
 and 1.3 did::
 
     SIGNOFF OPEN cxb (not signed off): 27 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
