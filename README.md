@@ -107,6 +107,10 @@ Open:
 - The capture check covers the flops' next state, not the SRAM contents,
   the divider or timing ([runs/capture_chains.rst](runs/capture_chains.rst)),
   and there is no fault model or coverage figure for scan.
+- The hand-off check found the views' hold figures up to 6.2 ps apart from
+  the open timer's (0.5 ps on release 1.3), the view the more cautious; the
+  port was not traced. The integration notes keep release 1.3's view
+  latency and port margin tables.
 - The design is 33% over the 48,000-cell estimate (64,037 synthesized and
   78,256 placed cells with the spare cells, at 16 channels), within the
   locked ceiling of 96,000. Nothing was cut or padded.
