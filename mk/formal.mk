@@ -6,3 +6,12 @@ M102_ARGS ?=
 # mutant 102 of the write combiner against the unchanged design, outside CI
 formal-m102:
 	python3 formal/wcomb_m102/prove.py --work $(FORMAL_DIR)/wcomb_m102 --channels $(NUM_CHANNELS) $(M102_ARGS)
+
+# mutant 103 of the write combiner, with the write address relation relaxed after its own fills
+M103_CHANGE = --old "wr_fill_cmd[c] = alloc_hit[c] & ~alloc_read &" --new "wr_fill_cmd[c] = alloc_hit[c] & 1'b1 &"
+M103_ARGS ?=
+
+.PHONY: formal-m103
+
+formal-m103:
+	python3 formal/wcomb_m102/prove.py --work $(FORMAL_DIR)/wcomb_m103 --channels $(NUM_CHANNELS) --relaxed $(M103_CHANGE) $(M103_ARGS)

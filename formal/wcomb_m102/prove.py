@@ -9,6 +9,14 @@ reach task shows that the model leaves address loads, read issues and a root res
 lengthened half cycle possible. The run passes only when the two
 proofs are complete and every cover is reached. A counterexample, an undecided induction, an
 unreached cover, a time-out, a change that does not apply or a tool error fails it.
+
+With --relaxed, the equivalence task proves a weaker claim, for a change that adds write address
+fills (mutant 103). The write address flag and register of a channel may differ in the cycle
+after a fill that only the changed copy makes, and a register may differ while its flag is clear.
+Every output but wr_addr must still be equal, and wr_addr must be equal for every channel that
+offers a write line. The lemmas task then also proves that the write pointer plus the pending
+writes ends at the ring head, and an extra cover task must reach such a fill and a wr_addr that
+differs after it.
 """
 
 import argparse
@@ -25,6 +33,7 @@ WRAPPERS = ["rtl/cxb_register_gate.sv", "rtl/cxb_sram_256x128.sv", "rtl/cxb_sram
 COPIES = ["wcomb_gold.sv", "wcomb_changed.sv", "packer_model.sv", "credits_model.sv"]
 SOURCES = COPIES + ["wcomb_miter.sv"] + [pathlib.Path(w).name for w in WRAPPERS]
 INCLUDES = ["wcomb_lemmas.svh"]
+RELAXED = ROOT / "formal" / "wcomb_m103" / "wcomb_relaxed.svh"
 
 SBY = """[options]
 mode {mode}
@@ -57,13 +66,16 @@ TASKS = [
     ("reach", "cover", 16, "-D PACKER ", "chformal -remove -assert", "DONE (PASS, rc=0)"),
 ]
 
+APART = ("apart", "cover", 8, "-D EQUIVALENCE ", "chformal -remove -assert", "DONE (PASS, rc=0)")
 
-def run_task(work, task, channels, timeout):
+
+def run_task(work, task, channels, timeout, includes, extra):
     name, mode, depth, defines, formal, expect = task
+    defines += extra
     sby = work / f"{name}.sby"
     sby.write_text(SBY.format(mode=mode, depth=depth, defines=defines, channels=channels, formal=formal,
                               sources=" ".join(SOURCES),
-                              files="\n".join(str(work / "src" / s) for s in SOURCES + INCLUDES)))
+                              files="\n".join(str(work / "src" / s) for s in SOURCES + includes)))
     log = work / f"{name}.log"
     start = time.time()
     try:
@@ -90,6 +102,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each task")
     parser.add_argument("--old", help="text of the changed copy to replace, found once (default: mutant 102)")
     parser.add_argument("--new", help="replacement text")
+    parser.add_argument("--relaxed", action="store_true",
+                        help="prove the outputs with the write address relation relaxed after a fill of the changed copy alone")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work).resolve()
@@ -108,6 +122,14 @@ def main():
         return 1
     for name in ["wcomb_miter.sv"] + INCLUDES:
         shutil.copy(HERE / name, src)
+    includes = list(INCLUDES)
+    tasks = list(TASKS)
+    extra = ""
+    if args.relaxed:
+        shutil.copy(RELAXED, src)
+        includes.append(RELAXED.name)
+        tasks.insert(1, APART)
+        extra = "-D RELAXED_FILL "
     for wrapper in WRAPPERS:
         shutil.copy(ROOT / wrapper, src)
 
@@ -116,8 +138,8 @@ def main():
         return 1
 
     failed = False
-    for task in TASKS:
-        passed, line = run_task(work, task, args.channels, args.timeout)
+    for task in tasks:
+        passed, line = run_task(work, task, args.channels, args.timeout, includes, extra)
         print(line, flush=True)
         failed |= not passed
     return 1 if failed else 0

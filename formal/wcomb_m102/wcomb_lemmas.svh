@@ -15,6 +15,14 @@
         assert (gold.next_wr_hot[c] == RING'(1) << gold.next_wr[c]);
       end
 
+`ifdef RELAXED_FILL
+      // the write pointer plus the pending writes ends at the ring head
+      for (int c = 0; c < N; c++) begin
+        assert (SLOT_W'(gold.next_wr[c] + gold.pending_wr[c][SLOT_W-1:0])
+                == SLOT_W'(gold.tail[c] + gold.used[c][SLOT_W-1:0]));
+      end
+`endif
+
       // one address load in flight
       assert (~(gold.load_sel_valid & gold.load_rd_valid));
 

@@ -194,6 +194,9 @@ module wcomb_miter #(
     assume (changed.data_rdata == gold.data_rdata);
   end
 
+`ifdef RELAXED_FILL
+  `include "wcomb_relaxed.svh"
+`else
   // state of the two copies
   logic state_same;
 
@@ -232,6 +235,7 @@ module wcomb_miter #(
       assume (state_same);
     end
   end
+`endif
 `endif
 
   // the root reset is asserted in the first cycle
@@ -362,6 +366,7 @@ module wcomb_miter #(
 
   // equivalence
 `ifdef EQUIVALENCE
+`ifndef RELAXED_FILL
   always_comb begin
     assert (state_same);
     assert (changed_ring_free == gold_ring_free);
@@ -380,6 +385,7 @@ module wcomb_miter #(
     assert (changed.bank_addr == gold.bank_addr);
   end
 `endif
+`endif
 
   // invariants of the unchanged copy
   // The lemmas task proves them for that copy driven by the divider and the packer. The
@@ -388,6 +394,7 @@ module wcomb_miter #(
   `include "wcomb_lemmas.svh"
 
   // reached behaviour, so that the assumptions are seen to leave the loads and issues possible
+`ifndef EQUIVALENCE
   always_comb begin
     if (reset_seen & ~rst_root) begin
       cover (gold.load_fill & gold.load_rd[0]);
@@ -395,6 +402,7 @@ module wcomb_miter #(
       cover (|gold.read_issued);
     end
   end
+`endif
 
 `ifdef PACKER
   // the packer's choice in a lengthened half cycle, with a root reset in it two or more root
