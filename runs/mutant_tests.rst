@@ -207,9 +207,8 @@ scratch copy of the bench, which are not part of the project.
        the reach task passed, and the equivalence failed at induction after
        32 s, as it must, because its claim is that every register and
        output of the two copies is equal in every cycle, and the flag and
-       ``wr_addr`` differ for that one cycle. A proof with a weaker claim
-       (equal wherever the packer can take the write address) was not
-       written.
+       ``wr_addr`` differ for that one cycle. ``make formal-m103`` proves
+       the weaker claim at 16 channels (see "After release 2.0").
    * - 106 (seed 2)
      - Acts only when four lines wait for their bank reads. The probe saw
        at most three in every run, including the new ones.
@@ -373,5 +372,68 @@ Not checked
 
 No survivor other than 11 is proved. Mutants 10, 13, 20, 27, 103 and 106
 rest on the reasons above, 20 changes outputs that *Interface* leaves free,
-and 103 failed the one proof that was tried. The probes that back 27 and
+and 103 is proved only at the ports of the write combiner (see "After
+release 2.0"). The probes that back 27 and
 106 are not kept. No layout, gate-level run or whole sign-off run was made.
+
+After release 2.0
+-----------------
+
+``make formal-m103`` runs the prover of *Mutant 102 proof* on mutant 103
+with the option ``--relaxed``. The register ``wr_line_addr`` of the changed
+copy keeps the address that its extra fill loaded after the skip has
+cleared the flag, so the ``wr_addr`` port differs for as long as the flag
+stays clear, not for one cycle only. The claim is therefore that every
+output of the write combiner but ``wr_addr`` is equal in every cycle after
+the first root reset, and that ``wr_addr`` is equal for every channel with
+``cand_wr`` or ``cand_wr_next`` set. The induction carries this relation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Channel state
+     - Relation of the two copies
+   * - Cycle after a fill of the changed copy alone
+     - The unchanged copy has one write pending and its write pointer on a
+       read, so the skip of that cycle clears both flags. The flag and
+       ``wr_line_addr`` are free.
+   * - Every other cycle
+     - The flags are equal, and ``wr_line_addr`` is equal while the flag is
+       set.
+
+Every other register is equal. The environment assumptions, the lemmas and
+the read-issue rule are those of *Mutant 102 proof*, section "Release 2.0".
+One lemma is added and proved in the lemmas task: the write pointer plus the
+pending writes of a channel ends at its ring head (``tail`` plus ``used``),
+which places the extra fill's read at the write pointer. A cover task
+(``apart``) reaches such a fill and a ``wr_addr`` that differs afterwards
+with both flags clear. On commit e4c07d0 at 16 channels, each task on one
+thread beside one other proof run::
+
+    PASS lemmas: proved by induction, 136 s
+    PASS apart: every cover reached, 50 s
+    PASS equivalence: proved by induction, 1242 s
+    PASS reach: every cover reached, 27 s
+
+The run was seen to fail on a change that does alter an output,
+``~alloc_read`` stuck at 0 in the same line (``M103_ARGS="--old
+\"wr_fill_cmd[c] = alloc_hit[c] & ~alloc_read &\" --new \"wr_fill_cmd[c] =
+alloc_hit[c] & 1'b0 &\""``), so that no write fills from its command::
+
+    PASS lemmas: proved by induction, 81 s
+    FAIL apart: exit 2, 48 s: ... unreached cover statements
+    FAIL equivalence: exit 4, 268 s: ... FAIL for induction; failed assertion ... at wcomb_relaxed.svh:73
+    PASS reach: every cover reached, 24 s
+
+The failed assertion is the state relation, and ``make`` exits with 2.
+
+The 32-channel run was not made. The claim stops at the ports of the write
+combiner. The packer takes ``wr_addr`` up to one half cycle after it
+registers ``cand_wr`` and ``cand_wr_next``, and that it never takes a
+channel whose address differs rests on reading the RTL: a fill of the
+changed copy alone needs the last pending write to leave in that cycle,
+which for a registered candidate is the issue that masks the channel from
+the next choice. The write issues and drops stay free inputs in the proof,
+so this is not proved.
+
