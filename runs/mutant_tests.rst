@@ -375,3 +375,83 @@ No survivor other than 11 is proved. Mutants 10, 13, 20, 27, 103 and 106
 rest on the reasons above, 20 changes outputs that *Interface* leaves free,
 and 103 failed the one proof that was tried. The probes that back 27 and
 106 are not kept. No layout, gate-level run or whole sign-off run was made.
+
+After release 2.0
+~~~~~~~~~~~~~~~~~
+
+Survivors 106 of the seed-2 draw and 14 and 28 of the seed-4 draw were
+studied again on the RTL and bench of commit fff97fd. No input that the
+interface allows makes any of the three changes reach a port, so no check
+was added and the bench is unchanged. Each change was applied by hand to a
+scratch copy of the RTL, and the twelve runs and the sixteen random-start
+runs passed on each copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 32
+
+   * - Mutant
+     - Input that shows it
+     - Check
+     - Failure on the mutant
+   * - 106 (seed 2), ``3 < queue_count`` stuck at 0 in ``lines_all``
+     - None. Four lines never wait for their bank reads.
+     - None added
+     - None, 28 of 28 runs pass
+   * - 28 (seed 4), bit 45 of ``arrival[0]`` inverted into store entry 0
+     - None. A first slot that waits in the store is never sent.
+     - None added
+     - None, 28 of 28 runs pass
+   * - 14 (seed 4), write enable of ``u_line0a`` stuck at 1
+     - None. A slot written by a beat-0 read is not read again before the
+       tag's next DRS rewrites it.
+     - None added
+     - None, 28 of 28 runs pass
+
+Mutant 106 changes the fourth entry of the line queue only while four or
+more lines are queued. The packer chooses a write header only while at most
+three lines are ahead of their data, or two for a pair, not counting the
+lines that end in this flit or the next, so at most five lines are ahead.
+With four lines queued, the reads would have to be held back by the slot
+store, which happens only when more than four of its eight slots are
+pledged after the flit's send. At least five of those slots belong to lines
+outside the queue, so at least two such lines and six lines in all would be
+ahead. An enumeration of the
+packer's line and slot counters with every input free (candidates,
+credits, root hold and link state) reached 144 states from the half reset,
+none with four lines queued, and at most five lines ahead. The 73 states
+that the bench runs showed are all among them. Writes on many channels at
+once, held credits, ``ilk_tx_xoff`` and a slow device change only these
+inputs, so they cannot queue a fourth line.
+
+Mutant 28 changes a slot only when the first slot of an arrival stays in
+the store. While ``go`` has been 1 since the half reset, a bank read lands
+only when at most two slots wait in the store, and every flit takes at least
+three, so that slot leaves in the flit of its arrival. ``go`` falls only with the registered
+``cxl_link_ready`` at 0, which the link layer may lower only while
+``rst_half_n`` is asserted (*Interface*, "Credits and ready"). The reset
+synchronizer samples the reset at the same half edge, so the reset takes
+effect at the next edge and empties the store before any held slot is sent.
+A probe saw a first slot held back three times, all in ``reset_half`` with
+``go`` at 0.
+
+Mutant 14 writes the DRS bus into the slot that a beat-0 read of an even
+tag reads, and the macro returns the old word. A tag's line is read once
+for each MemRd. The next read of the slot needs a new MemRd, which comes
+only after the pop, and a ready bit, which comes only from that MemRd's DRS
+or from a half reset. The DRS writes beat 0 in the first root cycle of its
+half cycle, before the ready bit is set in the second. A line lost in a
+half reset is sent with zero data, and its slot is not used. A DRS names
+only an outstanding tag (*Interface*, "East flits"), so no DRS can meet the
+read of its own tag. A probe saw 36 second reads of a slot written by an
+earlier beat-0 read, all of lines lost in a half reset.
+
+A proof is possible for each of the three. For 106 it is the invariant that
+at most three lines are queued, over a few counters of the packer with free
+inputs. For 28 it needs the ``cxl_link_ready`` rule as an assumption. For 14
+it needs one tracked slot of the macro and the tag state of the reorder
+tracker. None was written, and the enumeration and the probes are not kept.
+
+The twelve runs take 10.8 s together from zero on the machine shared with
+other jobs, the same bench as before. The sign-off mutant draws have not
+yet been run on this bench, and the four-state simulator was not run.
