@@ -10,10 +10,9 @@ with 16 channels. The behaviour at the ports is specified in *Interface* and
 the design in *Specification*.
 
 The figures in these notes are those of release 2.0 (*Runs*, "Release
-2.0"), layout V1, from the runs named with them. The clock latencies of the
-timing views, the port margins and the view checks in the sections
-"Clocks", "Port budgets" and "Timing views" are still those of release
-1.3's hand-off run H7 on layout M3, and were not brought up to H8.
+2.0"), layout V1, from the runs named with them. Runs R14 and H9 on commit
+fff97fd (tag ``v2.0``) rebuilt layout V1 and gave the same figures as R13
+and H8.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +25,14 @@ timing views, the port margins and the view checks in the sections
        V1: the whole sign-off, with the power and drop checks on the
        workload run of the testbench on the routed netlist, and the
        project's own clock, scan, capture and latency checks
+   * - R14, S14, H9
+     - ``make signoff``, the release run of the sign-off and ``make handoff``
+       from one clean checkout of commit fff97fd (tag ``v2.0``), on layout
+       V1 rebuilt
    * - H8
-     - ``make handoff`` on layout V1, from the same checkout
+     - ``make handoff`` on layout V1, from the same checkout as R13: the
+       views, their check, and the open timer's latency, port margin and
+       power reports at the slow, fast and typical corners
    * - H7
      - ``make handoff``: the views, their check, and the open timer's
        latency, port margin and power reports at the slow, fast and typical
@@ -122,9 +127,9 @@ centre of the die, behind the test clock multiplexer, so all three trees
 start from one root buffer. The insertion delays below run from the
 ``clk_root`` pin to the clock pins of the registers and macros, with the 5%
 derates of the constraints (the earliest at the early derate, the latest at
-the late one), from run H7.
+the late one), from run H8.
 
-.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H7
+.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H8
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -133,16 +138,16 @@ the late one), from run H7.
      - Fast corner (ps)
      - Limit at the slow corner
    * - ``clk_root``
-     - 221.7 to 292.4
-     - 150.0 to 206.5
+     - 221.6 to 291.5
+     - 147.4 to 194.3
      - 350 ps
    * - ``clk_half``
-     - 216.4 to 282.0
-     - 146.0 to 185.9
+     - 220.2 to 274.2
+     - 146.4 to 180.7
      - 420 ps
    * - ``clk_qtr``
-     - 224.3 to 272.5
-     - 155.9 to 189.3
+     - 230.9 to 272.2
+     - 157.3 to 185.0
      - 420 ps
 
 The own clock check in run R13 measured 292 ps of insertion on ``clk_root``
@@ -153,15 +158,16 @@ half, 174,974 register pairs), 14 ps (root to quarter, 147 pairs) and 5 ps
 (half to quarter, 3 pairs), all within 80 ps. The 70 spare flops have their
 clocks tied and are no sinks. 72 of the root and half trees' branches run behind register
 clock gates (*Specification*, section "Register clock gating"); their
-registers are among the sinks above. The latest sink is the clock pin of the address macro
-(``u_wcomb.u_addr``), behind its own clock buffer. The tree's buffers,
+registers are among the sinks above. The latest ``clk_root`` sink at the
+slow corner in run H8 is the clock pin of the write-data macro
+``u_wcomb.u_wdata1``, at 291.5 ps. The tree's buffers,
 the root buffer and the test clock multiplexer are SLVT cells, and SLVT
 cells are 2.4% of the 78,256 placed cells.
 
 The timing views carry the tree as clock tree paths on ``clk_root``, which
-the chiplet's tree balances against. At zero input slew they give 225.0 ps
-(earliest) and 274.7 ps (latest) at the slow corner, and 152.6 ps and
-195.3 ps at the fast corner, on the rising edge (run H7). Port budgets count
+the chiplet's tree balances against. At zero input slew they give 228.9 ps
+(earliest) and 273.4 ps (latest) at the slow corner, and 152.8 ps and
+183.6 ps at the fast corner, on the rising edge (run H8). Port budgets count
 from the mean clock arrival at the port registers, so the neighbours'
 budgets must be set against their own mean arrivals in the same way.
 ``scan_clk`` (100 MHz) is used in the shift and capture modes only.
@@ -195,9 +201,9 @@ The budgets are the external delays of *Interface*, section "Ports", at the
 slow corner, counted from the mean clock arrival at the port registers. The
 margins below are the worst slack of each group of ports in the functional
 constraints as signed off, setup at the slow corner and hold at the fast
-one, from run H7. Ports that feed nothing at 16 channels are left out.
+one, from run H8. Ports that feed nothing at 16 channels are left out.
 
-.. list-table:: Port margins, run H7
+.. list-table:: Port margins, run H8
    :header-rows: 1
    :widths: 30 12 16 20 22
 
@@ -209,43 +215,43 @@ one, from run H7. Ports that feed nothing at 16 channels are left out.
    * - West inputs, with ``ilk_tx_xoff``
      - root
      - 400 ps in
-     - 189.3
-     - 29.2
+     - 200.4
+     - 22.6
    * - West outputs, with ``ilk_rx_xoff``
      - root
      - 420 ps out
-     - 148.9
-     - 43.4
+     - 132.4
+     - 66.6
    * - East inputs
      - half
      - 850 ps in
-     - 451.5
-     - 29.2
+     - 407.7
+     - 34.4
    * - East outputs
      - half
      - 900 ps out
-     - 585.6
-     - 56.2
+     - 623.5
+     - 49.9
    * - ``div_sync``
      - root
      - 400 ps in
-     - 217.2
-     - 36.4
+     - 216.4
+     - 31.3
    * - ``div_phase``
      - root
      - 420 ps out
-     - 278.5
-     - 53.5
+     - 274.0
+     - 60.3
    * - Register port inputs
      - quarter
      - 1.6 ns in
-     - 1735.7
-     - 37.6
+     - 1708.6
+     - 43.6
    * - Register port outputs
      - quarter
      - 1.6 ns out
-     - 1678.3
-     - 51.9
+     - 1671.8
+     - 51.2
 
 Inside the block, run R13 found +72.7 ps of setup slack at the worst mode
 and corner (functional mode, slow corner) and +18.5 ps of hold slack (shift
@@ -285,8 +291,9 @@ The hand-off check compares the views with the open timer on the routed
 netlist and parasitics, at 49 sample ports (the first and last bit of each
 bus on each edge) and both corners. The 144 setup and clock-to-output
 figures agreed within 0.7 ps in run H8 (0.4 ps in H7), and the hold
-figures within 6.2 ps (0.5 ps in H7); the port behind the 6.2 ps was not
-traced on layout V1. In run H4 of release 1.1 the view asked for 6.0 ps more hold on
+times within 6.2 ps (0.5 ps in H7), at ``cxl_s2m_valid`` at the slow
+corner, where the view asks for 153.9 ps and the open timer gives
+147.7 ps. The path was not traced on layout V1. In run H4 of release 1.1 the view asked for 6.0 ps more hold on
 ``cxl_s2m_valid`` at the slow corner than the open timer. On layout L10 the same gap was traced to one AO32 delay on that path,
 which the two timers compute differently, and on later layouts it was not
 traced again. The view is the more cautious of the two there.

@@ -461,6 +461,16 @@ table.
      - 0 router violations, no DRC marker beyond a stock block's
      - 78,256 placed
      - 167.346 x 251.100
+   * - V1 rebuilt (release 2.0, whole run R14 and release run S14, tag ``v2.0``)
+     - fff97fd
+     - GDS, whole sign-off, release run
+     - +72.7
+     - 0
+     - +18.5 (shift and capture)
+     - not recorded
+     - 0 router violations, no DRC marker beyond a stock block's
+     - 78,256 placed
+     - 167.346 x 251.100
 
 Records
 -------

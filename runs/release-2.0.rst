@@ -2,10 +2,14 @@ Release 2.0
 ===========
 
 Release 2.0 of ``cxb`` is built from commit d602515 on a new base layout,
-layout V1, from synthesis on. The whole run R13 and the hand-off run H8 ran
-from one clean checkout of that commit, with ``build/`` a fresh folder
-outside it. The release run (``signoff run signoff/cxb.toml --release``)
-has not been run, so the commit is not tagged ``v2.0`` yet.
+layout V1, from synthesis on. Its sign-off was run twice, each time from one
+clean checkout with ``build/`` a fresh folder outside it. The whole run R13
+and the hand-off run H8 ran on commit d602515. The whole run R14, the
+release run S14 and the hand-off run H9 ran on commit fff97fd, whose RTL,
+scripts, testbench and sign-off configuration are those of d602515 (the
+commits between change only documents, pictures, the figures file
+``runs/signoff.csv`` and the reasons in ``signoff/pending``), and that
+commit is tagged ``v2.0``.
 
 Changes from release 1.3
 ------------------------
@@ -108,6 +112,39 @@ Own checks on layout V1:
      - FAIL on the ``VDD`` drop (+0.07 points against at most +0.05);
        every clock figure within +0.6 ps, ``VSS`` drop +0.00 points
 
+Whole run R14 and release run S14
+---------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on commit fff97fd took 120 minutes
+(10:19 to 12:19 UTC), beside two helpers' short runs. Every sign-off figure
+equals R13's, as do the mutant draws with their survivors, the own checks
+and the spare cost, and ``runs/signoff.csv`` was rewritten without a
+change. make ended with exit 2 on the spare cost again::
+
+    SIGNOFF OPEN cxb (not signed off): 27 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OPEN  gatesim      23 of 24 items passed, 2681 s
+            fail final/test=divsync: ... test mode: reg_ack 0 reg_rdata 00000000 at scan edge 5, expected the ID read acknowledged; ...
+    PASS  clocks       21 of 21 items passed, 5496 s
+    spare cost: VDD drop                     1.10 % with spares,     1.03 % without, +0.07 (at most +0.05) FAIL
+
+The 'tool:' divsync row was tried again in R14 with sign-off 1.6d, and
+fails at the same scan edge.
+
+Then ``signoff run signoff/cxb.toml --release --out build/signoff/release
+-j 10`` on R14's layout, from the same checkout, 66 minutes (14:04 to
+15:10 UTC), with nothing else running::
+
+    SIGNOFF FAIL cxb (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  gatesim      23 of 24 items passed, 1904 s
+            fail final/test=divsync: ... test mode: reg_ack 0 reg_rdata 00000000 at scan edge 5, expected the ID read acknowledged; ...
+    PASS  clocks       21 of 21 items passed, 3935 s
+    PASS  record       19 of 19 items passed, 0 s
+
+A release allows nothing open, so the divsync row fails here, as in the
+release runs of releases 1.2 and 1.3. It is the only failure, and the
+record check passed against R14's figures. Release 2.0 is handed off
+**not signed off**, with that one row open.
+
 Before and after
 ----------------
 
@@ -177,14 +214,20 @@ Not held or left open
   without them), over the 0.05 that *Specification*, "Spare cells", allows,
   and stand in ``signoff/pending`` under ``spare-cost``. Both layouts peak at
   the same tree buffer, ``clkbuf_3_3__f__014428_`` at (43.9, 54.8) um, with
-  7.72 mV against 7.23 mV. How the groups add that current was not traced:
-  their own leakage is far too small, so the likelier path is the tree
-  buffer's load, whose wires detour round the groups. Every clock figure is
-  within +0.6 ps of the twin's, and the ``VSS`` drop is equal.
+  7.72 mV against 7.23 mV. The drop reports of R13 were read after the
+  run. The buffer and its neighbour ``clkbuf_leaf_85__014428_`` have the
+  same place and orientation in both layouts, at the east end of a row
+  beside a macro, fed along the rail from the strap at x = 40.4 um. Within
+  10 um of the buffer the instances draw 0.176 mW against 0.175, and the
+  rail at the strap is 0.06 mV higher with the spares. The extra drop lies
+  in the last 3.5 um of rail, 3.38 mV against 2.83, where the buffer
+  itself draws 3.5% more (19.96 against 19.28 uW) and the rail's nodes of
+  the drop analysis sit 0.072 um apart between the layouts. What moves
+  those nodes was not settled. Every clock figure is within +0.6 ps of the
+  twin's, and the ``VSS`` drop is equal. R14 gave the same figures.
 - The divsync row of the sign-off simulation stays open as a fault of that
   simulation ('tool:' row of ``signoff/pending``), and ``make
   gatesim-final`` and ``make equiv-final`` stand in for it.
-- The release run and the tag ``v2.0`` were not made.
 
 Hand-off run H8
 ---------------
@@ -196,9 +239,30 @@ beside R13's own checks and a CI run, ended PASS::
     check-handoff: standalone SDCs, 42 port groups in 3 modes and two corners, largest slack gap 0.00 ps (limit 1)
     check-handoff: PASS
 
-The hold figures of the views and the open timer were 0.5 ps apart in
-release 1.3's H7 and are 6.2 ps apart here, with the view the more
-cautious. The port behind the gap was not traced. The open timer's latency
-and port margin reports of H8 were not copied into the integration notes,
-which keep H7's for those tables. The hand-off ran before the release run,
-which has not been run.
+The hold figures are the hold times that the views require at an input,
+against those the open timer gives on the routed netlist. They were
+0.5 ps apart in release 1.3's H7 and are up to 6.2 ps apart here, and the
+check lists them without judging them. The 6.2 ps are at the input
+``cxl_s2m_valid`` at the slow corner (view 153.9 ps, open timer 147.7 ps),
+and the same port differs by 2.6 ps at the fast corner (122.7 against
+120.1 ps). The view asks for the longer hold, so it is the more cautious
+of the two, as on release 1.1's layout L10, where the same port's gap came
+from one AO32 delay that the two timers compute differently. The path was
+not traced on layout V1. The open timer's latency and port margin reports
+of H8 are now in the integration notes.
+
+Hand-off run H9
+---------------
+
+``make handoff`` on R14's layout, from the same checkout after the release
+run, 18 minutes (15:23 to 15:41 UTC), ended PASS with the same lines as
+H8::
+
+    check-handoff: 144 setup and clock-to-output figures at 49 sample ports and two corners, largest gap 0.7 ps (limit 3); hold figures up to 6.2 ps apart
+    check-handoff: standalone SDCs, 42 port groups in 3 modes and two corners, largest slack gap 0.00 ps (limit 1)
+    check-handoff: PASS
+
+Its timing views, abstract, power report and the open timer's latency and
+port margin reports are byte for byte those of H8, so the integration
+notes' tables from H8 hold for H9. The GDS file is not byte for byte H8's, and
+the two were not compared further.

@@ -61,15 +61,21 @@ those of commit d602515. It changes the following:
 - Release 1.3's patches and its own sign-off configuration are gone from
   this checkout. Releases 1.2 and 1.3 build from their tags (below).
 
-The whole run R13 (`make signoff SIGNOFF_ARGS=--record`) and the hand-off
-run H8 (`make handoff`) ran from one clean checkout of d602515, and
+The sign-off ran twice, each time from one clean checkout. The whole run
+R13 (`make signoff SIGNOFF_ARGS=--record`) and the hand-off run H8 (`make
+handoff`) ran on d602515. The whole run R14, the release run S14 (`signoff
+run signoff/cxb.toml --release`) and the hand-off run H9 then ran one after
+the other on commit fff97fd, tagged `v2.0`, whose RTL, scripts, testbench
+and sign-off configuration are those of d602515.
 [runs/release-2.0.rst](runs/release-2.0.rst) records them with a table
-against releases 1.2 and 1.3. The sign-off ended **SIGNOFF OPEN**, with 27
-checks passed, open only on the 'tool:' divsync row of
-[signoff/pending](signoff/pending), as on releases 1.2 and 1.3. The release
-run (`signoff run signoff/cxb.toml --release`) has not been run on this
-commit yet, so it is not tagged `v2.0`, and release 1.3 (tag `v1.3`)
-stays the released revision until it is.
+against releases 1.2 and 1.3. R14 gave every figure of R13 again and ended
+**SIGNOFF OPEN**, with 27 checks passed, open only on the 'tool:' divsync
+row of [signoff/pending](signoff/pending), as on releases 1.2 and 1.3.
+The release run S14 ended **SIGNOFF FAIL** on that row alone, since a
+release allows nothing open, with 28 checks passed and the record check
+among them. Release 2.0 is therefore handed off **not signed off**, like
+releases 1.2 and 1.3, and replaces release 1.3 (tag `v1.3`) as the
+current revision.
 
 ## Status
 
@@ -97,27 +103,36 @@ Open:
   the `VDD` drop (1.10% against 1.09%) and power (78.35 mW against 77.87,
   goal 81.0) are a little worse than release 1.2's, all within their
   limits.
-- Mutant survivors without a catching test or a proof: 21, 103 and 106 of
-  the seed-2 draw and 10, 14 and 28 of the seed-4 draw, with reasons read
-  from the RTL ([runs/mutant_tests.rst](runs/mutant_tests.rst)). Every draw
-  meets the bars. The mutant 102 proof did not finish at 32 channels.
+- Mutant survivors without a catching test: 21, 103 and 106 of the seed-2
+  draw and 10, 14 and 28 of the seed-4 draw. Every draw meets the bars.
+  After `v2.0`, on the same RTL, `make formal-m103` proves at 16 channels
+  that mutant 103 keeps every output of the write combiner but `wr_addr`,
+  and `wr_addr` for every channel that offers a write line; that the packer
+  never takes a differing address is read from the RTL, not proved. 106,
+  14 and 28 reach no port under the interface's rules as read from the RTL
+  (for 106 with an enumeration of the packer's counters), with no proof,
+  and 21
+  changes only what *Interface* leaves free
+  ([runs/mutant_tests.rst](runs/mutant_tests.rst), "After release 2.0").
+  10 has a reason only. The mutant 102 proof did not finish at 32 channels.
 - The pipeline model leaves out the second channel's write pairing, the
   next-line candidate and multi-line commands in its reset cut, which the
   bench runs cover ([model checking](doc/model_check.rst)).
 - The capture check covers the flops' next state, not the SRAM contents,
   the divider or timing ([runs/capture_chains.rst](runs/capture_chains.rst)),
   and there is no fault model or coverage figure for scan.
-- The hand-off check found the views' hold figures up to 6.2 ps apart from
-  the open timer's (0.5 ps on release 1.3), the view the more cautious; the
-  port was not traced. The integration notes keep release 1.3's view
-  latency and port margin tables.
+- The hand-off check lists the views' hold times up to 6.2 ps apart from
+  the open timer's (0.5 ps on release 1.3), at the input `cxl_s2m_valid`
+  at the slow corner (2.6 ps at the fast corner), with the view asking for
+  the longer hold. The path was not traced on layout V1.
 - The design is 33% over the 48,000-cell estimate (64,037 synthesized and
   78,256 placed cells with the spare cells, at 16 channels), within the
   locked ceiling of 96,000. Nothing was cut or padded.
 
 ## Targets and results
 
-All figures are from the whole run R13 on layout V1 (commit d602515):
+All figures are from the whole run R13 on layout V1 (commit d602515), and
+R14 on commit fff97fd (`v2.0`) gave the same:
 sign-off's figures, the bench figures of its `workload` and `latency` runs,
 and the clock figures of the project's own clock check at the slow corner
 with the layout's parasitics.
@@ -170,6 +185,7 @@ on the placed DEF. Other targets:
 | `make gatesim-final` | the divsync run (or `GATESIM_TEST`) on the routed netlist in the four-state simulator with the kit's cell models |
 | `make risk-paths` | worst setup and hold path of the three cross-ratio risks |
 | `make formal-m102` | the proof that mutant 102 changes no output (outside CI) |
+| `make formal-m103` | the proof that mutant 103 keeps the write combiner's outputs, `wr_addr` where a write line is offered (outside CI) |
 | `make eco-layout METAL_ECO_EDIT=SCRIPT` | a metal-only change on the routed database, routed with every other wire held, in `build/eco/final/` |
 | `make image`, `make drop-map` | the two pictures of the final layout, and a drop map |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, standalone SDCs and pin orders in `build/handoff/`, then their check |
