@@ -116,7 +116,7 @@ Whole run R14 and release run S14
 ---------------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` on commit fff97fd took 120 minutes
-(10:19 to 12:19 UTC), beside two helpers' short runs. Every sign-off figure
+(10:19 to 12:19 UTC), beside other short runs. Every sign-off figure
 equals R13's, as do the mutant draws with their survivors, the own checks
 and the spare cost, and ``runs/signoff.csv`` was rewritten without a
 change. make ended with exit 2 on the spare cost again::
