@@ -15,3 +15,11 @@ M103_ARGS ?=
 
 formal-m103:
 	python3 formal/wcomb_m102/prove.py --work $(FORMAL_DIR)/wcomb_m103 --channels $(NUM_CHANNELS) --relaxed $(M103_CHANGE) $(M103_ARGS)
+
+# mutant 106 of the packer, from the bound on its line queue, outside CI
+M106_ARGS ?=
+
+.PHONY: formal-m106
+
+formal-m106:
+	python3 formal/packer_m106/prove.py --work $(FORMAL_DIR)/packer_m106 --channels $(NUM_CHANNELS) $(M106_ARGS)
