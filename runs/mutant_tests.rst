@@ -211,7 +211,9 @@ scratch copy of the bench, which are not part of the project.
        the weaker claim at 16 channels (see "After release 2.0").
    * - 106 (seed 2)
      - Acts only when four lines wait for their bank reads. The probe saw
-       at most three in every run, including the new ones.
+       at most three in every run, including the new ones. ``make
+       formal-m106`` later proves that it changes no output (see "After
+       release 2.0").
    * - 10 (seed 4)
      - The clock gate of the successor registers of tags 40 to 47 gets the
        inverted root clock, so a successor is written half a cycle early.
@@ -373,7 +375,7 @@ Not checked
 No survivor other than 11 is proved. Mutants 10, 13, 20, 27, 103 and 106
 rest on the reasons above, 20 changes outputs that *Interface* leaves free,
 and 103 is proved only at the ports of the write combiner (see "After
-release 2.0"). The probes that back 27 and
+release 2.0"), where 106 is later proved to change no output. The probes that back 27 and
 106 are not kept. No layout, gate-level run or whole sign-off run was made.
 
 After release 2.0
@@ -454,7 +456,8 @@ runs passed on each copy.
      - Failure on the mutant
    * - 106 (seed 2), ``3 < queue_count`` stuck at 0 in ``lines_all``
      - None. Four lines never wait for their bank reads.
-     - None added
+     - None added. ``make formal-m106`` proves that no output changes
+       (below).
      - None, 28 of 28 runs pass
    * - 28 (seed 4), bit 45 of ``arrival[0]`` inverted into store entry 0
      - None. A first slot that waits in the store is never sent.
@@ -508,8 +511,130 @@ A proof is possible for each of the three. For 106 it is the invariant that
 at most three lines are queued, over a few counters of the packer with free
 inputs. For 28 it needs the ``cxl_link_ready`` rule as an assumption. For 14
 it needs one tracked slot of the macro and the tag state of the reorder
-tracker. None was written, and the enumeration and the probes are not kept.
+tracker. None was written for 28 and 14, and the enumeration and the probes
+are not kept. 106 was proved afterwards (see "Mutant 106 proof").
 
 The twelve runs take 10.8 s together from zero on the machine shared with
 other jobs, the same bench as before. The sign-off mutant draws have not
 yet been run on this bench, and the four-state simulator was not run.
+
+Mutant 106 proof
+~~~~~~~~~~~~~~~~
+
+``make formal-m106`` proves that mutant 106 gives the packer's outputs in
+every cycle after the first half reset. The proof runs on the packer and
+its credit unit alone, at the design's 16 channels, with every input of the
+packer free in every cycle: the candidates, buffers and addresses, tag
+offers, credit returns, ``link_ready``, ``root_hold``, NDRs, bank read data,
+``scan_en`` and the half reset. Its one assumption is that the half reset is
+asserted in the first cycle, so the claim covers the states after a half
+reset. No rule of *Interface* is assumed. The gated store entries are
+registers with a clock enable (``store_load`` or ``scan_en``), which is
+what their gate does, and the RTL's own assertions are removed.
+
+The lemmas task proves these lemmas together by induction at depth 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Lemma
+     - Reason
+   * - ``queue_count`` is at most 3.
+     - The claim.
+   * - ``pledged`` is at most 8.
+     - Reads are requested only while the store has room for them.
+   * - ``arrive_count`` is at most 2.
+     - At most two half-line reads are requested in a cycle.
+   * - ``pledged`` equals ``store_count`` plus two slots for each read in
+       ``arrive_count`` and ``land_count``, or is 8 with that sum at 0.
+     - Slots are pledged at the request and released when sent. The
+       second case is a wrapped store count (below).
+   * - Four times ``ahead`` equals ``phase`` plus ``pledged`` plus four
+       times ``queue_count``, less two if ``queue_half`` is set.
+     - Every slot of a line ahead of its data is either sent in the
+       current line, pledged, or still in the queue.
+   * - ``queue_half`` is set only with a line queued.
+     - A half line is read only from a queued line.
+
+On commit 5ff4fa0, the induction fails without any one of the last three
+lemmas. The bounds on ``pledged`` and ``arrive_count`` are needed only at
+depth 1, where an earlier version was proved with them in 3 s. A bound on
+``land_count`` was not needed at either depth and was dropped.
+
+The change task works on a copy of the packer that carries, beside the RTL,
+the line view with the mutant's change (``lines_all_changed``) and its own
+copies of the queue and the bank read buffers, loaded as the RTL loads
+them. The script fails unless ``lines_all``, ``queue`` and ``bank_rd_buf``
+occur in the RTL exactly where it expects them, because the view must feed
+only those registers and the queue only the view. With the lemmas taken as
+proved, the task proves by induction that from the second cycle the
+changed view and bank read buffers equal the RTL's, and that the queue
+copies agree below ``queue_count``. The first cycle starts both from the
+same power-up state, where the change may load different values into
+entries that the half reset leaves above ``queue_count``. The rest of the
+mutant is the packer's own logic on the same state, so every output is the
+packer's. The reach task reaches three queued lines six half cycles after
+the reset, so the bound is exact.
+
+From ``make formal-m106`` on commit 5ff4fa0, each task on one thread::
+
+    PASS lemmas: proved by induction, 4 s
+    PASS change: proved by induction, 4 s
+    PASS reach: every cover reached, 4 s
+
+At 32 channels (``NUM_CHANNELS=32``) the three tasks passed in 6, 7 and 7
+s.
+
+The run was seen to fail on wrong inputs, and ``make`` exits with 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Result
+   * - Bound lowered to 2 (``M106_ARGS="--bound 2"``)
+     - ``FAIL lemmas``, bounded search fails at step 6 after 3 s (below)
+   * - ``2 < queue_count`` stuck at 0 in place of the mutant
+       (``M106_ARGS="--new \"if ((3'(i) < queue_count) & (i != 2))
+       begin\""``)
+     - ``FAIL change``, bounded search fails at step 6 on the view after
+       4 s
+   * - A packer that allows one more line ahead (``AHEAD`` at 5 in a
+       scratch copy of the RTL)
+     - ``FAIL lemmas`` at step 6 with four lines queued. With ``--bound 4``
+       the lemmas hold and ``FAIL change`` at step 6, as the mutant then
+       alters the bank reads
+   * - A limit of 2 s for each task (``--timeout 2``)
+     - ``FAIL`` for each task, no result
+   * - A change whose text is not in the view
+     - the script stops before any task, exit 1
+
+The counterexample to the bound of 2 takes two line headers in each of two
+half cycles, the second while three lines are ahead of their data and one
+of them ends in the next flit::
+
+    step  line_count  ahead  phase  sent  req_count  pledged  queue_count  queue_half
+       2           0      0      0     0          0        0            0           0
+       3           1      0      0     0          2        0            0           0
+       4           2      1      0     0          2        4            0           0
+       5           2      3      0     3          1        8            1           0
+       6           0      5      3     0          0        7            3           1
+
+A miter of two whole packer copies, the unchanged one and the mutant,
+with every register and output compared and the bound assumed, was tried
+first and not kept. Its induction gave no result in 1800 s at 16 channels.
+
+The wrapped store count of the fourth lemma is reached when ``link_ready``
+falls outside a half reset while reads are in flight, seven half cycles
+after the reset in a cover on a scratch copy. Eight slots then wait in the store with
+``store_count`` at 0 and ``pledged`` at 8, so no data is sent or
+requested again until a half reset. *Interface*, "Credits and ready"
+allows the link layer to lower ``cxl_link_ready`` only while ``rst_half_n``
+is asserted, so this is not reached in use, and the proof does not need
+that rule.
+
+Not checked: the states before the first half reset, and the block around
+the packer, which sees the same packer outputs. The enumeration of 144
+states in the record above was not repeated.

@@ -108,10 +108,10 @@ Open:
   After `v2.0`, on the same RTL, `make formal-m103` proves at 16 channels
   that mutant 103 keeps every output of the write combiner but `wr_addr`,
   and `wr_addr` for every channel that offers a write line; that the packer
-  never takes a differing address is read from the RTL, not proved. 106,
-  14 and 28 reach no port under the interface's rules as read from the RTL
-  (for 106 with an enumeration of the packer's counters), with no proof,
-  and 21
+  never takes a differing address is read from the RTL, not proved.
+  `make formal-m106` proves at 16 and 32 channels that mutant 106 changes
+  no output of the packer. 14 and 28 reach no port under the interface's
+  rules as read from the RTL, with no proof, and 21
   changes only what *Interface* leaves free
   ([runs/mutant_tests.rst](runs/mutant_tests.rst), "After release 2.0").
   10 has a reason only. The mutant 102 proof did not finish at 32 channels.
@@ -186,6 +186,7 @@ on the placed DEF. Other targets:
 | `make risk-paths` | worst setup and hold path of the three cross-ratio risks |
 | `make formal-m102` | the proof that mutant 102 changes no output (outside CI) |
 | `make formal-m103` | the proof that mutant 103 keeps the write combiner's outputs, `wr_addr` where a write line is offered (outside CI) |
+| `make formal-m106` | the proof that mutant 106 changes no output of the packer (outside CI) |
 | `make eco-layout METAL_ECO_EDIT=SCRIPT` | a metal-only change on the routed database, routed with every other wire held, in `build/eco/final/` |
 | `make image`, `make drop-map` | the two pictures of the final layout, and a drop map |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, standalone SDCs and pin orders in `build/handoff/`, then their check |
