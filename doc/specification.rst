@@ -994,7 +994,7 @@ The floorplan check holds the placed layout and the settings. The placed
 layout must hold no spare cell, and the spare share must lie within 0.8%
 to 1.2%. With the layout after global routing (``make check-spares``,
 also run by the global routing stage before its database counts as
-built) it checks the groups as well. It fails when a point of the core is
+built) it checks the groups and the straps at the row ends as well. It fails when a point of the core is
 farther than 25 um from a group, when a group spreads over more than
 9 um, lacks a cell of its mix or has an input off its tie, when the spare
 cells are outside 0.8% to 1.2% of the cell area, and when a spare cell
@@ -1156,6 +1156,21 @@ over it. VDD's last strap lies 3 um nearer the edge, and its drop at the
 same point was lower (7.63 mV). The drop maps before and after are shown
 in the run record *Spare placement*.
 
+The rows beside a macro stop at its 2 um keep-out, and with M5 pairs every
+5.4 um their rail ends lay up to 5.2 um past the last pair, fed along M1
+and M2 alone. On release 2.0's first layout V1 the worst points of both
+rails were at such ends, the worst of all at a tree buffer at the east end
+of a row west of the read-line macro ``u_rob.u_line1a`` (7.72 mV, 1.10%),
+and the spare groups' drop cost came from the current drawn there. Every
+row end beside a macro that lies more than 1.5 um from the M5 pairs
+therefore has a pair of its own, 0.36 um inside a west end or 0.55 um
+inside an east end, running the height of the core like the others and cut
+at the macros (13 pairs). The grid is built again with them when global
+routing starts, so the placement and the clock tree do not see them. The
+floorplan check, on the layout after global routing, fails when a row end
+beside a macro lacks a VDD or a VSS strap within 1.5 um. The drop maps
+before and after are shown in the run record *Release 2.0*.
+
 The stated SRAM figures are added by sign-off to each macro's own Liberty
 power. The Liberty views give 1.345 pJ at each clock edge, rising and
 falling, and 0.129 mW of leakage, so a macro whose clock runs every root
@@ -1312,7 +1327,8 @@ are then driven each along a line of buffers, one every 40 um at most,
 from the root tree net whose estimated arrival at the pin comes nearest
 the median arrival of the root registers. The lines are drawn at double
 spacing. The spare cells are added after the tree, before global routing
-(section "Spare cells"). Setup is repaired to a margin
+(section "Spare cells"), together with the straps at the row ends (section
+"Power grid and IR drop"). Setup is repaired to a margin
 of 55 ps. Sign-off reads the routed setup 8 to 15 ps better than the flow,
 and the flow ends 5 to 20 ps over its margin, so this keeps about 70 ps at
 sign-off, where a repair to a few picoseconds leaves paths on slow cells

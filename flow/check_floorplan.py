@@ -13,6 +13,8 @@ from collections import defaultdict
 # spare cells: share of the cell area in percent, and the largest distance in um from a point of
 # the core to the centre of the nearest group
 SPARE_SHARE = (0.8, 1.2)
+# a row end beside a macro must have a strap of each supply this near
+ROW_END_FEED = 1.5
 SPARE_REACH = 25.0
 # largest extent in um of one group, and the least clearance in um along a row from a clock cell
 SPARE_SPAN = 9.0
@@ -86,6 +88,42 @@ def read_def(path):
         if re.search(r"\+ USE CLOCK", entry):
             clock_nets.add(head.group(1))
     return die, rows, components, pins, blockages, nets, clock_nets
+
+
+def read_straps(path, layer="M5"):
+    """Supply stripes of one layer in a DEF: net, x, low y, high y, in um."""
+    with open(path) as handle:
+        text = handle.read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    straps = []
+    for entry in re.split(r"\n\s*- ", section.group(1) if section else ""):
+        head = re.match(r"\s*-?\s*(\S+)", entry)
+        if not head:
+            continue
+        pattern = rf"{layer} \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)"
+        for x, y0, x1, y1 in re.findall(pattern, entry):
+            if x1 not in ("*", x):
+                continue
+            y1 = y0 if y1 == "*" else y1
+            low, high = sorted((int(y0), int(y1)))
+            straps.append((head.group(1), int(x) / scale, low / scale, high / scale))
+    return straps
+
+
+def unfed_row_ends(rows, core, straps):
+    """Row ends inside the core with no strap of a supply within ROW_END_FEED."""
+    unfed = []
+    for x0, y, x1 in rows:
+        for end, inward in ((x0, 1), (x1, -1)):
+            if end <= core[0] + 0.1 or end >= core[2] - 0.1:
+                continue
+            for net in ("VDD", "VSS"):
+                if not any(name == net and low < y + 0.27 and high > y
+                           and 0 <= (x - end) * inward <= ROW_END_FEED
+                           for name, x, low, high in straps):
+                    unfed.append((net, end, y))
+    return unfed
 
 
 def read_settings(path):
@@ -403,9 +441,22 @@ def main():
     if early:
         faults.append(f"spares: {len(early)} spare cells in the placed layout, before the clock tree")
     spare_summary = "no spare groups in the placed layout; they are added after the clock tree"
+    strap_summary = "row end straps are added after the clock tree"
     if args.spares:
         spare_faults, spare_summary = check_spares(args.spares, core, settings, sizes, pin_sides, lef_inputs, lef_outputs)
         faults += spare_faults
+
+        # supply: every row end beside a macro fed by a strap pair close by
+        straps = read_straps(args.spares)
+        if not straps:
+            faults.append("supply: no M5 straps in the DEF with the spare groups")
+        unfed = unfed_row_ends(rows, core, straps)
+        if unfed:
+            net, x, y = unfed[0]
+            faults.append(f"supply: {len(unfed)} row ends beside macros without a strap within {ROW_END_FEED} um, "
+                          f"first {net} at ({x:.3f}, {y:.3f})")
+        strap_summary = (f"{len(straps)} M5 supply straps, {len(unfed)} row ends beside macros without a strap "
+                         f"within {ROW_END_FEED} um")
 
     # routing layers
     if settings.get("MAX_ROUTING_LAYER") != "M7" or settings.get("MIN_ROUTING_LAYER") not in ("M1", "M2"):
@@ -416,6 +467,7 @@ def main():
     print(f"{len(macros)} macros, {len(pins)} pins, {len(lengths)} scan chains of "
           f"{min(lengths, default=0)} to {max(lengths, default=0)} flops")
     print(spare_summary)
+    print(strap_summary)
     for fault in faults:
         print(f"FAIL {fault}")
     print("floorplan check " + ("failed" if faults else "passed"))

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] row_end_straps.tcl]
+
 # spare cell groups, in free rows once the tree is built; none where the share is 0
 if {$::env(CXB_SPARE_SHARE) > 0} {
     source [file join [file dirname [info script]] spare_cells.tcl]
