@@ -330,6 +330,18 @@ with 1800 s for each task::
 At 32 channels the read-issue rule and every invariant are therefore proved,
 and the equivalence is not.
 
+The same run with 10,800 s for each task (``--timeout 10800``), on commit
+8447876, whose write combiner and packer are those above, each task on one
+thread beside the whole run R15 of *Release 2.0*::
+
+    PASS lemmas: proved by induction, 60 s
+    PASS equivalence: proved by induction, 3907 s
+    PASS reach: every cover reached, 38 s
+
+The equivalence at 32 channels, the design's default, is therefore proved
+as well. It needs more than the script's default of 3,600 s for each task,
+so the run is made with the longer limit (``M102_ARGS="--timeout 10800"``).
+
 .. list-table::
    :header-rows: 1
 
@@ -348,6 +360,10 @@ and the equivalence is not.
    * - Release 2.0, 32 channels
      - proved, 53 s
      - no result in 1800 s (fail)
+     - 4 of 4 covers
+   * - Release 2.0, 32 channels, 10,800 s limit
+     - proved, 60 s
+     - proved, 3907 s
      - 4 of 4 covers
 
 .. list-table::
@@ -395,4 +411,3 @@ Not checked
 - Writes are not part of the rule. The packer's write issues stay free
   inputs, which the proof does not need.
 - The reach task still does not show the extra term of the mutant firing.
-- The equivalence at 32 channels, as in release 1.3.
