@@ -15,3 +15,11 @@ M103_ARGS ?=
 
 formal-m103:
 	python3 formal/wcomb_m102/prove.py --work $(FORMAL_DIR)/wcomb_m103 --channels $(NUM_CHANNELS) --relaxed $(M103_CHANGE) $(M103_ARGS)
+
+# mutant 28 of the packer: a first slot held in store entry 0 never reaches a flit
+M28_ARGS ?=
+
+.PHONY: formal-m28
+
+formal-m28:
+	python3 formal/packer_m28/prove.py --work $(FORMAL_DIR)/packer_m28 --channels $(NUM_CHANNELS) $(M28_ARGS)

@@ -1,0 +1,141 @@
+#!/usr/bin/env python3
+"""Prove that a first slot held in entry 0 of the packer's slot store never reaches a flit.
+
+Mutant 28 inverts bit 45 of the first slot of an arrival where it is stored in entry 0, so this
+invariant of the unchanged packer is what keeps the mutant from every output. The model is the
+packer behind the block's half reset synchronizer and the link ready register of the unpacker,
+with a flag that records whether entry 0 was last loaded with a first slot. The lemmas task proves
+the invariants by induction, the search task looks for a counterexample from power-up to a fixed
+depth, and the reach task shows that the assumptions leave a held first slot in entry 0 possible.
+A counterexample, an undecided induction, an unreached cover, a time-out, a source line that
+is not found or a tool error fails the run.
+"""
+
+import argparse
+import pathlib
+import shutil
+import subprocess
+import sys
+import time
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+RTL = ["rtl/cxb_m2s_credits.sv", "rtl/cxb_unpacker.sv", "rtl/cxb_reset_sync.sv", "rtl/cxb_sync.sv",
+       "rtl/cxb_register_gate.sv"]
+MINE = ["packer_m28.sv", "packer_lemmas.svh"]
+SOURCES = ["packer_model.sv", "packer_m28.sv"] + [pathlib.Path(r).name for r in RTL]
+
+# the line that the mutant changes, which the flag of the model follows
+MUTANT_LINE = "      store_next = arrival[0];\n"
+
+# the gate of each store entry becomes the clock enable of its register
+GATE = ("always_ff @(posedge store_clk) begin",
+        "always_ff @(posedge clk_half) if (store_load[e] | scan_en) begin")
+
+SBY = """[options]
+mode {mode}
+depth {depth}
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang {defines}-G NUM_CHANNELS={channels} --top packer_m28 {sources}
+chformal -remove t:$check a:src=packer_model.sv* %i
+chformal -remove t:$check a:src=cxb_m2s_credits.sv* %i
+chformal -remove t:$check a:src=cxb_unpacker.sv* %i
+{formal}
+prep -top packer_m28
+cutpoint -blackbox
+opt_clean
+
+[files]
+{files}
+"""
+
+# name, mode, depth, defines, formal cells removed, result line that passes
+TASKS = [
+    ("lemmas", "prove", 4, "", "chformal -remove -cover", "successful proof by k-induction"),
+    ("search", "bmc", 24, "-D CLAIM_ONLY ", "chformal -remove -cover", "DONE (PASS, rc=0)"),
+    ("reach", "cover", 20, "", "chformal -remove -assert", "DONE (PASS, rc=0)"),
+]
+
+
+def rewrite(text, old, new, what):
+    found = text.count(old)
+    if found != 1:
+        sys.exit(f"prove: {what}: '{old.strip()}' found {found} times, expected once")
+    return text.replace(old, new)
+
+
+def run_task(work, task, channels, timeout, defines):
+    name, mode, depth, own_defines, formal, expect = task
+    defines = own_defines + defines
+    sby = work / f"{name}.sby"
+    sby.write_text(SBY.format(mode=mode, depth=depth, defines=defines, channels=channels, formal=formal,
+                              sources=" ".join(SOURCES),
+                              files="\n".join(str(work / "src" / s) for s in SOURCES + MINE[1:])))
+    log = work / f"{name}.log"
+    start = time.time()
+    with log.open("w") as out:
+        process = subprocess.Popen(["sby", "-f", str(sby)], cwd=work, stdout=out, stderr=subprocess.STDOUT)
+        try:
+            status = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            # a terminated run stops its own solvers, which a kill would leave running
+            process.terminate()
+            try:
+                process.wait(timeout=60)
+            except subprocess.TimeoutExpired:
+                process.kill()
+            return False, f"FAIL {name}: no result after {timeout} s, see {log}"
+    seconds = round(time.time() - start)
+    text = log.read_text()
+    if status == 0 and "DONE (PASS, rc=0)" in text and expect in text:
+        what = {"cover": "every cover reached", "bmc": f"no counterexample in {depth} half cycles"}.get(mode, "proved by induction")
+        return True, f"PASS {name}: {what}, {seconds} s"
+    failed = [line.split("summary:")[1].strip() for line in text.splitlines()
+              if "summary:" in line and ("failed" in line or "returned" in line or "unreached" in line)]
+    detail = "; ".join(failed) if failed else "no result line"
+    return False, f"FAIL {name}: exit {status}, {seconds} s: {detail}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--work", required=True, help="folder for the run, emptied first")
+    parser.add_argument("--channels", type=int, default=16, help="NUM_CHANNELS")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each task")
+    parser.add_argument("--defines", default="", help="extra read_slang defines, such as -D NO_READY_RULE")
+    args = parser.parse_args()
+
+    work = pathlib.Path(args.work).resolve()
+    if work.exists():
+        shutil.rmtree(work)
+    src = work / "src"
+    src.mkdir(parents=True)
+
+    text = (ROOT / "rtl" / "cxb_packer.sv").read_text()
+    rewrite(text, MUTANT_LINE, MUTANT_LINE, "changed line")
+    text = rewrite(text, GATE[0], GATE[1], "store gate")
+    text = rewrite(text, "module cxb_packer #(", "module packer_model #(", "module name")
+    (src / "packer_model.sv").write_text(text)
+    for name in MINE:
+        shutil.copy(HERE / name, src)
+    for name in RTL:
+        shutil.copy(ROOT / name, src)
+
+    if shutil.which("sby") is None:
+        print("FAIL tools: sby is not installed")
+        return 1
+
+    defines = args.defines + " " if args.defines else ""
+    failed = False
+    for task in TASKS:
+        passed, line = run_task(work, task, args.channels, args.timeout, defines)
+        print(line, flush=True)
+        failed |= not passed
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
