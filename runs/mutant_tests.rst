@@ -458,8 +458,9 @@ runs passed on each copy.
      - None, 28 of 28 runs pass
    * - 28 (seed 4), bit 45 of ``arrival[0]`` inverted into store entry 0
      - None. A first slot that waits in the store is never sent.
-     - None added
-     - None, 28 of 28 runs pass
+     - ``make formal-m28``, a proof outside CI (see "Mutant 28 proof")
+     - None, 28 of 28 runs pass. The proof fails when the ``cxl_link_ready``
+       rule is dropped.
    * - 14 (seed 4), write enable of ``u_line0a`` stuck at 1
      - None. A slot written by a beat-0 read is not read again before the
        tag's next DRS rewrites it.
@@ -506,10 +507,101 @@ earlier beat-0 read, all of lines lost in a half reset.
 
 A proof is possible for each of the three. For 106 it is the invariant that
 at most three lines are queued, over a few counters of the packer with free
-inputs. For 28 it needs the ``cxl_link_ready`` rule as an assumption. For 14
-it needs one tracked slot of the macro and the tag state of the reorder
-tracker. None was written, and the enumeration and the probes are not kept.
+inputs. For 28 it needs the ``cxl_link_ready`` rule as an assumption, and it
+was written later (see "Mutant 28 proof"). For 14 it needs one tracked slot
+of the macro and the tag state of the reorder tracker. The enumeration and
+the probes are not kept.
 
 The twelve runs take 10.8 s together from zero on the machine shared with
 other jobs, the same bench as before. The sign-off mutant draws have not
 yet been run on this bench, and the four-state simulator was not run.
+
+Mutant 28 proof
+~~~~~~~~~~~~~~~
+
+``make formal-m28`` proves the argument above on the unchanged packer. The
+model is the RTL packer with its credit unit, behind the half reset
+synchronizer and the ``cxl_link_ready`` register of the unpacker. Each
+store entry's clock gate is taken as the clock enable of its register, and
+one model step is one half edge, at which both pins are sampled. A flag
+records whether entry 0 was last loaded with the first slot of an arrival,
+which happens when the store's write pointer is 0 and is the only load that
+the mutant changes. The claim is that entry 0 is never placed in a flit
+while the flag is set. The store is read only into the flit's data slots, so
+with the claim the mutant changes no output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Assumption
+     - Where it is stated
+   * - The half reset is asserted in the first cycle.
+     - *Interface*, "Resets" (``rst_half_n`` asserted at power-up);
+       *Integration notes*, "Reset sequence".
+   * - ``scan_en`` is 0.
+     - *Interface*, "Ports" (0 in ``func``).
+   * - A fall of ``cxl_link_ready`` seen at a half edge comes with
+       ``rst_half_n`` seen at 0 at that edge or at the edge before.
+     - *Interface*, "Credits and ready": the link layer must lower
+       ``cxl_link_ready`` only while ``rst_half_n`` is asserted.
+
+Every other input is free in every half cycle: ``rst_half_n``, the rise of
+``cxl_link_ready``, credit returns, S2M flits, ``root_hold``, the
+candidates, buffers, addresses and tags, bank read data, NDRs and the clear
+toggle. The edge before is allowed for a reset that spans the fall but
+ends before the edge that samples it. The synchronizer then still asserts
+the half reset at the next edge.
+
+The lemmas task proves by induction at depth 4 the claim and these
+invariants:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 100
+
+   * - The synchronizer's first flop, the half reset and the registered ready
+       follow the sampled pins of the edges before.
+   * - The store's write pointer is its read pointer plus its count, and the
+       pledged slots are the count plus two for each half line in flight,
+       at most 8.
+   * - While ``go`` is 0 with no reset due, nothing is pledged, chosen,
+       queued or ahead. A reset is due while the half reset is asserted, or
+       while the registered ready is 0 and the synchronizer's first flop
+       holds the reset.
+   * - Entry 0 holds a first slot inside the store's live range only while
+       a reset is due.
+
+The search task checks the claim alone from power-up for 24 half cycles, and
+the reach task must reach three covers: a first slot loaded into entry 0
+while ``go`` is 1, entry 0 sent while it holds a later slot, and a first
+slot held in entry 0. On commit 763b301, one thread::
+
+    PASS lemmas: proved by induction, 4 s
+    PASS search: no counterexample in 24 half cycles, 15 s
+    PASS reach: every cover reached, 6 s
+
+At 32 channels (``NUM_CHANNELS=32``) the tasks took 6, 23 and 10 s and
+passed. With the ready rule taken out (``M28_ARGS='--defines "-D
+NO_READY_RULE"'``) the run fails and ``make`` exits with 2::
+
+    FAIL lemmas: exit 4, 4 s: ... returned FAIL for induction; failed assertion ... at packer_lemmas.svh:44.9-44.43; ...
+    FAIL search: exit 2, 4 s: ... returned FAIL; failed assertion ... at packer_lemmas.svh:56.7-56.46 step 6
+    PASS reach: every cover reached, 7 s
+
+The counterexample is the claim itself. The ready rises, a write header is
+chosen, the ready falls at the next edge with no reset, the line's two half
+lines land in entries 0 to 3 while ``go`` is 0, and when the ready rises
+again the flit takes entry 0's first slot from the store. The mutant would
+send that slot with bit 45 inverted.
+
+A direct comparison of the packer with a mutated copy, every register equal
+but the changed bit, was tried first and not kept. Its induction at depth 1
+gave no result in 25 minutes at 16 channels, nor in 4 minutes at 4 channels,
+and a property-directed run gave none in 12 minutes. The step from the claim
+to the outputs therefore rests on reading the RTL: the mutant changes only
+the default of ``store_next`` of entry 0, which is the load of a first
+slot, and ``store`` is read only into ``stream``, which reaches
+``cxl_m2s_flit`` only for the slots that are sent. The proof runs on the
+packer alone, with its neighbours' outputs free, and covers functional mode
+only.
