@@ -23,3 +23,13 @@ M28_ARGS ?=
 
 formal-m28:
 	python3 formal/packer_m28/prove.py --work $(FORMAL_DIR)/packer_m28 --channels $(NUM_CHANNELS) $(M28_ARGS)
+
+# mutant 14 of the reorder tracker: a beat-0 slot read once is rewritten before it is sent
+# again. The induction is not yet complete, so the target fails.
+M14_CHANNELS ?= 4
+M14_ARGS ?=
+
+.PHONY: formal-m14
+
+formal-m14:
+	python3 formal/rob_m14/prove.py --work $(FORMAL_DIR)/rob_m14 --channels $(M14_CHANNELS) $(M14_ARGS)
