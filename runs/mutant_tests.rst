@@ -464,7 +464,8 @@ runs passed on each copy.
    * - 14 (seed 4), write enable of ``u_line0a`` stuck at 1
      - None. A slot written by a beat-0 read is not read again before the
        tag's next DRS rewrites it.
-     - None added
+     - ``make formal-m14``, a proof outside CI that does not yet pass (see
+       "Mutant 14 proof")
      - None, 28 of 28 runs pass
 
 Mutant 106 changes the fourth entry of the line queue only while four or
@@ -509,8 +510,9 @@ A proof is possible for each of the three. For 106 it is the invariant that
 at most three lines are queued, over a few counters of the packer with free
 inputs. For 28 it needs the ``cxl_link_ready`` rule as an assumption, and it
 was written later (see "Mutant 28 proof"). For 14 it needs one tracked slot
-of the macro and the tag state of the reorder tracker. The enumeration and
-the probes are not kept.
+of the macro and the tag state of the reorder tracker, and the attempt is
+not complete (see "Mutant 14 proof"). The enumeration and the probes are not
+kept.
 
 The twelve runs take 10.8 s together from zero on the machine shared with
 other jobs, the same bench as before. The sign-off mutant draws have not
@@ -605,3 +607,82 @@ slot, and ``store`` is read only into ``stream``, which reaches
 ``cxl_m2s_flit`` only for the slots that are sent. The proof runs on the
 packer alone, with its neighbours' outputs free, and covers functional mode
 only.
+
+Mutant 14 proof
+~~~~~~~~~~~~~~~
+
+``make formal-m14`` states the argument for mutant 14 on the unchanged
+reorder tracker, and its induction does not complete, so the target fails
+and mutant 14 is not proved. The model is the tracker and the egress, with
+the divider of the RTL and ``div_sync`` free, all on the root clock. The
+tracker's half-rate registers load in the root cycle in which ``half_en`` is
+high, each successor gate is the clock enable of its registers, and the
+macros are cut, so their read data is free. One even tag is chosen freely
+and held. A flag is set by a beat-0 read of that tag and cleared by its
+beat-0 DRS write, and a second flag marks a read made while the first was
+set. The claim is that the egress never loads such a word for a line that
+is not lost (``first_valid`` with the flag, no root reset and
+``first_lost`` at 0). The mutant adds a write only at a beat-0 read of an
+even tag, into the slot that is read, and the macro returns the word before
+the write, so with the claim the mutant would change no output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Assumption
+     - Where it is stated
+   * - Both resets are asserted until the tracker has taken the half reset
+       at a half edge. After that each is free.
+     - *Integration notes*, "Reset sequence"; *Interface*, "Resets".
+   * - The divider starts in a state that it reaches after two root cycles.
+     - As in *Mutant 102 proof*, section "Release 2.0".
+   * - ``scan_en`` is 0.
+     - *Interface*, "Ports".
+   * - The half reset, the read issue and the DRS change only in the root
+       cycle after a half edge.
+     - Read from the RTL: each comes from a register on ``clk_half``.
+   * - A DRS names a tag that is outstanding in the tracker, and none
+       comes while the half reset is asserted.
+     - *Interface*, "East flits" (a DRS names only an outstanding tag) and
+       "Resets" (S2M flits are ignored during the half reset, and responses
+       from before it are discarded).
+   * - A read issue names a channel below the channel count and a tag that
+       is neither busy nor being freed.
+     - Not stated at the ports. It is the tracker's own assertion on the
+       packer's issue, taken as an assumption and not proved here.
+
+At 4 channels (``M14_CHANNELS``, default 4) the reach task reaches a DRS of
+the tracked tag, a word of it that is sent, and a second read of its slot,
+which in that trace belongs to a lost line. The search task checks the
+claim alone from power-up for 10 root cycles, and a search of 20 root
+cycles had passed 10 cycles and was stopped after 29 minutes, 18 of them
+in the eleventh. A second read that sends data needs the tag to be freed, issued
+again and answered, which is longer than that.
+
+The induction needs the list structure of the tracker, because a state with
+a broken list lets a tag be popped or made ready twice. Invariants were
+added one counterexample at a time: the tag state (an outstanding tag is
+busy with no error or poison bit, a ready tag is a list member and not
+outstanding, a member is outstanding or ready, where a member is a busy tag
+that is not an orphan), the lists (heads and tails of valid channels are
+members of their own channel, and the successor of a member that is not a
+tail is a member of the same channel, is no head, and differs from every
+other such successor), the pop pipeline, a DRS that stays on an outstanding
+tag for its half cycle, and the tracked slot (after a read it is not ready
+and, while listed, outstanding, unless the line is lost). Each attempt
+took 4 to 10 minutes on one thread. The last one, which adds the channel of
+each listed tag so that lists cannot join, had no result in its induction
+step after 38 minutes and was stopped. The run of ``make formal-m14`` with
+these files, beside it on one thread each, was stopped the same way::
+
+    FAIL lemmas: exit 1, 1838 s: no result line
+    PASS search: no counterexample in 10 root cycles, 172 s
+    PASS reach: every cover reached, 107 s
+
+and ``make`` exits with 2. The next step is to find why the induction with
+these invariants is slow, or to cut the list state to the tracked tag's own
+list. Mutant 14 therefore still rests on the reasons above.
+
+The claim is also narrower than the outputs. It covers the data of the
+west port only, and rests on the issue rule above.

@@ -186,6 +186,7 @@ on the placed DEF. Other targets:
 | `make risk-paths` | worst setup and hold path of the three cross-ratio risks |
 | `make formal-m102` | the proof that mutant 102 changes no output (outside CI) |
 | `make formal-m103` | the proof that mutant 103 keeps the write combiner's outputs, `wr_addr` where a write line is offered (outside CI) |
+| `make formal-m14` | the attempted proof that a beat-0 slot of the reorder tracker read once is rewritten before it is sent again, which fails because its induction is not complete (outside CI) |
 | `make formal-m28` | the proof that a first slot held in the packer's store entry 0 never reaches a flit, which keeps mutant 28 from the outputs (outside CI) |
 | `make eco-layout METAL_ECO_EDIT=SCRIPT` | a metal-only change on the routed database, routed with every other wire held, in `build/eco/final/` |
 | `make image`, `make drop-map` | the two pictures of the final layout, and a drop map |
