@@ -23,3 +23,21 @@ M106_ARGS ?=
 
 formal-m106:
 	python3 formal/packer_m106/prove.py --work $(FORMAL_DIR)/packer_m106 --channels $(NUM_CHANNELS) $(M106_ARGS)
+
+# mutant 28 of the packer: a first slot held in store entry 0 never reaches a flit
+M28_ARGS ?=
+
+.PHONY: formal-m28
+
+formal-m28:
+	python3 formal/packer_m28/prove.py --work $(FORMAL_DIR)/packer_m28 --channels $(NUM_CHANNELS) $(M28_ARGS)
+
+# mutant 14 of the reorder tracker: a beat-0 slot read once is rewritten before it is sent
+# again. The induction is not yet complete, so the target fails.
+M14_CHANNELS ?= 4
+M14_ARGS ?=
+
+.PHONY: formal-m14
+
+formal-m14:
+	python3 formal/rob_m14/prove.py --work $(FORMAL_DIR)/rob_m14 --channels $(M14_CHANNELS) $(M14_ARGS)

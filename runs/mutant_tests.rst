@@ -430,7 +430,16 @@ alloc_hit[c] & 1'b0 &\""``), so that no write fills from its command::
 
 The failed assertion is the state relation, and ``make`` exits with 2.
 
-The 32-channel run was not made. The claim stops at the ports of the write
+At 32 channels, the design's default, on commit 8447876 with 10,800 s for
+each task (``M103_ARGS="--timeout 10800"``), each task on one thread beside
+the whole run R15 of *Release 2.0*::
+
+    PASS lemmas: proved by induction, 80 s
+    PASS apart: every cover reached, 60 s
+    PASS equivalence: proved by induction, 2630 s
+    PASS reach: every cover reached, 34 s
+
+The claim stops at the ports of the write
 combiner. The packer takes ``wr_addr`` up to one half cycle after it
 registers ``cand_wr`` and ``cand_wr_next``, and that it never takes a
 channel whose address differs rests on reading the RTL: a fill of the
@@ -461,12 +470,14 @@ runs passed on each copy.
      - None, 28 of 28 runs pass
    * - 28 (seed 4), bit 45 of ``arrival[0]`` inverted into store entry 0
      - None. A first slot that waits in the store is never sent.
-     - None added
-     - None, 28 of 28 runs pass
+     - ``make formal-m28``, a proof outside CI (see "Mutant 28 proof")
+     - None, 28 of 28 runs pass. The proof fails when the ``cxl_link_ready``
+       rule is dropped.
    * - 14 (seed 4), write enable of ``u_line0a`` stuck at 1
      - None. A slot written by a beat-0 read is not read again before the
        tag's next DRS rewrites it.
-     - None added
+     - ``make formal-m14``, a proof outside CI that does not yet pass (see
+       "Mutant 14 proof")
      - None, 28 of 28 runs pass
 
 Mutant 106 changes the fourth entry of the line queue only while four or
@@ -511,8 +522,9 @@ A proof is possible for each of the three. For 106 it is the invariant that
 at most three lines are queued, over a few counters of the packer with free
 inputs. For 28 it needs the ``cxl_link_ready`` rule as an assumption. For 14
 it needs one tracked slot of the macro and the tag state of the reorder
-tracker. None was written for 28 and 14, and the enumeration and the probes
-are not kept. 106 was proved afterwards (see "Mutant 106 proof").
+tracker. All three were written afterwards (sections below): 106 and 28 are
+proved, and the attempt for 14 is not complete. The enumeration and the
+probes are not kept.
 
 The twelve runs take 10.8 s together from zero on the machine shared with
 other jobs, the same bench as before. The sign-off mutant draws have not
@@ -638,3 +650,172 @@ that rule.
 Not checked: the states before the first half reset, and the block around
 the packer, which sees the same packer outputs. The enumeration of 144
 states in the record above was not repeated.
+
+Mutant 28 proof
+~~~~~~~~~~~~~~~
+
+``make formal-m28`` proves the argument above on the unchanged packer. The
+model is the RTL packer with its credit unit, behind the half reset
+synchronizer and the ``cxl_link_ready`` register of the unpacker. Each
+store entry's clock gate is taken as the clock enable of its register, and
+one model step is one half edge, at which both pins are sampled. A flag
+records whether entry 0 was last loaded with the first slot of an arrival,
+which happens when the store's write pointer is 0 and is the only load that
+the mutant changes. The claim is that entry 0 is never placed in a flit
+while the flag is set. The store is read only into the flit's data slots, so
+with the claim the mutant changes no output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Assumption
+     - Where it is stated
+   * - The half reset is asserted in the first cycle.
+     - *Interface*, "Resets" (``rst_half_n`` asserted at power-up);
+       *Integration notes*, "Reset sequence".
+   * - ``scan_en`` is 0.
+     - *Interface*, "Ports" (0 in ``func``).
+   * - A fall of ``cxl_link_ready`` seen at a half edge comes with
+       ``rst_half_n`` seen at 0 at that edge or at the edge before.
+     - *Interface*, "Credits and ready": the link layer must lower
+       ``cxl_link_ready`` only while ``rst_half_n`` is asserted.
+
+Every other input is free in every half cycle: ``rst_half_n``, the rise of
+``cxl_link_ready``, credit returns, S2M flits, ``root_hold``, the
+candidates, buffers, addresses and tags, bank read data, NDRs and the clear
+toggle. The edge before is allowed for a reset that spans the fall but
+ends before the edge that samples it. The synchronizer then still asserts
+the half reset at the next edge.
+
+The lemmas task proves by induction at depth 4 the claim and these
+invariants:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 100
+
+   * - The synchronizer's first flop, the half reset and the registered ready
+       follow the sampled pins of the edges before.
+   * - The store's write pointer is its read pointer plus its count, and the
+       pledged slots are the count plus two for each half line in flight,
+       at most 8.
+   * - While ``go`` is 0 with no reset due, nothing is pledged, chosen,
+       queued or ahead. A reset is due while the half reset is asserted, or
+       while the registered ready is 0 and the synchronizer's first flop
+       holds the reset.
+   * - Entry 0 holds a first slot inside the store's live range only while
+       a reset is due.
+
+The search task checks the claim alone from power-up for 24 half cycles, and
+the reach task must reach three covers: a first slot loaded into entry 0
+while ``go`` is 1, entry 0 sent while it holds a later slot, and a first
+slot held in entry 0. On commit 763b301, one thread::
+
+    PASS lemmas: proved by induction, 4 s
+    PASS search: no counterexample in 24 half cycles, 15 s
+    PASS reach: every cover reached, 6 s
+
+At 32 channels (``NUM_CHANNELS=32``) the tasks took 6, 23 and 10 s and
+passed. With the ready rule taken out (``M28_ARGS='--defines "-D
+NO_READY_RULE"'``) the run fails and ``make`` exits with 2::
+
+    FAIL lemmas: exit 4, 4 s: ... returned FAIL for induction; failed assertion ... at packer_lemmas.svh:44.9-44.43; ...
+    FAIL search: exit 2, 4 s: ... returned FAIL; failed assertion ... at packer_lemmas.svh:56.7-56.46 step 6
+    PASS reach: every cover reached, 7 s
+
+The counterexample is the claim itself. The ready rises, a write header is
+chosen, the ready falls at the next edge with no reset, the line's two half
+lines land in entries 0 to 3 while ``go`` is 0, and when the ready rises
+again the flit takes entry 0's first slot from the store. The mutant would
+send that slot with bit 45 inverted.
+
+A direct comparison of the packer with a mutated copy, every register equal
+but the changed bit, was tried first and not kept. Its induction at depth 1
+gave no result in 25 minutes at 16 channels, nor in 4 minutes at 4 channels,
+and a property-directed run gave none in 12 minutes. The step from the claim
+to the outputs therefore rests on reading the RTL: the mutant changes only
+the default of ``store_next`` of entry 0, which is the load of a first
+slot, and ``store`` is read only into ``stream``, which reaches
+``cxl_m2s_flit`` only for the slots that are sent. The proof runs on the
+packer alone, with its neighbours' outputs free, and covers functional mode
+only.
+
+Mutant 14 proof
+~~~~~~~~~~~~~~~
+
+``make formal-m14`` states the argument for mutant 14 on the unchanged
+reorder tracker, and its induction does not complete, so the target fails
+and mutant 14 is not proved. The model is the tracker and the egress, with
+the divider of the RTL and ``div_sync`` free, all on the root clock. The
+tracker's half-rate registers load in the root cycle in which ``half_en`` is
+high, each successor gate is the clock enable of its registers, and the
+macros are cut, so their read data is free. One even tag is chosen freely
+and held. A flag is set by a beat-0 read of that tag and cleared by its
+beat-0 DRS write, and a second flag marks a read made while the first was
+set. The claim is that the egress never loads such a word for a line that
+is not lost (``first_valid`` with the flag, no root reset and
+``first_lost`` at 0). The mutant adds a write only at a beat-0 read of an
+even tag, into the slot that is read, and the macro returns the word before
+the write, so with the claim the mutant would change no output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Assumption
+     - Where it is stated
+   * - Both resets are asserted until the tracker has taken the half reset
+       at a half edge. After that each is free.
+     - *Integration notes*, "Reset sequence"; *Interface*, "Resets".
+   * - The divider starts in a state that it reaches after two root cycles.
+     - As in *Mutant 102 proof*, section "Release 2.0".
+   * - ``scan_en`` is 0.
+     - *Interface*, "Ports".
+   * - The half reset, the read issue and the DRS change only in the root
+       cycle after a half edge.
+     - Read from the RTL: each comes from a register on ``clk_half``.
+   * - A DRS names a tag that is outstanding in the tracker, and none
+       comes while the half reset is asserted.
+     - *Interface*, "East flits" (a DRS names only an outstanding tag) and
+       "Resets" (S2M flits are ignored during the half reset, and responses
+       from before it are discarded).
+   * - A read issue names a channel below the channel count and a tag that
+       is neither busy nor being freed.
+     - Not stated at the ports. It is the tracker's own assertion on the
+       packer's issue, taken as an assumption and not proved here.
+
+At 4 channels (``M14_CHANNELS``, default 4) the reach task reaches a DRS of
+the tracked tag, a word of it that is sent, and a second read of its slot,
+which in that trace belongs to a lost line. The search task checks the
+claim alone from power-up for 10 root cycles, and a search of 20 root
+cycles had passed 10 cycles and was stopped after 29 minutes, 18 of them
+in the eleventh. A second read that sends data needs the tag to be freed, issued
+again and answered, which is longer than that.
+
+The induction needs the list structure of the tracker, because a state with
+a broken list lets a tag be popped or made ready twice. Invariants were
+added one counterexample at a time: the tag state (an outstanding tag is
+busy with no error or poison bit, a ready tag is a list member and not
+outstanding, a member is outstanding or ready, where a member is a busy tag
+that is not an orphan), the lists (heads and tails of valid channels are
+members of their own channel, and the successor of a member that is not a
+tail is a member of the same channel, is no head, and differs from every
+other such successor), the pop pipeline, a DRS that stays on an outstanding
+tag for its half cycle, and the tracked slot (after a read it is not ready
+and, while listed, outstanding, unless the line is lost). Each attempt
+took 4 to 10 minutes on one thread. The last one, which adds the channel of
+each listed tag so that lists cannot join, had no result in its induction
+step after 38 minutes and was stopped. The run of ``make formal-m14`` with
+these files, beside it on one thread each, was stopped the same way::
+
+    FAIL lemmas: exit 1, 1838 s: no result line
+    PASS search: no counterexample in 10 root cycles, 172 s
+    PASS reach: every cover reached, 107 s
+
+and ``make`` exits with 2. The next step is to find why the induction with
+these invariants is slow, or to cut the list state to the tracked tag's own
+list. Mutant 14 therefore still rests on the reasons above.
+
+The claim is also narrower than the outputs. It covers the data of the
+west port only, and rests on the issue rule above.
