@@ -1224,14 +1224,14 @@ so the drop is an estimate.
      - Limit
      - Measured
    * - Total power at the workload's activity
-     -
-     - pending (sign-off run)
+     - 81.0 mW (goal)
+     - 78.35 mW (release 2.0, whole run R15)
    * - Static drop on VDD
      - 21 mV (3%)
-     - pending (sign-off run)
+     - 5.20 mV, 0.74% (R15)
    * - Static drop on VSS
      - 21 mV (3%)
-     - pending (sign-off run)
+     - 5.29 mV, 0.76% (R15)
 
 Constraints and flow
 --------------------

@@ -461,7 +461,7 @@ table.
      - 0 router violations, no DRC marker beyond a stock block's
      - 78,256 placed
      - 167.346 x 251.100
-   * - V1 rebuilt (release 2.0, whole run R14 and release run S14, tag ``v2.0``)
+   * - V1 rebuilt (release 2.0, whole run R14 and release run S14, tag ``v2.0-v1``)
      - fff97fd
      - GDS, whole sign-off, release run
      - +72.7
@@ -470,6 +470,17 @@ table.
      - not recorded
      - 0 router violations, no DRC marker beyond a stock block's
      - 78,256 placed
+     - 167.346 x 251.100
+   * - V2 (V1's tree with an M5 pair at each row end beside a macro; release
+       2.0, whole run R15 and release run S15, tag ``v2.0``)
+     - 8447876
+     - GDS, whole sign-off, release run
+     - +82.9
+     - 0
+     - +18.8 (every mode)
+     - 797 tracks, no edge short
+     - 0 router violations, no DRC marker beyond a stock block's
+     - 78,223 placed
      - 167.346 x 251.100
 
 Records
