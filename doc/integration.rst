@@ -10,9 +10,9 @@ with 16 channels. The behaviour at the ports is specified in *Interface* and
 the design in *Specification*.
 
 The figures in these notes are those of release 2.0 (*Runs*, "Release
-2.0"), layout V1, from the runs named with them. Runs R14 and H9 on commit
-fff97fd (tag ``v2.0``) rebuilt layout V1 and gave the same figures as R13
-and H8.
+2.0"), layout V2 of commit 8447876 (tag ``v2.0``), from the runs named with
+them. Layout V2 is layout V1 with an M5 strap pair at every row end beside a
+macro, so the cells, pins and clock tree are V1's.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +20,14 @@ and H8.
 
    * - Run
      - What was run
+   * - R15, S15, H10
+     - ``make signoff``, the release run of the sign-off and ``make
+       handoff`` from one clean checkout of commit 8447876 (tag ``v2.0``) on
+       layout V2: the whole sign-off, with the power and drop checks on the
+       workload run of the testbench on the routed netlist, the project's
+       own clock, scan, capture and latency checks, and the views with the
+       open timer's latency, port margin and power reports at the slow,
+       fast and typical corners
    * - R13
      - ``make signoff`` from a clean checkout of commit d602515 on layout
        V1: the whole sign-off, with the power and drop checks on the
@@ -27,8 +35,8 @@ and H8.
        project's own clock, scan, capture and latency checks
    * - R14, S14, H9
      - ``make signoff``, the release run of the sign-off and ``make handoff``
-       from one clean checkout of commit fff97fd (tag ``v2.0``), on layout
-       V1 rebuilt
+       from one clean checkout of commit fff97fd (tag ``v2.0-v1``), on
+       layout V1 rebuilt
    * - H8
      - ``make handoff`` on layout V1, from the same checkout as R13: the
        views, their check, and the open timer's latency, port margin and
@@ -127,9 +135,9 @@ centre of the die, behind the test clock multiplexer, so all three trees
 start from one root buffer. The insertion delays below run from the
 ``clk_root`` pin to the clock pins of the registers and macros, with the 5%
 derates of the constraints (the earliest at the early derate, the latest at
-the late one), from run H8.
+the late one), from run H10.
 
-.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H8
+.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H10
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -138,36 +146,36 @@ the late one), from run H8.
      - Fast corner (ps)
      - Limit at the slow corner
    * - ``clk_root``
-     - 221.6 to 291.5
-     - 147.4 to 194.3
+     - 222.9 to 292.6
+     - 148.6 to 195.3
      - 350 ps
    * - ``clk_half``
-     - 220.2 to 274.2
-     - 146.4 to 180.7
+     - 223.0 to 277.3
+     - 148.8 to 183.4
      - 420 ps
    * - ``clk_qtr``
-     - 230.9 to 272.2
-     - 157.3 to 185.0
+     - 232.4 to 273.6
+     - 158.3 to 186.1
      - 420 ps
 
-The own clock check in run R13 measured 292 ps of insertion on ``clk_root``
-over 8,645 sinks at the slow corner, within the 350 ps limit, and 274 ps and
-272 ps on the divided clocks. The skew within each domain was 34, 18 and
+The own clock check in run R15 measured 293 ps of insertion on ``clk_root``
+over 8,645 sinks at the slow corner, within the 350 ps limit, and 277 ps and
+274 ps on the divided clocks. The skew within each domain was 33, 18 and
 5 ps, and between launch and capture clocks across ratios 31 ps (root to
-half, 174,974 register pairs), 14 ps (root to quarter, 147 pairs) and 5 ps
+half, 174,974 register pairs), 11 ps (root to quarter, 147 pairs) and 4 ps
 (half to quarter, 3 pairs), all within 80 ps. The 70 spare flops have their
 clocks tied and are no sinks. 72 of the root and half trees' branches run behind register
 clock gates (*Specification*, section "Register clock gating"); their
 registers are among the sinks above. The latest ``clk_root`` sink at the
-slow corner in run H8 is the clock pin of the write-data macro
-``u_wcomb.u_wdata1``, at 291.5 ps. The tree's buffers,
+slow corner in run H10 is the clock pin of the write-data macro
+``u_wcomb.u_wdata1``, at 292.6 ps. The tree's buffers,
 the root buffer and the test clock multiplexer are SLVT cells, and SLVT
-cells are 2.4% of the 78,256 placed cells.
+cells are 2.4% of the 78,223 placed cells.
 
 The timing views carry the tree as clock tree paths on ``clk_root``, which
-the chiplet's tree balances against. At zero input slew they give 228.9 ps
-(earliest) and 273.4 ps (latest) at the slow corner, and 152.8 ps and
-183.6 ps at the fast corner, on the rising edge (run H8). Port budgets count
+the chiplet's tree balances against. At zero input slew they give 231.7 ps
+(earliest) and 274.4 ps (latest) at the slow corner, and 155.3 ps and
+184.2 ps at the fast corner, on the rising edge (run H10). Port budgets count
 from the mean clock arrival at the port registers, so the neighbours'
 budgets must be set against their own mean arrivals in the same way.
 ``scan_clk`` (100 MHz) is used in the shift and capture modes only.
@@ -201,9 +209,9 @@ The budgets are the external delays of *Interface*, section "Ports", at the
 slow corner, counted from the mean clock arrival at the port registers. The
 margins below are the worst slack of each group of ports in the functional
 constraints as signed off, setup at the slow corner and hold at the fast
-one, from run H8. Ports that feed nothing at 16 channels are left out.
+one, from run H10. Ports that feed nothing at 16 channels are left out.
 
-.. list-table:: Port margins, run H8
+.. list-table:: Port margins, run H10
    :header-rows: 1
    :widths: 30 12 16 20 22
 
@@ -215,51 +223,50 @@ one, from run H8. Ports that feed nothing at 16 channels are left out.
    * - West inputs, with ``ilk_tx_xoff``
      - root
      - 400 ps in
-     - 200.4
-     - 22.6
+     - 203.0
+     - 23.3
    * - West outputs, with ``ilk_rx_xoff``
      - root
      - 420 ps out
-     - 132.4
-     - 66.6
+     - 144.6
+     - 66.3
    * - East inputs
      - half
      - 850 ps in
-     - 407.7
-     - 34.4
+     - 401.6
+     - 34.6
    * - East outputs
      - half
      - 900 ps out
-     - 623.5
-     - 49.9
+     - 622.0
+     - 50.0
    * - ``div_sync``
      - root
      - 400 ps in
-     - 216.4
-     - 31.3
+     - 216.9
+     - 30.9
    * - ``div_phase``
      - root
      - 420 ps out
-     - 274.0
-     - 60.3
+     - 273.3
+     - 59.7
    * - Register port inputs
      - quarter
      - 1.6 ns in
-     - 1708.6
-     - 43.6
+     - 1710.1
+     - 44.4
    * - Register port outputs
      - quarter
      - 1.6 ns out
-     - 1671.8
+     - 1684.0
      - 51.2
 
-Inside the block, run R13 found +72.7 ps of setup slack at the worst mode
-and corner (functional mode, slow corner) and +18.5 ps of hold slack (shift
-and capture modes, fast corner). The worst functional hold slack is
-+19.0 ps, also at the fast corner. The flow repairs hold to
+Inside the block, run R15 found +82.9 ps of setup slack at the worst mode
+and corner (functional mode, slow corner) and +18.8 ps of hold slack in
+every mode at the fast corner. The flow repairs hold to
 22 ps, because sign-off reads some ends up to about 4 ps worse than the
-flow. A top that times the block flat therefore has 18.5 ps of hold margin
-inside it (19.0 ps in the functional mode). A flat analysis that reads hold a few picoseconds worse than the
+flow. A top that times the block flat therefore has 18.8 ps of hold margin
+inside it. A flat analysis that reads hold a few picoseconds worse than the
 block's own still passes there, and only a difference beyond that margin
 needs repair at the top. The top's flat run must confirm hold there.
 
@@ -290,10 +297,11 @@ constraints without ``set_driving_cell``. Their conventions:
 The hand-off check compares the views with the open timer on the routed
 netlist and parasitics, at 49 sample ports (the first and last bit of each
 bus on each edge) and both corners. The 144 setup and clock-to-output
-figures agreed within 0.7 ps in run H8 (0.4 ps in H7), and the hold
-times within 6.2 ps (0.5 ps in H7), at ``cxl_s2m_valid`` at the slow
-corner, where the view asks for 153.9 ps and the open timer gives
-147.7 ps. The path was not traced on layout V1. In run H4 of release 1.1 the view asked for 6.0 ps more hold on
+figures agreed within 0.6 ps in run H10 (0.7 ps in H8), and the hold
+times within 6.2 ps (6.2 ps in H8, 0.5 ps in H7), at ``cxl_s2m_valid`` at
+the slow corner, where the view asks for 156.1 ps and the open timer gives
+149.9 ps (124.5 and 121.9 ps at the fast corner). The path was not traced
+on layouts V1 and V2. In run H4 of release 1.1 the view asked for 6.0 ps more hold on
 ``cxl_s2m_valid`` at the slow corner than the open timer. On layout L10 the same gap was traced to one AO32 delay on that path,
 which the two timers compute differently, and on later layouts it was not
 traced again. The view is the more cautious of the two there.
@@ -482,7 +490,7 @@ The block has 16 scan chains, stitched by location after the first global
 placement, with the flops behind one clock source taken together in
 windows of 10 um. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
 passes its inverted output to the next, so the chain inverts at every
-stage, and the pattern tool takes the order from the netlist. In run R13 the
+stage, and the pattern tool takes the order from the netlist. In run R15 the
 own scan check shifted every chain through, with 801 or 802 flops each,
 12,826 flops in all, and the capture check loaded 64 patterns through the
 chains, gave one capture edge and found every unloaded bit equal to the
@@ -496,9 +504,9 @@ Power and IR drop
 -----------------
 
 Two power runs were made at the typical corner on the routed netlist with
-its parasitics. The power check of the whole run R13 took its activity from
+its parasitics. The power check of the whole run R15 took its activity from
 the testbench's workload run on the routed netlist at the signed-off period.
-Run H8 is vectorless, because the testbench writes no activity file. It
+Run H10 is vectorless, because the testbench writes no activity file. It
 sets 0.1 toggles per clock cycle on every data input, holds the test
 controls and resets still, and lets the timer carry that through the logic,
 so every SRAM clock runs at the full root rate. The SRAM macros have
@@ -537,14 +545,14 @@ rests on it are estimates.
 The Liberty power of a macro is almost all its clock, 1.345 pJ at each edge,
 which is why the two runs agree. For the drop analysis the stated figure of
 each macro is added to its Liberty power, so the block took 78.3 mW in run
-R13, of which 59.2 mW in the nine macros with their stated figures
+R15, of which 59.2 mW in the nine macros with their stated figures
 included.
 Release 1.0.1 took 86.7 mW on the same workload; the register clock gates
-took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H8
+took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H10
 gives 47.4 mW for the Liberty part of the block, of which the nine macros
 take 28.4 mW.
 
-.. list-table:: Static drop, run R13
+.. list-table:: Static drop, run R15
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -553,18 +561,18 @@ take 28.4 mW.
      - Share of the supply
      - Worst place
    * - ``VDD``
-     - 7.7 mV
-     - 1.10%
-     - tree buffer ``clkbuf_3_3__f__014428_`` at 43.9, 54.8 um
+     - 5.2 mV
+     - 0.74%
+     - address macro ``u_wcomb.u_addr`` at 143.3, 232.3 um
    * - ``VSS``
-     - 6.3 mV
-     - 0.89%
-     - tree buffer ``clkbuf_leaf_11__014428_`` at 133.5, 184.1 um
+     - 5.3 mV
+     - 0.76%
+     - address macro ``u_wcomb.u_addr`` at 143.3, 231.9 um
 
 The drop was computed with ideal sources on the block's eight M9 pin
 straps of each rail, so it is the block's own share. The chip's limit of 3%
 is shared out between the levels, because their drops add. The block uses
-1.10% of it on ``VDD``, which leaves 1.90% (13.3 mV at the typical 0.70 V)
+0.76% of it on ``VSS`` and 0.74% on ``VDD``, which leaves 2.24% (15.7 mV at the typical 0.70 V)
 for the chiplet's grid down to the block's M8 and M9 pins.
 
 Hand-off views
@@ -635,10 +643,10 @@ in the sign-off simulation, which is kept pending as a fault of that
 simulation. In the test-mode phase that simulation takes ``reg_req`` one
 ``scan_clk`` edge late, although the gate on that path is a plain
 assignment from the port in its netlist. The same row stands open for
-release 1.2's and 1.3's netlists, and for release 2.0's in run R13.
+release 1.2's and 1.3's netlists, and for release 2.0's in runs R13 and R15.
 ``make gatesim-final`` runs divsync, ``latency``, ``reset_slip`` and
 ``reset_slip_burst`` on the routed netlist in the four-state simulator with
-the kit's cell models, and all passed in run R13. ``make equiv-final``
+the kit's cell models, and all passed in runs R13 and R15. ``make equiv-final``
 proves the routed netlist equal to the RTL (*Runs*, "Closure to sign-off",
 section "Gate-level run of divsync"). The SRAM macros have no
 layout in the kit and typical Liberty only.

@@ -11,13 +11,14 @@ and holds nine SRAM macros.
 
 <img src="doc/layout.png" alt="Layout of cxb" width="280"> <img src="doc/clock_tree.png" alt="Placement and clock nets of cxb" width="280">
 
-Layout V1 of release 2.0 (whole run R13, commit d602515), drawn by `make image`. Left, the routed block with metal above M5 hidden so the macros show: the four write-data macros across the north half, the address macro beside the packer at the east, and the four read-line macros as a 2x2 block in the south half. Right, the macros with the clock nets alone: the trunk from the clock pin at the south edge to the root buffer at the centre, the root, half and quarter trees from there with the branches behind the register clock gates, and the buffer lines up the macro channels to the SRAM clock pins. Core 167.3 x 251.1 um.
+Layout V2 of release 2.0 (whole run R15, commit 8447876, tag `v2.0`), drawn by `make image`. Left, the routed block with metal above M5 hidden so the macros show: the four write-data macros across the north half, the address macro beside the packer at the east, and the four read-line macros as a 2x2 block in the south half. Right, the macros with the clock nets alone: the trunk from the clock pin at the south edge to the root buffer at the centre, the root, half and quarter trees from there with the branches behind the register clock gates, and the buffer lines up the macro channels to the SRAM clock pins. Core 167.3 x 251.1 um.
 
 ## Release 2.0
 
 Release 2.0 is the block's next all-layer revision after release 1.3, built
-from synthesis on a new base layout. Its RTL, scripts and testbench are
-those of commit d602515. It changes the following:
+from synthesis on a new base layout, layout V2 of commit 8447876 (tag
+`v2.0`). Its RTL and testbench are those of commit d602515. It changes the
+following:
 
 - A root reset asserted and released inside a half cycle that a
   disagreeing `div_sync` pulse lengthens now stops the packer like any
@@ -56,26 +57,32 @@ those of commit d602515. It changes the following:
   pins are driven along lines of buffers from the tree, and one more `VSS`
   strap on M8 runs along the north edge, where the drop of release 1.2
   peaked ([runs/spare_placement.rst](runs/spare_placement.rst)).
+- Every row end beside a macro has an M5 strap pair of its own, added with
+  the supply grid rebuilt after the clock tree. The rail ends beside the
+  macros had given both rails' worst drop and the spare groups' drop cost.
+  The drop fell from 1.10% to 0.74% on `VDD` and from 0.89% to 0.76% on
+  `VSS`, and the spare groups now cost no drop
+  ([runs/release-2.0.rst](runs/release-2.0.rst), "Layout V2").
 - `make checks` simulates capture through the 16 chains on the routed
   netlist against the RTL ([runs/capture_chains.rst](runs/capture_chains.rst)).
 - Release 1.3's patches and its own sign-off configuration are gone from
   this checkout. Releases 1.2 and 1.3 build from their tags (below).
 
-The sign-off ran twice, each time from one clean checkout. The whole run
-R13 (`make signoff SIGNOFF_ARGS=--record`) and the hand-off run H8 (`make
-handoff`) ran on d602515. The whole run R14, the release run S14 (`signoff
-run signoff/cxb.toml --release`) and the hand-off run H9 then ran one after
-the other on commit fff97fd, tagged `v2.0`, whose RTL, scripts, testbench
-and sign-off configuration are those of d602515.
-[runs/release-2.0.rst](runs/release-2.0.rst) records them with a table
-against releases 1.2 and 1.3. R14 gave every figure of R13 again and ended
-**SIGNOFF OPEN**, with 27 checks passed, open only on the 'tool:' divsync
-row of [signoff/pending](signoff/pending), as on releases 1.2 and 1.3.
-The release run S14 ended **SIGNOFF FAIL** on that row alone, since a
+Release 2.0 was first built on layout V1, without the row end straps,
+and signed off and handed off on commit fff97fd (now tagged `v2.0-v1`),
+where the spare groups cost the `VDD` drop 0.07 points. On commit 8447876
+the whole run R15 (`make signoff SIGNOFF_ARGS=--record`), the release run
+S15 (`signoff run signoff/cxb.toml --release`) and the hand-off run H10
+(`make handoff`) then ran one after the other from one clean checkout.
+[runs/release-2.0.rst](runs/release-2.0.rst) records all of them with a
+table against releases 1.2 and 1.3. R15 ended **SIGNOFF OPEN**, with 27
+checks passed, open only on the 'tool:' divsync row of
+[signoff/pending](signoff/pending), as on releases 1.2 and 1.3, and every
+own check, the spare cost among them, passed. The release run S15 ended **SIGNOFF FAIL** on that row alone, since a
 release allows nothing open, with 28 checks passed and the record check
-among them. Release 2.0 is therefore handed off **not signed off**, like
-releases 1.2 and 1.3, and replaces release 1.3 (tag `v1.3`) as the
-current revision.
+among them.
+Release 2.0 is therefore handed off **not signed off**, like releases 1.2
+and 1.3, and replaces release 1.3 (tag `v1.3`) as the current revision.
 
 ## Status
 
@@ -92,29 +99,31 @@ closed.
 
 Open:
 
-- The spare groups cost the `VDD` drop 0.07 points (1.10% against 1.03%
-  on the twin without them, limit 0.05), at one clock tree buffer where
-  both layouts peak, and stand in `signoff/pending`; every clock figure is
-  within +0.6 ps of the twin's ([runs/release-2.0.rst](runs/release-2.0.rst)).
-- Setup slack is +72.7 ps, above release 1.3's +67.1 ps and short of
+- Setup slack is +82.9 ps, above release 1.3's +67.1 ps and short of
   release 1.2's +118.2 ps, which the layouts on release 1.2's RTL came
-  closer to (+94.9 ps); the cause of the rest of the loss was not traced.
-  Root skew (34 ps against 32), quarter insertion (272 ps against 267),
-  the `VDD` drop (1.10% against 1.09%) and power (78.35 mW against 77.87,
+  closer to (+94.9 ps). The worst paths run from the write combiner's
+  `next_wr_hot` to the packer's write candidate registers; why they are
+  slower than on release 1.2 was not traced.
+  Root insertion (293 ps against 292), quarter insertion (274 ps against
+  267), root skew (33 ps against 32) and power (78.35 mW against 77.87,
   goal 81.0) are a little worse than release 1.2's, all within their
   limits.
 - Mutant survivors without a catching test: 21, 103 and 106 of the seed-2
-  draw and 10, 14 and 28 of the seed-4 draw. Every draw meets the bars.
-  After `v2.0`, on the same RTL, `make formal-m103` proves at 16 channels
+  draw and 10, 14 and 28 of the seed-4 draw (96 is 102). Every draw meets
+  the bars. Proofs outside CI now answer four of them:
+  `make formal-m102` proves that mutant 102 changes no output, now at 32
+  channels too (3,907 s); `make formal-m103` proves at 16 and 32 channels
   that mutant 103 keeps every output of the write combiner but `wr_addr`,
-  and `wr_addr` for every channel that offers a write line; that the packer
-  never takes a differing address is read from the RTL, not proved.
+  and `wr_addr` for every channel that offers a write line, while that the
+  packer never takes a differing address is read from the RTL, not proved;
   `make formal-m106` proves at 16 and 32 channels that mutant 106 changes
-  no output of the packer. 14 and 28 reach no port under the interface's
-  rules as read from the RTL, with no proof, and 21
-  changes only what *Interface* leaves free
+  no output of the packer; `make formal-m28` proves at 16 and 32 channels
+  that the slot that mutant 28 changes never reaches a flit, under the
+  interface's `cxl_link_ready` rule, with the step from there to the ports
+  read from the RTL. `make formal-m14` is an attempt for mutant 14 whose
+  induction does not finish, so it fails and stays as a listed miss. 21
+  changes only what *Interface* leaves free, and 10 has a reason only
   ([runs/mutant_tests.rst](runs/mutant_tests.rst), "After release 2.0").
-  10 has a reason only. The mutant 102 proof did not finish at 32 channels.
 - The pipeline model leaves out the second channel's write pairing, the
   next-line candidate and multi-line commands in its reset cut, which the
   bench runs cover ([model checking](doc/model_check.rst)).
@@ -124,15 +133,16 @@ Open:
 - The hand-off check lists the views' hold times up to 6.2 ps apart from
   the open timer's (0.5 ps on release 1.3), at the input `cxl_s2m_valid`
   at the slow corner (2.6 ps at the fast corner), with the view asking for
-  the longer hold. The path was not traced on layout V1.
+  the longer hold (H8 and H9 on layout V1, H10 on V2: view 156.1 ps,
+  open timer 149.9 ps). The path was not traced.
 - The design is 33% over the 48,000-cell estimate (64,037 synthesized and
-  78,256 placed cells with the spare cells, at 16 channels), within the
+  78,223 placed cells with the spare cells, at 16 channels), within the
   locked ceiling of 96,000. Nothing was cut or padded.
 
 ## Targets and results
 
-All figures are from the whole run R13 on layout V1 (commit d602515), and
-R14 on commit fff97fd (`v2.0`) gave the same:
+All figures are from the whole run R15 on layout V2 (commit 8447876, tag
+`v2.0`):
 sign-off's figures, the bench figures of its `workload` and `latency` runs,
 and the clock figures of the project's own clock check at the slow corner
 with the layout's parasitics.
@@ -143,21 +153,21 @@ with the layout's parasitics.
 | read throughput | at least 28.8 GB/s | 28.80 GB/s |
 | write latency, last beat to MemWr header | at most 14 root cycles | 9 |
 | read latency, last DRS slot to first TX beat | at most 12 root cycles | 9 |
-| setup slack, slow corner | at least 0 | +72.7 ps |
-| hold slack, every mode and corner | at least 0 (the block keeps +15 ps) | +18.5 ps (shift and capture, fast corner) |
-| clock insertion, slow corner | 350 ps root, 420 ps divided | 292 ps root, 274 and 272 ps divided |
-| skew within a domain | at most 80 ps | 34, 18 and 5 ps |
-| cross-ratio launch/capture skew | at most 80 ps | 31 ps root-half, 14 ps root-quarter, 5 ps half-quarter |
-| SLVT share | at most 28% of cells | 2.4% of 78,256 cells |
-| static IR drop | at most 3% per rail | 1.10% (`VDD`), 0.89% (`VSS`) |
+| setup slack, slow corner | at least 0 | +82.9 ps |
+| hold slack, every mode and corner | at least 0 (the block keeps +15 ps) | +18.8 ps (every mode, fast corner) |
+| clock insertion, slow corner | 350 ps root, 420 ps divided | 293 ps root, 277 and 274 ps divided |
+| skew within a domain | at most 80 ps | 33, 18 and 5 ps |
+| cross-ratio launch/capture skew | at most 80 ps | 31 ps root-half, 11 ps root-quarter, 4 ps half-quarter |
+| SLVT share | at most 28% of cells | 2.4% of 78,223 cells |
+| static IR drop | at most 3% per rail | 0.74% (`VDD`), 0.76% (`VSS`) |
 | power (goal since release 1.1) | at most 81.0 mW | 78.3 mW |
 | routing layers, router rules | M1 to M7, no violation | M2 to M7 for signals, no router violation |
 | DRC, LVS | no marker beyond a stock block's | pass |
 | floorplan utilization | 54% | 53.6% |
-| cells | estimate 48,000, ceiling 96,000 | 64,037 synthesized, 78,256 placed (1,120 of them spare cells) |
+| cells | estimate 48,000, ceiling 96,000 | 64,037 synthesized, 78,223 placed (1,120 of them spare cells) |
 | mutants, configured draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (seed 2: 29 and 18; seed 4: 27 and 19) |
 | coverage | 90% lines and branches | 99.6% lines, 99.5% branches |
-| spare groups' cost against the twin without them | 3 ps of clock figures, 0.05 points of drop | clock figures within +0.6 ps; `VDD` drop +0.07 points, `VSS` +0.00 (open) |
+| spare groups' cost against the twin without them | 3 ps of clock figures, 0.05 points of drop | clock figures within +2.2 ps; `VDD` and `VSS` drop -0.00 points |
 
 ## Building and testing
 
@@ -193,7 +203,9 @@ on the placed DEF. Other targets:
 | `make image`, `make drop-map` | the two pictures of the final layout, and a drop map |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, standalone SDCs and pin orders in `build/handoff/`, then their check |
 
-Releases 1.2 and 1.3 build from their tags. `git checkout v1.2` (commit
+Releases 1.2 and 1.3, and release 2.0 on layout V1, build from their tags.
+`git checkout v2.0-v1` (commit fff97fd) and `make signoff` rebuild layout
+V1. `git checkout v1.2` (commit
 6a82fee) and `make signoff` rebuild release 1.2's layout and run its
 sign-off. `git checkout v1.3` (commit d4e57a1) and `make signoff` rebuild
 release 1.2 and the metal-only change of release 1.3 on it, and `make
