@@ -368,13 +368,16 @@ power-up the chiplet must use the following order:
 #. Release the resets in any order. The east link layer is reset with
    ``rst_half_n`` and released with it or later.
 
-Each reset may later be asserted alone, and *Interface*, section "Resets"
-states what each does. A further ``div_sync`` pulse that agrees with the
+Each reset may later be asserted alone, for at least four cycles of its
+domain's clock, and *Interface*, section "Resets" states what each does.
+The east link layer's reset must then last at least as long as
+``rst_half_n``, so that the link layer lowers ``cxl_link_ready`` while
+``rst_half_n`` is still asserted. A further ``div_sync`` pulse that agrees with the
 phase changes nothing.
 
 From release 2.0 the bridge tolerates every ``div_sync`` pulse that
 *Interface* allows, including a disagreeing pulse while traffic runs with a
-root reset of any length inside the half cycle that it lengthens. The reset
+root reset inside the half cycle that it lengthens. The reset
 sequence above stays as it is, and the chiplet still pulses ``div_sync``
 while the divided domains are in reset.
 

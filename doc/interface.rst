@@ -31,7 +31,9 @@ While a valid output is 0, every field of its interface is 0. This holds for
 ``ilk_tx_data``, ``ilk_tx_chan``, ``ilk_tx_sop``, ``ilk_tx_eop`` and
 ``ilk_tx_err`` while ``ilk_tx_valid`` is 0, and for ``cxl_m2s_flit`` while
 ``cxl_m2s_valid`` is 0. ``reg_rdata`` is 0 except while ``reg_ack`` is 1 for
-a read. A credit output is 0 in a cycle that returns no credit.
+a read. A credit output is 0 in a cycle that returns no credit. While
+``ilk_rx_valid`` or ``cxl_s2m_valid`` is 0, the other fields of its
+interface are ignored.
 
 Ports
 -----
@@ -230,9 +232,12 @@ clock of its own domain. When a reset input rises between edges 0 and 1 of
 its domain's clock, inputs captured at edge 2 or earlier are ignored and an
 input captured at edge 3 is accepted. The edges are root, half or quarter
 edges according to the domain. No port accepts a transfer while the logic
-behind it is in reset. Each reset may be asserted alone, in the middle of
-traffic, for any number of cycles, and also inside a half cycle that a
-disagreeing ``div_sync`` pulse lengthens.
+behind it is in reset. Each reset must stay asserted for at least four
+cycles of its domain's clock, because a shorter pulse can fall between
+sampling edges and be missed by the bridge or by the neighbour. Each reset
+may be asserted alone, in the middle of traffic, for four cycles or more,
+and also inside a half cycle that a disagreeing ``div_sync`` pulse
+lengthens.
 
 At power-up ``rst_root_n`` and ``rst_half_n`` must be asserted together,
 because the read-tag state is cleared only while both domains are in reset
@@ -247,7 +252,12 @@ section "Reset sequence".
      - What is seen at the ports
    * - ``rst_root_n``
      - While the reset is asserted, ``ilk_rx_xoff`` is all ones, RX beats are
-       ignored and not counted, and ``ilk_tx_valid`` is 0. A TX line whose
+       ignored and not counted, and ``ilk_tx_valid`` is 0. ``ilk_rx_xoff``
+       stays all ones through the bits launched at root edge 3 after the
+       release and follows "RX flow control" from edge 4. The reset ends an
+       open RX burst, so the neighbour starts again with a command beat, and
+       a later beat of the cut burst is a beat without SOP while no burst is
+       open (see "Dropped and malformed bursts"). A TX line whose
        beat 0 had left gets no beat 1, so its channel's next TX beat is a new
        SOP. East traffic goes on. Writes whose MemWr header had been sent get
        all their data and complete with their NDR. Writes and reads that had
@@ -255,28 +265,33 @@ section "Reset sequence".
        the reset falls. Read lines that had not been sent west are
        never sent, and their DRS are accepted and discarded. After the reset
        a channel's ring stays closed, with its XOFF bit at 1, until none of
-       its buffers is outstanding, and then restarts empty. An NDR for a
+       its buffers is outstanding, and then restarts empty. The XOFF bit
+       falls at most 10 root cycles after the link layer launches the S2M
+       flit with the last NDR for its buffers. An NDR for a
        buffer of a cleared ring is consumed. DROP_CMD, DROP_LEN, TX_ERR and
        STATUS bits 1 to 3 are cleared. Configuration is kept.
    * - ``rst_half_n``
      - While the reset is asserted, ``cxl_bridge_ready`` is 0, no M2S flit is
        sent, S2M flits and M2S credit returns are ignored, and no S2M credit
-       is returned. The link layer is reset at the same time. Writes whose
+       is returned. The link layer is reset at the same time and for at
+       least as long, so that it lowers ``cxl_link_ready`` while
+       ``rst_half_n`` is still asserted. Writes whose
        MemWr had been sent are retired without their NDR, and their data may
        be lost. A retired write counts as completed, so its ring entry is
        freed in ring order as after an NDR, and its buffer index may be named
        by a new MemWr after the reset. Writes that had not issued are issued
        after the reset. Reads whose line had been completely received are
        sent west as usual. Reads whose MemRd had been sent and whose line was
-       not complete are lost. They are sent west in request order, while the
-       reset is still asserted, with ``ilk_tx_err`` at 1 and both data beats
-       zero. RX goes on accepting commands while the rings have entries.
+       not complete are lost. They are sent west in request order from the
+       cycle in which the reset takes effect, with ``ilk_tx_err`` at 1 and
+       both data beats zero, and may go on after the release. RX goes on accepting commands while the rings have entries.
        STATUS bit 4 is cleared. The counters, STATUS bits 0 to 3 and the
        configuration are kept.
    * - ``rst_qtr_n``
      - While the reset is asserted, ``reg_ack`` stays low and no request is
        taken. The configuration returns to its defaults, and traffic goes on
-       under them from the cycle in which the reset takes effect. The
+       under them from the cycle in which the reset takes effect. A
+       configuration write taken before then applies until then. The
        counters and STATUS bits, which are kept in the root domain (bit 4 in
        the half domain), are cleared after the reset ends. Every event dated (as in "Register
        port") at or before quarter edge 3 is cleared, and every event dated
@@ -357,8 +372,10 @@ Every dropped or malformed burst is counted once.
        disabled channel
      - The whole burst is dropped and its beats are ignored up to its EOP.
      - DROP_CMD
-   * - The channel's ring lacks the entries, because the neighbour did not
-       keep the XOFF rule
+   * - The channel's ring is closed after a root reset, or lacks the
+       entries, because the neighbour did not keep the XOFF rule or because
+       a write burst cut short by an early EOP came inside the XOFF reaction
+       window (see "RX flow control")
      - The whole burst is dropped as above, and STATUS bit 2 is set.
      - DROP_CMD
    * - EOP early, on a data beat before the last
@@ -383,9 +400,15 @@ Every dropped or malformed burst is counted once.
    * - A beat without SOP while no burst is open
      - The beat is ignored.
      - DROP_LEN
+   * - SOP while beats are ignored up to an EOP
+     - The skip ends, and the SOP beat is decoded as a new command.
+     - Not counted
 
-STATUS bit 1 is set by every burst counted in DROP_LEN and by every command
-with a bad opcode or length.
+A command with a bad opcode, length or channel, or on a disabled channel,
+is counted only in DROP_CMD, even with a framing fault. Any other framing
+fault is counted only in DROP_LEN, even when the ring also lacks the
+entries. STATUS bit 1 is set by every burst counted in DROP_LEN and by every
+command with a bad opcode or length.
 
 RX flow control
 ~~~~~~~~~~~~~~~
@@ -409,30 +432,54 @@ root cycles.
 The most entries that the four beats of the window can take is seven,
 from three one-beat reads and then the command beat of a four-line write. A
 write command can be followed by another command inside the window only if
-it is a one-line write of three beats, and that gives at most five entries.
+it is a one-line write of three beats, and that gives at most five entries,
+or if an early EOP cuts it short. The entries of its dropped lines are freed
+in ring order behind any outstanding entries, so a command launched inside
+the window after such a burst can find its ring short of entries and is
+then dropped (DROP_CMD, STATUS bit 2) although the neighbour kept the rule.
 The default threshold is therefore 7, which fits the ring of 16 entries. A
 threshold below 7 lets a neighbour that keeps the rule overflow a ring, and
 one above the ring size holds the channel's XOFF at 1.
 
 When the NDR for the oldest entry of a ring arrives, the freed entry shows
 in the ``ilk_rx_xoff`` bits launched at most 10 root cycles after the link
-layer launches the S2M flit that holds the NDR.
+layer launches the S2M flit that holds the NDR. The other entries show free
+as follows, never sooner than one root cycle after the entry before them:
 
-The stated write throughput holds, with the neighbour never stopped by XOFF,
+* A later entry whose NDR has arrived shows one root cycle after the entry
+  before it.
+* A dropped line's entry shows at most 10 root cycles after the launch of
+  the beat that drops it.
+* A read entry shows at most 10 root cycles after the launch of the M2S flit
+  with its last MemRd.
+* A write that ``rst_half_n`` retires shows at most 18 root cycles after the
+  half edge at which the reset takes effect.
+
+These bounds widen, as the windows of "Register port" do, by the root cycles
+by which half cycles lengthened by a disagreeing ``div_sync`` pulse in
+between exceed two. With pulses captured at root edges s and s+3, for
+example, the bound of 10 root cycles becomes 14.
+
+At the stated rate of one 256-byte write burst every ten root cycles, the
+stated write throughput holds, with the neighbour never stopped by XOFF,
 when the memory round trip R stays within the bound derived below. R is
 counted from the launch of the M2S flit that holds a MemWr header to the
 launch of the S2M flit that holds its NDR, or from the launch of the M2S
 flit that holds a MemRd to the launch of the S2M flit that holds the line's
 last DRS data slot. The derivation takes 256-byte write bursts round robin
-over all 16 channels, so channel c sends a burst every 16 x 9 = 144 root
-cycles. With the threshold at 7 and a ring of 16, the XOFF bit of c is 0
-only while at most nine entries are in use. The two previous bursts of the
+over all 16 channels with the bursts of each channel at least 16 x 9 = 144
+root cycles apart, which bounds the stated rate's 160. With the threshold
+at 7 and a ring of 16, the XOFF bit of c is 0 only while at most nine
+entries are in use. The two previous bursts of the
 channel may still hold their eight entries, so at most one entry of the
 burst before them, launched 3 x 144 = 432 root cycles before the next
 command, may be in use. Entries are freed in ring order, so lines 0 to 2
 of that burst must be free before the next command, while line 3 may still
 be outstanding. The write latency bound is taken as the allowance for each
-MemWr header.
+MemWr header, which holds at the stated rate. A neighbour that sends
+faster, up to the full RX rate of a burst every nine root cycles (32 GB/s),
+is paced by XOFF whatever the round trip, because M2S carries at most seven
+MemWr lines in eight flits (31.5 GB/s).
 
 .. list-table:: Write round trip bound at 16 channels, for a burst whose command beat is launched at edge T
    :header-rows: 1
@@ -520,7 +567,8 @@ The same format is used in both directions.
    * - Bits
      - Field
    * - 0
-     - ``hdr``, 1 when slot 0 is a header slot
+     - ``hdr``, 1 when slot 0 is a header slot, which it is only when
+       message 0 is not empty
    * - 4:1
      - Data mask. Bit 1+i is 1 when slot i carries a data slot. Bit 1 may be
        1 only when ``hdr`` is 0.
@@ -584,7 +632,9 @@ The bridge keeps these rules on M2S:
 The link layer must keep these rules on S2M:
 
 * At most two DRS lines are open (header received and data incomplete) at
-  any time, counting the headers of the current flit.
+  any time, counting the headers of the current flit. A line whose last data
+  slot is in the current flit still counts as open, because a third line
+  would take the buffer of the line that is completing.
 * Messages use only opcodes 0, 1 and 2, and an NDR or DRS names only a
   buffer or tag that is outstanding. The bridge's response to any other
   message is not specified.
@@ -722,8 +772,9 @@ not a multiple of 4, reads 0, ignores a write and is still acknowledged.
      - read, write 1 to clear
      - 0
      - Bit 0 ``phase_slip``, set by a disagreeing ``div_sync`` pulse. Bit 1,
-       a malformed burst or command. Bit 2, a burst dropped for lack of ring
-       entries. Bit 3, a line whose DRS had poison at 1 sent west. Bit 4
+       a malformed burst or command. Bit 2, a burst dropped because its ring
+       was closed or lacked the entries. Bit 3, a line sent west with the
+       poison of its DRS (a lost line never sets it). Bit 4
        ``credit_overflow``, a credit return that took the Req or RwD counter
        past 255, as given in "Credits and ready" (from release 1.3, and 0 in
        release 1.2). Bits 31:5 read 0.
@@ -819,13 +870,16 @@ with two zero bits above them.
    * - Requests of different channels, to any lines
      - Every order is free, on M2S, in memory and on TX.
    * - A ring entry
-     - Taken at the command beat. A write entry is freed at the tail when its
-       NDR has arrived, or at once if its line was dropped. A read entry is
-       freed when its last MemRd has issued.
+     - Taken at the command beat and freed at the ring tail, in ring order.
+       A write entry is freed there once its NDR has arrived or its line was
+       dropped. A read entry is freed at the half edge that chooses its last
+       MemRd, one half cycle (longer in a lengthened half cycle) before that
+       MemRd counts as issued.
    * - A command beat that finds its ring short of entries in the cycle in
        which an entry is freed
      - The command may be taken or dropped (the order is free). This arises
-       only when the neighbour has broken the XOFF rule.
+       only when the neighbour has broken the XOFF rule, or after a write
+       burst cut short by an early EOP (see "RX flow control").
    * - A buffer index
      - Never named by a new MemWr while its earlier MemWr may still receive
        an NDR. After ``rst_root_n`` a channel's ring stays closed until every

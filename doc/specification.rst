@@ -96,7 +96,8 @@ data staging. Throughput does not depend on the channel count.
      - up to 300 root cycles
 
 At 32 channels a ring has 8 entries, each channel has 2 reserved tags (tags
-2c and 2c+1), and the round trip bound is 256 root cycles. The bound is
+2c and 2c+1), the cap on shared tags stays 16, and the round trip bound is
+256 root cycles. The bound is
 derived in *Interface*, section "RX flow control", and
 ``model/cxb_model.py --bound`` prints it for either count.
 
@@ -120,9 +121,11 @@ the read-line macros by tag. The reorder tracker keeps a tag list for each
 channel in request order, and egress sends each line west as a two-beat
 burst once it is at the head of its list.
 
-Each channel keeps its commands in a ring in arrival order. A write entry is
-freed at the tail once its NDR has arrived, or at once if its line was
-dropped. A read entry is freed when its last MemRd has issued. A later write
+Each channel keeps its commands in a ring in arrival order, and every entry
+is freed at the ring tail, in ring order. A write entry is freed there once
+its NDR has arrived or its line was dropped. A read entry is freed at the
+half edge that chooses its last MemRd, one half cycle before that MemRd
+counts as issued. A later write
 may issue while an earlier read of the channel waits, but a read never issues
 ahead of an earlier write's NDR. This rule holds against a device that
 completes Req and RwD messages out of order.
