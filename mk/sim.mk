@@ -1,4 +1,7 @@
-SIM_DIR := $(BUILD)/tb
+# the bench reads the channel count from the ID register, so another count only sets the
+# parameter of the top level, in a build folder of its own
+BENCH_DEFINES := $(if $(filter-out 16,$(NUM_CHANNELS)),+define+CXB_NUM_CHANNELS=$(NUM_CHANNELS))
+SIM_DIR := $(BUILD)/tb$(if $(BENCH_DEFINES),_$(NUM_CHANNELS))
 BENCH_TOP := cxb_tb
 BENCH_SOURCES := tb/cxb_tb.sv
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
@@ -22,7 +25,7 @@ run_name = $(subst =,_,$(subst :,_,$(1)))
 
 $(SIM_DIR)/bench.f: $(RTL_SOURCES) $(SRAM_MODELS) $(BENCH_SOURCES) mk/sim.mk
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) > $@
+	@printf '%s\n' $(BENCH_DEFINES) $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) > $@
 
 $(SIM_DIR)/verilator/V$(BENCH_TOP): $(SIM_DIR)/bench.f
 	verilator --binary --timing --timescale 1ps/1ps --x-initial unique --x-assign unique -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \

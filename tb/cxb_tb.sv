@@ -116,6 +116,11 @@ module cxb_tb;
     .reg_rdata(reg_rdata)
   );
 
+  // a channel count other than the default of the top level
+`ifdef CXB_NUM_CHANNELS
+  defparam dut.NUM_CHANNELS = `CXB_NUM_CHANNELS;
+`endif
+
   typedef struct packed {
     logic [255:0] data;
     logic         sop;
@@ -398,6 +403,19 @@ module cxb_tb;
   int           wlat_n /*verilator public_flat_rw*/ = 0;
   int           rlat_n /*verilator public_flat_rw*/ = 0;
   bit           read_meas_armed /*verilator public_flat_rw*/ = 0;
+
+  // S2M messages held by the device, and a half reset placed against the flit that carries one
+  bit           drs_wait [128];
+  bit           ndr_wait [256];
+  int           race_armed /*verilator public_flat_rw*/ = 0;
+  longint       race_slot /*verilator public_flat_rw*/ = -1;
+  int           race_tag /*verilator public_flat_rw*/ = -1;
+  int           race_buf /*verilator public_flat_rw*/ = -1;
+  int           race_half_at /*verilator public_flat_rw*/ = 0;
+  int           race_root_at /*verilator public_flat_rw*/ = 0;
+  int           race_root_width /*verilator public_flat_rw*/ = 0;
+  int           link_lag /*verilator public_flat_rw*/ = 0;
+  int           lag_left /*verilator public_flat_rw*/ = 0;
 
   // M2S credits past 255, returned on purpose
   int           fill_class /*verilator public_flat_rw*/ = -1;
@@ -735,6 +753,10 @@ module cxb_tb;
     if (!ok)
       fail($sformatf("TX line on channel %0d for address %h: err %0b data %h..., expected err %0b data %h... (mode %0d)",
                      c, t.addr, ilk_tx_err, line[127:0], t.err, t.data[127:0], t.mode));
+    // a line sent without the error carries its own DRS, so that DRS must have come in first
+    if (!ilk_tx_err && !(line_done.exists(int'(t.id)) && line_done[int'(t.id)] < tx_sop_slot))
+      fail($sformatf("TX line on channel %0d for address %h left west at slot %0d before the last DRS slot of its own MemRd",
+                     c, t.addr, tx_sop_slot));
   endtask
 
   // ordering bookkeeping
@@ -751,8 +773,9 @@ module cxb_tb;
     return !rst_half_n && half_idx < half_assert_hidx + 4;
   endfunction
 
+  // a lagging link layer goes on for lag_left half edges after rst_half_n falls
   function automatic bit link_blocked();
-    return !link_ready_drv || !rst_half_n;
+    return !link_ready_drv || (!rst_half_n && lag_left == 0);
   endfunction
 
   // m2s flit receiver
@@ -1025,8 +1048,8 @@ module cxb_tb;
     smsg_t s;
     forever begin
       idx.delete();
-      for (int i = 0; i < wr_ops.size(); i++) if (wr_ops[i].ready <= 64'(slot)) idx.push_back(i);
-      for (int i = 0; i < rd_ops.size(); i++) if (rd_ops[i].ready <= 64'(slot)) idx.push_back(1000 + i);
+      for (int i = 0; i < wr_ops.size(); i++) if (wr_ops[i].ready <= 64'(slot) && !ndr_wait[wr_ops[i].bufi]) idx.push_back(i);
+      for (int i = 0; i < rd_ops.size(); i++) if (rd_ops[i].ready <= 64'(slot) && !drs_wait[rd_ops[i].tag]) idx.push_back(1000 + i);
       if (idx.size() == 0) break;
       if (dev_order == 1) pick = 0;
       else if (dev_order == 2) pick = 0;
@@ -1094,6 +1117,11 @@ module cxb_tb;
         s = s2m_q[i];
         if (!s.drs && ndr_crd > 0) begin
           f[16 + 64 * nh +: 64] = {51'b0, 1'b0, s.tag, 4'h1};
+          if (race_armed == 2) begin
+            race_armed = 0;
+            race_slot = slot;
+            race_buf = int'(s.tag);
+          end
           ndr_crd--;
           ndr_sent++;
           dmem[s.addr] = s.data;
@@ -1134,6 +1162,11 @@ module cxb_tb;
         drs_done++;
         tag_busy[o.tag] = 0;
         line_done[int'(tag_id[o.tag])] = slot;
+        if (race_armed == 1) begin
+          race_armed = 0;
+          race_slot = slot;
+          race_tag = int'(o.tag);
+        end
         last_drs_slot = slot;
         if (meas_latency) read_meas_armed = 1;
       end
@@ -1312,6 +1345,11 @@ module cxb_tb;
     m2s_grant();
     up = link_auto ? (rst_half_n && rst_half_want) : link_want;
     if (!rst_half_n && link_auto) up = 0;
+    if (lag_left > 0) begin
+      up = link_ready_drv;
+      lag_left--;
+      if (lag_left == 0) link_reset();
+    end
     if (up && !link_ready_drv) link_up_hidx = half_idx;
     if (!up) link_up_hidx = 1 << 40;
     link_ready_drv = up;
@@ -1620,6 +1658,19 @@ module cxb_tb;
       end
     end
 
+    // a half reset, and optionally a root reset, dated from the flit that completed the armed
+    // DRS line or carried the armed NDR. With race_armed at 3 the half reset falls in the root
+    // cycle before the half edge that launches the last slot of the line of race_tag.
+    if (race_armed == 3 && !half_edge && drs_open.size() > 0 && int'(drs_open[0].tag) == race_tag && drs_head_sent == 3) begin
+      race_armed = 1;
+      rst_half_want = 0;
+    end
+    if (race_slot >= 0) begin
+      if (slot == race_slot + race_half_at) rst_half_want = 0;
+      if (race_root_width > 0 && slot == race_slot + race_root_at) rst_root_want = 0;
+      if (race_root_width > 0 && slot == race_slot + race_root_at + race_root_width) rst_root_want = 1;
+    end
+
     // divider sync requests
     div_sync = 1'b0;
     if (sync_want && phase_known) begin
@@ -1654,7 +1705,8 @@ module cxb_tb;
         credit_clear(slot, slot + 1, slot, slot + 24);
         half_assert_slot = slot;
         half_assert_hidx = half_idx;
-        link_reset();
+        lag_left = link_lag;
+        if (lag_left == 0) link_reset();
       end else begin
         $display("note: rst_half_n driven high at slot %0d", slot);
         half_release_slot = slot;
@@ -2586,6 +2638,190 @@ module cxb_tb;
         wait_done(2000, "a write across a half reset");
         rd(c, abase(10, c) + 46'(k), 1);
         wait_done(2000, "a read of that write");
+      end
+
+      // S2M messages taken in the first half cycle of the reset
+      race_cases();
+    endtask
+
+    // Reads of eight lines on three channels issue, and the device holds their DRS. T is the
+    // lowest shared-pool tag among them, and only its DRS is sent. The half reset falls half_at
+    // root cycles after the flit with its last slot, so the bridge's synchronizer samples the
+    // fall at the next half edge and the line reaches the reorder tracker in the first half cycle
+    // of the reset. A root reset drops the reads before that DRS (root_before), or pulses for
+    // root_width cycles from root_at after the flit. With lag the half reset falls in the root
+    // cycle before the flit and the link layer still launches it. New reads of eight lines on
+    // every channel follow, with every DRS held until T is named again. A shared tag is never
+    // given to the first line of a channel while its reserved tags are free, so T comes back
+    // behind another line, and the device holds its DRS until every line ahead of it has left west.
+    task automatic race_read(int k, bit root_before, int half_at, int root_at, int root_width, int lag);
+      int held = rd_ops.size() + 24;
+      int tag = 128;
+      int c;
+      int n = 0;
+      $display("race case %0d: root reset before %0b, half reset at +%0d, root reset at +%0d for %0d, link lag %0d",
+               k, root_before, half_at, root_at, root_width, lag);
+      for (int t = 0; t < 128; t++) drs_wait[t] = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        rd(ch(2 * i + 1), abase(15, ch(2 * i + 1)) + 46'(16 * k), 4);
+        rd(ch(2 * i + 1), abase(15, ch(2 * i + 1)) + 46'(16 * k + 4), 4);
+      end
+      while (rd_ops.size() != held) begin
+        wslots(1);
+        n++;
+        if (n > 800) fatal($sformatf("race case %0d: %0d reads held by the device, expected %0d", k, rd_ops.size(), held));
+      end
+      foreach (rd_ops[i]) if (rd_ops[i].tag >= 7'd64 && int'(rd_ops[i].tag) < tag) tag = int'(rd_ops[i].tag);
+      if (tag == 128) fatal($sformatf("race case %0d: no read took a shared tag", k));
+      if (root_before) begin
+        rst_root_want = 0;
+        wslots(8);
+        rst_root_want = 1;
+        wslots(40);
+      end
+
+      race_tag = tag;
+      race_half_at = half_at;
+      race_root_at = root_at;
+      race_root_width = root_width;
+      link_lag = lag;
+      race_armed = (lag > 0) ? 3 : 1;
+      drs_wait[tag] = 1'b0;
+      n = 0;
+      while (race_slot < 0) begin
+        wslots(1);
+        n++;
+        if (n > 400) fatal($sformatf("race case %0d: the DRS of tag %0d was not sent", k, tag));
+      end
+      wslots(30);
+      if (rst_half_n) fatal($sformatf("race case %0d: rst_half_n did not fall", k));
+      $display("race case %0d: last DRS slot of tag %0d launched at slot %0d, rst_half_n fell at slot %0d",
+               k, tag, race_slot, half_assert_slot);
+      link_lag = 0;
+      race_slot = -1;
+      race_root_width = 0;
+      for (int t = 0; t < 128; t++) drs_wait[t] = 1'b1;
+      rst_half_want = 1;
+      wslots(20);
+
+      for (int i = 0; i < nch; i++) begin
+        rd(i, abase(16, i) + 46'(16 * k), 4);
+        rd(i, abase(16, i) + 46'(16 * k + 4), 4);
+      end
+      n = 0;
+      while (!tag_busy[tag]) begin
+        wslots(1);
+        n++;
+        if (n > 2000) fatal($sformatf("race case %0d: tag %0d not given again", k, tag));
+      end
+      c = tag_chan[tag];
+      if (tx_exp[c].size() == 0 || tx_exp[c][0].id == tag_id[tag])
+        fatal($sformatf("race case %0d: tag %0d given again to the first line of channel %0d", k, tag, c));
+      for (int t = 0; t < 128; t++) drs_wait[t] = (t == tag);
+      n = 0;
+      while (!(tx_exp[c].size() > 0 && tx_exp[c][0].id == tag_id[tag] && all_others_sent(c)) && errors == 0) begin
+        wslots(1);
+        n++;
+        if (n > 6000) begin
+          pending_summary();
+          fatal($sformatf("race case %0d: the lines ahead of tag %0d did not leave west", k, tag));
+        end
+      end
+      if (errors == 0) $display("race case %0d: tag %0d given again on channel %0d, whose earlier lines have left west", k, tag, c);
+      wslots(40);
+      drs_wait[tag] = 1'b0;
+      wait_done(3000, $sformatf("race case %0d", k));
+      settle_credits($sformatf("race case %0d", k));
+    endtask
+
+    function automatic bit all_others_sent(int c);
+      for (int i = 0; i < MAXCH; i++) if (i != c && tx_exp[i].size() != 0) return 0;
+      return 1;
+    endfunction
+
+    // Writes on three channels have their data sent and the device holds their NDR. The NDR of
+    // the first line of channel 3 alone is sent, and the half reset falls half_at root cycles
+    // after its flit. New writes on every channel and reads of them follow.
+    task automatic race_write(int k, bit root_before, int half_at);
+      int c = ch(3);
+      int n = 0;
+      $display("race case %0d: NDR, root reset before %0b, half reset at +%0d", k, root_before, half_at);
+      for (int b = 0; b < 256; b++) ndr_wait[b] = 1'b1;
+      for (int i = 0; i < 3; i++) wr(ch(2 * i + 1), abase(17, ch(2 * i + 1)) + 46'(8 * k), 2);
+      while (wr_ops.size() != 6) begin
+        wslots(1);
+        n++;
+        if (n > 600) fatal($sformatf("race case %0d: %0d writes held by the device, expected 6", k, wr_ops.size()));
+      end
+      if (root_before) begin
+        rst_root_want = 0;
+        wslots(8);
+        rst_root_want = 1;
+        wslots(40);
+      end
+      race_half_at = half_at;
+      race_armed = 2;
+      foreach (wr_ops[i]) begin
+        if (int'(wr_ops[i].chan) == c) begin
+          ndr_wait[wr_ops[i].bufi] = 1'b0;
+          break;
+        end
+      end
+      n = 0;
+      while (race_slot < 0) begin
+        wslots(1);
+        n++;
+        if (n > 400) fatal($sformatf("race case %0d: the held NDR was not sent", k));
+      end
+      wslots(30);
+      $display("race case %0d: NDR for buffer %0d launched at slot %0d, rst_half_n fell at slot %0d",
+               k, race_buf, race_slot, half_assert_slot);
+      race_slot = -1;
+      for (int b = 0; b < 256; b++) ndr_wait[b] = 1'b0;
+      rst_half_want = 1;
+      wslots(20);
+      for (int i = 0; i < nch; i++) begin
+        wr(i, abase(18, i) + 46'(8 * k), 2);
+        rd(i, abase(18, i) + 46'(8 * k), 2);
+      end
+      wait_done(4000, $sformatf("race case %0d", k));
+      settle_credits($sformatf("race case %0d", k));
+    endtask
+
+    // +race_case=N runs case N alone
+    task automatic race_cases();
+      int only = -1;
+      int k = 0;
+      void'($value$plusargs("race_case=%d", only));
+      lat_min = 20;
+      lat_max = 40;
+      dev_order = 0;
+      drs_gaps = 0;
+      // the DRS of a read that a root reset dropped, and the same DRS from a lagging link layer
+      for (int o = 0; o < 3; o++) begin
+        if (only < 0 || only == k) race_read(k, 1'b1, o % 2, 0, 0, o / 2);
+        k++;
+      end
+      // root and half resets together, and a root reset shortly after the half reset
+      for (int o = 0; o < 2; o++) begin
+        for (int w = 1; w <= 2; w++) begin
+          if (only < 0 || only == k) race_read(k, 1'b0, o, o, w, 0);
+          k++;
+        end
+        for (int d = 1; d <= 3; d++) begin
+          if (only < 0 || only == k) race_read(k, 1'b0, o, o + d, 1, 0);
+          k++;
+        end
+      end
+      // the half reset alone, and two root cycles after the flit
+      if (only < 0 || only == k) race_read(k, 1'b0, 0, 0, 0, 0);
+      k++;
+      if (only < 0 || only == k) race_read(k, 1'b1, 2, 0, 0, 0);
+      k++;
+      // an NDR, with and without a root reset before it
+      for (int o = 0; o < 4; o++) begin
+        if (only < 0 || only == k) race_write(k, o / 2 == 1, o % 2);
+        k++;
       end
     endtask
 
@@ -3982,6 +4218,7 @@ module cxb_tb;
           "workload": limit += 40000;
           "random": limit += 80000;
           "reset_slip", "reset_slip_write", "reset_slip_burst": limit += 80000;
+          "reset_half": limit += 80000;
           default: limit += 30000;
         endcase
       end
