@@ -120,6 +120,9 @@ module cxb_rob #(
   assign lost = half_in_reset ? (pending & ~orphan) : '0;
   assign outstanding_next = pending & ~set_vec & {128{~half_in_reset}};
 
+  // A DRS taken in the first half cycle of a half reset sets its bit in the second root
+  // cycle, after the reset has cleared outstanding and freed the orphans. Only an outstanding
+  // tag is made ready, so a freed tag never comes back with its ready bit set.
   always_ff @(posedge clk_root) begin
     outstanding <= outstanding_next;
     if (rst_root) begin
@@ -130,7 +133,7 @@ module cxb_rob #(
     else begin
       busy <= (busy | issue_vec) & ~free_vec & ~(set_vec & orphan) & ~({128{half_in_reset}} & orphan);
       orphan <= orphan & outstanding_next;
-      ready <= (ready & ~free_vec) | (set_vec & ~orphan) | lost;
+      ready <= (ready & ~free_vec) | (set_vec & outstanding & ~orphan) | lost;
     end
   end
 
@@ -396,6 +399,7 @@ module cxb_rob #(
       assert (!(issue && busy[rd_issue_tag]));
       assert (!(issue && pop1_valid && pop1_tag == rd_issue_tag));
       assert (!(write_second && !half_in_reset && !outstanding[drs_tag]));
+      assert ((ready & ~busy) == '0);
       assert ((first_write & first_read) == 2'b00);
       assert ((second_write & second_read) == 2'b00);
       // a beat read never falls in a cycle that gives its macros the DRS address
