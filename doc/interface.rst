@@ -889,7 +889,9 @@ with two zero bits above them.
    * - A read tag
      - Never named by a new MemRd while a DRS for it may still arrive. After
        ``rst_root_n`` a tag whose DRS is still due stays busy until the DRS
-       arrives, and that DRS is consumed and discarded.
+       arrives, and that DRS is consumed and discarded, also when it arrives
+       as ``rst_half_n`` takes effect. A read that names the tag again
+       leaves west only with its own DRS.
    * - An M2S credit returned in the cycle in which one is used
      - Both count.
    * - Two NDR or two DRS headers in one flit

@@ -1558,7 +1558,10 @@ of them:
 #. After a root reset an NDR for a cleared entry is consumed and clears the
    buffer's outstanding bit. A DRS for a tag whose list was cleared is
    consumed and discarded, and the tag becomes free only then. The tag
-   offer excludes every tag whose outstanding bit is set.
+   offer excludes every tag whose outstanding bit is set. A DRS sets its
+   tag's ready bit only while the tag is outstanding, so a DRS that reaches
+   the reorder tracker in the first half cycle of a half reset, after the
+   reset has freed its tag, leaves no free tag ready.
 #. After a root reset a channel's ring stays closed until none of its
    buffers is outstanding.
 #. The same-line hold compares a MemWr with every earlier write of its
