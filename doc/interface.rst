@@ -752,9 +752,9 @@ not a multiple of 4, reads 0, ignores a write and is still acknowledged.
      - ID
      - read only
      - by release
-     - 0xCB03_00NN in release 2.0, 0xCB02_00NN in release 1.3 (a metal
-       revision of 1.2) and 0xCB01_00NN in release 1.2. NN is
-       ``NUM_CHANNELS``, 0x10 as built.
+     - 0xCB04_00NN in release 2.1, 0xCB03_00NN in release 2.0,
+       0xCB02_00NN in release 1.3 (a metal revision of 1.2) and 0xCB01_00NN
+       in release 1.2. NN is ``NUM_CHANNELS``, 0x10 as built.
    * - 0x004
      - CHAN_EN
      - read, write

@@ -1488,7 +1488,7 @@ and four half cycles ahead of a lone message's flit, and launches returns
 on a full Req counter with ``cxl_link_ready`` and ``rst_half_n`` falling.
 The three reset runs set the bit before their reset, the ``ready`` run
 returns credits while ``cxl_link_ready`` is low, and every run ends with
-the bit clear. The ID checks expect 0xCB03_00NN.
+the bit clear. The ID checks expect 0xCB04_00NN.
 
 The project's own scripts cover what sign-off does not measure: insertion
 delay for each clock, skew within each domain, skew between launch and

@@ -34,7 +34,7 @@ module cxb_regs #(
   localparam logic [11:0] ADDR_DROP_LEN = 12'h014;
   localparam logic [11:0] ADDR_TX_ERR = 12'h018;
 
-  localparam logic [31:0] ID_VALUE = 32'hCB03_0000 | 32'(NUM_CHANNELS);
+  localparam logic [31:0] ID_VALUE = 32'hCB04_0000 | 32'(NUM_CHANNELS);
   localparam logic [31:0] CHAN_MASK = (NUM_CHANNELS >= 32) ? 32'hFFFF_FFFF : ((32'd1 << NUM_CHANNELS) - 32'd1);
   localparam logic [4:0] XOFF_THRESH_DEFAULT = 5'd7;
 

@@ -28,7 +28,7 @@ module cxb_tb;
   localparam logic [11:0] R_DROP_CMD = 12'h010;
   localparam logic [11:0] R_DROP_LEN = 12'h014;
   localparam logic [11:0] R_TX_ERR = 12'h018;
-  localparam logic [31:0] ID_BASE = 32'hCB03_0000;
+  localparam logic [31:0] ID_BASE = 32'hCB04_0000;
   localparam logic [31:0] CREDIT_OVERFLOW = 32'h10;
 
   // dut ports
