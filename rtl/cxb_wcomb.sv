@@ -98,6 +98,7 @@ module cxb_wcomb #(
   logic [NUM_CHANNELS-1:0]             wr_is_done;
   logic [NUM_CHANNELS-1:0]             wr_next_cont;
   logic [NUM_CHANNELS-1:0][3:0]        wr_hash;
+  logic [NUM_CHANNELS-1:0][RING-1:0]   hash_hit;
   logic [NUM_CHANNELS-1:0]             hash_hold;
   logic [NUM_CHANNELS-1:0]             after_read;
   logic [NUM_CHANNELS-1:0]             after_done;
@@ -132,24 +133,44 @@ module cxb_wcomb #(
   logic [NUM_CHANNELS-1:0]             wr_line_load;
   logic [NUM_CHANNELS-1:0]             rd_line_load;
 
-  // address macro loads
-  logic [2*NUM_CHANNELS-1:0] load_need;
-  logic [CHAN_W-1:0]         load_scan;
-  logic                      load_pick_wr;
-  logic                      load_pick_rd;
-  logic                      load_sel_valid;
-  logic [LOAD_W-1:0]         load_sel;
-  logic [7:0]                load_sel_buf;
-  logic                      load_go;
-  logic                      load_rd_valid;
-  logic [LOAD_W-1:0]         load_rd;
-  logic [SLOT_W-1:0]         load_rd_slot;
-  logic                      load_land;
-  logic                      load_fill;
-  logic [NUM_CHANNELS-1:0]   wr_load_hit;
-  logic [NUM_CHANNELS-1:0]   rd_load_hit;
-  logic [NUM_CHANNELS-1:0]   load_used;
-  logic [45:0]               fill_addr;
+  // same-line checks: outstanding entries found to hold another line than the candidate, and
+  // one found to hold the candidate's own line
+  logic [NUM_CHANNELS-1:0][RING-1:0]   line_differs;
+  logic [NUM_CHANNELS-1:0]             same_found;
+  logic [NUM_CHANNELS-1:0][SLOT_W-1:0] same_slot;
+  logic [NUM_CHANNELS-1:0][RING-1:0]   unchecked;
+  logic [NUM_CHANNELS-1:0]             same_wait;
+  logic [NUM_CHANNELS-1:0]             check_need;
+  logic [NUM_CHANNELS-1:0][SLOT_W-1:0] check_slot;
+  logic [NUM_CHANNELS-1:0]             check_hit;
+  logic                                check_land;
+  logic                                landed_differs;
+  logic [45:0]                         check_addr;
+
+  // address macro reads
+  logic [2*NUM_CHANNELS-1:0]           load_need;
+  logic [2*NUM_CHANNELS-1:0]           need_q;
+  logic [NUM_CHANNELS-1:0]             check_q;
+  logic [NUM_CHANNELS-1:0]             after_tail_read;
+  logic [NUM_CHANNELS-1:0]             rd_ahead;
+  logic [NUM_CHANNELS-1:0]             rd_ahead_q;
+  logic [NUM_CHANNELS-1:0][SLOT_W-1:0] check_slot_q;
+  logic [2*NUM_CHANNELS-1:0]           upper;
+  logic [2*NUM_CHANNELS-1:0]           grant;
+  logic [2*NUM_CHANNELS-1:0]           landing;
+  logic [LOAD_W-1:0]                   load_pointer;
+  logic [LOAD_W-1:0]                   load_pick;
+  logic [SLOT_W-1:0]                   load_pick_slot;
+  logic                                load_go;
+  logic                                load_rd_valid;
+  logic [LOAD_W-1:0]                   load_rd;
+  logic                                load_rd_check;
+  logic [SLOT_W-1:0]                   load_rd_slot;
+  logic                                load_fill;
+  logic [NUM_CHANNELS-1:0]             wr_load_hit;
+  logic [NUM_CHANNELS-1:0]             rd_load_hit;
+  logic [NUM_CHANNELS-1:0]             load_used;
+  logic [45:0]                         fill_addr;
 
   // macros
   logic [3:0][127:0] data_rdata;
@@ -169,6 +190,46 @@ module cxb_wcomb #(
       value = value ^ line[4*i +: 4];
     end
     return value;
+  endfunction
+
+  // lowest request, by a log-depth prefix OR
+  function automatic logic [2*NUM_CHANNELS-1:0] lowest(input logic [2*NUM_CHANNELS-1:0] request);
+    logic [2*NUM_CHANNELS-1:0] below;
+    below = request << 1;
+    for (int d = 1; d < 2 * NUM_CHANNELS; d = d * 2) begin
+      below = below | (below << d);
+    end
+    return request & ~below;
+  endfunction
+
+  // index of the lowest set entry, by a tree of pairs
+  function automatic logic [SLOT_W-1:0] first_slot(input logic [RING-1:0] set);
+    logic [RING-1:0]              any;
+    logic [RING-1:0][SLOT_W-1:0] index;
+    for (int s = 0; s < RING; s++) begin
+      any[s] = set[s];
+      index[s] = SLOT_W'(s);
+    end
+    for (int w = 1; w < RING; w = w * 2) begin
+      for (int s = 0; s + w < RING; s = s + 2 * w) begin
+        if (~any[s]) begin
+          index[s] = index[s+w];
+        end
+        any[s] = any[s] | any[s+w];
+      end
+    end
+    return index[0];
+  endfunction
+
+  function automatic logic [LOAD_W-1:0] encode(input logic [2*NUM_CHANNELS-1:0] hot);
+    logic [LOAD_W-1:0] index;
+    index = '0;
+    for (int r = 0; r < 2 * NUM_CHANNELS; r++) begin
+      if (hot[r]) begin
+        index = index | LOAD_W'(r);
+      end
+    end
+    return index;
   endfunction
 
   assign alloc_chan = alloc_buf[7 -: CHAN_W];
@@ -233,15 +294,19 @@ module cxb_wcomb #(
     end
   end
 
-  // same-address hold
-  // a write waits while an issued write of its channel with the same address hash has
-  // no completion. Issued writes of the channel are all older, so no age check is needed.
+  // same-line hold
+  // The 4-bit hash only selects the outstanding writes of the channel that may hold the
+  // candidate's line. Each of them is checked against the candidate's full address in the
+  // address macro, and the candidate waits only while one is unchecked or holds its line.
+  // Issued writes of the channel are all older, so no age check is needed. The line after
+  // the candidate is gated by the hash alone.
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       hash_hold[c] = 1'b0;
       after_hold[c] = (after_hash[c] == wr_hash[c]);
       for (int s = 0; s < RING; s++) begin
-        if (buf_out[c*RING+s] & (ent_hash[c*RING+s] == wr_hash[c])) begin
+        hash_hit[c][s] = buf_out[c*RING+s] & (ent_hash[c*RING+s] == wr_hash[c]);
+        if (hash_hit[c][s] & ~line_differs[c][s]) begin
           hash_hold[c] = 1'b1;
         end
         if (buf_out[c*RING+s] & (ent_hash[c*RING+s] == after_hash[c])) begin
@@ -469,60 +534,145 @@ module cxb_wcomb #(
     assign ent_hash[c*RING +: RING] = ent_hash_q;
   end
 
-  // address macro loads
-  // only the first line of a burst is loaded from the macro. Later lines take the
-  // issued address plus one, and an entry that arrives at an empty ring takes its
-  // address from the command.
+  // same-line checks
+  // The candidate's own entry is outstanding from its choice until it advances, so it is never
+  // checked. A check that finds the candidate's line parks the channel until that write's NDR.
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      load_need[2*c] = has_wr[c] & ~wr_is_read[c] & ~wr_is_drop[c] & ~wr_addr_ok[c];
-      load_need[2*c+1] = tail_valid[c] & tail_read[c] & ~read_all[c] & ~rd_addr_ok[c];
+      unchecked[c] = hash_hit[c] & ~line_differs[c] & ~next_wr_hot[c];
+      same_wait[c] = same_found[c] & buf_out[c*RING + int'(same_slot[c])];
+      check_need[c] = has_wr[c] & ~wr_is_read[c] & ~wr_is_drop[c] & wr_addr_ok[c] & (|unchecked[c]) & ~same_wait[c];
+      check_slot[c] = first_slot(unchecked[c]);
     end
   end
 
-  // a pointer walks the channels, one a cycle, and starts a load for the channel it
-  // points at. Loads are rare, so a wait of one round is taken instead of an arbiter.
-  assign load_pick_wr = load_need[2*load_scan];
-  assign load_pick_rd = load_need[2*load_scan+1];
-  assign load_go = load_sel_valid & ~addr_wr_valid;
-  assign load_land = load_rd_valid;
+  // address macro reads
+  // Only the first line of a burst is loaded from the macro. Later lines take the issued
+  // address plus one, and an entry that arrives at an empty ring takes its address from the
+  // command. Each channel has two requesters, the write side (a load or a same-line check)
+  // and the read side.
+  // A read that follows a read at the tail is loaded ahead, from the issue of the last line
+  // of the tail entry. Its word then lands just after the tail moves to it, so that two
+  // channels can carry the full read rate. A load ahead that finds the tail not moved is
+  // dropped and needed again.
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      after_tail_read[c] = |(ent_read[c*RING +: RING] & {tail_hot[c][RING-2:0], tail_hot[c][RING-1]});
+      rd_ahead[c] = read_issued[c] & (lines_issued[c] == {1'b0, tail_lines[c]}) & after_tail_read[c]
+                  & (used[c] > (SLOT_W+1)'(1));
+      load_need[2*c] = (has_wr[c] & ~wr_is_read[c] & ~wr_is_drop[c] & ~wr_addr_ok[c]) | check_need[c];
+      load_need[2*c+1] = (tail_valid[c] & tail_read[c] & ~read_all[c] & ~rd_addr_ok[c]) | rd_ahead[c];
+    end
+    for (int r = 0; r < 2 * NUM_CHANNELS; r++) begin
+      landing[r] = load_rd_valid & (load_rd == LOAD_W'(r));
+    end
+  end
 
-  // A command and a macro load share one path into the address registers. The
-  // command wins, and a load that loses is started again by the pointer.
-  assign fill_addr = alloc_valid ? alloc_addr : addr_rdata[45:0];
-  assign load_fill = load_land & ~alloc_valid;
+  // The needs are registered, so the arbiter starts from flops. A requester that is picked,
+  // or whose word lands, is masked from the register until its result shows in its state.
+  always_ff @(posedge clk_root) begin
+    if (rst_root) begin
+      need_q <= '0;
+    end
+    else begin
+      need_q <= load_need & ~(grant & {(2*NUM_CHANNELS){load_go}}) & ~landing;
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    check_q <= check_need;
+    rd_ahead_q <= rd_ahead;
+    check_slot_q <= check_slot;
+  end
+
+  // round robin from the pointer; command writes to the macro take the cycle first
+  always_comb begin
+    for (int r = 0; r < 2 * NUM_CHANNELS; r++) begin
+      upper[r] = (LOAD_W'(r) >= load_pointer);
+    end
+    grant = lowest(need_q & upper) | (lowest(need_q) & {(2*NUM_CHANNELS){~|(need_q & upper)}});
+    load_go = (|need_q) & ~addr_wr_valid;
+    load_pick = encode(grant);
+    load_pick_slot = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (grant[2*c]) begin
+        load_pick_slot = load_pick_slot | (check_q[c] ? check_slot_q[c] : next_wr[c]);
+      end
+      if (grant[2*c+1]) begin
+        load_pick_slot = load_pick_slot | (tail[c] + SLOT_W'(rd_ahead_q[c]));
+      end
+    end
+  end
 
   always_ff @(posedge clk_root) begin
     if (rst_root) begin
-      load_scan <= '0;
-      load_sel_valid <= 1'b0;
+      load_pointer <= '0;
       load_rd_valid <= 1'b0;
     end
     else begin
-      load_scan <= load_scan + CHAN_W'(1);
-      load_rd_valid <= load_go;
       if (load_go) begin
-        load_sel_valid <= 1'b0;
+        load_pointer <= load_pick + LOAD_W'(1);
       end
-      else if (~load_sel_valid & ~load_rd_valid & (load_pick_wr | load_pick_rd)) begin
-        load_sel_valid <= 1'b1;
+      load_rd_valid <= load_go;
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (load_go) begin
+      load_rd <= load_pick;
+      load_rd_check <= ~load_pick[0] & check_q[load_pick[LOAD_W-1:1]];
+      load_rd_slot <= load_pick_slot;
+    end
+  end
+
+  // A command and a macro load share one path into the address registers. The command wins,
+  // and a load that loses is needed again.
+  assign fill_addr = alloc_valid ? alloc_addr : addr_rdata[45:0];
+  assign load_fill = load_rd_valid & ~load_rd_check & ~alloc_valid;
+
+  // A landed word is compared with the candidate in place when it lands, which may be a later
+  // one than it was read for. The result is true of that candidate, and its move clears it.
+  assign check_land = load_rd_valid & load_rd_check;
+  assign check_addr = wr_line_addr[load_rd[LOAD_W-1:1]];
+  assign landed_differs = (addr_rdata[45:0] != check_addr);
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      check_hit[c] = check_land & (load_rd[LOAD_W-1:1] == CHAN_W'(c)) & wr_addr_ok[c] & ~advance[c];
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (rst_root) begin
+      line_differs <= '0;
+      same_found <= '0;
+    end
+    else begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        if (advance[c]) begin
+          line_differs[c] <= '0;
+          same_found[c] <= 1'b0;
+        end
+        else if (check_hit[c] & landed_differs) begin
+          line_differs[c][load_rd_slot] <= 1'b1;
+        end
+        else if (check_hit[c]) begin
+          same_found[c] <= 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk_root) begin
-    if (~load_sel_valid) begin
-      load_sel <= {load_scan, ~load_pick_wr};
-      load_sel_buf <= load_pick_wr ? 8'({load_scan, next_wr[load_scan]}) : 8'({load_scan, tail[load_scan]});
-    end
-    if (load_go) begin
-      load_rd <= load_sel;
-      load_rd_slot <= load_sel_buf[SLOT_W-1:0];
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (check_hit[c] & ~landed_differs) begin
+        same_slot[c] <= load_rd_slot;
+      end
     end
   end
 
-  assign addr_ce = addr_wr_valid | load_sel_valid;
-  assign addr_addr = addr_wr_valid ? addr_wr_buf : load_sel_buf;
+  assign addr_ce = addr_wr_valid | load_go;
+  assign addr_addr = addr_wr_valid ? addr_wr_buf : 8'({load_pick[LOAD_W-1:1], load_pick_slot});
 
   cxb_sram_256x64 u_addr (
     .clk   (clk_root),
@@ -611,6 +761,39 @@ module cxb_wcomb #(
   always_ff @(posedge clk_root) begin
     if (rst_root) root_reset_seen <= 1'b1;
     if (rst_half) half_reset_seen <= 1'b1;
+  end
+
+  // line addresses as written, for the same-line checks below. Like the flags, the copy feeds
+  // only assertions, and synthesis drops it.
+  logic [45:0] line_shadow [256];
+  always_ff @(posedge clk_root) begin
+    if (addr_wr_valid) line_shadow[addr_wr_buf] <= addr_wr_addr;
+  end
+
+  // same-line checks
+  always_ff @(posedge clk_root) begin
+    if (~rst_root & root_reset_seen) begin
+      assert (~load_rd_valid | (addr_rdata[45:0] == line_shadow[{load_rd[LOAD_W-1:1], load_rd_slot}]))
+        else $error("address word of buffer %0d differs from the address written", {load_rd[LOAD_W-1:1], load_rd_slot});
+    end
+    if (~rst_root & root_reset_seen & half_reset_seen) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        assert (~cand_wr[c] | (wr_line_addr[c] == line_shadow[c*RING + int'(next_wr[c])]))
+          else $error("write candidate of channel %0d offered with another line's address", c);
+        for (int s = 0; s < RING; s++) begin
+          assert (~(cand_wr[c] & buf_out[c*RING+s] & (SLOT_W'(s) != next_wr[c])
+                    & (line_shadow[c*RING+s] == wr_line_addr[c])))
+            else $error("write on channel %0d offered while buffer %0d holds its line without an NDR", c, c*RING+s);
+          assert (~(cand_wr_next[c] & buf_out[c*RING+s] & (SLOT_W'(s) != next_wr[c])
+                    & (line_shadow[c*RING+s] == wr_line_addr[c] + 46'd1)))
+            else $error("next write on channel %0d offered while buffer %0d holds its line without an NDR", c, c*RING+s);
+          assert (~(wr_addr_ok[c] & buf_out[c*RING+s] & line_differs[c][s] & (line_shadow[c*RING+s] == wr_line_addr[c])))
+            else $error("buffer %0d marked as another line than the candidate of channel %0d, which it holds", c*RING+s, c);
+        end
+        assert (~(wr_addr_ok[c] & same_wait[c] & (line_shadow[c*RING + int'(same_slot[c])] != wr_line_addr[c])))
+          else $error("channel %0d waits for buffer %0d, which holds another line", c, c*RING + int'(same_slot[c]));
+      end
+    end
   end
 
   // ordering checks
