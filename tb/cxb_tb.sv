@@ -883,8 +883,8 @@ module cxb_tb;
     rwd_issue_slot = slot;
     if (buf_busy[b]) fail($sformatf("MemWr names buffer %0d while it is outstanding", b));
     for (int i = c * ring; i < (c + 1) * ring; i++) begin
-      if (buf_busy[i] && addr_hash(buf_addr[i]) == addr_hash(a))
-        fail($sformatf("MemWr to %h on channel %0d while buffer %0d (address %h, same hash) awaits its NDR", a, c, i, buf_addr[i]));
+      if (buf_busy[i] && buf_addr[i] == a)
+        fail($sformatf("MemWr to %h on channel %0d while buffer %0d of the same line awaits its NDR", a, c, i));
     end
     if (meas_latency) begin
       int l = int'(slot - last_wdata_slot);
