@@ -850,11 +850,14 @@ with two zero bits above them.
      - Outcome
    * - Writes of one channel
      - MemWr messages are issued in arrival order.
-   * - Two writes of one channel to one line, or to lines with the same hash
-     - The later MemWr is held until every earlier write of its channel with
-       the same hash has its NDR, and so are the writes of the channel that
-       follow it. Memory keeps the later data. The hold counts as contention
-       for the latency bound.
+   * - Two writes of one channel to one line
+     - The later MemWr is held until the earlier one has its NDR, and so are
+       the writes of the channel that follow it. Memory keeps the later data.
+       The hold counts as contention for the latency bound.
+   * - Two writes of one channel to different lines with the same hash
+     - The later MemWr is never held for an NDR. It may wait a few root
+       cycles while its address is checked, which counts as contention for
+       the latency bound.
    * - A read after a write of one channel to the same line
      - The read issues only after every earlier write of its channel has its
        NDR, and returns the new data.
@@ -922,7 +925,9 @@ window of the sustained run, with lines counted as MemWr data completed on
 M2S for writes and as TX lines for reads. The stated figure is at least
 28.8 GB/s for writes alone and for reads alone, with 256-byte bursts round
 robin over all channels, a memory round trip within the bound of "RX flow
-control", and credits returned without limiting the rate. Reads need at
+control", and credits returned without limiting the rate, for any line
+addresses in which no write names a line that an outstanding write of its
+channel still holds. Reads need at
 least two channels with lines ready, because egress releases one line every
 four root cycles for each channel, which is 18 GB/s with one channel
 active.

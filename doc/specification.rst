@@ -132,10 +132,16 @@ completes Req and RwD messages out of order.
 
 Two writes of one channel to the same line must reach memory in arrival
 order, although the device may complete them out of order. A MemWr is
-therefore held while an earlier write of its channel with the same 4-bit
-address hash still waits for its NDR, and the later write's data is what
-memory keeps. The hash is defined in *Interface*, section "Ordering and
-shared resources".
+therefore held while an earlier write of its channel to the same line still
+waits for its NDR, and the later write's data is what memory keeps. The
+write combiner keeps a 4-bit hash of every entry's line address (defined in
+*Interface*, section "Ordering and shared resources"). Each outstanding
+write of the channel whose hash matches the candidate's is read from the
+address macro and compared with the candidate's full line address, and
+only a match holds the candidate. Entries found to hold another line are
+kept in a mask of the channel until the candidate moves. The line after the
+candidate, offered for the half cycle in which the candidate issues, is
+offered only when no outstanding write of the channel matches its hash.
 
 Read tags come from a reserved share for each channel and a shared pool with
 a cap for each channel, so a channel that is held by ``ilk_tx_xoff`` cannot
@@ -168,7 +174,7 @@ Units
        reset.
    * - ``cxb_packer``
      - half
-     - Write and read candidates, ordering check and address hash hold, slot
+     - Write and read candidates, ordering check and same-line hold, slot
        choice, data staging, M2S flit register
    * - ``cxb_m2s_credits``
      - half
@@ -302,10 +308,15 @@ stated rate:
   after. In a lengthened half cycle (section "Divider phase") the earlier
   root cycles make no packer read, because the data would land while the
   packer still holds that of the previous read.
-* The address macro carries one write and one read for each entry, which is
-  8 accesses in 10 cycles at the write rate. The packer keeps the tail
-  address of each channel in registers, so the macro read is off the latency
-  path.
+* The address macro takes one write for each entry. It is read for the
+  first line of a write burst that meets a busy ring, for a read command at
+  the ring tail, loaded ahead as the read before it issues its last line,
+  and for each same-line check, about one for every two lines at random
+  addresses and a round trip of 300 root cycles. Command writes come first,
+  and a round-robin arbiter over two requesters a channel, from registered
+  needs, serves the reads in the next free root cycle. The packer keeps the
+  tail address of each channel in registers, so the macro read is off the
+  latency path.
 * A DRS line is written beat 0 first and beat 1 in a later cycle, in the
   order in which TX reads them, and is marked ready after the second write.
   Beat 0 is written in the first root cycle of a half cycle and beat 1 in
