@@ -304,6 +304,8 @@ module cxb_tb;
   int           cmd_e1 /*verilator public_flat_rw*/ = 0;
   bit           xoff_check_on /*verilator public_flat_rw*/ = 0;
   bit           xoff_exact_on /*verilator public_flat_rw*/ = 0;
+  bit           stop_count_on /*verilator public_flat_rw*/ = 0;
+  int           xoff_stops /*verilator public_flat_rw*/ = 0;
 
   // expectations
   wexp_t        mw_exp [MAXCH][$];
@@ -382,10 +384,10 @@ module cxb_tb;
   int           memwr_seen /*verilator public_flat_rw*/ = 0;
   int           memrd_seen /*verilator public_flat_rw*/ = 0;
   longint       mw_hdr_slots [$];
-  longint       mw_done_slots [$];
   int           tag_chan [128];
   logic [31:0]  tag_id [128];
   longint       line_done [int];
+  longint       carried [longint];
   int           rd_inflight [MAXCH];
   int           rd_inflight_max [MAXCH];
   longint       ndr_slot_chan [MAXCH];
@@ -724,6 +726,7 @@ module cxb_tb;
       return;
     end
     t = tx_exp[c].pop_front();
+    carried[(64'd1 << 40) | longint'(t.id)] = slot;
     ok = 1;
     case (int'(t.mode))
       M_EXACT, M_OPTIONAL: ok = (line == t.data) && (ilk_tx_err == t.err);
@@ -810,7 +813,7 @@ module cxb_tb;
       w.data[128 * w.slots +: 128] = f[16 + 128 * s +: 128];
       w.slots = w.slots + 3'd1;
       if (w.slots == 3'd4) begin
-        mw_done_slots.push_back(slot);
+        if (w.check) carried[(longint'(w.chan) << 32) | longint'(w.seq)] = slot;
         if (w.check && w.data != w.exp)
           fail($sformatf("MemWr data for buffer %0d address %h: %h..., expected %h...", w.bufi, w.addr, w.data[127:0], w.exp[127:0]));
         if (w.live && !link_blocked()) begin
@@ -1461,6 +1464,15 @@ module cxb_tb;
       ilk_rx_eop = 1'b0;
     end
     ilk_rx_valid = 1'b0;
+    // a cycle in which XOFF holds back a command that the neighbour has ready
+    if (stop_count_on) begin
+      for (int i = 0; i < MAXCH; i++) begin
+        if (rxq[i].size() > 0 && rxq[i][0].sop && !rxq[i][0].ignore_xoff && xoff_h2[i]) begin
+          xoff_stops++;
+          break;
+        end
+      end
+    end
     if (rx_resume_on_root && rst_root_n && slot >= root_release_slot + 2) begin
       rx_resume_on_root = 0;
       rx_pause = 0;
@@ -2208,15 +2220,76 @@ module cxb_tb;
 
     // runs
 
+    // a random line address outside the poisoned region
+    function automatic logic [45:0] random_line();
+      logic [45:0] a = {14'(rnd()), rnd()};
+      if (a[45:44] == 2'b11) a[45] = 1'b0;
+      return a;
+    endfunction
+
+    // four-line bursts round robin over all channels, one every ten root cycles, each at a
+    // random line address. The command of burst k is queued at start + 10 k whatever XOFF
+    // shows, so a channel that XOFF holds falls behind the schedule. Lines offered in the
+    // window are listed by key with the slot of their offer.
+    task automatic paced_bursts(bit reads, int warm, int window, ref longint keys [$], ref longint offered [$]);
+      int bursts = (warm + window) / 10;
+      xoff_stops = 0;
+      stop_count_on = 0;
+      keys.delete();
+      offered.delete();
+      for (int k = 0; k < bursts; k++) begin
+        int c = k % nch;
+        if (10 * k == warm) stop_count_on = 1;
+        for (int i = 0; i < 4 && stop_count_on; i++) begin
+          keys.push_back(reads ? ((64'd1 << 40) | longint'(exp_id + i)) : ((longint'(c) << 32) | longint'(wr_seq[c] + i)));
+          offered.push_back(slot);
+        end
+        if (reads) rd(c, random_line(), 4);
+        else wr(c, random_line(), 4);
+        wslots(10);
+      end
+      stop_count_on = 0;
+    endtask
+
+    // The rate is taken between the mean carriage times of the first and the second half of
+    // the window's lines, whose offers lie half a window apart. A line carried late at an end
+    // of the window then moves the figure by thousandths of a GB/s, not by a whole line.
+    task automatic carried_rate(ref longint keys [$], ref longint offered [$], output real gbps, output int longest);
+      int half = keys.size() / 2;
+      real first = 0.0;
+      real second = 0.0;
+      longest = 0;
+      foreach (keys[i]) begin
+        longint c;
+        if (!carried.exists(keys[i])) begin
+          fail($sformatf("workload line %0d of the window has no carriage record", i));
+          gbps = 0.0;
+          return;
+        end
+        c = carried[keys[i]];
+        if (i < half) first += real'(c);
+        else second += real'(c);
+        if (int'(c - offered[i]) > longest) longest = int'(c - offered[i]);
+      end
+      gbps = 64.0 * 1.125 * real'(half) / (second / real'(half) - first / real'(half));
+    endtask
+
+    // judged as printed, to two decimals, because the bench offers exactly the stated rate
+    function automatic bit below_stated(real gbps);
+      return $rtoi(gbps * 100.0 + 0.5) < 2880;
+    endfunction
+
     task automatic run_workload();
-      longint t0;
-      longint t1;
-      int total;
-      int a;
-      int b;
+      int warm = 3000;
+      int window = 12000;
+      int rtt = (nch == 32) ? 252 : 296;
+      int longest;
+      longint keys [$];
+      longint offered [$];
       real gbps;
-      int rtt = 100;
       void'($value$plusargs("rtt=%d", rtt));
+      void'($value$plusargs("warm=%d", warm));
+      void'($value$plusargs("window=%d", window));
       lat_min = rtt;
       lat_max = rtt;
       dev_order = 1;
@@ -2224,31 +2297,27 @@ module cxb_tb;
       rwd_free += 32 - rwd_pool;
       req_pool = 32;
       rwd_pool = 32;
-      mw_done_slots.delete();
-      for (int r = 0; r < 8; r++) begin
-        for (int c = 0; c < nch; c++) wr(c, abase(1, c) + 46'(4 * r), 4);
-      end
-      total = 8 * nch * 4;
-      wait_done(40 * total, "write phase");
-      a = total / 8;
-      b = total - total / 8;
-      t0 = mw_done_slots[a];
-      t1 = mw_done_slots[b];
-      gbps = 64.0 * real'(b - a) * 1.125 / real'(t1 - t0);
-      $display("write phase: %0d lines, window of %0d lines in %0d root cycles", total, b - a, t1 - t0);
+      $display("workload: round trip %0d root cycles, warm-up %0d and window %0d root cycles", rtt, warm, window);
+
+      // writes alone
+      paced_bursts(1'b0, warm, window, keys, offered);
+      wait_done(window + 8000, "write phase");
+      carried_rate(keys, offered, gbps, longest);
+      $display("write phase: %0d lines offered in the window, each carried within %0d root cycles, %0d cycles with a command held by XOFF",
+               keys.size(), longest, xoff_stops);
       $display("FIGURE write_gbps %0.2f", gbps);
-      if (gbps < 28.8 - 1e-6) fail($sformatf("write throughput %0.3f GB/s, below the stated 28.8 GB/s", gbps));
-      tx_sop_slots.delete();
-      for (int r = 0; r < 8; r++) begin
-        for (int c = 0; c < nch; c++) rd(c, abase(1, c) + 46'(4 * r), 4);
-      end
-      wait_done(40 * total, "read phase");
-      t0 = tx_sop_slots[a];
-      t1 = tx_sop_slots[b];
-      gbps = 64.0 * real'(b - a) * 1.125 / real'(t1 - t0);
-      $display("read phase: %0d lines, window of %0d lines in %0d root cycles", total, b - a, t1 - t0);
+      $display("FIGURE write_xoff_cycles %0d", xoff_stops);
+      if (below_stated(gbps)) fail($sformatf("write throughput %0.3f GB/s, below the stated 28.8 GB/s", gbps));
+      if (xoff_stops != 0) fail($sformatf("XOFF held a waiting write command in %0d root cycles of the window", xoff_stops));
+
+      // reads alone
+      paced_bursts(1'b1, warm, window, keys, offered);
+      wait_done(window + 8000, "read phase");
+      carried_rate(keys, offered, gbps, longest);
+      $display("read phase: %0d lines offered in the window, each carried within %0d root cycles, %0d cycles with a command held by XOFF",
+               keys.size(), longest, xoff_stops);
       $display("FIGURE read_gbps %0.2f", gbps);
-      if (gbps < 28.8 - 1e-6) fail($sformatf("read throughput %0.3f GB/s, below the stated 28.8 GB/s", gbps));
+      if (below_stated(gbps)) fail($sformatf("read throughput %0.3f GB/s, below the stated 28.8 GB/s", gbps));
       check_counters("workload");
       reg_chk(R_STATUS, 32'h0, 32'h1E);
     endtask
@@ -3979,7 +4048,7 @@ module cxb_tb;
       limit = 0;
       foreach (parts[i]) begin
         case (parts[i])
-          "workload": limit += 40000;
+          "workload": limit += 80000;
           "random": limit += 80000;
           "reset_slip", "reset_slip_write", "reset_slip_burst": limit += 80000;
           default: limit += 30000;
