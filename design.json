@@ -64,7 +64,7 @@
     "timescale": "1ps/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency+read_pair",
       "+test=random +seed=1",
       "+test=reset_root+reset_slip+reset_slip_burst",
       "+test=reset_half",

@@ -7,12 +7,12 @@ CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/as
 ROOT_PERIOD_NS := 0.888889
 
 # one entry a run; a colon separates further plusargs
-BENCH_RUNS := test=workload test=latency test=random:seed=1 test=reset_root+reset_slip+reset_slip_burst test=reset_half test=reset_qtr \
+BENCH_RUNS := test=workload test=latency+read_pair test=random:seed=1 test=reset_root+reset_slip+reset_slip_burst test=reset_half test=reset_qtr \
               test=malformed test=flow test=divsync test=regs test=hazard test=ready
 # runs that start again from a random state of every register and memory, as after power-up: the
 # bench and the RTL's assertions must judge nothing before each domain's reset has acted
 RANDOM_START_RUNS := test=workload test=random:seed=1 test=reset_root+reset_slip+reset_slip_burst test=reset_half test=reset_qtr test=regs \
-              test=divsync test=latency
+              test=divsync test=latency+read_pair
 RANDOM_START_SEEDS ?= 1 2
 
 run_args = +$(subst :, +,$(1)) +period_ns=$(ROOT_PERIOD_NS)

@@ -2322,6 +2322,32 @@ module cxb_tb;
       reg_chk(R_STATUS, 32'h0, 32'h1E);
     endtask
 
+    // four-line read bursts alternating between channels 0 and 8, back to back on RX as XOFF
+    // allows, with a round trip of 20 to 60 root cycles and TX never held. Egress gives each
+    // channel a line every four root cycles, so two channels can carry 36 GB/s.
+    task automatic run_read_pair();
+      int bursts = 48;
+      int a = 32;
+      int b = 4 * bursts - 32;
+      real gbps;
+      lat_min = 20;
+      lat_max = 60;
+      dev_order = 0;
+      req_free += 32 - req_pool;
+      rwd_free += 32 - rwd_pool;
+      req_pool = 32;
+      rwd_pool = 32;
+      tx_xoff_want = '0;
+      tx_sop_slots.delete();
+      for (int k = 0; k < bursts; k++) rd(ch(8 * (k % 2)), random_line(), 4);
+      wait_done(4000, "read bursts on two channels");
+      gbps = 64.0 * 1.125 * real'(b - a) / real'(tx_sop_slots[b] - tx_sop_slots[a]);
+      $display("two-channel reads: %0d lines, lines %0d to %0d left west in %0d root cycles", tx_sop_slots.size(), a, b,
+               tx_sop_slots[b] - tx_sop_slots[a]);
+      $display("FIGURE read_pair_gbps %0.2f", gbps);
+      if (below_stated(gbps)) fail($sformatf("read throughput on two channels %0.3f GB/s, below the stated 28.8 GB/s", gbps));
+    endtask
+
     task automatic run_latency();
       lat_min = 16;
       lat_max = 16;
@@ -4084,6 +4110,7 @@ module cxb_tb;
           "regs": run_regs();
           "hazard": run_hazard();
           "ready": run_ready();
+          "read_pair": run_read_pair();
           default: fatal($sformatf("unknown run %s", parts[i]));
         endcase
       end
