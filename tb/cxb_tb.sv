@@ -377,6 +377,7 @@ module cxb_tb;
   int           lat_max /*verilator public_flat_rw*/ = 20;
   int           dev_order /*verilator public_flat_rw*/ = 0;
   bit           drs_gaps /*verilator public_flat_rw*/ = 0;
+  bit           drs_pack /*verilator public_flat_rw*/ = 0;
   int           drs_shape /*verilator public_flat_rw*/ = 0;
   bit           hdr_skip /*verilator public_flat_rw*/ = 0;
   bit           poison_hash_on /*verilator public_flat_rw*/ = 0;
@@ -1075,6 +1076,9 @@ module cxb_tb;
   endtask
 
   // s2m flit builder
+  // With drs_pack set, no DRS header is sent while the one open line still needs all four
+  // data slots, because that header would get no slot in its flit. Under the rule of two open
+  // lines this carries five lines in six flits (30 GB/s), against four in five (28.8 GB/s).
   task automatic s2m_build();
     logic [527:0] f;
     smsg_t s;
@@ -1107,7 +1111,7 @@ module cxb_tb;
           chan_quiet[s.chan] = slot;
           nh++;
           s2m_q.delete(i);
-        end else if (s.drs && drs_crd > 0 && open0 + newdrs < 2) begin
+        end else if (s.drs && drs_crd > 0 && open0 + newdrs < 2 && !(drs_pack && open0 == 1 && drs_head_sent == 0)) begin
           f[16 + 64 * nh +: 64] = {51'b0, s.poison, s.tag, 4'h2};
           drs_crd--;
           o.tag = s.tag[6:0];
@@ -2311,8 +2315,10 @@ module cxb_tb;
       if (xoff_stops != 0) fail($sformatf("XOFF held a waiting write command in %0d root cycles of the window", xoff_stops));
 
       // reads alone
+      drs_pack = 1;
       paced_bursts(1'b1, warm, window, keys, offered);
       wait_done(window + 8000, "read phase");
+      drs_pack = 0;
       carried_rate(keys, offered, gbps, longest);
       $display("read phase: %0d lines offered in the window, each carried within %0d root cycles, %0d cycles with a command held by XOFF",
                keys.size(), longest, xoff_stops);
@@ -2324,11 +2330,12 @@ module cxb_tb;
 
     // four-line read bursts alternating between channels 0 and 8, back to back on RX as XOFF
     // allows, with a round trip of 20 to 60 root cycles and TX never held. Egress gives each
-    // channel a line every four root cycles, so two channels can carry 36 GB/s.
+    // channel a line every four root cycles and the link packs S2M for 30 GB/s, so the
+    // bridge's own read path sets the figure.
     task automatic run_read_pair();
-      int bursts = 48;
-      int a = 32;
-      int b = 4 * bursts - 32;
+      int bursts = 96;
+      int a = 64;
+      int b = 4 * bursts - 64;
       real gbps;
       lat_min = 20;
       lat_max = 60;
@@ -2338,9 +2345,11 @@ module cxb_tb;
       req_pool = 32;
       rwd_pool = 32;
       tx_xoff_want = '0;
+      drs_pack = 1;
       tx_sop_slots.delete();
       for (int k = 0; k < bursts; k++) rd(ch(8 * (k % 2)), random_line(), 4);
       wait_done(4000, "read bursts on two channels");
+      drs_pack = 0;
       gbps = 64.0 * 1.125 * real'(b - a) / real'(tx_sop_slots[b] - tx_sop_slots[a]);
       $display("two-channel reads: %0d lines, lines %0d to %0d left west in %0d root cycles", tx_sop_slots.size(), a, b,
                tx_sop_slots[b] - tx_sop_slots[a]);
