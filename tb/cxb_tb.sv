@@ -2330,8 +2330,7 @@ module cxb_tb;
 
     // four-line read bursts alternating between channels 0 and 8, back to back on RX as XOFF
     // allows, with a round trip of 20 to 60 root cycles and TX never held. Egress gives each
-    // channel a line every four root cycles and the link packs S2M for 30 GB/s, so the
-    // bridge's own read path sets the figure.
+    // channel a line every four root cycles, and the link packs S2M for up to 30 GB/s.
     task automatic run_read_pair();
       int bursts = 96;
       int a = 64;
