@@ -405,9 +405,11 @@ Every dropped or malformed burst is counted once.
      - Not counted
 
 A command with a bad opcode, length or channel, or on a disabled channel,
-is counted only in DROP_CMD, even with a framing fault. Any other framing
-fault is counted only in DROP_LEN, even when the ring also lacks the
-entries. STATUS bit 1 is set by every burst counted in DROP_LEN and by every
+is counted only in DROP_CMD, even with a framing fault. A command beat with
+a framing fault of its own (a read without EOP or a write with EOP) is
+counted only in DROP_LEN, even when the ring also lacks the entries. A
+write burst dropped at its command beat for lack of entries is counted only
+in DROP_CMD, and an early or missing EOP later in it is not counted. STATUS bit 1 is set by every burst counted in DROP_LEN and by every
 command with a bad opcode or length.
 
 RX flow control

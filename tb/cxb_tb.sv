@@ -132,6 +132,7 @@ module cxb_tb;
     logic         line_end;
     logic [7:0]   gap;
     logic [3:0]   entries;
+    logic         cut;
   } beat_t;
 
   typedef struct packed {
@@ -289,6 +290,9 @@ module cxb_tb;
   int           rx_group /*verilator public_flat_rw*/ = 1;
   int           rx_group_left /*verilator public_flat_rw*/ = 0;
   int           rx_last /*verilator public_flat_rw*/ = 0;
+  // a write burst cut short takes all its entries at the command beat and frees the dropped ones
+  // in ring order, so the next command of its channel waits until XOFF counts it
+  longint       cut_clear [32] = '{default: 0};
   bit           rx_pause /*verilator public_flat_rw*/ = 0;
   bit           rx_resume_on_root /*verilator public_flat_rw*/ = 0;
   bit           rx_garbage /*verilator public_flat_rw*/ = 0;
@@ -1528,7 +1532,7 @@ module cxb_tb;
       // a group of bursts goes to one channel back to back, within its XOFF
       if (rx_group_left > 0 && rxq[rx_last].size() > 0) begin
         b = rxq[rx_last][0];
-        if (b.gap == 0 && !(b.sop && !b.ignore_xoff && xoff_h2[rx_last])) begin
+        if (b.gap == 0 && !(b.sop && !b.ignore_xoff && (xoff_h2[rx_last] || slot < cut_clear[rx_last]))) begin
           rx_cur = rx_last;
           rx_group_left--;
         end
@@ -1537,7 +1541,7 @@ module cxb_tb;
         c = (rx_rr + i) % MAXCH;
         if (rxq[c].size() == 0) continue;
         b = rxq[c][0];
-        if (b.sop && !b.ignore_xoff && xoff_h2[c]) continue;
+        if (b.sop && !b.ignore_xoff && (xoff_h2[c] || slot < cut_clear[c])) continue;
         if (b.gap != 0) begin
           b = rxq[c].pop_front();
           rx_idle = int'(b.gap) - 1;
@@ -1576,6 +1580,7 @@ module cxb_tb;
     end
     if (b.last_data) last_wdata_slot = slot;
     if (b.sop) last_sop_slot = slot;
+    if (b.sop && b.cut) cut_clear[rx_cur] = slot + 4;
     if (b.line_end && meas_line_latency) line_end_slots[rx_cur].push_back(slot);
     if (b.last || rxq[rx_cur].size() == 0) rx_cur = -1;
   endtask
@@ -1868,6 +1873,7 @@ module cxb_tb;
       b.line_end = 1'b0;
       b.gap = 8'(gap);
       b.entries = 4'(entries);
+      b.cut = 1'b0;
       bld.push_back(b);
     endtask
 
@@ -1955,6 +1961,11 @@ module cxb_tb;
         sent = 0;
       end
       push_beat(cmd_beat(op, len, a), 1'b1, fault == F_WREOP, !cont, gap, ign, good, 1'b0);
+      if (fault == F_EARLY || fault == F_MISSING) begin
+        beat_t e = bld.pop_back();
+        e.cut = 1'b1;
+        bld.push_back(e);
+      end
       for (int b = 1; b <= sent; b++) begin
         line = seed_line(dseed, (b - 1) / 2);
         push_beat(line[256*((b - 1) % 2) +: 256], 1'b0, (b == sent) && fault != F_MISSING && fault != F_SOPIN, 1'b0, 0, 1'b0, 0,
@@ -3180,15 +3191,16 @@ module cxb_tb;
           else wr_full(cc, abase(9, cc) + 46'(64 + 16 * k), 4, 32'(serial++), F_EARLY, j, 0, 1'b0, 1'b0);
         end
       end
-      // drops marked while the write pointer waits behind a write held by the hash, so
-      // the pointer reaches them later; three rounds of ten entries cover every slot
+      // drops marked while the write pointer waits behind a write held by an earlier write
+      // to its line, so the pointer reaches them later; three rounds of ten entries cover
+      // every slot
       lat_min = 250;
       lat_max = 250;
       for (int k = 0; k < 3; k++) begin
         for (int cc = 0; cc < nch; cc++) begin
           logic [45:0] a1 = abase(10, cc) + 46'(k << 8);
           wr(cc, a1, 1);
-          wr(cc, a1 ^ 46'h110, 1);
+          wr(cc, a1, 1);
           wr_full(cc, abase(10, cc) + 46'(k << 8) + 46'h40, 4, 32'(serial++), F_EARLY, 1, 0, 1'b0, 1'b0);
           wr_full(cc, abase(10, cc) + 46'(k << 8) + 46'h80, 4, 32'(serial++), F_EARLY, 1, 0, 1'b0, 1'b0);
         end
@@ -4053,7 +4065,8 @@ module cxb_tb;
       // on every channel, each ring slot in turn holds a write, a read of the same line and
       // a write to another line of the same hash (three entries a round, so the roles move
       // round all sixteen slots). The read waits for the first write's NDR and returns its
-      // data. The second write may pass the read but is held by the hash.
+      // data. The second write may pass the read, after the address check that its hash
+      // asks for has found another line.
       lat_min = 40;
       lat_max = 160;
       dev_order = 0;
@@ -4068,7 +4081,7 @@ module cxb_tb;
       end
       wait_done(12000, "same-hash writes on every ring slot");
       // line 1 of a two-line burst has the hash of the single write before it, line 0 not,
-      // so line 0 may issue and line 1 waits for the earlier NDR
+      // so line 0 may issue and line 1 waits for its address check
       lat_min = 150;
       lat_max = 150;
       rx_group = 2;
@@ -4084,7 +4097,8 @@ module cxb_tb;
       end
       wait_done(12000, "second line of a burst held by an earlier write");
       rx_group = 1;
-      // two lines of one burst with one hash: the second is held until the first has its NDR
+      // two lines of one burst with one hash: the second waits for its address check
+      // against the first
       for (int k = 0; k < 3; k++) begin
         for (int cc = 0; cc < nch; cc++) begin
           logic [45:0] a1 = abase(6, cc) + 46'h10_007F + 46'(k << 8);
