@@ -636,7 +636,11 @@ The link layer must keep these rules on S2M:
 * At most two DRS lines are open (header received and data incomplete) at
   any time, counting the headers of the current flit. A line whose last data
   slot is in the current flit still counts as open, because a third line
-  would take the buffer of the line that is completing.
+  would take the buffer of the line that is completing. Under this rule S2M
+  carries five DRS lines in six flits (30 GB/s) when the link layer sends
+  no DRS header while the one open line still needs all four data slots,
+  and four lines in five flits (28.8 GB/s) when it sends every header as
+  soon as the rule allows.
 * Messages use only opcodes 0, 1 and 2, and an NDR or DRS names only a
   buffer or tag that is outstanding. The bridge's response to any other
   message is not specified.
@@ -923,13 +927,14 @@ available, no XOFF on the line's channel, and for a read line an empty
 release queue ahead of it in its channel.
 
 Throughput is 64 B x lines x 1.125 / root cycles, in GB/s, counted over a
-window of the sustained run, with lines counted as MemWr data completed on
+window of a sustained run, with lines counted as MemWr data completed on
 M2S for writes and as TX lines for reads. The stated figure is at least
-28.8 GB/s for writes alone and for reads alone, with 256-byte bursts round
-robin over all channels, a memory round trip within the bound of "RX flow
-control", and credits returned without limiting the rate, for any line
-addresses in which no write names a line that an outstanding write of its
-channel still holds. Reads need at
-least two channels with lines ready, because egress releases one line every
-four root cycles for each channel, which is 18 GB/s with one channel
-active.
+28.8 GB/s for writes alone and for reads alone, with 256-byte bursts
+offered round robin over all channels, one every ten root cycles, a memory
+round trip within the bound of "RX flow control", and credits returned
+without limiting the rate. It holds for any line addresses in which no
+write names a line that an outstanding write of its channel still holds.
+Reads need at least two channels with lines ready, because egress releases
+one line every four root cycles for each channel, which is 18 GB/s with one
+channel active. Reads on two channels reach the stated figure with a round
+trip of 20 to 60 root cycles at 16 channels.

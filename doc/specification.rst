@@ -784,10 +784,16 @@ Egress releases at most one line every four root cycles for each channel,
 because a picked channel stays masked until its tag list has popped and the
 new head's ready bit has been read. One active channel therefore reads at
 most 64 B x 1.125 / 4 = 18 GB/s. The stated rate holds with two or more
-channels active, and the workload run spreads its bursts over all 16
-channels.
+channels active. The testbench's ``workload`` run offers four-line bursts
+at random line addresses, one every ten root cycles, round robin over all
+channels, with a round trip of 296 root cycles (252 at 32 channels) and
+credits returned at once. It measures writes alone and reads alone over
+12,000 root cycles after 3,000 of warm-up, and fails if XOFF holds a ready
+write command in that window. The ``read_pair`` run sends four-line reads
+alternating between channels 0 and 8, back to back, with a round trip of
+20 to 60 root cycles.
 
-.. list-table:: Latency and throughput results, testbench on commit 8c109ce
+.. list-table:: Latency and throughput results, testbench on commit 8d15b23
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -809,17 +815,23 @@ channels.
    * - Write throughput, GB/s
      - at least 28.8
      - 28.8
-     - 31.49
+     - 28.80, no XOFF hold
      - ``workload``
    * - Read throughput, GB/s
      - at least 28.8
      - 28.8
-     - 28.80
+     - 28.82
      - ``workload``
+   * - Read throughput, two channels, GB/s
+     - at least 28.8
+     - 28.8
+     - 30.52
+     - ``read_pair``
 
 The latencies are the maximum over the samples of the latency run. The
-write figure is above 28.8 GB/s because a 256-byte burst takes nine RX beats
-and not ten, so RX can deliver up to 32 GB/s.
+``workload`` run offers exactly the stated rate, so its figures show no
+headroom above it. The bench's link model carries at most 30 GB/s of DRS
+lines, which bounds the ``read_pair`` figure.
 
 Floorplan
 ---------
@@ -1418,9 +1430,13 @@ below. Each ends with ``BENCH PASS`` when every check held.
    * - Run
      - Purpose
    * - ``workload``
-     - Sustained write phase and read phase with 256-byte bursts round robin
-       over all channels. Prints ``FIGURE write_gbps`` and
-       ``FIGURE read_gbps`` and gives the activity for power.
+     - Sustained write phase and read phase at the stated rate and round
+       trip, as in "Latency and throughput". Prints ``FIGURE write_gbps``,
+       ``FIGURE write_xoff_cycles`` and ``FIGURE read_gbps`` and gives the
+       activity for power.
+   * - ``read_pair``
+     - Reads on two channels, run after ``latency``. Prints
+       ``FIGURE read_pair_gbps``.
    * - ``latency``
      - Isolated lines. Prints ``FIGURE write_latency_cycles`` and
        ``FIGURE read_latency_cycles``, the maximum over its samples. Then
