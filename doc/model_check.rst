@@ -36,7 +36,8 @@ error.
    * - M2S credits
      - 1 Req, 1 RwD
    * - lines
-     - 2 (the address hash is the address)
+     - 2 (the hold compares lines, as the RTL does after its address check,
+       whose wait is left out)
    * - states, run time (``msgs``)
      - 10,192,365 states, 170 s with two threads
    * - states, run time (``msgs_live``, one line)
