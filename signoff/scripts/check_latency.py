@@ -7,10 +7,12 @@ import sys
 
 # figure, run, bound, upper or lower bound
 FIGURES = [
-    ("write_latency_cycles", "latency", 14, "max", "cycles"),
-    ("read_latency_cycles", "latency", 12, "max", "cycles"),
+    ("write_latency_cycles", "latency+read_pair", 14, "max", "cycles"),
+    ("read_latency_cycles", "latency+read_pair", 12, "max", "cycles"),
     ("write_gbps", "workload", 28.8, "min", "GB/s"),
+    ("write_xoff_cycles", "workload", 0, "max", "cycles"),
     ("read_gbps", "workload", 28.8, "min", "GB/s"),
+    ("read_pair_gbps", "latency+read_pair", 28.8, "min", "GB/s"),
 ]
 
 
