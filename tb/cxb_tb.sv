@@ -4096,6 +4096,7 @@ module cxb_tb;
         end
       end
       wait_done(12000, "second line of a burst held by an earlier write");
+      same_line_rounds();
       rx_group = 1;
       // two lines of one burst with one hash: the second waits for its address check
       // against the first
@@ -4184,6 +4185,40 @@ module cxb_tb;
       wait_done(4000, "reads after the half reset");
       if (tx_err_lines == 0) fail("no TX line carried ilk_tx_err for the reads cut by the half reset");
       command_meets_issue();
+    endtask
+
+    // same-line rewrites on every ring slot, at line addresses over all 46 bits. A round is a
+    // one-line write to line x and a two-line burst to x - 1 and x, so the lone write takes
+    // every slot once in ring rounds. Line x of the burst is first the line after a candidate
+    // of another hash and then a candidate itself, and must wait for the NDR of the lone write
+    // in both. Later passes write the first pass's line into the same slot complemented, which
+    // flips every address bit and hash bits 3:2, and with bits 1:0 flipped, which flips hash
+    // bits 1:0.
+    task automatic same_line_rounds();
+      logic [45:0] first_pass [MAXCH][$];
+      lat_min = 60;
+      lat_max = 60;
+      dev_order = 0;
+      rx_group = 2;
+      for (int pass = 0; pass < 3; pass++) begin
+        for (int k = 0; k < ring; k++) begin
+          for (int cc = 0; cc < nch; cc++) begin
+            logic [45:0] x;
+            if (pass == 0) begin
+              x = {14'(rnd()), rnd()} | 46'd1;
+              first_pass[cc].push_back(x);
+            end else if (pass == 1) begin
+              x = ~first_pass[cc][k];
+            end else begin
+              x = first_pass[cc][k] ^ 46'h3;
+            end
+            wr(cc, x, 1);
+            wr(cc, x - 46'd1, 2);
+          end
+        end
+      end
+      wait_done(16000, "same-line rewrites on every ring slot");
+      rx_group = 1;
     endtask
 
     // on every channel, a lone one-line write and then a second one whose command follows
