@@ -819,3 +819,245 @@ list. Mutant 14 therefore still rests on the reasons above.
 
 The claim is also narrower than the outputs. It covers the data of the
 west port only, and rests on the issue rule above.
+
+Release 2.1
+-----------
+
+Release 2.1 changed the write combiner's same-line hold, which now takes
+the 4-bit hash only as a filter and compares full line addresses read from
+the address macro, and serves the macro reads by a round-robin arbiter over
+registered needs, with a read behind a read at the ring tail loaded ahead.
+The sign-off draws on this RTL, with the bench of commit 51a0713, left
+these survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors, all
+     - Survivors, control
+   * - Configured
+     - 27 of 30
+     - 19 of 20
+     - 17, 21, 28
+     - 102
+   * - Seed 2
+     - 25 of 30 (fail)
+     - 18 of 20
+     - 0, 23, 25, 26, 30
+     - 103, 106
+   * - Seed 4
+     - 25 of 30 (fail)
+     - 18 of 20
+     - 10, 14, 21, 22, 31
+     - 96, 97
+
+The bench had same-line rewrites on one channel only, and its same-hash
+cases used other lines of the same hash, whose address check always finds
+another line. A lost hash match or a lost hold of the line after the
+candidate in any other slot therefore went unseen.
+
+Check added
+~~~~~~~~~~~
+
+``hazard`` gains the phase ``same_line_rounds``. On every channel a round is
+a one-line write to line x followed by a two-line burst to lines x - 1 and
+x, with every write's NDR 60 root cycles after its MemWr. The lone write is
+still outstanding when line x of the burst is first the line after the
+candidate and then the candidate itself, so it must wait for that NDR both
+times, and the MemWr check fails a MemWr to a line that an earlier write of
+its channel still holds. Three entries a round move the lone write over
+every ring slot in 16 rounds. The first pass takes x at random over all 46
+bits with bit 0 set, so that lines x - 1 and x have different hashes. The
+second pass writes the complement of each line into the same slot, which
+flips every address bit and hash bits 3:2, and the third flips bits 1:0,
+which flips hash bits 1:0.
+
+Each target change was applied by hand to a scratch copy of the RTL outside
+the repository and built with assertions off, as the mutant check builds
+it, since the RTL's own same-line assertions would otherwise fire first.
+On the unchanged RTL the run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Failure of ``hazard`` on the scratch copy
+   * - 28 (configured), ``buf_out[177]`` stuck at 0 in ``hash_hit``
+     - ``MemWr to 0ed7300d6c39 on channel 11 while buffer 177 of the same
+       line awaits its NDR``
+   * - 21 (seed 4), ``ent_hash[391]`` stuck at 1 in ``hash_hit``
+     - ``MemWr to 34bc3ea93c63 on channel 6 while buffer 97 of the same
+       line awaits its NDR``
+   * - 25 (seed 2), the hash compare of ``after_hold`` stuck at 0
+     - ``MemWr to 088e8c541f77 on channel 1 while buffer 19 of the same
+       line awaits its NDR``
+   * - 26 (seed 2), address bit 30 stuck at 0 in the hash of one entry of
+       channel 7 (slot 5 tried)
+     - ``MemWr to 0667452a8817 on channel 7 while buffer 115 of the same
+       line awaits its NDR``
+   * - 30 (seed 2), address bit 38 stuck at 0 in the hash of one entry of
+       channel 0 (slots 0 and 13 tried)
+     - ``MemWr to 32ef52f3c672 on channel 0 while buffer 14 of the same
+       line awaits its NDR``, and the same for buffer 11
+
+Mutants 26 and 30 name the channel but not the entry. The check catches
+the change in any one entry. The same change in every entry of the channel
+gives every line of the channel the same wrong hash, which still matches
+itself, so it only adds or removes address checks between different lines,
+and it passes ``hazard``.
+
+Results
+~~~~~~~
+
+The three draws, one after the other on commit b901b4c, each with
+``-j 4``::
+
+    signoff run signoff/cxb.toml --only mutants --out build/m_cfg -j 4
+    signoff run signoff/cxb.toml --only mutants --seed 2 --out build/m_seed2 -j 4
+    signoff run signoff/cxb.toml --only mutants --seed 4 --out build/m_seed4 -j 4
+
+The seed-4 draw reports::
+
+    PASS  mutants      2 of 2 items passed, 273 s
+    all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 2 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before, all
+     - Before, control
+     - After, all
+     - After, control
+     - Caught by the new check
+     - Time after
+   * - Configured
+     - 27 of 30
+     - 19 of 20
+     - 28 of 30
+     - 19 of 20
+     - 28
+     - 219 s
+   * - Seed 2
+     - 25 of 30 (fail)
+     - 18 of 20
+     - 28 of 30
+     - 18 of 20
+     - 25, 26, 30
+     - 269 s
+   * - Seed 4
+     - 25 of 30 (fail)
+     - 18 of 20
+     - 26 of 30
+     - 18 of 20
+     - 21
+     - 273 s
+
+All three draws now pass, the seed-4 draw with no margin. ``make
+sim-verilator`` passes its twelve runs from zero and the sixteen runs from
+random starts. ``hazard`` takes 1.6 s in the two-state simulator, run alone,
+against 1.2 s before (22 us of simulated time against 17 us), so the twelve
+runs grow by about 0.4 s together. ``signoff run signoff/cxb.toml --only
+lock,design,bench,coverage -j 4`` at the same commit::
+
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        16 of 16 items passed, 71 s
+    PASS  coverage     3 of 3 items passed, 77 s
+
+with 99.7% of lines (1,189 of 1,193) and 99.5% of branches (393 of 395)
+covered. The lock check had no lock folder to compare with (N/A).
+
+Survivors left
+~~~~~~~~~~~~~~
+
+The survivors below change no outcome that *Interface* fixes. The reasons
+for 0, 17, 21 and 22 come from reading the RTL and from scratch copies run
+on this bench, and none of them is proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Mutant
+     - Reason it survives
+   * - 97 (seed 4), ``~advance[c]`` stuck at 1 in ``check_hit``
+     - Equivalent, by this induction. In the update of ``line_differs`` and
+       ``same_found`` the branch of ``advance`` comes first, so there
+       ``check_hit`` acts only without ``advance``, where the term is 1
+       anyway. The one other use is the write of ``same_slot``, which the
+       mutant also makes in a cycle with ``advance``. That edge clears
+       ``same_found`` in both copies. ``same_slot`` is read only through
+       ``same_wait``, which is gated by ``same_found``, and ``same_found`` is
+       set only in a cycle without ``advance`` in which both copies write
+       the same slot into ``same_slot``. So ``same_slot`` is equal whenever
+       ``same_found`` is set, and every other register and output is equal
+       in every cycle. The scratch copy passes ``hazard``, ``malformed``
+       and ``workload``. The equivalence is not run through a prover.
+   * - 17 (configured), ``buf_out`` term of ``same_wait`` stuck at 0
+     - A channel parked on a write that holds its line goes on checking
+       that write in the address macro until its NDR, up to one read every
+       three root cycles, where the unchanged RTL stops after the first. The
+       check finds the same line each time, ``hash_hold`` does not read
+       ``same_found``, and a check word never fills an address register, so
+       only the macro's free cycles change. Other channels' loads can then
+       wait a cycle or two, which is contention for the latency bound, and
+       the stated rates hold only for addresses that rewrite no outstanding
+       line of the channel. The scratch copy, with the term at 0 on every
+       channel, passes ``hazard``, ``malformed`` and ``workload``.
+   * - 0 (seed 2), bit 4 of ``after_tail_read`` stuck at 0
+     - One channel loses the read-ahead for the read entry in ring slot 4,
+       whose address is then read after the tail has moved to it, a few
+       root cycles later. The only figure that the read-ahead serves is the
+       two-channel read rate. In ``latency+read_pair`` the run gives 30.52
+       GB/s unchanged, 30.62 GB/s with the change on channel 0 and 30.12
+       GB/s with it on every channel, against the stated 28.8. Without any
+       read-ahead the run gives 28.62 GB/s and fails, so the check does see
+       the mechanism, but one slot of sixteen costs too little to cross the
+       stated figure, and the run is bounded by the link's 30 GB/s.
+   * - 21 (configured), ``landing`` decoded for requester r XOR 2
+     - The landing of requester r no longer masks r's need register for
+       one cycle, so r can be granted a second load of the same slot, and
+       the requester r XOR 2 loses one cycle. The second word lands at most
+       two cycles after the first. A write load then finds ``wr_addr_ok``
+       already set and is ignored, a check compares a true address with
+       the current candidate, and a read load lands at the earliest in the
+       root cycle in which the read issues, where the issue wins in
+       ``rd_line_addr``. A copy with the change on every requester passes
+       ``hazard``, ``malformed``, ``workload`` and ``latency+read_pair``.
+   * - 22 (seed 4), ``grant[27]`` stuck at 0 in the ``need_q`` mask
+     - The read requester of channel 13 is not masked in the cycle after
+       its grant and can be granted the same load again, one cycle after
+       the first. The second word lands a cycle after the first, with the
+       outcomes given for 21. A copy with the grant mask removed for every
+       requester passes the same four runs.
+   * - 23 (seed 2), a tag compare of ``offer_ok`` never equal
+     - The same effect as the change numbered 20 in the seed-2 draw of
+       release 1.2: the inverted constant is a reserved tag of another
+       channel, which the channel's offer never holds. The reserved tag offered at one half edge may be offered again at the
+       next, and the packer masks a channel that issued from the next
+       choice. What changes is which tag a MemRd carries, which
+       *Interface* leaves free.
+   * - 10, 14, 31 (seed 4), 102 (configured) and 96 (seed 4), 103 and 106
+       (seed 2)
+     - The changes of the earlier draws with the same numbers, except 31,
+       which is the earlier 28, and 96, which is 102. Their reasons and
+       proofs above stand for the packer and reorder tracker, which release
+       2.1 leaves unchanged apart from the ready bit of outstanding tags.
+       The proofs of 102 and 103 were made on the write combiner of
+       release 2.0 and were not run again on this one. For 102 the argument
+       holds here too: a read load names the tail slot, or the slot after
+       it for a load ahead, and that slot still holds a read when the word
+       lands, so with the write pointer on it ``skip`` wins.
+
+Not checked
+~~~~~~~~~~~
+
+The four-state simulator passes ``hazard`` with the new phase (4,499 MemWr,
+3,601 lines compared in memory). The mutants 26 and 30 of the draw name no
+entry, and the scratch copies tried three entries. Mutant 97 rests on the
+induction above, and 0, 17, 21 and 22 on reading the RTL and on the
+scratch runs. No gate-level run, layout or whole sign-off run was made.
