@@ -1485,7 +1485,10 @@ below. Each ends with ``BENCH PASS`` when every check held.
    * - ``regs``
      - Every register, the handshake and the idle values.
    * - ``hazard``
-     - Writes and reads to one line within and across channels.
+     - Writes and reads to one line within and across channels, and on
+       every channel and ring slot a rewrite of a line that an outstanding
+       write holds, at random line addresses, as the line after the
+       candidate and as the candidate.
    * - ``ready``
      - The two sides leaving reset in different cycles, and the initial
        credit grants.
