@@ -9,10 +9,10 @@ port on its south edge. It is one flat level with nine SRAM macros, built
 with 16 channels. The behaviour at the ports is specified in *Interface* and
 the design in *Specification*.
 
-The figures in these notes are those of release 2.0 (*Runs*, "Release
-2.0"), layout V2 of commit 8447876 (tag ``v2.0``), from the runs named with
-them. Layout V2 is layout V1 with an M5 strap pair at every row end beside a
-macro, so the cells, pins and clock tree are V1's.
+The figures in these notes are those of release 2.1 (*Runs*, "Release
+2.1"), on the layout of commit 8d15b23, from the runs named with them. That
+layout is built from the synthesis of release 2.1's RTL with the layout
+scripts of release 2.0, so its cells, placement and clock tree are new.
 
 .. list-table::
    :header-rows: 1
@@ -20,14 +20,23 @@ macro, so the cells, pins and clock tree are V1's.
 
    * - Run
      - What was run
+   * - R16, H11
+     - ``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` from one
+       clean checkout of commit 8d15b23 on release 2.1's layout: the whole
+       sign-off, with the power and drop checks on the workload run of the
+       testbench on the routed netlist, the project's own clock, scan,
+       capture and latency checks, and the views with the open timer's
+       latency, port margin and power reports at the slow, fast and typical
+       corners. The latency check failed, because it looked for a log of
+       the run ``latency``, which now runs as ``latency+read_pair``
    * - R15, S15, H10
-     - ``make signoff``, the release run of the sign-off and ``make
-       handoff`` from one clean checkout of commit 8447876 (tag ``v2.0``) on
-       layout V2: the whole sign-off, with the power and drop checks on the
-       workload run of the testbench on the routed netlist, the project's
-       own clock, scan, capture and latency checks, and the views with the
-       open timer's latency, port margin and power reports at the slow,
-       fast and typical corners
+     - Release 2.0's ``make signoff``, release run of the sign-off and
+       ``make handoff`` from one clean checkout of commit 8447876 (tag
+       ``v2.0``) on layout V2: the whole sign-off, with the power and drop
+       checks on the workload run of the testbench on the routed netlist,
+       the project's own clock, scan, capture and latency checks, and the
+       views with the open timer's latency, port margin and power reports at
+       the slow, fast and typical corners
    * - R13
      - ``make signoff`` from a clean checkout of commit d602515 on layout
        V1: the whole sign-off, with the power and drop checks on the
@@ -135,9 +144,9 @@ centre of the die, behind the test clock multiplexer, so all three trees
 start from one root buffer. The insertion delays below run from the
 ``clk_root`` pin to the clock pins of the registers and macros, with the 5%
 derates of the constraints (the earliest at the early derate, the latest at
-the late one), from run H10.
+the late one), from run H11.
 
-.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H10
+.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H11
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -146,36 +155,36 @@ the late one), from run H10.
      - Fast corner (ps)
      - Limit at the slow corner
    * - ``clk_root``
-     - 222.9 to 292.6
-     - 148.6 to 195.3
+     - 227.2 to 294.9
+     - 151.9 to 198.5
      - 350 ps
    * - ``clk_half``
-     - 223.0 to 277.3
-     - 148.8 to 183.4
+     - 224.2 to 274.3
+     - 148.1 to 184.1
      - 420 ps
    * - ``clk_qtr``
-     - 232.4 to 273.6
-     - 158.3 to 186.1
+     - 232.7 to 273.9
+     - 156.6 to 183.5
      - 420 ps
 
-The own clock check in run R15 measured 293 ps of insertion on ``clk_root``
-over 8,645 sinks at the slow corner, within the 350 ps limit, and 277 ps and
-274 ps on the divided clocks. The skew within each domain was 33, 18 and
-5 ps, and between launch and capture clocks across ratios 31 ps (root to
-half, 174,974 register pairs), 11 ps (root to quarter, 147 pairs) and 4 ps
-(half to quarter, 3 pairs), all within 80 ps. The 70 spare flops have their
+The own clock check in run R16 measured 295 ps of insertion on ``clk_root``
+over 9,113 sinks at the slow corner, within the 350 ps limit, and 274 ps and
+274 ps on the divided clocks. The skew within each domain was 31, 14 and
+5 ps, and between launch and capture clocks across ratios 34 ps (root to
+half, 181,854 register pairs), 3 ps (root to quarter, 163 pairs) and 13 ps
+(half to quarter, 3 pairs), all within 80 ps. The 77 spare flops have their
 clocks tied and are no sinks. 72 of the root and half trees' branches run behind register
 clock gates (*Specification*, section "Register clock gating"); their
 registers are among the sinks above. The latest ``clk_root`` sink at the
-slow corner in run H10 is the clock pin of the write-data macro
-``u_wcomb.u_wdata1``, at 292.6 ps. The tree's buffers,
+slow corner in run H11 is the clock pin of the write-data macro
+``u_wcomb.u_wdata2``, at 294.9 ps. The tree's buffers,
 the root buffer and the test clock multiplexer are SLVT cells, and SLVT
-cells are 2.4% of the 78,223 placed cells.
+cells are 3.1% of the 83,211 placed cells.
 
 The timing views carry the tree as clock tree paths on ``clk_root``, which
-the chiplet's tree balances against. At zero input slew they give 231.7 ps
-(earliest) and 274.4 ps (latest) at the slow corner, and 155.3 ps and
-184.2 ps at the fast corner, on the rising edge (run H10). Port budgets count
+the chiplet's tree balances against. At zero input slew they give 233.2 ps
+(earliest) and 277.1 ps (latest) at the slow corner, and 154.8 ps and
+187.6 ps at the fast corner, on the rising edge (run H11). Port budgets count
 from the mean clock arrival at the port registers, so the neighbours'
 budgets must be set against their own mean arrivals in the same way.
 ``scan_clk`` (100 MHz) is used in the shift and capture modes only.
@@ -209,9 +218,9 @@ The budgets are the external delays of *Interface*, section "Ports", at the
 slow corner, counted from the mean clock arrival at the port registers. The
 margins below are the worst slack of each group of ports in the functional
 constraints as signed off, setup at the slow corner and hold at the fast
-one, from run H10. Ports that feed nothing at 16 channels are left out.
+one, from run H11. Ports that feed nothing at 16 channels are left out.
 
-.. list-table:: Port margins, run H10
+.. list-table:: Port margins, run H11
    :header-rows: 1
    :widths: 30 12 16 20 22
 
@@ -223,49 +232,49 @@ one, from run H10. Ports that feed nothing at 16 channels are left out.
    * - West inputs, with ``ilk_tx_xoff``
      - root
      - 400 ps in
-     - 203.0
-     - 23.3
+     - 198.2
+     - 29.2
    * - West outputs, with ``ilk_rx_xoff``
      - root
      - 420 ps out
-     - 144.6
-     - 66.3
+     - 141.5
+     - 43.9
    * - East inputs
      - half
      - 850 ps in
-     - 401.6
-     - 34.6
+     - 499.0
+     - 34.7
    * - East outputs
      - half
      - 900 ps out
-     - 622.0
-     - 50.0
+     - 564.6
+     - 49.6
    * - ``div_sync``
      - root
      - 400 ps in
-     - 216.9
-     - 30.9
+     - 222.7
+     - 32.7
    * - ``div_phase``
      - root
      - 420 ps out
-     - 273.3
-     - 59.7
+     - 289.0
+     - 51.9
    * - Register port inputs
      - quarter
      - 1.6 ns in
-     - 1710.1
-     - 44.4
+     - 1719.0
+     - 41.3
    * - Register port outputs
      - quarter
      - 1.6 ns out
-     - 1684.0
-     - 51.2
+     - 1695.9
+     - 58.1
 
-Inside the block, run R15 found +82.9 ps of setup slack at the worst mode
-and corner (functional mode, slow corner) and +18.8 ps of hold slack in
+Inside the block, run R16 found +86.8 ps of setup slack at the worst mode
+and corner (functional mode, slow corner) and +18.3 ps of hold slack in
 every mode at the fast corner. The flow repairs hold to
 22 ps, because sign-off reads some ends up to about 4 ps worse than the
-flow. A top that times the block flat therefore has 18.8 ps of hold margin
+flow. A top that times the block flat therefore has 18.3 ps of hold margin
 inside it. A flat analysis that reads hold a few picoseconds worse than the
 block's own still passes there, and only a difference beyond that margin
 needs repair at the top. The top's flat run must confirm hold there.
@@ -297,11 +306,13 @@ constraints without ``set_driving_cell``. Their conventions:
 The hand-off check compares the views with the open timer on the routed
 netlist and parasitics, at 49 sample ports (the first and last bit of each
 bus on each edge) and both corners. The 144 setup and clock-to-output
-figures agreed within 0.6 ps in run H10 (0.7 ps in H8), and the hold
-times within 6.2 ps (6.2 ps in H8, 0.5 ps in H7), at ``cxl_s2m_valid`` at
-the slow corner, where the view asks for 156.1 ps and the open timer gives
-149.9 ps (124.5 and 121.9 ps at the fast corner). The path was not traced
-on layouts V1 and V2. In run H4 of release 1.1 the view asked for 6.0 ps more hold on
+figures agreed within 0.5 ps in run H11 (0.6 ps in H10 and 0.7 ps in H8
+of release 2.0), and the hold times within 5.3 ps (6.2 ps in H10 and H8 of
+release 2.0, 0.5 ps in H7 of release 1.3), at ``cxl_s2m_valid`` at the slow
+corner, where the view asks for 168.6 ps and the open timer gives 163.3 ps
+(124.7 and 122.4 ps at the fast corner). The path was not traced on release
+2.0's layouts V1 and V2 or on release 2.1's layout. In run H4 of release
+1.1 the view asked for 6.0 ps more hold on
 ``cxl_s2m_valid`` at the slow corner than the open timer. On layout L10 the same gap was traced to one AO32 delay on that path,
 which the two timers compute differently, and on later layouts it was not
 traced again. The view is the more cautious of the two there.
@@ -493,23 +504,24 @@ The block has 16 scan chains, stitched by location after the first global
 placement, with the flops behind one clock source taken together in
 windows of 10 um. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
 passes its inverted output to the next, so the chain inverts at every
-stage, and the pattern tool takes the order from the netlist. In run R15 the
-own scan check shifted every chain through, with 801 or 802 flops each,
-12,826 flops in all, and the capture check loaded 64 patterns through the
+stage, and the pattern tool takes the order from the netlist. In run R16 the
+own scan check shifted every chain through, with 830 or 831 flops each,
+13,294 flops in all, and the capture check loaded 64 patterns through the
 chains, gave one capture edge and found every unloaded bit equal to the
 RTL's next state.
-The 70 spare flops are in no chain, the five that release 1.3 uses
-included, so on release 1.3 scan patterns do not cover the credit overflow
-logic. In release 2.0 that logic is ordinary RTL, and its flops are
+The 77 spare flops are in no chain. Nor were release 1.3's 70, the five
+that it uses included, so on release 1.3 scan patterns do not cover the
+credit overflow logic. In release 2.0 that logic is ordinary RTL, and its
+flops are
 stitched into the chains with the others.
 
 Power and IR drop
 -----------------
 
 Two power runs were made at the typical corner on the routed netlist with
-its parasitics. The power check of the whole run R15 took its activity from
+its parasitics. The power check of the whole run R16 took its activity from
 the testbench's workload run on the routed netlist at the signed-off period.
-Run H10 is vectorless, because the testbench writes no activity file. It
+Run H11 is vectorless, because the testbench writes no activity file. It
 sets 0.1 toggles per clock cycle on every data input, holds the test
 controls and resets still, and lets the timer carry that through the logic,
 so every SRAM clock runs at the full root rate. The SRAM macros have
@@ -547,15 +559,16 @@ rests on it are estimates.
 
 The Liberty power of a macro is almost all its clock, 1.345 pJ at each edge,
 which is why the two runs agree. For the drop analysis the stated figure of
-each macro is added to its Liberty power, so the block took 78.3 mW in run
-R15, of which 59.2 mW in the nine macros with their stated figures
+each macro is added to its Liberty power, so the block took 80.6 mW in run
+R16, of which 59.3 mW in the nine macros with their stated figures
 included.
-Release 1.0.1 took 86.7 mW on the same workload; the register clock gates
-took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H10
-gives 47.4 mW for the Liberty part of the block, of which the nine macros
+Release 1.0.1 took 86.7 mW on the workload run of the releases before 2.1,
+on which release 2.0 took 78.3 mW; the register clock gates
+took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H11
+gives 51.9 mW for the Liberty part of the block, of which the nine macros
 take 28.4 mW.
 
-.. list-table:: Static drop, run R15
+.. list-table:: Static drop, run R16
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -564,18 +577,18 @@ take 28.4 mW.
      - Share of the supply
      - Worst place
    * - ``VDD``
-     - 5.2 mV
-     - 0.74%
+     - 5.25 mV
+     - 0.75%
      - address macro ``u_wcomb.u_addr`` at 143.3, 232.3 um
    * - ``VSS``
-     - 5.3 mV
+     - 5.34 mV
      - 0.76%
      - address macro ``u_wcomb.u_addr`` at 143.3, 231.9 um
 
 The drop was computed with ideal sources on the block's eight M9 pin
 straps of each rail, so it is the block's own share. The chip's limit of 3%
 is shared out between the levels, because their drops add. The block uses
-0.76% of it on ``VSS`` and 0.74% on ``VDD``, which leaves 2.24% (15.7 mV at the typical 0.70 V)
+0.76% of it on ``VSS`` and 0.75% on ``VDD``, which leaves 2.24% (15.7 mV at the typical 0.70 V)
 for the chiplet's grid down to the block's M8 and M9 pins.
 
 Hand-off views
@@ -646,10 +659,12 @@ in the sign-off simulation, which is kept pending as a fault of that
 simulation. In the test-mode phase that simulation takes ``reg_req`` one
 ``scan_clk`` edge late, although the gate on that path is a plain
 assignment from the port in its netlist. The same row stands open for
-release 1.2's and 1.3's netlists, and for release 2.0's in runs R13 and R15.
+release 1.2's and 1.3's netlists, for release 2.0's in runs R13 and R15,
+and for release 2.1's in run R16.
 ``make gatesim-final`` runs divsync, ``latency``, ``reset_slip`` and
 ``reset_slip_burst`` on the routed netlist in the four-state simulator with
-the kit's cell models, and all passed in runs R13 and R15. ``make equiv-final``
+the kit's cell models, and all passed in run R16 (and in R13 and R15 of
+release 2.0). ``make equiv-final``
 proves the routed netlist equal to the RTL (*Runs*, "Closure to sign-off",
 section "Gate-level run of divsync"). The SRAM macros have no
 layout in the kit and typical Liberty only.
