@@ -411,9 +411,14 @@ Revisions and the credit overflow bit
 Release 1.3 is a metal-only change of release 1.2: cells, fill, pins, pin
 order and outline are those of release 1.2, and only wires and vias on M1
 to M7 differ. Release 2.0 is a new base from its RTL, with the change of
-release 1.3 built in and both faults of "Reset sequence" fixed.
-Software tells the releases apart by the ID register (*Interface*, section
-"Register port").
+release 1.3 built in and both faults of "Reset sequence" fixed. Release
+2.1 is a new layout from the RTL of release 2.0 with three faults mended: a
+read line that could leave west before its own DRS after a root and then a
+half reset, writes held by any outstanding write of their channel with the
+same address hash, and address loads that waited for a pointer walking the
+channels (*Runs*, "Release 2.1"). Software tells the releases apart by the
+ID register, 0xCB04_00NN on release 2.1 (*Interface*, section "Register
+port").
 
 Release 1.3 adds STATUS bit 4, ``credit_overflow``. It is set when the link
 layer returns more Req or RwD credits than the bridge's 8-bit counters can
@@ -458,10 +463,13 @@ Other rules for the neighbours
   "Resets").
 * The link layer keeps the S2M rules of section "East flits", including the
   bound on open DRS lines, and answers only outstanding tags.
-* For the stated throughput, the memory round trip stays within 300 root
-  cycles (section "RX flow control"), credits are returned without limiting
-  the rate, and reads are spread over at least two channels, because egress
-  releases one line every four root cycles for each channel.
+* For the stated throughput, the west neighbour offers 256-byte bursts
+  round robin over the channels at one every ten root cycles, the memory
+  round trip stays within 300 root cycles (section "RX flow control"),
+  credits are returned without limiting the rate, no write names a line
+  that an outstanding write of its channel still holds, and reads are
+  spread over at least two channels, because egress releases one line
+  every four root cycles for each channel.
 * The register requester keeps the handshake of section "Register port".
 
 Test mode and scan
@@ -675,5 +683,7 @@ The testbench runs ``reset_slip`` and ``reset_slip_write`` fail on both,
 and their controls without the pulse pass. The write-data fault of a
 disagreeing pulse in mid-traffic, also in "Reset sequence", fails the
 full-rate and paired writes of ``reset_slip_burst``. All three runs pass on
-the RTL of release 2.0 and are in the default and sign-off lists (*Runs*,
-"Root reset in a lengthened half cycle").
+the RTL of releases 2.0 and 2.1. ``reset_slip`` and ``reset_slip_burst``
+are in the default and sign-off lists, and ``reset_slip`` holds the write
+cases that ``reset_slip_write`` runs alone (*Runs*, "Root reset in a
+lengthened half cycle").
