@@ -10,9 +10,10 @@ with 16 channels. The behaviour at the ports is specified in *Interface* and
 the design in *Specification*.
 
 The figures in these notes are those of release 2.1 (*Runs*, "Release
-2.1"), on the layout of commit 8d15b23, from the runs named with them. That
-layout is built from the synthesis of release 2.1's RTL with the layout
-scripts of release 2.0, so its cells, placement and clock tree are new.
+2.1"), on the layout of commit 56eedd7 (tag ``v2.1``), from the runs named
+with them. That layout is built from the synthesis of release 2.1's RTL
+with the layout scripts of release 2.0, so its cells, placement and clock
+tree are new.
 
 .. list-table::
    :header-rows: 1
@@ -20,15 +21,18 @@ scripts of release 2.0, so its cells, placement and clock tree are new.
 
    * - Run
      - What was run
-   * - R16, H11
-     - ``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` from one
-       clean checkout of commit 8d15b23 on release 2.1's layout: the whole
-       sign-off, with the power and drop checks on the workload run of the
-       testbench on the routed netlist, the project's own clock, scan,
-       capture and latency checks, and the views with the open timer's
-       latency, port margin and power reports at the slow, fast and typical
-       corners. The latency check failed, because it looked for a log of
-       the run ``latency``, which now runs as ``latency+read_pair``
+   * - R17, S17, H12
+     - ``make signoff SIGNOFF_ARGS=--record``, the release run of the
+       sign-off and ``make handoff`` from one clean checkout of commit
+       56eedd7 (tag ``v2.1``): the whole sign-off, with the power and drop
+       checks on the workload run of the testbench on the routed netlist,
+       the project's own clock, scan, capture and latency checks, and the
+       views with the open timer's latency, port margin and power reports
+       at the slow, fast and typical corners
+   * - R16
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+       commit 8d15b23, which built the same layout (the same DEF and
+       netlist) with the bench before its last mutant checks
    * - R15, S15, H10
      - Release 2.0's ``make signoff``, release run of the sign-off and
        ``make handoff`` from one clean checkout of commit 8447876 (tag
@@ -144,9 +148,9 @@ centre of the die, behind the test clock multiplexer, so all three trees
 start from one root buffer. The insertion delays below run from the
 ``clk_root`` pin to the clock pins of the registers and macros, with the 5%
 derates of the constraints (the earliest at the early derate, the latest at
-the late one), from run H11.
+the late one), from run H12.
 
-.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H11
+.. list-table:: Insertion delay from the ``clk_root`` pin, rising edges, run H12
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -167,7 +171,7 @@ the late one), from run H11.
      - 156.6 to 183.5
      - 420 ps
 
-The own clock check in run R16 measured 295 ps of insertion on ``clk_root``
+The own clock check in run R17 measured 295 ps of insertion on ``clk_root``
 over 9,113 sinks at the slow corner, within the 350 ps limit, and 274 ps and
 274 ps on the divided clocks. The skew within each domain was 31, 14 and
 5 ps, and between launch and capture clocks across ratios 34 ps (root to
@@ -176,7 +180,7 @@ half, 181,854 register pairs), 3 ps (root to quarter, 163 pairs) and 13 ps
 clocks tied and are no sinks. 72 of the root and half trees' branches run behind register
 clock gates (*Specification*, section "Register clock gating"); their
 registers are among the sinks above. The latest ``clk_root`` sink at the
-slow corner in run H11 is the clock pin of the write-data macro
+slow corner in run H12 is the clock pin of the write-data macro
 ``u_wcomb.u_wdata2``, at 294.9 ps. The tree's buffers,
 the root buffer and the test clock multiplexer are SLVT cells, and SLVT
 cells are 3.1% of the 83,211 placed cells.
@@ -184,7 +188,7 @@ cells are 3.1% of the 83,211 placed cells.
 The timing views carry the tree as clock tree paths on ``clk_root``, which
 the chiplet's tree balances against. At zero input slew they give 233.2 ps
 (earliest) and 277.1 ps (latest) at the slow corner, and 154.8 ps and
-187.6 ps at the fast corner, on the rising edge (run H11). Port budgets count
+187.6 ps at the fast corner, on the rising edge (run H12). Port budgets count
 from the mean clock arrival at the port registers, so the neighbours'
 budgets must be set against their own mean arrivals in the same way.
 ``scan_clk`` (100 MHz) is used in the shift and capture modes only.
@@ -218,9 +222,9 @@ The budgets are the external delays of *Interface*, section "Ports", at the
 slow corner, counted from the mean clock arrival at the port registers. The
 margins below are the worst slack of each group of ports in the functional
 constraints as signed off, setup at the slow corner and hold at the fast
-one, from run H11. Ports that feed nothing at 16 channels are left out.
+one, from run H12. Ports that feed nothing at 16 channels are left out.
 
-.. list-table:: Port margins, run H11
+.. list-table:: Port margins, run H12
    :header-rows: 1
    :widths: 30 12 16 20 22
 
@@ -270,7 +274,7 @@ one, from run H11. Ports that feed nothing at 16 channels are left out.
      - 1695.9
      - 58.1
 
-Inside the block, run R16 found +86.8 ps of setup slack at the worst mode
+Inside the block, run R17 found +86.8 ps of setup slack at the worst mode
 and corner (functional mode, slow corner) and +18.3 ps of hold slack in
 every mode at the fast corner. The flow repairs hold to
 22 ps, because sign-off reads some ends up to about 4 ps worse than the
@@ -306,7 +310,7 @@ constraints without ``set_driving_cell``. Their conventions:
 The hand-off check compares the views with the open timer on the routed
 netlist and parasitics, at 49 sample ports (the first and last bit of each
 bus on each edge) and both corners. The 144 setup and clock-to-output
-figures agreed within 0.5 ps in run H11 (0.6 ps in H10 and 0.7 ps in H8
+figures agreed within 0.5 ps in run H12 (0.6 ps in H10 and 0.7 ps in H8
 of release 2.0), and the hold times within 5.3 ps (6.2 ps in H10 and H8 of
 release 2.0, 0.5 ps in H7 of release 1.3), at ``cxl_s2m_valid`` at the slow
 corner, where the view asks for 168.6 ps and the open timer gives 163.3 ps
@@ -512,7 +516,7 @@ The block has 16 scan chains, stitched by location after the first global
 placement, with the flops behind one clock source taken together in
 windows of 10 um. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
 passes its inverted output to the next, so the chain inverts at every
-stage, and the pattern tool takes the order from the netlist. In run R16 the
+stage, and the pattern tool takes the order from the netlist. In run R17 the
 own scan check shifted every chain through, with 830 or 831 flops each,
 13,294 flops in all, and the capture check loaded 64 patterns through the
 chains, gave one capture edge and found every unloaded bit equal to the
@@ -527,9 +531,9 @@ Power and IR drop
 -----------------
 
 Two power runs were made at the typical corner on the routed netlist with
-its parasitics. The power check of the whole run R16 took its activity from
+its parasitics. The power check of the whole run R17 took its activity from
 the testbench's workload run on the routed netlist at the signed-off period.
-Run H11 is vectorless, because the testbench writes no activity file. It
+Run H12 is vectorless, because the testbench writes no activity file. It
 sets 0.1 toggles per clock cycle on every data input, holds the test
 controls and resets still, and lets the timer carry that through the logic,
 so every SRAM clock runs at the full root rate. The SRAM macros have
@@ -568,15 +572,15 @@ rests on it are estimates.
 The Liberty power of a macro is almost all its clock, 1.345 pJ at each edge,
 which is why the two runs agree. For the drop analysis the stated figure of
 each macro is added to its Liberty power, so the block took 80.6 mW in run
-R16, of which 59.3 mW in the nine macros with their stated figures
+R17, of which 59.3 mW in the nine macros with their stated figures
 included.
 Release 1.0.1 took 86.7 mW on the workload run of the releases before 2.1,
 on which release 2.0 took 78.3 mW; the register clock gates
-took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H11
+took the cells from 27.6 to 19.0 mW (*Runs*, "Power recovery"). Run H12
 gives 51.9 mW for the Liberty part of the block, of which the nine macros
 take 28.4 mW.
 
-.. list-table:: Static drop, run R16
+.. list-table:: Static drop, run R17
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -668,10 +672,10 @@ simulation. In the test-mode phase that simulation takes ``reg_req`` one
 ``scan_clk`` edge late, although the gate on that path is a plain
 assignment from the port in its netlist. The same row stands open for
 release 1.2's and 1.3's netlists, for release 2.0's in runs R13 and R15,
-and for release 2.1's in run R16.
+and for release 2.1's in run R17.
 ``make gatesim-final`` runs divsync, ``latency``, ``reset_slip`` and
 ``reset_slip_burst`` on the routed netlist in the four-state simulator with
-the kit's cell models, and all passed in run R16 (and in R13 and R15 of
+the kit's cell models, and all passed in run R17 (and in R13 and R15 of
 release 2.0). ``make equiv-final``
 proves the routed netlist equal to the RTL (*Runs*, "Closure to sign-off",
 section "Gate-level run of divsync"). The SRAM macros have no

@@ -1251,13 +1251,13 @@ so the drop is an estimate.
      - Measured
    * - Total power at the workload's activity
      - 81.0 mW (goal)
-     - 78.35 mW (release 2.0, whole run R15)
+     - 80.62 mW (release 2.1, whole run R17)
    * - Static drop on VDD
      - 21 mV (3%)
-     - 5.20 mV, 0.74% (R15)
+     - 5.25 mV, 0.75% (R17)
    * - Static drop on VSS
      - 21 mV (3%)
-     - 5.29 mV, 0.76% (R15)
+     - 5.34 mV, 0.76% (R17)
 
 Constraints and flow
 --------------------
