@@ -4,7 +4,10 @@ Runs
 Each row is one layout run. Stage is the last stage reached. Timing is at
 the slow corner with OCV and uncertainty, in ps, worst over the three
 functional clocks unless a clock is named. Hold is the worst hold slack at
-the fast corner. Overflow is global-route overflow. Cells exclude taps,
+the fast corner. Overflow is global-route overflow. DRC counts the
+router's violations on signal nets. The router's last pass on V2 and R16
+also lists 2,642 markers where supply rails meet macro edges, which
+sign-off's routing and DRC checks do not flag. Cells exclude taps,
 fill and macros. A record of each run that decided something follows the
 table.
 
@@ -482,6 +485,27 @@ table.
      - 0 router violations, no DRC marker beyond a stock block's
      - 78,223 placed
      - 167.346 x 251.100
+   * - R16 (release 2.1 RTL on V2's scripts, from synthesis)
+     - 8d15b23
+     - GDS, whole sign-off
+     - +86.8
+     - 0
+     - +18.3 (every mode)
+     - 936 tracks, no edge short
+     - 0 router violations, no DRC marker beyond a stock block's
+     - 83,211 placed
+     - 167.346 x 251.100
+   * - R17 (release 2.1, whole run R17, release run S17 and hand-off H12,
+       tag ``v2.1``; R16's layout)
+     - 56eedd7
+     - GDS, whole sign-off, release run
+     - +86.8
+     - 0
+     - +18.3 (every mode)
+     - 936 tracks, no edge short
+     - 0 router violations, no DRC marker beyond a stock block's
+     - 83,211 placed
+     - 167.346 x 251.100
 
 Records
 -------
@@ -509,3 +533,4 @@ Records
 * `Root reset in a lengthened half cycle <reset_slip.rst>`_
 * `Spare placement <spare_placement.rst>`_
 * `Release 2.0 <release-2.0.rst>`_
+* `Release 2.1 <release-2.1.rst>`_
