@@ -284,7 +284,8 @@ section "Reset sequence".
        sent west as usual. Reads whose MemRd had been sent and whose line was
        not complete are lost. They are sent west in request order from the
        cycle in which the reset takes effect, with ``ilk_tx_err`` at 1 and
-       both data beats zero, and may go on after the release. RX goes on accepting commands while the rings have entries.
+       both data beats zero, and may go on after the release. RX goes on
+       accepting commands while the rings have entries.
        STATUS bit 4 is cleared. The counters, STATUS bits 0 to 3 and the
        configuration are kept.
    * - ``rst_qtr_n``
@@ -409,8 +410,9 @@ is counted only in DROP_CMD, even with a framing fault. A command beat with
 a framing fault of its own (a read without EOP or a write with EOP) is
 counted only in DROP_LEN, even when the ring also lacks the entries. A
 write burst dropped at its command beat for lack of entries is counted only
-in DROP_CMD, and an early or missing EOP later in it is not counted. STATUS bit 1 is set by every burst counted in DROP_LEN and by every
-command with a bad opcode or length.
+in DROP_CMD, and an early or missing EOP later in it is not counted.
+STATUS bit 1 is set by every burst counted in DROP_LEN and by every command
+with a bad opcode or length.
 
 RX flow control
 ~~~~~~~~~~~~~~~
