@@ -21,7 +21,7 @@ RANDOM_START_SEEDS ?= 1 2
 run_args = +$(subst :, +,$(1)) +period_ns=$(ROOT_PERIOD_NS)
 run_name = $(subst =,_,$(subst :,_,$(1)))
 
-.PHONY: sim sim-verilator model-test random-cases
+.PHONY: sim sim-verilator model-test random-cases read-pair-cases
 
 $(SIM_DIR)/bench.f: $(RTL_SOURCES) $(SRAM_MODELS) $(BENCH_SOURCES) mk/sim.mk
 	@mkdir -p $(SIM_DIR)
@@ -63,6 +63,29 @@ sim-verilator: $(SIM_DIR)/verilator/V$(BENCH_TOP)
 	done; \
 	done; \
 	exit $$failed
+
+# read_pair sustained over 4,800 lines after 1,200 at several device latencies, as given in
+# Interface, "Latency and throughput": lowest:highest:seed. A case below the stated figure
+# prints its figure and FAIL; the target fails only when a case gives no figure or fails on
+# anything else.
+READ_PAIR_CASES := 20:20:1 60:60:1 64:64:1 68:68:1 72:72:1 76:76:1 80:80:1 84:84:1 160:160:1 \
+                   16:60:1 16:60:2 16:60:3 16:60:4 20:60:1 20:60:2 20:60:3 20:60:4
+
+read-pair-cases: $(SIM_DIR)/verilator/V$(BENCH_TOP)
+	@bad=0; for c in $(READ_PAIR_CASES); do \
+	  lo=$${c%%:*}; rest=$${c#*:}; hi=$${rest%%:*}; seed=$${rest#*:}; \
+	  log=$(SIM_DIR)/verilator/read_pair_case_$${lo}_$${hi}_$${seed}.log; \
+	  $(SIM_DIR)/verilator/V$(BENCH_TOP) +test=read_pair +seed=$$seed +pair_lat_min=$$lo +pair_lat_max=$$hi \
+	    +pair_warm=1200 +pair_lines=4800 +period_ns=$(ROOT_PERIOD_NS) > $$log 2>&1; \
+	  fig=$$(sed -n 's/^FIGURE read_pair_gbps //p' $$log); \
+	  rt=$$(sed -n 's/.*round trip in the window \([0-9.]*\) root cycles on average, at most \([0-9]*\).*/\1 \2/p' $$log); \
+	  other=$$(grep -E 'ERROR|Error|Assertion|Fatal' $$log | grep -v -e '^ERROR .*below the stated 28.8 GB/s' \
+	    -e 'Assertion failed in cxb_tb.finish_run: bench failed' -e '%Error: tb/cxb_tb.sv:[0-9]*: Verilog .stop'); \
+	  if [ -z "$$fig" ] || [ -z "$$rt" ] || [ -n "$$other" ]; then bad=1; printf 'BROKEN %s\n' "$$c"; continue; fi; \
+	  if grep -q '^BENCH PASS' $$log; then v=PASS; else v=FAIL; fi; \
+	  printf '%s channels, device latency %3s to %3s, seed %s: %s GB/s, round trip %s on average and at most %s root cycles, %s\n' \
+	    $(NUM_CHANNELS) $$lo $$hi $$seed $$fig $$rt $$v; \
+	done; exit $$bad
 
 model-test:
 	python3 model/cxb_model.py --self-test

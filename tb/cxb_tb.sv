@@ -385,6 +385,12 @@ module cxb_tb;
   int           lat_min /*verilator public_flat_rw*/ = 20;
   int           lat_max /*verilator public_flat_rw*/ = 20;
   int           dev_order /*verilator public_flat_rw*/ = 0;
+  longint       tag_mr_slot [128];
+  longint       rt_done_slots [$];
+  int           rt_seen [$];
+  bit           hold_on = 0;
+  longint       hold_mr [int][$];
+  int           hold_seen [$];
   bit           drs_gaps /*verilator public_flat_rw*/ = 0;
   bit           drs_pack /*verilator public_flat_rw*/ = 0;
   int           drs_shape /*verilator public_flat_rw*/ = 0;
@@ -725,6 +731,8 @@ module cxb_tb;
       tx_beat0 = ilk_tx_data;
       tx_sop_slot = slot;
       tx_sop_slots.push_back(slot);
+      // lines of a channel leave in the order of their MemRds: a tag's hold, MemRd to beat 0
+      if (hold_on) hold_seen.push_back(hold_mr[c].size() ? int'(slot - hold_mr[c].pop_front()) : -1);
       if (tag_count_on && rd_inflight[c] > 0) rd_inflight[c]--;
       if (meas_latency && read_meas_armed) begin
         int l = int'(slot - last_drs_slot);
@@ -1039,6 +1047,8 @@ module cxb_tb;
         fail($sformatf("channel %0d holds %0d read tags, more than its %0d reserved and 16 shared", c, rd_inflight[c], 64 / nch));
     end
     tag_busy[t] = 1;
+    tag_mr_slot[t] = slot;
+    if (hold_on) hold_mr[c].push_back(slot);
     if (dev_rdcnt.exists(a)) n = dev_rdcnt[a];
     else n = 0;
     dev_rdcnt[a] = n + 1;
@@ -1172,6 +1182,9 @@ module cxb_tb;
         drs_head_sent = 0;
         drs_done++;
         tag_busy[o.tag] = 0;
+        // the round trip R of Interface, "RX flow control", as the link layer serves it
+        rt_done_slots.push_back(slot);
+        rt_seen.push_back(int'(slot - tag_mr_slot[o.tag]));
         line_done[int'(tag_id[o.tag])] = slot;
         if (race_armed == 1) begin
           race_armed = 0;
@@ -2392,15 +2405,32 @@ module cxb_tb;
     endtask
 
     // four-line read bursts alternating between channels 0 and 8, back to back on RX as XOFF
-    // allows, with a round trip of 20 to 60 root cycles and TX never held. Egress gives each
+    // allows, with a device latency of 20 to 60 root cycles and TX never held. Egress gives each
     // channel a line every four root cycles, and the link packs S2M for up to 30 GB/s.
+    // +pair_lat_min, +pair_lat_max, +pair_warm and +pair_lines (lines before and in the measured
+    // window) give the cases of Interface, "Latency and throughput"; the sign-off figure uses
+    // the defaults.
     task automatic run_read_pair();
-      int bursts = 96;
-      int a = 64;
-      int b = 4 * bursts - 64;
+      int warm = 64;
+      int lines = 256;
+      int bursts;
+      int a;
+      int b;
+      int rt_max = 0;
+      longint rt_sum = 0;
+      int rt_n = 0;
       real gbps;
       lat_min = 20;
       lat_max = 60;
+      void'($value$plusargs("pair_lat_min=%d", lat_min));
+      void'($value$plusargs("pair_lat_max=%d", lat_max));
+      void'($value$plusargs("pair_warm=%d", warm));
+      void'($value$plusargs("pair_lines=%d", lines));
+      a = warm;
+      b = warm + lines;
+      bursts = (b + 64) / 4;
+      $display("two-channel reads: device latency %0d to %0d root cycles, %0d bursts, window lines %0d to %0d",
+               lat_min, lat_max, bursts, a, b);
       dev_order = 0;
       req_free += 32 - req_pool;
       rwd_free += 32 - rwd_pool;
@@ -2409,12 +2439,39 @@ module cxb_tb;
       tx_xoff_want = '0;
       drs_pack = 1;
       tx_sop_slots.delete();
+      rt_done_slots.delete();
+      rt_seen.delete();
+      hold_seen.delete();
+      hold_mr.delete();
+      hold_on = 1;
       for (int k = 0; k < bursts; k++) rd(ch(8 * (k % 2)), random_line(), 4);
-      wait_done(4000, "read bursts on two channels");
+      wait_done(4000 + 20 * bursts, "read bursts on two channels");
       drs_pack = 0;
+      hold_on = 0;
       gbps = 64.0 * 1.125 * real'(b - a) / real'(tx_sop_slots[b] - tx_sop_slots[a]);
+      begin
+        longint hs = 0;
+        int hmax = 0;
+        for (int i = a; i < b; i++) begin
+          if (hold_seen[i] < 0) fail("two-channel reads: a TX line without a MemRd of its channel");
+          hs += hold_seen[i];
+          if (hold_seen[i] > hmax) hmax = hold_seen[i];
+        end
+        $display("two-channel reads: MemRd to TX beat 0 in the window %0.1f root cycles on average, at most %0d",
+                 real'(hs) / real'(b - a), hmax);
+      end
+      foreach (rt_seen[i]) begin
+        if (rt_done_slots[i] >= tx_sop_slots[a] && rt_done_slots[i] < tx_sop_slots[b]) begin
+          rt_n++;
+          rt_sum += rt_seen[i];
+          if (rt_seen[i] > rt_max) rt_max = rt_seen[i];
+        end
+      end
       $display("two-channel reads: %0d lines, lines %0d to %0d left west in %0d root cycles", tx_sop_slots.size(), a, b,
                tx_sop_slots[b] - tx_sop_slots[a]);
+      if (rt_n > 0)
+        $display("two-channel reads: round trip in the window %0.1f root cycles on average, at most %0d, over %0d lines",
+                 real'(rt_sum) / real'(rt_n), rt_max, rt_n);
       $display("FIGURE read_pair_gbps %0.2f", gbps);
       if (below_stated(gbps)) fail($sformatf("read throughput on two channels %0.3f GB/s, below the stated 28.8 GB/s", gbps));
     endtask
