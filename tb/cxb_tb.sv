@@ -2445,7 +2445,7 @@ module cxb_tb;
       hold_mr.delete();
       hold_on = 1;
       for (int k = 0; k < bursts; k++) rd(ch(8 * (k % 2)), random_line(), 4);
-      wait_done(4000 + 20 * bursts, "read bursts on two channels");
+      wait_done((bursts > 96) ? 20 * bursts : 4000, "read bursts on two channels");
       drs_pack = 0;
       hold_on = 0;
       gbps = 64.0 * 1.125 * real'(b - a) / real'(tx_sop_slots[b] - tx_sop_slots[a]);
