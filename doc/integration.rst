@@ -470,10 +470,8 @@ Other rules for the neighbours
 * For the stated throughput, the west neighbour offers 256-byte bursts
   round robin over the channels at one every ten root cycles, the memory
   round trip stays within 300 root cycles (section "RX flow control"),
-  credits are returned without limiting the rate, no write names a line
-  that an outstanding write of its channel still holds, and reads are
-  spread over at least two channels, because egress releases one line
-  every four root cycles for each channel.
+  credits are returned without limiting the rate, and no write names a
+  line that an outstanding write of its channel still holds.
 * The register requester keeps the handshake of section "Register port".
 
 Test mode and scan

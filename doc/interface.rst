@@ -938,5 +938,69 @@ without limiting the rate. It holds for any line addresses in which no
 write names a line that an outstanding write of its channel still holds.
 Reads need at least two channels with lines ready, because egress releases
 one line every four root cycles for each channel, which is 18 GB/s with one
-channel active. Reads on two channels reach the stated figure with a round
-trip of 20 to 60 root cycles at 16 channels.
+channel active. Reads on few channels are also bounded by the tags that a
+channel may hold: its reserved tags and 16 shared ones, which is 20 at 16
+channels and 18 at 32. A tag is held for R + 20 root cycles, as derived in
+"RX flow control", and longer while its line waits behind a slower line of
+its channel, since lines of a channel leave in request order. Two channels at 0.2 lines
+a root cycle each therefore reach the stated figure only while a tag is held
+at most 20 / 0.2 = 100 root cycles on average at 16 channels and 18 / 0.2 =
+90 at 32. With the same R for every line, that is R up to 80 root cycles at
+16 channels and up to 70 at 32. With R varying from line to line, two
+channels carry about the stated figure at 16 channels and up to 0.2 GB/s
+less at 32, as measured below.
+
+.. list-table:: Reads on two channels: four-line bursts alternating between
+   channels 0 and 8 as XOFF allows, S2M packed for up to 30 GB/s, measured
+   over 4,800 lines after 1,200 (``make read-pair-cases`` at commit 4efc92d)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Device latency, root cycles
+     - R on average, 16 channels
+     - GB/s, 16 channels
+     - R on average, 32 channels
+     - GB/s, 32 channels
+   * - 20, fixed
+     - 76.8
+     - 30.00
+     - 67.2
+     - 30.00
+   * - 68, fixed
+     - 76.8
+     - 30.00
+     - 70.5
+     - 28.80
+   * - 72, fixed
+     - 76.8
+     - 30.00
+     - 74.1
+     - 27.69
+   * - 76, fixed
+     - 78.8
+     - 29.39
+     - 78.0
+     - 26.56
+   * - 80, fixed
+     - 82.6
+     - 28.24
+     - 82.0
+     - 25.46
+   * - 160, fixed
+     - 162.0
+     - 16.36
+     - 162.0
+     - 14.74
+   * - 16 to 60, random, four seeds
+     - 45.9 to 46.4
+     - 28.79 to 28.81
+     - 45.7 to 46.6
+     - 28.63 to 28.75
+   * - 20 to 60, random, four seeds
+     - 47.4 to 47.8
+     - 28.80 to 28.82
+     - 47.4 to 48.1
+     - 28.60 to 28.94
+
+With a short device latency the link's 30 GB/s binds, and lines waiting in
+the link layer lengthen R up to the tag bound.

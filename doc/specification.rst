@@ -783,15 +783,16 @@ at 16 channels, as derived in *Interface*, section "RX flow control".
 Egress releases at most one line every four root cycles for each channel,
 because a picked channel stays masked until its tag list has popped and the
 new head's ready bit has been read. One active channel therefore reads at
-most 64 B x 1.125 / 4 = 18 GB/s. The stated rate holds with two or more
-channels active. The testbench's ``workload`` run offers four-line bursts
+most 64 B x 1.125 / 4 = 18 GB/s. On two channels the tags that a channel
+may hold bound the rate as well, as given in *Interface*, section "Latency
+and throughput". The testbench's ``workload`` run offers four-line bursts
 at random line addresses, one every ten root cycles, round robin over all
 channels, with a round trip of 296 root cycles (252 at 32 channels) and
 credits returned at once. It measures writes alone and reads alone over
 12,000 root cycles after 3,000 of warm-up, and fails if XOFF holds a ready
 write command in that window. The ``read_pair`` run sends four-line reads
-alternating between channels 0 and 8, back to back, with a round trip of
-20 to 60 root cycles.
+alternating between channels 0 and 8, back to back, with a device latency
+of 20 to 60 root cycles, and takes its figure over lines 64 to 320.
 
 .. list-table:: Latency and throughput results, testbench on commit 8d15b23
    :header-rows: 1
@@ -830,8 +831,10 @@ alternating between channels 0 and 8, back to back, with a round trip of
 
 The latencies are the maximum over the samples of the latency run. The
 ``workload`` run offers exactly the stated rate, so its figures show no
-headroom above it. The bench's link model carries at most 30 GB/s of DRS
-lines, which bounds the ``read_pair`` figure.
+headroom above it. The ``read_pair`` window is short and ends while lines
+that waited behind slower ones still leave, so its figure can exceed the
+30 GB/s that the bench's link model carries; the sustained figures are
+those of *Interface*.
 
 Floorplan
 ---------
@@ -1436,7 +1439,9 @@ below. Each ends with ``BENCH PASS`` when every check held.
        activity for power.
    * - ``read_pair``
      - Reads on two channels, run after ``latency``. Prints
-       ``FIGURE read_pair_gbps``.
+       ``FIGURE read_pair_gbps`` and the round trip in its window.
+       ``make read-pair-cases`` runs it sustained at the device latencies
+       of *Interface*, section "Latency and throughput".
    * - ``latency``
      - Isolated lines. Prints ``FIGURE write_latency_cycles`` and
        ``FIGURE read_latency_cycles``, the maximum over its samples. Then

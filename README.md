@@ -99,9 +99,17 @@ Open:
   2.0's draws and run at commit 8447876 (tag `v2.0`). They were not run on
   release 2.1's RTL ([runs/mutant_tests.rst](runs/mutant_tests.rst),
   "After release 2.0").
-- Reads on two channels reach 28.7 to 30.1 GB/s at 32 channels, over six
-  seeds, against 29.0 to 30.5 at 16 channels, and the cause was not shown.
-  At 32 channels the bench judges only `reset_half`, `workload` and
+- Reads on two channels are bounded by the tags a channel may hold: 20 at
+  16 channels, and 18 at 32, where a channel has two reserved tags instead
+  of four. With the same round trip for every line they reach the stated
+  figure up to 80 root cycles at 16 channels and 70 at 32 (*Interface*,
+  "Latency and throughput", from `make read-pair-cases` at commit 4efc92d).
+  With the round trip varying from line to line they carry 28.79 to 28.82
+  GB/s at 16 channels and 28.60 to 28.94 at 32, while probes, not kept,
+  found the channels mostly below their tag cap and their MemRds up to 8
+  root cycles apart. What spaces them was not traced
+  ([runs/read_pair_cases.rst](runs/read_pair_cases.rst)).
+- At 32 channels the bench judges only `reset_half`, `workload` and
   `read_pair`, since its other runs assume 16 channels.
 - The bench keeps its neighbour out of the XOFF reaction window after a
   write burst cut short, so the drop that *Interface* states for a command
@@ -131,7 +139,7 @@ with the layout's parasitics.
 |---|---|---|
 | write throughput, random line addresses, round trip 296 root cycles | at least 28.8 GB/s, no XOFF hold | 28.80 GB/s, XOFF held no command |
 | read throughput, same conditions | at least 28.8 GB/s | 28.82 GB/s |
-| read throughput, two channels, round trip 20 to 60 root cycles | at least 28.8 GB/s | 30.52 GB/s |
+| read throughput, two channels, device latency 20 to 60 root cycles, lines 64 to 320 | at least 28.8 GB/s | 30.52 GB/s |
 | write latency, last beat to MemWr header | at most 14 root cycles | 9 |
 | read latency, last DRS slot to first TX beat | at most 12 root cycles | 9 |
 | setup slack, slow corner | at least 0 | +86.8 ps |
@@ -165,6 +173,7 @@ on the placed DEF. Other targets:
 | target | what it does |
 |---|---|
 | `make sim-verilator`, `make sim` | every testbench run, two-state (also from a random start) and four-state |
+| `make read-pair-cases` | `read_pair` sustained at fixed and random device latencies, with `NUM_CHANNELS=32` at 32 channels (outside CI) |
 | `make model` | the protocol and pipeline models (outside CI; installs the model checker) |
 | `make synth place` | synthesis, then the layout through global placement |
 | `make route`, `make layout` | clock tree, spare groups, routing, ECO stage, fill and GDS |
