@@ -942,13 +942,13 @@ channel active. Reads on few channels are also bounded by the tags that a
 channel may hold: its reserved tags and 16 shared ones, which is 20 at 16
 channels and 18 at 32. A tag is held for R + 20 root cycles, as derived in
 "RX flow control", and longer while its line waits behind a slower line of
-its channel, since lines of a channel leave in request order. Two channels at 0.2 lines
-a root cycle each therefore reach the stated figure only while a tag is held
-at most 20 / 0.2 = 100 root cycles on average at 16 channels and 18 / 0.2 =
-90 at 32. With the same R for every line, that is R up to 80 root cycles at
-16 channels and up to 70 at 32. With R varying from line to line, two
-channels carry about the stated figure at 16 channels and up to 0.2 GB/s
-less at 32, as measured below.
+its channel, since lines of a channel leave in request order. Two channels
+at 0.2 lines a root cycle each therefore reach the stated figure only while
+a tag is held at most 20 / 0.2 = 100 root cycles on average at 16 channels
+and 18 / 0.2 = 90 at 32. With the same R for every line, that is R up to 80
+root cycles at 16 channels and up to 70 at 32. With R varying from line to
+line, two channels carry about the stated figure at 16 channels and up to
+0.2 GB/s less at 32, as measured below.
 
 .. list-table:: Reads on two channels: four-line bursts alternating between
    channels 0 and 8 as XOFF allows, S2M packed for up to 30 GB/s, measured
