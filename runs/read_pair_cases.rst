@@ -63,5 +63,19 @@ What the cases show:
   and 2 of 20 to 60), against 1,500 and 1,720 of the fixed 20 and 80 cases
   at 16 channels. A second probe, not kept, found channel 0's MemRds 4, 6
   or 8 root cycles apart in the case of 20 to 60, seed 1, at 16 channels,
-  and 4 or 6 apart in the fixed 20 and 80 cases. What spaces them when the
-  tags are not at their cap was not traced.
+  and 4 or 6 apart in the fixed 20 and 80 cases.
+* A third probe, not kept, classified each half cycle of the window in
+  which the packer sent no MemRd by the state of channels 0 and 8. In the
+  random cases (20 to 60 seed 1, 16 to 60 seeds 2 and 3, at both channel
+  counts) these were 1,199 to 1,240 of about 6,000 half cycles. In each, one channel was
+  masked after its own MemRd, and the other had no read candidate or no
+  tag. It had no candidate in all but a few: in 896 to 1,051 its candidate reached the packer
+  one half cycle after the write combiner's state allowed it, and in 144
+  to 297 its line address was still being loaded from the address macro.
+  It waited for a tag in 41 to 56 of them at 32 channels and in at most
+  one at 16 channels. In the fixed cases above the
+  tag bound the waits for a tag lead (720 of 1,320 idle half cycles at 16
+  channels with 80 root cycles, 1,386 of 1,986 at 32). With R varying, the
+  rate of two channels is therefore set by how soon the write combiner
+  presents a channel's next read, not by the tags. The design was not
+  changed; the stated throughput, round robin over all channels, is met.

@@ -105,9 +105,11 @@ Open:
   figure up to 80 root cycles at 16 channels and 70 at 32 (*Interface*,
   "Latency and throughput", from `make read-pair-cases` at commit 4efc92d).
   With the round trip varying from line to line they carry 28.79 to 28.82
-  GB/s at 16 channels and 28.60 to 28.94 at 32, while probes, not kept,
-  found the channels mostly below their tag cap and their MemRds up to 8
-  root cycles apart. What spaces them was not traced
+  GB/s at 16 channels and 28.60 to 28.94 at 32. There the tags are mostly
+  below their cap, and probes, not kept, put the limit in the write
+  combiner: a channel presents its next read two or three half cycles after
+  an issue, so about a fifth of the M2S flits carry no MemRd; at 32
+  channels a few more wait for a tag
   ([runs/read_pair_cases.rst](runs/read_pair_cases.rst)).
 - At 32 channels the bench judges only `reset_half`, `workload` and
   `read_pair`, since its other runs assume 16 channels.
