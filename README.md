@@ -107,7 +107,7 @@ Open:
   With the round trip varying from line to line they carry 28.79 to 28.82
   GB/s at 16 channels and 28.60 to 28.94 at 32. There the tags are mostly
   below their cap, and probes, not kept, put the limit in the write
-  combiner: a channel presents its next read two or three half cycles after
+  combiner: a channel presents its next read two to four half cycles after
   an issue, so about a fifth of the M2S flits carry no MemRd; at 32
   channels a few more wait for a tag
   ([runs/read_pair_cases.rst](runs/read_pair_cases.rst)).
